@@ -133,7 +133,7 @@ each (g, r) pair and one vote is cast in bin (g, r, h) when the height lies in
 All quantities are integers. ``sat12(x)`` clamps ``x`` to -2048 to 2047, and
 ``>>>`` is an arithmetic shift right (rounding toward minus infinity).
 
-.. code-block:: none
+.. code-block:: text
 
    dy      = row - row_center                        signed
    dx      = col - col_center                        signed
@@ -193,7 +193,7 @@ accumulator, or outside the pitch window in tracked mode, has weight 0. The
 fit is the weighted least-squares estimate of the plane's position in the
 neighborhood, which is the weighted mean of the offsets:
 
-.. code-block:: none
+.. code-block:: text
 
    S       = sum(w)            Sa = sum(w*a)   Sb = sum(w*b)   Sc = sum(w*c)
    q(x)    = sign(x) * floor(abs(x) * 256 / S)         truncated toward zero
@@ -208,13 +208,14 @@ The tracker holds the estimate (pitch_e, roll_e, height_e), each with 8
 fraction bits and reset to 0, the mode (acquisition after reset) and a lost
 count. On a valid peak:
 
-.. code-block:: none
+.. code-block:: text
 
    acquisition:  estimate = measurement
    tracked:      estimate = estimate + ((measurement - estimate) >>> filter_shift)
 
-and the mode becomes tracked if ``track_enable`` is 1, with the lost count
-set to 0. The result carries the new estimate.
+and the lost count is set to 0. The mode after a valid peak is tracked when
+``track_enable`` is 1 and acquisition when it is 0. The result carries the
+new estimate.
 
 5.5 Lost frames and the next window
 -----------------------------------
@@ -224,7 +225,7 @@ to the lost count, and when the count reaches ``lost_limit`` (0 acts as 1)
 the tracker returns to acquisition and clears the count. In tracked mode the
 next frame's window starts at
 
-.. code-block:: none
+.. code-block:: text
 
    pitch_start = clamp(((pitch_e + 128) >> 8) - 3, 0, 24)
 
@@ -251,7 +252,10 @@ Bits     Name        Meaning
 15:0     count       peak count (0 for a resync frame)
 =======  ==========  ========================================================
 
-The first result after a reset has frame number 0.
+The first result after a reset has frame number 0. A result with ``plane``
+= 0 carries the held estimate and the peak count that was found, which is
+below ``min_count``. The resync result carries ``tracked`` = 0, the reset
+estimate of 0 and a count of 0.
 
 7. Register ring
 ================
@@ -311,7 +315,10 @@ Addr   Name              Type  Reset        Fields
 0x14   RESULT_LOW        RO    0            last result, bits 31:0
 =====  ================  ====  ===========  ============================================
 
-Unused bits read as 0. STATUS bit 8 is live in the ring domain. The other
+Unused bits read as 0. STATUS bit 0 gives the tracker's mode for the next
+frame and bits 7:4 its lost count. FRAME_COUNT and NO_PLANE_COUNT are 32-bit
+counters that wrap, and both count the resync result. STATUS bit 8 is live in
+the ring domain. The other
 status registers are a snapshot taken in the ``clk`` domain when a result is
 sent, and they change together in one ``ring_clk`` cycle.
 
@@ -331,7 +338,9 @@ Addr   Name          Type  Reset  Fields
 0x12   RANGE_COUNT   RO    0      candidates with a height outside 0 to 63
 =====  ============  ====  =====  ===========================================
 
-The conflict rate of a frame is REPLAY_COUNT over VOTE_COUNT.
+The counters are 32 bits wide and wrap. A vote to a saturated counter is
+still a vote written. The conflict rate of a frame is REPLAY_COUNT over
+VOTE_COUNT.
 
 8. Configuration and status transfer
 ====================================

@@ -1,0 +1,156 @@
+.. ===========================================================================
+.. design_review.rst : review findings and their coverage
+.. ===========================================================================
+
+========================
+Parana-RPD design review
+========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work. Each
+finding below gives the failing case, its severity, the fix that the plan
+took and the test or run that covers it. Runs named ``+test=NAME`` are runs of
+the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Votes to one word in cycles 0 and 2: the later read misses the
+       earlier write, and one vote is lost.
+     - critical
+     - History registers W1 and W2 hold the last two written words. R1
+       compares against R2, R3 and W1, and R2 takes the youngest match among
+       R3, W1 and W2.
+     - bank pipeline model (``make model``), +test=latency_conflicts
+   * - R2
+     - A four-register loop behind a registered ready lets six commands
+       reach a four-entry queue, and commands are lost.
+     - critical
+     - Credit flow control: one counter per partition from 0, one credit
+       pulse per freed entry, 8 returned after reset and the bank clear.
+     - vote message model, +test=workload, +test=backpressure
+   * - R3
+     - The next frame's samples follow a frame-end command into the queues
+       with the old window, are erased by the clear or block the readback.
+     - critical
+     - From a frame end until every clear is done only readback, clear and
+       parameter commands are issued, and the window holds the next frame.
+     - vote message model, +test=basic, +test=workload
+   * - R4
+     - The top spine cannot hold the 137 um FIFO SRAM at 52% and 1.2:1.
+     - critical
+     - The outline is derived from a spine sized for the FIFO, the resulting
+       utilization is stated, and a south-band layout is compared.
+     - floorplan document, top-level floorplan report
+   * - R5
+     - An empty frame fits 27 zero counts, divides by zero and moves the
+       window off the road.
+     - major
+     - Minimum peak count: below it the fit and filter are skipped and the
+       result says no plane.
+     - +test=empty_weak
+   * - R6
+     - A zero-disparity or out-of-window beat with the frame-end marker is
+       dropped, and two frames merge.
+     - major
+     - A dropped beat that carries ``disp_last`` becomes a frame end.
+     - +test=framing
+   * - R7
+     - Bank (r + h) mod 4 makes conflicts the normal case.
+     - major
+     - Bank ``(r[1:0] + h[4:3]) mod 4``, so consecutive roll bins meet
+       different banks unless their heights straddle a multiple of 8.
+     - +test=workload (conflict rate), +test=latency_conflicts
+   * - R8
+     - A window change in two registers tears across a frame start, or a
+       ring reset clears the held set while it is read.
+     - major
+     - Staging registers, commit, a launch register that no reset clears,
+       and application at the frame start.
+     - +test=config, +test=resets
+   * - R9
+     - A packet in the first ring cycle after a release reaches a node still
+       in reset, and the first frame after ``rst_n`` runs on defaults.
+     - major
+     - Nodes wait for a start of packet, 4 idle ring cycles are required,
+       and ``disp_ready`` stays low until a copy has landed.
+     - +test=resets
+   * - R10
+     - SRAM clock pins 0.5 ns early leave 0.2 ns for every register of both
+       levels.
+     - major
+     - The lead is capped at 0.2 ns and 0.5 ns is kept for register spread.
+       SRAM input hold is repaired with buffers.
+     - flat insertion and skew script, hold at both corners
+   * - R11
+     - A 60 um pin channel cannot hold two bank pipelines.
+     - major
+     - The channel holds only the capture registers, hold buffers and ties.
+     - partition placement density and congestion map
+   * - R12
+     - Latency counted from the queue output, and 3 or 5 lanes give 24 or 16
+       acquisition cycles.
+     - minor
+     - Latency counts from the input register, and lanes take candidates in
+       flattened (pitch, roll) order.
+     - partition latency comment and unit test, +test=workload figures
+
+2. Further cases
+================
+
+A second reading of the plan gave the cases below. Each is entered with the
+outcome of its test on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - Tracked mode never returns to acquisition when the plane leaves the
+       8-bin pitch window, since only the window is voted.
+     - major
+     - ``lost_limit`` consecutive frames without a valid peak return the
+       tracker to acquisition (interface section 5.5).
+     - +test=tracked
+   * - S2
+     - A ring reset during or outside a transfer leaves two different
+       configurations in the two domains.
+     - major
+     - The launch register is never cleared. After each ring reset the
+       defaults are transferred once the handshake is idle.
+     - +test=resets
+   * - S3
+     - A second commit while the ``clk`` side is in reset is lost or mixed
+       with the first.
+     - major
+     - A pending set keeps the last commit and follows the transfer in
+       progress.
+     - +test=resets
+   * - S4
+     - The partition scan keeps the first of equal maxima in its own read
+       order and can discard the lowest index.
+     - major
+     - The scan ranks by count and then by global bin index, as the merge
+       does.
+     - +test=ties
+   * - S5
+     - After a mid-frame ``rst_n`` the rest of the frame is fitted as a whole
+       frame.
+     - major
+     - Beats are discarded through the first ``disp_last`` after each
+       release, with one result flagged resync.
+     - +test=resets, every case's first frame

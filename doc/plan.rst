@@ -1,0 +1,200 @@
+.. ===========================================================================
+.. plan.rst : Parana-RPD design specification
+.. ===========================================================================
+
+=================================
+Parana-RPD design specification
+=================================
+
+Parana-RPD is the Hough-voting road-plane detector of a stereo driver-assist
+SoC. It sits between the stereo matcher and the vision interconnect, votes
+each valid disparity sample into a 32 pitch by 8 roll by 64 height
+accumulator, and sends one 64-bit plane estimate per frame. It is built on
+IHP SG13G2 with the fab's yield-approved cell list at 120 MHz, as a top level
+(``parana_rpd``) that holds four identical hardened vote partitions
+(``rpd_part``). The ports, registers and arithmetic are specified in the
+interface datasheet. This document gives the structure, the clocking and the
+floorplan.
+
+1. Levels, clocks and modes
+===========================
+
+The levels, clocks and modes are named as in the table below.
+
+============  ==============  ===========================================
+Item          Name            Notes
+============  ==============  ===========================================
+Top level     ``parana_rpd``  13,000 cells of its own and one SRAM
+Partition     ``rpd_part``    placed four times, u_part0 to u_part3
+Main clock    ``clk``         8.333 ns, uncertainty 0.25 setup, 0.05 hold
+Ring clock    ``ring_clk``    40 ns, asynchronous to ``clk``
+Resets        ``rst_n``,      active low, asynchronous assertion,
+              ``ring_rst_n``  synchronized release in each level
+Modes         ``func``,       ``shift`` holds ``test_mode`` and
+              ``shift``       ``scan_en`` at 1, both clocks at 40 ns
+============  ==============  ===========================================
+
+The number of vote lanes per partition, ``LANES``, sets the partition's size
+and its speed. A sample takes ceil(16 / LANES) cycles in tracked mode and
+ceil(64 / LANES) in acquisition.
+
+2. Data flow
+============
+
+2.1 Top level
+-------------
+
+The top level holds the units below, in data-flow order.
+
+==================  =========================================================
+Unit                Function
+==================  =========================================================
+``rpd_ingress``     input register and 256x32 two-port SRAM FIFO, with the
+                    frame-end marker in a register array beside it
+``rpd_window``      vote window, zero-disparity beats, frame-end commands,
+                    discard after reset
+``rpd_broadcast``   one command register fanned out to the four partitions,
+                    one credit counter each
+``rpd_merge``       best of the partitions' strongest bins
+``rpd_readback``    27 counters of the peak's 3x3x3 neighborhood
+``rpd_fit``         weighted least-squares sub-bin fit, one iterative divider
+``rpd_track``       filter across frames, mode and next window
+``rpd_result``      64-bit result register on plane_valid and plane_ready
+``rpd_frame_ctrl``  frame-end sequence and start-up after reset
+``rpd_ring_node``   ring node 0, configuration and status, clock crossings
+==================  =========================================================
+
+2.2 Partition
+-------------
+
+Each partition holds the units below.
+
+======================  =====================================================
+Unit                    Function
+======================  =====================================================
+``rpd_cmd_queue``       command input register and 8-entry queue with credits
+``rpd_lane``            one candidate's height bin per cycle (LANES copies)
+``rpd_arbiter``         one vote per bank and cycle, replay queues of 8
+``rpd_bank``            512x32 two-port SRAM and its read-modify-write
+                        pipeline (4 copies)
+``rpd_peak_scan``       frame-end scan, the 4 strongest bins
+``rpd_part_ctrl``       command sequencing, readback, clear, status counters
+``rpd_part_ring_node``  ring node 1 to 4 and the status registers
+======================  =====================================================
+
+2.3 Bank pipeline
+-----------------
+
+A bank takes one vote per cycle through four stages. R0 drives the read
+address on port A. R1 captures ``A_DOUT`` in a register at the macro pins,
+because the read access is 6.6 to 6.9 ns at the slow corner, and compares the
+vote's word with the votes in R2 and R3 and with the history register W1. R2
+takes the youngest of the three older writes to the same word (R3, W1, W2),
+or else the captured read data, picks the half, adds one with saturation and
+registers the word. R3 drives port B, and the write takes place at the end of
+R3. W1 and W2 hold the last two written words, because a vote three cycles
+older writes on the same edge at which the later vote reads.
+
+2.4 Frame end
+-------------
+
+At a frame end the partitions drain their lanes, replay queues and banks,
+snapshot their status counters, scan their banks and report their four
+strongest bins. The top merges them, reads the neighborhood back, fits and
+filters, sends the result and writes the next window. The partitions then
+clear their banks through port B in 512 cycles. From a frame-end command until
+every partition reports the clear done, the broadcast issues only readback,
+clear and parameter commands, and the window holds the next frame's first
+beat. The FIFO keeps accepting the next frame meanwhile.
+
+3. Clocking
+===========
+
+3.1 Main clock
+--------------
+
+The ``clk`` tree runs from the west edge along the spine to the four
+partition clock pins at the die center, and each partition builds its own
+tree behind its pin. The top's own registers and the FIFO SRAM are balanced
+against the partitions' internal latency, so that every register and SRAM
+clock pin lies within 5.1 ns of the ``clk`` port and within 0.7 ns of each
+other. The window is shared as 0.2 ns by which SRAM clock pins may lead and
+0.5 ns of register spread. The SRAM read path closes without the lead:
+8.333 - 0.25 - 6.95 - 0.30 - 0.05 leaves about 0.78 ns at the slow corner.
+
+3.2 Ring clock and crossings
+----------------------------
+
+The ring clock runs at 25 MHz and is asynchronous to ``clk``. Configuration
+crosses from the ring domain to ``clk`` and status crosses back, each through
+a four-phase handshake whose request and acknowledge pass two-flop
+synchronizers. The data is held stable in the source domain for the whole
+handshake, so its paths are bounded with ``set_max_delay`` at one ``clk``
+period and have no hold check.
+
+3.3 Clock gates
+---------------
+
+Clock gates use ``sg13g2_slgcp_1``, whose scan enable is driven by
+``scan_en``. They sit in front of register groups that are idle most of the
+time: the lane pipelines, the peak scan, the readback and the fit.
+
+4. Floorplan
+============
+
+The outlines, utilizations and channel widths are derived in the floorplan
+document. The partitions are 1.2:1 and start at 53%, and the top is 1.2:1 and
+targets 52%.
+
+In the partition the four banks form one column along the west edge, as two
+pairs that face each other across a pin channel of about 60 um. A channel
+holds only its banks' ``A_DOUT`` capture registers, the hold buffers of the
+SRAM inputs and the tie cells. The rest of each bank pipeline sits in the
+logic column at the channel's mouth, beside the command queue, lanes, arbiter
+and peak scan. The ports lie on the inner part of the north edge, which faces
+the top's spine, with ``clk`` at the north-east corner. Banks are placed as N
+and FS only.
+
+At the top the partitions form a 2x2 array, mirrored so that their bank
+columns lie on the die's west and east sides and their port edges face a
+horizontal spine between the rows. The spine holds the top's logic: the FIFO
+SRAM at its west end beside the disparity pins, the broadcast register at the
+die center, merge, readback, fit and filter east of it, and the result and
+ring node at the east end. The vertical channel between the columns is plain
+and at most 40 um wide.
+
+5. Power and routing
+====================
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
+and TopMetal1, with Metal5 straps crossing the banks' Metal4 supply pins. The
+top routes signals up to TopMetal1 and supplies power on TopMetal2 straps
+that join the partitions' TopMetal1 pins. TopMetal2 lines wider than 5 um
+keep 5 um apart where they run side by side for over 50 um. The static
+IR-drop budget of 3% per rail is shared as 2.0% inside a partition and 1.0%
+at the top.
+
+6. Cell list, scan and test
+===========================
+
+The cell list removes every four-input NAND and NOR, every AOI or OAI cell
+with a three-high stack, every drive-1 flip-flop and latch except the clock
+gates, and the drive-1 inverter, buffer and delay cells. A script derives it
+from the installed kit's Liberty at build time, and every tool reads it as
+its don't-use list. All three delay cells have drive 1, so hold is repaired
+with buffers.
+
+Every register is a scan flip-flop. Chains stay within one clock domain,
+because the list leaves no lockup latch, and no chain ends on a
+synchronizer's first stage. In ``test_mode`` the reset synchronizers are
+bypassed so that the reset ports control every register.
+
+7. Verification
+===============
+
+A reference model written from the interface datasheet produces the test
+cases. The self-checking top-level testbench is written from the datasheet,
+separately from the RTL, and tests each partition where it stands. One of its
+runs is a sustained workload that prints the tracked and acquisition cycles
+per sample and the conflict rate. The replay, forwarding and credit rules are
+model-checked in Murphi before the bank and arbiter RTL (``make model``).
