@@ -39,8 +39,8 @@ interconnect bridge can be balanced against the mean arrival.
 
 Both resets may be asserted at any time, asynchronously. ``rst_n`` must stay
 low for at least 2 ``clk`` cycles and ``ring_rst_n`` for at least 2
-``ring_clk`` cycles. After a ring reset the ring must stay idle for 4
-``ring_clk`` cycles before the first start of packet. After ``rst_n`` the
+``ring_clk`` cycles. After a ring reset the first start of packet may enter
+on the 5th ``ring_clk`` edge after the release. After ``rst_n`` the
 block raises ``disp_ready`` only once its banks are clear and a configuration
 copy has come from the ring domain, so ``ring_clk`` must run and
 ``ring_rst_n`` must be high by then.

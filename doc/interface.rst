@@ -264,8 +264,8 @@ estimate of 0 and a count of 0.
 -----------
 
 The ring carries bytes on ``ring_clk``. A packet has six valid beats, the
-first with ``sop`` high. Idle cycles (valid low) may stand between beats. The
-beats are listed below.
+first with ``sop`` high. Idle cycles (valid low) may stand between beats, and
+their ``sop`` and data have no meaning. The beats are listed below.
 
 =====  ==========================================================
 Beat   Content
@@ -283,7 +283,8 @@ so a beat entering in cycle t leaves ``ring_out`` in cycle t + 10.
 A node that sees a read addressed to it replaces the four data beats with the
 register's value, read when beat 2 reaches the node. A write addressed to a
 node takes effect when beat 5 passes it. A read of an unmapped address
-returns 0, and a write to it or to a read-only register has no effect. A
+returns 0, as does a read of COMMIT, and a write to an unmapped address or to
+a read-only register has no effect. A
 start of packet in the middle of a packet abandons the earlier one. Beats
 after the sixth and up to the next start of packet pass unchanged. Commands
 other than 1 and 2 pass unchanged.
@@ -318,7 +319,8 @@ Addr   Name              Type  Reset        Fields
 Unused bits read as 0. STATUS bit 0 gives the tracker's mode for the next
 frame and bits 7:4 its lost count. FRAME_COUNT and NO_PLANE_COUNT are 32-bit
 counters that wrap, and both count the resync result. STATUS bit 8 is live in
-the ring domain. The other
+the ring domain. It is 1 from a write to COMMIT, or from a ring reset, until
+that set has landed in the ``clk`` domain and the handshake is idle again. The other
 status registers are a snapshot taken in the ``clk`` domain when a result is
 sent, and they change together in one ``ring_clk`` cycle.
 
@@ -389,7 +391,8 @@ synchronizer in each level. It must be held low for at least 2 ``clk``
 cycles. It clears every ``clk``-domain register of both levels: the FIFO, the
 credits, the tracker (acquisition, estimate 0), the frame counter, and the
 result register, so a result not yet accepted is lost. It does not clear the
-ring domain. After the release, every partition clears its banks, which
+ring domain, whose status registers keep the last snapshot until the first
+result after the release. After the release, every partition clears its banks, which
 takes about 520 cycles, and the ``clk`` domain requests a configuration copy
 (section 8.2). ``disp_ready`` stays low until both are done, and the first
 frame is then discarded as section 3.4 states.
@@ -406,9 +409,13 @@ processing frames with its active set. At least 4 ``ring_clk`` cycles after
 the release, the defaults are transferred as if committed, so a ring reset
 alone returns the whole configuration to the defaults from the next frame
 start. Each node ignores beats until the first start of packet after its
-release. The first start of packet may enter ``ring_in`` 4 ``ring_clk``
-cycles after the release. A packet that starts earlier has no effect on any
-register, and what leaves ``ring_out`` for it is not defined.
+release. The release is counted from the first ``ring_clk`` edge that samples
+``ring_rst_n`` high. The first start of packet may enter ``ring_in`` on the
+5th edge after the release. A packet that starts on the 3rd edge or earlier
+has no effect on any register, and what leaves ``ring_out`` for it is not
+defined. The 4th edge is safe only when ``ring_rst_n`` is released
+synchronously to ``ring_clk``. A commit that arrives before the defaults have
+been launched replaces them.
 
 9.3 Resets during a transfer
 ----------------------------
@@ -417,13 +424,17 @@ Either reset ends a transfer between the clocks cleanly. A ``ring_rst_n``
 during a configuration transfer leaves the ``clk`` domain with either the
 complete earlier set or the complete new one, and the defaults follow. A
 ``rst_n`` during a transfer makes the ``clk`` domain take the launch register
-again. Either reset during a status transfer leaves the status registers
-either unchanged or complete with the newer snapshot.
+again. A ``rst_n`` during a status transfer leaves the status registers
+either unchanged or complete with the newer snapshot. A ``ring_rst_n`` clears
+them to 0, and a snapshot whose transfer it cut short may then follow,
+complete.
 
 9.4 Both resets
 ---------------
 
-Both resets together act as each of them alone. ``disp_ready`` rises only
+Both resets together act as each of them alone. Both must be asserted at
+power-up, because the launch register and the status hold register have no
+reset and are first loaded after a ring reset. ``disp_ready`` rises only
 after both are released, the banks are clear and the defaults have landed.
 
 10. Test mode and scan
