@@ -16,8 +16,9 @@ arithmetic that the reference model and the testbench use.
 1. Top-level ports
 ==================
 
-The top level has the ports below. Every input goes straight into a register
-and every output comes straight from one.
+The top level has the ports below. Every output comes straight from a
+register, and every input goes straight into one, except ``plane_ready``,
+which passes the one gate of the result handshake.
 
 ================  =====  =====  ========  =============================================
 Port              Dir    Width  Clock     Function
@@ -81,8 +82,9 @@ frame can be closed with a single zero-disparity beat. Every beat with
 ``disp_ready`` comes from a register. It is low while ``rst_n`` is low, and
 after the release of ``rst_n`` it stays low until every partition has cleared
 its banks and a configuration copy has landed in the ``clk`` domain
-(section 8.3). After that it is low only while the 256-entry input FIFO is
-full. Nothing is dropped: when ``plane_ready`` is held low, the next frame end
+(section 8.3). After that it is low only while the 256-entry input FIFO,
+counted with the beats in its input and output registers, is full or can
+become full with the beat of the current cycle. Nothing is dropped: when ``plane_ready`` is held low, the next frame end
 waits for the result register, the votes stall, the FIFO fills and
 ``disp_ready`` falls.
 
@@ -189,7 +191,8 @@ skipped, and the tracker handles a lost frame (section 5.5).
 
 For the peak (gp, rp, hp) and each offset (a, b, c) in {-1, 0, 1}^3 the
 weight ``w`` is the count of bin (gp + a, rp + b, hp + c). A bin outside the
-accumulator, or outside the pitch window in tracked mode, has weight 0. The
+accumulator, or outside the pitch window with which the frame was voted in
+tracked mode, has weight 0. The
 fit is the weighted least-squares estimate of the plane's position in the
 neighborhood, which is the weighted mean of the offsets:
 
@@ -222,7 +225,8 @@ new estimate.
 
 A frame without a valid peak holds the estimate. In tracked mode it adds one
 to the lost count, and when the count reaches ``lost_limit`` (0 acts as 1)
-the tracker returns to acquisition and clears the count. In tracked mode the
+the tracker returns to acquisition and clears the count. A count already at
+or above a newly lowered limit acts as reaching it. In tracked mode the
 next frame's window starts at
 
 .. code-block:: text
@@ -322,7 +326,7 @@ counters that wrap, and both count the resync result. STATUS bit 8 is live in
 the ring domain. It is 1 from a write to COMMIT, or from a ring reset, until
 that set has landed in the ``clk`` domain and the handshake is idle again. The other
 status registers are a snapshot taken in the ``clk`` domain when a result is
-sent, and they change together in one ``ring_clk`` cycle.
+loaded into the result register, and they change together in one ``ring_clk`` cycle.
 
 7.3 Partition registers (nodes 1 to 4)
 --------------------------------------
@@ -377,7 +381,7 @@ complete set.
 ----------
 
 Status is copied from the ``clk`` domain to the ring domain by a second
-four-phase handshake each time a result is sent. If a new result is sent while
+four-phase handshake each time a result is loaded into the result register. If a new result is sent while
 a copy is in progress, the newest snapshot follows when the handshake is idle.
 
 9. Resets
@@ -503,7 +507,8 @@ Op  Name        Data and action
 4   CLEAR       writes 0 to every counter, then one DONE response
 ==  ==========  ============================================================
 
-Other codes are consumed without effect. The PARAM values are below.
+The data of FRAME_END and CLEAR is 0 and is ignored. Other codes are consumed
+without effect. The PARAM values are below.
 
 =====  ======  ==========================================================
 Index  Name    Value fields
