@@ -500,7 +500,8 @@ The commands are listed below. A partition processes them in order.
 Op  Name        Data and action
 ==  ==========  ============================================================
 0   SAMPLE      the sample word as on disp_data; votes its candidates
-1   PARAM       31:28 index, 27:0 value (table below); takes effect at once
+1   PARAM       31:28 index, 27:0 value (table below); applies to every
+                later command
 2   FRAME_END   counts every earlier vote, snapshots the status counters,
                 scans the banks and sends four PEAK responses, best first
 3   READBACK    13:0 global bin index of an owned bin; one COUNT response
@@ -551,7 +552,8 @@ The outcomes where requests meet on one address or resource are given below.
 
 * Two votes to one counter or one word, in the same cycle or in any later
   cycles, are both counted. The arbiter serializes votes to one bank, and the
-  bank pipeline forwards the last three written words.
+  bank pipeline forwards the words written in the current cycle and in each
+  of the two cycles before, whether or not those cycles wrote.
 * A FRAME_END follows every vote of the samples before it. Samples after it
   belong to the next frame and are not issued until every bank is clear.
 * A READBACK before a CLEAR returns the frame's count. The top never issues
