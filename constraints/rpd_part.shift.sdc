@@ -1,0 +1,107 @@
+# ------------------------------------------------------------------------------
+# rpd_part.shift.sdc   Vote partition, scan shift mode
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk      -period 40.000 [get_ports clk]
+create_clock -name ring_clk -period 40.000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Shift mode bypasses the reset synchronizers, opens every clock gate and
+# selects the scan input of every flip-flop.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Drivers, loads and derates
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# The kit's fanout limit, and a slew bound well inside its tables
+set_max_fanout     8   [current_design]
+set_max_transition 1.0 [current_design]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# As in functional mode, the path outside the partition gets 60% of the
+# 40 ns shift period, which leaves the top level 8 ns beyond the tester's 16 ns.
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# clk interfaces
+# ------------------------------------------------------------------------------
+
+set clk_arrival [at_mean_arrival clk]
+
+# Identity, commands and responses
+# part_id also loads a ring_clk register, a path that the crossing bound
+# below covers.
+set_input_delay  {*}$clk_arrival -max 24.000 [get_ports {part_id[*] cmd_valid cmd_op[*] cmd_data[*]}]
+set_input_delay  {*}$clk_arrival -min 0.000  [get_ports {part_id[*] cmd_valid cmd_op[*] cmd_data[*]}]
+set_output_delay {*}$clk_arrival -max 24.000 [get_ports {cmd_credit rsp_valid rsp_kind[*] rsp_data[*]}]
+set_output_delay {*}$clk_arrival -min 0.000  [get_ports {cmd_credit rsp_valid rsp_kind[*] rsp_data[*]}]
+
+# Test controls and the clk chain
+set_input_delay  {*}$clk_arrival -max 24.000 [get_ports {test_mode scan_en scan_in[0]}]
+set_input_delay  {*}$clk_arrival -min 0.000  [get_ports {test_mode scan_en scan_in[0]}]
+set_output_delay {*}$clk_arrival -max 24.000 [get_ports {scan_out[0]}]
+set_output_delay {*}$clk_arrival -min 0.000  [get_ports {scan_out[0]}]
+
+# ------------------------------------------------------------------------------
+# ring_clk interfaces
+# ------------------------------------------------------------------------------
+
+set ring_arrival [at_mean_arrival ring_clk]
+
+# Register ring
+set_input_delay  {*}$ring_arrival -max 24.000 [get_ports {ring_in_valid ring_in_sop ring_in_data[*]}]
+set_input_delay  {*}$ring_arrival -min 0.000  [get_ports {ring_in_valid ring_in_sop ring_in_data[*]}]
+set_output_delay {*}$ring_arrival -max 24.000 [get_ports {ring_out_valid ring_out_sop ring_out_data[*]}]
+set_output_delay {*}$ring_arrival -min 0.000  [get_ports {ring_out_valid ring_out_sop ring_out_data[*]}]
+
+# ring_clk chain
+set_input_delay  {*}$ring_arrival -max 24.000 [get_ports {scan_in[1]}]
+set_input_delay  {*}$ring_arrival -min 0.000  [get_ports {scan_in[1]}]
+set_output_delay {*}$ring_arrival -max 24.000 [get_ports {scan_out[1]}]
+set_output_delay {*}$ring_arrival -min 0.000  [get_ports {scan_out[1]}]
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# With the synchronizers bypassed each reset port reaches its domain's
+# registers directly. The tester moves a reset only while the clocks are
+# stopped, so the propagation is bounded to one shift period and no hold or
+# removal check applies.
+set_max_delay 40.000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# Chains never mix clocks, so the functional crossings are the only paths
+# between the two clocks here. They stay asynchronous, bounded to one shift
+# period, with no hold check.
+set_max_delay 40.000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 40.000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------------------
+# parana_rpd.toml   Sign-off configuration of the top level
+# ------------------------------------------------------------------------------
+
+include = "signoff/parana_rpd.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/parana_rpd/synth/1_synth.v"
+odb   = "build/parana_rpd/final/parana_rpd.odb"
+gds   = "build/parana_rpd/final/parana_rpd.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/parana_rpd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/parana_rpd.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros and inserted logic
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "rpd_part"
+lef  = "build/rpd_part/abstract/rpd_part.lef"
+gds  = "build/rpd_part/final/rpd_part.gds"
+lib  = { slow = "build/rpd_part/abstract/rpd_part_slow.lib", typical = "build/rpd_part/abstract/rpd_part_typ.lib", fast = "build/rpd_part/abstract/rpd_part_fast.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flip-flops and stitches the chains after synthesis"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in each level"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_ring_node.u_config_handshake.request",
+    "u_ring_node.u_config_handshake.acknowledge",
+    "u_ring_node.u_status_handshake.request",
+    "u_ring_node.u_status_handshake.acknowledge",
+    "u_ring_node.copy_request",
+]
+reason = "four-phase handshake levels and the copy request, each into an rpd_sync two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = [
+    "u_ring_node.u_config_handshake.hold_data",
+    "u_ring_node.u_status_handshake.hold_data",
+]
+reason = "held words, loaded only while the handshake is idle and captured when the synchronized request rises"
