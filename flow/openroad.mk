@@ -1,0 +1,90 @@
+# ------------------------------------------------------------------------------
+# openroad.mk   OpenROAD stages from floorplan to detailed placement
+# ------------------------------------------------------------------------------
+
+# Included by the top Makefile, whose THREADS, LEVELS and content_stamp it
+# uses. Each stage reads the previous checkpoint and writes build/LEVEL/N_NAME.odb,
+# with its report under build/LEVEL/reports and its log under build/LEVEL/logs.
+
+OPENROAD       ?= openroad
+OPENROAD_HOME  := $(FLOW_HOME)/platforms/ihp-sg13g2
+OPENROAD_SHARE  = flow/openroad/load.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc \
+                  $(CELLS_DIR)/dont_use.tcl $(OPENROAD_HOME)/setRC.tcl $(OPENROAD_HOME)/make_tracks.tcl
+OPENROAD_VERSION = $(shell $(OPENROAD) -version 2>/dev/null)
+
+# The top reads the placed partition's views at every stage.
+PARTITION_VIEWS := build/rpd_part/abstract/rpd_part.lef \
+                   build/rpd_part/abstract/rpd_part_slow.lib \
+                   build/rpd_part/abstract/rpd_part_typ.lib \
+                   build/rpd_part/abstract/rpd_part_fast.lib
+OPENROAD_VIEWS_rpd_part   :=
+OPENROAD_VIEWS_parana_rpd := $(PARTITION_VIEWS)
+
+# $(call openroad_run,LEVEL,SCRIPT,LOG,ENVIRONMENT) runs one OpenROAD session
+# and appends its wall time to the log.
+openroad_run = mkdir -p build/$(1)/logs && start=$$SECONDS && \
+    if ! LEVEL=$(1) $(4) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+            flow/openroad/$(2).tcl > build/$(1)/logs/$(3).log 2>&1; then \
+        tail -n 30 build/$(1)/logs/$(3).log; exit 1; \
+    fi && \
+    echo "wall time $$((SECONDS - start)) s" | tee -a build/$(1)/logs/$(3).log
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# $(call openroad_stage,LEVEL,STAGE,SCRIPT,INPUT)
+define openroad_stage
+build/$(1)/stamps/$(2).sha256: $(4) $(OPENROAD_VIEWS_$(1)) FORCE
+	@$$(call content_stamp,$$@,$(4) flow/openroad/$(3).tcl $(call OPENROAD_SHARE,$(1)) $(OPENROAD_VIEWS_$(1)),$(1) $$(OPENROAD_VERSION))
+
+build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sha256
+	@echo "$(1): $(2)"
+	@$$(call openroad_run,$(1),$(3),$(2))
+endef
+
+define openroad_level
+$(call openroad_stage,$(1),1_floorplan,floorplan,build/$(1)/synth/1_synth.v)
+$(call openroad_stage,$(1),2_scan_swap,scan_swap,build/$(1)/1_floorplan.odb)
+$(call openroad_stage,$(1),3_pdn,pdn,build/$(1)/2_scan_swap.odb)
+$(call openroad_stage,$(1),4_global_place,place,build/$(1)/3_pdn.odb)
+$(call openroad_stage,$(1),5_scan_stitch,scan_stitch,build/$(1)/4_global_place.odb)
+$(call openroad_stage,$(1),6_detail_place,detail_place,build/$(1)/5_scan_stitch.odb)
+
+build/$(1)/6_detail_place.png: build/$(1)/6_detail_place.odb flow/openroad/image.tcl
+	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui \
+	    flow/openroad/image.tcl > build/$(1)/logs/6_image.log 2>&1
+
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1)
+floorplan-$(1): build/$(1)/3_pdn.odb
+global-place-$(1): build/$(1)/4_global_place.odb
+place-$(1): build/$(1)/6_detail_place.odb build/$(1)/6_detail_place.png
+
+# The check reads DATABASE, the placed design by default.
+check-floorplan-$(1): build/$(1)/6_detail_place.odb
+	LEVEL=$(1) DATABASE=$$(or $$(DATABASE),build/$(1)/6_detail_place.odb) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call openroad_level,$(level))))
+
+# ------------------------------------------------------------------------------
+# Partition views
+# ------------------------------------------------------------------------------
+
+# One corner a session. The slow corner's session also writes the LEF.
+define partition_view
+build/rpd_part/stamps/abstract_$(1).sha256: build/rpd_part/6_detail_place.odb FORCE
+	@$$(call content_stamp,$$@,build/rpd_part/6_detail_place.odb flow/openroad/abstract.tcl $(call OPENROAD_SHARE,rpd_part),$(1) $$(OPENROAD_VERSION))
+
+build/rpd_part/abstract/rpd_part_$(1).lib: build/rpd_part/stamps/abstract_$(1).sha256
+	@echo "rpd_part: abstract, $(1) corner"
+	@$$(call openroad_run,rpd_part,abstract,7_abstract_$(1),CORNERS=$(1))
+endef
+
+$(foreach corner,slow typ fast,$(eval $(call partition_view,$(corner))))
+
+build/rpd_part/abstract/rpd_part.lef: build/rpd_part/abstract/rpd_part_slow.lib ;
+
+.PHONY: abstract-rpd_part
+abstract-rpd_part: $(PARTITION_VIEWS)

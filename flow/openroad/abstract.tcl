@@ -1,0 +1,87 @@
+# ------------------------------------------------------------------------------
+# abstract.tcl   LEF and Liberty views of the placed partition
+# ------------------------------------------------------------------------------
+
+source flow/openroad/load.tcl
+
+read_db $build/6_detail_place.odb
+
+# Constraints
+# write_timing_model counts a port's driving cell into every arc, so the
+# views are written from the SDC with its set_driving_cell left out.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_constraints
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+# Timing model
+# Parasitics come from placement and the clocks are still ideal, so figures
+# read from these views are estimates until the partition is routed.
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+set corner [lindex $corners 0]
+if {[llength $corners] != 1} {
+    error "the abstract stage takes one corner a session, not '$corners'"
+}
+file mkdir $build/abstract
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/abstract/${level}_$corner.lib
+
+# Physical view
+# Written once, in the slow corner's session. Every layer that the partition
+# uses is blocked over its whole area. On the pin layer the blockage stops
+# short of the north edge, where it leaves each pin a notch of twice the
+# layer's spacing, so the top can reach the pins from outside. write_abstract_lef also states no symmetry, and the top
+# places the partition mirrored, so SYMMETRY X Y follows the class.
+if {$corner eq "slow"} {
+    set lef_file $build/abstract/$level.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    set block     [ord::get_db_block]
+    set layer     [[ord::get_db_tech] findLayer $pin_layer]
+    set clearance [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
+    set die_top   [ord::dbu_to_microns [[$block getDieArea] yMax]]
+    set pin_boxes {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $pin_layer} {
+                    continue
+                }
+                if {[$box yMax] != [[$block getDieArea] yMax]} {
+                    error "pin [$bterm getName] is not on the north edge"
+                }
+                lappend pin_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+            }
+        }
+    }
+    set pin_boxes [lsort -real -index 0 $pin_boxes]
+
+    set channel [open $lef_file]
+    set text [read $channel]
+    close $channel
+    set obs_start [string first "\n  OBS" $text]
+    set pattern [format {LAYER %s ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $pin_layer]
+    if {$obs_start < 0 || ![regexp -start $obs_start $pattern $text whole left bottom right top]} {
+        error "no blockage on $pin_layer in $lef_file"
+    }
+    set band [expr {[lindex [lsort -real -index 2 $pin_boxes] 0 2] - $clearance}]
+    set rects [list [list $left $bottom $right $band]]
+    set from $left
+    foreach pin $pin_boxes {
+        lassign $pin pin_left pin_right
+        lappend rects [list $from $band [expr {$pin_left - $clearance}] $top]
+        set from [expr {$pin_right + $clearance}]
+    }
+    lappend rects [list $from $band $right $top]
+    set blockage "LAYER $pin_layer ;"
+    foreach rect $rects {
+        append blockage "\n     RECT  [join [lmap value $rect {format %.3f $value}]] ;"
+    }
+    set text [string replace $text $obs_start end [string map [list $whole $blockage] [string range $text $obs_start end]]]
+    set text [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;"]
+
+    set channel [open $lef_file w]
+    puts -nonewline $channel $text
+    close $channel
+}

@@ -1,0 +1,148 @@
+# ------------------------------------------------------------------------------
+# scan_stitch.tcl   Scan chains by clock domain, in placement order
+# ------------------------------------------------------------------------------
+
+source flow/openroad/load.tcl
+
+read_db $build/4_global_place.odb
+read_constraints
+
+set block  [ord::get_db_block]
+set report [open_report 5_scan_stitch]
+
+# Clock domains
+# A flip-flop's domain is the clock port that its CLK pin traces back to,
+# through clock gates, buffers and inverters.
+proc clock_port {net} {
+    while {true} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+}
+
+set members [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    set port [clock_port [[$inst findITerm CLK] getNet]]
+    if {![dict exists $scan_chains $port]} {
+        error "flip-flop [$inst getName] is clocked from '$port', which has no chain"
+    }
+    dict lappend members $port $inst
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Chains
+# Each chain starts at its scan_in pin and always takes the nearest flip-flop
+# left, by Manhattan distance. The chain must not end on a synchronizer's
+# first stage, nor on a flip-flop that already drives a port, so the last
+# flip-flop that is neither is moved to the end.
+set chain_file [open $build/5_scan_stitch.chains w]
+dict for {port index} $scan_chains {
+    if {![dict exists $members $port]} {
+        error "no flip-flop in the $port domain"
+    }
+    set scan_in  [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set here_x [[$scan_in getBBox] xMin]
+    set here_y [[$scan_in getBBox] yMin]
+
+    set left {}
+    foreach inst [dict get $members $port] {
+        lappend left [list $inst {*}[center $inst]]
+    }
+    set order {}
+    set length 0
+    while {[llength $left] > 0} {
+        set best       0
+        set best_reach 1e18
+        set position   0
+        foreach entry $left {
+            set reach [expr {abs([lindex $entry 1] - $here_x) + abs([lindex $entry 2] - $here_y)}]
+            if {$reach < $best_reach} {
+                set best_reach $reach
+                set best       $position
+            }
+            incr position
+        }
+        set entry [lindex $left $best]
+        set left  [lreplace $left $best $best]
+        lappend order [lindex $entry 0]
+        lassign [lrange $entry 1 2] here_x here_y
+        set length [expr {$length + $best_reach}]
+    }
+
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+        set candidate [lindex $order $last]
+        set q_net [[$candidate findITerm Q] getNet]
+        if {![string match $sync_first_stage [$candidate getName]] && [$q_net getBTermCount] == 0} {
+            break
+        }
+    }
+    if {$last < 0} {
+        error "no flip-flop of the $port domain can end its chain"
+    }
+    set order [concat [lreplace $order $last $last] [list $candidate]]
+
+    # Stitch
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block scan_in_$index]
+        $scan_in connect $net
+    }
+    set position 0
+    foreach inst $order {
+        set scan_data [$inst findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $net
+        set net [[$inst findITerm Q] getNet]
+        puts $chain_file "$index $position [$inst getName]"
+        incr position
+    }
+
+    # Scan output
+    # The port was tied low in RTL. It moves to the last Q, and the tie cell
+    # left without a load goes.
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$tied ne "NULL"} {
+        foreach iterm [$tied getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {[$tied getITermCount] == 0 && [$tied getBTermCount] == 0} {
+            odb::dbNet_destroy $tied
+        }
+    }
+
+    report_line $report "chain $index ($port): [llength $order] flip-flops, scan_in\[$index\] to scan_out\[$index\], [format %.0f [ord::dbu_to_microns $length]] um between neighbours"
+    report_line $report "  first [[lindex $order 0] getName], last [[lindex $order end] getName]"
+}
+close $chain_file
+close $report
+
+write_db $build/5_scan_stitch.odb

@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------------------
+# rpd_part.cfg.tcl   Vote partition settings for the OpenROAD stages
+# ------------------------------------------------------------------------------
+
+# Views
+set srams      {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set partitions {}
+
+# Outline
+# The core holds the synthesized cells at the starting utilization beside
+# the four bank footprints, and the die is 1.2 wide to 1 tall. The cells are
+# counted without synthesis buffers, with every flip-flop as its scan twin
+# and one tie cell for each tied pin. The floorplan document derives the
+# outline.
+set utilization     0.53
+set aspect_ratio    1.2
+set core_margin     {4.80 3.78}
+
+# Bank column
+# The banks stand on the west edge from south to north as FS, N, FS, N, so
+# that each pair faces across a pin channel. A channel holds only its two
+# banks' A_DOUT capture registers and the tie cells and buffers of their pins.
+set bank_orients    {MX R0 MX R0}
+set channel_height  60.0
+set macro_halo      {5.0 0.0}
+
+# Pins
+# North edge, from the north-east corner westward, with clk at the corner.
+set pin_layer       Metal4
+set pin_pitch       2.88
+set pin_corner_gap  9.6
+set pin_edges {
+    north {
+        clk rst_n cmd_valid cmd_op cmd_data cmd_credit
+        rsp_valid rsp_kind rsp_data part_id test_mode scan_en scan_in scan_out
+        ring_clk ring_rst_n ring_in_valid ring_in_sop ring_in_data
+        ring_out_valid ring_out_sop ring_out_data
+    }
+}
+
+# Routing
+# Global-route capacity taken off each layer, most on the crowded lower
+# layers, which shortens detailed routing here.
+set signal_layer_min   Metal2
+set signal_layer_max   Metal5
+set layer_adjustments {
+    Metal2  0.65
+    Metal3  0.50
+    Metal4  0.15
+    Metal5  0.15
+}
+
+# Power grid
+# Straps are given as width, pitch and offset in um.
+set grid_pin_layer   TopMetal1
+set core_straps {
+    TopMetal1  {3.0 50.4 12.6}
+}
+set sram_straps {
+    Metal5     {2.0 16.8 4.2}
+}
+
+# Placement
+set place_density   0.75
+
+# Scan chains
+# Clock port of each chain's domain, and the chain's scan_in and scan_out bit.
+set scan_chains {
+    clk       0
+    ring_clk  1
+}
+set sync_first_stage  *sync_stage1*
