@@ -508,8 +508,9 @@ Op  Name        Data and action
 4   CLEAR       writes 0 to every counter, then one DONE response
 ==  ==========  ============================================================
 
-The data of FRAME_END and CLEAR is 0 and is ignored. Other codes are consumed
-without effect. The PARAM values are below.
+The data of FRAME_END and CLEAR is 0 and is ignored. A READBACK of a bin that
+the partition does not own returns a count of 0. PARAM indices 5 to 15 and
+other codes are consumed without effect. The PARAM values are below.
 
 =====  ======  ==========================================================
 Index  Name    Value fields
@@ -541,9 +542,12 @@ Each partition has an 8-entry command queue. The top may have at most 8
 commands outstanding at a partition, and counts them with one credit counter
 per partition that starts at 0. A partition pulses ``cmd_credit`` once for
 each entry that it frees. After each release of ``rst_n`` a partition clears
-its banks, sends one DONE response and then returns 8 credits. A sample's vote
-reaches its bank's write port at most 10 cycles after the sample enters the
-partition's input register, without contention.
+its banks, sends one DONE response and then returns 8 credits. Its PARAM
+values reset to 0, so the top sends all five before the first sample. When
+the queue and the lanes are idle, the votes of a sample's first candidates
+reach their banks' write ports at most 10 cycles after the sample enters the
+partition's input register, without contention, and candidate n follows
+n div LANES cycles after them.
 
 12. Order of events on a shared resource
 ========================================
