@@ -118,3 +118,12 @@ model:
 	$(MAKE) -C model/murphi
 
 -include flow/openroad.mk
+include flow/checks.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) bash scripts/ci_steps.sh

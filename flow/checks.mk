@@ -1,0 +1,147 @@
+# ------------------------------------------------------------------------------
+# checks.mk   Project checks beyond the sign-off command
+# ------------------------------------------------------------------------------
+
+# Included by the top Makefile, whose LEVELS, PYTHON and THREADS it uses. The
+# final views default to the sign-off runs' exports of each level.
+
+STA        ?= sta
+OPENROAD   ?= openroad
+PYTHON_EXE ?= python3
+CHECKS_DIR := build/checks
+
+FINAL_NETLIST_rpd_part   ?= build/signoff/rpd_part/layout/final.v
+FINAL_NETLIST_parana_rpd ?= build/signoff/parana_rpd/layout/final.v
+FINAL_GDS_rpd_part       ?= build/rpd_part/final/rpd_part.gds
+FINAL_GDS_parana_rpd     ?= build/parana_rpd/final/parana_rpd.gds
+CHAINS_rpd_part          ?= build/rpd_part/5_scan_stitch.chains
+CHAINS_parana_rpd        ?= build/parana_rpd/5_scan_stitch.chains
+START_DATABASE_rpd_part   ?= build/rpd_part/4_global_place.odb
+START_DATABASE_parana_rpd ?= build/parana_rpd/4_global_place.odb
+REPORT_rpd_part          ?= build/signoff/rpd_part/report.json
+REPORT_parana_rpd        ?= build/signoff/parana_rpd/report.json
+SLOW_SPEF_rpd_part       ?= build/signoff/rpd_part/parasitics/slow_1p08V_125C.spef
+
+# The top's starting utilization is a known miss; REPORT_ONLY=1 reports it
+# without failing.
+REPORT_ONLY ?=
+
+FLAT_SESSION = TOP_NETLIST=$(FINAL_NETLIST_parana_rpd) PART_NETLIST=$(FINAL_NETLIST_rpd_part)
+
+.PHONY: checks xcheck-rtl xcheck-netlist scan-shift flat-timing clock-tree utilization tm2-spacing cell-list-final ir-share
+checks: xcheck-rtl xcheck-netlist scan-shift flat-timing clock-tree utilization tm2-spacing cell-list-final ir-share
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+
+xcheck-rtl:
+	scripts/xcheck --level rpd_part
+	scripts/xcheck --level parana_rpd
+
+xcheck-netlist:
+	scripts/xcheck --level rpd_part $(FINAL_NETLIST_rpd_part)
+	scripts/xcheck --level parana_rpd $(FINAL_NETLIST_parana_rpd) $(FINAL_NETLIST_rpd_part)
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+scan-shift:
+	scripts/scan_shift --threads $(THREADS) --out $(CHECKS_DIR)/scan_shift/rpd_part \
+	    --chains rpd_part=$(CHAINS_rpd_part) $(FINAL_NETLIST_rpd_part)
+	scripts/scan_shift --threads $(THREADS) --out $(CHECKS_DIR)/scan_shift/parana_rpd \
+	    --chains rpd_part=$(CHAINS_rpd_part) --chains parana_rpd=$(CHAINS_parana_rpd) \
+	    $(FINAL_NETLIST_parana_rpd) $(FINAL_NETLIST_rpd_part)
+
+# ------------------------------------------------------------------------------
+# Flat timing and clock tree
+# ------------------------------------------------------------------------------
+
+# One sta session for each mode and corner. Every session runs before the
+# target fails, so that one miss does not hide another.
+flat-timing:
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	    $(FLAT_SESSION) MODE=$$mode CORNER=$$corner timeout 3600 \
+	        $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	done; done; exit $$status
+
+clock-tree:
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	    $(FLAT_SESSION) MODE=$$mode CORNER=$$corner timeout 3600 \
+	        $(STA) -no_init -no_splash -exit scripts/clock_tree.tcl || status=1; \
+	done; done; exit $$status
+
+# ------------------------------------------------------------------------------
+# Floorplan figures, TopMetal2 spacing, cell list and IR drop
+# ------------------------------------------------------------------------------
+
+utilization:
+	status=0; \
+	for level in $(LEVELS); do \
+	    case $$level in rpd_part) database=$(START_DATABASE_rpd_part);; *) database=$(START_DATABASE_parana_rpd);; esac; \
+	    DATABASE=$$database REPORT_ONLY=$(REPORT_ONLY) \
+	        $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl || status=1; \
+	done; exit $$status
+
+tm2-spacing:
+	$(PYTHON_EXE) scripts/tm2_spacing.py --require-shapes $(FINAL_GDS_parana_rpd)
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS_rpd_part)
+
+cell-list-final:
+	$(PYTHON) scripts/cell_list.py check \
+	    --netlist $(FINAL_NETLIST_rpd_part) --netlist $(FINAL_NETLIST_parana_rpd) \
+	    --gds $(FINAL_GDS_rpd_part) --gds $(FINAL_GDS_parana_rpd)
+
+ir-share:
+	$(PYTHON) scripts/ir_share.py --partition $(REPORT_rpd_part) --top $(REPORT_parana_rpd)
+
+# ------------------------------------------------------------------------------
+# Checks of the checks
+# ------------------------------------------------------------------------------
+
+# Each plants one fault in a copy under build/checks/faults and passes only
+# when the check fails on it for that reason.
+FAULTS_DIR := $(CHECKS_DIR)/faults
+
+# $(call must_fail,LOG,PATTERN,COMMAND) passes when COMMAND exits 1 and its
+# output holds PATTERN.
+must_fail = mkdir -p $(dir $(1)); status=0; $(3) > $(1) 2>&1 || status=$$?; cat $(1); \
+    if [ $$status -ne 1 ] || ! grep -q -- '$(2)' $(1); then \
+        echo "FAIL: the check did not reject the planted fault"; exit 1; \
+    fi; echo "PASS: the check rejects the planted fault"
+
+.PHONY: test-checks test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization test-tm2-spacing test-ir-share
+test-checks: test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization test-tm2-spacing test-ir-share
+
+test-xcheck:
+	$(PYTHON) scripts/plant_faults.py reset rtl $(FAULTS_DIR)/reset_rtl
+	@$(call must_fail,$(FAULTS_DIR)/reset.log,control plane_valid,scripts/xcheck --rtl $(FAULTS_DIR)/reset_rtl --out $(FAULTS_DIR)/reset_run)
+
+test-scan-shift:
+	$(PYTHON) scripts/plant_faults.py scan-swap $(FINAL_NETLIST_rpd_part) $(FAULTS_DIR)/scan_swap.v
+	@$(call must_fail,$(FAULTS_DIR)/scan_swap.log,left out,scripts/scan_shift --threads $(THREADS) --out $(FAULTS_DIR)/scan_swap $(FAULTS_DIR)/scan_swap.v)
+	$(PYTHON) scripts/plant_faults.py scan-enable $(FINAL_NETLIST_rpd_part) $(FAULTS_DIR)/scan_enable.v
+	@$(call must_fail,$(FAULTS_DIR)/scan_enable.log,MISS,scripts/scan_shift --threads $(THREADS) --out $(FAULTS_DIR)/scan_enable $(FAULTS_DIR)/scan_enable.v)
+
+test-flat-timing:
+	$(PYTHON) scripts/plant_faults.py spef-drop $(SLOW_SPEF_rpd_part) $(FAULTS_DIR)/rpd_part.spef
+	@$(call must_fail,$(FAULTS_DIR)/spef.log,unannotated driver,$(FLAT_SESSION) PART_SPEF=$(FAULTS_DIR)/rpd_part.spef OUT_DIR=$(FAULTS_DIR)/flat_timing MODE=func CORNER=slow $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl)
+
+test-clock-tree:
+	$(PYTHON) scripts/plant_faults.py clock-slew constraints/parana_rpd.func.sdc $(FAULTS_DIR)/clock_slew.sdc
+	@$(call must_fail,$(FAULTS_DIR)/clock_slew.log,MISS clock-path slew,$(FLAT_SESSION) SDC_FILE=$(FAULTS_DIR)/clock_slew.sdc OUT_DIR=$(FAULTS_DIR)/clock_tree MODE=func CORNER=slow $(STA) -no_init -no_splash -exit scripts/clock_tree.tcl)
+
+# The top's known miss is the fault here: without REPORT_ONLY it fails.
+test-utilization:
+	@$(call must_fail,$(FAULTS_DIR)/utilization.log,MISS  starting utilization,DATABASE=$(START_DATABASE_parana_rpd) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl)
+
+test-tm2-spacing:
+	$(PYTHON_EXE) scripts/plant_faults.py tm2 134/0 $(FAULTS_DIR)/tm2.gds
+	@$(call must_fail,$(FAULTS_DIR)/tm2.log,1 places under,$(PYTHON_EXE) scripts/tm2_spacing.py --require-shapes $(FAULTS_DIR)/tm2.gds)
+
+test-ir-share:
+	$(PYTHON) scripts/plant_faults.py ir $(REPORT_rpd_part) $(FAULTS_DIR)/ir/report.json
+	@$(call must_fail,$(FAULTS_DIR)/ir.log,MISS,$(PYTHON) scripts/ir_share.py --partition $(FAULTS_DIR)/ir/report.json --top $(REPORT_parana_rpd))

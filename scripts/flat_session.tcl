@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------------------
+# flat_session.tcl   Both levels linked flat for one corner and mode
+# ------------------------------------------------------------------------------
+
+# Sourced by flat_timing.tcl and clock_tree.tcl in an sta session from the
+# project's root. The defaults are the sign-off runs' exports of each level.
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc require_file {path} {
+    if {![file isfile $path]} {
+        error "missing file $path"
+    }
+    return $path
+}
+
+set corner [setting CORNER slow]
+set mode   [setting MODE func]
+
+# Corners
+# Slow with the maximum RC and fast with the minimum, as the sign-off
+# extraction of each corner gives them.
+set corner_suffixes {
+    slow  {cells slow_1p08V_125C  sram slow_1p08V_125C  spef slow_1p08V_125C}
+    fast  {cells fast_1p32V_m40C  sram fast_1p32V_m55C  spef fast_1p32V_m40C}
+    typ   {cells typ_1p20V_25C    sram typ_1p20V_25C    spef typ_1p20V_25C}
+}
+if {![dict exists $corner_suffixes $corner]} {
+    error "unknown corner $corner (slow, fast or typ)"
+}
+set suffix [dict get $corner_suffixes $corner]
+
+# The cell views are those that the flow and the sign-off timing read, from
+# the flow's platform, whose revision differs from the kit's own copy.
+set cell_views [setting CELL_LIBERTY_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib]
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set srams      {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set parts      {u_part0 u_part1 u_part2 u_part3}
+
+set top_netlist  [setting TOP_NETLIST  build/signoff/parana_rpd/layout/final.v]
+set part_netlist [setting PART_NETLIST build/signoff/rpd_part/layout/final.v]
+set top_spef     [setting TOP_SPEF     build/signoff/parana_rpd/parasitics/[dict get $suffix spef].spef]
+set part_spef    [setting PART_SPEF    build/signoff/rpd_part/parasitics/[dict get $suffix spef].spef]
+set sdc_file     [setting SDC_FILE     constraints/parana_rpd.$mode.sdc]
+foreach path [list $top_netlist $part_netlist $top_spef $part_spef $sdc_file] {
+    require_file $path
+}
+
+# Libraries and netlists
+read_liberty [require_file $cell_views/sg13g2_stdcell_[dict get $suffix cells].lib]
+foreach sram $srams {
+    read_liberty [require_file $sram_views/${sram}_[dict get $suffix sram].lib]
+}
+read_verilog $top_netlist
+read_verilog $part_netlist
+link_design parana_rpd
+
+# Parasitics
+# Each partition instance takes the partition's own extraction.
+proc read_parasitics {} {
+    global top_spef part_spef parts
+    foreach {file path} [concat [list $top_spef ""] [join [lmap part $parts {list $part_spef $part}]]] {
+        sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+        if {$path eq ""} {
+            read_spef $file
+        } else {
+            read_spef -path $path $file
+        }
+        sta::set_path_divider /
+    }
+}
+read_parasitics
+
+# Constraints
+# The port budgets in the SDC measure the built tree, so the clocks are
+# propagated before it is read. The parasitics are read again afterwards,
+# because a net's reduced model kept from an arrival query does not see the
+# SDC's loads.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_parasitics

@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# plant_faults.py   Faulty copies of check inputs under build/
+# ------------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import shutil
+import sys
+
+USAGE = "scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,ir} INPUT OUTPUT"
+
+
+class PlantError(Exception):
+    pass
+
+
+def read(path):
+    if not os.path.isfile(path):
+        raise PlantError(f"missing input {path}")
+    with open(path) as handle:
+        return handle.read()
+
+
+def write(path, text):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The result register's valid flag loses its reset value, so plane_valid
+# stays unknown until a result is loaded.
+def plant_reset(source, target):
+    if not os.path.isdir(source):
+        raise PlantError(f"missing RTL folder {source}")
+    if os.path.exists(target):
+        shutil.rmtree(target)
+    shutil.copytree(source, target)
+    path = os.path.join(target, "rpd_result.v")
+    text, count = re.subn(r"^\s*plane_valid <= 1'b0;\n", "", read(path), flags=re.M)
+    if count != 1:
+        raise PlantError(f"{path}: found {count} reset assignments of plane_valid")
+    write(path, text)
+    return f"{path}: reset of plane_valid removed"
+
+
+SCAN_DATA = re.compile(r"\.SCD\(([^()]*)\)")
+
+
+def stitched_scan_inputs(text):
+    return [match for match in SCAN_DATA.finditer(text) if "'" not in match.group(1) and match.group(1).strip()]
+
+
+# The scan inputs of the 11th and 21st stitched flip-flops in file order
+# change places, which splits their chain or joins two chains.
+def plant_scan_swap(source, target):
+    text = read(source)
+    found = stitched_scan_inputs(text)
+    if len(found) < 21 or found[10].group(1) == found[20].group(1):
+        raise PlantError(f"{source}: no two stitched scan inputs to swap")
+    first, second = found[10], found[20]
+    text = (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)]
+            + first.group(1) + text[second.end(1):])
+    write(target, text)
+    return f"{target}: scan inputs {first.group(1).strip()} and {second.group(1).strip()} swapped"
+
+
+# The 11th stitched flip-flop's scan enable is tied low, so the chain keeps
+# its structure but that flip-flop captures its functional input.
+def plant_scan_enable(source, target):
+    text = read(source)
+    found = stitched_scan_inputs(text)
+    if len(found) < 11:
+        raise PlantError(f"{source}: fewer than 11 stitched scan inputs")
+    start = text.rfind(";", 0, found[10].start()) + 1
+    end = text.index(";", found[10].end())
+    block = text[start:end]
+    tied, count = re.subn(r"\.SCE\([^()]*\)", ".SCE(1'b0)", block)
+    if count != 1:
+        raise PlantError(f"{source}: found {count} scan enables beside the 11th scan input")
+    write(target, text[:start] + tied + text[end:])
+    return f"{target}: scan enable of the 11th stitched flip-flop tied low"
+
+
+# The first net with parasitics loses them.
+def plant_spef_drop(source, target):
+    text = read(source)
+    match = re.search(r"^\*D_NET (\S+).*?^\*END\s*\n", text, re.S | re.M)
+    if match is None:
+        raise PlantError(f"{source}: no *D_NET section")
+    write(target, text[:match.start()] + text[match.end():])
+    return f"{target}: parasitics of {match.group(1)} removed"
+
+
+# A copy of the SDC bounds the clk tree's slew to 1 ps, which no tree meets.
+def plant_clock_slew(source, target):
+    text = read(source)
+    write(target, text + "\nset_max_transition 0.001 -clock_path [get_clocks clk]\n")
+    return f"{target}: clock-path slew limit of 1 ps added"
+
+
+# Two 6 um TopMetal2 lines 4 um apart run side by side for 60 um, and a
+# third pair 4 um apart for only 40 um, which the rule allows.
+def plant_tm2(layer, target):
+    import klayout.db as db
+    number, datatype = (int(value) for value in layer.split("/"))
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("tm2_fault")
+    shapes = top.shapes(layout.layer(number, datatype))
+    for box in ((0, 0, 60, 6), (0, 10, 60, 16), (100, 0, 140, 6), (100, 10, 140, 16)):
+        shapes.insert(db.DBox(*box))
+    os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
+    layout.write(target)
+    return f"{target}: TopMetal2 ({layer}) lines 4 um apart over 60 um and over 40 um"
+
+
+# In a copy of a sign-off report and its voltage files, the first rail's
+# static drop goes to 2.5%, over the partition's share.
+def plant_ir(source, target):
+    import json
+    report = json.loads(read(source))
+    items = [item for item in report.get("checks", {}).get("ir", {}).get("items", []) if item.get("name", "").startswith("drop/")]
+    if not items:
+        raise PlantError(f"{source}: no drop item in the ir check")
+    items[0]["text"] = re.sub(r"^\S+ %", "2.5 %", items[0]["text"])
+    write(target, json.dumps(report, indent=1))
+    folder = os.path.join(os.path.dirname(os.path.abspath(target)), "ir")
+    os.makedirs(folder, exist_ok=True)
+    for name in os.listdir(os.path.join(os.path.dirname(os.path.abspath(source)), "ir")):
+        if name.endswith(".voltage.csv"):
+            shutil.copy(os.path.join(os.path.dirname(os.path.abspath(source)), "ir", name), folder)
+    return f"{target}: {items[0]['name']} set to 2.5%"
+
+
+def main():
+    parser = argparse.ArgumentParser(usage=USAGE, description="Faulty copies of check inputs")
+    parser.add_argument("fault", choices=["reset", "scan-swap", "scan-enable", "spef-drop", "clock-slew", "tm2", "ir"])
+    parser.add_argument("input", help="source file or folder; for tm2 the layer as NUMBER/DATATYPE")
+    parser.add_argument("output")
+    arguments = parser.parse_args()
+    if not os.path.abspath(arguments.output).startswith(os.path.abspath("build") + os.sep):
+        print(f"plant_faults: {arguments.output} is not under build/")
+        return 1
+    planters = {"reset": plant_reset, "scan-swap": plant_scan_swap, "scan-enable": plant_scan_enable,
+                "spef-drop": plant_spef_drop, "clock-slew": plant_clock_slew, "tm2": plant_tm2, "ir": plant_ir}
+    try:
+        print(planters[arguments.fault](arguments.input, arguments.output))
+    except PlantError as error:
+        print(f"plant_faults: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
