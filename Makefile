@@ -92,7 +92,7 @@ synth: $(addprefix synth-,$(LEVELS))
 # ------------------------------------------------------------------------------
 
 # The latest placed database that the flow has left, else the synthesized netlist
-PLACED_STAGES ?= 6_detail_place 5_scan_stitch 4_global_place
+PLACED_STAGES ?= 9_shift_hold 8_cts 7_repair 6_detail_place 5_scan_stitch 4_global_place
 
 define early
 .PHONY: early-$(1)

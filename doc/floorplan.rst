@@ -55,9 +55,21 @@ Starting utilization                    52.5%
 The banks stand on the west core edge, from south to north as FS, N, FS and
 N, so that banks 0 and 1 face each other across one pin channel and banks 2
 and 3 across the other. Each bank has all its pins on one long edge. A
-channel is 60 um tall, so the column needs 4 x 219.77 + 2 x 60 = 999.08 um.
+channel is 80 um tall, so the column needs 4 x 219.77 + 2 x 80 = 1039.08 um.
 The lower pair sits on the south core edge and the upper pair on the north
-one, and the 89.56 um left between the backs of the pairs holds no rows.
+one, and the 49.56 um left between the backs of the pairs holds no rows.
+
+The height comes from global routing. About 180 nets leave each channel
+through its mouth: the read data of its two banks, their write data,
+addresses and controls. They run on the horizontal layers, Metal3 and
+Metal5, because the global router finds no Metal5 track over a bank: it
+blocks Metal5 wherever the bank's Metal4 obstructions cross a gcell edge,
+although the bank obstructs nothing on Metal5. With 60 um channels the last
+100 um before each mouth overflowed, and the nets that did not fit detoured
+over the banks' few open gcells and along the die's west and south margins
+(465 gcell overflows, 288 of them on Metal5). At 80 um no gcell overflows.
+The Metal5 straps over the banks play no part: without them the router
+sees the same capacity there.
 
 Each channel is an exclusive placement region over its whole rows. It holds
 the 64 ``A_DOUT`` capture registers of its two banks, the tie cells of their
@@ -172,26 +184,56 @@ chain 1 holds 169. The top's own chains hold 1,874 and 743, and the
 partitions' chains are joined to the top's scan ports in RTL. The order is
 written to ``build/LEVEL/5_scan_stitch.chains``.
 
-4. Results after placement
-==========================
+4. Results after placement and clock tree
+=========================================
 
-The figures below come from ``build/LEVEL/reports/6_detail_place.rpt``,
-after port buffering, electrical repair and legal placement, at the slow
-corner with the 5% derates and the SDC's uncertainty, ideal clocks and
-parasitics estimated from placement. Timing repair follows the clock tree
-and has not run. The top's figures rest on the placed partition's abstract
-and are estimates.
+The figures below come from the stage reports in ``build/LEVEL/reports``, at
+the slow corner with the 5% derates and the SDC's uncertainty, and
+parasitics estimated from placement. All timing is in functional mode, with
+the case analysis of the functional constraints holding ``test_mode`` and
+``scan_en`` low; the shift mode is read alone with its own constraints. The
+detailed placement stage (``6_detail_place``) buffers the ports and repairs
+slew, load and fanout with both test ports free, so that their nets are
+buffered too. The repair stage (``7_repair``) repairs setup with ideal
+clocks. The clock stage (``8_cts``) builds the partition's trees and
+repairs setup and hold, and the shift stage (``9_shift_hold``) repairs hold
+in shift mode. The top's figures rest on the abstract of the partition's
+repair stage and are estimates; its clock tree waits for views from the
+partition's tree.
 
 ======================================  ===============  ===============
 Figure                                  rpd_part         parana_rpd
 ======================================  ===============  ===============
-Cells                                   30,078           14,054
-Utilization                             57.2%            31.0%
-Setup WNS                               -1.765 ns        -1.351 ns
-Setup TNS                               -1,405 ns        -4.8 ns
-Global-route overflow                   465              0
-Run time, floorplan to placement        about 170 s      about 40 s
+Cells after the repair stage            30,172           14,054
+Utilization after the repair stage      57.5%            31.0%
+Setup WNS, detailed placement           -1.304 ns        -0.143 ns
+Setup TNS, detailed placement           -110.8 ns        -0.143 ns
+Setup WNS, repair stage                 0 (+0.038 ns)    0 (+0.173 ns)
+Global-route overflow, repair stage     0                0
+Run time, floorplan to repair stage     about 100 s      about 50 s
 ======================================  ===============  ===============
+
+The partition's clock tree has cluster size 8, a buffer every 100 um on the
+trunk, ``sg13g2_buf_16`` on the trunk and ``sg13g2_buf_8`` at the leaves.
+
+======================================  ===============
+Figure (rpd_part, slow corner)          Value
+======================================  ===============
+clk insertion, registers and SRAMs      2.05 to 2.35 ns
+clk skew                                0.30 ns
+SRAM clock pins against the mean        0.06 ns later
+ring_clk insertion                      0.97 to 1.01 ns
+Functional setup WNS after the tree     -0.001 ns, one endpoint
+Functional hold, slow and fast          +0.045 ns, +0.030 ns
+Shift setup and hold                    +13.17 ns, +0.030 ns
+Utilization after the tree              64.2%
+Global-route overflow after the tree    0
+Run time of both clock stages           about 80 s
+======================================  ===============
+
+The tree and the hold repair add 55,000 um2: 1,295 hold buffers, most of
+them on the bank inputs, whose hold time reaches 1.38 ns at the slow
+corner, and 777 ``sg13g2_buf_16`` and 322 ``sg13g2_buf_8`` in the tree.
 
 5. Checks
 =========

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# openroad.mk   OpenROAD stages from floorplan to detailed placement
+# openroad.mk   OpenROAD stages from floorplan to timing repair
 # ------------------------------------------------------------------------------
 
 # Included by the top Makefile, whose THREADS, LEVELS and content_stamp it
@@ -50,23 +50,64 @@ $(call openroad_stage,$(1),3_pdn,pdn,build/$(1)/2_scan_swap.odb)
 $(call openroad_stage,$(1),4_global_place,place,build/$(1)/3_pdn.odb)
 $(call openroad_stage,$(1),5_scan_stitch,scan_stitch,build/$(1)/4_global_place.odb)
 $(call openroad_stage,$(1),6_detail_place,detail_place,build/$(1)/5_scan_stitch.odb)
+$(call openroad_stage,$(1),7_repair,repair,build/$(1)/6_detail_place.odb)
+
+# Shift mode, read alone on the repaired checkpoint
+build/$(1)/stamps/7_repair_shift.sha256: build/$(1)/7_repair.odb $(OPENROAD_VIEWS_$(1)) FORCE
+	@$$(call content_stamp,$$@,build/$(1)/7_repair.odb flow/openroad/mode_timing.tcl constraints/$(1).shift.sdc $(call OPENROAD_SHARE,$(1)) $(OPENROAD_VIEWS_$(1)),$(1) $$(OPENROAD_VERSION))
+
+build/$(1)/reports/7_repair.shift.rpt: build/$(1)/stamps/7_repair_shift.sha256
+	@echo "$(1): 7_repair, shift mode"
+	@$$(call openroad_run,$(1),mode_timing,7_repair_shift,STAGE=7_repair MODE=shift)
+
+# Global-route congestion of the repaired placement
+build/$(1)/congestion.png: build/$(1)/7_repair.odb flow/openroad/congestion_image.tcl
+	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -gui \
+	    flow/openroad/congestion_image.tcl > build/$(1)/logs/7_congestion_image.log 2>&1
 
 build/$(1)/6_detail_place.png: build/$(1)/6_detail_place.odb flow/openroad/image.tcl
 	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui \
 	    flow/openroad/image.tcl > build/$(1)/logs/6_image.log 2>&1
 
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) congestion-$(1) check-floorplan-$(1)
 floorplan-$(1): build/$(1)/3_pdn.odb
 global-place-$(1): build/$(1)/4_global_place.odb
-place-$(1): build/$(1)/6_detail_place.odb build/$(1)/6_detail_place.png
+place-$(1): build/$(1)/7_repair.odb build/$(1)/reports/7_repair.shift.rpt build/$(1)/6_detail_place.png
+congestion-$(1): build/$(1)/congestion.png
 
-# The check reads DATABASE, the placed design by default.
-check-floorplan-$(1): build/$(1)/6_detail_place.odb
-	LEVEL=$(1) DATABASE=$$(or $$(DATABASE),build/$(1)/6_detail_place.odb) \
+# The check reads DATABASE, the repaired placement by default.
+check-floorplan-$(1): build/$(1)/7_repair.odb
+	LEVEL=$(1) DATABASE=$$(or $$(DATABASE),build/$(1)/7_repair.odb) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call openroad_level,$(level))))
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The partition's tree, with setup and hold repair in functional mode, then
+# hold repair in shift mode, and both modes read alone on the result. The
+# top's tree must balance against the partition's internal latency, so it
+# waits for views written from the partition's tree.
+define clock_stages
+$(call openroad_stage,$(1),8_cts,cts,build/$(1)/7_repair.odb)
+$(call openroad_stage,$(1),9_shift_hold,shift_hold,build/$(1)/8_cts.odb)
+
+build/$(1)/stamps/9_shift_hold_modes.sha256: build/$(1)/9_shift_hold.odb FORCE
+	@$$(call content_stamp,$$@,build/$(1)/9_shift_hold.odb flow/openroad/mode_timing.tcl constraints/$(1).shift.sdc $(call OPENROAD_SHARE,$(1)),$(1) $$(OPENROAD_VERSION))
+
+build/$(1)/reports/9_shift_hold.shift.rpt: build/$(1)/stamps/9_shift_hold_modes.sha256
+	@echo "$(1): 9_shift_hold, func and shift modes"
+	@$$(call openroad_run,$(1),mode_timing,9_shift_hold_func,STAGE=9_shift_hold MODE=func)
+	@$$(call openroad_run,$(1),mode_timing,9_shift_hold_shift,STAGE=9_shift_hold MODE=shift)
+
+.PHONY: cts-$(1)
+cts-$(1): build/$(1)/reports/9_shift_hold.shift.rpt
+endef
+
+$(eval $(call clock_stages,rpd_part))
 
 # ------------------------------------------------------------------------------
 # Partition views
@@ -74,8 +115,8 @@ $(foreach level,$(LEVELS),$(eval $(call openroad_level,$(level))))
 
 # One corner a session. The slow corner's session also writes the LEF.
 define partition_view
-build/rpd_part/stamps/abstract_$(1).sha256: build/rpd_part/6_detail_place.odb FORCE
-	@$$(call content_stamp,$$@,build/rpd_part/6_detail_place.odb flow/openroad/abstract.tcl $(call OPENROAD_SHARE,rpd_part),$(1) $$(OPENROAD_VERSION))
+build/rpd_part/stamps/abstract_$(1).sha256: build/rpd_part/7_repair.odb FORCE
+	@$$(call content_stamp,$$@,build/rpd_part/7_repair.odb flow/openroad/abstract.tcl $(call OPENROAD_SHARE,rpd_part),$(1) $$(OPENROAD_VERSION))
 
 build/rpd_part/abstract/rpd_part_$(1).lib: build/rpd_part/stamps/abstract_$(1).sha256
 	@echo "rpd_part: abstract, $(1) corner"

@@ -73,6 +73,13 @@ set sram_straps {
 # Placement
 set place_density   0.55
 
+# Timing repair
+# Setup repair works on every failing endpoint and aims slightly past zero
+# slack. The top's clock tree and hold repair wait for the partition's views
+# from its own tree.
+set setup_margin       0.05
+set setup_tns_percent  100
+
 # Scan chains
 # The top's own chains. The partitions' chains are wired in RTL.
 set scan_chains {

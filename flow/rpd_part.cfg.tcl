@@ -20,8 +20,13 @@ set core_margin     {4.80 3.78}
 # The banks stand on the west edge from south to north as FS, N, FS, N, so
 # that each pair faces across a pin channel. A channel holds only its two
 # banks' A_DOUT capture registers and the tie cells and buffers of their pins.
+# About 180 nets of read data, write data, addresses and controls leave each
+# channel through its mouth on the horizontal layers, Metal3 and Metal5,
+# since global routing finds no Metal5 track over a bank. At 60 um the
+# channels overflowed; the 20 um added to each come out of the strip between
+# the pairs, so the outline is unchanged.
 set bank_orients    {MX R0 MX R0}
-set channel_height  60.0
+set channel_height  80.0
 set macro_halo      {5.0 0.0}
 
 # Pins
@@ -62,6 +67,27 @@ set sram_straps {
 
 # Placement
 set place_density   0.75
+
+# Timing repair
+# Setup repair works on every failing endpoint and aims slightly past zero
+# slack, which the clock tree's skew then takes. Hold is repaired after the
+# tree with a small margin.
+set setup_margin       0.05
+set setup_tns_percent  100
+set hold_margin        0.03
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree: leaf clusters take eight sinks
+# at most, and the trunk gets a buffer every 100 um. Left to choose, the
+# builder put sg13g2_buf_16 on every leaf as well; with sg13g2_buf_8 on the
+# trunk and sg13g2_buf_4 at the leaves the skew nearly doubled, to 0.53 ns.
+set cts_root_buffer       sg13g2_buf_16
+set cts_tree_buffer       sg13g2_buf_16
+set cts_leaf_buffer       sg13g2_buf_8
+set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size      8
+set cts_cluster_diameter  60
+set cts_buffer_distance   100
 
 # Scan chains
 # Clock port of each chain's domain, and the chain's scan_in and scan_out bit.

@@ -4,7 +4,7 @@
 
 source flow/openroad/load.tcl
 
-read_db $build/6_detail_place.odb
+read_db $build/7_repair.odb
 
 # Constraints
 # write_timing_model counts a port's driving cell into every arc, so the

@@ -28,26 +28,7 @@ estimate_parasitics -placement
 repair_design
 
 # Channel buffers
-# Buffers that the repair put inside a pin channel serve its bank pins and
-# registers, so they join the channel.
-foreach region [$block getRegions] {
-    set box   [lindex [$region getBoundaries] 0]
-    set group [lindex [$region getGroups] 0]
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set cell [$inst getBBox]
-        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-            $group addInst $inst
-            incr joined
-        }
-    }
-    report_line $report "[$region getName] buffers joined $joined"
-}
+join_channels $report
 
 # Legal placement
 # Buffers that the repair put on a wire over a bank need the same search.
@@ -69,32 +50,15 @@ write_db $build/6_detail_place.odb
 report_line $report "repair and legal placement [expr {[clock seconds] - $start}] s"
 
 # Utilization
-# Standard-cell area over the core less the macro footprints.
-set cell_area  0.0
-set macro_area 0.0
-set cells      0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area   [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-        incr cells
-    }
-}
-set core      [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-report_line $report "cells $cells, cell area [format %.0f $cell_area] um2"
-report_line $report "utilization [format %.1f [expr {100 * $cell_area / ($core_area - $macro_area)}]]% of [format %.0f [expr {$core_area - $macro_area}]] um2"
+report_utilization $report
 
 # Timing
-# Setup at the slow corner with the SDC's derates and uncertainty, ideal
-# clocks and parasitics estimated from placement. The timer gives seconds.
+# In functional mode, with the SDC read again so that its case analysis holds
+# test_mode and scan_en low, with ideal clocks and parasitics estimated from
+# placement. Timing repair follows in the next stage.
+read_constraints func
 estimate_parasitics -placement
-set worst [expr {1e9 * [sta::worst_slack_scene slow max]}]
-set total [expr {1e9 * [sta::total_negative_slack_scene_cmd slow max]}]
-report_line $report "setup at slow: worst slack [format %.3f $worst] ns, WNS [format %.3f [expr {min(0.0, $worst)}]] ns, TNS [format %.3f $total] ns"
+report_setup $report "after electrical repair"
 sta::redirect_string_begin
 report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -102,18 +66,6 @@ set timing [sta::redirect_string_end]
 report_line $report $timing
 
 # Congestion
-# A global route of the legal placement, kept out of the checkpoint.
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-utl::teeStringBegin
-global_route -allow_congestion -verbose -congestion_report_file $build/reports/6_congestion.rpt
-set routing [utl::teeStringEnd]
-set table [string range $routing [string first "Final congestion report" $routing] end]
-foreach line [split $table \n] {
-    if {[regexp {^(Layer|Metal\d|TopMetal\d|Total)\s} $line] || [string match "*Total wirelength*" $line]} {
-        report_line $report $line
-    }
-}
+report_congestion $report 6
 report_line $report "stage time [expr {[clock seconds] - $start}] s"
 close $report

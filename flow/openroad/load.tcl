@@ -58,17 +58,34 @@ foreach corner $corners {
 }
 
 # Constraints and parasitics
-# The flow leaves test_mode and scan_en free, so that scan shift and the
-# reset bypass are timed and repaired with the functional paths. Any warning
+# Mode free reads the functional SDC with test_mode and scan_en left free, so
+# that placement, the electrical repair and the partition's views see the
+# scan and reset-bypass paths and buffer the test nets. Mode func holds both
+# low by the SDC's case analysis, as sign-off's functional mode does, and
+# timing repair runs in it. Mode shift reads the shift SDC. Once the clock
+# stage has marked the block, ::clock_tree_built makes the SDC propagate the
+# clocks and count port budgets from the registers' mean arrival. Any warning
 # while the SDC is read, such as a name that matches nothing, stops the stage.
-proc read_constraints {} {
-    global sdc_file platform dont_use_cells
-    set ::free_test_ports 1
+proc read_constraints {{mode free}} {
+    global level sdc_file platform dont_use_cells
+    set ::constraint_mode  $mode
+    set ::free_test_ports  [expr {$mode eq "free"}]
+    set ::clock_tree_built 0
+    set block [ord::get_db_block]
+    if {$block ne "NULL" && [odb::dbBoolProperty_find $block clock_tree_built] ne "NULL"} {
+        set ::clock_tree_built 1
+    }
+    set file $sdc_file
+    if {$mode eq "shift"} {
+        set file constraints/$level.shift.sdc
+    } elseif {$mode ni {free func}} {
+        error "no constraint mode '$mode'"
+    }
     utl::teeStringBegin
-    read_sdc $sdc_file
+    read_sdc $file
     set messages [utl::teeStringEnd]
     if {[regexp -line {^\[(WARNING|ERROR) STA-\d+\].*$} $messages problem]} {
-        error "$sdc_file: $problem"
+        error "$file: $problem"
     }
     source $platform/setRC.tcl
     set_dont_use $dont_use_cells
@@ -118,4 +135,226 @@ proc open_report {name} {
 proc report_line {channel args} {
     puts $channel [join $args]
     puts [join $args]
+}
+
+# Channel members
+# A buffer that a repair or the tree builder put in the bank column, west of
+# the logic, serves the bank pins or capture registers of a pin channel. It
+# joins the channel nearest to it vertically, and one that lies over a bank
+# or its halo moves into that channel at the same x, where its wire runs:
+# global routing finds no track over a bank. Left alone, the legalizer would
+# take it to the logic column, up to 600 um from its pins.
+proc join_channels {report} {
+    set block    [ord::get_db_block]
+    set channels {}
+    foreach region [$block getRegions] {
+        lappend channels [lindex [$region getBoundaries] 0] [lindex [$region getGroups] 0]
+    }
+    if {[llength $channels] == 0} {
+        return
+    }
+    set column_east [tcl::mathfunc::max {*}[lmap {box group} $channels {$box xMax}]]
+    set joined [dict create]
+    set moved  [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        if {$x >= $column_east} {
+            continue
+        }
+        set nearest ""
+        set reach   ""
+        foreach {box group} $channels {
+            set distance [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+            if {$reach eq "" || $distance < $reach} {
+                set reach   $distance
+                set nearest [list $box $group]
+            }
+        }
+        lassign $nearest box group
+        if {$reach > 0 || $x < [$box xMin]} {
+            set left [expr {min(max([$cell xMin], [$box xMin]), [$box xMax] - [$cell getDX])}]
+            set low  [expr {min(max([$cell yMin], [$box yMin]), [$box yMax] - [$cell getDY])}]
+            $inst setLocation $left $low
+            dict incr moved [$group getName]
+        }
+        $group addInst $inst
+        dict incr joined [$group getName]
+    }
+    foreach {box group} $channels {
+        set name [$group getName]
+        report_line $report "$name buffers joined [expr {[dict exists $joined $name] ? [dict get $joined $name] : 0}], moved in from the bank column [expr {[dict exists $moved $name] ? [dict get $moved $name] : 0}]"
+    }
+}
+
+# Rebuffer chains
+# Setup repair can string dozens of its rebuffer cells in series on a side
+# path and then fail on that path (34 of them at 0.11 ns each after the
+# tree). Chains longer than four are removed before the next repair round.
+# remove_buffers with an empty list strips every buffer, the clock tree too,
+# so it is called only with the names of cells that were found.
+proc remove_rebuffer_chains {report} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+            continue
+        }
+        set chain [list [$inst getName]]
+        set here  $inst
+        while {true} {
+            set next ""
+            foreach load [[[$here findITerm X] getNet] getITerms] {
+                if {[$load isInputSignal] && [string match rebuffer* [[$load getInst] getName]]} {
+                    set next [$load getInst]
+                }
+            }
+            if {$next eq ""} {
+                break
+            }
+            lappend chain [$next getName]
+            set here $next
+        }
+        if {[llength $chain] > 4} {
+            lappend names {*}$chain
+        }
+    }
+    report_line $report "rebuffer chains over four cells: [llength $names] cells removed"
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
+    return [llength $names]
+}
+
+# Slack figures
+# Setup or hold at one corner with the SDC's derates and uncertainty. The
+# timer gives seconds.
+proc report_slack {report label side corner} {
+    set check [dict get {max setup min hold} $side]
+    set worst [expr {1e9 * [sta::worst_slack_scene $corner $side]}]
+    set total [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner $side]}]
+    report_line $report "$label, $check at $corner in $::constraint_mode mode: worst slack [format %.3f $worst] ns, WNS [format %.3f [expr {min(0.0, $worst)}]] ns, TNS [format %.3f $total] ns"
+}
+
+proc report_setup {report label} {
+    report_slack $report $label max slow
+}
+
+# Failing endpoints
+# The worst endpoints at a corner, one path each, grouped by where the
+# path starts and ends and by the check that it fails.
+proc report_failing {report side count {corner slow}} {
+    set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count $count \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack -slack_max 0]
+    set paths [lrange $paths 0 [expr {$count - 1}]]
+    set groups [dict create]
+    foreach path $paths {
+        set start [get_property $path startpoint]
+        set end   [get_property $path endpoint]
+        set from  [expr {[$start is_top_level_port] ? "input" : "register"}]
+        set to    [expr {[$end is_top_level_port] ? "output" : "register"}]
+        set check [$path check_role]
+        if {[$path is_path_delay]} {
+            set check "max delay"
+        }
+        set clock [get_property $path endpoint_clock]
+        if {$clock ne ""} {
+            set clock [get_name $clock]
+        }
+        set line [format "    %8.3f  %s -> %s" [get_property $path slack] [get_full_name $start] [get_full_name $end]]
+        dict lappend groups "$from to $to, $check, $clock" $line
+    }
+    report_line $report "[llength $paths] worst failing endpoints ([dict get {max setup min hold} $side] at $corner) in $::constraint_mode mode, by path type"
+    dict for {type lines} $groups {
+        report_line $report "  $type: [llength $lines]"
+        foreach line $lines {
+            report_line $report $line
+        }
+    }
+}
+
+# Utilization
+# Standard-cell area over the core less the macro footprints.
+proc report_utilization {report} {
+    set block      [ord::get_db_block]
+    set cell_area  0.0
+    set macro_area 0.0
+    set cells      0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area   [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set core      [$block getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    report_line $report "cells $cells, cell area [format %.0f $cell_area] um2"
+    report_line $report "utilization [format %.1f [expr {100 * $cell_area / ($core_area - $macro_area)}]]% of [format %.0f [expr {$core_area - $macro_area}]] um2"
+}
+
+# Congestion
+# A global route of the legal placement, kept out of the checkpoint. The
+# overflow of each gcell goes to reports/STAGE_congestion.rpt.
+proc report_congestion {report stage} {
+    global build layer_adjustments
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    utl::teeStringBegin
+    global_route -allow_congestion -verbose -congestion_report_file $build/reports/${stage}_congestion.rpt
+    set routing [utl::teeStringEnd]
+    set table [string range $routing [string first "Final congestion report" $routing] end]
+    foreach line [split $table \n] {
+        if {[regexp {^(Layer|Metal\d|TopMetal\d|Total)\s} $line] || [string match "*Total wirelength*" $line]} {
+            report_line $report $line
+        }
+    }
+}
+
+# Clock tree figures
+# Late arrival of the rising edge at each register and SRAM clock pin of a
+# clock at the slow corner. The SRAM lead is the flip-flops' mean less the
+# earliest SRAM pin. Clock gates are no sinks.
+proc report_clock_tree {report} {
+    foreach clock [all_clocks] {
+        set name  [get_name $clock]
+        set flops {}
+        set srams {}
+        foreach pin [all_registers -clock_pins] {
+            if {$name ni [lmap each [get_property $pin clocks] {get_name $each}]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend srams $arrival
+            } else {
+                lappend flops $arrival
+            }
+        }
+        if {[llength $flops] == 0} {
+            continue
+        }
+        set all  [concat $flops $srams]
+        set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+        set line [format "clock %s: %d flip-flops, insertion %.3f to %.3f ns, skew %.3f ns, flip-flop mean %.3f ns" \
+            $name [llength $flops] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+            [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] $mean]
+        if {[llength $srams] > 0} {
+            append line [format ", %d SRAM pins at %.3f to %.3f ns, SRAM lead %.3f ns" [llength $srams] \
+                [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams] [expr {$mean - [tcl::mathfunc::min {*}$srams]}]]
+        }
+        report_line $report $line
+    }
 }
