@@ -1,0 +1,35 @@
+.. ===========================================================================
+.. README.rst : table of runs
+.. ===========================================================================
+
+===============
+Parana-RPD runs
+===============
+
+Each run that decided something has a record beside this table. Timing is
+at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
+uncertainty in mode ``func``, from OpenROAD with estimated parasitics unless
+stated. Top-level timing rests on the placed partition's abstract and is an
+estimate. The runs are listed below.
+
+==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
+Run                 Level        Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC   Cell area um2
+==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
+trial-synthesis     rpd_part     synthesis       --         --          --        --        --    438,137
+trial-synthesis     parana_rpd   synthesis       --         --          --        --        --    220,411
+first-placement     rpd_part     detail place    -1.765     -1,405      --        465       --    468,549
+first-placement     parana_rpd   detail place    -1.351     -4.8        --        0         --    277,563
+placement-closure   rpd_part     repair          0          0           -0.223    0         --    471,236
+placement-closure   parana_rpd   repair          0          0           --        0         --    277,563
+placement-closure   rpd_part     clock tree      -0.001     -0.001      +0.030    0         --    536,119
+bench-rtl           parana_rpd   RTL bench       --         --          --        --        --    --
+==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
+
+The hold figure of the repair stage is at the fast corner with ideal
+clocks, before the clock tree and hold repair. The records are:
+
+- ``trial_synthesis.rst``: cell counts at 3, 4 and 5 lanes and the choice of LANES
+- ``first_placement.rst``: both floorplans placed without timing repair
+- ``placement_closure.rst``: modes, repair, pin channels and the partition's tree
+- ``bench_rtl.rst``: the testbench on the RTL, throughput figures
+- ``model_check.rst``: the Murphi runs
