@@ -30,79 +30,85 @@ the top-level testbench.
      - History registers W1 and W2 hold the last two written words. R1
        compares against R2, R3 and W1, and R2 takes the youngest match among
        R3, W1 and W2.
-     - bank pipeline model (``make model``), +test=latency_conflicts
+     - bank pipeline model (``make model``: passes, and fails without W2),
+       +test=latency_conflicts (passes, run bench-rtl)
    * - R2
      - A four-register loop behind a registered ready lets six commands
        reach a four-entry queue, and commands are lost.
      - critical
      - Credit flow control: one counter per partition from 0, one credit
        pulse per freed entry, 8 returned after reset and the bank clear.
-     - vote message model, +test=workload, +test=backpressure
+     - vote message model (passes; fails without the stall),
+       +test=workload and +test=backpressure (pass, run bench-rtl)
    * - R3
      - The next frame's samples follow a frame-end command into the queues
        with the old window, are erased by the clear or block the readback.
      - critical
      - From a frame end until every clear is done only readback, clear and
        parameter commands are issued, and the window holds the next frame.
-     - vote message model, +test=basic, +test=workload
+     - vote message model (fails with an early next-frame sample),
+       +test=basic and +test=workload (pass, run bench-rtl)
    * - R4
      - The top spine cannot hold the 137 um FIFO SRAM at 52% and 1.2:1.
      - critical
      - The outline is derived from a spine sized for the FIFO, the resulting
        utilization is stated, and a south-band layout is compared.
-     - floorplan document, top-level floorplan report
+     - floorplan document: 28.2% at the start, a listed miss
    * - R5
      - An empty frame fits 27 zero counts, divides by zero and moves the
        window off the road.
      - major
      - Minimum peak count: below it the fit and filter are skipped and the
        result says no plane.
-     - +test=empty_weak
+     - +test=empty_weak (passes, run bench-rtl)
    * - R6
      - A zero-disparity or out-of-window beat with the frame-end marker is
        dropped, and two frames merge.
      - major
      - A dropped beat that carries ``disp_last`` becomes a frame end.
-     - +test=framing
+     - +test=framing (passes, run bench-rtl)
    * - R7
      - Bank (r + h) mod 4 makes conflicts the normal case.
      - major
      - Bank ``(r[1:0] + h[4:3]) mod 4``, so consecutive roll bins meet
        different banks unless their heights straddle a multiple of 8.
-     - +test=workload (conflict rate), +test=latency_conflicts
+     - +test=workload (34.16% of votes replayed), +test=latency_conflicts
+       (pass, run bench-rtl)
    * - R8
      - A window change in two registers tears across a frame start, or a
        ring reset clears the held set while it is read.
      - major
      - Staging registers, commit, a launch register that no reset clears,
        and application at the frame start.
-     - +test=config, +test=resets
+     - +test=config and +test=resets (pass, run bench-rtl)
    * - R9
      - A packet in the first ring cycle after a release reaches a node still
        in reset, and the first frame after ``rst_n`` runs on defaults.
      - major
      - Nodes wait for a start of packet, 4 idle ring cycles are required,
        and ``disp_ready`` stays low until a copy has landed.
-     - +test=resets
+     - +test=resets (passes, run bench-rtl)
    * - R10
      - SRAM clock pins 0.5 ns early leave 0.2 ns for every register of both
        levels.
      - major
      - The lead is capped at 0.2 ns and 0.5 ns is kept for register spread.
        SRAM input hold is repaired with buffers.
-     - flat insertion and skew script, hold at both corners
+     - flat insertion and skew script (open until both trees exist);
+       partition alone: SRAM pins 0.06 ns late, skew 0.30 ns
    * - R11
      - A 60 um pin channel cannot hold two bank pipelines.
      - major
      - The channel holds only the capture registers, hold buffers and ties.
-     - partition placement density and congestion map
+     - congestion map: overflow 0 with 80 um channels (placement-closure)
    * - R12
      - Latency counted from the queue output, and 3 or 5 lanes give 24 or 16
        acquisition cycles.
      - minor
      - Latency counts from the input register, and lanes take candidates in
        flattened (pitch, roll) order.
-     - partition latency comment and unit test, +test=workload figures
+     - partition latency of 9 cycles (unit bench), 4 and 16 cycles per
+       sample (run bench-rtl)
 
 2. Further cases
 ================
@@ -125,32 +131,32 @@ outcome of its test on the design.
      - major
      - ``lost_limit`` consecutive frames without a valid peak return the
        tracker to acquisition (interface section 5.5).
-     - +test=tracked
+     - +test=tracked (passes, run bench-rtl)
    * - S2
      - A ring reset during or outside a transfer leaves two different
        configurations in the two domains.
      - major
      - The launch register is never cleared. After each ring reset the
        defaults are transferred once the handshake is idle.
-     - +test=resets
+     - +test=resets (passes, run bench-rtl)
    * - S3
      - A second commit while the ``clk`` side is in reset is lost or mixed
        with the first.
      - major
      - A pending set keeps the last commit and follows the transfer in
        progress.
-     - +test=resets
+     - +test=resets (passes, run bench-rtl)
    * - S4
      - The partition scan keeps the first of equal maxima in its own read
        order and can discard the lowest index.
      - major
      - The scan ranks by count and then by global bin index, as the merge
        does.
-     - +test=ties
+     - +test=ties (passes, run bench-rtl)
    * - S5
      - After a mid-frame ``rst_n`` the rest of the frame is fitted as a whole
        frame.
      - major
      - Beats are discarded through the first ``disp_last`` after each
        release, with one result flagged resync.
-     - +test=resets, every case's first frame
+     - +test=resets and every case's first frame (pass, run bench-rtl)

@@ -147,7 +147,8 @@ document. The partitions are 1.2:1 and start at 53%, and the top is 1.2:1 and
 targets 52%.
 
 In the partition the four banks form one column along the west edge, as two
-pairs that face each other across a pin channel of about 60 um. A channel
+pairs that face each other across a pin channel of 80 um, which the
+floorplan document derives from the nets that must leave it. A channel
 holds only its banks' ``A_DOUT`` capture registers, the hold buffers of the
 SRAM inputs and the tie cells. The rest of each bank pipeline sits in the
 logic column at the channel's mouth, beside the command queue, lanes, arbiter
