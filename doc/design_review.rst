@@ -85,8 +85,9 @@ the top-level testbench.
      - A packet in the first ring cycle after a release reaches a node still
        in reset, and the first frame after ``rst_n`` runs on defaults.
      - major
-     - Nodes wait for a start of packet, 4 idle ring cycles are required,
-       and ``disp_ready`` stays low until a copy has landed.
+     - Nodes wait for a start of packet, which may enter on the 5th ring
+       edge after the release, and ``disp_ready`` stays low until a copy
+       has landed.
      - +test=resets (passes, run bench-rtl)
    * - R10
      - SRAM clock pins 0.5 ns early leave 0.2 ns for every register of both
