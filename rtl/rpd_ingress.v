@@ -182,12 +182,20 @@ module rpd_ingress (
     reg [1:0]                          buffer_write;
     reg [1:0]                          buffer_read;
     reg [2:0]                          buffer_count;
+    integer                            entry;
 
+    // Each entry is written at a constant offset: Yosys turns a write at
+    // buffer_write*ENTRY_WIDTH into a select at a negative offset, which
+    // Verilator reads as all zeros in the word-level netlist.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer <= {(ENTRY_WIDTH*BUFFER_DEPTH){1'b0}};
         end else if (read_stage2) begin
-            buffer[buffer_write*ENTRY_WIDTH +: ENTRY_WIDTH] <= read_capture;
+            for (entry = 0; entry < BUFFER_DEPTH; entry = entry + 1) begin
+                if (buffer_write == entry[1:0]) begin
+                    buffer[entry*ENTRY_WIDTH +: ENTRY_WIDTH] <= read_capture;
+                end
+            end
         end
     end
 
