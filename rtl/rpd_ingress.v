@@ -184,9 +184,10 @@ module rpd_ingress (
     reg [2:0]                          buffer_count;
     integer                            entry;
 
-    // Each entry is written at a constant offset: Yosys turns a write at
-    // buffer_write*ENTRY_WIDTH into a select at a negative offset, which
-    // Verilator reads as all zeros in the word-level netlist.
+    // Each entry is written at a constant offset, because Yosys turns a
+    // write at buffer_write*ENTRY_WIDTH into a select at a negative offset,
+    // and that select reads as all zeros when the word-level netlist is
+    // simulated.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer <= {(ENTRY_WIDTH*BUFFER_DEPTH){1'b0}};
