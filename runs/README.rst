@@ -33,3 +33,4 @@ clocks, before the clock tree and hold repair. The records are:
 - ``placement_closure.rst``: modes, repair, pin channels and the partition's tree
 - ``bench_rtl.rst``: the testbench on the RTL, throughput figures
 - ``model_check.rst``: the Murphi runs
+- ``mutants_yosys_read.rst``: the bench on the RTL as Yosys reads it
