@@ -50,7 +50,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=config",
-      "+test=latency_conflicts"
+      "+test=latency_conflicts",
+      "+test=counterexamples"
     ]
   },
   "spec": "doc/interface.rst",

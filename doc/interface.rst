@@ -373,9 +373,11 @@ committed set, or the defaults after a ring reset.
 ---------------
 
 A set that has landed in the ``clk`` domain takes effect at the next frame
-start, that is after the current frame's sequence has finished and before the
-next frame's first sample is voted. A frame is always processed with one
-complete set.
+start. A frame starts when the sequence of the frame before has finished,
+with every bank clear, or after a reset when the first copy has landed,
+whether or not its first beat has arrived. A set that lands after that point
+applies from the frame after. A frame is always processed with one complete
+set.
 
 8.4 Status
 ----------
@@ -413,9 +415,9 @@ processing frames with its active set. At least 4 ``ring_clk`` cycles after
 the release, the defaults are transferred as if committed, so a ring reset
 alone returns the whole configuration to the defaults from the next frame
 start. Each node ignores beats until the first start of packet after its
-release. The release is counted from the first ``ring_clk`` edge that samples
-``ring_rst_n`` high. The first start of packet may enter ``ring_in`` on the
-5th edge after the release. A packet that starts on the 3rd edge or earlier
+release. Edges are counted from the first ``ring_clk`` edge that samples
+``ring_rst_n`` high, which is the 1st. The first start of packet may enter
+``ring_in`` on the 5th edge. A packet that starts on the 3rd edge or earlier
 has no effect on any register, and what leaves ``ring_out`` for it is not
 defined. The 4th edge is safe only when ``ring_rst_n`` is released
 synchronously to ``ring_clk``. A commit that arrives before the defaults have

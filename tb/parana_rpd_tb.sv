@@ -162,7 +162,7 @@ module parana_rpd_tb;
     bit          check;
 
     ring_cycle = ring_cycle + 1;
-    ring_out_log[ring_cycle % 64] = {ring_out_valid, ring_out_sop, ring_out_data};
+    ring_out_log[int'(ring_cycle % 64)] = {ring_out_valid, ring_out_sop, ring_out_data};
 
     // Reset and unknown values
     if (!ring_rst_n && ring_reset_low_before)
@@ -175,7 +175,7 @@ module parana_rpd_tb;
 
     // Forwarding through five nodes
     if (ring_cycle >= 10) begin
-      entered = ring_in_log[(ring_cycle - 10) % 64];
+      entered = ring_in_log[int'((ring_cycle - 10) % 64)];
       if (entered[11]) begin
         if (ring_out_valid !== entered[9])
           fail($sformatf("ring_out_valid is %b in ring cycle %0d; the beat that entered in cycle %0d had valid %b",
@@ -192,7 +192,7 @@ module parana_rpd_tb;
     // Next beat
     if (ring_queue.size() > 0) begin
       beat = ring_queue.pop_front();
-      ring_sent_slot[ring_sent % 256] = ring_cycle;
+      ring_sent_slot[int'(ring_sent % 256)] = ring_cycle;
       ring_sent = ring_sent + 1;
     end else begin
       beat       = '0;
@@ -201,7 +201,7 @@ module parana_rpd_tb;
       beat.check = 1'b1;
     end
 
-    // Data beats of a read to a node are replaced by that node
+    // Replaced read data
     replaced = 0;
     if (beat.valid) begin
       if (beat.sop) begin
@@ -215,7 +215,7 @@ module parana_rpd_tb;
               && ring_beat_index >= 2 && ring_beat_index <= 5;
     end
     check = beat.check && ring_rst_n && ring_cycle >= ring_ready_slot;
-    ring_in_log[ring_cycle % 64] = {check, replaced, beat.valid, beat.sop, beat.data};
+    ring_in_log[int'(ring_cycle % 64)] = {check, replaced, beat.valid, beat.sop, beat.data};
 
     ring_in_valid = beat.valid;
     ring_in_sop   = beat.sop;
@@ -232,23 +232,6 @@ module parana_rpd_tb;
       @(negedge ring_clk);
   endtask
 
-  // Sends a sequence of beats and returns the slot of each
-  task automatic ring_send(ring_beat_t beats [$], output longint slots [$]);
-    longint first;
-    wait_ring_ready();
-    @(negedge ring_clk);
-    #1;
-    first = ring_pushed;
-    foreach (beats[i])
-      ring_enqueue(beats[i]);
-    while (ring_sent < ring_pushed)
-      @(negedge ring_clk);
-    #1;
-    slots.delete();
-    for (longint number = first; number < ring_pushed; number++)
-      slots.push_back(ring_sent_slot[number % 256]);
-  endtask
-
   function automatic void packet_bytes(ref logic [7:0] bytes [$], input int command, input int node,
                                        input int address, input logic [31:0] value);
     bytes.delete();
@@ -260,7 +243,7 @@ module parana_rpd_tb;
     bytes.push_back(value[7:0]);
   endfunction
 
-  // Valid beats of a packet, with idle beats between them at random
+  // Packet beats with random idles
   function automatic void add_packet(ref ring_beat_t beats [$], input logic [7:0] bytes [$]);
     foreach (bytes[i]) begin
       if (i > 0)
@@ -270,61 +253,162 @@ module parana_rpd_tb;
     end
   endfunction
 
-  // Beats that follow a packet without a start of packet
+  // Beats without a start of packet
   function automatic void add_loose_beats(ref ring_beat_t beats [$], input logic [7:0] bytes [$]);
     foreach (bytes[i])
       beats.push_back({1'b1, 1'b0, bytes[i], 1'b1});
   endfunction
 
-  task automatic ring_write(int node, int address, logic [31:0] value);
-    ring_beat_t beats [$];
-    logic [7:0] bytes [$];
-    longint     slots [$];
-    packet_bytes(bytes, 2, node, address, value);
-    add_packet(beats, bytes);
-    ring_send(beats, slots);
+  // One process serves every ring transfer, and another the heavier checks
+  // below. The simulator inlines each task call, so writing these out at
+  // every call would grow the compiled bench beyond what the compiler
+  // handles in reasonable time.
+  typedef enum int { RING_BEATS, RING_READ, RING_WRITE } ring_kind_t;
+
+  class ring_request;
+    ring_kind_t  kind;
+    int          node;
+    int          address;
+    logic [31:0] value;
+    bit          check;
+    logic [31:0] expected;
+    string       what;
+    string       place;
+    ring_beat_t  beats [$];
+    int          response_first;
+    longint      slots [$];
+  endclass
+
+  ring_request ring_requests [$];
+  longint      ring_requests_made = 0;
+  longint      ring_requests_done = 0;
+
+  initial begin : ring_server
+    ring_request request;
+    logic [7:0]  bytes [$];
+    ring_beat_t  beats [$];
+    longint      first;
+    longint      data_slots [$];
+    logic [9:0]  left;
+    int          index;
+    forever begin
+      wait (ring_requests_made > ring_requests_done);
+      request = ring_requests.pop_front();
+
+      // Packet
+      if (request.kind != RING_BEATS) begin
+        packet_bytes(bytes, request.kind == RING_READ ? 1 : 2, request.node, request.address,
+                     request.kind == RING_READ ? $urandom : request.value);
+        beats.delete();
+        add_packet(beats, bytes);
+        request.beats = beats;
+        request.response_first = request.kind == RING_READ ? 2 : -1;
+        request.place          = $sformatf("node %0d address %h", request.node, request.address);
+      end
+
+      // Beats
+      wait_ring_ready();
+      @(negedge ring_clk);
+      #1;
+      first = ring_pushed;
+      foreach (request.beats[i])
+        ring_enqueue(request.beats[i]);
+      while (ring_sent < ring_pushed)
+        @(negedge ring_clk);
+      #1;
+      request.slots.delete();
+      for (longint number = first; number < ring_pushed; number++)
+        request.slots.push_back(ring_sent_slot[int'(number % 256)]);
+
+      // Read data
+      if (request.response_first >= 0) begin
+        data_slots.delete();
+        index = 0;
+        foreach (request.beats[i])
+          if (request.beats[i].valid) begin
+            if (index >= request.response_first && index < request.response_first + 4)
+              data_slots.push_back(request.slots[i]);
+            index++;
+          end
+        while (ring_cycle < data_slots[3] + 10)
+          @(negedge ring_clk);
+        #1;
+        request.value = '0;
+        for (int i = 0; i < 4; i++) begin
+          left = ring_out_log[int'((data_slots[i] + 10) % 64)];
+          if (left[9] !== 1'b1 || left[8] !== 1'b0)
+            fail($sformatf("read of %s: data beat %0d is not on ring_out in ring cycle %0d", request.place,
+                           i + 2, data_slots[i] + 10));
+          request.value = {request.value[23:0], left[7:0]};
+        end
+        if (request.check && request.value !== request.expected)
+          fail($sformatf("%s: %s reads %h, expected %h", request.what, request.place, request.value,
+                         request.expected));
+      end
+      ring_requests_done++;
+    end
+  end
+
+  task automatic ring_transfer(ring_request request);
+    longint ticket;
+    ring_requests.push_back(request);
+    ring_requests_made++;
+    ticket = ring_requests_made;
+    wait (ring_requests_done >= ticket);
   endtask
 
-  // Value carried by ring_out ten cycles after the given data beat slots
-  task automatic ring_response(longint data_slots [$], int node, int address, output logic [31:0] value);
-    logic [9:0] left;
-    while (ring_cycle < data_slots[3] + 10)
-      @(negedge ring_clk);
-    #1;
-    value = '0;
-    for (int i = 0; i < 4; i++) begin
-      left = ring_out_log[(data_slots[i] + 10) % 64];
-      if (left[9] !== 1'b1 || left[8] !== 1'b0)
-        fail($sformatf("read of node %0d address %h: data beat %0d is not on ring_out in ring cycle %0d",
-                       node, address, i + 2, data_slots[i] + 10));
-      value = {value[23:0], left[7:0]};
-    end
+  task automatic ring_send(ring_beat_t beats [$], output longint slots [$]);
+    ring_request request;
+    request                = new();
+    request.kind           = RING_BEATS;
+    request.beats          = beats;
+    request.response_first = -1;
+    request.check          = 0;
+    ring_transfer(request);
+    slots = request.slots;
+  endtask
+
+  // Beats with a read response
+  task automatic ring_send_read(ring_beat_t beats [$], int response_first, string what, output logic [31:0] value);
+    ring_request request;
+    request                = new();
+    request.kind           = RING_BEATS;
+    request.beats          = beats;
+    request.response_first = response_first;
+    request.check          = 0;
+    request.what           = what;
+    request.place          = what;
+    ring_transfer(request);
+    value = request.value;
+  endtask
+
+  task automatic ring_access(ring_kind_t kind, int node, int address, logic [31:0] value, bit check,
+                             string what, output logic [31:0] result);
+    ring_request request;
+    request          = new();
+    request.kind     = kind;
+    request.node     = node;
+    request.address  = address;
+    request.value    = value;
+    request.check    = check;
+    request.expected = value;
+    request.what     = what;
+    ring_transfer(request);
+    result = request.value;
+  endtask
+
+  task automatic ring_write(int node, int address, logic [31:0] value);
+    logic [31:0] unused;
+    ring_access(RING_WRITE, node, address, value, 0, "", unused);
   endtask
 
   task automatic ring_read(int node, int address, output logic [31:0] value);
-    ring_beat_t beats [$];
-    logic [7:0] bytes [$];
-    longint     slots [$];
-    longint     data_slots [$];
-    int         index;
-    packet_bytes(bytes, 1, node, address, $urandom);
-    add_packet(beats, bytes);
-    ring_send(beats, slots);
-    index = 0;
-    foreach (beats[i])
-      if (beats[i].valid) begin
-        if (index >= 2)
-          data_slots.push_back(slots[i]);
-        index++;
-      end
-    ring_response(data_slots, node, address, value);
+    ring_access(RING_READ, node, address, 32'h0, 0, "", value);
   endtask
 
   task automatic ring_expect(int node, int address, logic [31:0] expected, string what);
-    logic [31:0] value;
-    ring_read(node, address, value);
-    if (value !== expected)
-      fail($sformatf("%s: node %0d address %h reads %h, expected %h", what, node, address, value, expected));
+    logic [31:0] unused;
+    ring_access(RING_READ, node, address, expected, 1, what, unused);
   endtask
 
   // ==========================================================================
@@ -345,6 +429,7 @@ module parana_rpd_tb;
     int           epoch_required;
     int           epoch_cap;
     bit           tracked;
+    bit           conflict_free;
     vote_totals_t totals;
   endclass
 
@@ -387,6 +472,7 @@ module parana_rpd_tb;
     record.epoch_required = 0;
     record.epoch_cap      = -1;
     record.tracked        = 0;
+    record.conflict_free  = 0;
     record.totals         = '0;
     return record;
   endfunction
@@ -516,7 +602,7 @@ module parana_rpd_tb;
     snapshots.push_back(snapshot);
   endfunction
 
-  // Conflict-free samples and vote totals of a case frame, for the figures
+  // Conflict-free samples of a case frame
   function automatic void classify(frame_record record, logic [63:0] result);
     config_fields_t fields;
     tracker_t       state;
@@ -562,14 +648,15 @@ module parana_rpd_tb;
       last_outcome_valid = 0;
       return;
     end
-    epoch_floor        = matched;
-    last_outcome       = matched_outcome;
-    last_outcome_valid = 1;
-    record.totals      = matched_outcome.totals;
-    tracker            = tracker_next(tracker, epoch_set[matched], result);
+    epoch_floor          = matched;
+    last_outcome         = matched_outcome;
+    last_outcome_valid   = 1;
+    record.totals        = matched_outcome.totals;
+    record.conflict_free = frame_conflict_free(epoch_set[matched], record.samples);
+    tracker              = tracker_next(tracker, epoch_set[matched], result);
   endtask
 
-  // Results are checked when they first appear on plane_data
+  // Results are checked when they first appear on plane_data.
   task automatic result_offered(logic [63:0] result);
     frame_record record;
     int          index;
@@ -650,7 +737,7 @@ module parana_rpd_tb;
     end
 
     // A new result on the port
-    if (plane_valid === 1'b1 && rst_n && (!sink_valid || accepted || !same_reset))
+    if (plane_valid === 1'b1 && rst_n && main_reset_seen && (!sink_valid || accepted || !same_reset))
       result_offered(plane_data);
 
     // plane_ready for this cycle
@@ -669,7 +756,7 @@ module parana_rpd_tb;
       end
     endcase
 
-    // Longest full stall of the input behind a waiting result
+    // Longest input stall
     if (plane_valid === 1'b1 && !plane_ready && offer_active && disp_ready === 1'b0) begin
       if (clk_cycle - stall_start > stall_longest)
         stall_longest = clk_cycle - stall_start;
@@ -677,7 +764,7 @@ module parana_rpd_tb;
       stall_start = clk_cycle;
     end
 
-    sink_valid      = plane_valid === 1'b1 && rst_n;
+    sink_valid      = plane_valid === 1'b1 && rst_n && main_reset_seen;
     sink_ready      = plane_ready;
     sink_data       = plane_data;
     sink_reset_mark = main_reset_count;
@@ -690,7 +777,6 @@ module parana_rpd_tb;
   int     main_reset_count   = 0;
   bit     main_reset_seen    = 0;
   longint main_release_cycle = 0;
-  longint ring_release_slot  = 0;
 
   function automatic void main_reset_assert();
     main_reset_count++;
@@ -729,7 +815,7 @@ module parana_rpd_tb;
     end
   endfunction
 
-  // The defaults follow as if committed
+  // The defaults follow as if committed.
   function automatic void ring_reset_release();
     epoch_set.push_back(default_set());
     epoch_last_commit = epoch_set.size() - 1;
@@ -748,7 +834,7 @@ module parana_rpd_tb;
     main_release_cycle = clk_cycle;
   endtask
 
-  // Packet queued to enter ring_in in the given cycle after the release
+  // Early packet after a ring reset
   logic [7:0] early_packet [$];
   int         early_packet_slot = 0;
 
@@ -770,9 +856,8 @@ module parana_rpd_tb;
     end
     @(negedge ring_clk);
     #(offset);
-    ring_rst_n        = 1'b1;
-    ring_release_slot = ring_cycle;
-    ring_ready_slot   = ring_cycle + 5;
+    ring_rst_n      = 1'b1;
+    ring_ready_slot = ring_cycle + 5;
     ring_reset_release();
   endtask
 
@@ -805,19 +890,18 @@ module parana_rpd_tb;
   // Configuration
   // ==========================================================================
 
-  task automatic write_set(config_set_t set);
+  task automatic write_set_body(config_set_t set);
     for (int address = 1; address <= 9; address++)
       ring_write(0, address, set[address]);
     staging = masked_set(set);
   endtask
 
-  task automatic check_staging(string what);
+  task automatic staging_body(string what);
     for (int address = 1; address <= 9; address++)
       ring_expect(0, address, staging[address], what);
   endtask
 
-  // Returns the slot of the commit packet's last beat
-  task automatic commit(output longint last_slot);
+  task automatic commit_body(output longint last_slot);
     ring_beat_t beats [$];
     logic [7:0] bytes [$];
     longint     slots [$];
@@ -829,14 +913,9 @@ module parana_rpd_tb;
     epoch_last_commit = epoch_set.size() - 1;
   endtask
 
-  task automatic commit_set(config_set_t set);
-    longint last_slot;
-    write_set(set);
-    commit(last_slot);
-  endtask
 
-  // STATUS bit 8 stays high until the set has landed and the handshake is idle
-  task automatic wait_landed();
+  // STATUS bit 8 stays high until the set has landed and the handshake is idle.
+  task automatic landed_body();
     logic [31:0] status;
     int          polls;
     int          target;
@@ -850,6 +929,106 @@ module parana_rpd_tb;
       fail("STATUS bit 8 did not clear after a commit or a ring reset");
     else if (target > epoch_landed)
       epoch_landed = target;
+  endtask
+
+  // ==========================================================================
+  // Operation service
+  // ==========================================================================
+
+  typedef enum int {
+    OP_STATUS,
+    OP_STATUS_FINAL,
+    OP_STAGING,
+    OP_PARTITION_COUNTS,
+    OP_LANDED,
+    OP_WRITE_SET,
+    OP_COMMIT,
+    OP_IDENTITY
+  } operation_kind_t;
+
+  class operation;
+    operation_kind_t kind;
+    config_set_t     set;
+    string           what;
+    longint          slot;
+  endclass
+
+  operation operations [$];
+  longint   operations_made = 0;
+  longint   operations_done = 0;
+
+  initial begin : operation_service
+    operation request;
+    forever begin
+      wait (operations_made > operations_done);
+      request = operations.pop_front();
+      case (request.kind)
+        OP_STATUS:           status_group_body(0);
+        OP_STATUS_FINAL:     status_group_body(1);
+        OP_STAGING:          staging_body(request.what);
+        OP_PARTITION_COUNTS: partition_counts_body();
+        OP_LANDED:           landed_body();
+        OP_WRITE_SET:        write_set_body(request.set);
+        OP_COMMIT:           commit_body(request.slot);
+        OP_IDENTITY:         identity_body();
+      endcase
+      operations_done++;
+    end
+  end
+
+  task automatic operate(operation_kind_t kind, config_set_t set, string what, output longint slot);
+    operation request;
+    longint   ticket;
+    request      = new();
+    request.kind = kind;
+    request.set  = set;
+    request.what = what;
+    operations.push_back(request);
+    operations_made++;
+    ticket = operations_made;
+    wait (operations_done >= ticket);
+    slot = request.slot;
+  endtask
+
+  task automatic check_status_group(bit final_read);
+    longint unused;
+    operate(final_read ? OP_STATUS_FINAL : OP_STATUS, '0, "", unused);
+  endtask
+
+  task automatic check_staging(string what);
+    longint unused;
+    operate(OP_STAGING, '0, what, unused);
+  endtask
+
+  task automatic check_partition_counts();
+    longint unused;
+    operate(OP_PARTITION_COUNTS, '0, "", unused);
+  endtask
+
+  task automatic wait_landed();
+    longint unused;
+    operate(OP_LANDED, '0, "", unused);
+  endtask
+
+  task automatic write_set(config_set_t set);
+    longint unused;
+    operate(OP_WRITE_SET, set, "", unused);
+  endtask
+
+  // Commit, with its last beat's slot
+  task automatic commit(output longint last_slot);
+    operate(OP_COMMIT, '0, "", last_slot);
+  endtask
+
+  task automatic commit_set(config_set_t set);
+    longint unused;
+    operate(OP_WRITE_SET, set, "", unused);
+    operate(OP_COMMIT, '0, "", unused);
+  endtask
+
+  task automatic read_identity();
+    longint unused;
+    operate(OP_IDENTITY, '0, "", unused);
   endtask
 
   // ==========================================================================
@@ -873,7 +1052,7 @@ module parana_rpd_tb;
       fail($sformatf("disp_ready did not rise within %0d cycles", timeout));
   endtask
 
-  // Until every queued beat is taken and every closed frame has its result
+  // Queued beats taken and results sent
   task automatic wait_quiet(int timeout);
     int waited;
     waited = 0;
@@ -919,7 +1098,7 @@ module parana_rpd_tb;
   // Reads the status group and finds the snapshot that it belongs to. The
   // group is read again when FRAME_COUNT moves during the reads. A final read
   // must give the last snapshot, or the cleared one before a late copy.
-  task automatic check_status_group(bit final_read);
+  task automatic status_group_body(bit final_read);
     logic [31:0] frame_count;
     logic [31:0] frame_count_after;
     logic [31:0] no_plane;
@@ -928,13 +1107,18 @@ module parana_rpd_tb;
     logic [31:0] status;
     int          found;
     int          newest;
+    int          addresses [$];
+    logic [31:0] values [6];
+    addresses = '{REG_FRAME_COUNT, REG_NO_PLANE_COUNT, REG_RESULT_HIGH, REG_RESULT_LOW, REG_STATUS, REG_FRAME_COUNT};
     for (int attempt = 0; attempt < 4; attempt++) begin
-      ring_read(0, REG_FRAME_COUNT, frame_count);
-      ring_read(0, REG_NO_PLANE_COUNT, no_plane);
-      ring_read(0, REG_RESULT_HIGH, high);
-      ring_read(0, REG_RESULT_LOW, low);
-      ring_read(0, REG_STATUS, status);
-      ring_read(0, REG_FRAME_COUNT, frame_count_after);
+      foreach (addresses[i])
+        ring_read(0, addresses[i], values[i]);
+      frame_count       = values[0];
+      no_plane          = values[1];
+      high              = values[2];
+      low               = values[3];
+      status            = values[4];
+      frame_count_after = values[5];
       if (frame_count == frame_count_after) begin
         found  = -1;
         newest = snapshots.size() - 1;
@@ -964,8 +1148,8 @@ module parana_rpd_tb;
     note("the status group changed during every read");
   endtask
 
-  // VOTE_COUNT and RANGE_COUNT of the last frame, counted by the bench
-  task automatic check_partition_counts();
+  // Partition counters of the last frame
+  task automatic partition_counts_body();
     if (!last_outcome_valid)
       return;
     for (int part = 0; part < 4; part++) begin
@@ -995,7 +1179,7 @@ module parana_rpd_tb;
     return 1;
   endfunction
 
-  // Arrays are filled with the sentinel first, so a file read short ends there
+  // Arrays are filled with the sentinel first, so a short file ends there.
   task automatic load_case(string name, output bit loaded);
     string path;
     int    lasts;
@@ -1082,7 +1266,7 @@ module parana_rpd_tb;
     both_resets(main_cycles, ring_cycles);
   endtask
 
-  task automatic read_identity();
+  task automatic identity_body();
     logic [31:0] value;
     ring_read(0, REG_ID, value);
     if ((value & 32'hFFFF_00FF) != TOP_ID_BASE || value[15:8] < 3 || value[15:8] > 5) begin
@@ -1095,7 +1279,7 @@ module parana_rpd_tb;
       ring_expect(part + 1, REG_PART_ID, PART_ID_BASE + part, "partition ID");
   endtask
 
-  // Partition counters of one case frame, for the conflict rate
+  // Conflict rate counters
   longint replay_total = 0;
   longint vote_total   = 0;
 
@@ -1125,13 +1309,13 @@ module parana_rpd_tb;
     for (int part = 0; part < 4; part++) begin
       if (replays[part] > votes[part])
         fail($sformatf("partition %0d REPLAY_COUNT %0d exceeds VOTE_COUNT %0d", part, replays[part], votes[part]));
-      replay_total += replays[part];
-      vote_total   += votes[part];
+      replay_total += longint'(replays[part]);
+      vote_total   += longint'(votes[part]);
     end
   endtask
 
   // Mean spacing of accepted beats that waited for a full FIFO, where the
-  // samples then leaving the FIFO (some 256 beats earlier) are conflict-free
+  // samples then leaving the FIFO (some 256 beats earlier) are conflict-free.
   function automatic void cycles_per_sample(bit tracked, output real spacing, output int pairs);
     longint total;
     bit     eligible;
@@ -1170,7 +1354,7 @@ module parana_rpd_tb;
     check_mode = CHECK_CASE;
     start_run(4, 3);
 
-    // Configuration, read back before the commit
+    // Configuration
     for (address = 1; address <= 9; address++)
       expected[address] = staging[address];
     foreach (case_config[i]) begin
@@ -1218,7 +1402,7 @@ module parana_rpd_tb;
     // Status after the last result
     check_status_group(1);
     foreach (case_status[i])
-      if (case_status[i][47:40] == 0 && case_status[i][39:32] == REG_FRAME_COUNT)
+      if (case_status[i][47:40] == 8'h00 && int'(case_status[i][39:32]) == REG_FRAME_COUNT)
         for (int poll = 0; poll < 20; poll++) begin
           ring_read(0, REG_FRAME_COUNT, value);
           if (value == case_status[i][31:0])
@@ -1233,18 +1417,7 @@ module parana_rpd_tb;
   // Directed frames
   // ==========================================================================
 
-  function automatic void shuffle_samples(ref logic [31:0] samples [$]);
-    logic [31:0] swap;
-    int          other;
-    for (int i = samples.size() - 1; i > 0; i--) begin
-      other          = $urandom_range(i, 0);
-      swap           = samples[i];
-      samples[i]     = samples[other];
-      samples[other] = swap;
-    end
-  endfunction
-
-  // The last sample carries disp_last, or a zero-disparity beat closes the frame
+  // The last sample carries disp_last, or a zero-disparity beat closes the frame.
   function automatic void push_frame(logic [31:0] samples [$], int gap_percent, int gap_max);
     bit closing_beat;
     int gap;
@@ -1257,7 +1430,7 @@ module parana_rpd_tb;
       push_beat(make_sample($urandom_range(2047, 0), $urandom_range(1023, 0), 0), 1, 0);
   endfunction
 
-  // Frame feeder for traffic during resets
+  // Frame feeder
   bit          feed_enable      = 0;
   logic [31:0] feed_samples [$];
   int          feed_gap_percent = 0;
@@ -1276,95 +1449,26 @@ module parana_rpd_tb;
     wait_quiet(60000);
   endtask
 
-  // Zero slopes, so every sample votes height disp - height_base in every
-  // bin, and the windows choose which sample groups count
-  function automatic config_set_t window_set(int second);
-    config_set_t set;
-    set = default_set();
-    set[REG_PITCH_SLOPE] = 32'h0000_0000;
-    set[REG_ROLL_SLOPE]  = 32'h0000_0000;
-    if (second == 0) begin
-      set[REG_MIN_COUNT]        = 32'd11;
-      set[REG_ROW_WINDOW]       = {16'd511, 16'd0};
-      set[REG_COLUMN_WINDOW]    = {16'd1023, 16'd0};
-      set[REG_DISPARITY_WINDOW] = {16'd2047, 16'd1};
-      set[REG_HEIGHT]           = 32'h0000_0008;
-    end else begin
-      set[REG_MIN_COUNT]        = 32'd12;
-      set[REG_ROW_WINDOW]       = {16'd1023, 16'd256};
-      set[REG_COLUMN_WINDOW]    = {16'd2047, 16'd512};
-      set[REG_DISPARITY_WINDOW] = {16'd2047, 16'd16};
-      set[REG_HEIGHT]           = 32'h0003_0008;
-    end
-    return set;
-  endfunction
-
-  // Group sizes give a different peak count for each mix of the two sets'
-  // row and column windows (11, 21, 14, 18); with the defaults only the
-  // center group is in range (9).
-  function automatic void window_frame(ref logic [31:0] samples [$]);
-    samples.delete();
-    repeat (1)  samples.push_back(make_sample(200, 100, 24));
-    repeat (10) samples.push_back(make_sample(700, 400, 24));
-    repeat (2)  samples.push_back(make_sample(1500, 800, 24));
-    repeat (4)  samples.push_back(make_sample(1500, 100, 24));
-    repeat (8)  samples.push_back(make_sample(200, 800, 24));
-    repeat (9)  samples.push_back(make_sample(1024, 512, 24));
-  endfunction
-
-  // Pitch slope g and roll slope 4r, with rows and columns on multiples of
-  // 256 from the center: height = disp + g * m + 4 * r * k exactly
-  function automatic config_set_t geometry_set(bit track_enable);
-    config_set_t set;
-    set = default_set();
-    set[REG_CONTROL][0]  = track_enable;
-    set[REG_PITCH_SLOPE] = 32'h0001_0000;
-    set[REG_ROLL_SLOPE]  = 32'h0004_0000;
-    set[REG_MIN_COUNT]   = 32'd4;
-    return set;
-  endfunction
-
-  function automatic logic [31:0] geometry_sample(int m, int k, int height);
-    return make_sample(1024 - 256 * k, 512 - 256 * m, height);
-  endfunction
-
-  typedef enum int {
-    FLAT,          // one position: every counter of the window gets each sample
-    HALVES,        // heights 20 and 21 in turn: one word, both halves
-    BEHIND_REPLAY, // flat samples behind samples with two conflicts a cycle
-    ONE_BANK,      // height disp - 8r: a lane cycle's votes all in one bank
-    STRADDLE       // height disp + 4r across a multiple of 8, mixed with flat
-  } pattern_t;
-
-  // Sample i of a pattern; flat samples vote height 5 or 20, so that the
-  // contested word is the peak or next to it
-  function automatic logic [31:0] pattern_sample(pattern_t pattern, int i);
-    case (pattern)
-      FLAT:          return geometry_sample(0, 0, 20);
-      HALVES:        return geometry_sample(0, 0, 20 + i % 2);
-      BEHIND_REPLAY: return $urandom_range(1, 0) ? geometry_sample(0, 0, 5)
-                                                 : geometry_sample(0, 2, $urandom_range(7, 1));
-      ONE_BANK:      return geometry_sample(0, -2, $urandom_range(63, 56));
-      default:       return $urandom_range(1, 0) ? geometry_sample(0, 0, 20)
-                                                 : geometry_sample($urandom_range(1, 0), 1, $urandom_range(23, 16));
-    endcase
-  endfunction
-
-  function automatic bit frame_conflict_free(logic [31:0] samples [$]);
+  // Conflicts under the set a frame was voted with, from the state before it
+  function automatic bit frame_conflict_free(config_set_t set, logic [31:0] samples [$]);
     config_fields_t fields;
-    fields = decode_set(epoch_set[epoch_set.size() - 1]);
+    fields = decode_set(set);
     foreach (samples[i])
       if (sample_voted(fields, samples[i]) && !sample_conflict_free(fields, tracker, samples[i], lanes))
         return 0;
     return 1;
   endfunction
 
-  // Partition counters after a frame: the bench's VOTE_COUNT and RANGE_COUNT,
-  // and replays exactly when some lane cycle met a bank conflict
-  task automatic check_frame_counters(bit conflict_free);
+  // Partition counters after a frame. Replays must appear exactly when some
+  // lane cycle met a bank conflict.
+  task automatic check_frame_counters();
     logic [31:0] replays;
     logic [31:0] votes;
     longint      replay_sum;
+    bit          conflict_free;
+    if (frames_done.size() == 0 || !last_outcome_valid)
+      return;
+    conflict_free = frames_done[frames_done.size() - 1].conflict_free;
     check_partition_counts();
     replay_sum = 0;
     for (int part = 1; part <= 4; part++) begin
@@ -1380,17 +1484,19 @@ module parana_rpd_tb;
       fail("a frame with bank conflicts has no replays");
   endtask
 
-  // One frame of a pattern at a fixed beat spacing, checked on its own
-  task automatic pattern_frame(pattern_t pattern, int count, int spacing);
-    logic [31:0] samples [$];
-    bit          conflict_free;
-    for (int i = 0; i < count; i++)
-      samples.push_back(pattern_sample(pattern, i));
-    conflict_free = frame_conflict_free(samples);
+  // One frame checked on its own
+  task automatic checked_frame(logic [31:0] samples [$], int spacing);
     foreach (samples[i])
       push_beat(samples[i], i == samples.size() - 1, spacing - 1);
     wait_quiet(80000);
-    check_frame_counters(conflict_free);
+    check_frame_counters();
+  endtask
+
+  task automatic pattern_frame(pattern_t pattern, int count, int spacing, int m);
+    logic [31:0] samples [$];
+    for (int i = 0; i < count; i++)
+      samples.push_back(pattern_sample(pattern, i, m));
+    checked_frame(samples, spacing);
   endtask
 
   // ==========================================================================
@@ -1425,12 +1531,7 @@ module parana_rpd_tb;
   //             votes still queued
   //   M8        workload
 
-  task automatic test_cases(string names [$]);
-    foreach (names[i])
-      run_case(names[i]);
-  endtask
-
-  // Register map, packet rules and a configuration change across frames
+  // Register map and configuration
   task automatic test_config();
     logic [31:0] value;
     logic [31:0] written [10];
@@ -1440,7 +1541,6 @@ module parana_rpd_tb;
     logic [7:0]  bytes [$];
     logic [7:0]  other [$];
     longint      slots [$];
-    longint      data_slots [$];
     longint      last_slot;
     logic [31:0] samples [$];
     config_set_t next_set;
@@ -1486,13 +1586,13 @@ module parana_rpd_tb;
     // Unmapped addresses
     unmapped = '{8'h0A, 8'h0E, 8'h15, 8'h40, 8'hFF};
     foreach (unmapped[i]) begin
-      ring_write(0, unmapped[i], $urandom);
-      ring_expect(0, unmapped[i], 32'h0, "unmapped address");
+      ring_write(0, int'(unmapped[i]), $urandom);
+      ring_expect(0, int'(unmapped[i]), 32'h0, "unmapped address");
     end
     for (int part = 1; part <= 4; part++) begin
-      ring_write(part, 8'h01, $urandom);
-      ring_expect(part, 8'h01, 32'h0, "unmapped partition address");
-      ring_expect(part, 8'h13, 32'h0, "unmapped partition address");
+      ring_write(part, 'h01, $urandom);
+      ring_expect(part, 'h01, 32'h0, "unmapped partition address");
+      ring_expect(part, 'h13, 32'h0, "unmapped partition address");
     end
     check_staging("staging after writes to unmapped addresses");
 
@@ -1510,7 +1610,7 @@ module parana_rpd_tb;
     end
     check_staging("staging after other commands and nodes");
 
-    // A write takes effect at its last beat, so a read right behind sees it
+    // A write takes effect at its last beat, so a read right behind sees it.
     beats.delete();
     packet_bytes(bytes, 2, 0, REG_MIN_COUNT, 32'h0000_1357);
     add_loose_beats(beats, bytes);
@@ -1518,14 +1618,30 @@ module parana_rpd_tb;
     packet_bytes(other, 1, 0, REG_MIN_COUNT, $urandom);
     add_loose_beats(beats, other);
     beats[6].sop = 1'b1;
-    ring_send(beats, slots);
-    data_slots = slots[8:11];
-    ring_response(data_slots, 0, REG_MIN_COUNT, value);
+    ring_send_read(beats, 8, "read right behind a write", value);
     if (value !== 32'h0000_1357)
       fail($sformatf("a read right behind a write returns %h, expected 00001357", value));
     staging[REG_MIN_COUNT] = 32'h0000_1357;
 
-    // A start of packet in mid-packet abandons the earlier packet
+    // STATUS bit 8 is high right behind a commit, since the handshake back
+    // to the ring domain takes more than the three cycles to beat 2
+    for (int round = 0; round < 2; round++) begin
+      beats.delete();
+      packet_bytes(bytes, 2, 0, REG_COMMIT, $urandom);
+      add_loose_beats(beats, bytes);
+      beats[0].sop = 1'b1;
+      packet_bytes(other, 1, 0, REG_STATUS, $urandom);
+      add_loose_beats(beats, other);
+      beats[6].sop = 1'b1;
+      ring_send_read(beats, 8, "STATUS right behind a commit", value);
+      epoch_set.push_back(staging);
+      epoch_last_commit = epoch_set.size() - 1;
+      if (value[8] !== 1'b1)
+        fail($sformatf("STATUS reads %h right behind a commit, without bit 8", value));
+      wait_landed();
+    end
+
+    // A start of packet in mid-packet abandons the earlier packet.
     scene = "config: packet framing";
     for (int cut = 1; cut <= 5; cut++) begin
       beats.delete();
@@ -1548,7 +1664,7 @@ module parana_rpd_tb;
       ring_expect(0, REG_CONTROL, staging[REG_CONTROL], "read after a cut read");
     end
 
-    // Beats after the sixth pass unchanged, even when they look like a packet
+    // Beats after the sixth pass unchanged, even when they look like a packet.
     beats.delete();
     value = $urandom;
     packet_bytes(bytes, 2, 0, REG_COLUMN_WINDOW, value);
@@ -1608,7 +1724,7 @@ module parana_rpd_tb;
         fail("the committed window set did not apply from the next frame start");
     end
 
-    // Two commits in quick succession leave the later set
+    // Two quick commits
     scene = "config: two commits in quick succession";
     push_frame(samples, 0, 0);
     write_set(window_set(0));
@@ -1647,96 +1763,117 @@ module parana_rpd_tb;
     for (int spacing = 1; spacing <= 5; spacing++)
       foreach (patterns[p]) begin
         scene = $sformatf("latency_conflicts: %s at a beat spacing of %0d", patterns[p].name(), spacing);
-        pattern_frame(patterns[p], 40, spacing);
+        pattern_frame(patterns[p], 40, spacing, 0);
       end
 
-    // Acquisition, which also takes the frame number past 31
+    // Acquisition frames also take the frame number past 31.
     commit_set(geometry_set(0));
     wait_landed();
     for (int round = 0; round < 2; round++)
       foreach (patterns[p]) begin
         scene = $sformatf("latency_conflicts: %s in acquisition", patterns[p].name());
-        pattern_frame(patterns[p], 24, round * 2 + 1);
+        pattern_frame(patterns[p], 24, round * 2 + 1, 0);
       end
     if (results_since_reset < 33)
       fail($sformatf("only %0d results, so the frame number did not wrap", results_since_reset));
     check_status_group(1);
   endtask
 
-  // Cases from the protocol models' test plan; M8, the sustained run with the
-  // FIFO full, is the workload run
+  // Protocol model test plan. M8 is the workload run.
   task automatic test_counterexamples();
     logic [31:0] samples [$];
-    bit          conflict_free;
+    int          pitches [$];
+    int          disp;
 
     check_mode        = CHECK_MODEL;
     ring_idle_percent = 0;
     scene             = "counterexamples";
+    pitches           = '{5, 10, 15, 24, 31, 2, 19};
     start_run(3, 2);
     read_identity();
     commit_set(geometry_set(1));
     wait_landed();
-    pattern_frame(FLAT, 20, 1);
+    pattern_frame(FLAT, 20, 1, 0);
 
-    // M1 to M3: one word at random spacings, with other words and bubbles
-    // between, in both halves
+    // M1 to M3 at random spacings
     for (int round = 0; round < 4; round++) begin
       scene = $sformatf("counterexamples: M1 to M3, round %0d", round);
       samples.delete();
       for (int i = 0; i < 60; i++)
-        samples.push_back(pattern_sample(i % 3 == 0 ? HALVES : i % 3 == 1 ? BEHIND_REPLAY : STRADDLE, i));
-      conflict_free = frame_conflict_free(samples);
+        samples.push_back(pattern_sample(i % 3 == 0 ? HALVES : i % 3 == 1 ? BEHIND_REPLAY : STRADDLE, i, 0));
       foreach (samples[i])
         push_beat(samples[i], i == samples.size() - 1, $urandom_range(4, 0));
       wait_quiet(80000);
-      check_frame_counters(conflict_free);
+      check_frame_counters();
     end
 
-    // M4: back-to-back samples with every vote of a lane cycle in one bank,
-    // until the lanes stall
+    // M4 one-bank lane cycles
     scene = "counterexamples: M4";
-    pattern_frame(ONE_BANK, 80, 1);
+    pattern_frame(ONE_BANK, 80, 1, 0);
 
-    // M5: replay queues held near the stall threshold
+    // M5 replay queues near the stall threshold
     scene = "counterexamples: M5";
     samples.delete();
     for (int i = 0; i < 80; i++)
-      samples.push_back($urandom_range(2, 0) == 0 ? pattern_sample(ONE_BANK, i) : pattern_sample(FLAT, i));
-    conflict_free = frame_conflict_free(samples);
+      samples.push_back($urandom_range(2, 0) == 0 ? pattern_sample(ONE_BANK, i, 0) : pattern_sample(FLAT, i, 0));
     foreach (samples[i])
       push_beat(samples[i], i == samples.size() - 1, 0);
     wait_quiet(80000);
-    check_frame_counters(conflict_free);
+    check_frame_counters();
 
-    // M6: back-to-back frames, the next one already in the FIFO at each end
+    // M6 back-to-back frames
     scene = "counterexamples: M6";
     for (int frame = 0; frame < 6; frame++) begin
       samples.delete();
       for (int i = 0; i < 30 + frame * 10; i++)
-        samples.push_back(pattern_sample(frame % 2 == 0 ? STRADDLE : BEHIND_REPLAY, i));
+        samples.push_back(pattern_sample(frame % 2 == 0 ? STRADDLE : BEHIND_REPLAY, i, 0));
       push_frame(samples, 0, 0);
     end
     wait_quiet(150000);
     check_partition_counts();
 
-    // M7: a frame end while votes wait in the replay queues and pipelines
+    // M7 frame end with votes queued
     scene = "counterexamples: M7";
     for (int round = 0; round < 3; round++) begin
       samples.delete();
       for (int i = 0; i < 20; i++)
-        samples.push_back(pattern_sample(FLAT, i));
+        samples.push_back(pattern_sample(FLAT, i, 0));
       for (int i = 0; i < 4 + round * 4; i++)
-        samples.push_back(pattern_sample(ONE_BANK, i));
+        samples.push_back(pattern_sample(ONE_BANK, i, 0));
       foreach (samples[i])
         push_beat(samples[i], i == samples.size() - 1, 0);
       wait_quiet(80000);
-      check_frame_counters(0);
+      check_frame_counters();
+    end
+
+    // Peaks placed in every partition, so that the replays and the peak scan
+    // of each one decide results
+    foreach (pitches[g]) begin
+      scene = $sformatf("counterexamples: peaks at pitch bin %0d", pitches[g]);
+      commit_set(placement_set(pitches[g]));
+      wait_landed();
+      pattern_frame(ONE_BANK, 40, 1, 1);
+      pattern_frame(STRADDLE, 40, 1, 1);
+      pattern_frame(BEHIND_REPLAY, 40, 2, 1);
+
+      // Height disp - 8r with disp up to 119 leaves the lower rolls out of
+      // range, so the peak and its runners-up fall on varied rolls, heights
+      // and halves
+      for (int round = 0; round < 2; round++) begin
+        samples.delete();
+        for (int group = 0; group < 4; group++) begin
+          disp = $urandom_range(119, 32);
+          repeat (12 - group) samples.push_back(geometry_sample(1, -2, disp));
+        end
+        shuffle_samples(samples);
+        checked_frame(samples, 1);
+      end
     end
     check_status_group(1);
   endtask
 
   // Each reset alone and together, at the minimum length, with an access in
-  // the first cycle after the release, and at each cycle of a transfer
+  // the first cycle after the release, and at each cycle of a transfer.
   task automatic test_resets();
     logic [31:0] samples [$];
     logic [31:0] value;
@@ -1747,8 +1884,8 @@ module parana_rpd_tb;
     check_mode = CHECK_MODEL;
     window_frame(samples);
 
-    // Power-up: both resets at their minimum length, a beat offered and a
-    // packet sent in the first cycle after each release
+    // Power-up with both resets at their minimum length. A beat is offered
+    // and a packet sent in the first cycle after each release.
     scene = "resets: both at the minimum length after power-up";
     clear_bench_state();
     rst_n      = 1'b1;
@@ -1778,8 +1915,7 @@ module parana_rpd_tb;
     wait_quiet(40000);
     check_status_group(1);
 
-    // Packets starting on each of the first three ring_clk edges from the
-    // one that samples ring_rst_n high
+    // Packets on the first three ring edges after the release
     scene = "resets: packets before the ring is ready";
     for (int slot = 0; slot < 3; slot++) begin
       packet_bytes(early_packet, 2, 0, REG_MIN_COUNT, 32'h0000_0BAD);
@@ -1787,6 +1923,13 @@ module parana_rpd_tb;
       ring_reset(2 + slot, ring_offset());
       ring_expect(0, REG_MIN_COUNT, default_set()[REG_MIN_COUNT],
                   $sformatf("MIN_COUNT after a packet on edge %0d from the release", slot));
+
+      // No transfer was in flight, so every status register stays cleared
+      for (int address = REG_FRAME_COUNT; address <= REG_RESULT_LOW; address++)
+        ring_expect(0, address, 32'h0, "status after a ring reset with no transfer in flight");
+      for (int part = 1; part <= 4; part++)
+        for (int address = REG_VOTE_COUNT; address <= REG_RANGE_COUNT; address++)
+          ring_expect(part, address, 32'h0, "partition counter after a ring reset with no transfer in flight");
     end
 
     // rst_n alone in traffic, at the minimum length and longer
@@ -1800,18 +1943,18 @@ module parana_rpd_tb;
       wait_results(results_since_reset + 2, 20000);
       wait_clk($urandom_range(1500, 1));
       main_reset(round < 2 ? 2 : $urandom_range(40, 3), main_offset());
-      check_staging("staging after rst_n");
-      check_status_group(0);
       wait_disp_ready(5000);
       if (clk_cycle - main_release_cycle < 512)
         fail("disp_ready rose before the banks can be clear");
+      check_staging("staging after rst_n");
+      check_status_group(0);
       wait_results(3, 30000);
     end
     stop_feed();
     check_status_group(1);
 
-    // ring_rst_n alone in traffic: the clk domain goes on, and the defaults
-    // follow at a frame start
+    // ring_rst_n alone in traffic. The clk domain goes on, and the defaults
+    // follow at a frame start.
     for (int round = 0; round < 3; round++) begin
       scene = $sformatf("resets: ring_rst_n alone in traffic, round %0d", round);
       commit_set(window_set(round % 2));
@@ -1848,18 +1991,17 @@ module parana_rpd_tb;
         fail("the defaults are not in effect after both resets");
     end
 
-    // ring_rst_n asserted in each ring cycle of a transfer and held over two
-    // frame starts: the frames use the old or the new set whole, then the
-    // defaults
-    for (int point = 0; point < 14; point++) begin
-      scene = $sformatf("resets: ring_rst_n %0d ring cycles after a commit", point);
+    // ring_rst_n in each ring cycle of a transfer, held over two frame
+    // starts. The frames use the old or the new set whole, then the defaults.
+    for (int point = 1; point <= 10; point++) begin
+      scene = $sformatf("resets: ring_rst_n in ring cycle %0d after a commit", point);
       commit_set(window_set(0));
       wait_landed();
       feed_enable = 1;
       wait_results(results_since_reset + 1, 20000);
       write_set(window_set(1));
       commit(last_slot);
-      while (ring_cycle < last_slot + point)
+      while (ring_cycle + 1 < last_slot + longint'(point))
         @(negedge ring_clk);
       ring_reset_begin(ring_offset());
       wait_results(results_since_reset + 2, 20000);
@@ -1870,8 +2012,8 @@ module parana_rpd_tb;
         fail("the defaults did not follow a ring reset during a transfer");
     end
 
-    // rst_n asserted in each clk cycle of a transfer: the later frames use
-    // the old or the new set whole, and the new one once it has landed
+    // rst_n in each clk cycle of a transfer. The frames use the old or the
+    // new set whole, and the new one once it has landed.
     for (int point = 0; point < 48; point++) begin
       scene = $sformatf("resets: rst_n %0d cycles after a commit", point);
       write_set(window_set(point % 2));
@@ -1887,17 +2029,19 @@ module parana_rpd_tb;
         fail("the set committed before rst_n did not land whole");
     end
 
-    // Two commits while rst_n is held low: the later set lands whole
+    // Two commits during rst_n
     for (int round = 0; round < 2; round++) begin
       scene = $sformatf("resets: two commits during rst_n, round %0d", round);
       fork
-        main_reset(600, main_offset());
+        main_reset(2000, main_offset());
         begin
           wait_clk(5);
           write_set(window_set(round % 2));
           commit(last_slot);
           write_set(window_set((round + 1) % 2));
           commit(last_slot);
+          if (rst_n !== 1'b0)
+            fail("the bench's second commit came after the release of rst_n");
         end
       join
       wait_disp_ready(5000);
@@ -1913,12 +2057,9 @@ module parana_rpd_tb;
     check_partition_counts();
   endtask
 
-  task automatic test_workload();
+  task automatic workload_figures();
     real spacing;
     int  pairs;
-    classify_frames = 1;
-    sample_counts   = 1;
-    run_case("workload");
     scene = "workload figures";
     foreach (frames_done[f]) begin
       int conflict_free;
@@ -1969,16 +2110,21 @@ module parana_rpd_tb;
     tracker  = tracker_reset();
     staging  = default_set();
     deadline = 1.0e9;
+    foreach (ring_in_log[i])
+      ring_in_log[i] = '0;
+    foreach (ring_out_log[i])
+      ring_out_log[i] = '0;
     start_clocks();
     $display("parana_rpd_tb: +test=%s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
 
+    // Case runs set their pace here and share one call of run_case
     case (test_name)
       "basic": begin
         deadline         = 3.0e6;
         disp_gap_percent = 10;
         disp_gap_max     = 3;
         poll_status      = 1;
-        run_case("basic");
+        names            = '{"basic"};
       end
       "tracked": begin
         deadline          = 6.0e6;
@@ -1988,7 +2134,7 @@ module parana_rpd_tb;
         ready_percent     = 70;
         ring_idle_percent = 20;
         poll_status       = 1;
-        run_case("tracked");
+        names             = '{"tracked"};
       end
       "empty_weak": begin
         deadline         = 3.0e6;
@@ -1996,30 +2142,28 @@ module parana_rpd_tb;
         disp_gap_max     = 4;
         ready_mode       = READY_RANDOM;
         ready_percent    = 80;
-        run_case("empty_weak");
+        names            = '{"empty_weak"};
       end
       "framing": begin
         deadline         = 3.0e6;
         disp_gap_percent = 20;
         disp_gap_max     = 4;
-        run_case("framing");
+        names            = '{"framing"};
       end
       "ties": begin
         deadline = 10.0e6;
         names    = '{"ties", "zero_limits", "arithmetic"};
-        test_cases(names);
       end
       "workload": begin
-        deadline = 20.0e6;
-        test_workload();
+        deadline        = 20.0e6;
+        classify_frames = 1;
+        sample_counts   = 1;
+        names           = '{"workload"};
       end
       "backpressure": begin
         deadline   = 20.0e6;
         ready_mode = READY_STRETCHES;
-        run_case("tracked");
-        if (stall_longest < 1000)
-          fail($sformatf("the input never stalled behind a held result (longest %0d cycles)", stall_longest));
-        note($sformatf("longest input stall behind a held result: %0d cycles", stall_longest));
+        names      = '{"tracked"};
       end
       "resets": begin
         deadline = 40.0e6;
@@ -2040,6 +2184,16 @@ module parana_rpd_tb;
       default:
         fail({"unknown +test=", test_name});
     endcase
+    foreach (names[i])
+      run_case(names[i]);
+
+    if (test_name == "workload")
+      workload_figures();
+    if (test_name == "backpressure") begin
+      if (stall_longest < 1000)
+        fail($sformatf("the input never stalled behind a held result (longest %0d cycles)", stall_longest));
+      note($sformatf("longest input stall behind a held result: %0d cycles", stall_longest));
+    end
     finish_run();
   end
 

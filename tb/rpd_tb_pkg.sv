@@ -6,11 +6,15 @@
 
 package rpd_tb_pkg;
 
+  // Every function below but frame_outcome carries no_inline_task. The
+  // simulator otherwise inlines each call, which grew the compiled bench past
+  // what the C++ compiler builds in reasonable time.
+
   // ==========================================================================
   // Configuration sets
   // ==========================================================================
 
-  // Node 0 registers 0x01 to 0x09, indexed by address
+  // Node 0 registers 0x01 to 0x09
   typedef logic [9:1][31:0] config_set_t;
 
   localparam int REG_ID               = 'h00;
@@ -39,6 +43,7 @@ package rpd_tb_pkg;
   localparam logic [31:0] TOP_ID_BASE  = 32'h5250_0001;
 
   function automatic config_set_t default_set();
+    /*verilator no_inline_task*/
     config_set_t set;
     set[REG_CONTROL]          = 32'h0000_0431;
     set[REG_MIN_COUNT]        = 32'h0000_0008;
@@ -52,8 +57,9 @@ package rpd_tb_pkg;
     return set;
   endfunction
 
-  // Implemented bits of each register; the others read as 0
+  // Implemented register bits
   function automatic logic [31:0] register_mask(int address);
+    /*verilator no_inline_task*/
     case (address)
       REG_CONTROL:          return 32'h0000_0F71;
       REG_MIN_COUNT:        return 32'h0000_FFFF;
@@ -69,6 +75,7 @@ package rpd_tb_pkg;
   endfunction
 
   function automatic config_set_t masked_set(config_set_t set);
+    /*verilator no_inline_task*/
     config_set_t result;
     for (int address = 1; address <= 9; address++)
       result[address] = set[address] & register_mask(address);
@@ -101,10 +108,12 @@ package rpd_tb_pkg;
   } config_fields_t;
 
   function automatic int signed12(logic [11:0] value);
+    /*verilator no_inline_task*/
     return int'($signed(value));
   endfunction
 
   function automatic config_fields_t decode_set(config_set_t set);
+    /*verilator no_inline_task*/
     config_fields_t fields;
     fields.track_enable = int'(set[REG_CONTROL][0]);
     fields.filter_shift = int'(set[REG_CONTROL][6:4]);
@@ -132,18 +141,22 @@ package rpd_tb_pkg;
   // ==========================================================================
 
   function automatic int sample_col(logic [31:0] sample);
+    /*verilator no_inline_task*/
     return int'(sample[31:21]);
   endfunction
 
   function automatic int sample_row(logic [31:0] sample);
+    /*verilator no_inline_task*/
     return int'(sample[20:11]);
   endfunction
 
   function automatic int sample_disp(logic [31:0] sample);
+    /*verilator no_inline_task*/
     return int'(sample[10:0]);
   endfunction
 
   function automatic logic [31:0] make_sample(int col, int row, int disp);
+    /*verilator no_inline_task*/
     logic [31:0] sample;
     sample[31:21] = col[10:0];
     sample[20:11] = row[9:0];
@@ -152,6 +165,7 @@ package rpd_tb_pkg;
   endfunction
 
   function automatic bit sample_voted(config_fields_t fields, logic [31:0] sample);
+    /*verilator no_inline_task*/
     int row;
     int col;
     int disp;
@@ -165,6 +179,7 @@ package rpd_tb_pkg;
   endfunction
 
   function automatic longint sat12(longint value);
+    /*verilator no_inline_task*/
     if (value > 2047)
       return 2047;
     if (value < -2048)
@@ -173,6 +188,7 @@ package rpd_tb_pkg;
   endfunction
 
   function automatic longint height_of(config_fields_t fields, int pitch, int roll, logic [31:0] sample);
+    /*verilator no_inline_task*/
     longint dy;
     longint dx;
     longint slope_pitch;
@@ -187,10 +203,12 @@ package rpd_tb_pkg;
   endfunction
 
   function automatic int bank_of(int roll, int height);
+    /*verilator no_inline_task*/
     return ((roll & 3) + ((height >> 3) & 3)) & 3;
   endfunction
 
   function automatic int bin_index(int pitch, int roll, int height);
+    /*verilator no_inline_task*/
     return pitch * 512 + roll * 64 + height;
   endfunction
 
@@ -208,6 +226,7 @@ package rpd_tb_pkg;
   } tracker_t;
 
   function automatic tracker_t tracker_reset();
+    /*verilator no_inline_task*/
     tracker_t tracker;
     tracker.tracked         = 0;
     tracker.pitch_estimate  = 0;
@@ -219,6 +238,7 @@ package rpd_tb_pkg;
   endfunction
 
   function automatic int pitch_start_of(tracker_t tracker);
+    /*verilator no_inline_task*/
     int start;
     start = ((tracker.pitch_estimate + 128) >> 8) - 3;
     if (start < 0)
@@ -228,24 +248,23 @@ package rpd_tb_pkg;
     return start;
   endfunction
 
-  // Pitch bins voted in the frame that follows this tracker state
+  // Voted pitch bins
   function automatic int window_first(tracker_t tracker);
+    /*verilator no_inline_task*/
     return tracker.tracked ? pitch_start_of(tracker) : 0;
   endfunction
 
   function automatic int window_last(tracker_t tracker);
+    /*verilator no_inline_task*/
     return tracker.tracked ? pitch_start_of(tracker) + 7 : 31;
   endfunction
 
-  // Result of the frame discarded after a reset
+  // Resync result
   localparam logic [63:0] RESYNC_RESULT = 64'h2000_0000_0000_0000;
 
-  function automatic bit result_plane(logic [63:0] result);
-    return result[63];
-  endfunction
-
-  // State after a frame, from its result and the set it was voted with
+  // Tracker update
   function automatic tracker_t tracker_next(tracker_t tracker, config_set_t set, logic [63:0] result);
+    /*verilator no_inline_task*/
     config_fields_t fields;
     int             limit;
     fields = decode_set(set);
@@ -281,9 +300,10 @@ package rpd_tb_pkg;
     logic [3:0][31:0] ranges;
   } vote_totals_t;
 
-  // Adds one sample's in-range and out-of-range candidates per partition
+  // Candidates per partition
   function automatic vote_totals_t add_sample_votes(vote_totals_t totals, config_fields_t fields,
                                                     tracker_t tracker, logic [31:0] sample);
+    /*verilator no_inline_task*/
     longint height;
     if (!sample_voted(fields, sample))
       return totals;
@@ -298,9 +318,11 @@ package rpd_tb_pkg;
     return totals;
   endfunction
 
-  // True when no two votes of one lane cycle meet on a bank in any partition
+  // A sample is conflict-free when no two votes of one lane cycle meet on a
+  // bank in any partition.
   function automatic bit sample_conflict_free(config_fields_t fields, tracker_t tracker,
                                               logic [31:0] sample, int lanes);
+    /*verilator no_inline_task*/
     int     candidate_pitch [64];
     int     candidate_roll [64];
     int     count;
@@ -348,12 +370,13 @@ package rpd_tb_pkg;
   int unsigned accumulator [16384];
 
   function automatic longint quotient_of(longint numerator, longint divisor);
+    /*verilator no_inline_task*/
     if (numerator >= 0)
       return (numerator * 256) / divisor;
     return -(((-numerator) * 256) / divisor);
   endfunction
 
-  // Votes one frame's samples and returns its result and vote totals
+  // Frame model
   function automatic frame_outcome_t frame_outcome(tracker_t tracker, config_set_t set,
                                                    logic [31:0] samples [$]);
     frame_outcome_t outcome;
@@ -436,7 +459,7 @@ package rpd_tb_pkg;
             weight = 0;
             if (pitch >= first && pitch <= last && roll >= 0 && roll <= 7
                 && peak_height + c >= 0 && peak_height + c <= 63)
-              weight = accumulator[bin_index(pitch, roll, peak_height + c)];
+              weight = longint'(accumulator[bin_index(pitch, roll, peak_height + c)]);
             sum        += weight;
             sum_pitch  += weight * a;
             sum_roll   += weight * b;
@@ -450,9 +473,9 @@ package rpd_tb_pkg;
         roll_estimate   = int'(roll_measured);
         height_estimate = int'(height_measured);
       end else begin
-        pitch_estimate  += int'((pitch_measured - pitch_estimate) >>> fields.filter_shift);
-        roll_estimate   += int'((roll_measured - roll_estimate) >>> fields.filter_shift);
-        height_estimate += int'((height_measured - height_estimate) >>> fields.filter_shift);
+        pitch_estimate  += int'((pitch_measured - longint'(pitch_estimate)) >>> fields.filter_shift);
+        roll_estimate   += int'((roll_measured - longint'(roll_estimate)) >>> fields.filter_shift);
+        height_estimate += int'((height_measured - longint'(height_estimate)) >>> fields.filter_shift);
       end
     end
 
@@ -469,8 +492,114 @@ package rpd_tb_pkg;
     return outcome;
   endfunction
 
-  // Readable form of a result for failure messages
+  // ==========================================================================
+  // Directed samples and sets
+  // ==========================================================================
+
+  function automatic void shuffle_samples(ref logic [31:0] samples [$]);
+    /*verilator no_inline_task*/
+    logic [31:0] swap;
+    int          other;
+    for (int i = samples.size() - 1; i > 0; i--) begin
+      other          = $urandom_range(i, 0);
+      swap           = samples[i];
+      samples[i]     = samples[other];
+      samples[other] = swap;
+    end
+  endfunction
+
+  // With zero slopes every sample votes height disp - height_base in every
+  // bin, and the windows choose which sample groups count.
+  function automatic config_set_t window_set(int second);
+    /*verilator no_inline_task*/
+    config_set_t set;
+    set = default_set();
+    set[REG_PITCH_SLOPE] = 32'h0000_0000;
+    set[REG_ROLL_SLOPE]  = 32'h0000_0000;
+    if (second == 0) begin
+      set[REG_MIN_COUNT]        = 32'd11;
+      set[REG_ROW_WINDOW]       = {16'd511, 16'd0};
+      set[REG_COLUMN_WINDOW]    = {16'd1023, 16'd0};
+      set[REG_DISPARITY_WINDOW] = {16'd2047, 16'd1};
+      set[REG_HEIGHT]           = 32'h0000_0008;
+    end else begin
+      set[REG_MIN_COUNT]        = 32'd12;
+      set[REG_ROW_WINDOW]       = {16'd1023, 16'd256};
+      set[REG_COLUMN_WINDOW]    = {16'd2047, 16'd512};
+      set[REG_DISPARITY_WINDOW] = {16'd2047, 16'd16};
+      set[REG_HEIGHT]           = 32'h0003_0008;
+    end
+    return set;
+  endfunction
+
+  // Group sizes give a different peak count for each mix of the two sets'
+  // row and column windows (11, 21, 14, 18). With the defaults only the
+  // center group is in range (9).
+  function automatic void window_frame(ref logic [31:0] samples [$]);
+    /*verilator no_inline_task*/
+    samples.delete();
+    repeat (1)  samples.push_back(make_sample(200, 100, 24));
+    repeat (10) samples.push_back(make_sample(700, 400, 24));
+    repeat (2)  samples.push_back(make_sample(1500, 800, 24));
+    repeat (4)  samples.push_back(make_sample(1500, 100, 24));
+    repeat (8)  samples.push_back(make_sample(200, 800, 24));
+    repeat (9)  samples.push_back(make_sample(1024, 512, 24));
+  endfunction
+
+  // Pitch slope g and roll slope 4r, with rows and columns on multiples of
+  // 256 from the center, give height = disp + g * m + 4 * r * k exactly.
+  function automatic config_set_t geometry_set(bit track_enable);
+    /*verilator no_inline_task*/
+    config_set_t set;
+    set = default_set();
+    set[REG_CONTROL][0]  = track_enable;
+    set[REG_PITCH_SLOPE] = 32'h0001_0000;
+    set[REG_ROLL_SLOPE]  = 32'h0004_0000;
+    set[REG_MIN_COUNT]   = 32'd4;
+    return set;
+  endfunction
+
+  function automatic logic [31:0] geometry_sample(int m, int k, int height);
+    /*verilator no_inline_task*/
+    return make_sample(1024 - 256 * k, 512 - 256 * m, height);
+  endfunction
+
+  typedef enum int {
+    FLAT,          // one position: every counter of the window gets each sample
+    HALVES,        // heights 20 and 21 in turn: one word, both halves
+    BEHIND_REPLAY, // flat samples behind samples with two conflicts a cycle
+    ONE_BANK,      // height disp - 8r: a lane cycle's votes all in one bank
+    STRADDLE       // height disp + 4r across a multiple of 8, mixed with flat
+  } pattern_t;
+
+  // Flat samples vote height 5 or 20, so that the contested word is the peak
+  // or lies next to it. Heights 32 to 63 of one-bank samples reach every bank.
+  function automatic logic [31:0] pattern_sample(pattern_t pattern, int i, int m);
+    /*verilator no_inline_task*/
+    case (pattern)
+      FLAT:          return geometry_sample(m, 0, 20);
+      HALVES:        return geometry_sample(m, 0, 20 + i % 2);
+      BEHIND_REPLAY: return $urandom_range(1, 0) == 1 ? geometry_sample(m, 0, 5)
+                                                      : geometry_sample(m, 2, $urandom_range(7, 1));
+      ONE_BANK:      return geometry_sample(m, -2, $urandom_range(63, 32));
+      default:       return $urandom_range(1, 0) == 1 ? geometry_sample(m, 0, 20)
+                                                      : geometry_sample(m, 1, $urandom_range(23, 16));
+    endcase
+  endfunction
+
+  // Pitch slope 64 * (g - g0), so that samples on row 256 vote pitch g0
+  // alone, in acquisition
+  function automatic config_set_t placement_set(int pitch);
+    /*verilator no_inline_task*/
+    config_set_t set;
+    set = geometry_set(0);
+    set[REG_PITCH_SLOPE] = {4'h0, 12'd64, 4'h0, 12'(-64 * pitch)};
+    return set;
+  endfunction
+
+  // Result fields for messages
   function automatic string result_text(logic [63:0] result);
+    /*verilator no_inline_task*/
     return $sformatf("%h (plane %0d tracked %0d resync %0d frame %0d height %0d pitch %0d roll %0d count %0d)",
                      result, result[63], result[62], result[61], result[60:56], result[55:42],
                      result[41:29], result[28:18], result[15:0]);
