@@ -23,6 +23,7 @@ placement-closure   rpd_part     repair          0          0           -0.223  
 placement-closure   parana_rpd   repair          0          0           --        0         --    277,563
 placement-closure   rpd_part     clock tree      -0.001     -0.001      +0.030    0         --    536,119
 bench-rtl           parana_rpd   RTL bench       --         --          --        --        --    --
+mutants-ci          parana_rpd   RTL mutants     --         --          --        --        --    --
 ==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
@@ -34,3 +35,4 @@ clocks, before the clock tree and hold repair. The records are:
 - ``bench_rtl.rst``: the testbench on the RTL, throughput figures
 - ``model_check.rst``: the Murphi runs
 - ``mutants_yosys_read.rst``: the bench on the RTL as Yosys reads it
+- ``mutants_ci.rst``: the function checks as CI runs them

@@ -26,3 +26,7 @@ The build is slow because Verilator inlines the bench's tasks at every call
 into the main process, which became one coroutine of about 160,000 lines of
 C++ that is compiled with optimization. Gathering the ring and stream
 accesses into one process each is the change that shortens it.
+
+The bench then moved its ring and check tasks into two service processes and
+its package functions out of line. It builds in about 27 s, and an eleventh
+run replays the model check's counterexamples.

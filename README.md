@@ -25,6 +25,8 @@ GDS and the full sign-off runs are open (see Status).
 | Tracked cycles per sample | 4.0 | 4 | bench-rtl |
 | Acquisition cycles per sample | 16.0 | 16 | bench-rtl |
 | Conflict rate on the workload scene | reported | 34.16% of votes replayed | bench-rtl |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutants-ci |
+| Bench runs | 12 at most, under 40 s | 11 runs pass, 46 s including the build | mutants-ci |
 | Partition size | about 16,000 cells | 31,774 cells (25,067 without buffers and ties) at LANES 4 | trial-synthesis |
 | Top-level size | about 13,000 cells | 12,284 cells (11,283 without buffers and ties) | trial-synthesis |
 | Starting utilization | 53% partition, 52% top | 52.5% partition, 28.2% top (spine sized for the FIFO, floorplan section 2) | first-placement |
@@ -83,8 +85,10 @@ Open items, also listed in `signoff/pending`:
   because 3 lanes miss the locked throughput goals (6 and 22 cycles per
   sample). The peak scan (about 8,500 cells) and the arbiter with its replay
   queues (about 3,500) are the largest units.
-- The testbench build takes about 26 minutes, because Verilator inlines the
-  bench's tasks into one process of about 160,000 lines of C++.
+- Five mutants survive the bench: a missing reset on the window's held
+  beat, two in the peak scan's top-4 ranking, one in the replay packing of
+  the arbiter and one on the tracker's filter enable. They need better
+  tests.
 - Two counter cases (a counter driven past 65,535, five or more saturated
   maxima) and frame-number wrap exist only as long cases of the generator
   (`--long`) and are not in the bench.
