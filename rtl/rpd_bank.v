@@ -123,15 +123,31 @@ module rpd_bank (
     reg  [31:0] w1_data;
     reg  [31:0] w2_data;
 
-    // Youngest write of the word, else the SRAM word
-    wire [31:0] base_word   = forward_r3 ? r3_data :
-                              forward_w1 ? w1_data :
-                              forward_w2 ? w2_data :
-                                           read_capture;
+    // Word with the voted half counted up, saturating
+    function [31:0] counted;
+        input [31:0] word;
+        input        half;
+        reg   [15:0] count;
+        reg   [15:0] next_count;
+        begin
+            count      = half ? word[31:16] : word[15:0];
+            next_count = (count == 16'hFFFF) ? count : count + 16'd1;
+            counted    = half ? {next_count, word[15:0]} : {word[31:16], next_count};
+        end
+    endfunction
 
-    wire [15:0] count       = r2_half ? base_word[31:16] : base_word[15:0];
-    wire [15:0] next_count  = (count == 16'hFFFF) ? count : count + 16'd1;
-    wire [31:0] merged_word = r2_half ? {next_count, base_word[15:0]} : {base_word[31:16], next_count};
+    // Youngest write of the word, else the SRAM word
+    // Each source is counted up before the select, so the forward flags,
+    // which fan out to every bit, only drive the last mux.
+    wire [31:0] counted_r3   = counted(r3_data, r2_half);
+    wire [31:0] counted_w1   = counted(w1_data, r2_half);
+    wire [31:0] counted_w2   = counted(w2_data, r2_half);
+    wire [31:0] counted_read = counted(read_capture, r2_half);
+
+    wire [31:0] merged_word  = forward_r3 ? counted_r3 :
+                               forward_w1 ? counted_w1 :
+                               forward_w2 ? counted_w2 :
+                                            counted_read;
 
     // =========================================================================
     // R3: port B write, the vote or a clear

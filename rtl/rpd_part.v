@@ -281,6 +281,22 @@ module rpd_part #(
     wire [63:0] peak_counts;
     wire [55:0] peak_indices;
 
+    // Returned words
+    // The banks' capture registers stay beside their SRAMs, so the words
+    // cross the partition to the scan's compares in a cycle of their own.
+    reg  [127:0] scan_read_data;
+    reg          scan_read_data_valid;
+
+    always @(posedge clk or negedge clk_rst_n) begin
+        if (!clk_rst_n) begin
+            scan_read_data       <= 128'd0;
+            scan_read_data_valid <= 1'b0;
+        end else begin
+            scan_read_data       <= aux_read_data;
+            scan_read_data_valid <= aux_read_data_valid[0];
+        end
+    end
+
     rpd_peak_scan u_peak_scan (
         .clk             (clk),
         .rst_n           (clk_rst_n),
@@ -289,11 +305,11 @@ module rpd_part #(
         .start           (scan_start),
         .read_valid      (scan_read_valid),
         .read_addr       (scan_read_addr),
-        .read_data0      (aux_read_data[31:0]),
-        .read_data1      (aux_read_data[63:32]),
-        .read_data2      (aux_read_data[95:64]),
-        .read_data3      (aux_read_data[127:96]),
-        .read_data_valid (aux_read_data_valid[0]),
+        .read_data0      (scan_read_data[31:0]),
+        .read_data1      (scan_read_data[63:32]),
+        .read_data2      (scan_read_data[95:64]),
+        .read_data3      (scan_read_data[127:96]),
+        .read_data_valid (scan_read_data_valid),
         .done            (scan_done),
         .peak_count0     (peak_counts[15:0]),
         .peak_count1     (peak_counts[31:16]),

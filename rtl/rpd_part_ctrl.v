@@ -453,8 +453,20 @@ module rpd_part_ctrl #(
     // =========================================================================
 
     // The frame end snapshots the counters after its drain, so no vote or
-    // candidate can be counted in the same cycle.
-    wire        snapshot     = (state == STATE_DRAIN) & frame_end & path_idle;
+    // candidate can be counted in the same cycle. The snapshot is registered,
+    // since the status gate's clock comes early from the tree's root, and the
+    // counters hold in the cycle between: the sequencer is then in its scan,
+    // with no lane busy and no sample issued.
+    wire        frame_drained = (state == STATE_DRAIN) & frame_end & path_idle;
+    reg         snapshot;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            snapshot <= 1'b0;
+        end else begin
+            snapshot <= frame_drained;
+        end
+    end
 
     reg  [31:0] vote_count;
     reg  [31:0] replay_count;
