@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# openroad.mk   OpenROAD stages from floorplan to timing repair
+# openroad.mk   OpenROAD stages from floorplan to GDS and views
 # ------------------------------------------------------------------------------
 
 # Included by the top Makefile, whose THREADS, LEVELS and content_stamp it
@@ -12,11 +12,14 @@ OPENROAD_SHARE  = flow/openroad/load.tcl flow/$(1).cfg.tcl constraints/$(1).func
                   $(CELLS_DIR)/dont_use.tcl $(OPENROAD_HOME)/setRC.tcl $(OPENROAD_HOME)/make_tracks.tcl
 OPENROAD_VERSION = $(shell $(OPENROAD) -version 2>/dev/null)
 
-# The top reads the placed partition's views at every stage.
-PARTITION_VIEWS := build/rpd_part/abstract/rpd_part.lef \
-                   build/rpd_part/abstract/rpd_part_slow.lib \
-                   build/rpd_part/abstract/rpd_part_typ.lib \
-                   build/rpd_part/abstract/rpd_part_fast.lib
+# The top reads the routed partition's views at every stage, or with
+# PARTITION_VIEW_DIR=abstract the placed partition's, to try the top early.
+PARTITION_VIEW_DIR ?= views
+export PARTITION_VIEW_DIR
+PARTITION_VIEWS := build/rpd_part/$(PARTITION_VIEW_DIR)/rpd_part.lef \
+                   build/rpd_part/$(PARTITION_VIEW_DIR)/rpd_part_slow.lib \
+                   build/rpd_part/$(PARTITION_VIEW_DIR)/rpd_part_typ.lib \
+                   build/rpd_part/$(PARTITION_VIEW_DIR)/rpd_part_fast.lib
 OPENROAD_VIEWS_rpd_part   :=
 OPENROAD_VIEWS_parana_rpd := $(PARTITION_VIEWS)
 
@@ -95,8 +98,8 @@ define clock_stages
 $(call openroad_stage,$(1),8_cts,cts,build/$(1)/7_repair.odb)
 $(call openroad_stage,$(1),9_shift_hold,shift_hold,build/$(1)/8_cts.odb)
 
-build/$(1)/stamps/9_shift_hold_modes.sha256: build/$(1)/9_shift_hold.odb FORCE
-	@$$(call content_stamp,$$@,build/$(1)/9_shift_hold.odb flow/openroad/mode_timing.tcl constraints/$(1).shift.sdc $(call OPENROAD_SHARE,$(1)),$(1) $$(OPENROAD_VERSION))
+build/$(1)/stamps/9_shift_hold_modes.sha256: build/$(1)/9_shift_hold.odb $(OPENROAD_VIEWS_$(1)) FORCE
+	@$$(call content_stamp,$$@,build/$(1)/9_shift_hold.odb flow/openroad/mode_timing.tcl constraints/$(1).shift.sdc $(call OPENROAD_SHARE,$(1)) $(OPENROAD_VIEWS_$(1)),$(1) $$(OPENROAD_VERSION))
 
 build/$(1)/reports/9_shift_hold.shift.rpt: build/$(1)/stamps/9_shift_hold_modes.sha256
 	@echo "$(1): 9_shift_hold, func and shift modes"
@@ -107,7 +110,94 @@ build/$(1)/reports/9_shift_hold.shift.rpt: build/$(1)/stamps/9_shift_hold_modes.
 cts-$(1): build/$(1)/reports/9_shift_hold.shift.rpt
 endef
 
-$(eval $(call clock_stages,rpd_part))
+$(foreach level,$(LEVELS),$(eval $(call clock_stages,$(level))))
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Global route with timing repair and antenna diodes, detailed route, timing
+# repair on the extracted routes with a second detailed route, then filler
+# cells with the final database, DEF and netlist. The GDS is streamed from
+# the DEF with the kit's cell layouts. Both modes are read alone on the
+# global routes and on the final layout.
+STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
+STREAM_LEF_rpd_part   = $(OPENROAD_HOME)/lef/sg13g2_tech.lef $(OPENROAD_HOME)/lef/sg13g2_stdcell.lef \
+                        $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+STREAM_GDS_rpd_part   = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                        $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+STREAM_LEF_parana_rpd = $(OPENROAD_HOME)/lef/sg13g2_tech.lef $(OPENROAD_HOME)/lef/sg13g2_stdcell.lef \
+                        $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                        build/rpd_part/$(PARTITION_VIEW_DIR)/rpd_part.lef
+STREAM_GDS_parana_rpd = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                        $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+
+# The top places the partition's own GDS, which holds its SRAMs.
+STREAM_BLOCKS_rpd_part   :=
+STREAM_BLOCKS_parana_rpd := build/rpd_part/final/rpd_part.gds
+
+# $(call mode_reports,LEVEL,STAGE) reads one checkpoint in each mode alone.
+define mode_reports
+build/$(1)/stamps/$(2)_modes.sha256: build/$(1)/$(2).odb $(OPENROAD_VIEWS_$(1)) FORCE
+	@$$(call content_stamp,$$@,build/$(1)/$(2).odb flow/openroad/mode_timing.tcl constraints/$(1).shift.sdc $(call OPENROAD_SHARE,$(1)) $(OPENROAD_VIEWS_$(1)),$(1) $$(OPENROAD_VERSION))
+
+build/$(1)/reports/$(2).shift.rpt: build/$(1)/stamps/$(2)_modes.sha256
+	@echo "$(1): $(2), func and shift modes"
+	@$$(call openroad_run,$(1),mode_timing,$(2)_func,STAGE=$(2) MODE=func)
+	@$$(call openroad_run,$(1),mode_timing,$(2)_shift,STAGE=$(2) MODE=shift)
+endef
+
+define route_stages
+$(call openroad_stage,$(1),10_global_route,global_route,build/$(1)/9_shift_hold.odb)
+$(call openroad_stage,$(1),11_detail_route,detail_route,build/$(1)/10_global_route.odb)
+$(call openroad_stage,$(1),12_route_repair,route_repair,build/$(1)/11_detail_route.odb)
+$(call openroad_stage,$(1),13_fill,fill,build/$(1)/12_route_repair.odb)
+$(call mode_reports,$(1),10_global_route)
+$(call mode_reports,$(1),13_fill)
+
+build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v: build/$(1)/13_fill.odb ;
+
+build/$(1)/stamps/gds.sha256: build/$(1)/final/$(1).def $(STREAM_BLOCKS_$(1)) FORCE
+	@$$(call content_stamp,$$@,build/$(1)/final/$(1).def flow/klayout/stream.py $(STREAM_LEF_$(1)) $(STREAM_GDS_$(1)) $(STREAM_BLOCKS_$(1)),$(1))
+
+build/$(1)/final/$(1).gds: build/$(1)/stamps/gds.sha256
+	@echo "$(1): GDS"
+	@start=$$$$SECONDS; \
+	if ! $(STREAM_PYTHON) flow/klayout/stream.py --def build/$(1)/final/$(1).def --top $(1) \
+	        --lef $(STREAM_LEF_$(1)) --gds $(STREAM_GDS_$(1)) $(if $(STREAM_BLOCKS_$(1)),--blocks $(STREAM_BLOCKS_$(1))) \
+	        --out $$@ > build/$(1)/logs/13_stream.log 2>&1; then \
+	    tail -n 30 build/$(1)/logs/13_stream.log; exit 1; \
+	fi; \
+	echo "wall time $$$$((SECONDS - start)) s" | tee -a build/$(1)/logs/13_stream.log
+
+.PHONY: global-route-$(1) route-$(1)
+global-route-$(1): build/$(1)/reports/10_global_route.shift.rpt
+route-$(1): build/$(1)/final/$(1).gds build/$(1)/reports/13_fill.shift.rpt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_stages,$(level))))
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the routed partition
+# ------------------------------------------------------------------------------
+
+# One corner a session from the final database, with extracted parasitics.
+# The slow corner's session also writes the LEF.
+define routed_view
+build/rpd_part/stamps/views_$(1).sha256: build/rpd_part/final/rpd_part.odb FORCE
+	@$$(call content_stamp,$$@,build/rpd_part/final/rpd_part.odb flow/openroad/abstract.tcl $(call OPENROAD_SHARE,rpd_part),$(1) $$(OPENROAD_VERSION))
+
+build/rpd_part/views/rpd_part_$(1).lib: build/rpd_part/stamps/views_$(1).sha256
+	@echo "rpd_part: views, $(1) corner"
+	@$$(call openroad_run,rpd_part,abstract,14_views_$(1),CORNERS=$(1) SOURCE=build/rpd_part/final/rpd_part.odb VIEWS=build/rpd_part/views)
+endef
+
+$(foreach corner,slow typ fast,$(eval $(call routed_view,$(corner))))
+
+build/rpd_part/views/rpd_part.lef: build/rpd_part/views/rpd_part_slow.lib ;
+
+.PHONY: views-rpd_part
+views-rpd_part: build/rpd_part/views/rpd_part.lef build/rpd_part/views/rpd_part_typ.lib build/rpd_part/views/rpd_part_fast.lib
 
 # ------------------------------------------------------------------------------
 # Partition views

@@ -25,9 +25,14 @@ set core_margin     {4.80 3.78}
 # since global routing finds no Metal5 track over a bank. At 60 um the
 # channels overflowed; the 20 um added to each come out of the strip between
 # the pairs, so the outline is unchanged.
+# The banks' signal pins lie 0.51 um apart on Metal2 at the pin edge. A row
+# whose rail ran within 1 um of that edge got the grid's via stacks right in
+# front of the pins, and the detailed router left Metal2 shorts to VDD at
+# each one. The halo keeps rows 2 um from every bank edge, which moves the
+# rails in front of banks 1 and 2 one row away.
 set bank_orients    {MX R0 MX R0}
 set channel_height  80.0
-set macro_halo      {5.0 0.0}
+set macro_halo      {5.0 2.0}
 
 # Pins
 # North edge, from the north-east corner westward, with clk at the corner.
@@ -55,6 +60,26 @@ set layer_adjustments {
     Metal5  0.15
 }
 
+# Nets are buffered at this length (um) before global routing.
+set max_wire_length      500
+
+# Antenna diodes
+# The margin tightens each ratio by 30% at global route, where the wires
+# are still shorter than the detailed router will draw them. Each repair
+# after detailed routing costs another detailed route.
+set antenna_diode        sg13g2_antennanp
+set antenna_iterations   5
+set antenna_margin       30
+set antenna_routes       3
+
+# Detailed route
+set route_end_iteration  64
+
+# Filler cells
+# Plain fill only, since the kit's decap cells can break Metal1 spacing
+# (M1.b).
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Power grid
 # Straps are given as width, pitch and offset in um.
 set grid_pin_layer   TopMetal1
@@ -69,12 +94,18 @@ set sram_straps {
 set place_density   0.75
 
 # Timing repair
-# Setup repair works on every failing endpoint and aims slightly past zero
-# slack, which the clock tree's skew then takes. Hold is repaired after the
-# tree with a small margin.
-set setup_margin       0.05
-set setup_tns_percent  100
-set hold_margin        0.03
+# Slew and load are repaired 20% inside their limits from global routing on.
+# Setup repair aims 0.3 ns past zero slack at every stage. The routed
+# partition read up to 0.4 ns worse at slow than its placement with the tree
+# had, so a smaller margin left failing endpoints that repair on the
+# extracted routes only partly recovered. Hold is repaired after the tree
+# with 0.08 ns of margin, since a margin of 0.03 ns came out at 0.043 ns on
+# the routed layout.
+set setup_margin        0.3
+set setup_tns_percent   100
+set slew_margin         20
+set hold_margin         0.08
+set route_setup_margin  0.3
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree: leaf clusters take eight sinks

@@ -151,9 +151,9 @@ if {$level eq "rpd_part"} {
             continue
         }
         set box [lindex [$region getBoundaries] 0]
-        set row [ord::microns_to_dbu 3.78]
-        verdict [expr {[$region getRegionType] eq "EXCLUSIVE" && [$box yMin] >= [$lower yMax] && [$box yMin] - [$lower yMax] < $row
-                       && [$box yMax] <= [$upper yMin] && [$upper yMin] - [$box yMax] < $row}] \
+        set edge_gap [ord::microns_to_dbu [expr {3.78 + [lindex $macro_halo 1]}]]
+        verdict [expr {[$region getRegionType] eq "EXCLUSIVE" && [$box yMin] >= [$lower yMax] && [$box yMin] - [$lower yMax] < $edge_gap
+                       && [$box yMax] <= [$upper yMin] && [$upper yMin] - [$box yMax] < $edge_gap}] \
             "channel$pair exclusive region spans the channel's rows"
         set intruders {}
         set members   0

@@ -1,10 +1,21 @@
 # ------------------------------------------------------------------------------
-# abstract.tcl   LEF and Liberty views of the placed partition
+# abstract.tcl   LEF and Liberty views of the partition
 # ------------------------------------------------------------------------------
 
+# SOURCE names the database and VIEWS the folder: the repaired placement and
+# abstract/ by default, from which the top starts, or the routed partition
+# and views/ for the hand-off.
 source flow/openroad/load.tcl
 
-read_db $build/7_repair.odb
+set source_db $build/7_repair.odb
+set views_dir $build/abstract
+if {[info exists ::env(SOURCE)]} {
+    set source_db $::env(SOURCE)
+}
+if {[info exists ::env(VIEWS)]} {
+    set views_dir $::env(VIEWS)
+}
+read_db $source_db
 
 # Constraints
 # write_timing_model counts a port's driving cell into every arc, so the
@@ -16,16 +27,17 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
 # Timing model
-# Parasitics come from placement and the clocks are still ideal, so figures
-# read from these views are estimates until the partition is routed.
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# A placed partition's parasitics are estimated and its clocks are ideal, so
+# views written from it are estimates. A routed one is extracted at this
+# corner, with the clock tree propagated.
 set corner [lindex $corners 0]
 if {[llength $corners] != 1} {
     error "the abstract stage takes one corner a session, not '$corners'"
 }
-file mkdir $build/abstract
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/abstract/${level}_$corner.lib
+load_parasitics views_$corner
+set_clock_latency -source 0 [all_clocks]
+file mkdir $views_dir
+write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 
 # Physical view
 # Written once, in the slow corner's session. Every layer that the partition
@@ -34,7 +46,7 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $build/abstr
 # layer's spacing, so the top can reach the pins from outside. write_abstract_lef also states no symmetry, and the top
 # places the partition mirrored, so SYMMETRY X Y follows the class.
 if {$corner eq "slow"} {
-    set lef_file $build/abstract/$level.lef
+    set lef_file $views_dir/$level.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
 
     set block     [ord::get_db_block]

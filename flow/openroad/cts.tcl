@@ -18,8 +18,23 @@ set start  [clock seconds]
 # one can stop at ODB-0445. Dummy loads are left out: those of the channels'
 # leaves, inverters outside the channel groups, were legalized into the logic
 # column, up to 590 um from their leaf buffer.
+# A level's settings may add options to the tree builder, widen the
+# legalizer's reach, allow more hold buffers, and define the procedures
+# before_clock_tree and after_clock_tree.
+foreach {name default} {
+    cts_options          {}
+    cts_displacement     {2000 400}
+    hold_buffer_percent  20
+} {
+    if {![info exists $name]} {
+        set $name $default
+    }
+}
+if {[llength [info procs before_clock_tree]] > 0} {
+    before_clock_tree $report
+}
 estimate_parasitics -placement
-clock_tree_synthesis \
+clock_tree_synthesis {*}$cts_options \
     -root_buf                    $cts_root_buffer \
     -tree_buf                    $cts_tree_buffer \
     -buf_list                    $cts_buffers \
@@ -31,10 +46,13 @@ clock_tree_synthesis \
     -apply_ndr                   none \
     -dont_use_dummy_load
 repair_clock_nets
+if {[llength [info procs after_clock_tree]] > 0} {
+    after_clock_tree $report
+}
 
 # Tree buffers that landed in a pin channel serve its capture registers.
 join_channels $report
-detailed_placement -max_displacement {2000 400}
+detailed_placement -max_displacement $cts_displacement
 
 # Constraints
 # The SDC is read again with the tree marked as built: clocks become
@@ -56,14 +74,14 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent
 if {[remove_rebuffer_chains $report] > 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 report_slack $report "after repair" max slow
 report_slack $report "after repair" min fast
 report_slack $report "after repair" min slow
 
 # Legal placement
 join_channels $report
-detailed_placement -max_displacement {2000 400}
+detailed_placement -max_displacement $cts_displacement
 optimize_mirroring
 check_placement
 

@@ -11,7 +11,7 @@ foreach sram $srams {
     read_lef $sram_kit/lef/$sram.lef
 }
 foreach partition $partitions {
-    read_lef $build_root/$partition/abstract/$partition.lef
+    read_lef $build_root/$partition/$partition_views/$partition.lef
 }
 read_verilog $build/synth/1_synth.v
 link_design $level
@@ -159,9 +159,12 @@ if {$level eq "rpd_part"} {
     # banks, so its two banks' capture registers stay in it and all other
     # logic stays out. Global placement miscounts a region that ends inside
     # a row. The tie cells of the bank pins join the group once they exist.
+    # The rows keep the halo's height from each pin edge, as cut_rows leaves
+    # them below.
     set channel_groups {}
     set site_dbu [$site getWidth]
     set row_dbu  [$site getHeight]
+    set halo_y   [lindex $macro_halo 1]
     foreach pair {0 1} {
         set lower  [lindex $banks [expr {2 * $pair}]]
         set upper  [lindex $banks [expr {2 * $pair + 1}]]
@@ -169,9 +172,9 @@ if {$level eq "rpd_part"} {
         $region setRegionType EXCLUSIVE
         set channel [odb::dbBox_create $region \
             [ord::microns_to_dbu $core_llx] \
-            [ord::microns_to_dbu [snap_up [ord::dbu_to_microns [[$lower getBBox] yMax]] $row_height]] \
+            [ord::microns_to_dbu [snap_up [expr {[ord::dbu_to_microns [[$lower getBBox] yMax]] + $halo_y}] $row_height]] \
             [ord::microns_to_dbu [snap_down [ord::dbu_to_microns [[$lower getBBox] xMax]] $site_width $core_llx]] \
-            [ord::microns_to_dbu [snap_down [ord::dbu_to_microns [[$upper getBBox] yMin]] $row_height]]]
+            [ord::microns_to_dbu [snap_down [expr {[ord::dbu_to_microns [[$upper getBBox] yMin]] - $halo_y}] $row_height]]]
         set group [odb::dbGroup_create $region channel$pair]
 
         # Capture registers

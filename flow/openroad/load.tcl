@@ -15,6 +15,15 @@ if {[info exists ::env(SDC_FILE)]} {
     set sdc_file $::env(SDC_FILE)
 }
 set build_root [file dirname $build]
+
+# Partition views
+# The routed partition's by default. PARTITION_VIEW_DIR=abstract reads the
+# placed partition's abstract instead, so that the top can be tried while
+# the partition is still being routed.
+set partition_views views
+if {[info exists ::env(PARTITION_VIEW_DIR)]} {
+    set partition_views $::env(PARTITION_VIEW_DIR)
+}
 set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -53,7 +62,7 @@ foreach corner $corners {
         read_liberty -corner $corner $sram_kit/lib/${sram}_${corner}_${sram_suffix}.lib
     }
     foreach partition $partitions {
-        read_liberty -corner $corner $build_root/$partition/abstract/${partition}_${corner}.lib
+        read_liberty -corner $corner $build_root/$partition/$partition_views/${partition}_${corner}.lib
     }
 }
 
@@ -314,12 +323,156 @@ proc report_congestion {report stage} {
     }
     utl::teeStringBegin
     global_route -allow_congestion -verbose -congestion_report_file $build/reports/${stage}_congestion.rpt
-    set routing [utl::teeStringEnd]
+    report_routing_table $report [utl::teeStringEnd]
+}
+
+# Usage and overflow by layer from the global router's final table
+proc report_routing_table {report routing} {
     set table [string range $routing [string first "Final congestion report" $routing] end]
     foreach line [split $table \n] {
         if {[regexp {^(Layer|Metal\d|TopMetal\d|Total)\s} $line] || [string match "*Total wirelength*" $line]} {
             report_line $report $line
         }
+    }
+}
+
+# Antenna figures from the output of check_antennas
+proc report_antennas {report messages} {
+    set nets ""
+    set pins ""
+    regexp {Found (\d+) net violations} $messages -> nets
+    regexp {Found (\d+) pin violations} $messages -> pins
+    if {$nets eq "" || $pins eq ""} {
+        error "check_antennas gave no count of violations"
+    }
+    report_line $report "antenna violations: $nets nets, $pins pins"
+    return $nets
+}
+
+# Detailed route
+# The router takes the session's thread count. Its violation count after
+# each iteration goes to the report, so a route that does not converge shows
+# there as well as in the log. Wires longer than the global routes can break
+# an antenna ratio again, so each later round adds diodes where the routed
+# wires break one and routes again. Returns the router's last count.
+proc route_detail {report stage} {
+    global build route_end_iteration antenna_diode antenna_routes
+    set round 1
+    while {true} {
+        set start [clock seconds]
+        utl::teeStringBegin
+        detailed_route \
+            -output_drc      $build/reports/${stage}_drc.rpt \
+            -droute_end_iter $route_end_iteration \
+            -verbose         1
+        set messages [utl::teeStringEnd]
+        set iteration ""
+        set counts {}
+        foreach line [split $messages \n] {
+            if {[regexp {Start (\d+)\S* .*iteration} $line -> iteration]} {
+                continue
+            }
+            if {$iteration ne "" && [regexp {Number of violations = (\d+)} $line -> violations]} {
+                lappend counts "$iteration:$violations"
+                set iteration ""
+            }
+        }
+        if {[llength $counts] == 0} {
+            error "detailed_route reported no violation count"
+        }
+        set violations [lindex [split [lindex $counts end] :] 1]
+        report_line $report "route $round, violations after each iteration: [join $counts {, }]"
+        report_line $report "route $round took [expr {[clock seconds] - $start}] s"
+
+        utl::teeStringBegin
+        check_antennas -report_file $build/reports/${stage}_antennas.rpt
+        set antenna_nets [report_antennas $report [utl::teeStringEnd]]
+        if {$antenna_nets == 0 || $round > $antenna_routes} {
+            break
+        }
+        repair_antennas $antenna_diode
+        check_placement
+        global_connect
+        incr round
+    }
+    return $violations
+}
+
+# Every signal net with more than one pin must have a wire.
+proc check_routed {report violations} {
+    set open_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+            lappend open_nets [$net getName]
+        }
+    }
+    report_line $report "router violations $violations, unrouted nets [llength $open_nets]"
+    if {[llength $open_nets] > 0} {
+        error "[llength $open_nets] nets have no wire, first [lindex $open_nets 0]"
+    }
+}
+
+# Parasitics
+# A routed block is extracted with the kit's rules, which are nominal. As in
+# sign-off, the capacitance is then scaled by 1.12 for the slow corner's
+# max RC and by 0.88 for the fast corner's min RC, through the SPEF unit.
+# Extraction drops the router's patches from the database, so a stage
+# extracts only after it has written its checkpoint. Global routes are
+# estimated from their guides, and a placed block from its placement.
+set rc_rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_scale  {slow 1.12  typ 1.0  fast 0.88}
+
+proc load_parasitics {{name ""}} {
+    global build corners rc_rules rc_scale
+    set routed 0
+    set guided 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+        if {!$guided && [llength [$net getGuides]] > 0} {
+            set guided 1
+        }
+    }
+    if {!$routed} {
+        estimate_parasitics [expr {$guided ? "-global_routing" : "-placement"}]
+        return
+    }
+    if {$name eq ""} {
+        error "a routed block needs a name for its parasitics"
+    }
+    file mkdir $build/parasitics
+    set nominal $build/parasitics/$name.spef
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $nominal
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+    foreach corner $corners {
+        set scale [dict get $rc_scale $corner]
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            error "$nominal has no capacitance unit of 1 PF to scale"
+        }
+        set channel [open $build/parasitics/$name.$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+    }
+    read_parasitics $name
+}
+
+# The scaled parasitics that an earlier session wrote under NAME
+proc read_parasitics {name} {
+    global build corners
+    foreach corner $corners {
+        read_spef -corner $corner $build/parasitics/$name.$corner.spef
     }
 }
 

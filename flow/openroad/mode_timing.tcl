@@ -16,9 +16,10 @@ read_constraints $mode
 set report [open_report $stage.$mode]
 
 # Slack
-# Ideal clocks until the tree is built, and parasitics estimated from
-# placement. Hold is repaired after the tree, so it is only reported here.
-estimate_parasitics -placement
+# Ideal clocks until the tree is built. Parasitics are estimated from
+# placement or global routes, and extracted once the block is routed. Hold
+# is repaired after the tree, so before it hold is only reported here.
+load_parasitics $stage.$mode
 foreach corner $corners {
     report_slack $report $stage max $corner
 }

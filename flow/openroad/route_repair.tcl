@@ -1,0 +1,116 @@
+# ------------------------------------------------------------------------------
+# route_repair.tcl   Timing repair on extracted parasitics and rerouting
+# ------------------------------------------------------------------------------
+
+source flow/openroad/load.tcl
+
+read_db $build/11_detail_route.odb
+read_constraints func
+
+set block  [ord::get_db_block]
+set report [open_report 12_route_repair]
+set start  [clock seconds]
+
+# Parasitics
+# The routed stage's extraction, scaled for each corner as sign-off scales
+# it. Paths read up to 0.8 ns slower here than on the global routes, and
+# some read faster, so no margin at global route covers them. The block is
+# routed globally afresh, so that the repair estimates the nets that it
+# changes from global routes as the global route stage did. With the stored
+# guides it stopped (RSZ-0074), and without global routes in the session it
+# crashed at its first change.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
+estimate_parasitics -global_routing
+read_parasitics 11_detail_route
+foreach corner $corners {
+    report_slack $report "before repair" max $corner
+}
+foreach corner $corners {
+    report_slack $report "before repair" min $corner
+}
+report_failing $report max 20 slow
+
+# Cells as routed
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Timing repair
+# Slew and load first: routed nets read slower than their global routes, and
+# the sign-off check holds every pin to the SDC's 1 ns at the slow corner.
+# The nets that the repair changes are estimated on global routes and read
+# slower once routed, hence the wider margin. New and resized cells are
+# legalized, and the router's incremental mode routes their nets and the
+# nets of moved cells again.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_tns_percent
+if {[remove_rebuffer_chains $report] > 0} {
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_tns_percent
+}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement {2000 400}
+check_placement
+
+# Wires of changed cells
+# A net whose pins were added, moved or changed keeps wires that end beside
+# its pins, so those wires are removed before the nets are routed again.
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $routed_cells [$inst getName]] && [dict get $routed_cells [$inst getName]] eq $state} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+set unrouted 0
+dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+report_line $report "cells added, resized or moved $changed_cells, nets to route again [dict size $changed_nets], wires removed $unrouted"
+utl::teeStringBegin
+global_route -end_incremental -verbose -congestion_report_file $build/reports/12_route_repair_congestion.rpt
+report_routing_table $report [utl::teeStringEnd]
+global_connect
+report_line $report "repair and incremental global route [expr {[clock seconds] - $start}] s"
+
+# Detailed route
+set violations [route_detail $report 12_route_repair]
+
+# Checks
+check_routed $report $violations
+foreach net_name {VDD VSS} {
+    if {![check_power_grid -net $net_name]} {
+        error "$net_name does not reach every placed cell"
+    }
+}
+write_db $build/12_route_repair.odb
+report_line $report "stage checkpoint [expr {[clock seconds] - $start}] s"
+
+# Report
+report_utilization $report
+load_parasitics 12_route_repair
+foreach corner $corners {
+    report_slack $report "after repair" max $corner
+}
+foreach corner $corners {
+    report_slack $report "after repair" min $corner
+}
+report_failing $report max 20 slow
+report_failing $report min 20 [lindex $corners end]
+report_line $report "stage time [expr {[clock seconds] - $start}] s"
+close $report
