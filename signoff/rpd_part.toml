@@ -66,6 +66,15 @@ stage  = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chains after synthesis"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["rsp_data[30]", "rsp_data[31]"]
+reason = "bits 31:30 of the response data are zero in every response kind (interface specification, Responses)"
+
+# ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
 
