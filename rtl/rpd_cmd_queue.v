@@ -104,7 +104,31 @@ module rpd_cmd_queue (
         end
     endgenerate
 
-    assign {head_op, head_data} = entries[35*read_pointer +: 35];
+    // =========================================================================
+    // Head register
+    // =========================================================================
+
+    // The head is held in a register of its own, so that the command decode
+    // starts from a flip-flop rather than from an 8-way mux on the read
+    // pointer. It takes the entry that the read pointer will point at after
+    // this edge, or the incoming command where that entry is being written.
+    wire [2:0]  next_pointer = read_pointer + 3'd1;
+    wire [34:0] next_entry   = entries[35*next_pointer +: 35];
+    wire        write_head   = input_valid & (write_pointer == read_pointer);
+    wire        write_next   = input_valid & (write_pointer == next_pointer);
+    reg  [34:0] head;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head <= 35'd0;
+        end else if (pop) begin
+            head <= write_next ? {input_op, input_data} : next_entry;
+        end else if (write_head) begin
+            head <= {input_op, input_data};
+        end
+    end
+
+    assign {head_op, head_data} = head;
 
     // =========================================================================
     // Credit return
