@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=config",
       "+test=latency_conflicts",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=long_cases"
     ]
   },
   "spec": "doc/interface.rst",

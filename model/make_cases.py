@@ -571,8 +571,7 @@ def case_frame_wrap(lanes):
 
 
 CASES = [case_basic, case_tracked, case_empty_weak, case_framing, case_ties,
-         case_zero_limits, case_arithmetic, case_workload]
-LONG_CASES = [case_saturation, case_frame_wrap]
+         case_zero_limits, case_arithmetic, case_workload, case_saturation, case_frame_wrap]
 
 
 # -----------------------------------------------------------------------------
@@ -585,14 +584,11 @@ def main():
     parser.add_argument("--output", default=os.path.join(repository, "tests", "cases"))
     parser.add_argument("--lanes", type=int, default=4,
                         help="vote lanes per partition, for the conflict-free samples and the cycle estimate")
-    parser.add_argument("--long", action="store_true",
-                        help="also write the cases beyond the bench's size and time budget")
     arguments = parser.parse_args()
 
-    builders = CASES + (LONG_CASES if arguments.long else [])
     os.makedirs(arguments.output, exist_ok=True)
     cases = []
-    for builder in builders:
+    for builder in CASES:
         try:
             case = builder(arguments.lanes)
         except CaseError as error:

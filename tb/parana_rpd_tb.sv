@@ -1163,7 +1163,7 @@ module parana_rpd_tb;
   // ==========================================================================
 
   logic [39:0] file_config [256];
-  logic [35:0] file_beats [65536];
+  logic [35:0] file_beats [131072];
   logic [63:0] file_results [256];
   logic [47:0] file_status [256];
   logic [39:0] case_config [$];
@@ -1743,12 +1743,43 @@ module parana_rpd_tb;
     check_partition_counts();
   endtask
 
-  // Votes to one word at spacings of 1 to 5 cycles, and replay queues filled
-  // by heights straddling a multiple of 8. Spacings below one sample's lane
+  // Replay packing rows at four lanes
+  // A row holds a sample whose votes crowd one bank (height step per roll,
+  // then height at roll 0) and up to four probes (step, height). Each probe
+  // votes roll r - 4 at the height that the sample gives roll r, which is
+  // where a queued vote of rolls 4 to 7 lands if its roll bit 2 is lost, so 4
+  // samples and 3 of each probe then make that bin the peak. The rows queue a
+  // loser of every rank and lane in every bank, except four losers in bank 2,
+  // which no linear height profile gives.
+  localparam int PACKING_ROWS = 16;
+
+  int packing_rows [PACKING_ROWS][10] = '{
+      '{  7,   7,  -1,  35,  -1,  51,  -1,  43,  -1,  59},
+      '{ -7,  54,  -6,  26,   2,  17,   2,   8,  -2,  11},
+      '{ -7,  70,   4,  42,   2,  33,   2,  24,   6,   3},
+      '{ -5,  42,  -2,  22,   2,   8,   2,   1,   0,   0},
+      '{ -6,  48,  -1,  19,  -4,  20,  -4,  18,   0,   0},
+      '{ -6,  64,  -1,  35,  10,   8, -12,  58,   0,   0},
+      '{ -7,  62,   5,  34,   2,  25,   2,  16, -11,  46},
+      '{  2,   4,  -9,  34,   4,   6,   0,   0,   0,   0},
+      '{  2,  12,  -9,  42,   4,  14,   0,   0,   0,   0},
+      '{ -2,  18,   1,   4,  -1,   7,   0,   0,   0,   0},
+      '{  5,   6,   6,  25,  -2,  47,   0,   0,   0,   0},
+      '{ -6,  72,  -1,  43,  10,  16, -12,  66,   0,   0},
+      '{ -7,  46,  -4,  18,   2,   9,  -2,   8,   0,   0},
+      '{  1,   1,  -2,  14,   0,   0,   0,   0,   0,   0},
+      '{ -3,  42,  10,   4,   6,   3,   0,   0,   0,   0},
+      '{ -6,  56,  -1,  27, -11,  42, -10,  44,   0,   0}
+  };
+
+  // Votes to one word at spacings of 1 to 5 cycles, replay queues filled by
+  // heights straddling a multiple of 8, and queue entries packed from every
+  // loser rank and lane in each partition. Spacings below one sample's lane
   // cycles arise only behind replays. The 10-cycle latency from a partition's
   // input register to its bank is internal and cannot be seen at these ports.
   task automatic test_latency_conflicts();
-    pattern_t patterns [$];
+    pattern_t    patterns [$];
+    logic [31:0] samples [$];
 
     scene             = "latency_conflicts";
     check_mode        = CHECK_MODEL;
@@ -1774,6 +1805,28 @@ module parana_rpd_tb;
         scene = $sformatf("latency_conflicts: %s in acquisition", patterns[p].name());
         pattern_frame(patterns[p], 24, round * 2 + 1, 0);
       end
+
+    // Replay packing in every partition
+    // Pitch bins 0 to 3 come first in their partitions, so each sample's
+    // votes take its first two lane cycles and the queues drain before the
+    // next sample.
+    commit_set(packing_set());
+    wait_landed();
+    foreach (packing_rows[row]) begin
+      scene = $sformatf("latency_conflicts: replay packing, one-bank step %0d from height %0d",
+                        packing_rows[row][0], packing_rows[row][1]);
+      samples.delete();
+      for (int part = 0; part < 4; part++) begin
+        repeat (4) samples.push_back(packing_sample(part, packing_rows[row][0], packing_rows[row][1]));
+        for (int probe = 2; probe < 10; probe += 2)
+          if (packing_rows[row][probe] != 0)
+            repeat (3) samples.push_back(packing_sample(part, packing_rows[row][probe],
+                                                        packing_rows[row][probe + 1]));
+      end
+      shuffle_samples(samples);
+      checked_frame(samples, 1);
+    end
+
     if (results_since_reset < 33)
       fail($sformatf("only %0d results, so the frame number did not wrap", results_since_reset));
     check_status_group(1);
@@ -2164,6 +2217,10 @@ module parana_rpd_tb;
         deadline   = 20.0e6;
         ready_mode = READY_STRETCHES;
         names      = '{"tracked"};
+      end
+      "long_cases": begin
+        deadline = 8.0e6;
+        names    = '{"frame_wrap", "saturation"};
       end
       "resets": begin
         deadline = 40.0e6;

@@ -597,6 +597,22 @@ package rpd_tb_pkg;
     return set;
   endfunction
 
+  // Pitch slope 128 * g, with rows at the center row + 256, so that a sample
+  // votes pitch bin g alone when its disparity carries 128 * g
+  function automatic config_set_t packing_set();
+    /*verilator no_inline_task*/
+    config_set_t set;
+    set = geometry_set(0);
+    set[REG_PITCH_SLOPE] = {4'h0, 12'd128, 4'h0, 12'd0};
+    return set;
+  endfunction
+
+  // Height height + step * r at roll r, in pitch bin g alone
+  function automatic logic [31:0] packing_sample(int pitch, int step, int height);
+    /*verilator no_inline_task*/
+    return make_sample(1024 - 64 * step, 768, height + 128 * pitch);
+  endfunction
+
   // Result fields for messages
   function automatic string result_text(logic [63:0] result);
     /*verilator no_inline_task*/
