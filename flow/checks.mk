@@ -2,57 +2,76 @@
 # checks.mk   Project checks beyond the sign-off command
 # ------------------------------------------------------------------------------
 
-# Included by the top Makefile, whose LEVELS, PYTHON and THREADS it uses. The
-# final views default to the sign-off runs' exports of each level.
+# Included by the top Makefile, whose LEVELS, KIT, PYTHON, SIGNOFF and THREADS
+# it uses. The final views default to the sign-off runs' exports of each
+# level (netlist and parasitics) and to the flow's GDS and chain files. Each
+# can be set on the command line to check another run.
 
 STA        ?= sta
 OPENROAD   ?= openroad
 PYTHON_EXE ?= python3
 CHECKS_DIR := build/checks
 
-FINAL_NETLIST_rpd_part   ?= build/signoff/rpd_part/layout/final.v
-FINAL_NETLIST_parana_rpd ?= build/signoff/parana_rpd/layout/final.v
-FINAL_GDS_rpd_part       ?= build/rpd_part/final/rpd_part.gds
-FINAL_GDS_parana_rpd     ?= build/parana_rpd/final/parana_rpd.gds
-CHAINS_rpd_part          ?= build/rpd_part/5_scan_stitch.chains
-CHAINS_parana_rpd        ?= build/parana_rpd/5_scan_stitch.chains
+FINAL_NETLIST_rpd_part    ?= build/signoff/rpd_part/layout/final.v
+FINAL_NETLIST_parana_rpd  ?= build/signoff/parana_rpd/layout/final.v
+PARASITICS_rpd_part       ?= build/signoff/rpd_part/parasitics
+PARASITICS_parana_rpd     ?= build/signoff/parana_rpd/parasitics
+FINAL_GDS_rpd_part        ?= build/rpd_part/final/rpd_part.gds
+FINAL_GDS_parana_rpd      ?= build/parana_rpd/final/parana_rpd.gds
+CHAINS_rpd_part           ?= build/rpd_part/5_scan_stitch.chains
+CHAINS_parana_rpd         ?= build/parana_rpd/5_scan_stitch.chains
 START_DATABASE_rpd_part   ?= build/rpd_part/4_global_place.odb
 START_DATABASE_parana_rpd ?= build/parana_rpd/4_global_place.odb
-REPORT_rpd_part          ?= build/signoff/rpd_part/report.json
-REPORT_parana_rpd        ?= build/signoff/parana_rpd/report.json
-SLOW_SPEF_rpd_part       ?= build/signoff/rpd_part/parasitics/slow_1p08V_125C.spef
+REPORT_rpd_part           ?= build/signoff/rpd_part/report.json
+REPORT_parana_rpd         ?= build/signoff/parana_rpd/report.json
+
+# The layouts place the kit's SRAMs, whose views the cell-list check reads.
+MACRO_VIEWS := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+               $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 
 # The top's starting utilization is a known miss; REPORT_ONLY=1 reports it
 # without failing.
 REPORT_ONLY ?=
 
-FLAT_SESSION = TOP_NETLIST=$(FINAL_NETLIST_parana_rpd) PART_NETLIST=$(FINAL_NETLIST_rpd_part)
+FLAT_MODES   := func shift
+FLAT_CORNERS := slow fast
+FLAT_SESSION  = TOP_NETLIST=$(FINAL_NETLIST_parana_rpd) PART_NETLIST=$(FINAL_NETLIST_rpd_part) \
+                TOP_PARASITICS=$(PARASITICS_parana_rpd) PART_PARASITICS=$(PARASITICS_rpd_part)
 
-.PHONY: checks xcheck-rtl xcheck-netlist scan-shift flat-timing clock-tree utilization tm2-spacing cell-list-final ir-share
-checks: xcheck-rtl xcheck-netlist scan-shift flat-timing clock-tree utilization tm2-spacing cell-list-final ir-share
+CHECKS := xcheck-rtl xcheck-netlist scan-shift flat-timing clock-tree utilization tm2-spacing cell-list-final ir-share
+
+.PHONY: checks $(CHECKS)
+checks: $(CHECKS)
 
 # ------------------------------------------------------------------------------
 # Four-state reset simulation
 # ------------------------------------------------------------------------------
 
+# Both levels run before a target fails, here and below.
 xcheck-rtl:
-	scripts/xcheck --level rpd_part
-	scripts/xcheck --level parana_rpd
+	status=0; \
+	scripts/xcheck --level rpd_part || status=1; \
+	scripts/xcheck --level parana_rpd || status=1; \
+	exit $$status
 
 xcheck-netlist:
-	scripts/xcheck --level rpd_part $(FINAL_NETLIST_rpd_part)
-	scripts/xcheck --level parana_rpd $(FINAL_NETLIST_parana_rpd) $(FINAL_NETLIST_rpd_part)
+	status=0; \
+	scripts/xcheck --level rpd_part $(FINAL_NETLIST_rpd_part) || status=1; \
+	scripts/xcheck --level parana_rpd $(FINAL_NETLIST_parana_rpd) $(FINAL_NETLIST_rpd_part) || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
 
 scan-shift:
+	status=0; \
 	scripts/scan_shift --threads $(THREADS) --out $(CHECKS_DIR)/scan_shift/rpd_part \
-	    --chains rpd_part=$(CHAINS_rpd_part) $(FINAL_NETLIST_rpd_part)
+	    --chains rpd_part=$(CHAINS_rpd_part) $(FINAL_NETLIST_rpd_part) || status=1; \
 	scripts/scan_shift --threads $(THREADS) --out $(CHECKS_DIR)/scan_shift/parana_rpd \
 	    --chains rpd_part=$(CHAINS_rpd_part) --chains parana_rpd=$(CHAINS_parana_rpd) \
-	    $(FINAL_NETLIST_parana_rpd) $(FINAL_NETLIST_rpd_part)
+	    $(FINAL_NETLIST_parana_rpd) $(FINAL_NETLIST_rpd_part) || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Flat timing and clock tree
@@ -62,14 +81,14 @@ scan-shift:
 # target fails, so that one miss does not hide another.
 flat-timing:
 	status=0; \
-	for mode in func shift; do for corner in slow fast; do \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    $(FLAT_SESSION) MODE=$$mode CORNER=$$corner timeout 3600 \
 	        $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 
 clock-tree:
 	status=0; \
-	for mode in func shift; do for corner in slow fast; do \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    $(FLAT_SESSION) MODE=$$mode CORNER=$$corner timeout 3600 \
 	        $(STA) -no_init -no_splash -exit scripts/clock_tree.tcl || status=1; \
 	done; done; exit $$status
@@ -87,11 +106,13 @@ utilization:
 	done; exit $$status
 
 tm2-spacing:
-	$(PYTHON_EXE) scripts/tm2_spacing.py --require-shapes $(FINAL_GDS_parana_rpd)
-	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS_rpd_part)
+	status=0; \
+	$(PYTHON_EXE) scripts/tm2_spacing.py --require-shapes $(FINAL_GDS_parana_rpd) || status=1; \
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS_rpd_part) || status=1; \
+	exit $$status
 
 cell-list-final:
-	$(PYTHON) scripts/cell_list.py check \
+	$(PYTHON_EXE) scripts/cell_list.py check $(addprefix --macro ,$(MACRO_VIEWS)) \
 	    --netlist $(FINAL_NETLIST_rpd_part) --netlist $(FINAL_NETLIST_parana_rpd) \
 	    --gds $(FINAL_GDS_rpd_part) --gds $(FINAL_GDS_parana_rpd)
 
@@ -113,8 +134,11 @@ must_fail = mkdir -p $(dir $(1)); status=0; $(3) > $(1) 2>&1 || status=$$?; cat 
         echo "FAIL: the check did not reject the planted fault"; exit 1; \
     fi; echo "PASS: the check rejects the planted fault"
 
-.PHONY: test-checks test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization test-tm2-spacing test-ir-share
-test-checks: test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization test-tm2-spacing test-ir-share
+TESTS := test-cell-list test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization \
+         test-tm2-spacing test-cell-list-final test-ir-share
+
+.PHONY: test-checks $(TESTS)
+test-checks: $(TESTS)
 
 test-xcheck:
 	$(PYTHON) scripts/plant_faults.py reset rtl $(FAULTS_DIR)/reset_rtl
@@ -127,7 +151,7 @@ test-scan-shift:
 	@$(call must_fail,$(FAULTS_DIR)/scan_enable.log,MISS,scripts/scan_shift --threads $(THREADS) --out $(FAULTS_DIR)/scan_enable $(FAULTS_DIR)/scan_enable.v)
 
 test-flat-timing:
-	$(PYTHON) scripts/plant_faults.py spef-drop $(SLOW_SPEF_rpd_part) $(FAULTS_DIR)/rpd_part.spef
+	$(PYTHON) scripts/plant_faults.py spef-drop $(PARASITICS_rpd_part)/slow_1p08V_125C.spef $(FAULTS_DIR)/rpd_part.spef
 	@$(call must_fail,$(FAULTS_DIR)/spef.log,unannotated driver,$(FLAT_SESSION) PART_SPEF=$(FAULTS_DIR)/rpd_part.spef OUT_DIR=$(FAULTS_DIR)/flat_timing MODE=func CORNER=slow $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl)
 
 test-clock-tree:
@@ -142,6 +166,47 @@ test-tm2-spacing:
 	$(PYTHON_EXE) scripts/plant_faults.py tm2 134/0 $(FAULTS_DIR)/tm2.gds
 	@$(call must_fail,$(FAULTS_DIR)/tm2.log,1 places under,$(PYTHON_EXE) scripts/tm2_spacing.py --require-shapes $(FAULTS_DIR)/tm2.gds)
 
+# One buffer of the partition becomes a drive-1 buffer, in a copy of its
+# final netlist and of its GDS, so that each count must find it.
+test-cell-list-final:
+	$(PYTHON) scripts/plant_faults.py buffer-netlist $(FINAL_NETLIST_rpd_part) $(FAULTS_DIR)/buffer.v
+	$(PYTHON_EXE) scripts/plant_faults.py buffer-gds $(FINAL_GDS_rpd_part) $(FAULTS_DIR)/buffer.gds
+	@$(call must_fail,$(FAULTS_DIR)/buffer.log,FAIL: 2 off-list instances$$,$(PYTHON_EXE) scripts/cell_list.py check $(addprefix --macro ,$(MACRO_VIEWS)) --netlist $(FAULTS_DIR)/buffer.v --gds $(FAULTS_DIR)/buffer.gds)
+
 test-ir-share:
 	$(PYTHON) scripts/plant_faults.py ir $(REPORT_rpd_part) $(FAULTS_DIR)/ir/report.json
 	@$(call must_fail,$(FAULTS_DIR)/ir.log,MISS,$(PYTHON) scripts/ir_share.py --partition $(FAULTS_DIR)/ir/report.json --top $(REPORT_parana_rpd))
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels are built from the sources and judged by the sign-off command,
+# the partition first, because the top's levels check reads its run. The
+# project's checks and their own tests follow. Every step after the build
+# runs even when an earlier one failed, so that one run shows every miss, and
+# each step's output is kept under build/checks/signoff.
+SIGNOFF_LOGS   := $(CHECKS_DIR)/signoff
+SIGNOFF_BUILD  ?= route-rpd_part views-rpd_part route-parana_rpd
+SIGNOFF_STEPS  ?= $(CHECKS) test-checks
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory THREADS=$(THREADS) $(SIGNOFF_BUILD)
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; results=""; \
+	for level in $(LEVELS); do \
+	    echo "== signoff run signoff/$$level.toml"; \
+	    if $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log; \
+	    then outcome=pass; else outcome=FAIL; failed="$$failed $$level"; fi; \
+	    verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/$$level.log | tail -n 1); \
+	    results="$$results$$(printf '  %-22s %-5s %s' $$level $$outcome "$${verdict:-no verdict}")\n"; \
+	done; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory THREADS=$(THREADS) $$step 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; \
+	    then outcome=pass; else outcome=FAIL; failed="$$failed $$step"; fi; \
+	    results="$$results$$(printf '  %-22s %s' $$step $$outcome)\n"; \
+	done; \
+	echo; echo "make signoff, logs in $(SIGNOFF_LOGS)"; printf "$$results"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($${failed# })"; exit 1; fi; \
+	echo "make signoff: PASS"

@@ -21,7 +21,8 @@ class CellListError(Exception):
 # Liberty reader
 # ------------------------------------------------------------------------------
 
-LIBERTY_TOKEN = re.compile(r'\s+|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
+LIBERTY_TOKEN = re.compile(r'(\s+)|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
+CONTINUATION  = re.compile(r"\\[ \t]*\r?\n")
 
 
 class Group:
@@ -41,26 +42,34 @@ def unquote(text):
     return text
 
 
+# Tokens with the lines on which each starts and ends. A backslash continues
+# a line, so that a continued value keeps the line of its attribute.
 def liberty_tokens(text):
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"\\\r?\n", " ", text)
+    text = re.sub(r"/\*.*?\*/", lambda match: "\n" * match.group(0).count("\n") or " ", text, flags=re.S)
+    text = CONTINUATION.sub(" ", text)
     tokens = []
+    starts = []
+    ends = []
+    line = 1
     position = 0
     while position < len(text):
         match = LIBERTY_TOKEN.match(text, position)
         if match is None:
-            line = text.count("\n", 0, position) + 1
             raise CellListError(f"Liberty line {line}: unreadable text")
-        if not match.group(0).isspace():
+        if not match.group(1):
             tokens.append(match.group(0))
+            starts.append(line)
+        line += match.group(0).count("\n")
+        if not match.group(1):
+            ends.append(line)
         position = match.end()
-    return tokens
+    return tokens, starts, ends
 
 
 def read_liberty(path):
     try:
         with open(path, encoding="utf-8", errors="replace") as handle:
-            tokens = liberty_tokens(handle.read())
+            tokens, starts, ends = liberty_tokens(handle.read())
     except OSError as error:
         raise CellListError(f"cannot read Liberty {path}: {error}")
 
@@ -71,19 +80,21 @@ def read_liberty(path):
         token = tokens[index]
         if token == "}":
             if len(stack) == 1:
-                raise CellListError(f"{path}: unbalanced '}}'")
+                raise CellListError(f"{path}: unbalanced '}}' on line {starts[index]}")
             stack.pop()
             index += 1
             continue
         following = tokens[index + 1] if index + 1 < len(tokens) else ""
 
         # Simple attribute
+        # The value ends at a semicolon, a brace or the end of the line. The
+        # kit's SRAM views leave the semicolon out after some attributes.
         if following == ":":
             end = index + 2
-            while end < len(tokens) and tokens[end] not in (";", "}"):
+            while end < len(tokens) and tokens[end] not in (";", "}") and starts[end] == ends[end - 1]:
                 end += 1
             if end == index + 2:
-                raise CellListError(f"{path}: attribute {token} has no value")
+                raise CellListError(f"{path}: attribute {token} on line {starts[index]} has no value")
             stack[-1].attributes[token] = unquote(" ".join(tokens[index + 2:end]))
             index = end + 1 if end < len(tokens) and tokens[end] == ";" else end
             continue
@@ -501,79 +512,137 @@ def skip_parentheses(tokens, position, path, line):
 
 
 # ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# A macro is a cell of a Liberty view given with --macro, such as the kit's
+# SRAMs. Its layout is the kit's own and is built from cells outside the
+# standard-cell library, so the GDS walk stops at it.
+def read_macros(paths, kit):
+    macros = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise CellListError(f"missing macro view {path}")
+        for group in read_liberty(path).children("cell"):
+            name = group.arguments[0]
+            if name in kit:
+                raise CellListError(f"{path}: macro {name} bears a standard cell's name")
+            macros[name] = path
+    return macros
+
+
+# ------------------------------------------------------------------------------
 # GDS reader
 # ------------------------------------------------------------------------------
 
-def gds_reader():
+LAYER_PROPERTIES = "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"
+WIRING_LAYER     = re.compile(r"^(Metal\d|TopMetal\d|Via\d|TopVia\d)\.")
+
+
+# GDS layers of metal and vias, from the kit's layer properties
+def wiring_layers():
+    import xml.etree.ElementTree as ElementTree
+
+    root = os.environ.get("PDK_ROOT")
+    if not root:
+        raise CellListError("PDK_ROOT is not set, so the kit's layers are unknown")
+    path = os.path.join(root, LAYER_PROPERTIES)
+    if not os.path.isfile(path):
+        raise CellListError(f"missing layer properties {path}")
+    layers = set()
+    for properties in ElementTree.parse(path).getroot().iter("properties"):
+        name = properties.findtext("name") or ""
+        source = (properties.findtext("source") or "").split("@")[0]
+        if WIRING_LAYER.match(name) and re.fullmatch(r"\d+/\d+", source):
+            layers.add(tuple(int(value) for value in source.split("/")))
+    if not layers:
+        raise CellListError(f"{path}: no metal or via layer")
+    return layers
+
+
+# References below the top cell, each counted as often as the hierarchy
+# places it. The walk passes through the design's own blocks (a partition in
+# the top) and stops at kit cells and macros. A leaf cell that is neither must
+# hold only metal and vias, as the router's via cells do.
+def gds_references(path, kit, macros):
     try:
         import klayout.db
-        return "klayout"
     except ImportError:
-        pass
-    try:
-        import gdstk
-        return "gdstk"
-    except ImportError:
-        pass
-    return None
-
-
-def gds_references(path):
+        raise CellListError("no GDS reader: the klayout module does not import in " + sys.executable)
     if not os.path.isfile(path):
         raise CellListError(f"cannot read GDS {path}: no such file")
-    reader = gds_reader()
-    counts = collections.Counter()
-    if reader == "klayout":
-        import klayout.db
-        layout = klayout.db.Layout()
-        try:
-            layout.read(path)
-        except RuntimeError as error:
-            raise CellListError(f"cannot read GDS {path}: {error}")
-        for cell in layout.each_cell():
-            for instance in cell.each_inst():
-                counts[layout.cell(instance.cell_index).name] += instance.cell_inst.size()
-        cells = layout.cells()
-    elif reader == "gdstk":
-        import gdstk
-        try:
-            library = gdstk.read_gds(path)
-        except Exception as error:
-            raise CellListError(f"cannot read GDS {path}: {error}")
-        for cell in library.cells:
-            for reference in cell.references:
-                name = reference.cell if isinstance(reference.cell, str) else reference.cell.name
-                repetition = reference.repetition
-                counts[name] += len(repetition.get_offsets()) if repetition.size else 1
-        cells = len(library.cells)
-    else:
-        raise CellListError("no GDS reader: neither the klayout module nor gdstk imports in " + sys.executable)
-    if not cells:
-        raise CellListError(f"{path}: no cell")
-    return counts
+    layout = klayout.db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise CellListError(f"cannot read GDS {path}: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise CellListError(f"{path}: {len(tops)} top cells")
+    wiring = wiring_layers()
+    kinds = {}
+
+    def kind_of(cell):
+        name = cell.name
+        if name not in kinds:
+            if name in kit:
+                kinds[name] = "kit"
+            elif name in macros:
+                kinds[name] = "macro"
+            elif not cell.is_leaf():
+                kinds[name] = "block"
+            else:
+                drawn = {(layout.get_info(index).layer, layout.get_info(index).datatype)
+                         for index in layout.layer_indexes() if not cell.shapes(index).is_empty()}
+                kinds[name] = "via" if drawn and drawn <= wiring else "unknown"
+        return kinds[name]
+
+    flattened = {}
+
+    def below(cell):
+        if cell.cell_index() in flattened:
+            return flattened[cell.cell_index()]
+        counts = collections.Counter()
+        for instance in cell.each_inst():
+            child = layout.cell(instance.cell_index)
+            copies = instance.size()
+            if kind_of(child) == "block":
+                for name, count in below(child).items():
+                    counts[name] += count * copies
+            counts[child.name] += copies
+        flattened[cell.cell_index()] = counts
+        return counts
+
+    top = tops[0]
+    return top.name, below(top), kinds
 
 
 # ------------------------------------------------------------------------------
 # check
 # ------------------------------------------------------------------------------
 
-def print_counts(title, counts, approved, kit, defined):
-    off_list = 0
+def print_counts(title, counts, kinds, approved):
+    totals = collections.Counter()
     print(title)
     print(f"  {'cell':<40} {'count':>8}  status")
     for name in sorted(counts):
-        if name in defined:
-            continue
-        if name in kit:
+        kind = kinds[name]
+        totals[kind] += counts[name]
+        if kind == "kit":
             status = "approved" if name in approved else "OFF-LIST"
+            if status == "OFF-LIST":
+                totals["off-list"] += counts[name]
+        elif kind == "via":
+            continue
         else:
-            status = "not a standard cell"
-        if status == "OFF-LIST":
-            off_list += counts[name]
+            status = {"macro": "macro", "block": "design block", "module": "design module"}.get(kind, "UNKNOWN")
         print(f"  {name:<40} {counts[name]:>8}  {status}")
-    kit_total = sum(count for name, count in counts.items() if name in kit and name not in defined)
-    print(f"  kit cell instances {kit_total}, off-list {off_list}")
-    return off_list, kit_total
+    vias = sorted(name for name in counts if kinds[name] == "via")
+    if vias:
+        print(f"  {'via cells (' + str(len(vias)) + ' kinds)':<40} {totals['via']:>8}  metal and vias only")
+    print(f"  kit cell instances {totals['kit']}, off-list {totals['off-list']}, "
+          f"macros {totals['macro']}, unknown {totals['unknown']}")
+    return totals
 
 
 def command_check(arguments):
@@ -581,31 +650,66 @@ def command_check(arguments):
         raise CellListError("check needs --netlist or --gds")
 
     # The klayout module lives under the flow's Python
-    if arguments.gds and gds_reader() is None:
-        python = os.environ.get("PYTHON_EXE")
-        if python and os.path.realpath(python) != os.path.realpath(sys.executable) and os.access(python, os.X_OK):
-            return subprocess.call([python, os.path.abspath(__file__)] + sys.argv[1:])
+    if arguments.gds:
+        try:
+            import klayout.db
+        except ImportError:
+            python = os.environ.get("PYTHON_EXE")
+            if python and os.path.realpath(python) != os.path.realpath(sys.executable) and os.access(python, os.X_OK):
+                return subprocess.call([python, os.path.abspath(__file__)] + sys.argv[1:])
 
     cells = derive(liberty_path(arguments))
     kit = {cell.name for cell in cells}
     approved = {cell.name for cell in cells if not cell.removed}
+    macros = read_macros(arguments.macro or [], kit)
+
+    # Modules of every netlist given, so that the top's netlist may place
+    # the partition that another one defines. A view that can't be read is
+    # reported, and the others are still counted.
+    problems = []
+    netlists = []
+    for path in arguments.netlist or []:
+        try:
+            netlists.append((path, *netlist_instances(path)))
+        except CellListError as error:
+            problems.append(str(error))
+    defined = {module for _, modules, _ in netlists for module in modules}
 
     off_list = 0
-    for path in arguments.netlist or []:
-        modules, counts = netlist_instances(path)
-        found, kit_total = print_counts(f"Netlist {path} (modules {' '.join(modules)})", counts, approved, kit, set(modules))
-        if kit_total == 0:
-            print(f"  note: no kit cell in {path}")
-        off_list += found
+    for path, modules, counts in netlists:
+        kinds = {}
+        for name in counts:
+            if name in kit:
+                kinds[name] = "kit"
+            elif name in defined:
+                kinds[name] = "module"
+            elif name in macros:
+                kinds[name] = "macro"
+            else:
+                kinds[name] = "unknown"
+        totals = print_counts(f"Netlist {path} (modules {' '.join(modules)})", counts, kinds, approved)
+        off_list += totals["off-list"]
+        if totals["unknown"]:
+            problems.append(f"{totals['unknown']} instances of unknown cells in {path}")
+        if totals["kit"] == 0:
+            problems.append(f"no kit cell in {path}")
     for path in arguments.gds or []:
-        counts = gds_references(path)
-        found, kit_total = print_counts(f"GDS {path} (cell references)", counts, approved, kit, set())
-        if kit_total == 0:
-            print(f"  note: no kit cell referenced in {path}")
-        off_list += found
+        try:
+            top, counts, kinds = gds_references(path, kit, macros)
+        except CellListError as error:
+            problems.append(str(error))
+            continue
+        totals = print_counts(f"GDS {path} (cell {top}, references through the hierarchy)", counts, kinds, approved)
+        off_list += totals["off-list"]
+        if totals["unknown"]:
+            problems.append(f"{totals['unknown']} references to unknown cells in {path}")
+        if totals["kit"] == 0:
+            problems.append(f"no kit cell referenced in {path}")
 
-    if off_list:
-        print(f"FAIL: {off_list} off-list instances")
+    for problem in problems:
+        print(f"  {problem}")
+    if off_list or problems:
+        print(f"FAIL: {off_list} off-list instances" + (f", {len(problems)} views not fully counted" if problems else ""))
         return 1
     print("PASS: no off-list instance")
     return 0
@@ -620,6 +724,7 @@ def main():
     check_parser = commands.add_parser("check", help="count off-list cells in netlists and GDS files")
     check_parser.add_argument("--netlist", action="append", help="structural Verilog (repeatable)")
     check_parser.add_argument("--gds", action="append", help="GDS file (repeatable)")
+    check_parser.add_argument("--macro", action="append", help="Liberty view of macros that the layouts place (repeatable)")
     arguments = parser.parse_args()
 
     try:

@@ -2,8 +2,9 @@
 # clock_tree.tcl   clk insertion delay and skew across both levels
 # ------------------------------------------------------------------------------
 
-# Usage: CORNER=slow|fast [MODE=func TOP_NETLIST= PART_NETLIST= TOP_SPEF=
-# PART_SPEF= OUT_DIR=] sta -no_init -no_splash -exit scripts/clock_tree.tcl
+# Usage: CORNER=slow|fast [MODE=func|shift TOP_NETLIST= PART_NETLIST=
+# TOP_PARASITICS= PART_PARASITICS= OUT_DIR=] sta -no_init -no_splash -exit
+# scripts/clock_tree.tcl
 
 proc fail {text} {
     puts "clock_tree: FAIL, $text"
@@ -72,20 +73,32 @@ if {$lead > $lead_limit} {
 }
 
 # Clock-path slew
-# Measured only where the SDC bounds it with set_max_transition -clock_path.
-set slew_limit ""
-set channel [open $sdc_file]
-foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
-        if {![regexp {^\s*set_max_transition\s+([0-9.]+)\s} $line -> value]} {
-            close $channel
-            fail "unparsed line in $sdc_file: $line"
+# Measured only where either level's SDC bounds it with set_max_transition
+# -clock_path, and held to the tighter bound on every clock pin of both.
+proc clock_path_limit {path} {
+    set limit ""
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
+            if {![regexp {^\s*set_max_transition(?:\s+-\w+)*\s+([0-9.]+)\s} $line -> value]} {
+                close $channel
+                fail "unparsed line in $path: $line"
+            }
+            set limit [expr {$limit eq "" ? $value : min($limit, $value)}]
         }
-        set slew_limit [expr {$slew_limit eq "" ? $value : min($slew_limit, $value)}]
+    }
+    close $channel
+    return $limit
+}
+
+set slew_limit ""
+foreach path [list $sdc_file $part_sdc_file] {
+    set limit [clock_path_limit $path]
+    if {$limit ne "" && ($slew_limit eq "" || $limit < $slew_limit)} {
+        set slew_limit $limit
     }
 }
-close $channel
-set slew_text "no clock-path slew limit in the SDC"
+set slew_text "no clock-path slew limit in either SDC"
 if {$slew_limit ne ""} {
     set worst_slew 0.0
     set worst_slew_pin ""

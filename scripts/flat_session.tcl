@@ -41,12 +41,18 @@ set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set srams      {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set parts      {u_part0 u_part1 u_part2 u_part3}
 
-set top_netlist  [setting TOP_NETLIST  build/signoff/parana_rpd/layout/final.v]
-set part_netlist [setting PART_NETLIST build/signoff/rpd_part/layout/final.v]
-set top_spef     [setting TOP_SPEF     build/signoff/parana_rpd/parasitics/[dict get $suffix spef].spef]
-set part_spef    [setting PART_SPEF    build/signoff/rpd_part/parasitics/[dict get $suffix spef].spef]
-set sdc_file     [setting SDC_FILE     constraints/parana_rpd.$mode.sdc]
-foreach path [list $top_netlist $part_netlist $top_spef $part_spef $sdc_file] {
+# Views
+# Each level's netlist and the folder of its extractions by corner, or one
+# corner's SPEF file named directly.
+set top_netlist     [setting TOP_NETLIST     build/signoff/parana_rpd/layout/final.v]
+set part_netlist    [setting PART_NETLIST    build/signoff/rpd_part/layout/final.v]
+set top_parasitics  [setting TOP_PARASITICS  build/signoff/parana_rpd/parasitics]
+set part_parasitics [setting PART_PARASITICS build/signoff/rpd_part/parasitics]
+set top_spef        [setting TOP_SPEF        $top_parasitics/[dict get $suffix spef].spef]
+set part_spef       [setting PART_SPEF       $part_parasitics/[dict get $suffix spef].spef]
+set sdc_file        [setting SDC_FILE        constraints/parana_rpd.$mode.sdc]
+set part_sdc_file   [setting PART_SDC_FILE   constraints/rpd_part.$mode.sdc]
+foreach path [list $top_netlist $part_netlist $top_spef $part_spef $sdc_file $part_sdc_file] {
     require_file $path
 }
 

@@ -2,8 +2,9 @@
 # flat_timing.tcl   Setup and hold across both levels, flat
 # ------------------------------------------------------------------------------
 
-# Usage: CORNER=slow|fast MODE=func|shift [TOP_NETLIST= PART_NETLIST= TOP_SPEF=
-# PART_SPEF= OUT_DIR=] sta -no_init -no_splash -exit scripts/flat_timing.tcl
+# Usage: CORNER=slow|fast MODE=func|shift [TOP_NETLIST= PART_NETLIST=
+# TOP_PARASITICS= PART_PARASITICS= OUT_DIR=] sta -no_init -no_splash -exit
+# scripts/flat_timing.tcl
 
 proc fail {text} {
     puts "flat_timing: FAIL, $text"

@@ -56,7 +56,8 @@ def rail_drops(level, path):
             raise CheckError(f"{path}: unparsed item {name}: {item.get('text', '')}")
         drops[name[len("drop/"):]] = float(match.group(1))
     if not drops:
-        raise CheckError(f"{path}: the ir check has no drop (status {check.get('status')})")
+        reasons = "; ".join(item.get("text", "") for item in check.get("items", []))
+        raise CheckError(f"{path}: the ir check has no drop (status {check.get('status')}: {reasons or 'no item'})")
     voltage_files = glob.glob(os.path.join(os.path.dirname(path), "ir", "*.voltage.csv"))
     if len(voltage_files) < len(drops):
         raise CheckError(f"{path}: {len(drops)} rails but {len(voltage_files)} voltage files under ir/")

@@ -9,7 +9,8 @@ import re
 import shutil
 import sys
 
-USAGE = "scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,ir} INPUT OUTPUT"
+USAGE = ("scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,buffer-netlist,buffer-gds,ir} "
+         "INPUT OUTPUT")
 
 
 class PlantError(Exception):
@@ -120,6 +121,44 @@ def plant_tm2(layer, target):
     return f"{target}: TopMetal2 ({layer}) lines 4 um apart over 60 um and over 40 um"
 
 
+# The first sg13g2_buf_N instance with N above 1 becomes a drive-1 buffer,
+# which the cell list removes.
+APPROVED_BUFFER = re.compile(r"^(\s*)sg13g2_buf_(?!1\b)\d+(\s)", re.M)
+
+
+def plant_buffer_netlist(source, target):
+    text = read(source)
+    text, count = APPROVED_BUFFER.subn(r"\1sg13g2_buf_1\2", text, count=1)
+    if count != 1:
+        raise PlantError(f"{source}: no buffer of drive 2 or more")
+    write(target, text)
+    return f"{target}: one buffer changed to sg13g2_buf_1"
+
+
+# In the GDS, the top cell's first such buffer is placed as sg13g2_buf_1,
+# a cell that the copy adds when the layout has none.
+def plant_buffer_gds(source, target):
+    import klayout.db as db
+    if not os.path.isfile(source):
+        raise PlantError(f"missing input {source}")
+    layout = db.Layout()
+    layout.read(source)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise PlantError(f"{source}: {len(tops)} top cells")
+    replacement = layout.cell("sg13g2_buf_1") or layout.create_cell("sg13g2_buf_1")
+    for instance in tops[0].each_inst():
+        name = layout.cell(instance.cell_index).name
+        if re.fullmatch(r"sg13g2_buf_(?!1$)\d+", name) and instance.size() == 1:
+            instance.cell_index = replacement.cell_index()
+            break
+    else:
+        raise PlantError(f"{source}: no buffer of drive 2 or more in the top cell")
+    os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
+    layout.write(target)
+    return f"{target}: one {name} placed as sg13g2_buf_1"
+
+
 # In a copy of a sign-off report and its voltage files, the first rail's
 # static drop goes to 2.5%, over the partition's share.
 def plant_ir(source, target):
@@ -140,7 +179,8 @@ def plant_ir(source, target):
 
 def main():
     parser = argparse.ArgumentParser(usage=USAGE, description="Faulty copies of check inputs")
-    parser.add_argument("fault", choices=["reset", "scan-swap", "scan-enable", "spef-drop", "clock-slew", "tm2", "ir"])
+    parser.add_argument("fault", choices=["reset", "scan-swap", "scan-enable", "spef-drop", "clock-slew", "tm2",
+                                          "buffer-netlist", "buffer-gds", "ir"])
     parser.add_argument("input", help="source file or folder; for tm2 the layer as NUMBER/DATATYPE")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -148,7 +188,8 @@ def main():
         print(f"plant_faults: {arguments.output} is not under build/")
         return 1
     planters = {"reset": plant_reset, "scan-swap": plant_scan_swap, "scan-enable": plant_scan_enable,
-                "spef-drop": plant_spef_drop, "clock-slew": plant_clock_slew, "tm2": plant_tm2, "ir": plant_ir}
+                "spef-drop": plant_spef_drop, "clock-slew": plant_clock_slew, "tm2": plant_tm2,
+                "buffer-netlist": plant_buffer_netlist, "buffer-gds": plant_buffer_gds, "ir": plant_ir}
     try:
         print(planters[arguments.fault](arguments.input, arguments.output))
     except PlantError as error:
