@@ -37,8 +37,8 @@ step tools bash -c 'for tool in yosys openroad sta verilator iverilog signoff py
 step cell-list make test-cell-list
 step model-unit python3 -m unittest model/test_model.py
 
-# Function: lock, design, bench and mutants of the top, which tests every partition where it stands
-step signoff-function signoff run signoff/parana_rpd.toml --only lock,design,bench,mutants -j "$threads" --out "$log_dir/function"
+# Function: lock, design, bench, coverage and mutants of the top, which tests every partition where it stands
+step signoff-function signoff run signoff/parana_rpd.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$log_dir/function"
 
 # Partition through global placement and stitching, and the floorplan and scan targets
 step partition-place make THREADS="$threads" build/rpd_part/5_scan_stitch.odb

@@ -13,7 +13,7 @@ module parana_rpd_tb;
   // ==========================================================================
 
   logic        clk            = 1'b0;
-  logic        rst_n          = 1'b0;
+  logic        rst_n          = 1'b1;
   logic        disp_valid     = 1'b0;
   logic        disp_last      = 1'b0;
   logic [31:0] disp_data      = '0;
@@ -22,7 +22,7 @@ module parana_rpd_tb;
   wire  [63:0] plane_data;
   logic        plane_ready    = 1'b0;
   logic        ring_clk       = 1'b0;
-  logic        ring_rst_n     = 1'b0;
+  logic        ring_rst_n     = 1'b1;
   logic        ring_in_valid  = 1'b0;
   logic        ring_in_sop    = 1'b0;
   logic [7:0]  ring_in_data   = '0;
@@ -2169,6 +2169,14 @@ module parana_rpd_tb;
       ring_out_log[i] = '0;
     start_clocks();
     $display("parana_rpd_tb: +test=%s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+
+    // Power-up
+    // Both resets start high for four ring_clk periods, so that each reset
+    // synchronizer fills with ones and its output falls with the first
+    // reset. A simulated register that starts at a random value clears only
+    // on that falling edge: behind a closed clock gate, one whose reset
+    // started low stayed at its random value through the reset.
+    repeat (4) @(negedge ring_clk);
 
     // Case runs set their pace here and share one call of run_case
     case (test_name)

@@ -130,15 +130,17 @@ report_routing_table $report [utl::teeStringEnd]
 report_line $report "repair and second global route [expr {[clock seconds] - $start}] s"
 
 # Final repair
-# The second route moves the slack again. Slew, load and fanout, then setup,
-# are repaired once more, and only the nets of moved or added cells are
-# routed again.
+# The second route moves the slack again. Slew, load and fanout, then setup
+# and hold, are repaired once more, and only the nets of moved or added
+# cells are routed again. At the top the FIFO's inputs lost up to 0.17 ns of
+# hold in the second route.
 load_parasitics
 report_slack $report "after the second global route" max slow
 report_slack $report "after the second global route" min [lindex $corners end]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {2000 400}
 check_placement
 utl::teeStringBegin

@@ -82,8 +82,13 @@ dict for {name net} $changed_nets {
     }
 }
 report_line $report "cells added, resized or moved $changed_cells, nets to route again [dict size $changed_nets], wires removed $unrouted"
+
+# Incremental route
+# At the top, the hold buffers at the FIFO's pins left a few gcells over
+# capacity, and the incremental router stops on any overflow (GRT-0232).
+# The overflow goes to the report, and the detailed router resolves it.
 utl::teeStringBegin
-global_route -end_incremental -verbose -congestion_report_file $build/reports/12_route_repair_congestion.rpt
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build/reports/12_route_repair_congestion.rpt
 report_routing_table $report [utl::teeStringEnd]
 global_connect
 report_line $report "repair and incremental global route [expr {[clock seconds] - $start}] s"
