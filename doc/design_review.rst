@@ -161,3 +161,81 @@ outcome of its test on the design.
      - Beats are discarded through the first ``disp_last`` after each
        release, with one result flagged resync.
      - +test=resets and every case's first frame (pass, run bench-rtl)
+
+3. Findings from layout and gate-level runs
+===========================================
+
+The first full pass to GDS gave the cases below. Slack figures are at the
+slow corner in mode ``func``, on extracted parasitics unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - L1
+     - The command queue's read pointer drives an 8-way mux of 35-bit
+       entries, and the decode behind it reaches ``rsp_data`` and the
+       credit count: -0.52 ns once routed.
+     - major
+     - The queue holds its head in a register, loaded with the next entry
+       or the command being written into it.
+     - bench (12 runs pass); routed partition setup (run full-pass)
+   * - L2
+     - The status gate's enable is decoded from the queue head, and the
+       gate is clocked near the tree's root, about 1.4 ns before the
+       registers: -0.31 ns once routed.
+     - major
+     - The snapshot is registered; the counters hold in the cycle between,
+       since the sequencer is then in its scan with no lane busy.
+     - bench, status words against the model in every run; routed
+       partition setup (run full-pass)
+   * - L3
+     - The bank's forward flags fan out to all 32 bits ahead of the
+       incrementer: -0.33 ns once routed.
+     - major
+     - Each forwarding source is counted up before the select.
+     - bench; routed partition setup (run full-pass)
+   * - L4
+     - The capture registers in the pin channels drive the peak scan's
+       compares about 1 mm away: -0.40 ns once routed.
+     - major
+     - The returned words pass a register of their own before the scan,
+       one cycle more at each frame end.
+     - bench; routed partition setup (run full-pass)
+   * - L5
+     - At the top, registers behind a clock gate are clocked about
+       0.45 ns after the free ones, and the top's registers spread over
+       1.0 ns at the slow corner, above the 0.7 ns window.
+     - major
+     - Leaves of free registers get buffers in series up to the gated
+       registers' mean arrival.
+     - flat clock-tree check (run full-pass)
+   * - L6
+     - On the tree builder's macro tree the FIFO's clock pins came 0.4 ns
+       after the registers that feed them; with its 0.94 ns hold time the
+       hold repair ran out of buffers.
+     - major
+     - The FIFO's clock pins hang on register-tree leaves.
+     - top hold slack (run full-pass)
+   * - L7
+     - From a random start, a register behind a closed clock gate kept
+       its random value through reset in gate-level simulation, because
+       the reset synchronizer's output started low and never fell.
+     - minor
+     - The bench holds both resets high for four ``ring_clk`` periods
+       before the first reset.
+     - gatesim, 24 of 24 runs from three random starts and all ones
+       (partition run full-pass)
+   * - L8
+     - Ranks 1 to 3 of each partition's peak list change no top-level
+       output: the merge's best peak is always a partition's rank 0. Two
+       peak-scan mutants survive for that reason.
+     - minor
+     - Open. The plan keeps four peaks a partition; either the top gives
+       ranks 1 to 3 a use or the report shrinks to one peak.
+     - run record Tests for surviving mutants, section 3.4

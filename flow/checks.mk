@@ -185,10 +185,12 @@ test-ir-share:
 # the partition first, because the top's levels check reads its run. The
 # project's checks and their own tests follow. Every step after the build
 # runs even when an earlier one failed, so that one run shows every miss, and
-# each step's output is kept under build/checks/signoff.
+# each step's output is kept under build/checks/signoff. SIGNOFF_ARGS adds
+# options to both runs, such as --record.
 SIGNOFF_LOGS   := $(CHECKS_DIR)/signoff
 SIGNOFF_BUILD  ?= route-rpd_part views-rpd_part route-parana_rpd
 SIGNOFF_STEPS  ?= $(CHECKS) test-checks
+SIGNOFF_ARGS   ?=
 
 .PHONY: signoff
 signoff:
@@ -196,7 +198,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; results=""; \
 	for level in $(LEVELS); do \
 	    echo "== signoff run signoff/$$level.toml"; \
-	    if $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log; \
+	    if $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log; \
 	    then outcome=pass; else outcome=FAIL; failed="$$failed $$level"; fi; \
 	    verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/$$level.log | tail -n 1); \
 	    results="$$results$$(printf '  %-22s %-5s %s' $$level $$outcome "$${verdict:-no verdict}")\n"; \

@@ -68,9 +68,9 @@ build/$(1)/congestion.png: build/$(1)/7_repair.odb flow/openroad/congestion_imag
 	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -gui \
 	    flow/openroad/congestion_image.tcl > build/$(1)/logs/7_congestion_image.log 2>&1
 
-build/$(1)/6_detail_place.png: build/$(1)/6_detail_place.odb flow/openroad/image.tcl
-	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui \
-	    flow/openroad/image.tcl > build/$(1)/logs/6_image.log 2>&1
+build/$(1)/%.png: build/$(1)/%.odb flow/openroad/image.tcl
+	LEVEL=$(1) STAGE=$$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui \
+	    flow/openroad/image.tcl > build/$(1)/logs/$$*_image.log 2>&1
 
 .PHONY: floorplan-$(1) global-place-$(1) place-$(1) congestion-$(1) check-floorplan-$(1)
 floorplan-$(1): build/$(1)/3_pdn.odb
@@ -172,7 +172,7 @@ build/$(1)/final/$(1).gds: build/$(1)/stamps/gds.sha256
 
 .PHONY: global-route-$(1) route-$(1)
 global-route-$(1): build/$(1)/reports/10_global_route.shift.rpt
-route-$(1): build/$(1)/final/$(1).gds build/$(1)/reports/13_fill.shift.rpt
+route-$(1): build/$(1)/final/$(1).gds build/$(1)/reports/13_fill.shift.rpt build/$(1)/13_fill.png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_stages,$(level))))

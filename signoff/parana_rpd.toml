@@ -5,6 +5,10 @@
 include = "signoff/parana_rpd.limits.toml"
 design  = "design.json"
 
+# The top's checks read four partitions' layouts flat; DRC and gate-level
+# simulation take several times the default time-outs.
+patience = 4
+
 [files]
 synth = "build/parana_rpd/synth/1_synth.v"
 odb   = "build/parana_rpd/final/parana_rpd.odb"

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# image.tcl   Layout picture of the placed level
+# image.tcl   Layout picture of a level's checkpoint
 # ------------------------------------------------------------------------------
 
 set level $::env(LEVEL)
@@ -8,7 +8,12 @@ if {[info exists ::env(BUILD_DIR)]} {
     set build $::env(BUILD_DIR)
 }
 
-read_db $build/6_detail_place.odb
+# STAGE names the checkpoint, the detailed placement by default.
+set stage 6_detail_place
+if {[info exists ::env(STAGE)]} {
+    set stage $::env(STAGE)
+}
+read_db $build/$stage.odb
 
 # Display
 gui::set_display_controls "*" visible false
@@ -18,6 +23,7 @@ gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Regions" visible true
@@ -30,5 +36,5 @@ set die [[ord::get_db_block] getDieArea]
 set area [list \
     [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
     [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 900 $build/6_detail_place.png
+save_image -area $area -width 480 $build/$stage.png
 exit
