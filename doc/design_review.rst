@@ -53,7 +53,7 @@ the top-level testbench.
      - critical
      - The outline is derived from a spine sized for the FIFO, the resulting
        utilization is stated, and a south-band layout is compared.
-     - floorplan document: 28.2% at the start, a listed miss
+     - floorplan document: 27.7% at the start, a listed miss (run full-pass)
    * - R5
      - An empty frame fits 27 zero counts, divides by zero and moves the
        window off the road.

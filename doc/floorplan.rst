@@ -39,15 +39,18 @@ current netlist.
 ======================================  ==================
 Figure                                  Value
 ======================================  ==================
-Synthesized cells (with buffers)        31,774, 438,137 um2
-Cell area at the floorplan              429,855 um2
+Synthesized cells (with buffers)        34,544, 469,344 um2
+Cell area at the floorplan              455,262 um2
 Bank footprints, 4 x 685.49 x 219.77    602,601 um2
-Core area at 53%                        1,413,648 um2
-Core                                    1306.08 x 1088.64 um
-Die                                     1315.68 x 1096.20 um
+Core area at 53%                        1,461,585 um2
+Core                                    1328.64 x 1107.54 um
+Die                                     1338.24 x 1115.10 um
+Die area                                1,492,271 um2
 Ratio                                   1.200
-Starting utilization                    52.5%
+Starting utilization                    52.4%
 ======================================  ==================
+
+The figures are those of the netlist at the RTL freeze (run full-pass).
 
 1.2 Bank column and pin channels
 --------------------------------
@@ -117,16 +120,17 @@ within 300 um of the spine.
 ======================================  ==================
 Figure                                  Value
 ======================================  ==================
-Core height, 2 x 1096.20 + 181.44       2373.84 um
-Die                                     2857.92 x 2381.40 um
+Core height, 2 x 1115.10 + 181.44       2411.64 um
+Die                                     2903.04 x 2419.20 um
+Die area                                7,023,034 um2
 Ratio                                   1.200
-Partitions and FIFO                     5,865,260 um2
-Free core                               896,167 um2
-Cell area at the floorplan              252,958 um2
-Starting utilization                    28.2%
+Partitions and FIFO                     6,065,352 um2
+Free core                               912,584 um2
+Cell area at the floorplan              252,886 um2
+Starting utilization                    27.7%
 ======================================  ==================
 
-The top misses the 52% target. At 52% its cells would need 486,458 um2 of
+The top misses the 52% target. At 52% its cells would need 486,319 um2 of
 free core, which with the partition array and the 1.2:1 ratio means a spine
 of about 108 um. That cannot hold the 137 um FIFO macro, whose pins all lie
 on a long edge. A layout that puts the FIFO and the top's logic in a band

@@ -5,6 +5,14 @@
 source flow/openroad/load.tcl
 
 read_db $build/11_detail_route.odb
+
+# Total overflow from the global router's final table
+proc route_overflow {routing} {
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / +\d+ / +(\d+)} $routing -> overflow]} {
+        error "the global router printed no total overflow"
+    }
+    return $overflow
+}
 read_constraints func
 
 set block  [ord::get_db_block]
@@ -84,12 +92,24 @@ dict for {name net} $changed_nets {
 report_line $report "cells added, resized or moved $changed_cells, nets to route again [dict size $changed_nets], wires removed $unrouted"
 
 # Incremental route
-# At the top, the hold buffers at the FIFO's pins left a few gcells over
-# capacity, and the incremental router stops on any overflow (GRT-0232).
-# The overflow goes to the report, and the detailed router resolves it.
+# At the top, the repair's buffers at the FIFO's pins overflowed 108 gcell
+# edges, and the detailed router then refused the antenna round's guides
+# through them (DRT-0352). Where the incremental route overflows, every net
+# is routed globally again with half the layers' reserve; nets that keep
+# their wires keep them.
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build/reports/12_route_repair_congestion.rpt
-report_routing_table $report [utl::teeStringEnd]
+set routing [utl::teeStringEnd]
+report_routing_table $report $routing
+if {[route_overflow $routing] > 0} {
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer [expr {$adjustment / 2.0}]
+    }
+    utl::teeStringBegin
+    global_route -verbose -congestion_report_file $build/reports/12_route_repair_congestion.rpt
+    report_routing_table $report [utl::teeStringEnd]
+    report_line $report "incremental route overflowed: all nets routed globally again with half the reserve"
+}
 global_connect
 report_line $report "repair and incremental global route [expr {[clock seconds] - $start}] s"
 
