@@ -838,11 +838,16 @@ module parana_rpd_tb;
   logic [7:0] early_packet [$];
   int         early_packet_slot = 0;
 
+  // The assertion is asynchronous, so ring_out_valid falls well before the
+  // next ring_clk edge, even with a beat on ring_out.
   task automatic ring_reset_begin(real offset);
     @(negedge ring_clk);
     #(offset);
     ring_rst_n = 1'b0;
     ring_reset_assert();
+    #1;
+    if (ring_out_valid !== 1'b0)
+      fail("ring_out_valid is not low 1 ns after ring_rst_n fell");
   endtask
 
   task automatic ring_reset_end(real offset);
@@ -1505,7 +1510,9 @@ module parana_rpd_tb;
   //
   // Design review findings and the runs that cover them:
   //   R1   latency_conflicts: votes to one word at beat spacings of 1 to 5
-  //        cycles, exact peak counts, neighborhood weights and VOTE_COUNT
+  //        cycles, exact peak counts, neighborhood weights and VOTE_COUNT,
+  //        and words taken from R3 and W1 in every bank and half;
+  //        long_cases: one counter taken from W1 at every count to 63,500
   //   R2   workload: acquisition with the FIFO full and frame ends in the
   //        stream, every frame's VOTE_COUNT; counterexamples: M4, M5
   //   R3   basic, tracked, workload: back-to-back frames with the next
@@ -1772,6 +1779,35 @@ module parana_rpd_tb;
       '{ -6,  56,  -1,  27, -11,  42, -10,  44,   0,   0}
   };
 
+  // Forwarding pairs in pitch bin 12, voted in tracked mode from pitch bin 9,
+  // where partition 0 takes each sample in four lane cycles. Sample A votes
+  // height K - 8r, so all its votes fall in one bank and queue behind each
+  // other. Sample B votes the chosen roll at A's height, and no other roll in
+  // that bank, so its vote reaches the bank one or two cycles after A's and
+  // takes the word from R3 or from W1. Each row gives K and the roll, and
+  // each bank has a lower and an upper half for both spacings.
+  localparam int FORWARDING_ROWS = 16;
+
+  int forwarding_rows [FORWARDING_ROWS][2] = '{
+      '{36, 4}, '{37, 4},   // R3, bank 0
+      '{76, 7}, '{77, 7},   // R3, bank 1
+      '{84, 7}, '{85, 7},   // R3, bank 2
+      '{28, 3}, '{29, 3},   // R3, bank 3
+      '{34, 3}, '{35, 3},   // W1, bank 0
+      '{76, 6}, '{77, 6},   // W1, bank 1
+      '{84, 6}, '{85, 6},   // W1, bank 2
+      '{26, 2}, '{27, 2}    // W1, bank 3
+  };
+
+  function automatic void forwarding_frame(ref logic [31:0] samples [$], input int height, input int roll,
+                                           input int pairs);
+    samples.delete();
+    repeat (pairs) begin
+      samples.push_back(packing_sample(12, -8, height));
+      samples.push_back(packing_sample(12, 16, height - 24 * roll));
+    end
+  endfunction
+
   // Votes to one word at spacings of 1 to 5 cycles, replay queues filled by
   // heights straddling a multiple of 8, and queue entries packed from every
   // loser rank and lane in each partition. Spacings below one sample's lane
@@ -1827,8 +1863,51 @@ module parana_rpd_tb;
       checked_frame(samples, 1);
     end
 
+    // Forwarding pairs. The set lands after the next frame has started, so
+    // that frame keeps the packing set, and tracking starts after the one
+    // behind it.
+    commit_set(forwarding_set());
+    wait_landed();
+    forwarding_frame(samples, forwarding_rows[0][0], forwarding_rows[0][1], 4);
+    checked_frame(samples, 1);
+    checked_frame(samples, 1);
+    foreach (forwarding_rows[row]) begin
+      scene = $sformatf("latency_conflicts: forwarding pairs from height %0d at roll %0d",
+                        forwarding_rows[row][0], forwarding_rows[row][1]);
+      forwarding_frame(samples, forwarding_rows[row][0], forwarding_rows[row][1], 13);
+      checked_frame(samples, 1);
+    end
+
     if (results_since_reset < 33)
       fail($sformatf("only %0d results, so the frame number did not wrap", results_since_reset));
+    check_status_group(1);
+  endtask
+
+  // The W1 forwarding pairs of bank 0 count one counter to 63,500, so that a
+  // vote taken from W1 meets every count up to there, 0xF7FF among them.
+  // Partition 0 takes a pair in eight cycles, about 254,000 cycles in all.
+  task automatic test_long_forwarding();
+    logic [31:0] samples [$];
+
+    scene             = "long_cases: W1 forwarding to a count of 63,500";
+    check_mode        = CHECK_MODEL;
+    ring_idle_percent = 0;
+    start_run(3, 2);
+    read_identity();
+    commit_set(forwarding_set());
+    wait_landed();
+
+    // Discarded frame, then one that starts the tracking
+    push_beat(make_sample(0, 0, 0), 1, 0);
+    forwarding_frame(samples, 35, 3, 4);
+    checked_frame(samples, 1);
+
+    // Long frame
+    forwarding_frame(samples, 35, 3, 31750);
+    foreach (samples[i])
+      push_beat(samples[i], i == samples.size() - 1, 0);
+    wait_quiet(300000);
+    check_frame_counters();
     check_status_group(1);
   endtask
 
@@ -2227,7 +2306,7 @@ module parana_rpd_tb;
         names      = '{"tracked"};
       end
       "long_cases": begin
-        deadline = 8.0e6;
+        deadline = 12.0e6;
         names    = '{"frame_wrap", "saturation"};
       end
       "resets": begin
@@ -2251,6 +2330,8 @@ module parana_rpd_tb;
     endcase
     foreach (names[i])
       run_case(names[i]);
+    if (test_name == "long_cases")
+      test_long_forwarding();
 
     if (test_name == "workload")
       workload_figures();

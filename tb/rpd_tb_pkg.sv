@@ -607,6 +607,15 @@ package rpd_tb_pkg;
     return set;
   endfunction
 
+  // The packing slopes in tracked mode, where a sample takes four cycles
+  function automatic config_set_t forwarding_set();
+    /*verilator no_inline_task*/
+    config_set_t set;
+    set = packing_set();
+    set[REG_CONTROL][0] = 1'b1;
+    return set;
+  endfunction
+
   // Height height + step * r at roll r, in pitch bin g alone
   function automatic logic [31:0] packing_sample(int pitch, int step, int height);
     /*verilator no_inline_task*/
