@@ -49,8 +49,24 @@ stage  = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chains after synthesis"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["plane_data[16]", "plane_data[17]"]
+reason = "bits 17:16 of the result are zero in every result (interface specification, Result)"
+
+# ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_part0", "u_part1", "u_part2", "u_part3"]
+modes  = ["func"]
+reason = "each partition releases both resets through its own two-flop synchronizers, which the partition's sign-off run judges as a reset crossing"
 
 [[crossing]]
 scheme = "reset"
