@@ -118,9 +118,11 @@ $(foreach level,$(LEVELS),$(eval $(call clock_stages,$(level))))
 
 # Global route with timing repair and antenna diodes, detailed route, timing
 # repair on the extracted routes with a second detailed route, then filler
-# cells with the final database, DEF and netlist. The GDS is streamed from
-# the DEF with the kit's cell layouts. Both modes are read alone on the
-# global routes and on the final layout.
+# cells with the final database, DEF and netlist. An ECO stage then buffers
+# the nets that the extracted layout still has over a slew or load limit,
+# and writes the final views again where it changed them. The GDS is
+# streamed from the DEF with the kit's cell layouts. Both modes are read
+# alone on the global routes and on the final layout.
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STREAM_LEF_rpd_part   = $(OPENROAD_HOME)/lef/sg13g2_tech.lef $(OPENROAD_HOME)/lef/sg13g2_stdcell.lef \
                         $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
@@ -152,10 +154,11 @@ $(call openroad_stage,$(1),10_global_route,global_route,build/$(1)/9_shift_hold.
 $(call openroad_stage,$(1),11_detail_route,detail_route,build/$(1)/10_global_route.odb)
 $(call openroad_stage,$(1),12_route_repair,route_repair,build/$(1)/11_detail_route.odb)
 $(call openroad_stage,$(1),13_fill,fill,build/$(1)/12_route_repair.odb)
+$(call openroad_stage,$(1),14_eco,eco,build/$(1)/13_fill.odb)
 $(call mode_reports,$(1),10_global_route)
-$(call mode_reports,$(1),13_fill)
+$(call mode_reports,$(1),14_eco)
 
-build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v: build/$(1)/13_fill.odb ;
+build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v: build/$(1)/14_eco.odb ;
 
 build/$(1)/stamps/gds.sha256: build/$(1)/final/$(1).def $(STREAM_BLOCKS_$(1)) FORCE
 	@$$(call content_stamp,$$@,build/$(1)/final/$(1).def flow/klayout/stream.py $(STREAM_LEF_$(1)) $(STREAM_GDS_$(1)) $(STREAM_BLOCKS_$(1)),$(1))
@@ -172,7 +175,7 @@ build/$(1)/final/$(1).gds: build/$(1)/stamps/gds.sha256
 
 .PHONY: global-route-$(1) route-$(1)
 global-route-$(1): build/$(1)/reports/10_global_route.shift.rpt
-route-$(1): build/$(1)/final/$(1).gds build/$(1)/reports/13_fill.shift.rpt build/$(1)/13_fill.png
+route-$(1): build/$(1)/final/$(1).gds build/$(1)/reports/14_eco.shift.rpt build/$(1)/14_eco.png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_stages,$(level))))

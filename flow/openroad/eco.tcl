@@ -1,0 +1,171 @@
+# ------------------------------------------------------------------------------
+# eco.tcl   Buffers on the nets that the filled layout leaves over a limit
+# ------------------------------------------------------------------------------
+
+source flow/openroad/load.tcl
+
+read_db $build/13_fill.odb
+read_constraints func
+
+set block  [ord::get_db_block]
+set report [open_report 14_eco]
+set start  [clock seconds]
+
+# Nets over a limit
+# The fill stage's extraction, scaled for each corner. The repair stages see
+# nets through their global routes, and some came out longer once routed:
+# at the top, single-load nets of weak gates over the 1 ns slew limit, and
+# two FIFO outputs over their 64 fF load limit, which the repairer does not
+# buffer at a macro's pin.
+read_parasitics 13_fill
+set eco_buffer sg13g2_buf_8
+
+proc nets_over_limits {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set net [get_nets -of_objects [get_pins [string map {[ \[ ] \]} $name]]]
+        dict set nets [get_full_name $net] $net
+    }
+    return $nets
+}
+
+set over [nets_over_limits]
+report_line $report "nets over a slew or load limit: [dict size $over]"
+foreach corner $corners {
+    report_slack $report "before the change" max $corner
+}
+foreach corner $corners {
+    report_slack $report "before the change" min $corner
+}
+
+if {[dict size $over] > 0} {
+    # Buffers
+    # One at each such net's driver, which then drives a single short net
+    # while the buffer drives the long one. The fillers make way; the block
+    # is routed globally with half the layers' reserve for the incremental
+    # router, since with the full reserve the FIFO's pins overflowed. The
+    # parasitics stay estimated from placement: with the global routes as
+    # their source, each insertion is legalized at once, and that stopped
+    # the session (SIGFPE in the detailed placer).
+    remove_fillers
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer [expr {$adjustment / 2.0}]
+    }
+    global_route
+    estimate_parasitics -placement
+    global_route -start_incremental
+    set new_cells {}
+    set index 0
+    dict for {name net} $over {
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        set iterm  [sta::sta_to_db_pin $driver]
+        lassign [$iterm getAvgXY] found x y
+
+        # A macro's pin lies on its edge: the buffer goes one row outside.
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set row [ord::microns_to_dbu 3.78]
+            set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 2 * $row : [$box yMax] + $row}]
+        }
+        set buffer_name eco_buffer_$index
+        insert_buffer -net $net -buffer_cell $eco_buffer \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $buffer_name
+        # The tool may append a number to the name, so the buffer is found
+        # as the load that now stands alone on the driver's net.
+        set buffer ""
+        foreach load [[$iterm getNet] getITerms] {
+            if {[string match ${buffer_name}* [[$load getInst] getName]]} {
+                set buffer [$load getInst]
+            }
+        }
+        if {$buffer eq ""} {
+            error "no buffer was inserted after [get_full_name $driver]"
+        }
+        lappend new_cells $buffer
+        report_line $report "[get_full_name $driver]: [$buffer getName]"
+        incr index
+    }
+
+    # Legal placement
+    # Only the new buffers move: the other cells are locked meanwhile.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {$inst in $new_cells || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement -max_displacement {200 40}
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    # Routes
+    # Both nets of each buffer lose their wires and are routed again.
+    set rerouted 0
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr rerouted
+        }
+    }
+    report_line $report "buffers added [llength $new_cells], nets routed again $rerouted"
+    utl::teeStringBegin
+    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build/reports/14_eco_congestion.rpt
+    report_routing_table $report [utl::teeStringEnd]
+    global_connect
+    set violations [route_detail $report 14_eco]
+    check_routed $report $violations
+    filler_placement $fill_cells
+    check_placement
+    global_connect
+    foreach net_name {VDD VSS} {
+        if {![check_power_grid -net $net_name]} {
+            error "$net_name does not reach every placed cell"
+        }
+    }
+
+    # Final views
+    # Written again only where the layout changed, before extraction, which
+    # drops the router's patches.
+    write_db      $build/final/$level.odb
+    write_def     $build/final/$level.def
+    write_verilog $build/final/$level.v
+}
+write_db $build/14_eco.odb
+report_line $report "change and checkpoint [expr {[clock seconds] - $start}] s"
+
+# Report
+load_parasitics 14_eco
+report_line $report "nets over a slew or load limit after the change: [dict size [nets_over_limits]]"
+foreach corner $corners {
+    report_slack $report "final" max $corner
+}
+foreach corner $corners {
+    report_slack $report "final" min $corner
+}
+report_failing $report max 20 slow
+report_failing $report min 20 [lindex $corners end]
+sta::redirect_string_begin
+report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set timing [sta::redirect_string_end]
+report_line $report $timing
+report_line $report "stage time [expr {[clock seconds] - $start}] s"
+close $report
