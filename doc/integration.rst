@@ -10,24 +10,29 @@ Parana-RPD integration notes
 =================
 
 The block is delivered as the views below, built by ``make`` from the
-repository. Each level has its own set, and the top's views contain the four
-partitions as instances of the hardened ``rpd_part``.
+repository. The top's layout holds the four partitions as instances of the
+hardened ``rpd_part``, whose own views the top's flow and sign-off read.
 
-=============  ===============================================  ===========
-View           Built file                                       Make target
-=============  ===============================================  ===========
-GDS            ``build/LEVEL/final.gds``                        ``gds``
-LEF            ``build/LEVEL/views/LEVEL.lef``                  ``views``
-Liberty        ``build/LEVEL/views/LEVEL_CORNER.lib``           ``views``
-Netlist        ``build/LEVEL/final.v``                          ``views``
-SPEF           ``build/LEVEL/views/LEVEL_CORNER.spef``          ``views``
-SDC            ``constraints/LEVEL.MODE.sdc``                   --
-Cell list      ``build/cells/approved.txt`` and its report      ``cells``
-=============  ===============================================  ===========
+=====================  ==============================================  ========================
+View                   Built file                                      Make target
+=====================  ==============================================  ========================
+GDS                    ``build/LEVEL/final/LEVEL.gds``                 ``route-LEVEL``
+Database and DEF       ``build/LEVEL/final/LEVEL.odb``, ``.def``       ``route-LEVEL``
+Netlist                ``build/LEVEL/final/LEVEL.v``                   ``route-LEVEL``
+Partition LEF          ``build/rpd_part/views/rpd_part.lef``           ``views-rpd_part``
+Partition Liberty      ``build/rpd_part/views/rpd_part_CORNER.lib``    ``views-rpd_part``
+Partition SPEF         ``build/rpd_part/views/rpd_part_CORNER.spef``   ``views-rpd_part``
+SDC                    ``constraints/LEVEL.MODE.sdc``                  --
+Cell list              ``build/cells/approved.txt`` and its report     ``cells``
+=====================  ==============================================  ========================
 
-Each Liberty view is written by an OpenROAD session with only its corner
-loaded, because a session with several corners gives the fast view the slow
-corner's clock-to-output delays.
+CORNER is slow, typ or fast. Each Liberty view is written by an OpenROAD
+session with only its corner loaded, because a session with several
+corners gives the fast view the slow corner's clock-to-output delays, and
+from an SDC without driving cells, which would otherwise be counted into
+every arc. The SPEF is that session's extraction, with the capacitance
+scaled as the sign-off command scales it for the corner. Views of the top
+level itself (LEF and Liberty for the SoC) are not built yet.
 
 2. Clocks and resets
 ====================

@@ -39,6 +39,14 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $views_dir
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 
+# Parasitics
+# A routed block's extraction at this corner joins the views, for flat
+# timing of the top. A placed block has none, since it is estimated.
+set spef $build/parasitics/views_$corner.$corner.spef
+if {[file exists $spef]} {
+    file copy -force $spef $views_dir/${level}_$corner.spef
+}
+
 # Physical view
 # Written once, in the slow corner's session. Every layer that the partition
 # uses is blocked over its whole area. On the pin layer the blockage stops
