@@ -184,7 +184,8 @@ slow corner in mode ``func``, on extracted parasitics unless stated.
      - major
      - The queue holds its head in a register, loaded with the next entry
        or the command being written into it.
-     - bench (12 runs pass); routed partition setup (run full-pass)
+     - bench (12 runs pass); routed partition setup +0.104 ns (run
+       full-pass)
    * - L2
      - The status gate's enable is decoded from the queue head, and the
        gate is clocked near the tree's root, about 1.4 ns before the
@@ -213,15 +214,17 @@ slow corner in mode ``func``, on extracted parasitics unless stated.
        1.0 ns at the slow corner, above the 0.7 ns window.
      - major
      - Leaves of free registers get buffers in series up to the gated
-       registers' mean arrival.
-     - flat clock-tree check (run full-pass)
+       registers' mean arrival. The partitions' registers then lie below
+       that mean, and their clock pins need about 0.3 ns more delay.
+     - flat clock-tree check: 0.825 ns at the slow corner, open;
+       0.317 ns at the fast corner (run full-pass)
    * - L6
      - On the tree builder's macro tree the FIFO's clock pins came 0.4 ns
        after the registers that feed them; with its 0.94 ns hold time the
        hold repair ran out of buffers.
      - major
      - The FIFO's clock pins hang on register-tree leaves.
-     - top hold slack (run full-pass)
+     - top hold +0.068 ns at the fast corner (run full-pass)
    * - L7
      - From a random start, a register behind a closed clock gate kept
        its random value through reset in gate-level simulation, because

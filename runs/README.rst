@@ -24,10 +24,14 @@ placement-closure   parana_rpd   repair          0          0           --      
 placement-closure   rpd_part     clock tree      -0.001     -0.001      +0.030    0         --    536,119
 bench-rtl           parana_rpd   RTL bench       --         --          --        --        --    --
 mutants-ci          parana_rpd   RTL mutants     --         --          --        --        --    --
+full-pass           rpd_part     sign-off        +0.104     0           +0.073    0         0     569,005
+full-pass           parana_rpd   sign-off        +0.011     0           +0.068    0         0     352,220
 ==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
-clocks, before the clock tree and hold repair. The records are:
+clocks, before the clock tree and hold repair. The full-pass figures are the
+sign-off command's, on extracted parasitics, with hold at the fast corner
+and the cell area of the placed cells without fill. The records are:
 
 - ``trial_synthesis.rst``: cell counts at 3, 4 and 5 lanes and the choice of LANES
 - ``first_placement.rst``: both floorplans placed without timing repair
@@ -36,3 +40,10 @@ clocks, before the clock tree and hold repair. The records are:
 - ``model_check.rst``: the Murphi runs
 - ``mutants_yosys_read.rst``: the bench on the RTL as Yosys reads it
 - ``mutants_ci.rst``: the function checks as CI runs them
+- ``mutant_tests.rst``: tests for the surviving mutants of both draws
+- ``own_checks.rst``: the own checks made ready on an earlier routed partition
+- ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks;
+  with ``signoff_rpd_part.txt``, ``signoff_parana_rpd.txt`` (the runs' logs),
+  ``signoff.csv`` (their recorded figures, written by ``signoff run --record``)
+  and the layout pictures ``rpd_part_routed.png`` and ``parana_rpd_routed.png``
+  (drawn by ``flow/openroad/image.tcl`` from the ECO stage's database)
