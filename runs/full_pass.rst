@@ -98,19 +98,19 @@ ECO                   6.1 min  10 nets over a limit (8 slew, 2 FIFO output loads
 From ``make -k checks THREADS=8`` on the sign-off runs' exported netlists
 and parasitics and on the flow's GDS and chain files.
 
-=================  ======  ============================================================================================================================
+=================  ======  ====================================================================================================================================================
 Check              Result  Figures
-=================  ======  ============================================================================================================================
+=================  ======  ====================================================================================================================================================
 xcheck, RTL        pass    rpd_part clear after 525 cycles, parana_rpd after 521; no control output or output unknown after the clear
 xcheck, netlists   FAIL    no control output unknown; ``scan_out`` unknown in all 100 samples at both levels
 scan shift         pass    rpd_part 2 chains, parana_rpd 10 chains (its own 2 and the partitions' 8), none missed
 flat timing        pass    func: setup +0.011 ns (slow), hold +0.027 ns (fast); shift: setup +21.106 ns, hold +0.027 ns
 flat clock tree    FAIL    slow: clk insertion 3.326 to 4.150 ns, skew 0.825 ns over 0.7 ns; fast: 1.454 to 1.771 ns, skew 0.317 ns; SRAM lead 0.029 ns
-utilization        FAIL    rpd_part 52.4% (pass); parana_rpd 27.7% against 52%
+utilization        FAIL    rpd_part 52.4% (pass), pin channels 80.00 um; parana_rpd 27.7% against 52%, outline 1.2000:1, column channels 19.20 um (at most 40), spine 181.44 um
 TopMetal2 spacing  pass    top: 4,760 polygons, 80 parts over 5 um wide, none closer than 5 um over 50 um; the partition has none
 off-list cells     pass    0 in both netlists and both GDS (299,110 kit cell references in the top's GDS)
 IR share           pass    VDD 0.058% + 0.095%, VSS 0.058% + 0.096%, within 2% and 1% and their 3% sum
-=================  ======  ============================================================================================================================
+=================  ======  ====================================================================================================================================================
 
 ``make -k test-checks`` planted faults in copies of the checks' inputs: an
 off-list gate in a netlist, a register without its reset in the RTL, two
@@ -135,11 +135,41 @@ paths less spread than the flat netlist has.
    reruns both levels from the scan stitch.
 
 Flat clk skew at the slow corner, 0.825 ns over 0.7 ns
-   The partitions' registers are clocked 3.33 to 3.74 ns after the port,
-   the top's from 3.49 ns, and the latest top register at 4.15 ns. The free
-   leaves were delayed to the gated registers' mean (3.77 ns), which lies
-   above the partitions' range; the partition pins need about 0.3 ns more
-   delay, or the top's gated branches less.
+   The earliest register is a partition's (3.326 ns after the port) and
+   the latest a top register (4.150 ns). After the tree, on estimated
+   parasitics, the top's registers lay at 3.63 to 3.97 ns, and the
+   partitions' pins at 1.77 to 1.82 ns, with 1.59 to 2.02 ns of inner
+   insertion in their slow view. The free leaves were delayed to the
+   gated registers' mean (3.77 ns), above the partitions' range; the
+   partition pins need about 0.3 ns more delay. Section 6 gives a trial.
 
 Top starting utilization, 27.7% against 52%
    The spine is sized for the FIFO macro (floorplan document, section 2.1).
+
+6. Trial of a wider leaf balance
+================================
+
+One more top run tried to close the flat skew; it is not the signed-off
+layout, and its settings were not kept. Every group of clk registers on
+one leaf, gated or free, and each partition's clock pin, with the mean of
+its view's inner insertion (1.81 ns at the slow corner) added, got buffers
+up to the arrival that 90% of the groups reach (3.855 ns).
+
+=====================================  ===============  ===================================
+Figure (slow corner unless stated)     Signed-off top   Trial
+=====================================  ===============  ===================================
+Top clk registers after the tree       3.49 to 3.97 ns  3.73 to 3.99 ns
+Partition clock pins after the tree    1.74 to 1.76 ns  2.06 to 2.22 ns
+Partition registers, pin plus view     3.33 to 3.78 ns  3.65 to 4.24 ns
+Tree buffers added by the balance      648              884
+Setup after the ECO                    +0.011 ns        +0.223 ns
+Hold at the fast corner after the ECO  +0.068 ns        +0.030 ns
+Nets over a limit after the ECO        0                1 (a FIFO output, 70 fF over 64 fF)
+=====================================  ===============  ===================================
+
+The trial's registers, estimated after the tree, span about 0.6 ns, but
+the routed tree was not judged flat, its hold margin fell to 0.030 ns,
+which the flat netlist lowers further (by 0.041 ns in the signed-off run),
+and the ECO's buffer at the FIFO output was legalized too far from its
+pin. The quantized buffer steps left the partition pins 0.16 ns apart.
+

@@ -97,11 +97,14 @@ failing test.
 Both levels are signed off by the sign-off command. What is open:
 
 - Flat clk skew at the slow corner is 0.825 ns against 0.7 ns (insertion
-  3.326 to 4.150 ns). The partitions' registers come 3.33 to 3.74 ns after
-  the port, and the top's free leaves were delayed to its gated registers'
-  mean of 3.77 ns, so the top's latest register (4.15 ns) lies 0.4 ns above
-  the partitions' range. The partition clock pins need about 0.3 ns more
-  delay in the top's tree. The fast corner's skew is 0.317 ns.
+  3.326 to 4.150 ns, from a partition register to a top register). The
+  top's free leaves were delayed to its gated registers' mean of 3.77 ns,
+  above the partitions' registers, whose pins need about 0.3 ns more delay
+  in the top's tree. A trial that balanced every leaf group and the
+  partition pins together brought the estimate after the tree to about
+  0.6 ns, but cost hold margin (0.030 ns at the top) and left one FIFO
+  output over its load limit, so it was not kept (run record, section 6).
+  The fast corner's skew is 0.317 ns.
 - `scan_out` is unknown after reset in the four-state simulation of both
   final netlists, because each chain ends on a flip-flop without a reset.
   No control output is unknown. The stitcher must end each chain on a
