@@ -170,7 +170,7 @@ in increasing order. In each cycle lane ``k`` takes candidate
 ------------
 
 At a frame end the partitions count every vote of every sample of the frame,
-scan their banks and report their four strongest bins. The top selects the
+scan their banks and report their strongest bin each. The top selects the
 best peak, reads back its 3x3x3 neighborhood, fits and filters the plane,
 writes the next window, sends the result, and has the partitions clear their
 banks. The samples of the next frame wait in the FIFO until every bank is
@@ -505,7 +505,8 @@ Op  Name        Data and action
 1   PARAM       31:28 index, 27:0 value (table below); applies to every
                 later command
 2   FRAME_END   counts every earlier vote, snapshots the status counters,
-                scans the banks and sends four PEAK responses, best first
+                scans the banks and sends one PEAK response, the
+                partition's strongest bin by the rule of section 5.2
 3   READBACK    13:0 global bin index of an owned bin; one COUNT response
 4   CLEAR       writes 0 to every counter, then one DONE response
 ==  ==========  ============================================================

@@ -77,7 +77,7 @@ Unit                    Function
 ``rpd_arbiter``         one vote per bank and cycle, replay queues of 8
 ``rpd_bank``            512x32 two-port SRAM and its read-modify-write
                         pipeline (4 copies)
-``rpd_peak_scan``       frame-end scan, the 4 strongest bins
+``rpd_peak_scan``       frame-end scan for the strongest bin
 ``rpd_part_ctrl``       command sequencing, readback, clear, status counters
 ``rpd_part_ring_node``  ring node 1 to 4 and the status registers
 ======================  =====================================================
@@ -99,9 +99,10 @@ older writes on the same edge at which the later vote reads.
 -------------
 
 At a frame end the partitions drain their lanes, replay queues and banks,
-snapshot their status counters, scan their banks and report their four
-strongest bins. The top merges them, reads the neighborhood back, fits and
-filters, sends the result and writes the next window. The partitions then
+snapshot their status counters, scan their banks and report their strongest
+bin each, ranked as the merge ranks them. The top merges the four reports,
+reads the neighborhood back, fits and filters, sends the result and writes the
+next window. The partitions then
 clear their banks through port B in 512 cycles. From a frame-end command until
 every partition reports the clear done, the broadcast issues only readback,
 clear and parameter commands, and the window holds the next frame's first

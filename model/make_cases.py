@@ -15,7 +15,7 @@ EXTENSIONS = ("config", "beats", "results", "status")
 RESET_CYCLES = 600
 FRAME_END_CYCLES = 1500
 RING_WRITE_CYCLES = 30
-BEAT_LIMIT = 65536
+BEAT_LIMIT = 131072
 RESULT_LIMIT = 256
 
 ZERO_BEAT = model.encode_sample(0, 0, 0)
@@ -164,7 +164,7 @@ class Case:
         self.check(record.result.resync == 1, "first frame is not a resync frame")
         return record
 
-    def add_frame(self, beats, plane=None, tracked=None, near=None, peak=None, count=None):
+    def add_frame(self, beats, plane=None, tracked=None, near=None, peak=None, count=None, tied=None):
         if not beats or beats[-1][1] != 1 or any(last for _, last in beats[:-1]):
             raise CaseError(f"{self.name}: a frame needs exactly one last beat, at its end")
 
@@ -191,6 +191,8 @@ class Case:
             self.check(record.peak == tuple(peak), f"{where}: peak {record.peak}, expected {tuple(peak)}")
         if count is not None:
             self.check(result.count == count, f"{where}: count {result.count}, expected {count}")
+        if tied is not None:
+            self.check_tied(where, record, tied)
         if near is not None:
             self.check_near(where, record, near, beats)
         return record
@@ -209,6 +211,17 @@ class Case:
                 heights.append(plane_height(self.config, plane, g, r, col, row))
         self.check(min(heights) - 1.5 <= h <= max(heights) + 1.5,
                    f"{where}: peak height {h} is off the plane's {min(heights):.1f} to {max(heights):.1f}")
+
+    def check_tied(self, where, record, partitions):
+        """The partitions' reports tie at the peak count in exactly the given
+        partitions, and the peak is the lowest of their bins."""
+        peak_count = record.result.count
+        tied = {partition for partition, (_, count) in enumerate(record.reports) if count == peak_count}
+        self.check(tied == set(partitions), f"{where}: maxima in partitions {sorted(tied)}, "
+                   f"expected {sorted(partitions)}")
+        lowest = min(index for index, count in record.reports if count == peak_count)
+        self.check(model.bin_coordinates(lowest) == record.peak,
+                   f"{where}: peak {record.peak} is not the lowest of the equal maxima")
 
     def mark(self, text):
         """Notes a beat range of the stream for the case list."""
@@ -383,25 +396,35 @@ def case_framing(lanes):
 def case_ties(lanes):
     rng = random.Random(505)
     config = model.Config(min_count=4)
-    case = Case("ties", "Equal maxima: eight in one scan word of partition 0, then seven in "
-                "partition 2, with equal bins of higher index in the other partitions.",
-                config, lanes)
+    case = Case("ties", "Equal maxima: eight in one scan word of partition 0, seven in partition 2, "
+                "and in every frame equal bins in all four partitions, with the lowest index in "
+                "partition 0, 2, 3 and 1 in turn.", config, lanes)
     case.throwaway()
     count = 10
 
+    def tie_frame(targets, votes, winner, tracked):
+        pitch_bins = case.pitch_bins()
+        case.check(all(target[0] in pitch_bins for target in targets), "ties: a bin lies outside the window")
+        samples = exact_samples(rng, config, [(target, votes) for target in targets],
+                                (520, 1000), (200, 1850), pitch_bins)
+        case.add_frame(frame(samples), plane=True, tracked=tracked, peak=winner, count=votes,
+                       tied={0, 1, 2, 3})
+
     first = [(8, 3, height) for height in (32, 33, 40, 41, 48, 49, 56, 57)]
     first += [(9, 0, 5), (10, 1, 2), (11, 0, 0)]
-    samples = exact_samples(rng, config, [(target, count) for target in first],
-                            (520, 1000), (200, 1850), case.pitch_bins())
-    case.add_frame(frame(samples), plane=True, tracked=False, peak=(8, 3, 32), count=count)
+    tie_frame(first, count, (8, 3, 32), False)
 
     second = [(6, 4, 30), (6, 4, 31), (6, 5, 8), (6, 7, 62), (6, 4, 38), (6, 6, 0)]
     second += [(10, 0, 0), (7, 0, 1), (9, 0, 0), (8, 0, 0), (12, 0, 0)]
-    pitch_bins = case.pitch_bins()
-    case.check(all(target[0] in pitch_bins for target in second), "ties: second frame outside the window")
-    samples = exact_samples(rng, config, [(target, count) for target in second],
-                            (520, 1000), (200, 1850), pitch_bins)
-    case.add_frame(frame(samples), plane=True, tracked=True, peak=(6, 4, 30), count=count)
+    tie_frame(second, count, (6, 4, 30), True)
+
+    # Frame 3 is won in partition 3, which the merge compares last, and frame 4
+    # in partition 1, which it compares first after partition 0.
+    third = [(7, 2, 12), (7, 5, 40), (11, 4, 20), (8, 0, 0), (8, 6, 60), (12, 0, 0), (9, 1, 5), (10, 0, 1)]
+    tie_frame(third, count, (7, 2, 12), True)
+
+    fourth = [(5, 6, 50), (9, 0, 0), (6, 0, 0), (7, 0, 3), (8, 1, 1)]
+    tie_frame(fourth, count + 3, (5, 6, 50), True)
     return case
 
 
@@ -527,8 +550,8 @@ def case_workload(lanes):
 
 def case_saturation(lanes):
     rng = random.Random(909)
-    case = Case("saturation", "Every window bin of one repeated sample driven past 65535, "
-                "so a bin with more votes ties the lower saturated bins.", lanes=lanes)
+    case = Case("saturation", "Every window bin of one repeated sample driven past 65535 in all four "
+                "partitions, so a bin with more votes ties the lower saturated bins.", lanes=lanes)
     config = case.config
     case.throwaway()
 
@@ -553,7 +576,7 @@ def case_saturation(lanes):
         if disp is not None:
             boosted.append((col, row, disp))
     beats = frame([repeated] * (model.COUNTER_MAX + 1) + raster(boosted))
-    case.add_frame(beats, plane=True, tracked=True, peak=lowest, count=model.COUNTER_MAX)
+    case.add_frame(beats, plane=True, tracked=True, peak=lowest, count=model.COUNTER_MAX, tied={0, 1, 2, 3})
     return case
 
 

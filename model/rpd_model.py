@@ -266,10 +266,22 @@ class Accumulator:
                 self.counts[index] += 1
             self.vote_count[partition] += 1
 
-    def peak(self):
-        """Highest count, lowest global index among equals."""
-        index = max(range(BIN_COUNT), key=self.counts.__getitem__)
+    def partition_peak(self, partition):
+        """The partition's one PEAK report: its highest count, and the lowest
+        global index among equal counts."""
+        owned = [index for g in range(partition, PITCH_BINS, PARTITIONS)
+                 for index in range(bin_index(g, 0, 0), bin_index(g + 1, 0, 0))]
+        index = max(owned, key=self.counts.__getitem__)
         return index, self.counts[index]
+
+    def peak(self):
+        """The best of the four partition reports, by the same rule."""
+        return best_peak([self.partition_peak(partition) for partition in range(PARTITIONS)])
+
+
+def best_peak(reports):
+    """Highest count, lowest global index among equals, of (index, count) pairs."""
+    return min(reports, key=lambda report: (-report[1], report[0]))
 
 
 # -----------------------------------------------------------------------------
@@ -383,6 +395,7 @@ class Result:
 class FrameRecord:
     result: Result
     peak: tuple = None
+    reports: list = None
     measurement: tuple = None
     samples: int = 0
 
@@ -426,7 +439,8 @@ class Detector:
     def end_frame(self):
         pitch_bins = self.pitch_bins()
         tracked = int(self.tracker.tracked)
-        peak_index, peak_count = self.accumulator.peak()
+        reports = [self.accumulator.partition_peak(partition) for partition in range(PARTITIONS)]
+        peak_index, peak_count = best_peak(reports)
         valid = peak_count >= max(self.config.min_count, 1)
         measurement = fit(self.accumulator, peak_index, pitch_bins) if valid else None
         self.tracker.update(self.config, measurement)
@@ -441,6 +455,7 @@ class Detector:
         self.range_count = list(self.accumulator.range_count)
         self.send(FrameRecord(result,
                               peak=bin_coordinates(peak_index),
+                              reports=reports,
                               measurement=measurement,
                               samples=self.samples))
 

@@ -93,6 +93,44 @@ class PeakTest(unittest.TestCase):
         accumulator.counts[900] = 6
         self.assertEqual(accumulator.peak(), (900, 6))
 
+    def test_one_report_per_partition(self):
+        # Partition 2 holds three maxima of 9. The lowest, (6, 0, 24), lies in
+        # bank 3, which the partition compares after (6, 0, 32) in bank 0.
+        # An empty partition reports its lowest bin with a count of 0.
+        accumulator = accumulator_with({(6, 0, 32): 9, (6, 0, 24): 9, (10, 0, 0): 9, (2, 0, 0): 8,
+                                        (5, 1, 1): 4, (31, 7, 63): 12})
+        self.assertEqual((model.bank(0, 24), model.bank(0, 32)), (3, 0))
+        reports = [accumulator.partition_peak(partition) for partition in range(4)]
+        self.assertEqual(reports, [(model.bin_index(0, 0, 0), 0), (model.bin_index(5, 1, 1), 4),
+                                   (model.bin_index(6, 0, 24), 9), (model.bin_index(31, 7, 63), 12)])
+        self.assertEqual(accumulator.peak(), (model.bin_index(31, 7, 63), 12))
+
+    def test_ties_across_partitions(self):
+        # Equal maxima in partitions 0, 1 and 3: the lowest index lies in
+        # partition 3, the last one merged
+        accumulator = accumulator_with({(8, 0, 0): 10, (9, 2, 5): 10, (7, 6, 40): 10, (7, 6, 41): 10,
+                                        (4, 0, 0): 9})
+        self.assertEqual(accumulator.peak(), (model.bin_index(7, 6, 40), 10))
+        reports = [accumulator.partition_peak(partition) for partition in range(4)]
+        self.assertEqual(model.best_peak(reports[::-1]), model.best_peak(reports))
+
+    def test_saturated_ties_across_partitions(self):
+        # Every bin of one repeated sample saturates, in all four partitions,
+        # and the lowest index wins whatever the raw vote counts were.
+        config = model.Config()
+        accumulator = model.Accumulator()
+        pitch_bins = model.window_pitch_bins(9)
+        votes = model.candidate_heights(config, 1100, 700, 200, pitch_bins)
+        voted = [model.bin_index(g, r, h) for g, r, h in votes if h is not None]
+        for index in voted:
+            accumulator.counts[index] = model.COUNTER_MAX
+        accumulator.vote(config, 1100, 700, 200, pitch_bins)
+        self.assertEqual({model.bin_coordinates(index)[0] % 4 for index in voted}, {0, 1, 2, 3})
+        self.assertEqual(accumulator.peak(), (min(voted), model.COUNTER_MAX))
+        for partition in range(4):
+            owned = [index for index in voted if model.bin_coordinates(index)[0] % 4 == partition]
+            self.assertEqual(accumulator.partition_peak(partition), (min(owned), model.COUNTER_MAX))
+
     def test_counter_saturates(self):
         config = model.Config()
         accumulator = model.Accumulator()

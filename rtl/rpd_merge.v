@@ -18,9 +18,9 @@ module rpd_merge (
     localparam [1:0] KIND_PEAK = 2'd0;
 
     // Peak collection
-    // Each partition sends its four peaks best first, so its first one is
-    // its candidate and the other three are only counted.
-    reg  [11:0]  peaks_seen;
+    // Each partition sends one peak, its strongest bin, which is its
+    // candidate; the partition is complete once it has arrived.
+    reg  [3:0]   peak_seen;
     wire [119:0] candidate;
     wire [3:0]   partition_complete;
 
@@ -29,18 +29,17 @@ module rpd_merge (
     generate
         for (i = 0; i < 4; i = i + 1) begin : partition_group
             wire        peak_arrival = response_valid[i] & (response_kind[2*i +: 2] == KIND_PEAK);
-            wire [2:0]  seen         = peaks_seen[3*i +: 3];
-            wire        first        = peak_arrival & (seen == 3'd0);
+            wire        first        = peak_arrival & ~peak_seen[i];
             wire        candidate_clk;
             reg  [29:0] best_of_partition;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    peaks_seen[3*i +: 3] <= 3'd0;
+                    peak_seen[i] <= 1'b0;
                 end else if (clear) begin
-                    peaks_seen[3*i +: 3] <= 3'd0;
-                end else if (peak_arrival & ~seen[2]) begin
-                    peaks_seen[3*i +: 3] <= seen + 3'd1;
+                    peak_seen[i] <= 1'b0;
+                end else if (peak_arrival) begin
+                    peak_seen[i] <= 1'b1;
                 end
             end
 
@@ -60,7 +59,7 @@ module rpd_merge (
             end
 
             assign candidate[30*i +: 30]  = best_of_partition;
-            assign partition_complete[i] = seen[2];
+            assign partition_complete[i] = peak_seen[i];
         end
     endgenerate
 

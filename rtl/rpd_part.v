@@ -278,8 +278,8 @@ module rpd_part #(
     wire        scan_read_valid;
     wire [8:0]  scan_read_addr;
     wire        scan_done;
-    wire [63:0] peak_counts;
-    wire [55:0] peak_indices;
+    wire [15:0] peak_count;
+    wire [13:0] peak_index;
 
     // Returned words
     // The banks' capture registers stay beside their SRAMs, so the words
@@ -311,14 +311,8 @@ module rpd_part #(
         .read_data3      (scan_read_data[127:96]),
         .read_data_valid (scan_read_data_valid),
         .done            (scan_done),
-        .peak_count0     (peak_counts[15:0]),
-        .peak_count1     (peak_counts[31:16]),
-        .peak_count2     (peak_counts[47:32]),
-        .peak_count3     (peak_counts[63:48]),
-        .peak_index0     (peak_indices[13:0]),
-        .peak_index1     (peak_indices[27:14]),
-        .peak_index2     (peak_indices[41:28]),
-        .peak_index3     (peak_indices[55:42])
+        .peak_count      (peak_count),
+        .peak_index      (peak_index)
     );
 
     // =========================================================================
@@ -392,8 +386,8 @@ module rpd_part #(
         .scan_read_valid     (scan_read_valid),
         .scan_read_addr      (scan_read_addr),
         .scan_done           (scan_done),
-        .peak_counts         (peak_counts),
-        .peak_indices        (peak_indices),
+        .peak_count          (peak_count),
+        .peak_index          (peak_index),
         .status_load         (status_load),
         .status_votes        (status_votes),
         .status_replays      (status_replays),

@@ -50,8 +50,8 @@ module rpd_part_ctrl #(
     input  wire             scan_read_valid,
     input  wire [8:0]       scan_read_addr,
     input  wire             scan_done,
-    input  wire [63:0]      peak_counts,
-    input  wire [55:0]      peak_indices,
+    input  wire [15:0]      peak_count,
+    input  wire [13:0]      peak_index,
 
     // Status to the ring node
     output reg              status_load,
@@ -92,7 +92,7 @@ module rpd_part_ctrl #(
     localparam [3:0] STATE_TABLE         = 4'd4;
     localparam [3:0] STATE_DRAIN         = 4'd5;
     localparam [3:0] STATE_SCAN          = 4'd6;
-    localparam [3:0] STATE_PEAKS         = 4'd7;
+    localparam [3:0] STATE_PEAK          = 4'd7;
     localparam [3:0] STATE_READ          = 4'd8;
     localparam [3:0] STATE_CLEAR         = 4'd9;
 
@@ -147,7 +147,6 @@ module rpd_part_ctrl #(
 
     wire        clear_last   = (clear_addr == 9'd511);
     wire        table_last   = (counter == 3'd7);
-    wire        peaks_last   = (counter == 3'd3);
     wire        frame_end    = (head_op == OP_FRAME_END);
     wire        readback     = (head_op == OP_READBACK);
 
@@ -191,14 +190,11 @@ module rpd_part_ctrl #(
                 end
                 STATE_SCAN: begin
                     if (scan_done) begin
-                        state <= STATE_PEAKS;
+                        state <= STATE_PEAK;
                     end
                 end
-                STATE_PEAKS: begin
-                    counter <= counter + 3'd1;
-                    if (peaks_last) begin
-                        state <= STATE_DISPATCH;
-                    end
+                STATE_PEAK: begin
+                    state <= STATE_DISPATCH;
                 end
                 STATE_READ: begin
                     if (aux_read_data_valid) begin
@@ -222,7 +218,7 @@ module rpd_part_ctrl #(
                | (param_now & ~is_table)
                | ((state == STATE_TABLE) & table_last)
                | (dispatch & is_ignored)
-               | ((state == STATE_PEAKS) & peaks_last)
+               | (state == STATE_PEAK)
                | ((state == STATE_READ) & aux_read_data_valid)
                | ((state == STATE_CLEAR) & clear_last);
 
@@ -409,13 +405,11 @@ module rpd_part_ctrl #(
     // Responses
     // =========================================================================
 
-    wire        respond_peak  = (state == STATE_PEAKS);
+    wire        respond_peak  = (state == STATE_PEAK);
     wire        respond_count = (state == STATE_READ) & aux_read_data_valid;
     wire        respond_done  = (state == STATE_RESET_DONE) | ((state == STATE_CLEAR) & clear_last);
     wire        respond       = respond_peak | respond_count | respond_done;
 
-    wire [15:0] peak_count    = peak_counts[16*counter[1:0] +: 16];
-    wire [13:0] peak_index    = peak_indices[14*counter[1:0] +: 14];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

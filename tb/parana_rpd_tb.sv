@@ -88,6 +88,9 @@ module parana_rpd_tb;
   endtask
 
   task automatic finish_run();
+    if (frames_closed.size() > 0)
+      fail($sformatf("the run ends with %0d frames closed by disp_last and no result for them",
+                     frames_closed.size()));
     $display("FIGURE cycles %0d", clk_cycle);
     if (failures == 0)
       $display("BENCH PASS");
@@ -102,7 +105,7 @@ module parana_rpd_tb;
     forever begin
       #1000;
       if ($realtime > deadline) begin
-        fail("watchdog: the run did not end in time");
+        fail($sformatf("watchdog: the run did not end within %0.0f ns", deadline));
         finish_run();
       end
     end
@@ -349,12 +352,17 @@ module parana_rpd_tb;
     end
   end
 
+  // Callers wait on each change of the done count rather than with wait().
+  // The simulator inlines this task, and a wait() at each of its 90 call
+  // sites became a trigger of its own, evaluated in every time step, which
+  // took about half of each run's time.
   task automatic ring_transfer(ring_request request);
     longint ticket;
     ring_requests.push_back(request);
     ring_requests_made++;
     ticket = ring_requests_made;
-    wait (ring_requests_done >= ticket);
+    while (ring_requests_done < ticket)
+      @(ring_requests_done);
   endtask
 
   task automatic ring_send(ring_beat_t beats [$], output longint slots [$]);
@@ -426,6 +434,7 @@ module parana_rpd_tb;
     bit           throwaway;
     int           first_accept;
     int           last_accept;
+    longint       close_cycle;
     int           epoch_required;
     int           epoch_cap;
     bit           tracked;
@@ -469,6 +478,7 @@ module parana_rpd_tb;
     record.throwaway      = 0;
     record.first_accept   = -1;
     record.last_accept    = -1;
+    record.close_cycle    = 0;
     record.epoch_required = 0;
     record.epoch_cap      = -1;
     record.tracked        = 0;
@@ -494,6 +504,7 @@ module parana_rpd_tb;
     accept_count++;
     if (beat.last) begin
       frame_open.last_accept    = accept_count - 1;
+      frame_open.close_cycle    = cycle;
       frame_open.throwaway      = expect_throwaway;
       frame_open.epoch_required = landed_at_close;
       landed_at_close           = epoch_landed;
@@ -662,6 +673,7 @@ module parana_rpd_tb;
     int          index;
     index             = results_since_reset;
     last_result_cycle = clk_cycle;
+    result_wait       = 0;
     results_seen.push_back(result);
     if (frames_closed.size() == 0) begin
       fail($sformatf("result %s appeared with no frame closed by disp_last", result_text(result)));
@@ -768,6 +780,30 @@ module parana_rpd_tb;
     sink_ready      = plane_ready;
     sink_data       = plane_data;
     sink_reset_mark = main_reset_count;
+  end
+
+  // ==========================================================================
+  // Result of every frame
+  // ==========================================================================
+
+  // A frame closed by disp_last must give a result. The wait counts the
+  // cycles in which a closed frame has none and the result port is free,
+  // and restarts at each result. The limit covers a full FIFO of samples
+  // whose votes all meet in one bank, and a frame end behind them.
+  localparam int RESULT_WAIT_LIMIT = 40000;
+
+  int result_wait = 0;
+
+  always @(negedge clk) begin : result_watch
+    if (frames_closed.size() == 0 || !rst_n)
+      result_wait = 0;
+    else if (plane_valid !== 1'b1 || plane_ready)
+      result_wait++;
+    if (result_wait >= RESULT_WAIT_LIMIT) begin
+      fail($sformatf("no result for %0d cycles while %0d frames closed by disp_last wait for one; the oldest closed in clk cycle %0d",
+                     RESULT_WAIT_LIMIT, frames_closed.size(), frames_closed[0].close_cycle));
+      finish_run();
+    end
   end
 
   // ==========================================================================
@@ -981,6 +1017,7 @@ module parana_rpd_tb;
     end
   end
 
+  // Waits on the done count, as ring_transfer does
   task automatic operate(operation_kind_t kind, config_set_t set, string what, output longint slot);
     operation request;
     longint   ticket;
@@ -991,7 +1028,8 @@ module parana_rpd_tb;
     operations.push_back(request);
     operations_made++;
     ticket = operations_made;
-    wait (operations_done >= ticket);
+    while (operations_done < ticket)
+      @(operations_done);
     slot = request.slot;
   endtask
 
@@ -1527,6 +1565,13 @@ module parana_rpd_tb;
   //   R9   resets: an access in the first cycle after each reset, both
   //        resets at their minimum length, alone and together
   //   R12  workload: cycle figures at the LANES read from the ID register
+  //   S4   ties: eight equal maxima in one scan word, seven in one partition,
+  //        and equal maxima in all four partitions with the lowest index in
+  //        partitions 0, 2, 3 and 1 in turn; saturation (in ties): saturated
+  //        equal maxima in all four partitions
+  //   C1   every run: a frame closed by disp_last without a result fails
+  //        (result watch), and so does a run that ends with one waiting;
+  //        resets: rst_n at points through a frame end
   //   R4, R10 and R11 are layout findings with nothing to simulate.
   //
   // Protocol model test plan:
@@ -1537,6 +1582,8 @@ module parana_rpd_tb;
   //   M6, M7    counterexamples: back-to-back frames, and a frame end with
   //             votes still queued
   //   M8        workload
+  //   M9        every run: the result watch; resets: rst_n through a
+  //             frame end
 
   // Register map and configuration
   task automatic test_config();
@@ -2012,6 +2059,7 @@ module parana_rpd_tb;
     longint      last_slot;
     longint      assert_cycle;
     int          results;
+    int          latency;
 
     check_mode = CHECK_MODEL;
     window_frame(samples);
@@ -2084,6 +2132,38 @@ module parana_rpd_tb;
     end
     stop_feed();
     check_status_group(1);
+
+    // rst_n at points through a frame end, counted from its last beat:
+    // every 60 cycles, and every 5 over the 200 before its result, where the
+    // peak responses, the merge, the readback and the fit lie. A reference
+    // frame gives that latency, from the same state. The frame discarded
+    // after each release sends no frame end, so the merge of the frame after
+    // it must wait for that frame's own peaks.
+    main_reset(2, main_offset());
+    wait_disp_ready(5000);
+    push_beat(make_sample(0, 0, 0), 1, 0);
+    push_frame(samples, 0, 0);
+    wait_quiet(40000);
+    wait_clk(600);
+    push_frame(samples, 0, 0);
+    wait_quiet(40000);
+    latency = int'(last_result_cycle - frames_done[frames_done.size() - 1].close_cycle);
+    for (int point = 0; point <= latency; point += point < latency - 200 ? 60 : 5) begin
+      scene = $sformatf("resets: rst_n %0d cycles after a frame's last beat, %0d before its result",
+                        point, latency - point);
+      wait_clk(600);
+      push_frame(samples, 0, 0);
+      for (int waited = 0; frames_closed.size() == 0 && waited < 5000; waited++)
+        @(negedge clk);
+      if (frames_closed.size() == 0)
+        fail("the frame before the reset was not taken");
+      wait_clk(point);
+      main_reset(2, main_offset());
+      wait_disp_ready(5000);
+      push_beat(make_sample(0, 0, 0), 1, 0);
+      push_frame(samples, 0, 0);
+      wait_quiet(40000);
+    end
 
     // ring_rst_n alone in traffic. The clk domain goes on, and the defaults
     // follow at a frame start.
@@ -2292,7 +2372,7 @@ module parana_rpd_tb;
       end
       "ties": begin
         deadline = 10.0e6;
-        names    = '{"ties", "zero_limits", "arithmetic"};
+        names    = '{"ties", "zero_limits", "arithmetic", "saturation"};
       end
       "workload": begin
         deadline        = 20.0e6;
@@ -2306,8 +2386,8 @@ module parana_rpd_tb;
         names      = '{"tracked"};
       end
       "long_cases": begin
-        deadline = 12.0e6;
-        names    = '{"frame_wrap", "saturation"};
+        deadline = 10.0e6;
+        names    = '{"frame_wrap"};
       end
       "resets": begin
         deadline = 40.0e6;

@@ -15,7 +15,8 @@ PASSING = votes votes_three_lanes votes_lower_stall_threshold \
 
 # Variants that must fail with the given error
 FAILING = bank_pipeline_no_w2 bank_pipeline_history_on_write \
-          votes_no_stall votes_late_stall votes_next_frame_early
+          votes_no_stall votes_late_stall votes_next_frame_early \
+          votes_four_peaks_awaited
 
 votes.source                             = rpd_votes.m
 votes.edit                               =
@@ -58,6 +59,10 @@ votes_late_stall.expect                  = replay queue overflow
 votes_next_frame_early.source            = rpd_votes.m
 votes_next_frame_early.edit              = -e 's/^\(  HOLD_NEXT_FRAME *\): true; /\1: false;/'
 votes_next_frame_early.expect            = vote of the next frame counted in the current frame
+
+votes_four_peaks_awaited.source          = rpd_votes.m
+votes_four_peaks_awaited.edit            = -e 's/^\(  PEAKS_AWAITED *\): 1;/\1: 4;/'
+votes_four_peaks_awaited.expect          = deadlock
 
 .PHONY: all failing clean
 .SECONDEXPANSION:

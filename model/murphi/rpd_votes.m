@@ -17,7 +17,7 @@ const
   SAMPLES         : 3;      -- per frame at most
   QUEUE_DEPTH     : 3;      -- command queue entries and top credits
   REPLAY_DEPTH    : 2;      -- per bank
-  PEAKS           : 4;
+  PEAKS_AWAITED   : 1;      -- peak responses the top waits for
   STALL_FREE      : LANES;  -- lanes stall below this many free replay entries
   STALL_LATE      : false;  -- true takes the stall from the previous arbiter cycle
   HOLD_NEXT_FRAME : true;   -- false lets the top send a sample before the clear
@@ -33,7 +33,7 @@ type
   queue_slot  : 0..QUEUE_DEPTH-1;
   replay_t    : 0..REPLAY_DEPTH;
   replay_slot : 0..REPLAY_DEPTH-1;
-  peak_t      : 0..PEAKS;
+  peak_t      : 0..PEAKS_AWAITED;
 
   opcode_t    : enum { OP_SAMPLE, OP_FRAME_END, OP_READBACK, OP_CLEAR };
   response_t  : enum { RESPONSE_PEAK, RESPONSE_COUNT, RESPONSE_DONE };
@@ -60,10 +60,10 @@ type
     frame : frame_t;
   end;
 
-  top_phase_t     : enum { TOP_WAIT_RESET, TOP_FRAME, TOP_WAIT_PEAKS, TOP_READBACK,
+  top_phase_t     : enum { TOP_WAIT_RESET, TOP_FRAME, TOP_WAIT_PEAK, TOP_READBACK,
                            TOP_WAIT_COUNT, TOP_CLEAR, TOP_WAIT_DONE };
   control_phase_t : enum { CONTROL_RESET_CLEAR, CONTROL_RESET_DONE, CONTROL_RESET_CREDITS,
-                           CONTROL_IDLE, CONTROL_DRAIN, CONTROL_PEAKS, CONTROL_COUNT,
+                           CONTROL_IDLE, CONTROL_DRAIN, CONTROL_PEAK, CONTROL_COUNT,
                            CONTROL_CLEAR };
 
 var
@@ -111,7 +111,6 @@ var
   control_phase     : control_phase_t;
   control_frame     : frame_t;
   control_scanned   : boolean;
-  control_peaks     : peak_t;
   control_read_bank : bank_t;
   control_read_word : word_t;
 
@@ -296,7 +295,7 @@ end;
 function top_picking() : boolean;
 begin
   return (top_phase = TOP_FRAME & top_samples < SAMPLES
-          | (!HOLD_NEXT_FRAME & top_phase = TOP_WAIT_PEAKS & !top_early_sample))
+          | (!HOLD_NEXT_FRAME & top_phase = TOP_WAIT_PEAK & !top_early_sample))
          & top_picked < CANDIDATES;
 end;
 
@@ -340,7 +339,7 @@ end;
 
 -- Design review R3: a sample of the next frame sent before the clear
 rule "top sends a sample of the next frame early"
-  !HOLD_NEXT_FRAME & top_phase = TOP_WAIT_PEAKS & top_picked = CANDIDATES & top_credits > 0
+  !HOLD_NEXT_FRAME & top_phase = TOP_WAIT_PEAK & top_picked = CANDIDATES & top_credits > 0
 ==>
 begin
   top_sample.opcode := OP_SAMPLE;
@@ -366,7 +365,7 @@ begin
   clear_command(command);
   command.opcode := OP_FRAME_END;
   send_command(command);
-  top_phase := TOP_WAIT_PEAKS;
+  top_phase := TOP_WAIT_PEAK;
   top_peaks := 0;
 end;
 
@@ -419,12 +418,13 @@ begin
       error "unexpected response while waiting for the reset clear";
     end;
     top_phase := TOP_FRAME;
-  case TOP_WAIT_PEAKS:
+  case TOP_WAIT_PEAK:
     if response_kind != RESPONSE_PEAK then
-      error "unexpected response while waiting for peaks";
+      error "unexpected response while waiting for the peak";
     end;
     top_peaks := top_peaks + 1;
-    if top_peaks = PEAKS then
+    if top_peaks = PEAKS_AWAITED then
+      undefine top_peaks;
       top_phase := TOP_READBACK;
     end;
   case TOP_WAIT_COUNT:
@@ -666,20 +666,16 @@ begin
     end;
   end;
   control_scanned := true;
-  control_peaks   := 0;
-  control_phase   := CONTROL_PEAKS;
+  control_phase   := CONTROL_PEAK;
 end;
 
-rule "control sends a peak"
-  control_phase = CONTROL_PEAKS & !response_valid
+-- One peak response, the partition's strongest bin
+rule "control sends the peak"
+  control_phase = CONTROL_PEAK & !response_valid
 ==>
 begin
   send_response(RESPONSE_PEAK, 0);
-  control_peaks := control_peaks + 1;
-  if control_peaks = PEAKS then
-    undefine control_peaks;
-    control_phase := CONTROL_IDLE;
-  end;
+  control_phase := CONTROL_IDLE;
 end;
 
 rule "control sends a count"
@@ -713,7 +709,7 @@ begin
   top_frame        := 0;
   top_credits      := 0;
   top_samples      := 0;
-  top_peaks        := 0;
+  undefine top_peaks;
   top_early_sample := false;
   clear_command(top_sample);
   top_picked       := 0;
@@ -759,7 +755,6 @@ begin
   control_phase   := CONTROL_RESET_CLEAR;
   control_frame   := 0;
   control_scanned := false;
-  undefine control_peaks;
   undefine control_read_bank;
   undefine control_read_word;
 end;
