@@ -53,11 +53,26 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A flip-flop has a reset when its RESET_B pin is driven by logic, not by a
+# tie cell: only then is its output, and so scan_out, known after reset.
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL" || [$net getBTermCount] > 0} {
+        return [expr {$net ne "NULL"}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    return [expr {[[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}}]
+}
+
 # Chains
 # Each chain starts at its scan_in pin and always takes the nearest flip-flop
-# left, by Manhattan distance. The chain must not end on a synchronizer's
-# first stage, nor on a flip-flop that already drives a port, so the last
-# flip-flop that is neither is moved to the end.
+# left, by Manhattan distance. The chain must end on a flip-flop with a reset,
+# so that scan_out is known after reset, and not on a synchronizer's first
+# stage nor on a flip-flop that already drives a port, so the last flip-flop
+# in the order that meets all three is moved to the end.
 set chain_file [open $build/5_scan_stitch.chains w]
 dict for {port index} $scan_chains {
     if {![dict exists $members $port]} {
@@ -96,7 +111,7 @@ dict for {port index} $scan_chains {
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
         set candidate [lindex $order $last]
         set q_net [[$candidate findITerm Q] getNet]
-        if {![string match $sync_first_stage [$candidate getName]] && [$q_net getBTermCount] == 0} {
+        if {![string match $sync_first_stage [$candidate getName]] && [$q_net getBTermCount] == 0 && [has_reset $candidate]} {
             break
         }
     }
@@ -140,7 +155,7 @@ dict for {port index} $scan_chains {
     }
 
     report_line $report "chain $index ($port): [llength $order] flip-flops, scan_in\[$index\] to scan_out\[$index\], [format %.0f [ord::dbu_to_microns $length]] um between neighbours"
-    report_line $report "  first [[lindex $order 0] getName], last [[lindex $order end] getName]"
+    report_line $report "  first [[lindex $order 0] getName], last [[lindex $order end] getName] (reset from net [[[[lindex $order end] findITerm RESET_B] getNet] getName])"
 }
 close $chain_file
 close $report
