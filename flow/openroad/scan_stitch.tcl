@@ -67,12 +67,58 @@ proc has_reset {inst} {
     return [expr {[[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}}]
 }
 
+# A flip-flop keeps a known value after reset only if its D input, traced back
+# through the logic to flip-flops and ports, meets no macro output and no
+# flip-flop without a reset: an SRAM's read data stays unknown in simulation
+# until its words are written. Cones larger than cone_limit cells count as
+# unknown.
+set cone_limit 3000
+
+proc known_after_reset {inst} {
+    set pending [list [[$inst findITerm D] getNet]]
+    set seen    [dict create]
+    while {[llength $pending] > 0} {
+        set net     [lindex $pending end]
+        set pending [lreplace $pending end end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        if {[dict size $seen] > $::cone_limit} {
+            return 0
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            set master [$driver getMaster]
+            if {[$master isBlock]} {
+                return 0
+            }
+            if {[$master getName] in $::scan_masters} {
+                if {![has_reset $driver]} {
+                    return 0
+                }
+                continue
+            }
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    return 1
+}
+
 # Chains
 # Each chain starts at its scan_in pin and always takes the nearest flip-flop
-# left, by Manhattan distance. The chain must end on a flip-flop with a reset,
-# so that scan_out is known after reset, and not on a synchronizer's first
-# stage nor on a flip-flop that already drives a port, so the last flip-flop
-# in the order that meets all three is moved to the end.
+# left, by Manhattan distance. The chain must end on a flip-flop with a reset
+# whose value stays known after reset, so that scan_out is known, and not on
+# a synchronizer's first stage nor on a flip-flop that already drives a port,
+# so the last flip-flop in the order that meets all of these is moved to the
+# end.
 set chain_file [open $build/5_scan_stitch.chains w]
 dict for {port index} $scan_chains {
     if {![dict exists $members $port]} {
@@ -111,7 +157,8 @@ dict for {port index} $scan_chains {
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
         set candidate [lindex $order $last]
         set q_net [[$candidate findITerm Q] getNet]
-        if {![string match $sync_first_stage [$candidate getName]] && [$q_net getBTermCount] == 0 && [has_reset $candidate]} {
+        if {![string match $sync_first_stage [$candidate getName]] && [$q_net getBTermCount] == 0
+                && [has_reset $candidate] && [known_after_reset $candidate]} {
             break
         }
     }
