@@ -119,6 +119,7 @@ model:
 
 -include flow/openroad.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

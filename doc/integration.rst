@@ -1,67 +1,347 @@
 .. ===========================================================================
-.. integration.rst : notes for chip integration
+.. integration.rst : datasheet for chip integration
 .. ===========================================================================
 
-============================
-Parana-RPD integration notes
-============================
+=================================
+Parana-RPD integration datasheet
+=================================
 
-1. Hand-off views
-=================
+Parana-RPD is delivered as a hard block, ``parana_rpd``, that holds four
+placements of the hardened vote partition ``rpd_part``. The SoC places the
+top level, connects its ports, supplies and clocks, and times it through its
+Liberty views or through its netlist and parasitics. The ports, registers and
+behaviour seen at them are specified in the interface datasheet.
 
-The block is delivered as the views below, built by ``make`` from the
-repository. The top's layout holds the four partitions as instances of the
-hardened ``rpd_part``, whose own views the top's flow and sign-off read.
+Figures that depend on the layout carry the name of the run that measured
+them, full-pass for now, whose record is First full pass among the run
+records. They stand in the tables of sections 1.3, 2.2, 3.2, 5.2, 6.2
+and 7.
 
-=====================  ==============================================  ========================
-View                   Built file                                      Make target
-=====================  ==============================================  ========================
-GDS                    ``build/LEVEL/final/LEVEL.gds``                 ``route-LEVEL``
-Database and DEF       ``build/LEVEL/final/LEVEL.odb``, ``.def``       ``route-LEVEL``
-Netlist                ``build/LEVEL/final/LEVEL.v``                   ``route-LEVEL``
-Partition LEF          ``build/rpd_part/views/rpd_part.lef``           ``views-rpd_part``
-Partition Liberty      ``build/rpd_part/views/rpd_part_CORNER.lib``    ``views-rpd_part``
-Partition SPEF         ``build/rpd_part/views/rpd_part_CORNER.spef``   ``views-rpd_part``
-SDC                    ``constraints/LEVEL.MODE.sdc``                  --
-Cell list              ``build/cells/approved.txt`` and its report     ``cells``
-=====================  ==============================================  ========================
+1. Views
+========
 
-CORNER is slow, typ or fast. Each Liberty view is written by an OpenROAD
-session with only its corner loaded, because a session with several
-corners gives the fast view the slow corner's clock-to-output delays, and
-from an SDC without driving cells, which would otherwise be counted into
-every arc. The SPEF is that session's extraction, with the capacitance
-scaled as the sign-off command scales it for the corner. Views of the top
-level itself (LEF and Liberty for the SoC) are not built yet.
+1.1 Delivered files
+-------------------
 
-2. Clocks and resets
-====================
+``make handoff`` writes every view of both levels into ``build/handoff/``,
+after ``make signoff`` has built and judged both levels. The views are built
+and never committed. Each is listed below, with LEVEL standing for
+``parana_rpd`` or ``rpd_part``, CORNER for ``slow``, ``typ`` or ``fast`` and
+MODE for ``func`` or ``shift``.
 
-``clk`` must enter on the west edge and ``ring_clk`` on the east edge. The
-block's own tree places every register and SRAM clock pin within 5.1 ns of
-the ``clk`` port, within a spread of 0.7 ns, so that the matcher and the
-interconnect bridge can be balanced against the mean arrival.
+============================  =================================================================
+File                          Content and how it is made
+============================  =================================================================
+LEVEL.gds                     the final layout, as streamed by the flow
+LEVEL.lef                     abstract: signal pins, supply pins, and a blockage over every
+                              layer that the level uses, notched around each signal pin
+LEVEL_CORNER.lib              timing model, written from the final database and its extraction
+                              in an OpenROAD session with that corner alone loaded
+LEVEL_CORNER.spef             extraction of the final database, scaled for the corner
+LEVEL.v, LEVEL.pg.v           final netlist without and with supply pins
+LEVEL.MODE.CORNER.sdc         constraints of each mode, with port budgets resolved to numbers
+approved_cells.txt            the yield-approved cell list derived from the installed kit
+cell_list_report.txt          every removed cell with the rule that removed it
+cell_list.py                  the script that derives the list and counts off-list cells
+off_list_count.txt            off-list count of every delivered netlist and GDS file
+readback.log                  the read-back of the top's views (section 1.3)
+manifest.txt                  SHA-256 of each file, the commit, and the run it comes from
+============================  =================================================================
 
-Both resets may be asserted at any time, asynchronously. ``rst_n`` must stay
-low for at least 2 ``clk`` cycles and ``ring_rst_n`` for at least 2
-``ring_clk`` cycles. After a ring reset the first start of packet may enter
-on the 5th ``ring_clk`` edge after the release. After ``rst_n`` the
-block raises ``disp_ready`` only once its banks are clear and a configuration
-copy has come from the ring domain, so ``ring_clk`` must run and
-``ring_rst_n`` must be high by then.
+The partition's LEF, Liberty and SPEF are the views that the top level was
+built and signed off against. The top's views are written from its final
+database in the same way, one corner a session, because a timing model
+written with several corners loaded takes the slow corner's clock-to-output
+delays at every corner. Every ``set_driving_cell`` of the SDC is left out
+while a model is written, since the timer would count the clock port's
+driving cell into every arc. The parasitics come from the kit's extraction
+rules, with the capacitance scaled by 1.12 for the slow corner and by 0.88
+for the fast one, as in sign-off. The LEF states ``SYMMETRY X Y``. The
+off-list count is 0 in every delivered netlist and GDS file of both levels
+(run full-pass).
 
-3. Start-up sequence
-====================
+1.2 Constraints
+---------------
 
-A typical start writes the configuration registers over the ring, writes
-COMMIT, and releases ``rst_n``. The first frame after each release of
-``rst_n`` is discarded and gives a result with ``resync`` set, because the
-stream has no start-of-frame marker. The matcher can shorten this by sending
-one zero-disparity beat with ``disp_last`` first.
+The committed constraints count each port budget from the clock arrival at
+the register nearest the mean arrival of its clock, a pin that the SoC does
+not see. The hand-off SDC replaces that reference with its arrival on the
+final layout: each input delay adds it and each output delay subtracts it,
+the early arrival for ``-min`` and the late one for ``-max``. The arrival
+differs by corner, so there is one SDC for each mode and corner. Each names
+only ports and clocks, propagates the clocks, sets on-chip variation, and
+sources no other file. Section 3.2 gives the arrivals.
 
-4. Test
+1.3 Read-back
+-------------
+
+``make handoff`` fails unless the views read back. The top's netlist, SPEF
+and SDC are timed by OpenSTA in each mode and corner, and their worst setup
+and hold slack must come within 2% of the 8.333 ns period of the sign-off
+run's figures. The top's LEF and Liberty are then read by OpenROAD in a
+generated wrapper design that instantiates ``parana_rpd``. Its LEF pins, its
+Liberty pins and the netlist's ports must be the same set, its supply pins
+must lie on TopMetal2, and its boundary paths, timed through the Liberty
+with the functional SDC, must come within the same 2% of the netlist's. The
+manifest is written only when every recorded digest of the sign-off report
+still matches the delivered layout, views and committed constraints. The
+read-back figures are given below beside the sign-off run's.
+
+======  ======  ===================  ===================  ==================  ==================  =========
+Mode    Corner  Read-back setup ns   Sign-off setup ns    Read-back hold ns   Sign-off hold ns    Run
+======  ======  ===================  ===================  ==================  ==================  =========
+func    slow    +0.011               +0.011               +0.140              +0.140              full-pass
+func    typ     +2.999               +2.999               +0.113              +0.113              full-pass
+func    fast    +3.296               +3.296               +0.069              +0.069              full-pass
+shift   slow    +21.281              +21.280              +0.140              +0.140              full-pass
+shift   typ     +22.263              +22.263              +0.114              +0.114              full-pass
+shift   fast    +22.777              +22.777              +0.069              +0.069              full-pass
+======  ======  ===================  ===================  ==================  ==================  =========
+
+The boundary paths, from the inputs and to the outputs in functional mode,
+read as below on the netlist and through the Liberty.
+
+======  ====================  ====================  ===================  ===================  =========
+Corner  Setup, netlist ns     Setup, Liberty ns     Hold, netlist ns     Hold, Liberty ns     Run
+======  ====================  ====================  ===================  ===================  =========
+slow    +2.314                +2.360                +0.344               +0.304               full-pass
+typ     +2.999                +3.100                +0.197               +0.187               full-pass
+fast    +3.296                +3.379                +0.103               +0.116               full-pass
+======  ====================  ====================  ===================  ===================  =========
+
+The Liberty reads boundary setup up to 0.10 ns better than the netlist
+(typical corner, ``plane_ready`` to ``plane_valid``), so boundary paths in
+the SoC should keep that margin, or be timed on the netlist and SPEF.
+
+2. Clocks
+=========
+
+2.1 Clock ports
+---------------
+
+The block has two clocks, asynchronous to each other. They are given below.
+
+==========  ======  ======================  ===========================================
+Port        Edge    Functional period       Notes
+==========  ======  ======================  ===========================================
+clk         west    8.333 ns (120 MHz)      setup uncertainty 0.25 ns, hold 0.05 ns
+ring_clk    east    40 ns (25 MHz)          asynchronous to ``clk``
+==========  ======  ======================  ===========================================
+
+Every path between the two clocks enters a two-flop synchronizer or carries
+data that a synchronized handshake holds stable, so the SoC needs no phase
+relation between them. The block bounds those paths itself. In scan shift
+both clocks run at 40 ns.
+
+2.2 Main clock insertion and skew
+---------------------------------
+
+The ``clk`` tree runs from the west pin along the spine to the top's
+registers, the FIFO SRAM and the four partition clock pins, behind which
+each partition has its own tree. The figures below are the late arrival of
+the rising edge at every flip-flop and SRAM clock pin of both levels, read
+flat with the 5% derates, from the ``clk`` port driven by ``sg13g2_buf_4``.
+The specification's limits are an insertion of 5.1 ns and a skew of 0.7 ns.
+The slow and fast figures come from the flat clock-tree check of the run,
+and the typical figure from the same check run afterwards on its layouts.
+
+======  ================  ================  ==========  ==============  =========
+Corner  Insertion min ns  Insertion max ns  Skew ns     SRAM lead ns    Run
+======  ================  ================  ==========  ==============  =========
+slow    3.326             4.150             **0.825**   0.029           full-pass
+typ     2.126             2.606             0.481       0.035           full-pass
+fast    1.454             1.771             0.317       0.031           full-pass
+======  ================  ================  ==========  ==============  =========
+
+The skew at the slow corner misses the limit (section 7). The earliest sink
+is a partition register and the latest a top register. The flat insertion
+of ``ring_clk`` is not measured. Section 3.2 gives its mean arrival at the
+top's own registers.
+
+3. Port budgets
+===============
+
+3.1 Budgets by mode
+-------------------
+
+Each budget counts from the mean clock arrival at the block's registers,
+so the SoC balances the matcher and the interconnect bridge against that
+mean. Every input is assumed driven by ``sg13g2_buf_4``, clocks included,
+and every output loaded with 20 fF. Minimum delays are 0 ns from the same
+reference. The budgets are given below.
+
+==================================================  ========  =================  =================
+Ports                                               Clock     func in / out ns   shift in / out ns
+==================================================  ========  =================  =================
+disp_valid, disp_last, disp_data / disp_ready       clk       3.3 / 3.3          16 / 16
+plane_ready / plane_valid, plane_data               clk       4.2 / 4.2          16 / 16
+ring_in_* / ring_out_*                              ring_clk  18 / 18            16 / 16
+test_mode, scan_en                                  clk       held at 0          16 / --
+scan_in, scan_out, even bits                        clk       3.3 / 3.3          16 / 16
+scan_in, scan_out, odd bits                         ring_clk  3.3 / 3.3          16 / 16
+rst_n, ring_rst_n                                   none      asynchronous       asynchronous
+==================================================  ========  =================  =================
+
+The resets have no budget. The block bounds each from its port to its reset
+synchronizers and the partitions' reset pins within one period of its own
+clock. The partitions' own budgets lie inside the block.
+
+3.2 Clock arrival
+-----------------
+
+The budgets above resolve into the hand-off SDC by the arrivals below. The
+mean is over the top's own registers, and the reference is the register
+nearest it, at its early and late arrival.
+
+======  ===============  =====================  ====================  =====================  =========
+Corner  clk mean ns      clk reference ns       ring_clk mean ns      ring_clk reference ns  Run
+======  ===============  =====================  ====================  =====================  =========
+slow    3.553            3.375 / 3.730          1.553                 1.475 / 1.631          full-pass
+typ     2.252            2.140 / 2.365          0.990                 0.940 / 1.039          full-pass
+fast    1.543            1.465 / 1.620          0.681                 0.647 / 0.715          full-pass
+======  ===============  =====================  ====================  =====================  =========
+
+Times count from the ``clk`` edge at the input of the driver of the
+``clk`` port. At the slow corner, for example, the input of the driver of
+``disp_data`` may switch up to 3.3 + 3.730 = 7.030 ns after that edge.
+
+4. Resets and start-up
+======================
+
+4.1 Each reset alone
+--------------------
+
+Both resets are active low, asserted asynchronously and released through a
+reset synchronizer in each level. The interface datasheet, section 9, gives
+their full behaviour, and the summary below gives what integration needs.
+
+=============  ===============  ==========================================  ======================================
+Reset          Minimum length   Clears                                      After its release
+=============  ===============  ==========================================  ======================================
+rst_n          2 ``clk``        every ``clk``-domain register of both       the banks clear in about 520 cycles,
+               cycles           levels, the FIFO, the tracker and an        a configuration copy comes from the
+                                unaccepted result; not the ring domain      ring domain, and ``disp_ready`` rises
+                                                                            after both; the first frame is
+                                                                            discarded with ``resync`` set
+ring_rst_n     2 ``ring_clk``   every ring-domain register of both levels;  the defaults are launched at least 4
+               cycles           the staging set returns to its defaults;    cycles later and apply from the next
+                                not the ``clk`` domain                      frame start; the first start of packet
+                                                                            may enter on the 5th ``ring_clk`` edge
+=============  ===============  ==========================================  ======================================
+
+Either reset alone ends a transfer between the clocks cleanly. While
+``rst_n`` is low, ``disp_ready`` and ``plane_valid`` are low, and every ring
+node ignores beats until the first start of packet after its release.
+
+4.2 Start-up
+------------
+
+Both resets must be low at power-up, because the launch and status hold
+registers have no reset and are first loaded after a ring reset. A typical
+start runs in this order:
+
+1. Hold ``rst_n`` and ``ring_rst_n`` low while both clocks run for at least
+   2 cycles of each.
+2. Release ``ring_rst_n``. The defaults are launched at least 4
+   ``ring_clk`` cycles later.
+3. From the 5th ``ring_clk`` edge after the release, write the configuration
+   registers over the ring and then COMMIT.
+4. Release ``rst_n``. The partitions clear their banks and the ``clk``
+   domain requests a copy of the last committed set. ``ring_clk`` must run
+   and ``ring_rst_n`` must be high until the copy has landed.
+5. ``disp_ready`` rises. The first frame is discarded, and the matcher can
+   end it at once with one zero-disparity beat carrying ``disp_last``.
+
+5. Power
+========
+
+5.1 Supply pins
+---------------
+
+The block has one supply pair, VDD and VSS. The top's supply pins are its
+TopMetal2 straps, which run east to west across the die and end 4.8 um
+inside its west and east edges. The partitions' TopMetal1 straps are joined
+to them inside the block and are not pins of the top. The straps of both
+levels are given below.
+
+==========  =========  ========  ==============  ===========  ===========  ===================
+Level       Layer      Width um  Pitch a net um  VDD to VSS   Direction    Straps a net
+==========  =========  ========  ==============  ===========  ===========  ===================
+parana_rpd  TopMetal2  6.0       60              24 um        horizontal   40, the top's pins
+rpd_part    TopMetal1  3.0       50.4            25.2 um      vertical     26 VDD, 27 VSS
+==========  =========  ========  ==============  ===========  ===========  ===================
+
+5.2 IR-drop share
+-----------------
+
+The specification allows 3% static drop per rail inside the block, shared
+as 2.0% in a partition and 1.0% at the top. The drops add, so the SoC's own
+drop to the TopMetal2 pins comes on top of the block's. The figures below
+are static, with the workload's power and ideal supplies at each level's
+pins, in percent of 1.2 V.
+
+==========  ==========  ==========  ==========  ================  =========
+Level       Share       VDD         VSS         Power, workload   Run
+==========  ==========  ==========  ==========  ================  =========
+rpd_part    2.0%        0.058%      0.058%      40.9 mW each      full-pass
+parana_rpd  1.0%        0.095%      0.096%      182.1 mW in all   full-pass
+==========  ==========  ==========  ==========  ================  =========
+
+6. Test
 =======
 
-``test_mode`` bypasses the reset synchronizers and ``scan_en`` shifts the
-chains at up to 25 MHz. The ten chains are listed in the interface datasheet,
-section 10. In functional mode both pins must be tied to 0.
+6.1 Test mode and shift
+-----------------------
+
+In functional mode ``test_mode`` and ``scan_en`` must be tied to 0. With
+``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and
+``ring_rst_n`` drive every register's reset directly. With ``scan_en`` also
+at 1 every clock gate is open and the chains shift on the rising edge of
+their clock at up to 25 MHz, with both clocks at 40 ns. A chain never mixes
+clocks. A reset may change in shift mode only while the clocks are
+stopped, which the shift constraints assume. Capture has no timing mode of
+its own and is not timed separately.
+
+6.2 Scan chains
+---------------
+
+The block has ten chains, two of the top level and two in each partition,
+which the partitions' RTL joins to the top's scan ports. They are listed
+below.
+
+==================  ==================  ========  ============  =========
+Ports               Registers           Clock     Length        Run
+==================  ==================  ========  ============  =========
+scan_in/out[0]      top level           clk       1,874         full-pass
+scan_in/out[1]      top level           ring_clk  743           full-pass
+scan_in/out[2+2i]   partition i         clk       3,475         full-pass
+scan_in/out[3+2i]   partition i         ring_clk  169           full-pass
+==================  ==================  ========  ============  =========
+
+The shift simulation of the final netlists passed every chain, and shift
+mode closes with +21.28 ns of setup slack at the slow corner and +0.069 ns
+of hold slack at the fast corner (run full-pass).
+
+7. Open misses
+==============
+
+The block is signed off by the sign-off command at both levels (run
+full-pass). The misses below against the project's own targets stay open.
+
+==========================================  ==================  =================  =========
+Target                                      Specification       Measured           Run
+==========================================  ==================  =================  =========
+Flat ``clk`` skew, slow corner              0.7 ns              0.825 ns           full-pass
+``scan_out`` known after reset              every output        unknown, both      full-pass
+                                                                levels
+Top-level starting utilization              52%                 27.7%              full-pass
+==========================================  ==================  =================  =========
+
+The skew comes from the top's registers, which are clocked up to 0.8 ns
+after the earliest partition register. Each chain ends on a flip-flop
+without a reset, so ``scan_out`` stays unknown in functional mode until a
+shift, and the SoC must not use it as a control. The utilization miss
+follows from the FIFO macro's height in the spine under the 1.2:1 ratio, and
+makes the block larger than its logic needs. Flat hold at the fast corner is +0.027 ns, against
++0.068 ns for the top with the partitions' timing views, because the views
+give the partitions' boundary paths less spread than the flat netlist has.

@@ -1,0 +1,198 @@
+# ------------------------------------------------------------------------------
+# handoff.mk   Hand-off views of both levels
+# ------------------------------------------------------------------------------
+
+# Included by the top Makefile after openroad.mk and checks.mk, whose
+# OPENROAD, OPENROAD_SHARE, OPENROAD_VERSION, MACRO_VIEWS and content_stamp
+# it uses. The views are written from each level's folder as the flow and
+# sign-off left it, so make signoff comes first: make handoff builds no
+# layout. In HANDOFF_SRC and HANDOFF_REPORT a % stands for the level.
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_SRC     ?= build/%
+HANDOFF_REPORT  ?= build/signoff/%/report.json
+HANDOFF_RUN     ?=
+HANDOFF_WORK     = $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+STA_VERSION      = $(shell $(STA) -version 2>/dev/null)
+
+handoff_source = $(subst %,$(1),$(HANDOFF_SRC))
+handoff_report = $(subst %,$(1),$(HANDOFF_REPORT))
+
+# $(call handoff_session,LEVEL,SCRIPT,LOG,ENVIRONMENT) runs one OpenROAD
+# session with its scratch files and log under the work folder. The top's
+# session reads the partition's Liberty from beside its own work folder.
+handoff_session = mkdir -p $(HANDOFF_WORK)/logs && \
+    if ! LEVEL=$(1) BUILD_DIR=$(HANDOFF_WORK)/$(1) PARTITION_VIEW_DIR=views $(4) \
+            $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(2) > $(HANDOFF_WORK)/logs/$(3).log 2>&1; then \
+        tail -n 30 $(HANDOFF_WORK)/logs/$(3).log; exit 1; \
+    fi
+
+# ------------------------------------------------------------------------------
+# Copies
+# ------------------------------------------------------------------------------
+
+# $(call handoff_copy,FILE,SOURCE,PREREQUISITES)
+define handoff_copy
+$(HANDOFF_WORK)/stamps/$(notdir $(1)).sha256: $(3) FORCE
+	@$$(call content_stamp,$$@,$(2))
+
+$(1): $(HANDOFF_WORK)/stamps/$(notdir $(1)).sha256
+	cp $(2) $$@
+endef
+
+HANDOFF_PART_VIEWS = $(call handoff_source,rpd_part)/views
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).gds,$(call handoff_source,$(level))/final/$(level).gds)))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/rpd_part.lef,$(HANDOFF_PART_VIEWS)/rpd_part.lef))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/rpd_part_$(corner).lib,$(HANDOFF_PART_VIEWS)/rpd_part_$(corner).lib)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/rpd_part_$(corner).spef,$(HANDOFF_PART_VIEWS)/rpd_part_$(corner).spef)))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/cell_list.py,scripts/cell_list.py))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/approved_cells.txt,$(CELLS_DIR)/approved.txt,$(CELLS_DIR)/dont_use.txt))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/cell_list_report.txt,$(CELLS_DIR)/report.txt,$(CELLS_DIR)/dont_use.txt))
+
+# The top's sessions find the partition's Liberty here. The sessions'
+# stamps hold its content, so they take it as an order-only prerequisite.
+$(HANDOFF_WORK)/rpd_part/views/rpd_part_%.lib: $(HANDOFF_DIR)/rpd_part_%.lib
+	mkdir -p $(@D) && cp $< $@
+
+# ------------------------------------------------------------------------------
+# Top views and netlists
+# ------------------------------------------------------------------------------
+
+# One corner a session, as the partition's views. The slow corner's session
+# also writes the LEF.
+HANDOFF_TOP_DB = $(call handoff_source,parana_rpd)/final/parana_rpd.odb
+
+define handoff_top_view
+$(HANDOFF_WORK)/stamps/parana_rpd_views_$(1).sha256: $(HANDOFF_DIR)/rpd_part_$(1).lib $(CELLS_DIR)/dont_use.txt FORCE
+	@$$(call content_stamp,$$@,$(HANDOFF_TOP_DB) flow/openroad/top_views.tcl $(call OPENROAD_SHARE,parana_rpd) $(HANDOFF_DIR)/rpd_part_$(1).lib,$(1) $$(OPENROAD_VERSION))
+
+$(HANDOFF_DIR)/parana_rpd_$(1).lib $(HANDOFF_DIR)/parana_rpd_$(1).spef $(if $(filter slow,$(1)),$(HANDOFF_DIR)/parana_rpd.lef) &: \
+        $(HANDOFF_WORK)/stamps/parana_rpd_views_$(1).sha256 | $(HANDOFF_WORK)/rpd_part/views/rpd_part_$(1).lib
+	@echo "hand-off: parana_rpd views, $(1) corner"
+	@$$(call handoff_session,parana_rpd,flow/openroad/top_views.tcl,parana_rpd_views_$(1),CORNERS=$(1) SOURCE=$(HANDOFF_TOP_DB) VIEWS=$(HANDOFF_DIR))
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
+
+# Netlists with and without supply pins, from the final database
+HANDOFF_PART_LIB_parana_rpd = $(HANDOFF_DIR)/rpd_part_slow.lib
+HANDOFF_PART_LIB_rpd_part   =
+
+define handoff_netlists
+$(HANDOFF_WORK)/stamps/$(1)_netlists.sha256: $(HANDOFF_PART_LIB_$(1)) $(CELLS_DIR)/dont_use.txt FORCE
+	@$$(call content_stamp,$$@,$(call handoff_source,$(1))/final/$(1).odb flow/openroad/netlists.tcl $(call OPENROAD_SHARE,$(1)) $(HANDOFF_PART_LIB_$(1)),$$(OPENROAD_VERSION))
+
+$(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/$(1).pg.v &: $(HANDOFF_WORK)/stamps/$(1)_netlists.sha256 | $(if $(HANDOFF_PART_LIB_$(1)),$(HANDOFF_WORK)/rpd_part/views/rpd_part_slow.lib)
+	@echo "hand-off: $(1) netlists"
+	@$$(call handoff_session,$(1),flow/openroad/netlists.tcl,$(1)_netlists,CORNERS=slow SOURCE=$(call handoff_source,$(1))/final/$(1).odb VIEWS=$(HANDOFF_DIR))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_netlists,$(level))))
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# One SDC for each mode and corner, because the register arrival that each
+# port budget counts from differs by corner.
+define handoff_sdc
+$(HANDOFF_WORK)/stamps/$(1)_sdc_$(2)_$(3).sha256: $(HANDOFF_DIR)/$(1)_$(3).spef $(if $(HANDOFF_PART_LIB_$(1)),$(HANDOFF_DIR)/rpd_part_$(3).lib) $(CELLS_DIR)/dont_use.txt FORCE
+	@$$(call content_stamp,$$@,$(call handoff_source,$(1))/final/$(1).odb $(HANDOFF_DIR)/$(1)_$(3).spef constraints/$(1).$(2).sdc flow/openroad/handoff_sdc.tcl $(call OPENROAD_SHARE,$(1)) $(if $(HANDOFF_PART_LIB_$(1)),$(HANDOFF_DIR)/rpd_part_$(3).lib),$(2) $(3) $$(OPENROAD_VERSION))
+
+$(HANDOFF_DIR)/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/stamps/$(1)_sdc_$(2)_$(3).sha256 | $(if $(HANDOFF_PART_LIB_$(1)),$(HANDOFF_WORK)/rpd_part/views/rpd_part_$(3).lib)
+	@echo "hand-off: $(1) SDC, $(2) mode, $(3) corner"
+	@$$(call handoff_session,$(1),flow/openroad/handoff_sdc.tcl,$(1)_sdc_$(2)_$(3),CORNERS=$(3) MODE=$(2) SOURCE=$(call handoff_source,$(1))/final/$(1).odb SPEF=$(HANDOFF_DIR)/$(1)_$(3).spef OUT=$$@)
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# ------------------------------------------------------------------------------
+# Off-list count
+# ------------------------------------------------------------------------------
+
+# The project's off-list check on the delivered netlists, without and then
+# with supply pins, and on both GDS files. Either count above zero fails.
+HANDOFF_GDS = $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).gds)
+HANDOFF_NETLISTS = $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level).pg.v)
+handoff_off_list = $(MAKE) --no-print-directory cell-list-final \
+    FINAL_NETLIST_rpd_part=$(HANDOFF_DIR)/rpd_part$(1).v FINAL_NETLIST_parana_rpd=$(HANDOFF_DIR)/parana_rpd$(1).v \
+    FINAL_GDS_rpd_part=$(HANDOFF_DIR)/rpd_part.gds FINAL_GDS_parana_rpd=$(HANDOFF_DIR)/parana_rpd.gds
+
+$(HANDOFF_WORK)/stamps/off_list.sha256: $(HANDOFF_NETLISTS) $(HANDOFF_GDS) $(CELLS_DIR)/dont_use.txt FORCE
+	@$(call content_stamp,$@,$(HANDOFF_NETLISTS) $(HANDOFF_GDS) scripts/cell_list.py $(CELLS_LIBERTY) $(MACRO_VIEWS))
+
+$(HANDOFF_DIR)/off_list_count.txt: $(HANDOFF_WORK)/stamps/off_list.sha256
+	@echo "hand-off: off-list count"
+	@status=0; rm -f $@; \
+	$(call handoff_off_list,) > $@.new 2>&1 || status=1; \
+	$(call handoff_off_list,.pg) >> $@.new 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' $@.new; \
+	if [ $$status -ne 0 ]; then rm -f $(HANDOFF_DIR)/manifest.txt; echo "hand-off: off-list check failed, see $@.new"; exit 1; fi; \
+	mv $@.new $@
+
+# ------------------------------------------------------------------------------
+# Read-back
+# ------------------------------------------------------------------------------
+
+# The top's netlist, SPEF and SDC are read by OpenSTA in each mode and
+# corner, whose worst setup and hold must come within 2% of the period of
+# the sign-off report's. Its LEF and Liberty are then read by OpenROAD in a
+# wrapper design at each corner, whose boundary paths must come as close to
+# the netlist's. Every session runs before the target fails.
+HANDOFF_TOP_VIEWS = $(HANDOFF_DIR)/parana_rpd.lef $(HANDOFF_DIR)/parana_rpd.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/parana_rpd_$(corner).lib $(HANDOFF_DIR)/parana_rpd_$(corner).spef \
+        $(HANDOFF_DIR)/rpd_part_$(corner).lib $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/parana_rpd.$(mode).$(corner).sdc))
+
+$(HANDOFF_WORK)/stamps/readback.sha256: $(HANDOFF_TOP_VIEWS) FORCE
+	@$(call content_stamp,$@,$(HANDOFF_TOP_VIEWS) $(call handoff_report,parana_rpd) scripts/handoff_wrapper.tcl scripts/handoff_timing.tcl,$(OPENROAD_VERSION) $(STA_VERSION))
+
+$(HANDOFF_DIR)/readback.log: $(HANDOFF_WORK)/stamps/readback.sha256
+	@echo "hand-off: read-back of the top's views"
+	@mkdir -p $(HANDOFF_WORK)/logs; status=0; rm -f $@ $@.new $(HANDOFF_WORK)/boundary_*.txt; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF_WORK)/logs/readback_timing_$${mode}_$$corner.log; \
+	    boundary=$$([ $$mode = func ] && echo BOUNDARY=$(HANDOFF_WORK)/boundary_$$corner.txt); \
+	    env VIEWS=$(HANDOFF_DIR) REPORT=$(call handoff_report,parana_rpd) MODE=$$mode CORNER=$$corner $$boundary \
+	        $(STA) -no_init -no_splash -exit scripts/handoff_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -h '^handoff_' $$log >> $@.new || { echo "handoff_timing $$mode $$corner: FAIL, no result in $$log" >> $@.new; status=1; }; \
+	done; done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF_WORK)/logs/readback_wrapper_$$corner.log; \
+	    VIEWS=$(HANDOFF_DIR) WORK=$(HANDOFF_WORK) CORNER=$$corner BOUNDARY=$(HANDOFF_WORK)/boundary_$$corner.txt \
+	        $(OPENROAD) -no_init -no_splash -exit scripts/handoff_wrapper.tcl > $$log 2>&1 || status=1; \
+	    grep -h '^handoff_' $$log >> $@.new || { echo "handoff_wrapper $$corner: FAIL, no result in $$log" >> $@.new; status=1; }; \
+	done; \
+	cat $@.new; \
+	if [ $$status -ne 0 ]; then rm -f $(HANDOFF_DIR)/manifest.txt; echo "hand-off: read-back failed"; exit 1; fi; \
+	mv $@.new $@
+
+# ------------------------------------------------------------------------------
+# Manifest
+# ------------------------------------------------------------------------------
+
+HANDOFF_FILES = $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/readback.log $(HANDOFF_DIR)/off_list_count.txt \
+    $(HANDOFF_DIR)/cell_list.py $(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_DIR)/cell_list_report.txt \
+    $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).lef \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).lib $(HANDOFF_DIR)/$(level)_$(corner).spef \
+            $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level).$(mode).$(corner).sdc)))
+HANDOFF_COMMIT = $(shell git rev-parse HEAD) $(if $(shell git status --porcelain),dirty)
+
+$(HANDOFF_WORK)/stamps/manifest.sha256: $(HANDOFF_FILES) FORCE
+	@$(call content_stamp,$@,$(HANDOFF_FILES) scripts/handoff_manifest.py $(foreach level,$(LEVELS),$(call handoff_report,$(level)) $(call handoff_source,$(level))/final/$(level).odb),$(HANDOFF_COMMIT) $(HANDOFF_RUN) $(HANDOFF_SRC))
+
+# A failed read-back or off-list count removes the manifest, so that a
+# folder without one is known to be incomplete.
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_WORK)/stamps/manifest.sha256
+	@rm -f $@
+	$(PYTHON) scripts/handoff_manifest.py --views $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --out $@ \
+	    $(foreach level,$(LEVELS),--level $(level) $(call handoff_source,$(level)) $(call handoff_report,$(level))) \
+	    --origin cell_list.py=scripts/cell_list.py --origin approved_cells.txt=$(CELLS_DIR)/approved.txt \
+	    --origin cell_list_report.txt=$(CELLS_DIR)/report.txt --origin off_list_count.txt=scripts/cell_list.py \
+	    --origin 'readback.log=scripts/handoff_wrapper.tcl and scripts/handoff_timing.tcl'
+	@cat $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/manifest.txt

@@ -1,0 +1,162 @@
+# ------------------------------------------------------------------------------
+# handoff_wrapper.tcl   Top's LEF and Liberty read in a wrapper design
+# ------------------------------------------------------------------------------
+
+# Usage: VIEWS=DIR WORK=DIR CORNER=slow|typ|fast BOUNDARY=FILE openroad
+# -no_init -no_splash -exit scripts/handoff_wrapper.tcl
+#
+# The wrapper is written from the port list of the delivered netlist, so a
+# port that the LEF or the Liberty lacks stops the link.
+
+proc fail {text} {
+    puts "handoff_wrapper: FAIL, $text"
+    exit 1
+}
+
+proc require_file {path} {
+    if {![file isfile $path]} {
+        fail "missing file $path"
+    }
+    return $path
+}
+
+set views  $::env(VIEWS)
+set work   $::env(WORK)
+set corner $::env(CORNER)
+set supply_layer TopMetal2
+
+# Ports of the delivered netlist
+set channel [open [require_file $views/parana_rpd.v]]
+set text [read $channel]
+close $channel
+set header [string range $text 0 [string first "\n wire " $text]]
+set declarations [regexp -all -inline -line {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);} $header]
+if {[llength $declarations] == 0} {
+    fail "no port declarations in $views/parana_rpd.v"
+}
+set ports {}
+set bits  {}
+foreach {whole direction range name} $declarations {
+    lappend ports [list $direction [string trim $range] $name]
+    if {[regexp {\[(\d+):(\d+)\]} $range -> high low]} {
+        for {set bit $low} {$bit <= $high} {incr bit} {
+            lappend bits "$name\[$bit\]"
+        }
+    } else {
+        lappend bits $name
+    }
+}
+
+# Wrapper
+file mkdir $work
+set wrapper $work/parana_rpd_wrapper.v
+set channel [open $wrapper w]
+puts $channel "module parana_rpd_wrapper ([join [lmap port $ports {lindex $port 2}] {, }]);"
+foreach port $ports {
+    lassign $port direction range name
+    puts $channel "  [string trim "$direction $range"] $name;"
+}
+puts $channel "  parana_rpd u_block ([join [lmap port $ports {format {.%s(%s)} [lindex $port 2] [lindex $port 2]}] {, }]);"
+puts $channel "endmodule"
+close $channel
+
+# Views and link
+# The SDC's driving cell needs the kit's cell views.
+set cell_suffix {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m40C}
+if {![dict exists $cell_suffix $corner]} {
+    fail "unknown corner $corner"
+}
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef [require_file $views/parana_rpd.lef]
+read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib
+read_liberty [require_file $views/parana_rpd_$corner.lib]
+read_verilog $wrapper
+if {[catch {link_design parana_rpd_wrapper} message]} {
+    fail "link: $message"
+}
+
+# Pins
+# The LEF's pins, the Liberty's and the netlist's ports must be the same
+# set, with the supplies on TopMetal2 in the LEF.
+set master [[ord::get_db] findMaster parana_rpd]
+if {[$master getType] ne "BLOCK"} {
+    fail "the LEF's parana_rpd is of class [$master getType], not BLOCK"
+}
+set lef_pins {}
+set supplies {}
+foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        lappend supplies $name
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne $supply_layer} {
+                    fail "supply pin $name has a shape on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+        continue
+    }
+    lappend lef_pins $name
+}
+if {[lsort $supplies] ne {VDD VSS}} {
+    fail "the LEF's supply pins are '$supplies', not VDD and VSS"
+}
+
+set cell [get_lib_cells parana_rpd_$corner/parana_rpd]
+set liberty_pins {}
+set iterator [$cell liberty_port_iterator]
+while {[$iterator has_next]} {
+    set port [$iterator next]
+    if {[$port is_bus]} {
+        set members [$port member_iterator]
+        while {[$members has_next]} {
+            lappend liberty_pins [get_name [$members next]]
+        }
+        $members finish
+    } else {
+        lappend liberty_pins [get_name $port]
+    }
+}
+$iterator finish
+set liberty_signals [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $liberty_pins VDD] VSS]
+
+foreach {label list} [list LEF $lef_pins Liberty $liberty_signals] {
+    set missing {}
+    set extra   {}
+    foreach bit $bits {
+        if {$bit ni $list} {
+            lappend missing $bit
+        }
+    }
+    foreach bit $list {
+        if {$bit ni $bits} {
+            lappend extra $bit
+        }
+    }
+    if {[llength $missing] > 0 || [llength $extra] > 0} {
+        fail "$label pins differ from the netlist's ports: missing '[lrange $missing 0 4]', extra '[lrange $extra 0 4]'"
+    }
+}
+
+# Timing through the Liberty
+# The functional SDC of this corner names only ports and clocks, so it
+# applies to the wrapper unchanged. Its worst setup and hold must come
+# within 2% of the clk period of the netlist's own boundary paths, which
+# the netlist's read-back wrote to BOUNDARY.
+read_sdc [require_file $views/parana_rpd.func.$corner.sdc]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {abs($setup) > 1e20 || abs($hold) > 1e20} {
+    fail "no path timed through the Liberty at the $corner corner"
+}
+set channel [open [require_file $::env(BOUNDARY)]]
+lassign [read $channel] netlist_setup netlist_hold
+close $channel
+set tolerance [expr {0.02 * [get_property [get_clocks clk] period]}]
+set passed [expr {abs($setup - $netlist_setup) <= $tolerance && abs($hold - $netlist_hold) <= $tolerance}]
+puts [format "handoff_wrapper %s: %d signal pins, supplies on %s; boundary through the Liberty setup %+.3f ns (netlist %+.3f), hold %+.3f ns (netlist %+.3f), allowed difference %.3f ns: %s" \
+    $corner [llength $bits] $supply_layer $setup $netlist_setup $hold $netlist_hold $tolerance [expr {$passed ? "PASS" : "FAIL"}]]
+exit [expr {$passed ? 0 : 1}]
