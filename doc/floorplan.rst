@@ -32,25 +32,33 @@ netlist that the floorplan and scan swap hand to placement.
 The core holds the cells at 53% beside the four bank footprints. The die is
 1.2 times as wide as it is tall and is the core plus a margin of 4.80 um on
 the sides and 3.78 um (one row) at the south and north edges. The die height
-H therefore solves (1.2 H - 9.60)(H - 7.56) = core area, and the core is
-rounded up to whole rows and sites. The table gives the derivation for the
-current netlist.
+H therefore solves (1.2 H - 9.60)(H - 7.56) = core area. The core height is
+the larger of H - 7.56 and the bank column's 1039.08 um (section 1.2),
+rounded up to whole rows of 3.78 um, and the die width is 1.2 times the die
+height rounded up to whole sites of 0.48 um. The table gives the derivation
+for the netlist of the one-bin peak report.
 
 ======================================  ==================
 Figure                                  Value
 ======================================  ==================
-Synthesized cells (with buffers)        34,544, 469,344 um2
-Cell area at the floorplan              455,262 um2
+Synthesized cells (with buffers)        22,988, 346,544 um2
+Cell area at the floorplan              384,987 um2
 Bank footprints, 4 x 685.49 x 219.77    602,601 um2
-Core area at 53%                        1,461,585 um2
-Core                                    1328.64 x 1107.54 um
-Die                                     1338.24 x 1115.10 um
-Die area                                1,492,271 um2
-Ratio                                   1.200
-Starting utilization                    52.4%
+Core area at 53%                        1,328,991 um2
+Die height H from the quadratic         1060.155 um
+Core height, H - 7.56 = 1052.595 um     1054.62 um (279 rows)
+Die                                     1274.88 x 1062.18 um
+Core                                    1265.28 x 1054.62 um
+Die area                                1,354,152 um2
+Ratio                                   1.2002
+Starting utilization                    52.6%
 ======================================  ==================
 
-The figures are those of the netlist at the RTL freeze (run full-pass).
+The 53% core is 1052.60 um tall before rounding, 13.52 um more than the bank
+column, so the utilization and not the column sets the height, and the
+rounding to whole rows and sites leaves the utilization at 52.6%. The
+peak scan that reported four bins per partition made the netlist 34,544
+cells and the die 1338.24 x 1115.10 um (1,492,271 um2) in run full-pass.
 
 1.2 Bank column and pin channels
 --------------------------------
@@ -60,7 +68,7 @@ N, so that banks 0 and 1 face each other across one pin channel and banks 2
 and 3 across the other. Each bank has all its pins on one long edge. A
 channel is 80 um tall, so the column needs 4 x 219.77 + 2 x 80 = 1039.08 um.
 The lower pair sits on the south core edge and the upper pair on the north
-one, and the 49.56 um left between the backs of the pairs holds no rows.
+one, and the 15.54 um left between the backs of the pairs holds no rows.
 
 The height comes from global routing. About 180 nets leave each channel
 through its mouth: the read data of its two banks, their write data,
@@ -110,39 +118,69 @@ bank and joins the TopMetal1 straps.
 -----------
 
 The two partition rows and the spine set the core height, and the 1.2:1
-ratio then sets the width. The spine must hold the 136.97 um FIFO macro and
-its pin access, so it is 181.44 um (48 rows). The vertical channel between
-the partition columns is plain and 19.20 um wide, within the specification's
-40 um. What the width leaves beside the array forms two strips of 98.88 um,
-which hold the port registers next to the pins. Cells may use a strip only
-within 300 um of the spine.
+ratio then sets the width. The FIFO SRAM is 702.83 x 136.97 um with every
+pin on one long edge, so it needs 136.97 um of height in the spine or of
+width in a strip beside the array. Two layouts are built from the same
+scripts, and the setting ``top_layout`` in ``flow/parana_rpd.cfg.tcl``
+selects one of them. The spine layout is the default.
 
-======================================  ==================
-Figure                                  Value
-======================================  ==================
-Core height, 2 x 1115.10 + 181.44       2411.64 um
-Die                                     2903.04 x 2419.20 um
-Die area                                7,023,034 um2
-Ratio                                   1.200
-Partitions and FIFO                     6,065,352 um2
-Free core                               912,584 um2
-Cell area at the floorplan              252,886 um2
-Starting utilization                    27.7%
-======================================  ==================
+In the spine layout the FIFO lies at the spine's west end. The spine holds
+the macro, its halo, the row of its read-data registers and the rows of its
+tie cells and pin access, so it is 181.44 um (48 rows). The vertical channel
+between the partition columns is plain and 19.20 um wide, within the
+specification's 40 um. What the width leaves beside the array forms two
+strips of 98.88 um, which hold the port registers next to the pins. Cells
+may use a strip only within 300 um of the spine.
 
-The top misses the 52% target. At 52% its cells would need 486,319 um2 of
-free core, which with the partition array and the 1.2:1 ratio means a spine
-of about 108 um. That cannot hold the 137 um FIFO macro, whose pins all lie
-on a long edge. A layout that puts the FIFO and the top's logic in a band
-along the south edge needs the same band height and so the same outline and
-utilization, and it moves the north partitions' ports 1,100 um away from
-the logic that drives them. The partitions block every layer up to
-TopMetal1, so those nets would run around the array. The spine layout is
-therefore kept, and the utilization miss stands, caused by the FIFO's
-height under the fixed ratio.
+In the west layout the FIFO stands turned in a west strip beside the
+disparity pins, with a corridor of at least 45 um between its pin edge and
+the south-west partition. The east partitions stand on the core's east edge,
+the column channel is 20.16 um, and the west strip takes the rest of the
+width, which makes the corridor 50.71 um. The strip needs 136.97 + 45 =
+181.97 um, so the array and the strip need a die 2761.33 um wide, whose
+1.2:1 height leaves a spine of at least 169.19 um, or 170.10 um (45 rows) in
+whole rows. The spine then grows by rows until the area near it holds the
+estimated final cell area at 65% or less, which adds one row.
 
-2.2 Partition array
--------------------
+The final cell area is estimated from the first full pass. Its cells grew
+from 252,886 um2 at the floorplan to 351,977 um2 after the clock tree and
+the route repair, a factor of 1.392, and it routed without overflow with
+that area at 64.4% of the area near the spine. The area near the spine is
+the core width times the spine height, plus both strips within 300 um
+above and below the spine, less the FIFO's footprint in that region. The
+current netlist has 251,801 um2 of cells at the floorplan, so its final
+cells are estimated at 350,506 um2. At 170.10 um the west layout's area
+near the spine is 537,354 um2 and would be filled to 65.2%, so the spine
+is 173.88 um.
+
+The table below gives both outlines for the current netlist and the
+partition's views of 1274.88 x 1062.18 um. The die width is 1.2 times the
+die height rounded up to whole sites of 0.48 um, and every die adds margins
+of 4.80 um at the sides and 3.78 um at the south and north edges.
+
+======================================  ==================  ==================
+Figure                                  Spine layout        West layout
+======================================  ==================  ==================
+Spine height                            181.44 um           173.88 um
+Core height, 2 x 1062.18 + spine        2305.80 um          2298.24 um
+Die                                     2776.32 x 2313.36   2767.20 x 2305.80
+Die area                                6,422,628 um2       6,380,610 um2
+Ratio                                   1.2001              1.2001
+Core                                    2766.72 x 2305.80   2757.60 x 2298.24
+Partitions and FIFO                     5,512,875 um2       5,512,875 um2
+Free core                               866,628 um2         824,752 um2
+Cell area at the floorplan              251,801 um2         251,801 um2
+Starting utilization                    29.1%               30.5%
+Area near the spine                     523,903 um2         551,104 um2
+Estimated final cells near the spine    66.9%               63.6%
+======================================  ==================  ==================
+
+The spine layout's spine is set by the FIFO and not by the estimate, which
+would ask for 189.00 um at 65%. Its global route (section 2.6) shows that
+66.9% still routes.
+
+2.2 Partition array and FIFO
+----------------------------
 
 Each partition is mirrored so that its bank column lies on the die's west
 or east side and its port edge faces the spine. The register ring runs from
@@ -157,13 +195,53 @@ u_part2    west      north  FS (MX)
 u_part3    east      north  S (R180)
 =========  ========  =====  ===========
 
-The FIFO SRAM lies at the spine's west end, just above the south-west
-partition, as FS with its pins facing north into the spine. The disparity
-ports, ``clk`` and ``rst_n`` lie on the west edge and the result, ring and
-test ports on the east edge, all on Metal3 at a pitch of 1.68 um and
-centered on the spine.
+In the spine layout the FIFO SRAM lies at the spine's west end, just above
+the south-west partition, as FS with its pins facing north into the spine.
+In the west layout it stands on the core's west edge as R90, with its pins
+facing east across the corridor and its north end one halo (3.78 um) below
+the spine. It lies south of the spine and not across it, because the global
+router finds no horizontal track over an SRAM (section 1.2), and a FIFO
+across the spine would cut the west pins off from the logic. Cells may use
+the corridor over the FIFO's whole length.
 
-2.3 Power grid
+The disparity ports, ``clk`` and ``rst_n`` lie on the west edge and the
+result, ring and test ports on the east edge, all on Metal3 at a pitch of
+1.68 um and centered on the spine.
+
+2.3 FIFO read-data registers and tie cells
+------------------------------------------
+
+A read-data register is a flip-flop whose D pin the FIFO's ``A_DOUT``
+drives directly (the 32 data bits of ``read_capture`` in ``rpd_ingress``).
+As the partition's capture registers are, each is fixed before placement in
+the first row or site column clear of the FIFO's halo at its pin edge,
+centered on its pin, at the width of its scan twin. The ``A_DOUT`` pins are
+17.68 um apart and the twin is 17.28 um wide, so along the spine layout's
+north pin edge the 32 registers share one row without overlap, and along
+the west layout's east pin edge each takes the row level with its pin. The
+repair of the FIFO's outputs then finds room beside the pins, which the
+layout review asked for after one output was left over its load limit.
+
+In the west layout the registers run 700 um down the corridor, so their
+clock gate is fixed at the corridor's end next to the spine. Placed by the
+placer midway down the corridor, it took its clock over a leaf wire of
+1.1 mm, and the placement estimate put the registers' clock 0.6 ns later
+than the global routes did. The hold repair after the tree worked on that
+estimate, and on the global routes the paths from the read-data registers
+failed hold by up to 0.43 ns. With the gate fixed, its leaf wire runs
+660 um along the spine, and the west layout's first route fails hold by
+0.236 ns at most, on other paths (section 2.6).
+
+The FIFO has 254 tied inputs (bit masks, the unused port's data and the
+test inputs), each with its own tie cell. These are fixed at the floorplan
+too, each in the free site nearest its pin within 40 um. Global placement
+pulls a tie cell only toward its one pin, and along the west layout's
+corridor it took them about 250 um from their pins, so that their wires ran
+along the corridor and overflowed it at the repair stage (a total of 103).
+Fixed, the farthest tie lies 15.3 um from its pin in the spine layout and
+12.5 um in the west layout, and the corridor does not overflow.
+
+2.4 Power grid
 --------------
 
 The top's grid ends in TopMetal2 straps 6.0 um wide at a pitch of 60 um,
@@ -171,8 +249,115 @@ which carry its supply pins. VDD and VSS straps are 24 um apart, above the
 5 um that the kit requires between TopMetal2 lines wider than 5 um running
 side by side for over 50 um. Over each partition a macro grid joins these
 straps to the partition's TopMetal1 pins by vias alone. In the spine and the
-strips, Metal1 rails join TopMetal1 straps 2.2 um wide at a pitch of 50.4 um,
-and the FIFO gets the same Metal5 macro grid as the banks.
+strips, Metal1 rails join TopMetal1 straps 2.2 um wide at a pitch of 50.4 um.
+An upright FIFO gets the same Metal5 macro grid as the banks. The turned
+FIFO's Metal4 supply pins run along x, parallel to Metal5, so its macro grid
+is TopMetal1 straps 2.2 um wide at a pitch of 25.2 um instead, which cross
+those pins through stacked vias and join the TopMetal2 straps. The core's
+TopMetal1 straps stop at the FIFO's halo.
+
+2.5 Bounds by FIFO placement
+----------------------------
+
+The FIFO's short side of 136.97 um must fit across the spine, a side strip
+or a band, and the 1.2:1 ratio turns that into a die. Every placement
+shares the cell area at the floorplan (251,801 um2), the four partitions
+(4 x 1274.88 x 1062.18 = 5,416,608 um2), the FIFO (702.83 x 136.97 =
+96,267 um2), the margins, rows of 3.78 um and sites of 0.48 um. The table
+below gives each placement's binding size, die and best starting
+utilization.
+
+==========================  =====================  =====================  =====================
+Figure                      Spine                  West strip             South band
+==========================  =====================  =====================  =====================
+Binding size                spine 181.44 um        strip 181.97 um        band 181.44 um
+Reason                      FIFO, halo, register   FIFO and 45 um         as the spine
+                            row, ties, pin access  corridor
+Smallest spine or band      181.44 um (48 rows)    173.88 um (46 rows)    181.44 um
+Die height                  2313.36 um             2305.80 um             2313.36 um or more
+Die width, sites rounded    2776.32 um             2767.20 um             2776.32 um or more
+Die area                    6,422,628 um2          6,380,610 um2          6,422,628 um2 or more
+Free core                   866,628 um2            824,752 um2            866,628 um2 or less
+Starting utilization        29.1%                  30.5%                  29.1% or less
+Built                       placed, routed         placed, routed         derived only
+                            globally               globally
+==========================  =====================  =====================  =====================
+
+In the spine the FIFO needs 136.97 um, a halo of 3.78 um below it, the
+halo and the register row above it and rows for its 254 tie cells and the
+escape of about 100 signal nets, which the 181.44 um spine gives. In the
+west strip the width bound alone (170.10 um) would give a die of
+2762.88 x 2302.02 um (6,360,205 um2) and 31.3%, but its area near the spine
+would be filled to 65.2% by the estimate.
+
+A south band must be as tall as the spine, for the same FIFO and pin
+access, and the partition rows then stand together above it, so the die is
+at least the spine layout's. The north partitions' 208 port nets would have
+to reach the band through a plain channel of 40 um or less, which holds no
+buffer. Their vertical layers offer at most 184 tracks in 40 um (Metal2 and
+Metal4 at 0.48 um, TopMetal1 at 2.28 um), and 115 after the global router's
+adjustments, for 208 nets over more than 1,062 um. The south band is
+therefore not built.
+
+No placement reaches the specification's 52%. At 52% the cells need
+484,233 um2 of free core, a core of 5,997,108 um2 with the macros, and at
+1.2:1 a die of 2691.97 x 2243.31 um. That die leaves a spine of 111.39 um,
+less than the FIFO's 136.97 um, and a core 2682.37 um wide, less than the
+2751.73 um that the partition array and the west strip need. The best
+starting utilization of a built layout is 30.5%, in the west layout, and
+31.3% at the west strip's width bound alone. The miss is caused by the
+FIFO's short side under the fixed ratio.
+
+2.6 Results at global route
+---------------------------
+
+Both layouts were placed and globally routed with the partition's current
+views (1274.88 x 1062.18 um) and the same flow, through the clock tree, the
+shift-mode hold repair and the global-route stage with its timing repair.
+The clock tree and its settings were those of the first full pass.
+The figures below are from the global-route stage's report, at the slow
+corner for setup and at both corners for hold, with parasitics estimated
+from the global routes.
+
+======================================  ===============  ===============
+Figure                                  Spine layout     West layout
+======================================  ===============  ===============
+Die area                                6,422,628 um2    6,380,610 um2
+Starting utilization                    29.1%            30.5%
+Cell area after the stage               339,612 um2      349,029 um2
+Utilization after the stage             39.2%            42.3%
+Global-route overflow                   0                0
+Setup worst slack, first route          -0.327 ns        -0.477 ns
+Hold worst slack, first route           -0.052 ns        -0.236 ns
+Setup worst slack after repair          +0.213 ns        +0.312 ns
+Hold worst slack after repair, fast     +0.067 ns        +0.049 ns
+Hold worst slack after repair, slow     +0.153 ns        +0.191 ns
+Stage run time, 4 threads               330 s            675 s
+======================================  ===============  ===============
+
+Both layouts route globally without overflow and close setup and hold at
+the end of the stage. The west layout's die is 42,018 um2 (0.65%) smaller,
+and it starts at 30.5% against 29.1%, so it is the smaller die that routes
+and closes timing at global route. The spine layout stays the default
+setting until the west layout has been taken through detailed routing and
+sign-off.
+
+The west layout's first route has more hold to repair, and its stage takes
+twice as long (570 s of its 675 s go to the two repair rounds, against
+210 s of 330 s in the spine layout). Its failing hold paths are scan
+hops spread over the ring node, the fit, the broadcast register, the window
+and the ingress, whose clock arrivals on the global routes differ from the
+placement estimate that the tree's hold repair used. Its clock tree is
+also wider: the ``ring_clk`` registers spread over 1.03 ns against 0.56 ns,
+and the FIFO's clock pins hang 457 and 486 um from their leaf against 232
+and 262 um in the spine layout, because they lie midway along the corridor.
+Its first route also misses setup on the path from ``peak_valid`` to the
+status words by 0.477 ns, which the repair closes.
+
+No gcell overflows in either layout. The gcells whose mean use over the
+signal layers exceeds 75% lie in the spine around the die center, where the
+four partitions' ports meet, and in the spine layout also in the rows over
+the FIFO's pin edge. The west layout's corridor stays below 75%.
 
 3. Scan chains
 ==============
@@ -250,7 +435,13 @@ they hold, the capture registers in their channels, the strip between the
 bank pairs, the partitions' slots and orientations, the plain column channel,
 the side strips, every port on its planned edge and layer, the routing and
 supply layers against the specification's limits, and one complete chain
-per clock domain. A copy of the placed partition with bank 1 rotated to R90
-fails it on that bank's orientation and on the bank leaving the core. The
-placed partition passes all 37 checks. The top passes 28 of 29 and misses
-only its utilization.
+per clock domain. At the top it also holds the FIFO to N or FS, or to R90
+in the west layout, which is the one written exception, and it holds the
+FIFO's read-data registers fixed at its pin edge, on their pins and clear
+of each other, and its tie cells fixed within 40 um of their pins. A copy of
+the placed partition with bank 1 rotated to R90 fails it on that bank's
+orientation and on the bank leaving the core. A copy of the placed top with
+the register on ``A_DOUT[0]`` moved ten rows from its pin fails it on the
+read-data registers (``make test-floorplan``). The placed partition passes
+all 37 checks. Both top layouts pass 30 of 31 and miss only the
+utilization.

@@ -22,6 +22,7 @@ CHAINS_rpd_part           ?= build/rpd_part/5_scan_stitch.chains
 CHAINS_parana_rpd         ?= build/parana_rpd/5_scan_stitch.chains
 START_DATABASE_rpd_part   ?= build/rpd_part/4_global_place.odb
 START_DATABASE_parana_rpd ?= build/parana_rpd/4_global_place.odb
+PLACED_DATABASE_parana_rpd ?= build/parana_rpd/7_repair.odb
 REPORT_rpd_part           ?= build/signoff/rpd_part/report.json
 REPORT_parana_rpd         ?= build/signoff/parana_rpd/report.json
 
@@ -135,7 +136,7 @@ must_fail = mkdir -p $(dir $(1)); status=0; $(3) > $(1) 2>&1 || status=$$?; cat 
     fi; echo "PASS: the check rejects the planted fault"
 
 TESTS := test-cell-list test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization \
-         test-tm2-spacing test-cell-list-final test-ir-share
+         test-floorplan test-tm2-spacing test-cell-list-final test-ir-share
 
 .PHONY: test-checks $(TESTS)
 test-checks: $(TESTS)
@@ -162,6 +163,13 @@ test-clock-tree:
 test-utilization:
 	@$(call must_fail,$(FAULTS_DIR)/utilization.log,MISS  starting utilization,DATABASE=$(START_DATABASE_parana_rpd) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl)
 
+# One of the FIFO's read-data registers moves ten rows from its pin, in a
+# copy of the placed top. The top's known utilization miss fails the check
+# as well, so the planted miss is matched by its own line.
+test-floorplan:
+	OPENROAD=$(OPENROAD) $(PYTHON) scripts/plant_faults.py fifo-register $(PLACED_DATABASE_parana_rpd) $(FAULTS_DIR)/fifo_register.odb
+	@$(call must_fail,$(FAULTS_DIR)/fifo_register.log,MISS  FIFO read-data registers,LEVEL=parana_rpd DATABASE=$(FAULTS_DIR)/fifo_register.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl)
+
 test-tm2-spacing:
 	$(PYTHON_EXE) scripts/plant_faults.py tm2 134/0 $(FAULTS_DIR)/tm2.gds
 	@$(call must_fail,$(FAULTS_DIR)/tm2.log,1 places under,$(PYTHON_EXE) scripts/tm2_spacing.py --require-shapes $(FAULTS_DIR)/tm2.gds)
@@ -181,25 +189,36 @@ test-ir-share:
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels are built from the sources and judged by the sign-off command,
-# the partition first, because the top's levels check reads its run. The
-# project's checks and their own tests follow. Every step after the build
-# runs even when an earlier one failed, so that one run shows every miss, and
-# each step's output is kept under build/checks/signoff. SIGNOFF_ARGS adds
-# options to both runs, such as --record.
-SIGNOFF_LOGS   := $(CHECKS_DIR)/signoff
-SIGNOFF_BUILD  ?= route-rpd_part views-rpd_part route-parana_rpd
-SIGNOFF_STEPS  ?= $(CHECKS) test-checks
-SIGNOFF_ARGS   ?=
+# Both levels are built from the sources and judged by the sign-off command.
+# The partition's run goes alongside the top's build, on SIGNOFF_SIDE_THREADS,
+# and the top's run waits for it, because the top's levels check reads it.
+# The project's checks and their own tests follow. Every step after the
+# build runs even when an earlier one failed, so that one run shows every
+# miss, and each step's output is kept under build/checks/signoff.
+# SIGNOFF_ARGS adds options to both runs, such as --record.
+SIGNOFF_LOGS         := $(CHECKS_DIR)/signoff
+SIGNOFF_STEPS        ?= $(CHECKS) test-checks
+SIGNOFF_ARGS         ?=
+SIGNOFF_SIDE_THREADS ?= 6
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory THREADS=$(THREADS) $(SIGNOFF_BUILD)
+	$(MAKE) --no-print-directory THREADS=$(THREADS) route-rpd_part views-rpd_part
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; results=""; \
+	echo "== signoff run signoff/rpd_part.toml, beside the top's build"; \
+	( $(SIGNOFF) run signoff/rpd_part.toml -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_ARGS) \
+	      > $(SIGNOFF_LOGS)/rpd_part.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/rpd_part.status ) & side=$$!; \
+	if ! $(MAKE) --no-print-directory THREADS=$(THREADS) route-parana_rpd; then \
+	    wait $$side; cat $(SIGNOFF_LOGS)/rpd_part.log; echo "make signoff: FAIL (route-parana_rpd)"; exit 1; \
+	fi; \
+	wait $$side; cat $(SIGNOFF_LOGS)/rpd_part.log; \
 	for level in $(LEVELS); do \
-	    echo "== signoff run signoff/$$level.toml"; \
-	    if $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log; \
-	    then outcome=pass; else outcome=FAIL; failed="$$failed $$level"; fi; \
+	    if [ $$level = parana_rpd ]; then \
+	        echo "== signoff run signoff/$$level.toml"; \
+	        $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	        echo $$? > $(SIGNOFF_LOGS)/$$level.status; cat $(SIGNOFF_LOGS)/$$level.log; \
+	    fi; \
+	    if [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ]; then outcome=pass; else outcome=FAIL; failed="$$failed $$level"; fi; \
 	    verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/$$level.log | tail -n 1); \
 	    results="$$results$$(printf '  %-22s %-5s %s' $$level $$outcome "$${verdict:-no verdict}")\n"; \
 	done; \

@@ -180,6 +180,43 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_stages,$(level))))
 
+# Flat timing after the top's route repair
+# Both levels' netlists and extractions are linked flat in sta, each mode at
+# the slow and fast corner side by side, and a miss stops the top before its
+# fill. The flat clock tree in mode func is reported beside it for the
+# record; the project's check judges it on the final views.
+TOP_FLAT_INPUTS := build/parana_rpd/12_route_repair.odb build/rpd_part/final/rpd_part.v \
+                   build/rpd_part/views/rpd_part_slow.lib build/rpd_part/views/rpd_part_fast.lib \
+                   scripts/flat_session.tcl scripts/flat_timing.tcl scripts/clock_tree.tcl \
+                   constraints/parana_rpd.func.sdc constraints/parana_rpd.shift.sdc \
+                   constraints/rpd_part.func.sdc constraints/rpd_part.shift.sdc
+
+build/parana_rpd/stamps/12_flat.sha256: $(TOP_FLAT_INPUTS) FORCE
+	@$(call content_stamp,$@,$(TOP_FLAT_INPUTS),flat)
+
+build/parana_rpd/reports/12_flat.rpt: build/parana_rpd/stamps/12_flat.sha256
+	@echo "parana_rpd: 12_flat, both levels flat after route repair"
+	@mkdir -p build/parana_rpd/flat && rm -f $@ $@.new && \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    for check in timing clock_tree; do \
+	        if [ $$check = clock_tree ] && [ $$mode != func ]; then continue; fi; \
+	        name=build/parana_rpd/flat/$${check}_$${mode}_$$corner; rm -f $$name.status; \
+	        ( env TOP_NETLIST=build/parana_rpd/12_route_repair.v PART_NETLIST=build/rpd_part/final/rpd_part.v \
+	            TOP_SPEF=build/parana_rpd/parasitics/12_route_repair.$$corner.spef \
+	            PART_SPEF=build/rpd_part/views/rpd_part_$$corner.spef MODE=$$mode CORNER=$$corner OUT_DIR=$$name \
+	            $(STA) -no_init -no_splash -exit scripts/$$( [ $$check = timing ] && echo flat_timing || echo clock_tree ).tcl \
+	            > $$name.log 2>&1; echo $$? > $$name.status ) & \
+	    done; \
+	done; done; wait; \
+	for log in build/parana_rpd/flat/*.log; do tail -n 1 $$log >> $@.new; done; cat $@.new; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    if [ "$$(cat build/parana_rpd/flat/timing_$${mode}_$$corner.status 2>/dev/null)" != 0 ]; then \
+	        echo "parana_rpd: flat timing fails after route repair ($$mode, $$corner)"; exit 1; fi; \
+	done; done; \
+	mv $@.new $@
+
+build/parana_rpd/stamps/13_fill.sha256: build/parana_rpd/reports/12_flat.rpt
+
 # ------------------------------------------------------------------------------
 # Hand-off views of the routed partition
 # ------------------------------------------------------------------------------

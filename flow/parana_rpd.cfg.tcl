@@ -8,9 +8,12 @@ set partitions {rpd_part}
 
 # Outline
 # Two partition rows and the spine set the core height, and the die is 1.2
-# wide to 1 tall. The spine is sized for the FIFO macro and its pin access,
-# so the top's own utilization lands below the 52% target. The floorplan
-# document derives both.
+# wide to 1 tall. In the spine layout the FIFO lies at the spine's west end
+# and the spine is sized for it. In the west layout the FIFO stands turned
+# in a west strip with a pin corridor beside it, and the spine is the
+# narrowest that leaves the strip that wide and holds the final cell area.
+# Both miss the 52% target, and the floorplan document derives them.
+set top_layout      spine
 set utilization     0.52
 set aspect_ratio    1.2
 set core_margin     {4.80 3.78}
@@ -18,6 +21,29 @@ set spine_height    180.0
 set column_channel  20.0
 set strip_reach     300.0
 set macro_halo      {5.0 3.78}
+set fifo_corridor   45.0
+
+# Final cell area
+# The first full pass grew from 252,886 um2 at the floorplan to 351,977 um2
+# after the tree and route repair, and routed without overflow with that
+# at 64.4% of the area near the spine (the spine and the strips within
+# strip_reach of it, less the FIFO). The west layout's spine is sized to
+# the same growth at no more than final_density.
+set final_growth    1.392
+set final_density   0.65
+
+# FIFO tie cells
+# Fixed at the floorplan in the free site nearest their pins, within this
+# reach (um).
+set tie_reach       40.0
+
+# FIFO orientation by layout
+# FS in the spine, with its pins facing north. Turned to R90 in the west
+# strip, which brings its pin edge to the east, facing the corridor.
+set fifo_orients {
+    spine  MX
+    west   R90
+}
 
 # Partition array
 # Column, row and orientation for u_part0 to u_part3. Each partition is
@@ -70,6 +96,12 @@ set sram_straps {
     Metal5     {2.0 16.8 4.2}
 }
 
+# A turned FIFO's Metal4 supply pins run along x, parallel to the Metal5
+# straps, so TopMetal1 straps cross them instead.
+set sram_turned_straps {
+    TopMetal1  {2.2 25.2 6.3}
+}
+
 # Placement
 set place_density   0.55
 
@@ -93,12 +125,15 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Timing repair
 # Slew and load are repaired 20% inside their limits from global routing on.
-# As in the partition: setup aims 0.3 ns past zero slack at every stage,
-# and hold is repaired after the tree with 0.08 ns of margin.
+# As in the partition, setup aims 0.3 ns past zero slack at every stage.
+# Hold is repaired after the tree with 0.12 ns of margin, 0.04 ns more than
+# in the partition, because the partition's views read about 0.04 ns more
+# hold slack on boundary paths than its flat netlist does (0.068 ns against
+# 0.027 ns at the fast corner in run full-pass).
 set setup_margin        0.3
 set setup_tns_percent   100
 set slew_margin         20
-set hold_margin         0.08
+set hold_margin         0.12
 set route_setup_margin  0.3
 
 # Clock tree
@@ -126,24 +161,32 @@ set hold_buffer_percent   40
 # clock before the tree and hung on the nearest leaf of the register tree
 # that has room for them under the fanout limit of 8.
 proc before_clock_tree {report} {
-    set ::fifo_clock_pins {}
+    set ::fifo_clock_pins      {}
+    set ::partition_clock_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ni $::srams} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
-                lappend ::fifo_clock_pins $iterm
-                $iterm disconnect
+        set master [[$inst getMaster] getName]
+        if {$master in $::srams} {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+                    lappend ::fifo_clock_pins $iterm
+                    $iterm disconnect
+                }
             }
+        } elseif {$master in $::partitions} {
+            set iterm [$inst findITerm clk]
+            set ::partition_clock_net [$iterm getNet]
+            lappend ::partition_clock_pins $iterm
+            $iterm disconnect
         }
     }
     report_line $report "FIFO clock pins taken off the clock: [llength $::fifo_clock_pins]"
+    report_line $report "partition clock pins taken off the clock: [llength $::partition_clock_pins]"
 }
 
 proc after_clock_tree {report} {
     hang_fifo_clock_pins $report
     delay_free_leaves $report
+    build_partition_tap $report
 }
 
 proc hang_fifo_clock_pins {report} {
@@ -256,6 +299,338 @@ proc delay_free_leaves {report} {
         }
     }
     report_line $report [format "free register groups %d, buffers added %d, gated registers' mean %.3f ns" [dict size $groups] $inserted $target]
+}
+
+# Partition tap
+# The four partitions' clock pins meet at the die center, off the builder's
+# tree. A trunk of buffers runs from the clk port along the spine's middle
+# to a driver at the center that takes all four pins, and delay buffers
+# before that driver bring the pins to the top registers' mean arrival at
+# the slow corner less the partition's mean inner insertion from its slow
+# view. The partitions' registers then fall amid the top's.
+set tap_trunk_buffer    sg13g2_buf_16
+set tap_trunk_spacing   300.0
+set tap_delay_buffer    sg13g2_buf_4
+set tap_delay_limit     16
+
+# Mean of the partition's inner clk insertion, min and max, in its slow view
+proc partition_insertion {partition} {
+    set file $::build_root/$partition/$::partition_views/${partition}_slow.lib
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set start [string first {pin("clk")} $text]
+    set end   [string first {pin(} $text [expr {$start + 1}]]
+    set block [string range $text $start $end]
+    if {$start < 0 || ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $block -> low]
+            || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $block -> high]} {
+        error "$file gives no clock tree path of pin clk"
+    }
+    return [expr {($low + $high) / 2.0}]
+}
+
+proc tap_buffer {name master net x y} {
+    set block [ord::get_db_block]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $net
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$inst findITerm X] connect $out
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Partition pins' latest arrival, and the top's clk sinks' mean arrival
+proc tap_arrival {} {
+    set arrival 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::partitions} {
+            set arrival [expr {max($arrival, [get_property [get_pins [$inst getName]/clk] arrival_max_rise])}]
+        }
+    }
+    return $arrival
+}
+
+proc top_clock_mean {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $::partitions
+                || "clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            continue
+        }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc build_partition_tap {report} {
+    set block [ord::get_db_block]
+    if {[llength $::partition_clock_pins] == 0} {
+        error "no partition clock pins to tap"
+    }
+
+    set_propagated_clock [all_clocks]
+    set insertion [partition_insertion [lindex $::partitions 0]]
+
+    # Center of the four pins, and the trunk along the spine's middle
+    set x_sum 0
+    set y_sum 0
+    set north_y 0
+    foreach iterm $::partition_clock_pins {
+        lassign [$iterm getAvgXY] found x y
+        incr x_sum $x
+        incr y_sum $y
+        set north_y [expr {max($north_y, $y)}]
+    }
+    set north_y [ord::dbu_to_microns $north_y]
+    set count    [llength $::partition_clock_pins]
+    set center_x [ord::dbu_to_microns [expr {$x_sum / $count}]]
+    set center_y [ord::dbu_to_microns [expr {$y_sum / $count}]]
+    set port     [$block findBTerm clk]
+    set port_x   [ord::dbu_to_microns [[$port getBBox] xMin]]
+    set net      $::partition_clock_net
+    # The first trunk buffer stands at the port, so that the port's own net
+    # stays short. The trunk runs along the spine's north edge, clear of the
+    # FIFO and of the wiring at its pins, where a trunk along the middle
+    # detoured to 0.38 pF on its first span.
+    set trunk_y  [expr {$north_y - 6.0}]
+    set steps    [expr {max(1, int(ceil(($center_x - $port_x) / $::tap_trunk_spacing)))}]
+    set places   [list [expr {$port_x + 20.0}]]
+    for {set index 1} {$index < $steps} {incr index} {
+        lappend places [expr {$port_x + $index * ($center_x - $port_x) / $steps}]
+    }
+    set index 1
+    foreach x $places {
+        set inst [tap_buffer clk_tap_trunk_$index $::tap_trunk_buffer $net $x $trunk_y]
+        set net  [[$inst findITerm X] getNet]
+        incr index
+    }
+    set driver [tap_buffer clk_tap_driver $::tap_trunk_buffer $net $center_x $center_y]
+    foreach iterm $::partition_clock_pins {
+        $iterm connect [[$driver findITerm X] getNet]
+    }
+    detailed_placement -max_displacement $::cts_displacement
+
+    # Delay buffers
+    # Where the pins come early, buffers go before the center driver. Where
+    # the trunk alone is late, they go before the tree's root instead, so
+    # that every top register moves later by their delay. Each pass adds
+    # the whole buffers' delays that fit, legalizes them and reads again.
+    set step      0.11
+    set inserted  0
+    set root_pins {}
+    foreach iterm [$::partition_clock_net getITerms] {
+        if {[[$iterm getInst] getName] ne "clk_tap_trunk_1" && [[$iterm getInst] getName] ne "clk_tap_driver"} {
+            lappend root_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    foreach pass {1 2 3 4} {
+        estimate_parasitics -placement
+        set arrival [tap_arrival]
+        set top_now [top_clock_mean]
+        set target  [expr {$top_now - $insertion}]
+        set count   [expr {int(abs($target - $arrival) / $step + ($pass > 1 ? 0.3 : 0.0))}]
+        set count   [expr {min($::tap_delay_limit - $inserted, $count)}]
+        for {set index 0} {$index < $count} {incr index} {
+            if {$arrival < $target} {
+                insert_buffer -net [get_nets -of_objects [get_pins clk_tap_driver/A]] -load_pins [get_pins clk_tap_driver/A] \
+                    -buffer_cell $::tap_delay_buffer -buffer_name clk_tap_delay_$inserted
+            } else {
+                insert_buffer -net [get_nets -of_objects [lindex $root_pins 0]] -load_pins $root_pins \
+                    -buffer_cell $::tap_delay_buffer -buffer_name clk_root_delay_$inserted
+                set driver_pin [get_pins -of_objects [get_nets -of_objects [lindex $root_pins 0]] -filter "direction==output"]
+                set root_pins  [get_pins [get_full_name [get_cells -of_objects $driver_pin]]/A]
+            }
+            incr inserted
+        }
+        detailed_placement -max_displacement $::cts_displacement
+        if {$count == 0} {
+            break
+        }
+    }
+    set top_mean [top_clock_mean]
+    estimate_parasitics -placement
+    set pins {}
+    foreach iterm $::partition_clock_pins {
+        set name [[$iterm getInst] getName]/clk
+        lappend pins [format "%s %.3f" $name [get_property [get_pins $name] arrival_max_rise]]
+    }
+    report_line $report [format "partition tap: top registers' mean %.3f ns, partition inner insertion %.3f ns, target %.3f ns at the slow corner" $top_mean $insertion [expr {$top_mean - $insertion}]]
+    report_line $report "partition tap: [llength $places] trunk buffers, $inserted delay buffers, pins [join $pins {, }]"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clk_root_delay_* [$inst getName]]} {
+            report_line $report "partition tap: delay before the tree's root [$inst getName]"
+        }
+    }
+}
+
+# Clock trim
+# Placement estimates put the delay buffers of free leaves and the partition
+# tap off their extracted delays by up to 0.4 ns, in opposite directions,
+# and the global routes' estimate moved by 0.25 ns between two routes of one
+# placement. The route repair therefore trims both on the routed stage's
+# extraction at the slow corner, through the resizer's own commands, since
+# edits made through the database left its parasitics inconsistent
+# (EST-0104). A free group whose delay buffers bring it past the undelayed
+# registers' mean loses the buffers nearest its registers, as many as bring
+# it nearest that mean. The tap then gains or loses delay buffers before
+# its center driver to meet the new mean less the partition's insertion.
+proc clock_sinks {} {
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $::partitions
+                || "clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            continue
+        }
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+        lappend sinks [list $pin [get_full_name $driver] [get_property $pin arrival_max_rise]]
+    }
+    return $sinks
+}
+
+# Delay buffers in series before a pin, nearest first
+proc delay_chain {pin pattern} {
+    set chain {}
+    while {true} {
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+        if {![string match $pattern [get_full_name $driver]]} {
+            return $chain
+        }
+        lappend chain [get_full_name $driver]
+        set pin [get_pins [get_full_name $driver]/A]
+    }
+}
+
+proc trim_clock_tree {report} {
+    set sinks   [clock_sinks]
+    set changed {}
+
+    # The resizer legalizes each buffer that it inserts, and its legalizer
+    # crashes (in pointOffMacro) unless a legalization has run in the session.
+    detailed_placement -max_displacement $::cts_displacement
+
+    # Reference
+    set plain {}
+    foreach sink $sinks {
+        if {![string match *_delay_* [lindex $sink 1]]} {
+            lappend plain [lindex $sink 2]
+        }
+    }
+    set reference [expr {[tcl::mathop::+ {*}$plain] / [llength $plain]}]
+
+    # Free groups
+    set groups [dict create]
+    foreach sink $sinks {
+        if {[string match *_delay_* [lindex $sink 1]]} {
+            dict lappend groups [lindex $sink 1] $sink
+        }
+    }
+    set arrivals $plain
+    set removed  0
+    dict for {driver members} $groups {
+        set first   [lindex $members 0]
+        set chain   [delay_chain [lindex $first 0] *_delay_*]
+        set best    0
+        set reach   [expr {abs([lindex $first 2] - $reference)}]
+        set index   0
+        foreach name $chain {
+            incr index
+            set arrival [get_property [get_pins $name/A] arrival_max_rise]
+            if {abs($arrival - $reference) < $reach} {
+                set best  $index
+                set reach [expr {abs($arrival - $reference)}]
+            }
+        }
+        set shift 0.0
+        if {$best > 0} {
+            set shift [expr {[lindex $first 2] - [get_property [get_pins [lindex $chain [expr {$best - 1}]]/A] arrival_max_rise]}]
+            set names [lrange $chain 0 [expr {$best - 1}]]
+            remove_buffers {*}$names
+            incr removed [llength $names]
+            foreach member $members {
+                lappend changed [get_full_name [lindex $member 0]]
+            }
+        }
+        foreach member $members {
+            lappend arrivals [expr {[lindex $member 2] - $shift}]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+    # Partition tap
+    set insertion [partition_insertion [lindex $::partitions 0]]
+    set pin       [get_pins clk_tap_driver/A]
+    set arrival   [tap_arrival]
+    set target    [expr {$mean - $insertion}]
+    set chain     [delay_chain $pin clk_tap_delay_*]
+    set added     0
+    set taken     0
+    if {$arrival > $target && [llength $chain] > 0} {
+        set best  0
+        set reach [expr {abs($arrival - $target)}]
+        set index 0
+        foreach name $chain {
+            incr index
+            set saving [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+            if {abs($arrival - $saving - $target) < $reach} {
+                set best  $index
+                set reach [expr {abs($arrival - $saving - $target)}]
+            }
+        }
+        if {$best > 0} {
+            set names [lrange $chain 0 [expr {$best - 1}]]
+            set saved [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins [lindex $names end]/A] arrival_max_rise]}]
+            remove_buffers {*}$names
+            set taken [llength $names]
+            lappend changed clk_tap_driver/A
+        }
+    } elseif {$arrival < $target} {
+        set step 0.13
+        if {[llength $chain] > 0} {
+            set name [lindex $chain 0]
+            set step [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+        }
+        set added [expr {int(($target - $arrival) / $step + 0.5)}]
+        set load  $pin
+        for {set index 0} {$index < $added} {incr index} {
+            insert_buffer -net [get_nets -of_objects $load] -load_pins $load \
+                -buffer_cell $::tap_delay_buffer -buffer_name clk_tap_trim_$index
+            set load [get_pins [get_full_name [get_cells -of_objects \
+                [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]]]/A]
+        }
+    }
+    # Where the tap stays late with no delay of its own left, the tree's root
+    # takes delay buffers instead, which move every top register later.
+    set late [expr {$arrival - $target}]
+    if {$taken > 0} {
+        set late [expr {$late - $saved}]
+    }
+    set rooted 0
+    set root_count [expr {int($late / 0.13 + 0.4)}]
+    if {$root_count > 0} {
+        set root_pins {}
+        foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_tap_trunk_1"} {
+                lappend root_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        for {set index 0} {$index < $root_count} {incr index} {
+            insert_buffer -net [get_nets -of_objects [lindex $root_pins 0]] -load_pins $root_pins \
+                -buffer_cell $::tap_delay_buffer -buffer_name clk_root_trim_$index
+            set driver_pin [get_pins -of_objects [get_nets -of_objects [lindex $root_pins 0]] -filter "direction==output"]
+            set root_pins  [get_pins [get_full_name [get_cells -of_objects $driver_pin]]/A]
+            incr rooted
+        }
+    }
+    report_line $report [format "clock trim: undelayed registers' mean %.3f ns, %d delay buffers taken off %d free groups, new mean %.3f ns" \
+        $reference $removed [dict size $groups] $mean]
+    report_line $report [format "clock trim: partition pins at %.3f ns against %.3f ns, tap delay buffers %d taken off, %d added" \
+        $arrival $target $taken $added]
+    report_line $report "clock trim: delay buffers added before the tree's root $rooted"
+    return $changed
 }
 
 # Scan chains

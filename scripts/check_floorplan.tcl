@@ -223,10 +223,118 @@ if {$level eq "rpd_part"} {
         verdict [expr {[$inst getOrient] eq $orient && $placed_column eq $column && $placed_row eq $row}] \
             "[$inst getName] [$inst getOrient] $placed_column $placed_row (plan $orient $column $row)"
     }
+
+    # FIFO orientation
+    # N and FS only, with one written exception: the west layout turns the
+    # FIFO to R90, because in the west strip its pin edge must face east
+    # across the corridor, and the strip is then as wide as the macro is
+    # short. Its Metal4 supply pins then run along x and are crossed by a
+    # TopMetal1 macro grid instead of Metal5 straps.
+    set fifos {}
     foreach sram $srams {
-        foreach inst [instances_of $sram] {
-            verdict [expr {[$inst getOrient] in {R0 MX}}] "[$inst getName] [$inst getOrient] (N and FS only)"
+        lappend fifos {*}[instances_of $sram]
+    }
+    set planned_orient [dict get $fifo_orients $top_layout]
+    foreach fifo $fifos {
+        set orient [$fifo getOrient]
+        if {$top_layout eq "west"} {
+            verdict [expr {$orient eq $planned_orient}] \
+                "[$fifo getName] $orient (plan $planned_orient, the west layout's written exception to N and FS)"
+        } else {
+            verdict [expr {$orient in {R0 MX} && $orient eq $planned_orient}] \
+                "[$fifo getName] $orient (plan $planned_orient, N and FS only)"
         }
+    }
+
+    # FIFO read-data registers
+    # Each flip-flop whose D pin the FIFO's A_DOUT drives directly is fixed
+    # in the first row or site column clear of the halo at the pin edge,
+    # centered on its pin within half a site on a north or south edge, or in
+    # the row level with its pin on an east or west edge, and clear of the
+    # others. The FIFO's tie cells are fixed within tie_reach of their pins.
+    lassign $macro_halo halo_x halo_y
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach fifo $fifos {
+        set fifo_box  [$fifo getBBox]
+        set registers {}
+        set ties      {}
+        foreach iterm [$fifo getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [[$other getMTerm] getName] eq "D" && [string match sg13g2_*df* $master]} {
+                    lappend registers $inst $iterm
+                } elseif {$master in {sg13g2_tielo sg13g2_tiehi}} {
+                    lappend ties $inst $iterm
+                }
+            }
+        }
+        set loose   {}
+        set astray  {}
+        set edges   {}
+        set boxes   {}
+        foreach {inst pin} $registers {
+            set box     [$inst getBBox]
+            set pin_box [$pin getBBox]
+            set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set to_edge [dict create \
+                north [expr {[$fifo_box yMax] - $pin_y}] south [expr {$pin_y - [$fifo_box yMin]}] \
+                east  [expr {[$fifo_box xMax] - $pin_x}] west  [expr {$pin_x - [$fifo_box xMin]}]]
+            set edge [lindex [lsort -stride 2 -index 1 -integer $to_edge] 0]
+            dict incr edges $edge
+            switch $edge {
+                north { set gap [expr {[$box yMin] - [$fifo_box yMax]}]; set halo $halo_y; set step $row_height }
+                south { set gap [expr {[$fifo_box yMin] - [$box yMax]}]; set halo $halo_y; set step $row_height }
+                east  { set gap [expr {[$box xMin] - [$fifo_box xMax]}]; set halo $halo_x; set step $site_width }
+                west  { set gap [expr {[$fifo_box xMin] - [$box xMax]}]; set halo $halo_x; set step $site_width }
+            }
+            set halo [ord::microns_to_dbu $halo]
+            if {$edge in {north south}} {
+                set centered [expr {2 * abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) <= $site_width}]
+            } else {
+                set centered [expr {$pin_y >= [$box yMin] && $pin_y < [$box yMax]}]
+            }
+            if {![$inst isFixed]} {
+                lappend loose [$inst getName]
+            }
+            if {$gap < $halo || $gap >= $halo + $step || !$centered} {
+                lappend astray [$inst getName]
+            }
+            lappend boxes $box
+        }
+        set overlaps 0
+        foreach first $boxes {
+            foreach second $boxes {
+                if {$first ne $second && [$first xMin] < [$second xMax] && [$second xMin] < [$first xMax]
+                    && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
+                    incr overlaps
+                }
+            }
+        }
+        set count [expr {[llength $registers] / 2}]
+        verdict [expr {$count == 32 && [llength $loose] == 0 && [llength $astray] == 0 && $overlaps == 0 && [dict size $edges] == 1}] \
+            "FIFO read-data registers of [$fifo getName]: $count of 32 at its [dict keys $edges] pin edge, [llength $loose] not fixed, [llength $astray] off their pins, [expr {$overlaps / 2}] overlaps[if {[llength $astray]} {format {, first %s} [lindex $astray 0]}]"
+
+        set far   0
+        set reach 0
+        foreach {inst pin} $ties {
+            set box      [$inst getBBox]
+            set pin_box  [$pin getBBox]
+            set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2)
+                                  + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin_box yMin] + [$pin_box yMax]) / 2)}]]
+            set reach [expr {max($reach, $distance)}]
+            if {![$inst isFixed] || $distance > $tie_reach} {
+                incr far
+            }
+        }
+        verdict [expr {$far == 0}] \
+            "FIFO tie cells of [$fifo getName]: [expr {[llength $ties] / 2}] fixed within $tie_reach um of their pins, farthest [format %.1f $reach] um ($far astray)"
     }
 
     # Column channel
@@ -267,12 +375,23 @@ if {$level eq "rpd_part"} {
     set far 0
     foreach inst [$block getInsts] {
         lassign [center $inst] x y
-        if {![[$inst getMaster] isBlock] && ($x < $array_west || $x > $array_east)
-            && ($y < $spine_bottom - $reach || $y > $spine_top + $reach)} {
+        if {[[$inst getMaster] isBlock] || ($x >= $array_west && $x <= $array_east)
+            || ($y >= $spine_bottom - $reach && $y <= $spine_top + $reach)} {
+            continue
+        }
+        set corridor 0
+        foreach fifo $fifos {
+            set box [$fifo getBBox]
+            if {$top_layout eq "west" && $x > [$box xMax] && $x < $array_west && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set corridor 1
+            }
+        }
+        if {!$corridor} {
             incr far
         }
     }
-    verdict [expr {$far == 0}] "side strips hold cells only within $strip_reach um of the spine ($far beyond)"
+    verdict [expr {$far == 0}] \
+        "side strips hold cells only within $strip_reach um of the spine[if {$top_layout eq "west"} {format { or in the FIFO's corridor}}] ($far beyond)"
 }
 
 # ------------------------------------------------------------------------------

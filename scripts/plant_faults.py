@@ -7,10 +7,11 @@ import argparse
 import os
 import re
 import shutil
+import subprocess
 import sys
 
-USAGE = ("scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,buffer-netlist,buffer-gds,ir} "
-         "INPUT OUTPUT")
+USAGE = ("scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,buffer-netlist,buffer-gds,ir,"
+         "fifo-register} INPUT OUTPUT")
 
 
 class PlantError(Exception):
@@ -177,10 +178,55 @@ def plant_ir(source, target):
     return f"{target}: {items[0]['name']} set to 2.5%"
 
 
+# In a copy of a placed top database, the FIFO's read-data register on
+# A_DOUT[0] moves ten rows, away from a north pin edge or along an east one,
+# and stays fixed. OpenROAD's Python edits the database.
+FIFO_REGISTER_EDIT = """
+import odb, os
+database = odb.read_db(odb.dbDatabase.create(), os.environ["PLANT_SOURCE"])
+block = database.getChip().getBlock()
+moved = None
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("RM_IHPSG13_2P_256x32"):
+        continue
+    net = inst.findITerm("A_DOUT[0]").getNet()
+    for load in net.getITerms():
+        if load.getMTerm().getName() == "D":
+            register = load.getInst()
+            box = inst.getBBox()
+            x, y = register.getLocation()
+            step = 10 * register.getMaster().getHeight()
+            y = y + step if y >= box.yMax() else y - step
+            register.setPlacementStatus("PLACED")
+            register.setLocation(x, y)
+            register.setPlacementStatus("FIRM")
+            moved = register.getName()
+if moved is None:
+    raise SystemExit("no read-data register on a FIFO's A_DOUT[0]")
+odb.write_db(database, os.environ["PLANT_TARGET"])
+print("moved " + moved)
+"""
+
+
+def plant_fifo_register(source, target):
+    if not os.path.isfile(source):
+        raise PlantError(f"missing input {source}")
+    os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
+    script = os.path.splitext(os.path.abspath(target))[0] + ".edit.py"
+    write(script, FIFO_REGISTER_EDIT)
+    environment = dict(os.environ, PLANT_SOURCE=os.path.abspath(source), PLANT_TARGET=os.path.abspath(target))
+    result = subprocess.run([os.environ.get("OPENROAD", "openroad"), "-python", "-no_init", "-no_splash", "-exit", script],
+                            env=environment, capture_output=True, text=True)
+    moved = re.search(r"^moved (\S+)$", result.stdout, re.M)
+    if result.returncode != 0 or moved is None or not os.path.isfile(target):
+        raise PlantError(f"{source}: database edit failed: {(result.stdout + result.stderr).strip()[-300:]}")
+    return f"{target}: FIFO read-data register {moved.group(1)} moved ten rows from its pin"
+
+
 def main():
     parser = argparse.ArgumentParser(usage=USAGE, description="Faulty copies of check inputs")
     parser.add_argument("fault", choices=["reset", "scan-swap", "scan-enable", "spef-drop", "clock-slew", "tm2",
-                                          "buffer-netlist", "buffer-gds", "ir"])
+                                          "buffer-netlist", "buffer-gds", "ir", "fifo-register"])
     parser.add_argument("input", help="source file or folder; for tm2 the layer as NUMBER/DATATYPE")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -189,7 +235,8 @@ def main():
         return 1
     planters = {"reset": plant_reset, "scan-swap": plant_scan_swap, "scan-enable": plant_scan_enable,
                 "spef-drop": plant_spef_drop, "clock-slew": plant_clock_slew, "tm2": plant_tm2,
-                "buffer-netlist": plant_buffer_netlist, "buffer-gds": plant_buffer_gds, "ir": plant_ir}
+                "buffer-netlist": plant_buffer_netlist, "buffer-gds": plant_buffer_gds, "ir": plant_ir,
+                "fifo-register": plant_fifo_register}
     try:
         print(planters[arguments.fault](arguments.input, arguments.output))
     except PlantError as error:

@@ -79,6 +79,52 @@ proc place_fixed {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
+# Free slots
+# occupied holds the taken spans of each row, keyed by the row's y, for
+# cells fixed before placement. nearest_slot returns the distance, x, y and
+# orientation of the free site span nearest to a point (all in dbu), in the
+# rows within reach of it, or nothing.
+set occupied [dict create]
+
+proc take_slot {x y width} {
+    dict lappend ::occupied $y [list $x [expr {$x + $width}]]
+}
+
+proc nearest_slot {width x y reach} {
+    set best {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {abs([$box yMin] - $y) > $reach || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach} {
+            continue
+        }
+        set step  [[$row getSite] getWidth]
+        set low   [$box xMin]
+        set high  [expr {[$box xMax] - $width}]
+        set spans [expr {[dict exists $::occupied [$box yMin]] ? [dict get $::occupied [$box yMin]] : {}}]
+        set candidates [list [expr {$low + round(double($x - $width / 2 - $low) / $step) * $step}]]
+        foreach span $spans {
+            lassign $span left right
+            lappend candidates [expr {$low + int(ceil(double($right - $low) / $step)) * $step}]
+            lappend candidates [expr {$low + int(floor(double($left - $width - $low) / $step)) * $step}]
+        }
+        foreach candidate $candidates {
+            set candidate [expr {max($low, min($high, $candidate))}]
+            set free [expr {$high >= $low}]
+            foreach span $spans {
+                if {$candidate < [lindex $span 1] && [lindex $span 0] < $candidate + $width} {
+                    set free 0
+                    break
+                }
+            }
+            set distance [expr {abs($candidate + $width / 2 - $x) + abs([$box yMin] + [$box dy] / 2 - $y)}]
+            if {$free && ($best eq "" || $distance < [lindex $best 0])} {
+                set best [list $distance $candidate [$box yMin] [$row getOrient]]
+            }
+        }
+    }
+    return $best
+}
+
 # Standard-cell area with every flip-flop counted as its scan twin and,
 # where ties_split is set, one tie cell for each tied pin.
 proc scan_cell_area {ties_split} {
@@ -241,33 +287,72 @@ if {$level eq "rpd_part"} {
 
     # Outline
     # Two partition rows with the spine between them set the height, and the
-    # 1.2:1 outline sets the width. The strips beside the partition columns
-    # take what the width leaves.
+    # 1.2:1 outline sets the width. In the spine layout the spine is sized
+    # for the FIFO and the strips beside the partition columns share what
+    # the width leaves. In the west layout the west strip takes the turned
+    # FIFO and its corridor, the east partitions stand on the core's east
+    # edge, and the spine starts where the width just holds the strip. It
+    # then grows by rows until the area near the spine holds the estimated
+    # final cells at final_density. That area is the spine's and the
+    # strips' within strip_reach of it, less the FIFO's footprint there.
     set partition [lindex $partitions 0]
     lassign [size_of $partition] part_width part_height
     set parts [instances_of $partition]
     if {[llength $parts] != 4} {
         error "expected 4 instances of $partition, found [llength $parts]"
     }
-    set spine       [snap_up $spine_height $row_height]
-    set core_height [expr {2 * $part_height + $spine}]
-    set die_height  [expr {$core_height + 2 * $margin_y}]
-    set die_width   [snap_up [expr {$aspect_ratio * $die_height}] $site_width]
-    set core_llx    $margin_x
-    set core_lly    $margin_y
-    set core_urx    [expr {$die_width - $margin_x}]
-    set core_ury    [expr {$die_height - $margin_y}]
-    set strip       [snap_up [expr {($core_urx - $core_llx - 2 * $part_width - $column_channel) / 2}] $site_width]
+    set fifo [lindex [instances_of [lindex $srams 0]] 0]
+    lassign [size_of [lindex $srams 0]] fifo_length fifo_depth
+    lassign $macro_halo halo_x halo_y
+    set array_width [expr {2 * $part_width + $column_channel}]
+    set final_area  [expr {$final_growth * [scan_cell_area 1]}]
+    switch $top_layout {
+        spine {
+            set spine     [snap_up $spine_height $row_height]
+            set fifo_near [expr {$fifo_length * $fifo_depth}]
+        }
+        west {
+            set die_width [expr {$fifo_depth + $fifo_corridor + $array_width + 2 * $margin_x}]
+            set spine     [snap_up [expr {$die_width / $aspect_ratio - 2 * ($part_height + $margin_y)}] $row_height]
+            set fifo_near [expr {$fifo_depth * min($fifo_length, $strip_reach)}]
+        }
+        default {
+            error "top_layout is '$top_layout', not spine or west"
+        }
+    }
+    set strip_spine $spine
+    while {true} {
+        set core_height [expr {2 * $part_height + $spine}]
+        set die_height  [expr {$core_height + 2 * $margin_y}]
+        set die_width   [snap_up [expr {$aspect_ratio * $die_height}] $site_width]
+        set core_width  [expr {$die_width - 2 * $margin_x}]
+        set near_area   [expr {$core_width * $spine + 2 * $strip_reach * ($core_width - $array_width) - $fifo_near}]
+        if {$top_layout eq "spine" || $final_area <= $final_density * $near_area} {
+            break
+        }
+        set spine [format %.3f [expr {$spine + $row_height}]]
+    }
+    set core_llx $margin_x
+    set core_lly $margin_y
+    set core_urx [expr {$die_width - $margin_x}]
+    set core_ury [expr {$die_height - $margin_y}]
     initialize_floorplan -site CoreSite \
         -die_area  [list 0 0 $die_width $die_height] \
         -core_area [list $core_llx $core_lly $core_urx $core_ury]
+    report_line $report "$top_layout layout: spine [format %.2f $spine] um ([format %.2f $strip_spine] um before the area check), final cells estimated at [format %.0f $final_area] um2, [format %.1f [expr {100 * $final_area / $near_area}]]% of [format %.0f $near_area] um2 near the spine"
 
     # Partition array
     # The instances are placed by name in the order of part_slots, each slot
     # mirrored so that its bank column lies on the die's side and its port
     # edge faces the spine.
-    set west_x  [expr {$core_llx + $strip}]
-    set east_x  [expr {$core_urx - $strip - $part_width}]
+    if {$top_layout eq "spine"} {
+        set strip  [snap_up [expr {($core_urx - $core_llx - $array_width) / 2}] $site_width]
+        set west_x [expr {$core_llx + $strip}]
+        set east_x [expr {$core_urx - $strip - $part_width}]
+    } else {
+        set east_x [expr {$core_urx - $part_width}]
+        set west_x [snap_down [expr {$east_x - $column_channel - $part_width}] $site_width $core_llx]
+    }
     set south_y $core_lly
     set north_y [expr {$core_lly + $part_height + $spine}]
     foreach inst $parts slot $part_slots {
@@ -275,18 +360,27 @@ if {$level eq "rpd_part"} {
         place_fixed $inst [set ${column}_x] [set ${row}_y] $orient
         report_line $report "[$inst getName] $column $row $orient"
     }
+    set spine_bottom [expr {$south_y + $part_height}]
+    set spine_top    $north_y
 
     # FIFO macro
-    # At the spine's west end, just above the south partition row, with its
-    # pins facing north into the spine.
-    set fifo [lindex [instances_of [lindex $srams 0]] 0]
-    set fifo_y [snap_up [expr {$south_y + $part_height + [lindex $macro_halo 1]}] $row_height]
-    place_fixed $fifo $west_x $fifo_y MX
+    # Spine layout: at the spine's west end, just above the south partition
+    # row, with its pins facing north into the spine. West layout: on the
+    # core's west edge, its north end just below the spine, with its pins
+    # facing east across the corridor to the south-west partition. Placed
+    # there it leaves the west pins a clear path into the spine, because
+    # the global router finds no horizontal track over an SRAM.
+    set fifo_orient [dict get $fifo_orients $top_layout]
+    if {$top_layout eq "spine"} {
+        place_fixed $fifo $west_x [snap_up [expr {$spine_bottom + $halo_y}] $row_height] $fifo_orient
+    } else {
+        place_fixed $fifo $core_llx [snap_down [expr {$spine_bottom - $halo_y - $fifo_length}] $row_height] $fifo_orient
+    }
 
     # Keep-outs
     # The channel between the partition columns stays plain, so it keeps no
     # rows. Rows left there would hold rails that no strap reaches.
-    cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+    cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
     set channel_west [ord::microns_to_dbu [expr {$west_x + $part_width}]]
     set channel_east [ord::microns_to_dbu $east_x]
     foreach row [$block getRows] {
@@ -298,19 +392,120 @@ if {$level eq "rpd_part"} {
 
     # The side strips hold the port registers, whose pins lie beside the
     # spine, so cells may use them only within strip_reach of the spine.
-    set spine_bottom [expr {$south_y + $part_height}]
-    set spine_top    $north_y
+    # The corridor beside a turned FIFO stays open over the FIFO's length.
+    set fifo_bottom [ord::dbu_to_microns [[$fifo getBBox] yMin]]
     foreach {left right} [list $core_llx $west_x [expr {$east_x + $part_width}] $core_urx] {
-        foreach {bottom top} [list $core_lly [expr {$spine_bottom - $strip_reach}] [expr {$spine_top + $strip_reach}] $core_ury] {
-            odb::dbBlockage_create $block \
-                [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-                [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+        if {$right - $left < $site_width} {
+            continue
         }
+        set south_limit [expr {$spine_bottom - $strip_reach}]
+        if {$top_layout eq "west" && $left == $core_llx} {
+            set south_limit [expr {min($south_limit, $fifo_bottom - $halo_y)}]
+        }
+        foreach {bottom top} [list $core_lly $south_limit [expr {$spine_top + $strip_reach}] $core_ury] {
+            if {$top > $bottom} {
+                odb::dbBlockage_create $block \
+                    [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+                    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+            }
+        }
+    }
+
+    # FIFO read-data registers
+    # As the partition's capture registers: each flip-flop whose D pin the
+    # FIFO's A_DOUT drives directly is fixed in the first row or site column
+    # clear of the FIFO's halo at its pin edge, centered on its pin, at the
+    # scan twin's width, so that the repair of the FIFO's outputs finds room
+    # beside the pins. The pins are 17.68 um apart and the twin is 17.28 um
+    # wide, so on a north edge the registers share one row without overlap,
+    # and on an east edge each takes the row level with its pin.
+    set captures [capture_registers $fifo]
+    if {[llength $captures] != 64} {
+        error "[$fifo getName] has [expr {[llength $captures] / 2}] read-data registers on A_DOUT, not 32"
+    }
+    set site_dbu  [$site getWidth]
+    set row_dbu   [$site getHeight]
+    set core_box  [$block getCoreArea]
+    set fifo_box  [$fifo getBBox]
+    set halo_xdbu [ord::microns_to_dbu $halo_x]
+    set halo_ydbu [ord::microns_to_dbu $halo_y]
+    foreach {inst pin} $captures {
+        set width   [[$db findMaster [dict get $scan_twin [[$inst getMaster] getName]]] getWidth]
+        set pin_box [$pin getBBox]
+        set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set to_edge [dict create \
+            north [expr {[$fifo_box yMax] - $pin_y}] south [expr {$pin_y - [$fifo_box yMin]}] \
+            east  [expr {[$fifo_box xMax] - $pin_x}] west  [expr {$pin_x - [$fifo_box xMin]}]]
+        set edge [lindex [lsort -stride 2 -index 1 -integer $to_edge] 0]
+        switch $edge {
+            north {
+                set x [expr {round(double($pin_x - $width / 2 - [$core_box xMin]) / $site_dbu)}]
+                set y [expr {int(ceil(double([$fifo_box yMax] + $halo_ydbu - [$core_box yMin]) / $row_dbu))}]
+            }
+            south {
+                set x [expr {round(double($pin_x - $width / 2 - [$core_box xMin]) / $site_dbu)}]
+                set y [expr {int(floor(double([$fifo_box yMin] - $halo_ydbu - [$core_box yMin]) / $row_dbu)) - 1}]
+            }
+            east {
+                set x [expr {int(ceil(double([$fifo_box xMax] + $halo_xdbu - [$core_box xMin]) / $site_dbu))}]
+                set y [expr {int(floor(double($pin_y - [$core_box yMin]) / $row_dbu))}]
+            }
+            west {
+                set x [expr {int(floor(double([$fifo_box xMin] - $halo_xdbu - $width - [$core_box xMin]) / $site_dbu))}]
+                set y [expr {int(floor(double($pin_y - [$core_box yMin]) / $row_dbu))}]
+            }
+        }
+        set x [expr {[$core_box xMin] + $x * $site_dbu}]
+        set y [expr {[$core_box yMin] + $y * $row_dbu}]
+        set row_orient ""
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
+                set row_orient [$row getOrient]
+            }
+        }
+        if {$row_orient eq ""} {
+            error "no row holds [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] beside [[$pin getMTerm] getName]"
+        }
+        $inst setOrient $row_orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        take_slot $x $y $width
+    }
+    report_line $report "[$fifo getName] $fifo_orient, read-data registers [expr {[llength $captures] / 2}] fixed at its $edge pin edge"
+
+    # Read-data clock gate
+    # On an east or west pin edge the registers run along the corridor, up
+    # to 700 um from the spine. Their clock gate is fixed at the corridor's
+    # end next to the spine, so that its clock wire runs in the spine and its
+    # own tree runs down the corridor. Placed midway by the placer, it took
+    # its clock over a 1.1 mm leaf wire, and the placement estimate put the
+    # registers' clock 0.6 ns later than the global routes did, so the hold
+    # repaired on that estimate failed by 0.43 ns.
+    if {$edge in {east west}} {
+        set gate [[[[lindex $captures 0] findITerm CLK] getNet] getFirstOutput]
+        if {$gate eq "NULL" || ![string match sg13g2_*lgcp_* [[[$gate getInst] getMaster] getName]]} {
+            error "the read-data registers of [$fifo getName] have no clock gate"
+        }
+        set gate [$gate getInst]
+        set x    [expr {$edge eq "east" ? [$fifo_box xMax] + $halo_xdbu + $width : [$fifo_box xMin] - $halo_xdbu - $width}]
+        set y    [expr {[$fifo_box yMax] < [ord::microns_to_dbu $spine_bottom] ? [$fifo_box yMax] : [$fifo_box yMin]}]
+        set slot [nearest_slot [[$gate getMaster] getWidth] $x $y [ord::microns_to_dbu $tie_reach]]
+        if {$slot eq ""} {
+            error "no free site for the clock gate [$gate getName] at the corridor's end"
+        }
+        lassign $slot distance x y orient
+        $gate setOrient $orient
+        $gate setLocation $x $y
+        $gate setPlacementStatus FIRM
+        take_slot $x $y [[$gate getMaster] getWidth]
+        report_line $report "[$gate getName] fixed at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
     }
 
     # Pin positions
     # Each edge's pins are centered on the spine.
-    set spine_center [expr {$south_y + $part_height + $spine / 2.0}]
+    set spine_center [expr {$spine_bottom + $spine / 2.0}]
     foreach edge {west east} x [list 0 $die_width] {
         set count 0
         foreach name [dict get $pin_edges $edge] {
@@ -402,6 +597,42 @@ if {$level eq "rpd_part"} {
         }
         report_line $report "[$group getName] tie cells $ties"
     }
+} else {
+
+    # FIFO ties
+    # Global placement pulls a tie cell only toward its one pin, against the
+    # density around it, and along the turned FIFO's corridor it took the
+    # ties 250 um from their pins, so that each tie's wire ran along the
+    # corridor. The FIFO's ties are therefore fixed now, each in the free
+    # slot nearest its pin beside the read-data registers.
+    set fifo_ties {}
+    foreach iterm [$fifo getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+            lappend fifo_ties [$driver getInst] $iterm
+        }
+    }
+    set reach 0
+    foreach {tie pin} $fifo_ties {
+        set pin_box [$pin getBBox]
+        set slot [nearest_slot [[$tie getMaster] getWidth] \
+            [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] \
+            [ord::microns_to_dbu $tie_reach]]
+        if {$slot eq ""} {
+            error "no free site within $tie_reach um of [[$pin getMTerm] getName] for [$tie getName]"
+        }
+        lassign $slot distance x y orient
+        $tie setOrient $orient
+        $tie setLocation $x $y
+        $tie setPlacementStatus FIRM
+        take_slot $x $y [[$tie getMaster] getWidth]
+        set reach [expr {max($reach, $distance)}]
+    }
+    report_line $report "[$fifo getName] tie cells [expr {[llength $fifo_ties] / 2}] fixed, farthest [format %.1f [ord::dbu_to_microns $reach]] um from its pin"
 }
 
 # Macro legality

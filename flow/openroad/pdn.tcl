@@ -33,10 +33,14 @@ foreach {layer strap} $core_straps {
 }
 
 # SRAM grids
-# The kit's SRAMs bring their supplies up on Metal4 only, so Metal5 straps
-# cross those pins and join the core grid's lowest strap layer above.
+# The kit's SRAMs bring their supplies up on Metal4 only, so straps of the
+# next layer across those pins join them to the core grid. On an upright
+# SRAM the pins run along y and Metal5 straps cross them. On a turned one
+# they run along x, parallel to Metal5, so TopMetal1 straps cross them,
+# reach the pins through stacked vias and join the core grid's next layer
+# up, since the core's own straps on their layer stop at the macro.
 set core_layer [lindex $core_straps 0]
-define_pdn_grid -name sram -macro -cells $srams -grid_over_boundary
+define_pdn_grid -name sram -macro -cells $srams -orient {R0 R180 MX MY} -grid_over_boundary
 set below Metal4
 foreach {layer strap} $sram_straps {
     lassign $strap width pitch offset
@@ -45,6 +49,23 @@ foreach {layer strap} $sram_straps {
     set below $layer
 }
 add_pdn_connect -grid sram -layers [list $below $core_layer]
+
+if {[info exists sram_turned_straps]} {
+    define_pdn_grid -name sram_turned -macro -cells $srams -orient {R90 R270 MXR90 MYR90} -grid_over_boundary
+    set below Metal4
+    foreach {layer strap} $sram_turned_straps {
+        lassign $strap width pitch offset
+        add_pdn_stripe -grid sram_turned -layer $layer -width $width -pitch $pitch -offset $offset
+        add_pdn_connect -grid sram_turned -layers [list $below $layer]
+        set below $layer
+    }
+    set above [lsearch -exact $core_straps $below]
+    if {$above < 0} {
+        add_pdn_connect -grid sram_turned -layers [list $below $core_layer]
+    } elseif {$above + 2 < [llength $core_straps]} {
+        add_pdn_connect -grid sram_turned -layers [list $below [lindex $core_straps [expr {$above + 2}]]]
+    }
+}
 
 # Partition grids
 # A hardened partition brings its grid up as TopMetal1 pins, which the top's

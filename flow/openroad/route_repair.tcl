@@ -55,6 +55,15 @@ foreach inst [$block getInsts] {
 # legalized, and the router's incremental mode routes their nets and the
 # nets of moved cells again.
 global_route -start_incremental
+
+# Clock trim
+# A level may correct its clock tree here, on the extraction, before the
+# timing repair. The procedure returns the pins whose nets it changed.
+set trimmed_pins {}
+if {[llength [info procs trim_clock_tree]] > 0} {
+    set trimmed_pins [trim_clock_tree $report]
+}
+
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_tns_percent
 if {[remove_rebuffer_chains $report] > 0} {
@@ -81,6 +90,10 @@ foreach inst [$block getInsts] {
             dict set changed_nets [$net getName] $net
         }
     }
+}
+foreach pin $trimmed_pins {
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+    dict set changed_nets [$net getName] $net
 }
 set unrouted 0
 dict for {name net} $changed_nets {
@@ -124,6 +137,7 @@ foreach net_name {VDD VSS} {
     }
 }
 write_db $build/12_route_repair.odb
+write_verilog $build/12_route_repair.v
 report_line $report "stage checkpoint [expr {[clock seconds] - $start}] s"
 
 # Report
