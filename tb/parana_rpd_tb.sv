@@ -1958,6 +1958,31 @@ module parana_rpd_tb;
     check_status_group(1);
   endtask
 
+  // Counts past 2047 in each partition, after the long frame and in its
+  // tracked window. A sample votes all eight rolls of one pitch bin at one
+  // height, and roll 0 wins the tie, so the peak scan must carry count bit 11
+  // of the bank that holds roll 0 (banks 3, 0, 1 and 2 in partitions 0 to 3).
+  localparam int HIGH_COUNT = 2048;
+
+  task automatic test_high_counts();
+    logic [31:0] samples [$];
+    int          heights [4];
+    logic [63:0] result;
+
+    heights = '{28, 4, 12, 20};
+    for (int part = 0; part < 4; part++) begin
+      scene = $sformatf("long_cases: count %0d in bank %0d of partition %0d", HIGH_COUNT, heights[part] >> 3,
+                        part);
+      samples.delete();
+      repeat (HIGH_COUNT) samples.push_back(packing_sample(12 + part, 0, heights[part]));
+      checked_frame(samples, 1);
+      result = results_seen[results_seen.size() - 1];
+      if (result[15:0] != 16'(HIGH_COUNT))
+        fail($sformatf("the frame's peak count is %0d, expected %0d", result[15:0], HIGH_COUNT));
+    end
+    check_status_group(1);
+  endtask
+
   // Protocol model test plan. M8 is the workload run.
   task automatic test_counterexamples();
     logic [31:0] samples [$];
@@ -2410,8 +2435,10 @@ module parana_rpd_tb;
     endcase
     foreach (names[i])
       run_case(names[i]);
-    if (test_name == "long_cases")
+    if (test_name == "long_cases") begin
       test_long_forwarding();
+      test_high_counts();
+    end
 
     if (test_name == "workload")
       workload_figures();
