@@ -530,6 +530,7 @@ proc trim_clock_tree {report} {
     }
     set arrivals $plain
     set removed  0
+    set shifts   [dict create]
     dict for {driver members} $groups {
         set first   [lindex $members 0]
         set chain   [delay_chain [lindex $first 0] *_delay_*]
@@ -557,8 +558,34 @@ proc trim_clock_tree {report} {
         foreach member $members {
             lappend arrivals [expr {[lindex $member 2] - $shift}]
         }
+        dict set shifts $driver $shift
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+    # FIFO clock pins
+    # Each hangs on the nearest register leaf, which can run 0.2 ns ahead of
+    # the registers' mean, and the SRAM lead on the flat flip-flop mean is
+    # held to 0.2 ns. A pin more than 0.7 of a buffer's delay ahead of the
+    # mean gets delay buffers of its own.
+    set sram_added 0
+    foreach sink $sinks {
+        lassign $sink pin driver arrival
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $::srams} {
+            continue
+        }
+        if {[dict exists $shifts $driver]} {
+            set arrival [expr {$arrival - [dict get $shifts $driver]}]
+        }
+        set count [expr {int(($mean - $arrival) / 0.13 + 0.3)}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+                -buffer_cell $::tap_delay_buffer -buffer_name clk_sram_trim_$sram_added
+            incr sram_added
+        }
+        if {$count > 0} {
+            lappend changed [get_full_name $pin]
+        }
+    }
 
     # Partition tap
     set insertion [partition_insertion [lindex $::partitions 0]]
@@ -629,7 +656,7 @@ proc trim_clock_tree {report} {
         $reference $removed [dict size $groups] $mean]
     report_line $report [format "clock trim: partition pins at %.3f ns against %.3f ns, tap delay buffers %d taken off, %d added" \
         $arrival $target $taken $added]
-    report_line $report "clock trim: delay buffers added before the tree's root $rooted"
+    report_line $report "clock trim: delay buffers added before the tree's root $rooted, before FIFO clock pins $sram_added"
     return $changed
 }
 
