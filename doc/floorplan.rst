@@ -176,8 +176,9 @@ Estimated final cells near the spine    66.9%               63.6%
 ======================================  ==================  ==================
 
 The spine layout's spine is set by the FIFO and not by the estimate, which
-would ask for 189.00 um at 65%. Its global route (section 2.6) shows that
-66.9% still routes.
+would ask for 189.00 um at 65%. After the global-route stage its cells
+(339,612 um2) fill 64.8% of the area near the spine, and the west layout's
+(349,029 um2) fill 63.3%, and neither overflows (section 2.6).
 
 2.2 Partition array and FIFO
 ----------------------------
@@ -237,9 +238,10 @@ test inputs), each with its own tie cell. These are fixed at the floorplan
 too, each in the free site nearest its pin within 40 um. Global placement
 pulls a tie cell only toward its one pin, and along the west layout's
 corridor it took them about 250 um from their pins, so that their wires ran
-along the corridor and overflowed it at the repair stage (a total of 103).
-Fixed, the farthest tie lies 15.3 um from its pin in the spine layout and
-12.5 um in the west layout, and the corridor does not overflow.
+along the corridor and overflowed it at the repair stage of a first trial (a
+total overflow of 103). Fixed, the farthest tie lies 15.3 um from its pin in
+the spine layout and 12.5 um in the west layout, and the corridor does not
+overflow.
 
 2.4 Power grid
 --------------
@@ -288,7 +290,12 @@ halo and the register row above it and rows for its 254 tie cells and the
 escape of about 100 signal nets, which the 181.44 um spine gives. In the
 west strip the width bound alone (170.10 um) would give a die of
 2762.88 x 2302.02 um (6,360,205 um2) and 31.3%, but its area near the spine
-would be filled to 65.2% by the estimate.
+would be filled to 65.2% by the estimate. One trial at that spine routed
+without overflow, but its global-route stage ended at -0.919 ns of setup
+and -2.010 ns of hold: after the final repair the ``clk`` port's unbuffered
+wire to the root of the clock-gate tree at the die center was routed at
+0.751 pF and arrived 2.16 ns late. That fault lies in the clock tree and
+not in the outline, and the trial was not repeated.
 
 A south band must be as tall as the spine, for the same FIFO and pin
 access, and the partition rows then stand together above it, so the die is
