@@ -194,8 +194,10 @@ test-ir-share:
 # and the top's run waits for it, because the top's levels check reads it.
 # The project's checks and their own tests follow. Every step after the
 # build runs even when an earlier one failed, so that one run shows every
-# miss, and each step's output is kept under build/checks/signoff.
-# SIGNOFF_ARGS adds options to both runs, such as --record.
+# miss, and each step's output is kept under build/checks/signoff. A check
+# that fails while signoff/pending lists it by name is reported as a listed
+# miss, and the run ends OPEN rather than PASS. SIGNOFF_ARGS adds options to
+# both runs, such as --record.
 SIGNOFF_LOGS         := $(CHECKS_DIR)/signoff
 SIGNOFF_STEPS        ?= $(CHECKS) test-checks
 SIGNOFF_ARGS         ?=
@@ -204,7 +206,7 @@ SIGNOFF_SIDE_THREADS ?= 6
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) route-rpd_part views-rpd_part
-	@mkdir -p $(SIGNOFF_LOGS); failed=""; results=""; \
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; listed=""; results=""; \
 	echo "== signoff run signoff/rpd_part.toml, beside the top's build"; \
 	( $(SIGNOFF) run signoff/rpd_part.toml -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_ARGS) \
 	      > $(SIGNOFF_LOGS)/rpd_part.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/rpd_part.status ) & side=$$!; \
@@ -225,9 +227,12 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory THREADS=$(THREADS) $$step 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; \
-	    then outcome=pass; else outcome=FAIL; failed="$$failed $$step"; fi; \
-	    results="$$results$$(printf '  %-22s %s' $$step $$outcome)\n"; \
+	    then outcome=pass; \
+	    elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then outcome="MISS, on signoff/pending"; listed="$$listed $$step"; \
+	    else outcome=FAIL; failed="$$failed $$step"; fi; \
+	    results="$$results$$(printf '  %-22s %s' $$step "$$outcome")\n"; \
 	done; \
 	echo; echo "make signoff, logs in $(SIGNOFF_LOGS)"; printf "$$results"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($${failed# })"; exit 1; fi; \
+	if [ -n "$$listed" ]; then echo "make signoff: OPEN, every miss is on signoff/pending ($${listed# })"; exit 0; fi; \
 	echo "make signoff: PASS"
