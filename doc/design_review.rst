@@ -216,8 +216,8 @@ slow corner in mode ``func``, on extracted parasitics unless stated.
      - Leaves of free registers get buffers in series up to the gated
        registers' mean arrival. The partitions' registers then lie below
        that mean, and their clock pins need about 0.3 ns more delay.
-     - flat clock-tree check: 0.825 ns at the slow corner, open;
-       0.317 ns at the fast corner (run full-pass)
+     - flat clock-tree check: 0.825 ns at the slow corner (run full-pass);
+       closed by the partition tap of review L10, 0.606 ns (run closure)
    * - L6
      - On the tree builder's macro tree the FIFO's clock pins came 0.4 ns
        after the registers that feed them; with its 0.94 ns hold time the
@@ -239,6 +239,105 @@ slow corner in mode ``func``, on extracted parasitics unless stated.
        output: the merge's best peak is always a partition's rank 0. Two
        peak-scan mutants survive for that reason.
      - minor
-     - Open. The plan keeps four peaks a partition; either the top gives
-       ranks 1 to 3 a use or the report shrinks to one peak.
-     - run record Tests for surviving mutants, section 3.4
+     - Closed. Each partition reports one bin, its strongest by count and
+       then lowest global index, and the merge ranks the four reports the
+       same way. The peak scan fell from 8,701 to 1,737 cells.
+     - +test=ties (more than four equal maxima in one partition, equal
+       maxima across partitions, saturated ties in all four); model unit
+       tests; run closure
+
+4. Review of the changes after the first full pass
+==================================================
+
+The changes that followed the first full pass (the one-bin peak report, the
+partition's new outline, the scan chain ends, the top's clock tap and the
+FIFO's read-data registers) were reviewed against the specification before
+the closure run. The C rows are the review's cases, and the L rows are
+cases that the closure's own runs found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - With one peak report a partition, a merge that waits for four never
+       completes, no result or clear follows, and ``disp_ready`` stays low
+       until ``rst_n``.
+     - critical
+     - ``rpd_part_ctrl`` sends one PEAK and ``rpd_merge`` counts a
+       partition complete after its one peak. ``rpd_frame_ctrl`` waits for
+       the merge's done alone and needed no change.
+     - every bench run fails on a frame closed by ``disp_last`` without a
+       result within 40,000 cycles (the old merge failed all 12 runs on it);
+       Murphi variant ``votes_four_peaks_awaited`` deadlocks
+   * - C2
+     - The partition's views read about 0.04 ns more hold slack on boundary
+       paths than its flat netlist, so a top closed on the views at
+       +0.030 ns would read about -0.011 ns flat.
+     - major
+     - The top repairs hold with 0.12 ns of margin, 0.04 ns above the
+       partition's 0.08 ns, and a flat timing check of both levels after
+       the top's route repair stops the flow on a miss. The repair itself
+       reads the views with that margin, not the flat netlist.
+     - flat timing in the flow and in ``make signoff``: hold +0.074 ns at
+       the fast corner, with the 0.05 ns uncertainty (run closure)
+   * - C3
+     - A FIFO output over its load limit, because its repair buffer was
+       legalized far from the pin.
+     - major
+     - The FIFO's 32 read-data registers and its 254 tie cells are fixed
+       beside its pins before placement.
+     - sign-off electrical check of the top (run closure); floorplan
+       check and its planted fault (``make -k test-checks``)
+   * - C4
+     - The turned FIFO in a west strip fails the orientation check and its
+       Metal4 supply pins run parallel to the Metal5 macro straps; a south
+       band sends the north partitions' 208 port nets through plain
+       channels without buffers.
+     - major
+     - The west strip is placed with a TopMetal1 macro grid, a written
+       orientation exception and a pin corridor; the south band stays a
+       derived bound.
+     - run record Closure, section 4; floorplan document, section 2.5
+   * - L9
+     - The first chain-end rule (a flip-flop with a reset) ended the
+       partition's clk chain on a register of SRAM read data, which stays
+       unknown in simulation, so ``scan_out`` stayed unknown.
+     - minor
+     - The end flip-flop's D cone must reach no macro output and no
+       flip-flop without a reset.
+     - four-state simulation of the partition's stitched netlist: 0 of 100
+       output samples unknown, 100 of 100 before; ``make xcheck-netlist``
+       (run closure)
+   * - L10
+     - The partition tap's trunk along the spine's middle crossed the
+       wiring at the FIFO's pins: its first span came out at 0.38 pF once
+       routed, and the pins arrived 0.6 ns after their target.
+     - major
+     - The trunk runs along the spine's north edge, and the route repair
+       trims the tap and the free leaves on the routed stage's extraction,
+       where the placement estimate had put them up to 0.4 ns off.
+     - flat clock-tree check: 0.606 ns at the slow corner, 0.221 ns at
+       the fast (run closure)
+   * - L11
+     - The FIFO's A_CLK, hung on its nearest register leaf, led the flat
+       flip-flop mean by 0.216 ns at the slow corner (run closure-trial).
+     - minor
+     - The clock trim gives a FIFO clock pin that runs ahead of the top's
+       mean delay buffers of its own.
+     - flat clock-tree check: SRAM lead 0.056 ns at the slow corner (run
+       closure)
+   * - L12
+     - Edits to the clock nets through the database left the resizer's
+       parasitics inconsistent (EST-0104), and its first inserted buffer
+       in a session crashed its legalizer.
+     - minor
+     - The trim uses the resizer's own commands and legalizes once before
+       them.
+     - route repair of the top (runs closure-trial and closure)
+

@@ -366,6 +366,17 @@ signal layers exceeds 75% lie in the spine around the die center, where the
 four partitions' ports meet, and in the spine layout also in the rows over
 the FIFO's pin edge. The west layout's corridor stays below 75%.
 
+2.7 Kept layout
+---------------
+
+Both layouts were then taken through detailed routing and the route repair
+with the partition's clock tap (run record Closure pass, section 4). The
+west layout routed and met flat setup and hold, but its flat ``clk`` window
+came out at 0.825 ns at the slow corner against the specification's 0.7 ns,
+because its top registers start 0.27 ns earlier than in the spine layout.
+The spine layout met it at 0.606 ns and is kept, on a die 0.65% larger. Its
+starting utilization of 29.1% stays a listed miss.
+
 3. Scan chains
 ==============
 
@@ -374,10 +385,13 @@ with SCD looped to its own Q until the chains are stitched. After global
 placement each clock domain gets one chain, traced from the flip-flops'
 clock pins back to the ``clk`` or ``ring_clk`` port. A chain starts at its
 ``scan_in`` pin, always takes the nearest flip-flop left and ends at its
-``scan_out`` pin. It never ends on a synchronizer's first stage, and no
-flip-flop is left out. The partition's chain 0 holds 3,310 flip-flops and
-chain 1 holds 169. The top's own chains hold 1,874 and 743, and the
-partitions' chains are joined to the top's scan ports in RTL. The order is
+``scan_out`` pin. No flip-flop is left out. The last flip-flop must have a
+reset driven by logic and a D input whose cone reaches no macro output and
+no flip-flop without a reset, so that ``scan_out`` is known after reset, and
+it is never a synchronizer's first stage nor a flip-flop that drives a port.
+The partition's chain 0 holds 3,052 flip-flops and chain 1 holds 169. The
+top's own chains hold 1,866 and 743, and the partitions' chains are joined
+to the top's scan ports in RTL. The order is
 written to ``build/LEVEL/5_scan_stitch.chains``.
 
 4. Results after placement and clock tree

@@ -13,9 +13,10 @@ Liberty views or through its netlist and parasitics. The ports, registers and
 behaviour seen at them are specified in the interface datasheet.
 
 Figures that depend on the layout carry the name of the run that measured
-them, full-pass for now, whose record is First full pass among the run
-records. They stand in the tables of sections 1.3, 2.2, 3.2, 5.2, 6.2
-and 7.
+them, closure, whose record is Closure pass among the run records. They
+stand in the tables of sections 1.3, 2.2, 3.2, 5.2, 6.2 and 7. The manifest
+marks the commit dirty, because the sign-off runs' ``--record`` rewrites
+``runs/signoff.csv`` in the checkout that they judge.
 
 1. Views
 ========
@@ -58,7 +59,7 @@ driving cell into every arc. The parasitics come from the kit's extraction
 rules, with the capacitance scaled by 1.12 for the slow corner and by 0.88
 for the fast one, as in sign-off. The LEF states ``SYMMETRY X Y``. The
 off-list count is 0 in every delivered netlist and GDS file of both levels
-(run full-pass).
+(run closure).
 
 1.2 Constraints
 ---------------
@@ -90,12 +91,12 @@ read-back figures are given below beside the sign-off run's.
 ======  ======  ===================  ===================  ==================  ==================  =========
 Mode    Corner  Read-back setup ns   Sign-off setup ns    Read-back hold ns   Sign-off hold ns    Run
 ======  ======  ===================  ===================  ==================  ==================  =========
-func    slow    +0.011               +0.011               +0.140              +0.140              full-pass
-func    typ     +2.999               +2.999               +0.113              +0.113              full-pass
-func    fast    +3.296               +3.296               +0.069              +0.069              full-pass
-shift   slow    +21.281              +21.280              +0.140              +0.140              full-pass
-shift   typ     +22.263              +22.263              +0.114              +0.114              full-pass
-shift   fast    +22.777              +22.777              +0.069              +0.069              full-pass
+func    slow    +0.173               +0.173               +0.232              +0.232              closure
+func    typ     +3.064               +3.064               +0.161              +0.161              closure
+func    fast    +3.337               +3.337               +0.095              +0.095              closure
+shift   slow    +21.605              +21.605              +0.232              +0.232              closure
+shift   typ     +22.403              +22.403              +0.161              +0.161              closure
+shift   fast    +22.845              +22.845              +0.095              +0.095              closure
 ======  ======  ===================  ===================  ==================  ==================  =========
 
 The boundary paths, from the inputs and to the outputs in functional mode,
@@ -104,9 +105,9 @@ read as below on the netlist and through the Liberty.
 ======  ====================  ====================  ===================  ===================  =========
 Corner  Setup, netlist ns     Setup, Liberty ns     Hold, netlist ns     Hold, Liberty ns     Run
 ======  ====================  ====================  ===================  ===================  =========
-slow    +2.314                +2.360                +0.344               +0.304               full-pass
-typ     +2.999                +3.100                +0.197               +0.187               full-pass
-fast    +3.296                +3.379                +0.103               +0.116               full-pass
+slow    +2.596                +2.662                +0.355               +0.438               closure
+typ     +3.064                +3.166                +0.202               +0.273               closure
+fast    +3.337                +3.424                +0.130               +0.162               closure
 ======  ====================  ====================  ===================  ===================  =========
 
 The Liberty reads boundary setup up to 0.10 ns better than the netlist
@@ -148,15 +149,15 @@ and the typical figure from the same check run afterwards on its layouts.
 ======  ================  ================  ==========  ==============  =========
 Corner  Insertion min ns  Insertion max ns  Skew ns     SRAM lead ns    Run
 ======  ================  ================  ==========  ==============  =========
-slow    3.326             4.150             **0.825**   0.029           full-pass
-typ     2.126             2.606             0.481       0.035           full-pass
-fast    1.454             1.771             0.317       0.031           full-pass
+slow    2.913             3.519             0.606       0.056           closure
+typ     1.889             2.217             0.328       0.005           closure
+fast    1.286             1.507             0.221       -0.022          closure
 ======  ================  ================  ==========  ==============  =========
 
-The skew at the slow corner misses the limit (section 7). The earliest sink
-is a partition register and the latest a top register. The flat insertion
-of ``ring_clk`` is not measured. Section 3.2 gives its mean arrival at the
-top's own registers.
+The four partition clock pins are driven from one buffer at the die center,
+set so that the partitions' registers fall amid the top's. The flat insertion
+of ``ring_clk`` is not measured. Section 3.2 gives the arrival of its
+reference register at the top.
 
 3. Port budgets
 ===============
@@ -189,21 +190,21 @@ clock. The partitions' own budgets lie inside the block.
 3.2 Clock arrival
 -----------------
 
-The budgets above resolve into the hand-off SDC by the arrivals below. The
-mean is over the top's own registers, and the reference is the register
-nearest it, at its early and late arrival.
+The budgets above resolve into the hand-off SDC by the arrivals below, read
+from the SDC that ``make handoff`` wrote. The reference is the top's register
+nearest the mean arrival of its clock, at its early and late arrival.
 
-======  ===============  =====================  ====================  =====================  =========
-Corner  clk mean ns      clk reference ns       ring_clk mean ns      ring_clk reference ns  Run
-======  ===============  =====================  ====================  =====================  =========
-slow    3.553            3.375 / 3.730          1.553                 1.475 / 1.631          full-pass
-typ     2.252            2.140 / 2.365          0.990                 0.940 / 1.039          full-pass
-fast    1.543            1.465 / 1.620          0.681                 0.647 / 0.715          full-pass
-======  ===============  =====================  ====================  =====================  =========
+======  =====================  =====================  =========
+Corner  clk reference ns       ring_clk reference ns  Run
+======  =====================  =====================  =========
+slow    2.813 / 3.109          1.399 / 1.546          closure
+typ     1.806 / 1.996          0.869 / 0.961          closure
+fast    1.243 / 1.374          0.580 / 0.641          closure
+======  =====================  =====================  =========
 
 Times count from the ``clk`` edge at the input of the driver of the
 ``clk`` port. At the slow corner, for example, the input of the driver of
-``disp_data`` may switch up to 3.3 + 3.730 = 7.030 ns after that edge.
+``disp_data`` may switch up to 3.3 + 3.109 = 6.409 ns after that edge.
 
 4. Resets and start-up
 ======================
@@ -283,8 +284,8 @@ pins, in percent of 1.2 V.
 ==========  ==========  ==========  ==========  ================  =========
 Level       Share       VDD         VSS         Power, workload   Run
 ==========  ==========  ==========  ==========  ================  =========
-rpd_part    2.0%        0.058%      0.058%      40.9 mW each      full-pass
-parana_rpd  1.0%        0.095%      0.096%      182.1 mW in all   full-pass
+rpd_part    2.0%        0.046%      0.059%      39.4 mW each      closure
+parana_rpd  1.0%        0.102%      0.093%      173.1 mW in all   closure
 ==========  ==========  ==========  ==========  ================  =========
 
 6. Test
@@ -312,36 +313,34 @@ below.
 ==================  ==================  ========  ============  =========
 Ports               Registers           Clock     Length        Run
 ==================  ==================  ========  ============  =========
-scan_in/out[0]      top level           clk       1,874         full-pass
-scan_in/out[1]      top level           ring_clk  743           full-pass
-scan_in/out[2+2i]   partition i         clk       3,475         full-pass
-scan_in/out[3+2i]   partition i         ring_clk  169           full-pass
+scan_in/out[0]      top level           clk       1,866         closure
+scan_in/out[1]      top level           ring_clk  743           closure
+scan_in/out[2+2i]   partition i         clk       3,052         closure
+scan_in/out[3+2i]   partition i         ring_clk  169           closure
 ==================  ==================  ========  ============  =========
 
 The shift simulation of the final netlists passed every chain, and shift
-mode closes with +21.28 ns of setup slack at the slow corner and +0.069 ns
-of hold slack at the fast corner (run full-pass).
+mode closes with +21.605 ns of setup slack at the slow corner and +0.095 ns
+of hold slack at the fast corner (run closure). Each chain ends on a
+flip-flop with a reset whose value is known after reset, so ``scan_out`` is
+known in functional mode.
 
 7. Open misses
 ==============
 
 The block is signed off by the sign-off command at both levels (run
-full-pass). The misses below against the project's own targets stay open.
+closure), and every project check passes but the one below, which the
+specification lets stand and the pending list carries.
 
 ==========================================  ==================  =================  =========
 Target                                      Specification       Measured           Run
 ==========================================  ==================  =================  =========
-Flat ``clk`` skew, slow corner              0.7 ns              0.825 ns           full-pass
-``scan_out`` known after reset              every output        unknown, both      full-pass
-                                                                levels
-Top-level starting utilization              52%                 27.7%              full-pass
+Top-level starting utilization              52%                 29.1%              closure
 ==========================================  ==================  =================  =========
 
-The skew comes from the top's registers, which are clocked up to 0.8 ns
-after the earliest partition register. Each chain ends on a flip-flop
-without a reset, so ``scan_out`` stays unknown in functional mode until a
-shift, and the SoC must not use it as a control. The utilization miss
-follows from the FIFO macro's height in the spine under the 1.2:1 ratio, and
-makes the block larger than its logic needs. Flat hold at the fast corner is +0.027 ns, against
-+0.068 ns for the top with the partitions' timing views, because the views
-give the partitions' boundary paths less spread than the flat netlist has.
+The utilization miss follows from the FIFO macro's 136.97 um short side
+under the 1.2:1 ratio, and makes the block larger than its logic needs
+(6,422,628 um2). Flat hold at the fast corner is +0.074 ns with the 0.05 ns
+hold uncertainty, against +0.095 ns for the top with the partitions' timing
+views, because the views give the partitions' boundary paths less spread
+than the flat netlist has.

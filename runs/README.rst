@@ -26,11 +26,16 @@ bench-rtl           parana_rpd   RTL bench       --         --          --      
 mutants-ci          parana_rpd   RTL mutants     --         --          --        --        --    --
 full-pass           rpd_part     sign-off        +0.104     0           +0.073    0         0     569,005
 full-pass           parana_rpd   sign-off        +0.011     0           +0.068    0         0     352,220
+closure-trial       parana_rpd   route repair    +0.127     0           +0.096    0         --    338,175
+closure-west        parana_rpd   route repair    +0.140     0           +0.118    0         --    347,900
+closure             rpd_part     sign-off        +0.077     0           +0.079    0         0     480,268
+closure             parana_rpd   sign-off        +0.173     0           +0.095    0         0     338,340
 ==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
-clocks, before the clock tree and hold repair. The full-pass figures are the
-sign-off command's, on extracted parasitics, with hold at the fast corner
+clocks, before the clock tree and hold repair. The route-repair rows are the
+stage's own figures on the routed stage's extraction. The full-pass and
+closure figures are the sign-off command's, on extracted parasitics, with hold at the fast corner
 and the cell area of the placed cells without fill. The records are:
 
 - ``trial_synthesis.rst``: cell counts at 3, 4 and 5 lanes and the choice of LANES
@@ -42,8 +47,12 @@ and the cell area of the placed cells without fill. The records are:
 - ``mutants_ci.rst``: the function checks as CI runs them
 - ``mutant_tests.rst``: tests for the surviving mutants of both draws
 - ``own_checks.rst``: the own checks made ready on an earlier routed partition
-- ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks;
-  with ``signoff_rpd_part.txt``, ``signoff_parana_rpd.txt`` (the runs' logs),
+- ``closure.rst``: one ``make signoff`` from a clean checkout (run closure),
+  with the trials closure-trial and closure-west; with
+  ``signoff_rpd_part.txt``, ``signoff_parana_rpd.txt`` (the runs' logs),
   ``signoff.csv`` (their recorded figures, written by ``signoff run --record``)
   and the layout pictures ``rpd_part_routed.png`` and ``parana_rpd_routed.png``
   (drawn by ``flow/openroad/image.tcl`` from the ECO stage's database)
+- ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks
+  of the first full pass; its logs, ``signoff.csv`` and pictures are those of
+  commit e9e2a5e in the history

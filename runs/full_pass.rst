@@ -20,8 +20,10 @@ commands were:
    make -k checks THREADS=8
    make -k test-checks THREADS=8
 
-The sign-off logs are ``signoff_rpd_part.txt`` and ``signoff_parana_rpd.txt``
-beside this record, and the recorded figures ``signoff.csv``. Timing is in
+The sign-off logs were ``signoff_rpd_part.txt`` and
+``signoff_parana_rpd.txt`` beside this record, with the recorded figures in
+``signoff.csv``. Run closure has replaced those files, so this run's copies
+are the ones of commit e9e2a5e. Timing is in
 mode ``func`` at the slow corner (setup) and the fast corner (hold) unless
 stated, with 5% OCV and the specification's uncertainty.
 

@@ -11,43 +11,44 @@ the 256x32 FIFO SRAM and the top's own logic.
 
 ![The top level routed: four partitions around the spine, FIFO SRAM at its west end](runs/parana_rpd_routed.png)
 
-Both levels are routed to GDS and **signed off**: `signoff run` gives
-SIGNOFF PASS for `rpd_part` (28 checks) and for `parana_rpd` (30 checks,
-the partition's run included), in run full-pass. Three of the project's own
-targets are missed, and are listed under Status: the flat clk skew at the
-slow corner, an unknown `scan_out` in the four-state netlist simulation,
-and the top's starting utilization.
+Both levels are routed to GDS and **signed off**: one `make signoff` from a
+clean checkout (run closure, commit bbdf09c) gives SIGNOFF PASS for
+`rpd_part` (28 checks) and for `parana_rpd` (30 checks, the partition's run
+included), and every own check passes but one. The top's starting
+utilization of 29.1% misses the specification's 52%, a miss that the
+specification lets stand; it is listed in `signoff/pending`, and `make
+signoff` therefore ends OPEN.
 
 ## Targets and results
 
-Figures from run full-pass (its record is First full pass in `runs/`), at
-the RTL freeze.
+Figures from run closure (its record is Closure pass in `runs/`), at the
+RTL freeze of commit 0509943.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | rpd_part PASS, parana_rpd PASS | full-pass |
-| Clock | 120 MHz, 0.25 ns setup uncertainty, 5% OCV, both modes, slow and fast corners | partition setup +0.104 ns, hold +0.073 ns; top setup +0.011 ns, hold +0.068 ns | full-pass |
-| Flat timing over both levels | met in every mode and corner | func setup +0.011 ns (slow), hold +0.027 ns (fast); shift setup +21.106 ns, hold +0.027 ns | full-pass |
-| clk insertion, flat | 5.1 ns or less | 3.326 to 4.150 ns (slow), 1.454 to 1.771 ns (fast) | full-pass |
-| clk skew, flat | 0.7 ns | **0.825 ns at slow (miss)**, 0.317 ns at fast | full-pass |
-| SRAM clock pins' lead | 0.2 ns at most | 0.029 ns (flat), partition 0.030 ns | full-pass |
-| Static IR drop | 2% partition, 1% top | 0.058%, 0.096% | full-pass |
-| Four-state reset simulation | no control output unknown after reset | RTL: none unknown; netlists: no control output, but **`scan_out` unknown (miss)** | full-pass |
-| Scan shift of the final netlists | every chain | partition 2 chains, top 10 chains, none missed | full-pass |
-| Off-list instances | 0 | 0 in both final netlists and both GDS | full-pass |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no place closer | full-pass |
-| Tracked cycles per sample | 4.0 | 4 | full-pass |
-| Acquisition cycles per sample | 16.0 | 16 | full-pass |
-| Conflict rate on the workload scene | reported | 34.16% of votes replayed | full-pass |
-| Mutants caught | 26 of 30, 14 of 20 in control | top draw 28 of 30 and 18 of 20; partition draw 26 of 30 and 16 of 20 | full-pass |
-| Coverage | 90% of lines and branches | 99.69% and 99.20% (top), 99.71% and 99.26% (partition RTL) | full-pass |
-| Bench runs | 12 at most | 12 runs pass, about 40 s of simulation | full-pass |
-| Partition size | about 16,000 cells | 34,544 cells, 26,873 without buffers and ties, at LANES 4 | full-pass |
-| Top-level size | about 13,000 cells | 12,312 cells, 11,300 without buffers and ties | full-pass |
-| Starting utilization | 53% partition, 52% top | 52.4% partition, **27.7% top (miss**: spine sized for the FIFO, floorplan section 2.1) | full-pass |
-| Outline ratio | 1.2:1 | partition 1338.24 x 1115.10 um (1,492,271 um2), top 2903.04 x 2419.20 um (7,023,034 um2) | full-pass |
-| Plain channel between partitions | 40 um or less | 19.20 um | full-pass |
-| Power on the workload | reported | partition 40.9 mW, top 182.1 mW | full-pass |
+| Sign-off | SIGNOFF PASS at both levels | rpd_part PASS, parana_rpd PASS | closure |
+| Clock | 120 MHz, 0.25 ns setup uncertainty, 5% OCV, both modes, slow and fast corners | partition setup +0.077 ns, hold +0.079 ns; top setup +0.173 ns, hold +0.095 ns | closure |
+| Flat timing over both levels | met in every mode and corner | func setup +0.077 ns (slow), hold +0.074 ns (fast); shift setup +21.443 ns, hold +0.074 ns | closure |
+| clk insertion, flat | 5.1 ns or less | 2.913 to 3.519 ns (slow), 1.286 to 1.507 ns (fast) | closure |
+| clk skew, flat | 0.7 ns | 0.606 ns at slow, 0.221 ns at fast | closure |
+| SRAM clock pins' lead | 0.2 ns at most | 0.056 ns (slow), -0.022 ns (fast), flat | closure |
+| Static IR drop | 2% partition, 1% top | 0.059%, 0.102% | closure |
+| Four-state reset simulation | no output unknown after reset | RTL and both final netlists: none unknown, `scan_out` included | closure |
+| Scan shift of the final netlists | every chain | partition 2 chains, top 10 chains, none missed | closure |
+| Off-list instances | 0 | 0 in both final netlists and both GDS | closure |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no place closer | closure |
+| Tracked cycles per sample | 4.0 | 4 | closure |
+| Acquisition cycles per sample | 16.0 | 16 | closure |
+| Conflict rate on the workload scene | reported | 34.16% of votes replayed | closure |
+| Mutants caught | 26 of 30, 14 of 20 in control | top draw 29 of 30 and 19 of 20; partition draw 28 of 30 and 17 of 20 | closure |
+| Coverage | 90% of lines and branches | 99.68% and 99.17% (top), 99.68% and 99.21% (partition RTL) | closure |
+| Bench runs | 12 at most, 40 s together | 12 runs pass, about 20 s of simulation together | closure |
+| Partition size | about 16,000 cells | 22,988 cells, 21,323 without buffers and ties, at LANES 4 | closure |
+| Top-level size | about 13,000 cells | 12,174 cells, 11,181 without buffers and ties | closure |
+| Starting utilization | 53% partition, 52% top | 52.6% partition, **29.1% top (listed miss**: the FIFO's short side under the 1.2:1 ratio, floorplan section 2.5) | closure |
+| Outline ratio | 1.2:1 | partition 1274.88 x 1062.18 um (1,354,152 um2), top 2776.32 x 2313.36 um (6,422,628 um2) | closure |
+| Plain channel between partitions | 40 um or less | 19.20 um | closure |
+| Power on the workload | reported | partition 39.4 mW, top 173.1 mW | closure |
 
 Runs are described in [runs/README.rst](runs/README.rst).
 
@@ -61,18 +62,21 @@ sign-off and is required. `make model` also needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: cell-list check, model unit tests, `signoff --only lock,design,bench,coverage,mutants` on the top, the partition flow through placement and scan stitching with the floorplan check, and `signoff --early` on both levels |
-| `make signoff` | builds both levels to GDS and the partition's views, runs `signoff run` on the partition and then the top, then every own check and the checks of the checks; `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | builds both levels to GDS and the partition's views, runs `signoff run` on the partition beside the top's build and then on the top, then every own check and the checks of the checks; `SIGNOFF_ARGS=--record` records the figures |
 | `make route-rpd_part views-rpd_part` | the partition from synthesis to GDS, and its LEF, Liberty and SPEF per corner, each written in a session with that corner alone |
 | `make route-parana_rpd` | the top from synthesis to GDS, against the routed partition's views |
 | `make -k checks` | the project's own checks on the final views: four-state reset simulation, scan shift, flat timing, flat clock tree, utilization, TopMetal2 spacing, off-list cells, IR share |
 | `make -k test-checks` | plants one fault for each own check and passes when each check rejects it |
+| `make handoff` | after `make signoff`: both levels' views for the SoC (GDS, LEF, Liberty and SPEF per corner, netlists with and without supply pins, stand-alone SDCs, cell list), with a manifest and a read-back, into `build/handoff` |
 | `make synth` | synthesis of both levels into `build/LEVEL/synth` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make cases` is `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 
-On 8 cores the partition takes about 40 minutes to its views and the top
-about 30 minutes to its GDS; a sign-off run takes 15 to 20 minutes at each
-level (run full-pass).
+On 8 cores the partition takes about 31 minutes to its views and the top
+about 29 minutes to its GDS, while the partition's sign-off run (about
+15 minutes) goes alongside; the top's sign-off run takes about 18 minutes
+and the own checks about 5. One `make signoff` from an empty build folder
+took 1 hour 21 minutes (run closure).
 
 Each stage is redone when the content of its inputs changes, not their
 dates. `build/` may be a link to a folder outside the checkout.
@@ -88,40 +92,36 @@ dates. `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8ef4242 ("Hold the command queue's head in a
-register"). Later RTL changes need a reason from a report, a review or a
-failing test.
+The RTL was frozen at commit 8ef4242 ("Hold the command queue's head in a
+register") and reopened once, for design review L8: ranks 1 to 3 of each
+partition's peak list reached no output, so each partition now reports one
+bin. The RTL is frozen again at commit 0509943 ("One-bin peak report: each
+partition sends its strongest bin (review L8)"). Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Status
 
-Both levels are signed off by the sign-off command. What is open:
+Both levels are signed off by the sign-off command in run closure, and
+`make handoff` builds the views for the SoC from that run's databases. What
+is open:
 
-- Flat clk skew at the slow corner is 0.825 ns against 0.7 ns (insertion
-  3.326 to 4.150 ns, from a partition register to a top register). The
-  top's free leaves were delayed to its gated registers' mean of 3.77 ns,
-  above the partitions' registers, whose pins need about 0.3 ns more delay
-  in the top's tree. A trial that balanced every leaf group and the
-  partition pins together brought the estimate after the tree to about
-  0.6 ns, but cost hold margin (0.030 ns at the top) and left one FIFO
-  output over its load limit, so it was not kept (run record, section 6).
-  The fast corner's skew is 0.317 ns.
-- `scan_out` is unknown after reset in the four-state simulation of both
-  final netlists, because each chain ends on a flip-flop without a reset.
-  No control output is unknown. The stitcher must end each chain on a
-  flip-flop with a reset, which reruns both levels from the scan stitch.
-- The top's starting utilization is 27.7% against 52%, because the spine
-  must hold the 137 um FIFO macro. The floorplan document gives the cause
-  and the comparison with a south band.
-- The partition is about twice its planned cell count. LANES stays at 4,
-  because 3 lanes miss the locked throughput goals (6 and 22 cycles per
-  sample). The peak scan and the arbiter with its replay queues are the
-  largest units.
-- Ranks 1 to 3 of each partition's peak list change no top-level output,
-  so two peak-scan mutants survive and cannot be caught at the top (design
-  review L8). Four other survivors are equivalent or invisible at the ports;
-  the mutant record gives each reason.
-- The bench's twelve runs take about 40 s of simulation, at the bench
-  budget.
-- Views of the top level itself (LEF and Liberty for the SoC) are not built.
-- Flat hold at the fast corner is 0.027 ns against 0.068 ns at the top
-  alone: the partition's timing views hide some boundary spread.
+- Pending (`signoff/pending`): the top's starting utilization is 29.1%
+  against 52%. The FIFO's 136.97 um short side must fit across the spine or
+  a side strip, and the 1.2:1 ratio widens the die with it. The floorplan
+  document, section 2.5, gives the bound of every FIFO placement. The west
+  strip reaches 30.5% on a 0.65% smaller die and routes, but its clock tree
+  misses the flat window (0.825 ns at the slow corner, run closure-west), so
+  the spine layout is kept.
+- The partition has 21,323 logic cells against the planned 16,000. LANES
+  stays at 4, because 3 lanes miss the locked throughput goals (6 and 22
+  cycles per sample). The lanes and banks are now the largest units.
+- Seven mutants of the two draws change no top-level output; the mutant
+  record gives each reason and the runs that show it.
+- The top's hold repair reads the partition's views with 0.04 ns of extra
+  margin, rather than the flat netlist, and the flat timing check after the
+  route repair judges the result (+0.074 ns flat at the fast corner).
+- The die-area goals of both levels wait for the next review of the locked
+  limits, from the outlines of the floorplan document.
+- `flow/openroad/top_views.tcl` repeats about 15 lines of
+  `flow/openroad/abstract.tcl`; they were kept apart because the
+  partition's views depend on the latter's content.
