@@ -152,8 +152,11 @@ outcome of its test on the design.
        order and can discard the lowest index.
      - major
      - The scan ranks by count and then by global bin index, as the merge
-       does.
-     - +test=ties (passes, run bench-rtl)
+       does. Since the one-bin report, each bank keeps its first strongest
+       bin in read order, which is its lowest index, and the four bank
+       bests are ranked by count and global index.
+     - +test=ties (passes, run bench-rtl; with equal maxima across banks
+       and partitions, run closure)
    * - S5
      - After a mid-frame ``rst_n`` the rest of the frame is fitted as a whole
        frame.

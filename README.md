@@ -21,8 +21,8 @@ signoff` therefore ends OPEN.
 
 ## Targets and results
 
-Figures from run closure (its record is Closure pass in `runs/`), at the
-RTL freeze of commit 0509943.
+Figures from run closure (its record is Closure pass in `runs/`): `make
+signoff` at commit bbdf09c, with the RTL of the freeze at commit 0509943.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
