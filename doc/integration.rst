@@ -14,9 +14,7 @@ behaviour seen at them are specified in the interface datasheet.
 
 Figures that depend on the layout carry the name of the run that measured
 them, closure, whose record is Closure pass among the run records. They
-stand in the tables of sections 1.3, 2.2, 3.2, 5.2, 6.2 and 7. The manifest
-marks the commit dirty, because the sign-off runs' ``--record`` rewrites
-``runs/signoff.csv`` in the checkout that they judge.
+stand in the tables of sections 1.3, 2.2, 3.2, 5.2, 6.2 and 7.
 
 1. Views
 ========

@@ -6,16 +6,15 @@
 Closure pass, run closure
 =========================
 
-Run closure is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh
-clone, with ``build/`` a new link to an empty folder. At commit 578902e it
-built both levels from the RTL to GDS and the partition's views, ran the
+Run closure is one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a
+fresh clone of commit 386a1df, with ``build/`` a new link to an empty folder.
+It built both levels from the RTL to GDS and the partition's views, ran the
 sign-off command on the partition beside the top's build and then on the
-top, and then every own check and the checks of the checks. The same command
-at commit bbdf09c, which changes no input of any stage, then found every
-stage up to date and ran both sign-off runs and the checks again (section 8). Its logs are
-``signoff_rpd_part.txt`` and ``signoff_parana_rpd.txt`` beside this record,
-its recorded figures ``signoff.csv``, and its layout pictures
-``rpd_part_routed.png`` and ``parana_rpd_routed.png``. Two trials that
+top, and then every own check and the checks of the checks, in 1 hour
+17 minutes. Its logs are ``signoff_rpd_part.txt`` and
+``signoff_parana_rpd.txt`` beside this record, its recorded figures
+``signoff.csv``, and its layout pictures ``rpd_part_routed.png`` and
+``parana_rpd_routed.png``. Two trials that
 decided the flow ran before it on the same scripts in the working build:
 closure-trial (the top with the clock tap, before the FIFO pins' trim) and
 closure-west (the west-strip layout). Timing is in mode ``func`` at the slow
@@ -220,7 +219,7 @@ ended:
    make signoff: OPEN, every miss is on signoff/pending (utilization)
 
 ``make handoff THREADS=4 HANDOFF_RUN=closure`` then wrote both levels' views
-in 1 minute 23 seconds, and its read-back reproduced every sign-off figure
+in 1 minute 34 seconds, and its read-back reproduced every sign-off figure
 of the top exactly (for example func fast: setup +3.337 ns, hold +0.095 ns,
 against the same in sign-off); through the Liberty in a wrapper design the
 boundary paths read within 0.102 ns of the netlist, inside the 0.167 ns
@@ -260,14 +259,13 @@ make signoff                               run in parts             one command,
 8. Not run or open
 ==================
 
-The first ``make signoff`` at commit 578902e built everything from an empty
-folder, passed both sign-off runs and every own check but utilization, and
-ended FAIL, because no pending row listed that miss. The same command at
-commit bbdf09c, which adds the row and the OPEN verdict and changes no input
-of any stage, found every stage up to date in the same clone, ran both
-sign-off runs and the checks again and ended OPEN; the figures above are
-from it. The west strip was taken through routing and the flat checks in
-run closure-west but not through sign-off. The top's hold repair reads the
+Before it, the same command ran in another fresh clone at commit 578902e,
+which built everything and ended FAIL on the utilization miss alone, since
+no pending row listed it yet, and again at commit bbdf09c, which added the
+row and reused every stage. Run closure at commit 386a1df, which changes no
+input of any stage since, gave the same figures in every check. The west
+strip was taken through routing and the flat checks in run closure-west but
+not through sign-off. The top's hold repair reads the
 partition's views with 0.04 ns of margin, not the flat netlist, and the flat
 check judges the result. The die-area goals of both levels are not yet in
 the locked limits.

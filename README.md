@@ -12,7 +12,7 @@ the 256x32 FIFO SRAM and the top's own logic.
 ![The top level routed: four partitions around the spine, FIFO SRAM at its west end](runs/parana_rpd_routed.png)
 
 Both levels are routed to GDS and **signed off**: one `make signoff` from a
-clean checkout (run closure, commit bbdf09c) gives SIGNOFF PASS for
+clean checkout (run closure, commit 386a1df) gives SIGNOFF PASS for
 `rpd_part` (28 checks) and for `parana_rpd` (30 checks, the partition's run
 included), and every own check passes but one. The top's starting
 utilization of 29.1% misses the specification's 52%, a miss that the
@@ -22,7 +22,7 @@ signoff` therefore ends OPEN.
 ## Targets and results
 
 Figures from run closure (its record is Closure pass in `runs/`): `make
-signoff` at commit bbdf09c, with the RTL of the freeze at commit 0509943.
+signoff` at commit 386a1df, with the RTL of the freeze at commit 0509943.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -76,7 +76,7 @@ On 8 cores the partition takes about 31 minutes to its views and the top
 about 29 minutes to its GDS, while the partition's sign-off run (about
 15 minutes) goes alongside; the top's sign-off run takes about 18 minutes
 and the own checks about 5. One `make signoff` from an empty build folder
-took 1 hour 21 minutes (run closure).
+took 1 hour 17 minutes (run closure).
 
 Each stage is redone when the content of its inputs changes, not their
 dates. `build/` may be a link to a folder outside the checkout.
