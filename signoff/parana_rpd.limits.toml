@@ -75,3 +75,11 @@ max = 4.0
 [[goal]]
 figure = "bench_acquisition_cycles_per_sample"
 max = 16.0
+
+# Outline at the 52% starting utilization: 251,801 um2 of cells beside four
+# 1274.88 x 1062.18 um partitions and the 702.83 x 136.97 um FIFO, 1.2:1,
+# whole rows and sites (2694.72 x 2245.32 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 6050509

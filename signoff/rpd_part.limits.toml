@@ -30,3 +30,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at the 53% starting utilization: 384,987 um2 of cells beside the
+# four 685.49 x 219.77 um banks, 1.2:1, whole rows and sites (1274.88 x 1062.18 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 1354153
