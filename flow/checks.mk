@@ -196,8 +196,10 @@ test-ir-share:
 # build runs even when an earlier one failed, so that one run shows every
 # miss, and each step's output is kept under build/checks/signoff. A check
 # that fails while signoff/pending lists it by name is reported as a listed
-# miss, and the run ends OPEN rather than PASS. SIGNOFF_ARGS adds options to
-# both runs, such as --record.
+# miss, and the run ends OPEN rather than PASS. A level counts as passed only
+# on SIGNOFF PASS: SIGNOFF OPEN (every failure on signoff/pending, exit 0) is
+# a listed miss as well, and any other verdict or exit fails the run.
+# SIGNOFF_ARGS adds options to both runs, such as --record.
 SIGNOFF_LOGS         := $(CHECKS_DIR)/signoff
 SIGNOFF_STEPS        ?= $(CHECKS) test-checks
 SIGNOFF_ARGS         ?=
@@ -220,9 +222,12 @@ signoff:
 	        $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
 	        echo $$? > $(SIGNOFF_LOGS)/$$level.status; cat $(SIGNOFF_LOGS)/$$level.log; \
 	    fi; \
-	    if [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ]; then outcome=pass; else outcome=FAIL; failed="$$failed $$level"; fi; \
 	    verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/$$level.log | tail -n 1); \
-	    results="$$results$$(printf '  %-22s %-5s %s' $$level $$outcome "$${verdict:-no verdict}")\n"; \
+	    if [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" != 0 ]; then outcome=FAIL; failed="$$failed $$level"; \
+	    elif [ "$$verdict" = "SIGNOFF PASS" ]; then outcome=pass; \
+	    elif [ "$$verdict" = "SIGNOFF OPEN" ]; then outcome="OPEN, on signoff/pending"; listed="$$listed $$level"; \
+	    else outcome=FAIL; failed="$$failed $$level"; fi; \
+	    results="$$results$$(printf '  %-22s %-5s %s' $$level "$$outcome" "$${verdict:-no verdict}")\n"; \
 	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; \
