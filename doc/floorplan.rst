@@ -313,7 +313,82 @@ less than the FIFO's 136.97 um, and a core 2682.37 um wide, less than the
 2751.73 um that the partition array and the west strip need. The best
 starting utilization of a built layout is 30.5%, in the west layout, and
 31.3% at the west strip's width bound alone. The miss is caused by the
-FIFO's short side under the fixed ratio.
+FIFO's short side under the fixed ratio, and the bound independent of
+placement below shows that the growth of the top's cells caps the start
+below 52% as well.
+
+The two bounds below are derived and not built. ``scripts/outline_bounds.py``
+computes them from the figures of this document, and with ``--check`` it
+exits with 1 unless it reproduces the figures quoted here.
+
+**Vertical spine.** The partitions stand in two columns with a vertical
+spine between them. Each partition's port edge is then its east short side
+(mirrored for the east column), opposite its bank column, and the channel
+between the partition rows is plain. The partitions' pins would move from
+the north edge to that short side, so the partition's pin plan changes too.
+Without a spine the array is 2549.76 x 2143.56 um (ratio 1.1895, with the
+19.20 um row channel), close to 1.2:1, so the spine's width sets the die
+width and the ratio then sets a die height above the array's. The rows left
+over form a band across the die at its south edge. The FIFO stands turned
+(R90) in the spine with its pins facing a corridor, as in the west layout:
+a halo of 5.0 um against the west partitions, 136.97 um of macro and a
+corridor of 45 um, 187.20 um in whole sites. The area within reach of the
+spine is the spine over the core's height plus the band within 300 um on
+either side of it, less the FIFO's footprint, as in section 2.1.
+
+======================================  =====================  =====================
+Figure                                  At the FIFO's width    At 65% within reach
+======================================  =====================  =====================
+Spine width                             187.20 um              229.44 um
+Die                                     2746.56 x 2290.68 um   2788.80 x 2324.70 um
+Die area                                6,291,490 um2          6,483,123 um2
+Ratio                                   1.1990                 1.1996
+South band                              139.56 um              173.58 um
+Area within reach of the spine          414,869 um2            539,526 um2
+Estimated final cells within reach      84.5%                  65.0%
+Free core                               735,933 um2            926,921 um2
+Starting utilization                    34.2%                  27.2%
+======================================  =====================  =====================
+
+At the FIFO's width the die is 2.0% smaller than the kept layout's and
+starts at 34.2%, but the estimated final cells would fill 84.5% of the area
+within reach, against the 65% at which the first full pass routed. Holding
+them at 65% takes a spine of 229.44 um, and the die then grows to
+6,483,123 um2 at 27.2%, 1.9 points below the kept layout. Even at the
+kept layout's own estimate of 66.9% (section 2.1) it needs 224.16 um, a die
+of 6,460,327 um2 and 27.8%. The vertical
+spine runs along the die's shorter side (a core 2283.12 um tall at the
+FIFO's width, against the horizontal spine's 2766.72 um length), so at the
+same thickness it holds less, and the FIFO takes a larger share of it. The
+vertical spine therefore does not beat the kept layout with the logic
+within reach.
+
+The west ports (``clk``, ``rst_n`` and the disparity stream) and the east
+ports (result, ring and test) would lie on their edges within the south
+band's rows and run about 1275 um along the band to the spine, with their
+port registers beside the pins and buffers in the band's rows, as the
+strips hold them in the kept layout. The plain channel between the rows
+could carry them too, but it is 19.20 um wide and holds no buffer, and the
+``clk`` wire from the west edge would then run 1275 um unbuffered to the
+tree's root, the fault recorded above for the west strip's narrowest
+trial. The ``clk`` trunk would run along the band and up the
+spine to the four partition clock pins at the spine's middle.
+
+**Bound independent of placement.** Take every um2 of free core as within
+reach of the logic. The core must hold the four partitions
+(5,416,608 um2), the FIFO with its halo and its register row
+(712.83 x 148.31 um = 105,720 um2) and the estimated final cells at 65%
+(539,240 um2), 6,061,568 um2 together. At 1.2:1 that is a die of
+2706.35 x 2255.29 um (6,103,606 um2), and in whole rows and sites
+2708.16 x 2256.66 um (6,111,396 um2). Its starting utilization is 45.9%
+(45.3% in whole rows and sites), 16.8 points above the kept layout and
+6.1 points below the specification's 52%. At 52% the final cells would
+fill 72.4% of the free core, because the top's cells grew by a factor of
+1.392 from the floorplan to the route repair in the first full pass. The
+65% limit is the project's own, from that pass, which routed without
+overflow at 64.4%; a die at 52% was not tried. No outline that holds the
+final cells at 65% meets the die-area goal of 6,050,509 um2, whatever the
+placement: this bound's die is 0.9% over it.
 
 2.6 Results at global route
 ---------------------------

@@ -37,6 +37,9 @@ step tools bash -c 'for tool in yosys openroad sta verilator iverilog signoff py
 step cell-list make test-cell-list
 step model-unit python3 -m unittest model/test_model.py
 
+# The floorplan document's derived outline bounds
+step outline-bounds python3 scripts/outline_bounds.py --check
+
 # Function: lock, design, bench, coverage and mutants of the top, which tests every partition where it stands
 step signoff-function signoff run signoff/parana_rpd.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$log_dir/function"
 
