@@ -25,7 +25,9 @@ The levels, clocks and modes are named as in the table below.
 Item          Name            Notes
 ============  ==============  ===========================================
 Top level     ``parana_rpd``  13,000 cells of its own and one SRAM
-Partition     ``rpd_part``    placed four times, u_part0 to u_part3
+Partition     ``rpd_part``    placed four times, u_part0 to u_part3;
+                              planned at about 21,300 logic cells,
+                              22,988 synthesized, at LANES 4
 Main clock    ``clk``         8.333 ns, uncertainty 0.25 setup, 0.05 hold
 Ring clock    ``ring_clk``    40 ns, asynchronous to ``clk``
 Resets        ``rst_n``,      active low, asynchronous assertion,
@@ -37,6 +39,17 @@ Modes         ``func``,       ``shift`` holds ``test_mode`` and
 The number of vote lanes per partition, ``LANES``, sets the partition's size
 and its speed. A sample takes ceil(16 / LANES) cycles in tracked mode and
 ceil(64 / LANES) in acquisition.
+
+The partition's planned size is the one that synthesis gives at LANES 4
+with the one-bin peak report: 22,988 cells as synthesized, about 21,300
+(21,323) without synthesis buffers and tie cells (run closure), 33% above
+the requirements' first estimate of 16,000 cells. LANES 4 is the smallest
+value of the accepted range, 3 to 5, that meets both throughput goals of 4
+tracked and 16 acquisition cycles per sample: by the formula above 3 lanes
+take 6 and 22. Five lanes would give 4 and 13, with a fifth lane's cells on
+top; they were not synthesized. The size was neither padded nor
+trimmed to meet the estimate. The lanes (10,750 cells by unit, with four
+lanes) and the four bank pipelines (4,804) are the largest units.
 
 2. Data flow
 ============
