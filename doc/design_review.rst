@@ -344,3 +344,58 @@ cases that the closure's own runs found.
        them.
      - route repair of the top (runs closure-trial and closure)
 
+
+5. Review of release 1.0
+========================
+
+Release 1.0 adds the die-area goals of the specification to the sign-off
+and releases the design from one run (run release). The rows below are the
+cases that the release's review of the documents and the outline found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - V1
+     - The README opened with "signed off" while ``make signoff`` ended
+       OPEN. By the specification the block is signed off only when one
+       ``make signoff`` gives SIGNOFF PASS at every level and every own
+       check passes. With the top's die-area goal on the pending list the
+       top's run ends SIGNOFF OPEN with exit 0, which ``make signoff``
+       counted as a pass.
+     - major
+     - The README says in its first paragraph that the block is not signed
+       off and why. ``make signoff`` counts a level as passed only on
+       SIGNOFF PASS and lists a SIGNOFF OPEN level beside the listed own
+       checks.
+     - run release: ``make signoff`` lists ``parana_rpd`` as OPEN, on
+       signoff/pending, and ends OPEN; the README's opening and its
+       targets table are read against that run's summary
+   * - V2
+     - A vertical spine between the partition columns might give a smaller
+       die than the horizontal spine, because the array without a spine is
+       close to 1.2:1 and the spine's width alone would set the die.
+     - minor
+     - Derived, not built. At the turned FIFO's width (187.20 um) the die
+       is 6,291,490 um2 at 34.2%, but the estimated final cells would fill
+       84.5% of the area within reach; at 65% the spine is 229.44 um and
+       the die 6,483,123 um2 at 27.2%, below the kept 29.1%.
+     - floorplan document, section 2.5; ``scripts/outline_bounds.py
+       --check`` in CI
+   * - V3
+     - Whether any outline, however placed, could reach the 52% start or
+       the top's die-area goal with the final cells at the 65% that the
+       first full pass routed.
+     - minor
+     - Derived, not built. The partitions, the FIFO with its halo and
+       register row and the final cells at 65% need a die of
+       6,103,606 um2, 0.9% over the goal, and start at 45.9%; at 52% the
+       final cells would fill 72.4% of the free core. The 65% is the
+       project's own limit and a die at 52% was not tried.
+     - floorplan document, section 2.5; ``scripts/outline_bounds.py
+       --check`` in CI
