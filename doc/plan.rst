@@ -47,7 +47,9 @@ the requirements' first estimate of 16,000 cells. LANES 4 is the smallest
 value of the accepted range, 3 to 5, that meets both throughput goals of 4
 tracked and 16 acquisition cycles per sample: by the formula above 3 lanes
 take 6 and 22. Five lanes would give 4 and 13, with a fifth lane's cells on
-top; they were not synthesized. The size was neither padded nor
+top: in the trial synthesis, on the RTL of then with the four-bin peak
+report, five lanes gave 29,508 cells without buffers and ties against
+25,067 at four (run trial-synthesis). The size was neither padded nor
 trimmed to meet the estimate. The lanes (10,750 cells by unit, with four
 lanes) and the four bank pipelines (4,804) are the largest units.
 
