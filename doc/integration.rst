@@ -13,7 +13,7 @@ Liberty views or through its netlist and parasitics. The ports, registers and
 behaviour seen at them are specified in the interface datasheet.
 
 Figures that depend on the layout carry the name of the run that measured
-them, closure, whose record is Closure pass among the run records. They
+them, release, whose record is Release 1.0 among the run records. They
 stand in the tables of sections 1.3, 2.2, 3.2, 5.2, 6.2 and 7.
 
 1. Views
@@ -57,7 +57,7 @@ driving cell into every arc. The parasitics come from the kit's extraction
 rules, with the capacitance scaled by 1.12 for the slow corner and by 0.88
 for the fast one, as in sign-off. The LEF states ``SYMMETRY X Y``. The
 off-list count is 0 in every delivered netlist and GDS file of both levels
-(run closure).
+(run release).
 
 1.2 Constraints
 ---------------
@@ -89,12 +89,12 @@ read-back figures are given below beside the sign-off run's.
 ======  ======  ===================  ===================  ==================  ==================  =========
 Mode    Corner  Read-back setup ns   Sign-off setup ns    Read-back hold ns   Sign-off hold ns    Run
 ======  ======  ===================  ===================  ==================  ==================  =========
-func    slow    +0.173               +0.173               +0.232              +0.232              closure
-func    typ     +3.064               +3.064               +0.161              +0.161              closure
-func    fast    +3.337               +3.337               +0.095              +0.095              closure
-shift   slow    +21.605              +21.605              +0.232              +0.232              closure
-shift   typ     +22.403              +22.403              +0.161              +0.161              closure
-shift   fast    +22.845              +22.845              +0.095              +0.095              closure
+func    slow    +0.173               +0.173               +0.232              +0.232              release
+func    typ     +3.064               +3.064               +0.161              +0.161              release
+func    fast    +3.337               +3.337               +0.095              +0.095              release
+shift   slow    +21.605              +21.605              +0.232              +0.232              release
+shift   typ     +22.403              +22.403              +0.161              +0.161              release
+shift   fast    +22.845              +22.845              +0.095              +0.095              release
 ======  ======  ===================  ===================  ==================  ==================  =========
 
 The boundary paths, from the inputs and to the outputs in functional mode,
@@ -103,9 +103,9 @@ read as below on the netlist and through the Liberty.
 ======  ====================  ====================  ===================  ===================  =========
 Corner  Setup, netlist ns     Setup, Liberty ns     Hold, netlist ns     Hold, Liberty ns     Run
 ======  ====================  ====================  ===================  ===================  =========
-slow    +2.596                +2.662                +0.355               +0.438               closure
-typ     +3.064                +3.166                +0.202               +0.273               closure
-fast    +3.337                +3.424                +0.130               +0.162               closure
+slow    +2.596                +2.662                +0.355               +0.438               release
+typ     +3.064                +3.166                +0.202               +0.273               release
+fast    +3.337                +3.424                +0.130               +0.162               release
 ======  ====================  ====================  ===================  ===================  =========
 
 The Liberty reads boundary setup up to 0.10 ns better than the netlist
@@ -142,14 +142,15 @@ the rising edge at every flip-flop and SRAM clock pin of both levels, read
 flat with the 5% derates, from the ``clk`` port driven by ``sg13g2_buf_4``.
 The specification's limits are an insertion of 5.1 ns and a skew of 0.7 ns.
 The slow and fast figures come from the flat clock-tree check of the run,
-and the typical figure from the same check run afterwards on its layouts.
+and the typical figure from the same check run afterwards on its layouts
+(``CORNER=typ``).
 
 ======  ================  ================  ==========  ==============  =========
 Corner  Insertion min ns  Insertion max ns  Skew ns     SRAM lead ns    Run
 ======  ================  ================  ==========  ==============  =========
-slow    2.913             3.519             0.606       0.056           closure
-typ     1.889             2.217             0.328       0.005           closure
-fast    1.286             1.507             0.221       -0.022          closure
+slow    2.913             3.519             0.606       0.056           release
+typ     1.889             2.217             0.328       0.005           release
+fast    1.286             1.507             0.221       -0.022          release
 ======  ================  ================  ==========  ==============  =========
 
 The four partition clock pins are driven from one buffer at the die center,
@@ -195,9 +196,9 @@ nearest the mean arrival of its clock, at its early and late arrival.
 ======  =====================  =====================  =========
 Corner  clk reference ns       ring_clk reference ns  Run
 ======  =====================  =====================  =========
-slow    2.813 / 3.109          1.399 / 1.546          closure
-typ     1.806 / 1.996          0.869 / 0.961          closure
-fast    1.243 / 1.374          0.580 / 0.641          closure
+slow    2.813 / 3.109          1.399 / 1.546          release
+typ     1.806 / 1.996          0.869 / 0.961          release
+fast    1.243 / 1.374          0.580 / 0.641          release
 ======  =====================  =====================  =========
 
 Times count from the ``clk`` edge at the input of the driver of the
@@ -282,8 +283,8 @@ pins, in percent of 1.2 V.
 ==========  ==========  ==========  ==========  ================  =========
 Level       Share       VDD         VSS         Power, workload   Run
 ==========  ==========  ==========  ==========  ================  =========
-rpd_part    2.0%        0.046%      0.059%      39.4 mW each      closure
-parana_rpd  1.0%        0.102%      0.093%      173.1 mW in all   closure
+rpd_part    2.0%        0.046%      0.059%      39.4 mW each      release
+parana_rpd  1.0%        0.102%      0.093%      173.1 mW in all   release
 ==========  ==========  ==========  ==========  ================  =========
 
 6. Test
@@ -311,34 +312,52 @@ below.
 ==================  ==================  ========  ============  =========
 Ports               Registers           Clock     Length        Run
 ==================  ==================  ========  ============  =========
-scan_in/out[0]      top level           clk       1,866         closure
-scan_in/out[1]      top level           ring_clk  743           closure
-scan_in/out[2+2i]   partition i         clk       3,052         closure
-scan_in/out[3+2i]   partition i         ring_clk  169           closure
+scan_in/out[0]      top level           clk       1,866         release
+scan_in/out[1]      top level           ring_clk  743           release
+scan_in/out[2+2i]   partition i         clk       3,052         release
+scan_in/out[3+2i]   partition i         ring_clk  169           release
 ==================  ==================  ========  ============  =========
 
 The shift simulation of the final netlists passed every chain, and shift
 mode closes with +21.605 ns of setup slack at the slow corner and +0.095 ns
-of hold slack at the fast corner (run closure). Each chain ends on a
+of hold slack at the fast corner (run release). Each chain ends on a
 flip-flop with a reset whose value is known after reset, so ``scan_out`` is
 known in functional mode.
 
 7. Open misses
 ==============
 
-The block is signed off by the sign-off command at both levels (run
-closure), and every project check passes but the one below, which the
-specification lets stand and the pending list carries.
+The block is not signed off. In run release ``rpd_part`` gives SIGNOFF
+PASS and ``parana_rpd`` SIGNOFF OPEN, on its die-area goal alone, and every
+project check passes but the top's starting utilization. The two are one
+miss, the top's outline, and the pending list carries both.
 
 ==========================================  ==================  =================  =========
 Target                                      Specification       Measured           Run
 ==========================================  ==================  =================  =========
-Top-level starting utilization              52%                 29.1%              closure
+Top-level die area                          6,050,509 um2 max   6,422,628 um2      release
+Top-level starting utilization              52%                 29.1%              release
 ==========================================  ==================  =================  =========
 
-The utilization miss follows from the FIFO macro's 136.97 um short side
-under the 1.2:1 ratio, and makes the block larger than its logic needs
-(6,422,628 um2). Flat hold at the fast corner is +0.074 ns with the 0.05 ns
-hold uncertainty, against +0.095 ns for the top with the partitions' timing
+The outline miss follows from the FIFO macro's 136.97 um short side under
+the 1.2:1 ratio, and makes the block 6.1% larger than the specification's
+outline. The floorplan document, section 2.5, gives the bound of every FIFO
+placement, a vertical spine (6,291,490 um2 at 34.2% at the FIFO's width,
+where the estimated final cells would fill 84.5% of the area within reach
+of the spine; 6,483,123 um2 at 27.2% with them at 65%), and a bound
+independent of placement (6,103,606 um2 and 45.9%). None of these was
+built for the release.
+
+Two further items do not change the views' figures. The top's boundary
+hold was repaired on the partition's timing views with 0.04 ns of extra
+margin, not in a session that reads the partition flat as the plan says;
+flat hold at the fast corner is +0.074 ns with the 0.05 ns hold
+uncertainty, against +0.095 ns for the top with the partitions' timing
 views, because the views give the partitions' boundary paths less spread
-than the flat netlist has.
+than the flat netlist has. The partition has 21,323 logic cells against the
+requirements' estimate of 16,000, at LANES 4; its outline follows the
+measured size. Seven mutants of the two mutant draws change no top-level
+output; the run record Mutant tests gives each reason.
+
+The views of release 1.0 are those that ``make handoff`` wrote from run
+release; their manifest names commit 438b2b6 and run release.

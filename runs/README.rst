@@ -30,12 +30,14 @@ closure-trial       parana_rpd   route repair    +0.127     0           +0.096  
 closure-west        parana_rpd   route repair    +0.140     0           +0.118    0         --    347,900
 closure             rpd_part     sign-off        +0.077     0           +0.079    0         0     480,268
 closure             parana_rpd   sign-off        +0.173     0           +0.095    0         0     338,340
+release             rpd_part     sign-off        +0.077     0           +0.079    0         0     480,268
+release             parana_rpd   sign-off        +0.173     0           +0.095    0         0     338,340
 ==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
 clocks, before the clock tree and hold repair. The route-repair rows are the
 stage's own figures on the routed stage's extraction. The full-pass and
-closure figures are the sign-off command's, on extracted parasitics, with hold at the fast corner
+closure and release figures are the sign-off command's, on extracted parasitics, with hold at the fast corner
 and the cell area of the placed cells without fill. The records are:
 
 - ``trial_synthesis.rst``: cell counts at 3, 4 and 5 lanes and the choice of LANES
@@ -48,11 +50,14 @@ and the cell area of the placed cells without fill. The records are:
 - ``mutant_tests.rst``: tests for the surviving mutants of both draws
 - ``own_checks.rst``: the own checks made ready on an earlier routed partition
 - ``closure.rst``: one ``make signoff`` from a clean checkout (run closure),
-  with the trials closure-trial and closure-west; with
-  ``signoff_rpd_part.txt``, ``signoff_parana_rpd.txt`` (the runs' logs),
-  ``signoff.csv`` (their recorded figures, written by ``signoff run --record``)
-  and the layout pictures ``rpd_part_routed.png`` and ``parana_rpd_routed.png``
-  (drawn by ``flow/openroad/image.tcl`` from the ECO stage's database)
+  with the trials closure-trial and closure-west; its logs are those of
+  commit 7dc4e3b in the history, and its recorded figures and pictures
+  equal run release's
+- ``release.rst``: release 1.0, one ``make signoff`` from a clean checkout
+  with the die-area goals in (run release), the hand-off from it and the
+  release runs of both levels; the logs ``signoff_rpd_part.txt`` and
+  ``signoff_parana_rpd.txt``, ``signoff.csv`` and the two routed pictures
+  beside it are now this run's (run closure's were the same figures)
 - ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks
   of the first full pass; its logs, ``signoff.csv`` and pictures are those of
   commit e9e2a5e in the history

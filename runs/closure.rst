@@ -11,10 +11,11 @@ fresh clone of commit 386a1df, with ``build/`` a new link to an empty folder.
 It built both levels from the RTL to GDS and the partition's views, ran the
 sign-off command on the partition beside the top's build and then on the
 top, and then every own check and the checks of the checks, in 1 hour
-17 minutes. Its logs are ``signoff_rpd_part.txt`` and
-``signoff_parana_rpd.txt`` beside this record, its recorded figures
-``signoff.csv``, and its layout pictures ``rpd_part_routed.png`` and
-``parana_rpd_routed.png``. Two trials that
+17 minutes. Its logs were ``signoff_rpd_part.txt`` and
+``signoff_parana_rpd.txt`` beside this record as of commit 7dc4e3b; they
+now hold run release's logs (the Release 1.0 record), whose recorded
+figures ``signoff.csv`` and layout pictures ``rpd_part_routed.png`` and
+``parana_rpd_routed.png`` are byte for byte this run's. Two trials that
 decided the flow ran before it on the same scripts in the working build:
 closure-trial (the top with the clock tap, before the FIFO pins' trim) and
 closure-west (the west-strip layout). Timing is in mode ``func`` at the slow
