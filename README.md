@@ -7,21 +7,23 @@ takes disparity samples from the stereo matcher, votes each one into a
 partitions (`rpd_part`, four 512x32 two-port SRAMs each), fits the strongest
 peak at each frame end and sends one 64-bit plane estimate per frame. The top
 level (`parana_rpd`) holds the partitions in a 2x2 array around a spine with
-the 256x32 FIFO SRAM and the top's own logic.
+the 256x32 FIFO SRAM and the top's own logic. Both levels are routed to GDS,
+but the block is **not signed off**: the partition gives SIGNOFF PASS, the
+top SIGNOFF OPEN on its die-area goal alone, and `make signoff` ends OPEN on
+the two rows of `signoff/pending`, which are one miss (the top's outline)
+measured twice.
 
 ![The top level routed: four partitions around the spine, FIFO SRAM at its west end](runs/parana_rpd_routed.png)
 
-Both levels are routed to GDS, but the block is **not signed off**. One
-`make signoff` from a clean checkout (run release, commit 438b2b6) gives
-SIGNOFF PASS for `rpd_part`, its die-area goal met, and SIGNOFF OPEN for
-`parana_rpd`, whose every check passes but its die-area goal: the top's die
-is 6,422,628 um2 against the specification's 6,050,509 um2. `make signoff`
-therefore ends OPEN, on the two rows of `signoff/pending`, which are one
-miss measured twice: the top's outline, as die area by the sign-off command
-and as starting utilization (29.1% against 52%) by the project's own check.
-By the specification the block is signed off only when one `make signoff`
-gives SIGNOFF PASS at every level and every own check passes. Release 1.0
-(below) is this state, with the views for the SoC.
+In detail, one `make signoff` from a clean checkout (run release, commit
+438b2b6) gives SIGNOFF PASS for `rpd_part`, its die-area goal met, and
+SIGNOFF OPEN for `parana_rpd`, whose every check passes but its die-area
+goal: the top's die is 6,422,628 um2 against the specification's 6,050,509
+um2. The project's own utilization check measures the same outline as a
+starting utilization of 29.1% against 52%. By the specification the block is
+signed off only when one `make signoff` gives SIGNOFF PASS at every level
+and every own check passes. Release 1.0 (below) is this state, with the
+views for the SoC.
 
 ## Targets and results
 
