@@ -399,3 +399,17 @@ cases that the release's review of the documents and the outline found.
        project's own limit and a die at 52% was not tried.
      - floorplan document, section 2.5; ``scripts/outline_bounds.py
        --check`` in CI
+   * - V4
+     - The top's clock net from the partition tap's driver to the four
+       partition ``clk`` pins carries no antenna diode: the top's boundary
+       diodes leave clock nets out, and the partition's repair cannot see
+       the top's wiring, so a gate inside ``u_part2`` collects a ratio of
+       290 against 200 in the GDS while every antenna check passes.
+     - major
+     - Open in release 1.0, which changes no flow script that its run did
+       not fail on. Repair: a diode beside each partition ``clk`` pin on
+       the tap net in the top's global-route stage, then the stricter deck
+       again.
+     - a stricter copy of the kit's antenna deck on run release's GDS
+       (one net on the top, none on the partition); the kit's deck and the
+       sign-off command pass (run record Release 1.0, section 4)

@@ -359,5 +359,11 @@ requirements' estimate of 16,000, at LANES 4; its outline follows the
 measured size. Seven mutants of the two mutant draws change no top-level
 output; the run record Mutant tests gives each reason.
 
+The top's GDS passes the kit's antenna deck and the sign-off command's
+antenna check, but a stricter copy of the deck, which credits only diodes,
+reads a ratio of 290 against 200 on the net from the partition tap's driver
+to the four partition ``clk`` pins, which carries no diode (run record
+Release 1.0, section 4). Release 1.0 does not repair it.
+
 The views of release 1.0 are those that ``make handoff`` wrote from run
 release; their manifest names commit 438b2b6 and run release.

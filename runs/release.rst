@@ -177,6 +177,21 @@ predicts.
 - The top's boundary hold is repaired on the partition's views with
   0.04 ns of extra margin, not in a flat session; the flat check judges it.
 - Seven mutants change no top-level output (``mutant_tests.rst``).
-- A stricter copy of the kit's antenna deck was not run on either GDS for
-  this release; the sign-off command's antenna check passed on both.
+- Antennas beyond the sign-off command: after the run, the kit's antenna
+  deck and a stricter copy of it were run by hand in KLayout on the final
+  GDS files of run release (6 threads each; the copy is not committed). The
+  copy counts a net as protected only by a diode on it, and gives no credit
+  for a driver that only a higher metal joins. The kit's deck found 0
+  markers on the top (596 s). The stricter copy found 0 on the partition
+  (271 s) and one net on the top (486 s): ``clk_tap_driver_net``, from the
+  partition tap's ``sg13g2_buf_16`` at the die center to the four partition
+  ``clk`` pins, marked at a clock input gate of ``u_part2`` beside its pin,
+  with a cumulative ratio of 220.3 up to Metal5 and 290.0 with TopMetal1
+  and TopMetal2, against 200. The top's flow puts a diode beside each
+  partition input before global routing but leaves clock nets out, and the
+  partition's own antenna repair cannot see the top's wiring. This is a
+  weakness of the release and is not repaired in it: the release changes
+  no flow script that the release run did not fail on. The repair is a
+  diode beside each partition ``clk`` pin on the tap net, in the top's
+  global-route stage.
 - The west strip and the vertical spine were not rebuilt for this release.

@@ -101,6 +101,10 @@ nothing open. Known misses and deviations:
 - **Mutants**: seven mutants of the two draws (two of the top draw, five of
   the partition draw) change no top-level output. The mutant record,
   `runs/mutant_tests.rst`, gives each reason and the runs that show it.
+- **Antenna, beyond sign-off**: the partition clock tap net of the top
+  carries no diode, and a stricter copy of the kit's antenna deck reads a
+  ratio of 290 against 200 on it; the kit's deck passes (`runs/release.rst`,
+  section 4).
 
 ## Using the repository
 
@@ -169,3 +173,9 @@ What is open:
   partition's views depend on the latter's content.
 - Weakness: the west strip's clock tree overshoots on its free-leaf delay
   chains, so the 0.65% smaller die is not used.
+- Weakness found after the release run: a stricter copy of the kit's
+  antenna deck, which credits only diodes, marks one net of the top's GDS,
+  the partition clock tap net, at a ratio of 290 against 200 (Metal5 and
+  below: 220). The kit's own deck and the sign-off command's antenna check
+  pass. The top's boundary diodes leave clock nets out; the record of run
+  release gives the repair, which release 1.0 does not carry.
