@@ -176,7 +176,8 @@ predicts.
   document (section 2.5) are derived, not built.
 - The top's boundary hold is repaired on the partition's views with
   0.04 ns of extra margin, not in a flat session; the flat check judges it.
-- Seven mutants change no top-level output (``mutant_tests.rst``).
+- Seven mutants change no top-level output (run record Tests for surviving
+  mutants).
 - Antennas beyond the sign-off command: after the run, the kit's antenna
   deck and a stricter copy of it were run by hand in KLayout on the final
   GDS files of run release (6 threads each; the copy is not committed). The

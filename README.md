@@ -65,7 +65,7 @@ Release 1.0 is commit 438b2b6 with its run release: one `make signoff
 THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone with an empty build
 folder, then `make handoff` from that run, and `signoff run
 signoff/LEVEL.toml --release` on each level. The table above gives that
-run's figures; the run's record is `runs/release.rst`.
+run's figures; the run's record is Release 1.0 among the run records.
 
 `make handoff` delivers, into `build/handoff`, both levels' GDS and LEF,
 Liberty and SPEF for the slow, typical and fast corners (each model written
@@ -99,12 +99,12 @@ nothing open. Known misses and deviations:
   route repair and in `make signoff` judges the result: +0.074 ns at the
   fast corner.
 - **Mutants**: seven mutants of the two draws (two of the top draw, five of
-  the partition draw) change no top-level output. The mutant record,
-  `runs/mutant_tests.rst`, gives each reason and the runs that show it.
+  the partition draw) change no top-level output. The run record Tests
+  for surviving mutants gives each reason and the runs that show it.
 - **Antenna, beyond sign-off**: the partition clock tap net of the top
   carries no diode, and a stricter copy of the kit's antenna deck reads a
-  ratio of 290 against 200 on it; the kit's deck passes (`runs/release.rst`,
-  section 4).
+  ratio of 290 against 200 on it; the kit's deck passes (run record Release
+  1.0, section 4).
 
 ## Using the repository
 
