@@ -17,8 +17,15 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 STA_VERSION      = $(shell $(STA) -version 2>/dev/null)
 
-handoff_source = $(subst %,$(1),$(HANDOFF_SRC))
-handoff_report = $(subst %,$(1),$(HANDOFF_REPORT))
+# The top comes from ECO 1 (flow/eco1.mk): its folder and its sign-off
+# report stand in for the top's. In HANDOFF_TOP_SRC and HANDOFF_TOP_REPORT a
+# % stands for the ECO's folder name.
+HANDOFF_TOP_NAME   ?= parana_rpd_eco1
+HANDOFF_TOP_SRC    ?= $(subst %,$(HANDOFF_TOP_NAME),$(HANDOFF_SRC))
+HANDOFF_TOP_REPORT ?= $(subst %,$(HANDOFF_TOP_NAME),$(HANDOFF_REPORT))
+
+handoff_source = $(if $(filter parana_rpd,$(1)),$(HANDOFF_TOP_SRC),$(subst %,$(1),$(HANDOFF_SRC)))
+handoff_report = $(if $(filter parana_rpd,$(1)),$(HANDOFF_TOP_REPORT),$(subst %,$(1),$(HANDOFF_REPORT)))
 
 # $(call handoff_session,LEVEL,SCRIPT,LOG,ENVIRONMENT) runs one OpenROAD
 # session with its scratch files and log under the work folder. The top's
@@ -45,7 +52,8 @@ endef
 HANDOFF_PART_VIEWS = $(call handoff_source,rpd_part)/views
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).gds,$(call handoff_source,$(level))/final/$(level).gds)))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/rpd_part.lef,$(HANDOFF_PART_VIEWS)/rpd_part.lef))
+# The partition's LEF is its abstract with antenna figures (flow/eco1.mk).
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/rpd_part.lef,$(call handoff_source,rpd_part)/antenna/rpd_part.lef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/rpd_part_$(corner).lib,$(HANDOFF_PART_VIEWS)/rpd_part_$(corner).lib)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/rpd_part_$(corner).spef,$(HANDOFF_PART_VIEWS)/rpd_part_$(corner).spef)))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/cell_list.py,scripts/cell_list.py))
@@ -62,17 +70,25 @@ $(HANDOFF_WORK)/rpd_part/views/rpd_part_%.lib: $(HANDOFF_DIR)/rpd_part_%.lib
 # ------------------------------------------------------------------------------
 
 # One corner a session, as the partition's views. The slow corner's session
-# also writes the LEF.
+# also writes the LEF, to which flow/openroad/antenna_lef.py then adds the
+# antenna figures, with the partition's own for the partitions' pins.
 HANDOFF_TOP_DB = $(call handoff_source,parana_rpd)/final/parana_rpd.odb
+HANDOFF_TOP_LEF_INPUTS = flow/openroad/antenna_lef.py flow/openroad/wire_shapes.py $(HANDOFF_DIR)/rpd_part.lef
 
 define handoff_top_view
-$(HANDOFF_WORK)/stamps/parana_rpd_views_$(1).sha256: $(HANDOFF_DIR)/rpd_part_$(1).lib $(CELLS_DIR)/dont_use.txt FORCE
-	@$$(call content_stamp,$$@,$(HANDOFF_TOP_DB) flow/openroad/top_views.tcl $(call OPENROAD_SHARE,parana_rpd) $(HANDOFF_DIR)/rpd_part_$(1).lib,$(1) $$(OPENROAD_VERSION))
+$(HANDOFF_WORK)/stamps/parana_rpd_views_$(1).sha256: $(HANDOFF_DIR)/rpd_part_$(1).lib $(CELLS_DIR)/dont_use.txt $(if $(filter slow,$(1)),$(HANDOFF_DIR)/rpd_part.lef) FORCE
+	@$$(call content_stamp,$$@,$(HANDOFF_TOP_DB) flow/openroad/top_views.tcl $(call OPENROAD_SHARE,parana_rpd) $(HANDOFF_DIR)/rpd_part_$(1).lib $(if $(filter slow,$(1)),$(HANDOFF_TOP_LEF_INPUTS)),$(1) $$(OPENROAD_VERSION))
 
 $(HANDOFF_DIR)/parana_rpd_$(1).lib $(HANDOFF_DIR)/parana_rpd_$(1).spef $(if $(filter slow,$(1)),$(HANDOFF_DIR)/parana_rpd.lef) &: \
         $(HANDOFF_WORK)/stamps/parana_rpd_views_$(1).sha256 | $(HANDOFF_WORK)/rpd_part/views/rpd_part_$(1).lib
 	@echo "hand-off: parana_rpd views, $(1) corner"
 	@$$(call handoff_session,parana_rpd,flow/openroad/top_views.tcl,parana_rpd_views_$(1),CORNERS=$(1) SOURCE=$(HANDOFF_TOP_DB) VIEWS=$(HANDOFF_DIR))
+	@if [ $(1) = slow ]; then \
+	    SOURCE=$(HANDOFF_TOP_DB) LEF=$(HANDOFF_DIR)/parana_rpd.lef OUT=$(HANDOFF_DIR)/parana_rpd.lef \
+	        REPORT=$(HANDOFF_WORK)/parana_rpd.antenna.txt BLOCK_LEFS=$(HANDOFF_DIR)/rpd_part.lef \
+	        $(OPENROAD) -python -no_init -no_splash flow/openroad/antenna_lef.py > $(HANDOFF_WORK)/logs/parana_rpd_antenna_lef.log 2>&1 \
+	        || { cat $(HANDOFF_WORK)/logs/parana_rpd_antenna_lef.log; exit 1; }; \
+	fi
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
