@@ -71,6 +71,9 @@ report_line $report "check_antennas before the change: [dict size $before] nets"
 dict for {net pins} $before {
     report_line $report "  listed before: $net at [join $pins {, }]"
 }
+# check_antennas keeps writing to the last -report_file that it was given,
+# so each call here names a scratch file of its own, which is then removed,
+# and the listing reports keep what the listing wrote.
 proc clock_antenna_figures {file} {
     global partitions
     utl::teeStringBegin
@@ -80,7 +83,7 @@ proc clock_antenna_figures {file} {
         }
         foreach iterm [$net getITerms] {
             if {[[[$iterm getInst] getMaster] getName] in $partitions} {
-                check_antennas -verbose -net [$net getName]
+                check_antennas -verbose -net [$net getName] -report_file $file.scratch
                 break
             }
         }
@@ -88,6 +91,7 @@ proc clock_antenna_figures {file} {
     set channel [open $file w]
     puts $channel [utl::teeStringEnd]
     close $channel
+    file delete $file.scratch
 }
 clock_antenna_figures $build/reports/12_eco1_clock_antennas_before.rpt
 
