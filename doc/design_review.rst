@@ -407,9 +407,82 @@ cases that the release's review of the documents and the outline found.
        290 against 200 in the GDS while every antenna check passes.
      - major
      - Open in release 1.0, which changes no flow script that its run did
-       not fail on. Repair: a diode beside each partition ``clk`` pin on
-       the tap net in the top's global-route stage, then the stricter deck
-       again.
-     - a stricter copy of the kit's antenna deck on run release's GDS
-       (one net on the top, none on the partition); the kit's deck and the
-       sign-off command pass (run record Release 1.0, section 4)
+       not fail on. Closed in release 1.1 by ECO 1 on release 1.0's
+       routed top: a diode beside each of the four partition ``clk`` pins
+       on the tap net and beside each partition's ``ring_clk`` pin, in
+       free sites, with the nets routed again. The partition's abstract
+       now carries antenna figures, which the ECO reads.
+     - run release-1.1: the ECO stage's query finds every partition input
+       net with a diode, ``check_antennas`` with the partition's figures
+       lists 0 nets, and the sign-off command's antenna check (the kit's
+       deck on the GDS) and frozen check pass (run record Release 1.1).
+       The stricter copy of the deck is not run again: the repository
+       copies none of the kit's files, even for a probe.
+
+6. Review of ECO 1
+==================
+
+ECO 1 (release 1.1) adds antenna figures to both levels' abstracts and
+diodes beside the partitions' input pins of release 1.0's routed top. The
+rows below are what the ECO's own queries and runs found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - 35 partition input pins on signal nets had no diode on their top
+       net, besides the eight clock pins: the top's global-route stage put
+       its boundary diodes on the nets as placed, and the repairs after it
+       inserted buffers at those pins, so that the diode stayed on each
+       buffer's input net. One of them, ``u_part2/cmd_valid`` (net
+       ``net5270``), breaks the Metal5 cumulative ratio (273.66 against
+       200) once the partition's gate area is read.
+     - major
+     - ECO 1 puts a diode beside every partition input pin whose top net
+       has none, 43 in all, found by query rather than by the list of
+       ``check_antennas``.
+     - run release-1.1: the stage's report lists the 43 pins and their
+       diodes; ``check_antennas`` lists ``net5270`` before and no net
+       after (run record Release 1.1, section 3)
+   * - E2
+     - ``check_antennas`` with the partition's figures read counts only
+       the top's own wiring against the partition pin's gate area, and
+       credits the diffusion of the tap's driver from the pin's layer up,
+       so it reads the tap net at a ratio of 2.93 where the two levels'
+       GDS together read 290 with the stricter deck in release 1.0's
+       probe. Its list is therefore no complete check of nets that cross
+       the partition's edge.
+     - major
+     - The ECO places its diodes by query, independent of the list. The
+       next full rebuild of the flow should read the annotated abstract
+       at the top and let ``repair_antennas`` protect clock nets too; the
+       frozen flow of release 1.0 stays as it is, so this is open.
+     - run release-1.1: the tap net's verbose figures before and after
+       the ECO (run record Release 1.1, section 3); open for a respin
+   * - E3
+     - OpenROAD's ``check_antennas`` ignores ``ANTENNAPARTIALMETALAREA``
+       and ``ANTENNAPARTIALCUTAREA`` of a macro pin: on release 1.0's top
+       its report was the same line for line with and without them.
+     - minor
+     - The LEFs carry the partial areas for the SoC's tools that read
+       them; the integration datasheet, section 1.4, says what the
+       figures contain and leave out.
+     - a probe on run release-1.1's databases, with the partial areas
+       taken out of a copy of the annotated LEF (run record Release 1.1,
+       section 2)
+   * - E4
+     - The sign-off command's frozen check counts no antenna or filler
+       cell as added, so ``cells_added`` reads 0 for the ECO's 43 diodes
+       and its goal of at most 43 cannot fail on them.
+     - minor
+     - The project's own count, ``flow/openroad/layout_changes.py`` on the
+       start and final databases, stands beside it: 43 antenna cells
+       added, no other cell added, removed, moved or resized, 25 nets
+       rerouted, as the frozen check's 25.
+     - run release-1.1 (run record Release 1.1, section 4)

@@ -13,8 +13,11 @@ Liberty views or through its netlist and parasitics. The ports, registers and
 behaviour seen at them are specified in the interface datasheet.
 
 Figures that depend on the layout carry the name of the run that measured
-them, release, whose record is Release 1.0 among the run records. They
-stand in the tables of sections 1.3, 2.2, 3.2, 5.2, 6.2 and 7.
+them, release-1.1, whose record is Release 1.1 among the run records. They
+stand in the tables of sections 1.3, 2.2, 3.2, 5.2, 6.2 and 7. The top's
+views are those of ECO 1 on release 1.0's routed top (section 1.4 and the
+design specification, section 5); the partition's are release 1.0's, its
+LEF with antenna figures added.
 
 1. Views
 ========
@@ -32,8 +35,9 @@ MODE for ``func`` or ``shift``.
 File                          Content and how it is made
 ============================  =================================================================
 LEVEL.gds                     the final layout, as streamed by the flow
-LEVEL.lef                     abstract: signal pins, supply pins, and a blockage over every
-                              layer that the level uses, notched around each signal pin
+LEVEL.lef                     abstract: signal pins with their antenna figures (section 1.4),
+                              supply pins, and a blockage over every layer that the level
+                              uses, notched around each signal pin
 LEVEL_CORNER.lib              timing model, written from the final database and its extraction
                               in an OpenROAD session with that corner alone loaded
 LEVEL_CORNER.spef             extraction of the final database, scaled for the corner
@@ -57,7 +61,7 @@ driving cell into every arc. The parasitics come from the kit's extraction
 rules, with the capacitance scaled by 1.12 for the slow corner and by 0.88
 for the fast one, as in sign-off. The LEF states ``SYMMETRY X Y``. The
 off-list count is 0 in every delivered netlist and GDS file of both levels
-(run release).
+(run release-1.1).
 
 1.2 Constraints
 ---------------
@@ -89,12 +93,12 @@ read-back figures are given below beside the sign-off run's.
 ======  ======  ===================  ===================  ==================  ==================  =========
 Mode    Corner  Read-back setup ns   Sign-off setup ns    Read-back hold ns   Sign-off hold ns    Run
 ======  ======  ===================  ===================  ==================  ==================  =========
-func    slow    +0.173               +0.173               +0.232              +0.232              release
-func    typ     +3.064               +3.064               +0.161              +0.161              release
-func    fast    +3.337               +3.337               +0.095              +0.095              release
-shift   slow    +21.605              +21.605              +0.232              +0.232              release
-shift   typ     +22.403              +22.403              +0.161              +0.161              release
-shift   fast    +22.845              +22.845              +0.095              +0.095              release
+func    slow    +0.173               +0.173               +0.232              +0.232              release-1.1
+func    typ     +3.064               +3.064               +0.162              +0.162              release-1.1
+func    fast    +3.337               +3.337               +0.095              +0.095              release-1.1
+shift   slow    +21.615              +21.615              +0.232              +0.232              release-1.1
+shift   typ     +22.409              +22.409              +0.162              +0.162              release-1.1
+shift   fast    +22.849              +22.849              +0.095              +0.095              release-1.1
 ======  ======  ===================  ===================  ==================  ==================  =========
 
 The boundary paths, from the inputs and to the outputs in functional mode,
@@ -103,14 +107,55 @@ read as below on the netlist and through the Liberty.
 ======  ====================  ====================  ===================  ===================  =========
 Corner  Setup, netlist ns     Setup, Liberty ns     Hold, netlist ns     Hold, Liberty ns     Run
 ======  ====================  ====================  ===================  ===================  =========
-slow    +2.596                +2.662                +0.355               +0.438               release
-typ     +3.064                +3.166                +0.202               +0.273               release
-fast    +3.337                +3.424                +0.130               +0.162               release
+slow    +2.596                +2.672                +0.355               +0.438               release-1.1
+typ     +3.064                +3.166                +0.202               +0.273               release-1.1
+fast    +3.337                +3.424                +0.130               +0.162               release-1.1
 ======  ====================  ====================  ===================  ===================  =========
 
 The Liberty reads boundary setup up to 0.10 ns better than the netlist
 (typical corner, ``plane_ready`` to ``plane_valid``), so boundary paths in
 the SoC should keep that margin, or be timed on the netlist and SPEF.
+
+1.4 Antenna figures
+-------------------
+
+OpenROAD's ``write_abstract_lef`` writes no antenna figures, so a tool that
+reads only the abstract sees no gate behind an input pin and no diffusion
+behind an output pin. ``flow/openroad/antenna_lef.py`` adds them to each
+signal pin of both levels' LEFs, from the level's routed database and the
+cells' LEF, as follows:
+
+=============================  ====================================================================
+Statement                      Content
+=============================  ====================================================================
+ANTENNAGATEAREA                the gate area of every cell input on the pin's net inside the
+                               level (``ANTENNAMODEL OXIDE1``), stated on the pin's layer
+ANTENNADIFFAREA                the diffusion of every driver and antenna diode on that net, on the
+                               pin's layer
+ANTENNAPARTIALMETALAREA        the area of the net's wires and via pads inside the level, on each
+                               routing layer
+ANTENNAPARTIALCUTAREA          the area of the net's via cuts, on each cut layer
+=============================  ====================================================================
+
+At the top, a partition pin on a pin's net would add the partition's own
+figures; no top pin's net reaches a partition pin directly in this layout,
+since every port has a buffer or register of the top. The figures leave out
+side-wall areas (``ANTENNAPARTIALMETALSIDEAREA``), a second oxide model,
+and the cumulative ratio that the level's own wiring already reaches on the
+net (``ANTENNAMAXAREACAR``). The partial areas are the whole net's area on
+each layer, whether or not that layer's part joins the pin below the layer,
+so they are an upper bound. OpenROAD's ``check_antennas`` reads the gate and
+diffusion areas but not the partial areas (the same report with and without
+them, run record Release 1.1, section 2), and it counts only the reading
+level's own wiring against the gate area.
+
+The SoC's own antenna check must therefore still cover the ratio that its
+wiring and the block's wiring reach together on each net across the
+block's edge: the kit's antenna deck on the chip's GDS with the block in
+place does that, while a check on the abstract counts the SoC's wiring
+alone. Inside the block, release 1.1 has a diode on the top net of every
+partition input pin, clock pins included (ECO 1), and the sign-off
+command's antenna check passes on the GDS of each level.
 
 2. Clocks
 =========
@@ -148,9 +193,9 @@ and the typical figure from the same check run afterwards on its layouts
 ======  ================  ================  ==========  ==============  =========
 Corner  Insertion min ns  Insertion max ns  Skew ns     SRAM lead ns    Run
 ======  ================  ================  ==========  ==============  =========
-slow    2.913             3.519             0.606       0.056           release
-typ     1.889             2.217             0.328       0.005           release
-fast    1.286             1.507             0.221       -0.022          release
+slow    2.913             3.538             0.625       0.067           release-1.1
+typ     1.889             2.230             0.341       0.012           release-1.1
+fast    1.292             1.515             0.224       -0.019          release-1.1
 ======  ================  ================  ==========  ==============  =========
 
 The four partition clock pins are driven from one buffer at the die center,
@@ -196,9 +241,9 @@ nearest the mean arrival of its clock, at its early and late arrival.
 ======  =====================  =====================  =========
 Corner  clk reference ns       ring_clk reference ns  Run
 ======  =====================  =====================  =========
-slow    2.813 / 3.109          1.399 / 1.546          release
-typ     1.806 / 1.996          0.869 / 0.961          release
-fast    1.243 / 1.374          0.580 / 0.641          release
+slow    2.813 / 3.109          1.399 / 1.546          release-1.1
+typ     1.806 / 1.996          0.869 / 0.961          release-1.1
+fast    1.243 / 1.374          0.580 / 0.641          release-1.1
 ======  =====================  =====================  =========
 
 Times count from the ``clk`` edge at the input of the driver of the
@@ -283,8 +328,8 @@ pins, in percent of 1.2 V.
 ==========  ==========  ==========  ==========  ================  =========
 Level       Share       VDD         VSS         Power, workload   Run
 ==========  ==========  ==========  ==========  ================  =========
-rpd_part    2.0%        0.046%      0.059%      39.4 mW each      release
-parana_rpd  1.0%        0.102%      0.093%      173.1 mW in all   release
+rpd_part    2.0%        0.046%      0.059%      39.4 mW each      release-1.1
+parana_rpd  1.0%        0.102%      0.093%      173.2 mW in all   release-1.1
 ==========  ==========  ==========  ==========  ================  =========
 
 6. Test
@@ -312,32 +357,33 @@ below.
 ==================  ==================  ========  ============  =========
 Ports               Registers           Clock     Length        Run
 ==================  ==================  ========  ============  =========
-scan_in/out[0]      top level           clk       1,866         release
-scan_in/out[1]      top level           ring_clk  743           release
-scan_in/out[2+2i]   partition i         clk       3,052         release
-scan_in/out[3+2i]   partition i         ring_clk  169           release
+scan_in/out[0]      top level           clk       1,866         release-1.1
+scan_in/out[1]      top level           ring_clk  743           release-1.1
+scan_in/out[2+2i]   partition i         clk       3,052         release-1.1
+scan_in/out[3+2i]   partition i         ring_clk  169           release-1.1
 ==================  ==================  ========  ============  =========
 
 The shift simulation of the final netlists passed every chain, and shift
-mode closes with +21.605 ns of setup slack at the slow corner and +0.095 ns
-of hold slack at the fast corner (run release). Each chain ends on a
+mode closes with +21.615 ns of setup slack at the slow corner and +0.095 ns
+of hold slack at the fast corner (run release-1.1). Each chain ends on a
 flip-flop with a reset whose value is known after reset, so ``scan_out`` is
 known in functional mode.
 
 7. Open misses
 ==============
 
-The block is not signed off. In run release ``rpd_part`` gives SIGNOFF
-PASS and ``parana_rpd`` SIGNOFF OPEN, on its die-area goal alone, and every
-project check passes but the top's starting utilization. The two are one
-miss, the top's outline, and the pending list carries both.
+The block is not signed off. In run release-1.1 ``rpd_part`` gives SIGNOFF
+PASS, and ``parana_rpd`` and ECO 1's top ``parana_rpd_eco1`` give SIGNOFF
+OPEN, on the die-area goal alone; every project check passes but the top's
+starting utilization. These are one miss, the top's outline, which the ECO
+keeps, and the pending list carries it under each name.
 
-==========================================  ==================  =================  =========
+==========================================  ==================  =================  ===========
 Target                                      Specification       Measured           Run
-==========================================  ==================  =================  =========
-Top-level die area                          6,050,509 um2 max   6,422,628 um2      release
-Top-level starting utilization              52%                 29.1%              release
-==========================================  ==================  =================  =========
+==========================================  ==================  =================  ===========
+Top-level die area                          6,050,509 um2 max   6,422,628 um2      release-1.1
+Top-level starting utilization              52%                 29.1%              release-1.1
+==========================================  ==================  =================  ===========
 
 The outline miss follows from the FIFO macro's 136.97 um short side under
 the 1.2:1 ratio, and makes the block 6.1% larger than the specification's
@@ -359,11 +405,17 @@ requirements' estimate of 16,000, at LANES 4; its outline follows the
 measured size. Seven mutants of the two mutant draws change no top-level
 output; the run record Mutant tests gives each reason.
 
-The top's GDS passes the kit's antenna deck and the sign-off command's
-antenna check, but a stricter copy of the deck, which credits only diodes,
-reads a ratio of 290 against 200 on the net from the partition tap's driver
-to the four partition ``clk`` pins, which carries no diode (run record
-Release 1.0, section 4). Release 1.0 does not repair it.
+Release 1.0's top had no antenna diode on the net from the partition tap's
+driver to the four partition ``clk`` pins, nor on the ``ring_clk`` nets
+and 21 signal nets into the partitions; a stricter copy of the kit's deck
+read a ratio of 290 against 200 on the tap net. ECO 1 put a diode beside
+each of those 43 partition pins, and OpenROAD's ``check_antennas`` with the
+partition's antenna figures lists no net afterwards (one, ``net5270``,
+before). That check counts only the top's own wiring against a partition
+pin's gate area (section 1.4), so the SoC's check across the block's edge
+stays as section 1.4 gives it. The next full rebuild of the flow should
+read the annotated abstract at the top and protect clock nets in its own
+antenna repair; ECO 1 leaves release 1.0's flow as it is.
 
-The views of release 1.0 are those that ``make handoff`` wrote from run
-release; their manifest names commit 438b2b6 and run release.
+The views of release 1.1 are those that ``make handoff`` wrote from run
+release-1.1; their manifest names commit f869014 and run release-1.1.

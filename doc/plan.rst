@@ -191,6 +191,15 @@ keep 5 um apart where they run side by side for over 50 um. The static
 IR-drop budget of 3% per rail is shared as 2.0% inside a partition and 1.0%
 at the top.
 
+Antenna ratios are repaired with ``sg13g2_antennanp`` diodes at each level.
+OpenROAD's abstract of a partition carries no antenna figures, so a check
+at the top cannot see the gates behind a partition pin: the partition's
+abstract is annotated with the gate and diffusion area on each pin's net
+and the net's own wiring by layer, and every partition input pin has a
+diode beside it on its top net, clock pins included. In release 1.1 the
+diodes that release 1.0's top lacked were added by ECO 1 on its routed
+database (integration datasheet, section 1.4).
+
 6. Cell list, scan and test
 ===========================
 

@@ -32,11 +32,14 @@ closure             rpd_part     sign-off        +0.077     0           +0.079  
 closure             parana_rpd   sign-off        +0.173     0           +0.095    0         0     338,340
 release             rpd_part     sign-off        +0.077     0           +0.079    0         0     480,268
 release             parana_rpd   sign-off        +0.173     0           +0.095    0         0     338,340
+release-1.1         rpd_part     sign-off        +0.077     0           +0.079    0         0     480,268
+release-1.1         parana_rpd   sign-off        +0.173     0           +0.095    0         0     338,340
+release-1.1         eco1 top     ECO sign-off    +0.173     0           +0.095    0         0     338,574
 ==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
 clocks, before the clock tree and hold repair. The route-repair rows are the
-stage's own figures on the routed stage's extraction. The full-pass and
+stage's own figures on the routed stage's extraction. The full-pass,
 closure and release figures are the sign-off command's, on extracted parasitics, with hold at the fast corner
 and the cell area of the placed cells without fill. The records are:
 
@@ -55,9 +58,17 @@ and the cell area of the placed cells without fill. The records are:
   equal run release's
 - ``release.rst``: release 1.0, one ``make signoff`` from a clean checkout
   with the die-area goals in (run release), the hand-off from it and the
-  release runs of both levels; the logs ``signoff_rpd_part.txt`` and
-  ``signoff_parana_rpd.txt``, ``signoff.csv`` and the two routed pictures
-  beside it are now this run's (run closure's were the same figures)
+  release runs of both levels; its logs are those of commit 04e712f in the
+  history, and its figures equal run release-1.1's for the partition and
+  for release 1.0's top; the two routed pictures ``rpd_part_routed.png``
+  and ``parana_rpd_routed.png`` are this run's
+- ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean
+  checkout that builds release 1.0 and applies ECO 1 (run release-1.1),
+  the hand-off from the ECO's top and the release runs of the partition
+  and the ECO's top; the logs ``signoff_rpd_part.txt``,
+  ``signoff_parana_rpd.txt`` and ``signoff_parana_rpd_eco1.txt``,
+  ``signoff.csv`` and ``parana_rpd_eco1_routed.png`` beside it are this
+  run's
 - ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks
   of the first full pass; its logs, ``signoff.csv`` and pictures are those of
   commit e9e2a5e in the history

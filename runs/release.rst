@@ -26,7 +26,10 @@ each level in the same clone, each with its own ``--out``. The logs of the
 two sign-off runs are ``signoff_rpd_part.txt`` and ``signoff_parana_rpd.txt``
 beside this record, the recorded figures ``signoff.csv``, and the layout
 pictures ``rpd_part_routed.png`` and ``parana_rpd_routed.png`` (drawn by
-``flow/openroad/image.tcl`` from the ECO stage's database). Timing is in
+``flow/openroad/image.tcl`` from the ECO stage's database). The two logs
+and ``signoff.csv`` now hold run release-1.1's (record Release 1.1), whose
+figures for these two configurations are the same; run release's own are
+those of commit 04e712f. Timing is in
 mode ``func`` at the slow corner for setup and the fast corner for hold
 unless stated, with 5% OCV and the specification's uncertainty.
 

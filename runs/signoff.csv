@@ -16,6 +16,23 @@ parana_rpd,setup_slack_ns,0.173191
 parana_rpd,synth_cells,12174
 parana_rpd,timed_endpoints,15750
 parana_rpd,wire_length_um,1.18759e+06
+parana_rpd_eco1,bench_acquisition_cycles_per_sample,16
+parana_rpd_eco1,bench_conflict_rate_pct,34.16
+parana_rpd_eco1,bench_cycles,65725
+parana_rpd_eco1,bench_tracked_cycles_per_sample,4
+parana_rpd_eco1,cell_area_um2,338574
+parana_rpd_eco1,core_area_um2,6.3795e+06
+parana_rpd_eco1,die_area_um2,6.42263e+06
+parana_rpd_eco1,excepted_endpoints,5930
+parana_rpd_eco1,exceptions,17
+parana_rpd_eco1,hold_slack_ns,0.095018
+parana_rpd_eco1,max_delays_ns,48.333
+parana_rpd_eco1,period_ns,8.333
+parana_rpd_eco1,power_mw,173.152
+parana_rpd_eco1,setup_slack_ns,0.173361
+parana_rpd_eco1,synth_cells,12174
+parana_rpd_eco1,timed_endpoints,15750
+parana_rpd_eco1,wire_length_um,1.1883e+06
 rpd_part,bench_acquisition_cycles_per_sample,16
 rpd_part,bench_conflict_rate_pct,34.16
 rpd_part,bench_cycles,65725
