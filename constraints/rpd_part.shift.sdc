@@ -32,6 +32,11 @@ set_load 0.020 [all_outputs]
 set_max_fanout     8   [current_design]
 set_max_transition 1.0 [current_design]
 
+# Clock paths are held to 0.5 ns at every pin of the trees, so that a tree
+# built for power keeps its edge rate (the specification's clocking section,
+# clock slew).
+set_max_transition 0.5 -clock_path [all_clocks]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -39,6 +39,7 @@ REPORT_ONLY ?=
 
 FLAT_MODES   := func shift
 FLAT_CORNERS := slow fast
+TREE_CORNERS := slow typ fast
 FLAT_SESSION  = TOP_NETLIST=$(FINAL_NETLIST_parana_rpd) PART_NETLIST=$(FINAL_NETLIST_rpd_part) \
                 TOP_PARASITICS=$(PARASITICS_parana_rpd) PART_PARASITICS=$(PARASITICS_rpd_part)
 
@@ -92,7 +93,7 @@ flat-timing:
 
 clock-tree:
 	status=0; \
-	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	for mode in $(FLAT_MODES); do for corner in $(TREE_CORNERS); do \
 	    $(FLAT_SESSION) MODE=$$mode CORNER=$$corner timeout 3600 \
 	        $(STA) -no_init -no_splash -exit scripts/clock_tree.tcl || status=1; \
 	done; done; exit $$status

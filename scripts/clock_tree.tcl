@@ -73,8 +73,11 @@ if {$lead > $lead_limit} {
 }
 
 # Clock-path slew
-# Measured only where either level's SDC bounds it with set_max_transition
-# -clock_path, and held to the tighter bound on every clock pin of both.
+# Both levels' SDCs bound it with set_max_transition -clock_path, and every
+# pin that either clock reaches in both levels (tree buffers, clock gates,
+# the partitions' clk and ring_clk pins, and the clock pins of flip-flops and
+# SRAMs) is held to the tighter bound, at its worst rising or falling slew.
+# An SDC without the bound fails the check.
 proc clock_path_limit {path} {
     set limit ""
     set channel [open $path]
@@ -94,30 +97,103 @@ proc clock_path_limit {path} {
 set slew_limit ""
 foreach path [list $sdc_file $part_sdc_file] {
     set limit [clock_path_limit $path]
-    if {$limit ne "" && ($slew_limit eq "" || $limit < $slew_limit)} {
+    if {$limit eq ""} {
+        fail "no clock-path slew limit (set_max_transition -clock_path) in $path"
+    }
+    if {$slew_limit eq "" || $limit < $slew_limit} {
         set slew_limit $limit
     }
 }
-set slew_text "no clock-path slew limit in either SDC"
-if {$slew_limit ne ""} {
-    set worst_slew 0.0
-    set worst_slew_pin ""
-    set tree_pins 0
-    foreach pin [get_pins -hierarchical *] {
-        if {![sta::is_clock $pin]} {
-            continue
+
+# Each pin's worst slew goes to slew.tsv with its kind: the pin of a
+# partition instance, a flip-flop's or SRAM's clock pin, or the input or
+# output of a tree cell (buffer, inverter, clock gate, multiplexer).
+proc pin_kind {pin} {
+    set cell [get_cells -of_objects $pin]
+    set ref  [get_property $cell ref_name]
+    if {[string match RM_IHPSG13_* $ref]} {
+        return sram_clock
+    }
+    if {[get_property $pin is_register_clock]} {
+        return flip_flop_clock
+    }
+    return "[get_property $pin direction] [regsub {^sg13g2_} $ref {}]"
+}
+
+set worst_slew 0.0
+set worst_slew_pin ""
+set tree_pins 0
+set kinds  [dict create]
+set counts [dict create]
+set channel [open $out_dir/slew.tsv w]
+foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin]} {
+        continue
+    }
+    incr tree_pins
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {![string is double -strict $slew] || $slew > 1e20} {
+        close $channel
+        fail "no slew at [get_full_name $pin]"
+    }
+    set kind [pin_kind $pin]
+    puts $channel [format "%s\t%.4f\t%s" [get_full_name $pin] $slew $kind]
+    dict incr counts $kind
+    if {![dict exists $kinds $kind] || $slew > [lindex [dict get $kinds $kind] 1]} {
+        dict set kinds $kind [list [get_full_name $pin] $slew]
+    }
+    if {$slew > $worst_slew} {
+        set worst_slew     $slew
+        set worst_slew_pin [get_full_name $pin]
+    }
+}
+# A partition's clk and ring_clk pins are hierarchical in the flat
+# netlist: each takes the worst slew of the leaf pins on its net.
+foreach part $parts {
+    foreach port {clk ring_clk} {
+        set hier [get_pins -quiet $part/$port]
+        if {[llength $hier] != 1} {
+            close $channel
+            fail "no pin $part/$port"
         }
+        set slew ""
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $hier]] {
+            if {[get_property $pin is_hierarchical]} {
+                continue
+            }
+            set value [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            set slew [expr {$slew eq "" ? $value : max($slew, $value)}]
+        }
+        if {$slew eq "" || $slew > 1e20} {
+            close $channel
+            fail "no slew at $part/$port"
+        }
+        puts $channel [format "%s\t%.4f\tpartition_pin" $part/$port $slew]
+        dict incr counts partition_pin
         incr tree_pins
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {![dict exists $kinds partition_pin] || $slew > [lindex [dict get $kinds partition_pin] 1]} {
+            dict set kinds partition_pin [list $part/$port $slew]
+        }
         if {$slew > $worst_slew} {
             set worst_slew     $slew
-            set worst_slew_pin [get_full_name $pin]
+            set worst_slew_pin $part/$port
         }
     }
-    set slew_text [format "clock-path slew %.3f ns at %s over %d pins (limit %.3f)" $worst_slew $worst_slew_pin $tree_pins $slew_limit]
-    if {$worst_slew > $slew_limit} {
-        lappend misses [format "clock-path slew %.3f ns at %s over %.3f" $worst_slew $worst_slew_pin $slew_limit]
+}
+close $channel
+foreach kind {partition_pin flip_flop_clock sram_clock} {
+    if {![dict exists $kinds $kind]} {
+        fail "no clock pin of kind $kind in the trees"
     }
+}
+dict for {kind figures} $kinds {
+    lassign $figures pin slew
+    set count [dict get $counts $kind]
+    puts [format "  clock-path slew, %-20s %5d pins, worst %.3f ns at %s" $kind $count $slew $pin]
+}
+set slew_text [format "clock-path slew %.3f ns at %s over %d pins (limit %.3f)" $worst_slew $worst_slew_pin $tree_pins $slew_limit]
+if {$worst_slew > $slew_limit} {
+    lappend misses [format "clock-path slew %.3f ns at %s over %.3f" $worst_slew $worst_slew_pin $slew_limit]
 }
 
 # Report
