@@ -121,6 +121,7 @@ model:
 include flow/eco1.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/power.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 USAGE = ("scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,buffer-netlist,buffer-gds,ir,"
-         "fifo-register} INPUT OUTPUT")
+         "fifo-register,tree-name,power-row,view-pin,view-line} INPUT OUTPUT")
 
 
 class PlantError(Exception):
@@ -223,10 +223,95 @@ def plant_fifo_register(source, target):
     return f"{target}: FIFO read-data register {moved.group(1)} moved ten rows from its pin"
 
 
+# In a copy of a routed database, the first leaf of the register tree is
+# renamed to a name that no origin rule of the clock inventory knows.
+TREE_NAME_EDIT = """
+import odb, os
+database = odb.read_db(odb.dbDatabase.create(), os.environ["PLANT_SOURCE"])
+block = database.getChip().getBlock()
+for inst in block.getInsts():
+    if inst.getName().startswith("clkbuf_leaf_"):
+        old = inst.getName()
+        inst.rename("spare_clock_buffer")
+        break
+else:
+    raise SystemExit("no clkbuf_leaf_ instance")
+odb.write_db(database, os.environ["PLANT_TARGET"])
+print("renamed " + old)
+"""
+
+
+def plant_tree_name(source, target):
+    if not os.path.isfile(source):
+        raise PlantError(f"missing input {source}")
+    os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
+    script = os.path.splitext(os.path.abspath(target))[0] + ".edit.py"
+    write(script, TREE_NAME_EDIT)
+    environment = dict(os.environ, PLANT_SOURCE=os.path.abspath(source), PLANT_TARGET=os.path.abspath(target))
+    result = subprocess.run([os.environ.get("OPENROAD", "openroad"), "-python", "-no_init", "-no_splash", "-exit", script],
+                            env=environment, capture_output=True, text=True)
+    renamed = re.search(r"^renamed (\S+)$", result.stdout, re.M)
+    if result.returncode != 0 or renamed is None or not os.path.isfile(target):
+        raise PlantError(f"{source}: database edit failed: {(result.stdout + result.stderr).strip()[-300:]}")
+    return f"{target}: tree leaf {renamed.group(1)} renamed spare_clock_buffer"
+
+
+# The first clock-tree leaf's row leaves a copy of the power table.
+def plant_power_row(source, target):
+    lines = read(source).splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        if line.startswith("clkbuf_leaf_"):
+            write(target, "".join(lines[:index] + lines[index + 1:]))
+            return f"{target}: row of {line.split(chr(9))[0]} removed"
+    raise PlantError(f"{source}: no clkbuf_leaf_ row")
+
+
+# A copy of a hand-off folder's LEF and Liberty files, in which the
+# partition's clk pin moves 0.48 um east and its gate area halves.
+def plant_view_pin(source, target):
+    if not os.path.isdir(source):
+        raise PlantError(f"missing folder {source}")
+    os.makedirs(target, exist_ok=True)
+    copied = [name for name in sorted(os.listdir(source)) if name.endswith((".lef", ".lib"))]
+    for name in copied:
+        shutil.copy(os.path.join(source, name), target)
+    path = os.path.join(target, "rpd_part.lef")
+    text = read(path)
+    match = re.search(r"^  PIN clk\n.*?^  END clk\n", text, re.S | re.M)
+    if match is None:
+        raise PlantError(f"{path}: no pin clk")
+    block = match.group(0)
+
+    def shift(rect):
+        x1, y1, x2, y2 = (float(value) for value in rect.group(1).split())
+        return f"RECT  {x1 + 0.48:.2f} {y1:g} {x2 + 0.48:.2f} {y2:g} ;"
+
+    block, moved = re.subn(r"RECT\s+([-0-9.\s]+?)\s*;", shift, block)
+    block, halved = re.subn(r"ANTENNAGATEAREA ([0-9.]+)", lambda area: f"ANTENNAGATEAREA {float(area.group(1)) / 2:.4f}",
+                            block)
+    if moved == 0 or halved == 0:
+        raise PlantError(f"{path}: pin clk has {moved} rectangles and {halved} gate areas")
+    write(path, text[:match.start()] + block + text[match.end():])
+    return f"{target}: {len(copied)} views copied, rpd_part.lef pin clk moved 0.48 um east, gate area halved"
+
+
+# A copy of a hand-off folder's LEF and Liberty files, in which the top's
+# typical Liberty gets an attribute line without its colon.
+def plant_view_line(source, target):
+    message = plant_view_pin(source, target)
+    path = os.path.join(target, "parana_rpd_typ.lib")
+    text, count = re.subn(r"^(\s*)capacitance : ", r"\1capacitance ", read(path), count=1, flags=re.M)
+    if count != 1:
+        raise PlantError(f"{path}: no capacitance line")
+    write(path, text)
+    return message + "; parana_rpd_typ.lib: first capacitance line without its colon"
+
+
 def main():
     parser = argparse.ArgumentParser(usage=USAGE, description="Faulty copies of check inputs")
     parser.add_argument("fault", choices=["reset", "scan-swap", "scan-enable", "spef-drop", "clock-slew", "tm2",
-                                          "buffer-netlist", "buffer-gds", "ir", "fifo-register"])
+                                          "buffer-netlist", "buffer-gds", "ir", "fifo-register", "tree-name",
+                                          "power-row", "view-pin", "view-line"])
     parser.add_argument("input", help="source file or folder; for tm2 the layer as NUMBER/DATATYPE")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -236,7 +321,8 @@ def main():
     planters = {"reset": plant_reset, "scan-swap": plant_scan_swap, "scan-enable": plant_scan_enable,
                 "spef-drop": plant_spef_drop, "clock-slew": plant_clock_slew, "tm2": plant_tm2,
                 "buffer-netlist": plant_buffer_netlist, "buffer-gds": plant_buffer_gds, "ir": plant_ir,
-                "fifo-register": plant_fifo_register}
+                "fifo-register": plant_fifo_register, "tree-name": plant_tree_name, "power-row": plant_power_row,
+                "view-pin": plant_view_pin, "view-line": plant_view_line}
     try:
         print(planters[arguments.fault](arguments.input, arguments.output))
     except PlantError as error:
