@@ -69,6 +69,10 @@ and the cell area of the placed cells without fill. The records are:
   ``signoff_parana_rpd.txt`` and ``signoff_parana_rpd_eco1.txt``,
   ``signoff.csv`` and ``parana_rpd_eco1_routed.png`` beside it are this
   run's
+- ``power_recovery.rst``: release 1.2's clock power recovery, beginning
+  with the trees, their power and the hand-off views of run release-1.1
+  as ``make power-breakdown`` and ``make compare-views`` read them; no
+  new run
 - ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks
   of the first full pass; its logs, ``signoff.csv`` and pictures are those of
   commit e9e2a5e in the history

@@ -1,0 +1,318 @@
+.. ===========================================================================
+.. power_recovery.rst : clock power of release 1.1, ahead of release 1.2
+.. ===========================================================================
+
+==============
+Power recovery
+==============
+
+Release 1.2 rebuilds the clock trees of both levels for power. This record
+first measures the trees that release 1.1 delivers, from the outputs of run
+release-1.1 (record Release 1.1): the routed partition, ECO 1's top, their
+sign-off reports and power tables, and the hand-off views. No layout was
+built or changed for it. Every figure below is run release-1.1's unless
+stated.
+
+1. Clock trees of release 1.1
+=============================
+
+Both levels build their trees in the tree stage (``flow/openroad/cts.tcl``)
+with the same builder settings: ``sg13g2_buf_16`` at the root and along the
+trunk, ``sg13g2_buf_8`` at the leaves, buffers from ``buf_4`` to ``buf_16``,
+leaf clusters of at most 8 sinks within 60 um, a trunk buffer every 100 um
+and no dummy loads. ``repair_clock_nets`` follows the builder. The top adds
+``-balance_levels`` and its own steps from ``flow/parana_rpd.cfg.tcl``: the
+FIFO SRAM's clock pins hang on register leaves, leaves that clock only free
+registers get ``buf_4`` delay buffers up to the gated registers' arrival, a
+``buf_16`` trunk from the ``clk`` port feeds one driver for the four
+partition ``clk`` pins, and the route repair trims these delays on the
+extracted layout.
+
+The builder splits each clock net by its loads. In the partition it made
+one net for the SRAMs and clock gates (29 sinks), one for the free
+registers (1,606 sinks), one for each of the 21 gated register groups (20
+to 155 sinks) and one for ``ring_clk`` (169 sinks). Only the first two got
+sink clusters and leaves; the gated groups and ``ring_clk`` got H-trees
+whose last ``buf_16`` stage drives the flip-flops directly. In the
+partition's gated branches 417 ``buf_16`` clock 1,446 flip-flops, 3.5 each.
+
+The top delivered by release 1.1 is ECO 1's. Its tree cells are those of
+the top before the ECO, name for name and master for master (the inventory
+below was also run on ``parana_rpd/final/parana_rpd.odb``), and its tree
+nets carry eight of the ECO's diodes.
+
+2. Power on the workload
+========================
+
+The sign-off power check's own figures, on the workload at the typical
+corner (``report.json`` of each level), in mW:
+
+======================  ========  ===============
+Figure                  rpd_part  parana_rpd_eco1
+======================  ========  ===============
+power_mw                39.434    173.152
+internal_power_mw       31.342    11.336
+switching_power_mw      8.083     4.076
+leakage_power_mw        0.008     0.005
+clock_power_mw          12.902    8.772
+sequential_power_mw     12.584    5.738
+combinational_power_mw  4.979     0.696
+macro_power_mw          8.968     157.946
+======================  ========  ===============
+
+The top's ``power_mw`` counts each of the four partitions at the 39.434 mW
+of the partition's own run, within ``macro_power_mw`` beside the FIFO
+SRAM's 0.211 mW. Its ``power/instances.tsv`` holds the top's own cells,
+15.417 mW in all, with zero for each partition instance.
+
+3. Tree cells by origin
+=======================
+
+``scripts/clock_inventory.tcl`` walks both trees from the ``clk`` and
+``ring_clk`` ports through buffers, inverters and clock gates to the sinks
+and names each cell's origin from its instance name. The builder's names
+are ``clkbuf_<level>_<index>_...`` (its H-tree trunk and repeaters, with
+``_f_`` in the last stage), ``clkbuf_leaf_*`` (sink clusters),
+``clkbuf_regs_*`` (the root of the register net) and ``delaybuf_*``
+(latency balancing between the register tree and the gated trees).
+``repair_clock_nets`` names its buffers ``wire<n>``: the top's tree stage
+log reports ``Found 8 long wires`` and ``Inserted 8 buffers in 8 nets`` at
+its 1,435 um limit, and the partition's found none. ``repair_design`` uses
+the same names on signal nets, which the walk never reaches. The clock
+gates are the RTL's ``*_gate.u_cell`` instances. The top's own steps give
+``clk_tap_trunk_*``, ``clk_tap_driver``, ``clk_sram_trim_*`` and the
+free-leaf padding ``clkbuf_*_delay_*``. No ``clk_tap_delay_*``,
+``clk_tap_trim_*``, ``clk_root_delay_*`` or ``clk_root_trim_*`` cell is
+left in the delivered top.
+
+The partition's trees, with the sum of the cells' input capacitance at the
+typical corner, the routed length of their output nets and the power from
+section 4:
+
+========  =============  ==============  =====  ========  =======  ======  =================================
+Clock     Origin         Master          Cells  Input fF  Wire um  mW      Made by
+========  =============  ==============  =====  ========  =======  ======  =================================
+clk       trunk          sg13g2_buf_16   555    9,621.5   71,765   7.772   builder, a buffer every 100 um
+clk       leaf           sg13g2_buf_8    271    2,360.1   20,787   3.835   builder, clusters of 8 in 60 um
+clk       balance        sg13g2_buf_16   41     710.8     3,576    0.934   builder's latency balancing
+clk       register_root  sg13g2_buf_16   1      17.3      7        0.021   builder
+clk       clock_gate     sg13g2_slgcp_1  21     105.9     349      0.058   RTL
+ring_clk  trunk          sg13g2_buf_16   55     953.5     5,567    0.283   builder, a buffer every 100 um
+total                                    944    13,769.1  102,051  12.902
+========  =============  ==============  =====  ========  =======  ======  =================================
+
+The top's trees, in the same columns:
+
+========  ================  ==============  =====  ========  =======  =====  ===============================
+Clock     Origin            Master          Cells  Input fF  Wire um  mW     Made by
+========  ================  ==============  =====  ========  =======  =====  ===============================
+clk       trunk             sg13g2_buf_16   458    7,939.9   82,470   3.808  builder, a buffer every 100 um
+clk       leaf              sg13g2_buf_8    141    1,228.0   10,812   1.845  builder, clusters of 8 in 60 um
+clk       leaf_padding      sg13g2_buf_4    136    524.8     11,182   1.227  free-leaf delay, route trim
+clk       balance           sg13g2_buf_16   24     416.1     2,467    0.566  builder's latency balancing
+clk       clock_net_repair  sg13g2_buf_16   8      138.7     8,073    0.405  ``repair_clock_nets``
+clk       tap_trunk         sg13g2_buf_16   5      86.7      1,621    0.155  partition tap
+clk       tap_driver        sg13g2_buf_16   1      17.3      433      0.128  partition tap
+clk       sram_trim         sg13g2_buf_4    2      7.7       27       0.011  route trim of the FIFO pins
+clk       register_root     sg13g2_buf_16   1      17.3      10       0.021  builder
+clk       clock_gate        sg13g2_slgcp_1  14     70.6      618      0.027  RTL
+ring_clk  trunk             sg13g2_buf_16   36     624.1     7,875    0.241  builder, a buffer every 100 um
+ring_clk  leaf              sg13g2_buf_8    99     862.2     11,701   0.333  builder, clusters of 8 in 60 um
+ring_clk  register_root     sg13g2_buf_16   1      17.3      26       0.005  builder
+total                                       926    11,950.7  137,316  8.772
+========  ================  ==============  =====  ========  =======  =====  ===============================
+
+The partition's ``clk`` tree is 15 cells deep and its ``ring_clk`` tree 5;
+the top's are 20 and 8. The nets from the ports to the first cells add 980
+and 356 um in the partition, 1,121 and 1,466 um at the top. The trees reach
+every flip-flop of each level (3,221 and 2,609), all 8 and 2 SRAM clock
+pins, and at the top the four partitions' ``clk`` and ``ring_clk`` pins.
+The wire length is the centerline length of each net's routed segments,
+without vias and the router's patches, which puts it up to 2% below
+OpenROAD's own figure for the same wire.
+
+4. Tree power
+=============
+
+``scripts/power_breakdown.py`` sums each tree cell's row of the sign-off
+power table. The trees' total equals the check's ``clock_power_mw`` at both
+levels to the last digit (12.902 and 8.772 mW), so that figure covers
+exactly the tree cells listed here. The buffers alone (clock gates left
+out) draw 12.844 mW in the partition, 32.6% of its 39.434 mW, and
+8.745 mW at the top, 56.7% of the top's own 15.417 mW and 5.05% of its
+``power_mw``.
+
+A branch is gated when a clock gate lies between the port and the cell.
+The trees by branch, in mW:
+
+==========  ========  ======  ==============  =====  ========  =========  =====
+Level       Clock     Branch  Master          Cells  Internal  Switching  Total
+==========  ========  ======  ==============  =====  ========  =========  =====
+rpd_part    clk       free    sg13g2_buf_16   180    3.154     1.711      4.865
+rpd_part    clk       free    sg13g2_buf_8    271    2.391     1.443      3.835
+rpd_part    clk       free    sg13g2_slgcp_1  21     0.046     0.012      0.058
+rpd_part    clk       gated   sg13g2_buf_16   417    2.684     1.177      3.862
+rpd_part    ring_clk  free    sg13g2_buf_16   55     0.200     0.083      0.283
+parana_rpd  clk       free    sg13g2_buf_16   169    2.972     2.036      5.009
+parana_rpd  clk       free    sg13g2_buf_8    141    1.232     0.614      1.845
+parana_rpd  clk       free    sg13g2_buf_4    138    0.611     0.627      1.238
+parana_rpd  clk       free    sg13g2_slgcp_1  14     0.027     0.001      0.027
+parana_rpd  clk       gated   sg13g2_buf_16   328    0.050     0.023      0.074
+parana_rpd  ring_clk  free    sg13g2_buf_16   37     0.136     0.109      0.245
+parana_rpd  ring_clk  free    sg13g2_buf_8    99     0.183     0.150      0.333
+==========  ========  ======  ==============  =====  ========  =========  =====
+
+Per clock cycle at 120 MHz, a free ``buf_16`` in the partition takes
+0.146 pJ of internal energy, a gated one 0.054 pJ and a leaf ``buf_8``
+0.074 pJ. The gated branches therefore switch on about a third of the
+cycles of the workload in the partition, and hardly at all at the top.
+
+The flip-flops draw 12.584 mW in the partition (3,221 ``sg13g2_sdfrbpq_2``)
+and 5.738 mW at the top (2,609), which is the check's
+``sequential_power_mw``, and the SRAMs 8.968 and 0.211 mW.
+
+5. Hold buffers
+===============
+
+The ``hold*`` instances of the power tables:
+
+==========  =====  ==================================  =====  ========================
+Level       Count  Masters                             mW     Share
+==========  =====  ==================================  =====  ========================
+rpd_part    1,803  1,803 ``buf_2``                     0.612  1.55% of 39.434 mW
+parana_rpd  2,087  2,085 ``buf_2``, 1 ``buf_4``,       0.160  1.04% of the top's own
+                   1 ``buf_8``                                15.417 mW
+==========  =====  ==================================  =====  ========================
+
+6. The plan's estimate
+======================
+
+The plan for release 1.2 counted 611 ``buf_16`` and 271 ``buf_8`` in the
+partition's trees and estimated that they draw about 15 mW, about 40% of
+39.43 mW. The trees hold 652 ``buf_16`` and 271 ``buf_8``; 611 is the
+count without the 41 ``delaybuf_*``. The estimate against the measurement:
+
+=====================================  =================  ===========================
+Figure                                 Plan               Run release-1.1
+=====================================  =================  ===========================
+``buf_16`` / ``buf_8``                 611 / 271          652 / 271
+Internal energy per cycle, ``buf_16``  0.14 to 0.16 pJ    0.146 pJ free, 0.054 gated
+Internal energy per cycle, ``buf_8``   0.08 pJ            0.074 pJ
+Internal power                         about 13 mW        8.43 mW
+Switching power                        about 2 mW         4.41 mW
+Total, share of 39.43 mW               about 15 mW, 40%   12.84 mW, 32.6%
+=====================================  =================  ===========================
+
+The total is 17% high (26% against the 611 and 271 that the plan counted,
+11.91 mW), but both of its parts are far off. Its per-cycle energies are
+right for a buffer that switches every cycle, but 417 of the ``buf_16`` sit
+behind clock gates and switch on about a third of the cycles, so the
+internal power is 8.43 mW, not 13. The switching power is twice the
+estimate because it also charges the wires (102 mm) and the sinks' clock
+pins, not only the buffers' inputs.
+
+This matters for the partition's target of 31.5 mW, which takes 7.93 mW
+off the partition. If only the tree changes, the tree must fall from
+12.90 to 4.97 mW. Of its 4.43 mW of switching power, the tree cells' own
+inputs account for at most 2.4 mW (13.8 pF at 1.2 V and 120 MHz, every net
+switching every cycle). The rest charges sink pins and wire, which a new
+tree keeps. The buffers' internal power and the switching at their own
+inputs must therefore fit in about 3 mW, against 8.43 mW and up to 2.4 mW
+now. This estimate rests on the measured power, so it already counts the
+gated branches' low activity. The plan's 4 to 5 mW for the new tree leaves
+little margin, and the free branches (451 buffers, 8.70 mW) hold most of
+what can be recovered.
+
+At the top the trees draw 8.772 of the top's own 15.417 mW, and the gated
+branches only 0.074 mW of that. The free ``clk`` branches, with 136 padding
+``buf_4`` at 1.227 mW, are where the top's own power can fall.
+
+7. Hand-off views, release 1.0 against release 1.1
+==================================================
+
+``scripts/compare_views.py`` compared release 1.0's hand-off folder with
+run release-1.1's (``make compare-views``). Its summary lines:
+
+.. code-block:: text
+
+   compare_views rpd_part.lef: 106 pins compared, 0 added, 0 removed, 0 with other shapes, 0 direction or use changes, 104 with other antenna figures, 944 differences
+   compare_views rpd_part_slow.lib: 106 pins compared, 0 added, 0 removed, 0 capacitance changes; 164 arcs, 0 added, 0 removed, 0 changed; new clk 0.1492 pF, ring_clk 0.0684 pF; 0 differences
+   compare_views rpd_part_typ.lib: 106 pins compared, 0 added, 0 removed, 0 capacitance changes; 164 arcs, 0 added, 0 removed, 0 changed; new clk 0.1389 pF, ring_clk 0.0639 pF; 0 differences
+   compare_views rpd_part_fast.lib: 106 pins compared, 0 added, 0 removed, 0 capacitance changes; 164 arcs, 0 added, 0 removed, 0 changed; new clk 0.1289 pF, ring_clk 0.0596 pF; 0 differences
+   compare_views parana_rpd.lef: 149 pins compared, 0 added, 0 removed, 0 with other shapes, 0 direction or use changes, 147 with other antenna figures, 1015 differences
+   compare_views parana_rpd_slow.lib: 149 pins compared, 0 added, 0 removed, 0 capacitance changes; 208 arcs, 0 added, 0 removed, 201 changed; new clk 0.3138 pF, ring_clk 0.2990 pF; 388 differences
+   compare_views parana_rpd_typ.lib: 149 pins compared, 0 added, 0 removed, 0 capacitance changes; 208 arcs, 0 added, 0 removed, 195 changed; new clk 0.2859 pF, ring_clk 0.2727 pF; 376 differences
+   compare_views parana_rpd_fast.lib: 149 pins compared, 0 added, 0 removed, 0 capacitance changes; 208 arcs, 0 added, 0 removed, 198 changed; new clk 0.2583 pF, ring_clk 0.2467 pF; 382 differences
+
+Every LEF difference is an antenna figure that ECO 1 added; no pin moved,
+and every pin kept its direction and use. The partition's Liberty did not
+change. Apart from the clock pins' own figures (section 8), the top's arcs
+moved by at most 14, 9 and 6 ps at the slow, typical and fast corners
+(``scan_out[4]``, clock to output), and its cell area rose by 4.5 um2. Its
+``clk`` insertion (``max_clock_tree_path``, rise) went from 1.009 to
+1.023 ns at the slow corner, the diodes' load on the tap net. The clock
+pins' figures below are release 1.2's reference for the views that the SoC
+reads:
+
+==========  ========  ===================  =======================
+Level       Pin       Capacitance, pF      ANTENNAGATEAREA, um2
+                      slow / typ / fast
+==========  ========  ===================  =======================
+rpd_part    clk       0.1492 / 0.1389 /    2.9016 (Metal4)
+                      0.1289
+rpd_part    ring_clk  0.0684 / 0.0639 /    1.4508 (Metal4)
+                      0.0596
+parana_rpd  clk       0.3138 / 0.2859 /    2.9016 (Metal3)
+                      0.2583
+parana_rpd  ring_clk  0.2990 / 0.2727 /    2.9016 (Metal3)
+                      0.2467
+==========  ========  ===================  =======================
+
+8. How the figures were made, checks, and what was not run
+==========================================================
+
+With ``R`` run release-1.1's build folder, in the working checkout:
+
+.. code-block:: text
+
+   make power-breakdown POWER_DIR=build/power/release-1.1 \
+       CLOCK_DATABASE_rpd_part=$R/rpd_part/final/rpd_part.odb \
+       CLOCK_DATABASE_parana_rpd=$R/parana_rpd_eco1/final/parana_rpd.odb \
+       PARTITION_LIBERTY_TYP=$R/rpd_part/views/rpd_part_typ.lib \
+       POWER_REPORT_rpd_part=$R/signoff/rpd_part/report.json \
+       POWER_REPORT_parana_rpd=$R/signoff/parana_rpd_eco1/report.json
+   make compare-views POWER_DIR=build/power/release-1.1 OLD=<release 1.0's handoff> NEW=$R/handoff
+
+The first runs ``make clock-inventory`` on both levels (about 2 s each),
+then the breakdown. Cell input and sink pin capacitance come from the
+kit's typical Liberty, the SRAMs' typical Liberty and the partition's
+typical view; power comes from the check's own table, so no power was
+computed here.
+
+``make test-power``, with the same settings and release 1.1's hand-off
+folder as the original, saw each script fail or report as it must:
+
+.. code-block:: text
+
+   build/power/release-1.1/faults/tree_name.odb: tree leaf clkbuf_leaf_107_clk_regs renamed spare_clock_buffer
+   clock_inventory: FAIL, tree cell spare_clock_buffer (sg13g2_buf_8) matches no name rule
+   build/power/release-1.1/faults/power_row/instances.tsv: row of clkbuf_leaf_107_clk_regs removed
+   power_breakdown: FAIL, build/power/release-1.1/rpd_part/clock_inventory.tsv:711: clkbuf_leaf_107_clk_regs is not in build/power/release-1.1/faults/power_row/instances.tsv
+   rpd_part.lef: pin clk Metal4 RECT 1265.180 1061.180 1265.380 1062.180 -> 1265.660 1061.180 1265.860 1062.180
+   rpd_part.lef: pin clk ANTENNAGATEAREA OXIDE1 Metal4 2.9016 -> 1.4508
+   compare_views: FAIL, build/power/release-1.1/faults/view_line/parana_rpd_typ.lib:81: unparsed line: capacitance 0.2859;
+
+Found and not repaired: the top's views carry clock-tree-path figures that
+do not agree with each other. At the fast corner ``ring_clk``'s
+``max_clock_tree_path`` (0.258 and 0.261 ns) lies below its
+``min_clock_tree_path`` (0.448 and 0.466 ns), and ``clk``'s (1.299 and
+1.341 ns) lies above the slow corner's (1.023 and 1.034 ns), in release 1.0
+as in release 1.1. At the typical corner ``ring_clk``'s maximum rise went
+from 0.725 to 0.338 ns between the releases, below its minimum of
+0.619 ns, while ECO 1 moved the slow and fast figures by 2 ps at most.
+The views are written by ``flow/openroad/top_views.tcl``; the cause was not
+looked for.
+
+Not run: no layout, sign-off run or power analysis of any new tree; no
+activity other than the workload's; the flat clock-tree and slew checks,
+whose release 1.1 figures stand in record Release 1.1.
