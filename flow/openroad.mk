@@ -95,7 +95,7 @@ $(foreach level,$(LEVELS),$(eval $(call openroad_level,$(level))))
 # top's tree must balance against the partition's internal latency, so it
 # waits for views written from the partition's tree.
 define clock_stages
-$(call openroad_stage,$(1),8_cts,cts,build/$(1)/7_repair.odb)
+$(call openroad_stage,$(1),8_cts,cts,build/$(1)/7_repair.odb flow/openroad/fanout_tree.tcl)
 $(call openroad_stage,$(1),9_shift_hold,shift_hold,build/$(1)/8_cts.odb)
 
 build/$(1)/stamps/9_shift_hold_modes.sha256: build/$(1)/9_shift_hold.odb $(OPENROAD_VIEWS_$(1)) FORCE

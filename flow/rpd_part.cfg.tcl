@@ -108,17 +108,34 @@ set hold_margin         0.08
 set route_setup_margin  0.3
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree: leaf clusters take eight sinks
-# at most, and the trunk gets a buffer every 100 um. Left to choose, the
-# builder put sg13g2_buf_16 on every leaf as well; with sg13g2_buf_8 on the
-# trunk and sg13g2_buf_4 at the leaves the skew nearly doubled, to 0.53 ns.
-set cts_root_buffer       sg13g2_buf_16
-set cts_tree_buffer       sg13g2_buf_16
-set cts_leaf_buffer       sg13g2_buf_8
-set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_cluster_size      8
-set cts_cluster_diameter  60
-set cts_buffer_distance   100
+# Built from its loads for power (fanout_tree.tcl): stages of at most eight
+# loads, each on the smallest buffer that keeps its slew near 0.2 ns at the
+# slow corner, and the last beside the clock pin. The bank capture registers
+# and the SRAM clock pins keep the sg13g2_buf_8 leaves that they had from
+# the tool's builder, because the bank turnaround path has little setup
+# margin. Each clock gate drives one buffer beside it and joins the free
+# tree at the stage nearest its own latency, at about 0.28 ns a stage.
+# Groups then get sg13g2_buf_2 delay buffers, about 0.12 ns each, up to the
+# latest group less a 0.22 ns window, and each SRAM until it lags the
+# registers' mean by its lag. Release 1.1's routed partition has each SRAM
+# 0.075 to 0.091 ns behind the mean, and these keep it about that far
+# behind after routing.
+set cts_builder       fanout
+set cts_ports         {clk ring_clk}
+set cts_cluster_size  8
+set cts_keep_leaf     sg13g2_buf_8
+set cts_gate_cell     sg13g2_slgcp_1
+set cts_gate_delay    0.25
+set cts_stage_delay   0.28
+set cts_delay_buffer  sg13g2_buf_2
+set cts_delay_step    0.12
+set cts_window        0.22
+set cts_sram_lag {
+    u_bank0.u_sram.u_macro/*  0.10
+    u_bank1.u_sram.u_macro/*  0.10
+    u_bank2.u_sram.u_macro/*  0.09
+    u_bank3.u_sram.u_macro/*  0.09
+}
 
 # Scan chains
 # Clock port of each chain's domain, and the chain's scan_in and scan_out bit.

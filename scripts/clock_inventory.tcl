@@ -15,6 +15,10 @@
 # glob on the master and the origin. A tree cell that no rule matches fails
 # the script.
 set origin_rules {
+    {^clktree_balance_}             both        *               balance_delay
+    {^clktree_sram_}                both        *               sram_delay
+    {^clktree_\w+_leaf\d+_0_}       both        *               leaf
+    {^clktree_}                     both        *               stage
     {^clk_tap_trunk_\d+$}           parana_rpd  *               tap_trunk
     {^clk_tap_driver$}              parana_rpd  *               tap_driver
     {^clk_tap_delay_\d+$}           parana_rpd  *               tap_delay

@@ -18,10 +18,12 @@ set start  [clock seconds]
 # one can stop at ODB-0445. Dummy loads are left out: those of the channels'
 # leaves, inverters outside the channel groups, were legalized into the logic
 # column, up to 590 um from their leaf buffer.
-# A level's settings may add options to the tree builder, widen the
+# A level's settings choose the tool's builder or the project's own
+# (cts_builder fanout), may add options to the tool's builder, widen the
 # legalizer's reach, allow more hold buffers, and define the procedures
 # before_clock_tree and after_clock_tree.
 foreach {name default} {
+    cts_builder          tritoncts
     cts_options          {}
     cts_displacement     {2000 400}
     hold_buffer_percent  20
@@ -34,18 +36,24 @@ if {[llength [info procs before_clock_tree]] > 0} {
     before_clock_tree $report
 }
 estimate_parasitics -placement
-clock_tree_synthesis {*}$cts_options \
-    -root_buf                    $cts_root_buffer \
-    -tree_buf                    $cts_tree_buffer \
-    -buf_list                    $cts_buffers \
-    -sink_clustering_enable \
-    -sink_clustering_buffer      $cts_leaf_buffer \
-    -sink_clustering_size        $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers    $cts_buffer_distance \
-    -apply_ndr                   none \
-    -dont_use_dummy_load
-repair_clock_nets
+if {$cts_builder eq "fanout"} {
+    source flow/openroad/fanout_tree.tcl
+    build_fanout_trees $report
+    balance_fanout_trees $report
+} else {
+    clock_tree_synthesis {*}$cts_options \
+        -root_buf                     $cts_root_buffer \
+        -tree_buf                     $cts_tree_buffer \
+        -buf_list                     $cts_buffers \
+        -sink_clustering_enable \
+        -sink_clustering_buffer       $cts_leaf_buffer \
+        -sink_clustering_size         $cts_cluster_size \
+        -sink_clustering_max_diameter $cts_cluster_diameter \
+        -distance_between_buffers     $cts_buffer_distance \
+        -apply_ndr                    none \
+        -dont_use_dummy_load
+    repair_clock_nets
+}
 if {[llength [info procs after_clock_tree]] > 0} {
     after_clock_tree $report
 }

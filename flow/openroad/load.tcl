@@ -485,6 +485,7 @@ proc report_clock_tree {report} {
         set name  [get_name $clock]
         set flops {}
         set srams {}
+        set sram_pins {}
         foreach pin [all_registers -clock_pins] {
             if {$name ni [lmap each [get_property $pin clocks] {get_name $each}]} {
                 continue
@@ -492,6 +493,7 @@ proc report_clock_tree {report} {
             set arrival [get_property $pin arrival_max_rise]
             if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
                 lappend srams $arrival
+                lappend sram_pins [get_full_name $pin] $arrival
             } else {
                 lappend flops $arrival
             }
@@ -509,5 +511,8 @@ proc report_clock_tree {report} {
                 [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams] [expr {$mean - [tcl::mathfunc::min {*}$srams]}]]
         }
         report_line $report $line
+        foreach {pin arrival} $sram_pins {
+            report_line $report [format "  %s at %.3f ns, lead %.3f ns" $pin $arrival [expr {$mean - $arrival}]]
+        }
     }
 }
