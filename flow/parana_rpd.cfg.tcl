@@ -184,9 +184,36 @@ proc before_clock_tree {report} {
 }
 
 proc after_clock_tree {report} {
+    place_port_buffers $report
     hang_fifo_clock_pins $report
     delay_free_leaves $report
     build_partition_tap $report
+}
+
+# Port buffers
+# repair_clock_nets left the tree's first buffer on each clock port over
+# 1,000 um from the pin, and the port's own net then reached 0.55 ns of
+# slew at the slow corner. Each buffer on a clock port's net moves beside
+# the pin, so that its own output takes the long wire.
+proc place_port_buffers {report} {
+    set block [ord::get_db_block]
+    foreach port {clk ring_clk} {
+        set bterm [$block findBTerm $port]
+        set box   [[lindex [$bterm getBPins] 0] getBBox]
+        set core  [$block getCoreArea]
+        set x     [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 20000)}]
+        set y     [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 20000)}]
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
+                    || [string match clk_tap_* [$inst getName]]} {
+                continue
+            }
+            $inst setLocation $x $y
+            report_line $report "[$inst getName] on the $port port's net moves beside the pin"
+        }
+    }
+    detailed_placement -max_displacement $::cts_displacement
 }
 
 proc hang_fifo_clock_pins {report} {
@@ -308,7 +335,15 @@ proc delay_free_leaves {report} {
 # before that driver bring the pins to the top registers' mean arrival at
 # the slow corner less the partition's mean inner insertion from its slow
 # view. The partitions' registers then fall amid the top's.
-set tap_trunk_buffer    sg13g2_buf_16
+# The first trunk buffer is the cell at the clk pin, whose master sets the
+# pin's capacitance and antenna gate area in the block's views, so it stays
+# sg13g2_buf_16. The other trunk buffers drive 300 um of wire and the next
+# input, about 55 fF, and the driver the four partition pins and their
+# branches, about 130 fF, so sg13g2_buf_8 keeps both near 0.2 ns at the slow
+# corner.
+set tap_port_buffer     sg13g2_buf_16
+set tap_trunk_buffer    sg13g2_buf_8
+set tap_driver_buffer   sg13g2_buf_8
 set tap_trunk_spacing   300.0
 set tap_delay_buffer    sg13g2_buf_4
 set tap_delay_limit     16
@@ -403,11 +438,11 @@ proc build_partition_tap {report} {
     }
     set index 1
     foreach x $places {
-        set inst [tap_buffer clk_tap_trunk_$index $::tap_trunk_buffer $net $x $trunk_y]
+        set inst [tap_buffer clk_tap_trunk_$index [expr {$index == 1 ? $::tap_port_buffer : $::tap_trunk_buffer}] $net $x $trunk_y]
         set net  [[$inst findITerm X] getNet]
         incr index
     }
-    set driver [tap_buffer clk_tap_driver $::tap_trunk_buffer $net $center_x $center_y]
+    set driver [tap_buffer clk_tap_driver $::tap_driver_buffer $net $center_x $center_y]
     foreach iterm $::partition_clock_pins {
         $iterm connect [[$driver findITerm X] getNet]
     }
