@@ -138,6 +138,55 @@ other. The window is shared as 0.2 ns by which SRAM clock pins may lead and
 0.5 ns of register spread. The SRAM read path closes without the lead:
 8.333 - 0.25 - 6.95 - 0.30 - 0.05 leaves about 0.78 ns at the slow corner.
 
+Each partition builds its trees with the project's own builder, planned
+from the loads below rather than for skew alone (release 1.2). The kit's
+fanout limit of 8 binds every stage, so each stage takes at most eight
+loads, split in halves across their wider side until each part fits, with
+one buffer at the part's centroid.
+
+==========================  =====  ==========================================
+Load on ``clk``             Count  Leaf
+==========================  =====  ==========================================
+Free flip-flops             1,478  smallest buffer for the part's load
+Bank capture registers        128  ``sg13g2_buf_8``, as release 1.1
+SRAM clock pins                 8  ``sg13g2_buf_8``, one leaf for each SRAM
+Clock gates                    21  join a stage of the free tree
+Gated flip-flops            1,446  in each gate's own tree
+==========================  =====  ==========================================
+
+A buffer is the smallest whose load, its inputs and 1.5 times the half
+perimeter of the part at 0.145 fF/um, stays under 55 fF (``buf_2``),
+110 fF (``buf_4``), 220 fF (``buf_8``) or 440 fF (``buf_16``), which keeps
+its output slew near 0.2 ns at the slow corner. Eight flip-flops and their
+wire come to about 40 fF, so most leaves are ``buf_2``. The bank capture
+registers and the SRAM clock pins keep ``buf_8`` leaves, because every
+picosecond of extra clock-to-output delay or SRAM lead comes off the bank
+turnaround path into the SRAM write port. The last buffer of the free tree
+stands beside the clock pin.
+
+The only clock gate of the cell list, ``sg13g2_slgcp_1``, has drive 1, so
+each gate drives one buffer beside it, and its registers get a tree of their
+own below that buffer. Each gate then joins the free tree at the stage whose
+depth, at about 0.28 ns a stage at the slow corner, is nearest its own
+latency (the gate's 0.25 ns and its tree). The gated and free groups are
+then balanced by delay at the slow corner: each group that arrives early
+gets ``sg13g2_buf_2`` delay buffers (about 0.12 ns each) before its leaf or
+its gate, up to the latest group less 0.22 ns. Each SRAM gets delay
+buffers before its leaf until it is at least 0.09 to 0.10 ns behind the
+registers' mean, as far behind as in release 1.1's routed partition
+(0.075 to 0.091 ns), so that no bank SRAM leads more than it did. A tree
+is accepted only with positive setup slack at the slow corner after the
+tree stage. ``ring_clk`` gets the same tree without gates.
+
+The top's own tree is built by OpenROAD's builder as in release 1.1. The
+first buffer of the partition tap is the cell at the block's ``clk`` pin
+and stays ``sg13g2_buf_16``, so that the pin's capacitance and antenna
+gate area do not change. The other tap buffers are sized for their loads,
+and the tap's delay buffers bring the partitions' pins to the top
+registers' mean less the partition's new insertion, so that the flat
+insertion to which the SoC balances its own tree stays within 0.1 ns of
+release 1.1's at the slow corner.
+
 3.2 Ring clock and crossings
 ----------------------------
 
@@ -154,6 +203,27 @@ period and have no hold check.
 Clock gates use ``sg13g2_slgcp_1``, whose scan enable is driven by
 ``scan_en``. They sit in front of register groups that are idle most of the
 time: the lane pipelines, the peak scan, the readback and the fit.
+
+3.4 Clock slew
+--------------
+
+Both levels' constraints limit the transition on every clock path to
+0.5 ns in both modes (``set_max_transition -clock_path``), so that a tree
+built for power does not trade edge rate for it. A drive-1 clock gate
+reaches 0.5 ns near 78 fF at the slow corner, which the buffer beside each
+gate avoids. The flat clock-tree check reads the slew at every pin of both
+levels' trees on the final layout, at the slow, typical and fast corners in
+both modes, and fails where one is over.
+
+3.5 Clock power
+---------------
+
+Power is judged on the testbench's workload at the typical corner, as the
+sign-off power check measures it. Release 1.1's partition drew 39.43 mW,
+of which its clock trees drew 12.90 mW (run release-1.1). The partition's
+goal is at most 31.5 mW, 20% below that, and the block's at most
+141.5 mW, which is four partitions at 31.5 mW and the top's own 15.43 mW
+of release 1.1, not rising.
 
 4. Floorplan
 ============

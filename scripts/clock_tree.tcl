@@ -23,6 +23,14 @@ set insertion_limit 5.1
 set skew_limit      0.7
 set lead_limit      0.2
 
+# Release 1.1's figures at the slow corner (run release-1.1), which release
+# 1.2 must keep: the skew and SRAM lead at most these, and the flip-flop
+# mean, to which the SoC balances its own tree, within 0.1 ns of it
+set reference {
+    slow  {skew 0.625  lead 0.067  mean 3.217}
+}
+set mean_tolerance 0.1
+
 # Sinks
 # Every flip-flop and SRAM clock pin that clk reaches, at the late arrival of
 # its rising edge with the SDC's derates. Clock gates are no sinks.
@@ -70,6 +78,18 @@ if {$skew > $skew_limit} {
 }
 if {$lead > $lead_limit} {
     lappend misses [format "SRAM pin %s leads the flip-flop mean by %.3f ns, over %.1f" $leading_pin $lead $lead_limit]
+}
+if {[dict exists $reference $corner]} {
+    set kept [dict get $reference $corner]
+    if {$skew > [dict get $kept skew] + 0.0005} {
+        lappend misses [format "skew %.3f ns wider than release 1.1's %.3f" $skew [dict get $kept skew]]
+    }
+    if {$lead > [dict get $kept lead] + 0.0005} {
+        lappend misses [format "SRAM lead %.3f ns over release 1.1's %.3f" $lead [dict get $kept lead]]
+    }
+    if {abs($flop_mean - [dict get $kept mean]) > $mean_tolerance} {
+        lappend misses [format "flip-flop mean %.3f ns more than %.1f from release 1.1's %.3f" $flop_mean $mean_tolerance [dict get $kept mean]]
+    }
 }
 
 # Clock-path slew

@@ -92,3 +92,13 @@ from   = [
     "u_ring_node.u_status_handshake.hold_data",
 ]
 reason = "held words, loaded only while the handshake is idle and captured when the synchronized request rises"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Power on the workload: four partitions at their 31.5 mW goal and the
+# top's own 15.43 mW of release 1.1 (design specification, section 3.5)
+[[goal]]
+figure = "power_mw"
+max    = 141.5

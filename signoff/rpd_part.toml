@@ -105,3 +105,13 @@ reason = "four-phase handshake levels, each into an rpd_sync two-flop synchroniz
 scheme = "qualified"
 from   = ["u_ring_node.u_status_handshake.hold_data"]
 reason = "held status word, loaded only while the handshake is idle and captured when the synchronized request rises"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Power on the workload, 20% below release 1.1's 39.43 mW (design
+# specification, section 3.5)
+[[goal]]
+figure = "power_mw"
+max    = 31.5
