@@ -118,7 +118,6 @@ model:
 	$(MAKE) -C model/murphi
 
 -include flow/openroad.mk
-include flow/eco1.mk
 include flow/checks.mk
 include flow/handoff.mk
 

@@ -4,11 +4,8 @@
 
 # Included by the top Makefile, whose LEVELS, KIT, PYTHON, SIGNOFF and THREADS
 # it uses. The final views default to the sign-off runs' exports of each
-# level (netlist and parasitics) and to the flow's GDS and chain files; the
-# top's are ECO 1's (flow/eco1.mk), which is the top that make handoff
-# delivers. The starting utilization and the floorplan check read release
-# 1.0's placed top, which the ECO does not change. Each can be set on the
-# command line to check another run.
+# level (netlist and parasitics) and to the flow's GDS and chain files. Each
+# can be set on the command line to check another run.
 
 STA        ?= sta
 OPENROAD   ?= openroad
@@ -16,18 +13,18 @@ PYTHON_EXE ?= python3
 CHECKS_DIR := build/checks
 
 FINAL_NETLIST_rpd_part    ?= build/signoff/rpd_part/layout/final.v
-FINAL_NETLIST_parana_rpd  ?= build/signoff/parana_rpd_eco1/layout/final.v
+FINAL_NETLIST_parana_rpd  ?= build/signoff/parana_rpd/layout/final.v
 PARASITICS_rpd_part       ?= build/signoff/rpd_part/parasitics
-PARASITICS_parana_rpd     ?= build/signoff/parana_rpd_eco1/parasitics
+PARASITICS_parana_rpd     ?= build/signoff/parana_rpd/parasitics
 FINAL_GDS_rpd_part        ?= build/rpd_part/final/rpd_part.gds
-FINAL_GDS_parana_rpd      ?= build/parana_rpd_eco1/final/parana_rpd.gds
+FINAL_GDS_parana_rpd      ?= build/parana_rpd/final/parana_rpd.gds
 CHAINS_rpd_part           ?= build/rpd_part/5_scan_stitch.chains
 CHAINS_parana_rpd         ?= build/parana_rpd/5_scan_stitch.chains
 START_DATABASE_rpd_part   ?= build/rpd_part/4_global_place.odb
 START_DATABASE_parana_rpd ?= build/parana_rpd/4_global_place.odb
 PLACED_DATABASE_parana_rpd ?= build/parana_rpd/7_repair.odb
 REPORT_rpd_part           ?= build/signoff/rpd_part/report.json
-REPORT_parana_rpd         ?= build/signoff/parana_rpd_eco1/report.json
+REPORT_parana_rpd         ?= build/signoff/parana_rpd/report.json
 
 # The layouts place the kit's SRAMs, whose views the cell-list check reads.
 MACRO_VIEWS := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
@@ -192,22 +189,19 @@ test-ir-share:
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels are built from the sources, ECO 1 is applied to the top, and
-# the partition, the top and the ECO's top are judged by the sign-off
-# command. The partition's run goes alongside the top's build, on
-# SIGNOFF_SIDE_THREADS; the top's run waits for it, because the top's levels
-# check reads it, and goes alongside the ECO's build; the ECO's run follows
-# the ECO. The project's checks and their own tests follow, on the ECO's
-# views. Every step after the build runs even when an earlier one failed, so
-# that one run shows every miss, and each step's output is kept under
-# build/checks/signoff. A check that fails while signoff/pending lists it by
-# name is reported as a listed miss, and the run ends OPEN rather than PASS.
-# A configuration counts as passed only on SIGNOFF PASS: SIGNOFF OPEN (every
-# failure on signoff/pending, exit 0) is a listed miss as well, and any
-# other verdict or exit fails the run. SIGNOFF_ARGS adds options to every
-# run, such as --record.
+# Both levels are built from the sources and judged by the sign-off command.
+# The partition's run goes alongside the top's build, on SIGNOFF_SIDE_THREADS,
+# and the top's run waits for it, because the top's levels check reads it.
+# The project's checks and their own tests follow. Every step after the
+# build runs even when an earlier one failed, so that one run shows every
+# miss, and each step's output is kept under build/checks/signoff. A check
+# that fails while signoff/pending lists it by name is reported as a listed
+# miss, and the run ends OPEN rather than PASS. A level counts as passed only
+# on SIGNOFF PASS: SIGNOFF OPEN (every failure on signoff/pending, exit 0) is
+# a listed miss as well, and any other verdict or exit fails the run.
+# SIGNOFF_ARGS adds options to both runs, such as --record.
 SIGNOFF_LOGS         := $(CHECKS_DIR)/signoff
-SIGNOFF_CONFIGS      := rpd_part parana_rpd parana_rpd_eco1
+SIGNOFF_CONFIGS      := rpd_part parana_rpd
 SIGNOFF_STEPS        ?= $(CHECKS) test-checks
 SIGNOFF_ARGS         ?=
 SIGNOFF_SIDE_THREADS ?= 6
@@ -226,16 +220,8 @@ signoff:
 	    wait $$side; cat $(SIGNOFF_LOGS)/rpd_part.log; echo "make signoff: FAIL (route-parana_rpd)"; exit 1; \
 	fi; \
 	wait $$side; \
-	echo "== signoff run signoff/parana_rpd.toml, beside the ECO's build"; \
-	( $(call signoff_config,parana_rpd,$(SIGNOFF_SIDE_THREADS)) ) & side=$$!; \
-	if $(MAKE) --no-print-directory THREADS=$(THREADS) eco1; then \
-	    echo "== signoff run signoff/parana_rpd_eco1.toml"; \
-	    $(call signoff_config,parana_rpd_eco1,$(THREADS)); \
-	else \
-	    echo "make signoff: the ECO's build failed"; echo 1 > $(SIGNOFF_LOGS)/parana_rpd_eco1.status; \
-	    echo "no run: the ECO's build failed" > $(SIGNOFF_LOGS)/parana_rpd_eco1.log; \
-	fi; \
-	wait $$side; \
+	echo "== signoff run signoff/parana_rpd.toml"; \
+	$(call signoff_config,parana_rpd,$(THREADS)); \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    echo "== signoff run signoff/$$config.toml"; cat $(SIGNOFF_LOGS)/$$config.log; \
 	    verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/$$config.log | tail -n 1); \

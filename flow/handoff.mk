@@ -17,15 +17,8 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 STA_VERSION      = $(shell $(STA) -version 2>/dev/null)
 
-# The top comes from ECO 1 (flow/eco1.mk): its folder and its sign-off
-# report stand in for the top's. In HANDOFF_TOP_SRC and HANDOFF_TOP_REPORT a
-# % stands for the ECO's folder name.
-HANDOFF_TOP_NAME   ?= parana_rpd_eco1
-HANDOFF_TOP_SRC    ?= $(subst %,$(HANDOFF_TOP_NAME),$(HANDOFF_SRC))
-HANDOFF_TOP_REPORT ?= $(subst %,$(HANDOFF_TOP_NAME),$(HANDOFF_REPORT))
-
-handoff_source = $(if $(filter parana_rpd,$(1)),$(HANDOFF_TOP_SRC),$(subst %,$(1),$(HANDOFF_SRC)))
-handoff_report = $(if $(filter parana_rpd,$(1)),$(HANDOFF_TOP_REPORT),$(subst %,$(1),$(HANDOFF_REPORT)))
+handoff_source = $(subst %,$(1),$(HANDOFF_SRC))
+handoff_report = $(subst %,$(1),$(HANDOFF_REPORT))
 
 # $(call handoff_session,LEVEL,SCRIPT,LOG,ENVIRONMENT) runs one OpenROAD
 # session with its scratch files and log under the work folder. The top's
@@ -52,8 +45,8 @@ endef
 HANDOFF_PART_VIEWS = $(call handoff_source,rpd_part)/views
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).gds,$(call handoff_source,$(level))/final/$(level).gds)))
-# The partition's LEF is its abstract with antenna figures (flow/eco1.mk).
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/rpd_part.lef,$(call handoff_source,rpd_part)/antenna/rpd_part.lef))
+# The partition's LEF is its abstract with antenna figures, as the top reads it.
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/rpd_part.lef,$(HANDOFF_PART_VIEWS)/antenna/rpd_part.lef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/rpd_part_$(corner).lib,$(HANDOFF_PART_VIEWS)/rpd_part_$(corner).lib)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/rpd_part_$(corner).spef,$(HANDOFF_PART_VIEWS)/rpd_part_$(corner).spef)))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/cell_list.py,scripts/cell_list.py))

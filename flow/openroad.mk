@@ -237,7 +237,7 @@ $(foreach corner,slow typ fast,$(eval $(call routed_view,$(corner))))
 build/rpd_part/views/rpd_part.lef: build/rpd_part/views/rpd_part_slow.lib ;
 
 .PHONY: views-rpd_part
-views-rpd_part: build/rpd_part/views/rpd_part.lef build/rpd_part/views/rpd_part_typ.lib build/rpd_part/views/rpd_part_fast.lib
+views-rpd_part: build/rpd_part/views/antenna/rpd_part.lef build/rpd_part/views/rpd_part_typ.lib build/rpd_part/views/rpd_part_fast.lib
 
 # ------------------------------------------------------------------------------
 # Partition views
@@ -259,3 +259,28 @@ build/rpd_part/abstract/rpd_part.lef: build/rpd_part/abstract/rpd_part_slow.lib 
 
 .PHONY: abstract-rpd_part
 abstract-rpd_part: $(PARTITION_VIEWS)
+
+# ------------------------------------------------------------------------------
+# Partition abstracts with antenna figures
+# ------------------------------------------------------------------------------
+
+# write_abstract_lef writes no antenna figures, so flow/openroad/antenna_lef.py
+# adds them to a copy of each abstract, with a table of the figures beside
+# it. The placed partition has no wires yet, so its copy carries gate and
+# diffusion areas alone, and its clk pin the gate area of every sink
+# before the tree.
+# $(call antenna_abstract,VIEW_DIR,DATABASE,LOG)
+define antenna_abstract
+build/rpd_part/stamps/antenna_$(1).sha256: build/rpd_part/$(1)/rpd_part.lef FORCE
+	@$$(call content_stamp,$$@,$(2) build/rpd_part/$(1)/rpd_part.lef flow/openroad/antenna_lef.py flow/openroad/wire_shapes.py,$$(OPENROAD_VERSION))
+
+build/rpd_part/$(1)/antenna/rpd_part.lef: build/rpd_part/stamps/antenna_$(1).sha256
+	@echo "rpd_part: $(1) LEF with antenna figures"
+	@mkdir -p $$(@D) build/rpd_part/logs && \
+	SOURCE=$(2) LEF=build/rpd_part/$(1)/rpd_part.lef OUT=$$@ REPORT=$$(@D)/rpd_part.figures.txt \
+	    $(OPENROAD) -python -no_init -no_splash flow/openroad/antenna_lef.py > build/rpd_part/logs/$(3).log 2>&1 \
+	    || { cat build/rpd_part/logs/$(3).log; exit 1; }
+endef
+
+$(eval $(call antenna_abstract,views,build/rpd_part/final/rpd_part.odb,15_antenna_lef))
+$(eval $(call antenna_abstract,abstract,build/rpd_part/7_repair.odb,7_antenna_lef))

@@ -37,8 +37,8 @@ step tools bash -c 'for tool in yosys openroad sta verilator iverilog signoff py
 step cell-list make test-cell-list
 step model-unit python3 -m unittest model/test_model.py
 
-# ECO 1: its sign-off configuration reads, and its Python scripts compile
-step eco1-config bash -c 'signoff validate signoff/parana_rpd_eco1.toml && python3 -c "import ast, sys; [ast.parse(open(name).read(), name) for name in sys.argv[1:]]" flow/openroad/antenna_lef.py flow/openroad/layout_changes.py flow/openroad/wire_shapes.py scripts/handoff_manifest.py'
+# Python flow scripts compile
+step python-scripts python3 -c "import ast, sys; [ast.parse(open(name).read(), name) for name in sys.argv[1:]]" flow/openroad/antenna_lef.py flow/openroad/wire_shapes.py scripts/handoff_manifest.py
 
 # The floorplan document's derived outline bounds
 step outline-bounds python3 scripts/outline_bounds.py --check

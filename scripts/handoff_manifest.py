@@ -7,7 +7,6 @@ import argparse
 import hashlib
 import json
 import os
-import re
 import subprocess
 import sys
 
@@ -34,22 +33,15 @@ def check_report(level, source, report_path, delivered):
             report = json.load(handle)
     except (OSError, ValueError) as error:
         raise SystemExit(f"handoff_manifest: cannot read the sign-off report {report_path}: {error}")
-    # An ECO's report carries the ECO's name, LEVEL_ecoN, for the level's cell.
-    name = report.get("name")
-    if name != level and not re.fullmatch(rf"{re.escape(level)}_eco\d+", str(name)):
-        raise SystemExit(f"handoff_manifest: {report_path} is the report of {name}, not {level}")
+    if report.get("name") != level:
+        raise SystemExit(f"handoff_manifest: {report_path} is the report of {report.get('name')}, not {level}")
     compared = {os.path.basename(path): path for path in delivered if path.endswith((".gds", ".lef", ".lib"))}
+    compared[f"{level}.odb"] = os.path.join(source, "final", f"{level}.odb")
     matched = []
     for recorded, value in sorted(report.get("inputs", {}).items()):
         name = os.path.basename(recorded)
         if recorded.startswith("constraints/"):
             path = recorded
-        elif recorded.startswith("build/") and name.endswith(".odb"):
-            # A database is looked for in the build folder that holds the
-            # source: the source's final database, or beside it the start
-            # database that an ECO's frozen check compared with.
-            folder = os.path.basename(os.path.dirname(os.path.dirname(recorded)))
-            path = os.path.join(os.path.dirname(os.path.normpath(source)), folder, "final", name)
         elif recorded.startswith("build/") and name in compared:
             path = compared[name]
         else:

@@ -38,7 +38,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "rpd_part"
-lef  = "build/rpd_part/views/rpd_part.lef"
+lef  = "build/rpd_part/views/antenna/rpd_part.lef"
 gds  = "build/rpd_part/final/rpd_part.gds"
 lib  = { slow = "build/rpd_part/views/rpd_part_slow.lib", typical = "build/rpd_part/views/rpd_part_typ.lib", fast = "build/rpd_part/views/rpd_part_fast.lib" }
 

@@ -86,22 +86,6 @@ def wire_areas(net):
             name = layer.getName()
             areas[name] = areas.get(name, 0.0) + area / MICRONS_SQ
     return areas
-    paths = odb.dbWirePathItr()
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    paths.begin(wire)
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                boxes = [(box.getTechLayer(), box.getDX() * box.getDY()) for box in via.getBoxes()]
-            else:
-                boxes = [(shape.getTechLayer(), shape.getDX() * shape.getDY())]
-            for layer, area in boxes:
-                name = layer.getName()
-                areas[name] = areas.get(name, 0.0) + area / MICRONS_SQ
-    return areas
 
 
 def pin_layer(bterm):

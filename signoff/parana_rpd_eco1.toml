@@ -1,138 +1,0 @@
-# ------------------------------------------------------------------------------
-# parana_rpd_eco1.toml   Sign-off configuration of the top level after ECO 1
-# ------------------------------------------------------------------------------
-
-# ECO 1 puts antenna diodes beside the partitions' input pins on the routed
-# top of release 1.0 (flow/eco1.mk). The limits, macros, modes and the rest
-# are the top's own; the files are the ECO's, and [frozen] holds the ECO to
-# the start database. The partition's abstract with antenna figures is the
-# macro's LEF here; its pins and blockages are the flow's abstract's.
-
-include = "signoff/parana_rpd.limits.toml"
-design  = "design.json"
-
-# The top's checks read four partitions' layouts flat; DRC and gate-level
-# simulation take several times the default time-outs.
-patience = 4
-
-[files]
-synth = "build/parana_rpd/synth/1_synth.v"
-odb   = "build/parana_rpd_eco1/final/parana_rpd.odb"
-gds   = "build/parana_rpd_eco1/final/parana_rpd.gds"
-
-# ------------------------------------------------------------------------------
-# The frozen layout
-# ------------------------------------------------------------------------------
-
-# The start is release 1.0's final top, as the flow rebuilds it. Only the
-# diodes and their nets' wires may change: the fill that makes way for them
-# is not a start cell.
-[frozen]
-start  = "build/parana_rpd/final/parana_rpd.odb"
-keep   = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO 1 adds antenna diodes only; release 1.0's cells, pins, outline and clock tree stay as they are"
-
-# The ECO's own targets. 43 diodes, one beside each partition input pin
-# whose top net had none (the stage's report lists them); no start cell
-# changed; and 25 nets routed again: the 24 that gained a diode and one
-# that the detailed router moved to clear a violation, as
-# flow/openroad/layout_changes.py counts them. The frozen check counts no
-# antenna or filler cell as added, so cells_added reads 0 for the 43 diodes.
-[[goal]]
-figure = "cells_added"
-max = 43
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 25
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/parana_rpd.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/parana_rpd.shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Macros and inserted logic
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "rpd_part"
-lef  = "build/rpd_part/antenna/rpd_part.lef"
-gds  = "build/rpd_part/final/rpd_part.gds"
-lib  = { slow = "build/rpd_part/views/rpd_part_slow.lib", typical = "build/rpd_part/views/rpd_part_typ.lib", fast = "build/rpd_part/views/rpd_part_fast.lib" }
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the flow swaps in scan flip-flops and stitches the chains after synthesis"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["plane_data[16]", "plane_data[17]"]
-reason = "bits 17:16 of the result are zero in every result (interface specification, Result)"
-
-# ------------------------------------------------------------------------------
-# Clock-domain crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-to     = ["u_part0", "u_part1", "u_part2", "u_part3"]
-modes  = ["func"]
-reason = "each partition releases both resets through its own two-flop synchronizers, which the partition's sign-off run judges as a reset crossing"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "asserted asynchronously and released through a two-flop reset synchronizer in each level"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = [
-    "u_ring_node.u_config_handshake.request",
-    "u_ring_node.u_config_handshake.acknowledge",
-    "u_ring_node.u_status_handshake.request",
-    "u_ring_node.u_status_handshake.acknowledge",
-    "u_ring_node.copy_request",
-]
-reason = "four-phase handshake levels and the copy request, each into an rpd_sync two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = [
-    "u_ring_node.u_config_handshake.hold_data",
-    "u_ring_node.u_status_handshake.hold_data",
-]
-reason = "held words, loaded only while the handshake is idle and captured when the synchronized request rises"
