@@ -14,9 +14,11 @@ OPENROAD_VERSION = $(shell $(OPENROAD) -version 2>/dev/null)
 
 # The top reads the routed partition's views at every stage, or with
 # PARTITION_VIEW_DIR=abstract the placed partition's, to try the top early.
+# Its LEF is the abstract with antenna figures, from antenna/ beside it.
 PARTITION_VIEW_DIR ?= views
 export PARTITION_VIEW_DIR
-PARTITION_VIEWS := build/rpd_part/$(PARTITION_VIEW_DIR)/rpd_part.lef \
+PARTITION_LEF   := build/rpd_part/$(PARTITION_VIEW_DIR)/antenna/rpd_part.lef
+PARTITION_VIEWS := $(PARTITION_LEF) \
                    build/rpd_part/$(PARTITION_VIEW_DIR)/rpd_part_slow.lib \
                    build/rpd_part/$(PARTITION_VIEW_DIR)/rpd_part_typ.lib \
                    build/rpd_part/$(PARTITION_VIEW_DIR)/rpd_part_fast.lib
@@ -130,7 +132,7 @@ STREAM_GDS_rpd_part   = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                         $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 STREAM_LEF_parana_rpd = $(OPENROAD_HOME)/lef/sg13g2_tech.lef $(OPENROAD_HOME)/lef/sg13g2_stdcell.lef \
                         $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-                        build/rpd_part/$(PARTITION_VIEW_DIR)/rpd_part.lef
+                        $(PARTITION_LEF)
 STREAM_GDS_parana_rpd = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                         $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 

@@ -10,8 +10,9 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach sram $srams {
     read_lef $sram_kit/lef/$sram.lef
 }
+# Partition abstracts, with antenna figures
 foreach partition $partitions {
-    read_lef $build_root/$partition/$partition_views/$partition.lef
+    read_lef $build_root/$partition/$partition_views/antenna/$partition.lef
 }
 read_verilog $build/synth/1_synth.v
 link_design $level
