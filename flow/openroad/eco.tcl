@@ -35,7 +35,8 @@ proc nets_over_limits {} {
     return $nets
 }
 
-set over [nets_over_limits]
+set over    [nets_over_limits]
+set changed [expr {[dict size $over] > 0}]
 report_line $report "nets over a slew or load limit: [dict size $over]"
 foreach corner $corners {
     report_slack $report "before the change" max $corner
@@ -44,7 +45,7 @@ foreach corner $corners {
     report_slack $report "before the change" min $corner
 }
 
-if {[dict size $over] > 0} {
+if {$changed} {
     # Buffers
     # One at each such net's driver, which then drives a single short net
     # while the buffer drives the long one. The fillers make way; the block
@@ -93,9 +94,16 @@ if {[dict size $over] > 0} {
         report_line $report "[get_full_name $driver]: [$buffer getName]"
         incr index
     }
+    set buffers [llength $new_cells]
+
+    # A buffer at a partition input's driver can leave the pin without its
+    # diode.
+    if {[llength $partitions] > 0} {
+        lappend new_cells {*}[place_partition_diodes $report "after the buffers"]
+    }
 
     # Legal placement
-    # Only the new buffers move: the other cells are locked meanwhile.
+    # Only the new cells move: the other cells are locked meanwhile.
     set held {}
     foreach inst [$block getInsts] {
         if {$inst in $new_cells || [$inst getPlacementStatus] ne "PLACED"} {
@@ -111,7 +119,8 @@ if {[dict size $over] > 0} {
     check_placement
 
     # Routes
-    # Both nets of each buffer lose their wires and are routed again.
+    # Both nets of each buffer and the net of each diode lose their wires
+    # and are routed again.
     set rerouted 0
     foreach inst $new_cells {
         foreach iterm [$inst getITerms] {
@@ -125,7 +134,7 @@ if {[dict size $over] > 0} {
             incr rerouted
         }
     }
-    report_line $report "buffers added [llength $new_cells], nets routed again $rerouted"
+    report_line $report "buffers added $buffers, nets routed again $rerouted"
     utl::teeStringBegin
     global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build/reports/14_eco_congestion.rpt
     report_routing_table $report [utl::teeStringEnd]
@@ -140,7 +149,40 @@ if {[dict size $over] > 0} {
             error "$net_name does not reach every placed cell"
         }
     }
+}
 
+# Antenna check
+# At the top the stage stops unless check_antennas, with the partition's
+# gate areas read from its annotated abstract, lists no net and every
+# partition input pin has a diode on its net.
+if {[llength $partitions] > 0} {
+    set figured 0
+    foreach partition $partitions {
+        foreach mterm [[[ord::get_db] findMaster $partition] getMTerms] {
+            incr figured [$mterm hasDefaultAntennaModel]
+        }
+    }
+    utl::teeStringBegin
+    check_antennas -report_file $build/reports/14_eco_antennas.rpt
+    set antenna_nets [report_antennas $report [utl::teeStringEnd]]
+    set pins [partition_input_pins]
+    set bare [pins_without_diode $pins]
+    report_line $report "final antenna check: partition pins with a gate area $figured, nets listed by check_antennas $antenna_nets, partition input pins [llength $pins], without a diode on their net [llength $bare]"
+    foreach iterm $bare {
+        report_line $report "  without a diode: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+    }
+    if {$figured == 0} {
+        error "the partition's abstract carries no antenna gate area"
+    }
+    if {$antenna_nets > 0} {
+        error "check_antennas lists $antenna_nets nets"
+    }
+    if {[llength $bare] > 0} {
+        error "[llength $bare] partition input pins have no diode on their net"
+    }
+}
+
+if {$changed} {
     # Final views
     # Written again only where the layout changed, before extraction, which
     # drops the router's patches.

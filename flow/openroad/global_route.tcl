@@ -38,51 +38,20 @@ detailed_placement -max_displacement {2000 400}
 check_placement
 
 # Partition edges
-# The partition's abstract carries no antenna figures, so a net across its
-# edge could break a ratio in the GDS while check_antennas passes. Each such
-# net gets a diode beside the partition's input pin, or beside each gate
-# that a partition's output drives; clock nets are left to the tree.
+# Every partition input pin gets a diode on its net, clock pins included,
+# before timing repair so that the repair sees its load. check_antennas
+# counts only this level's wiring against a partition pin's gate area, not
+# the partition's own wiring behind the pin. On OpenROAD 26Q2 neither
+# check_antennas nor repair_antennas leaves clock nets out (with the gate
+# areas cut a thousandfold both took up the ring_clk nets), but the check
+# credits the tap driver's diffusion to the four clk pins, so it never
+# lists the tap net, hence the query. Gates that a partition output drives
+# are left to repair_antennas, which sees the output's diffusion.
 if {[llength $partitions] > 0} {
-    set diode_master [[ord::get_db] findMaster $antenna_diode]
-    set diodes 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $partitions} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            set targets {}
-            if {[$iterm isInputSignal]} {
-                lappend targets $iterm
-            } else {
-                foreach load [$net getITerms] {
-                    if {[$load isInputSignal] && [$load getInst] ne $inst} {
-                        lappend targets $load
-                    }
-                }
-            }
-            foreach target $targets {
-                lassign [$target getAvgXY] found x y
-                if {!$found} {
-                    set box [[$target getInst] getBBox]
-                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                }
-                set diode [odb::dbInst_create $block $diode_master edge_diode_$diodes]
-                $diode setLocation $x $y
-                $diode setPlacementStatus PLACED
-                [$diode findITerm A] connect $net
-                incr diodes
-            }
-        }
-    }
+    place_partition_diodes $report "before repair"
     detailed_placement -max_displacement {2000 400}
     check_placement
     global_connect
-    report_line $report "partition edge diodes $diodes"
 }
 
 # Layers
@@ -141,6 +110,12 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent
 repair_timing -hold -hold_margin $hold_margin
+
+# A repair buffer at a partition input leaves the diode on its own input
+# net, so the pin gets another.
+if {[llength $partitions] > 0} {
+    place_partition_diodes $report "after repair"
+}
 detailed_placement -max_displacement {2000 400}
 check_placement
 utl::teeStringBegin

@@ -70,6 +70,12 @@ if {[remove_rebuffer_chains $report] > 0} {
     repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_tns_percent
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# A repair buffer at a partition input leaves the diode on its own input
+# net, so the pin gets another.
+if {[llength $partitions] > 0} {
+    place_partition_diodes $report "after repair"
+}
 detailed_placement -max_displacement {2000 400}
 check_placement
 
