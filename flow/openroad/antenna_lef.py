@@ -4,12 +4,14 @@
 
 # Run as: openroad -python -no_init -no_splash -exit flow/openroad/antenna_lef.py
 # with the environment:
-#   SOURCE      the level's routed database
+#   SOURCE      the level's database, routed, or placed for an early abstract
 #   LEF         the abstract LEF that write_abstract_lef gave (read, not changed)
 #   OUT         the annotated LEF to write
 #   REPORT      a table of each pin's figures and the pins behind them
 #   BLOCK_LEFS  optional: annotated LEFs of the hardened blocks that the level
-#               places, whose figures count where a block's pin is on a net
+#               places, whose figures count where a block's pin is on a net;
+#               any other block, such as a kit SRAM, counts with the gate and
+#               diffusion areas of its own LEF
 #
 # write_abstract_lef writes no antenna figures, so a check at the next level
 # sees no gate behind an input pin and no diffusion behind an output pin.
@@ -135,9 +137,7 @@ def main():
             for iterm in net.getITerms():
                 mterm = iterm.getMTerm()
                 master = mterm.getMaster()
-                if master.isBlock():
-                    if master.getName() not in block_figures:
-                        raise SystemExit(f"{name}: no annotated LEF for block {master.getName()}")
+                if master.getName() in block_figures:
                     own = block_figures[master.getName()].get(mterm.getName(), {})
                     pin_gate = sum(own.get("ANTENNAGATEAREA", {}).values())
                     pin_diff = sum(own.get("ANTENNADIFFAREA", {}).values())
@@ -147,6 +147,8 @@ def main():
                 else:
                     pin_gate = gate_area(mterm)
                     pin_diff = sum(area for area, _ in mterm.getDiffArea())
+                    if master.isBlock() and pin_gate == 0 and pin_diff == 0:
+                        raise SystemExit(f"{name}: block {master.getName()} gives pin {mterm.getName()} no antenna figures")
                 gate += pin_gate
                 diff += pin_diff
                 members.append(f"{iterm.getInst().getName()}/{mterm.getName()} ({master.getName()}, "
