@@ -462,6 +462,40 @@ proc top_clock_mean {} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# Loads of the top tree's root, on the net of the clk port's own buffer, so
+# that delay buffers there leave the cells at the clk pin as they are.
+# Diodes stay where they are.
+proc tree_root_pins {} {
+    foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match clk_tap_* [$inst getName]]
+                || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pins {}
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne $::antenna_diode} {
+                lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            }
+        }
+        return $pins
+    }
+    error "no buffer of the top's tree on the clk port's net"
+}
+
+# Delay buffers in series before the tree's root, each beside the root
+proc delay_tree_root {count prefix} {
+    set pins [tree_root_pins]
+    for {set index 0} {$index < $count} {incr index} {
+        set box [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [lindex $pins 0]]]] getBBox]
+        set buffer [insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+            -buffer_cell $::tap_delay_buffer -buffer_name ${prefix}_$index \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]]
+        set pins [get_pins [get_full_name $buffer]/A]
+    }
+    return [get_full_name [lindex $pins 0]]
+}
+
 proc build_partition_tap {report} {
     set block [ord::get_db_block]
     if {[llength $::partition_clock_pins] == 0} {
@@ -517,12 +551,6 @@ proc build_partition_tap {report} {
     # the whole buffers' delays that fit, legalizes them and reads again.
     set step      0.11
     set inserted  0
-    set root_pins {}
-    foreach iterm [$::partition_clock_net getITerms] {
-        if {[[$iterm getInst] getName] ne "clk_tap_trunk_1" && [[$iterm getInst] getName] ne "clk_tap_driver"} {
-            lappend root_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
     foreach pass {1 2 3 4} {
         estimate_parasitics -placement
         set arrival [tap_arrival]
@@ -535,10 +563,7 @@ proc build_partition_tap {report} {
                 insert_buffer -net [get_nets -of_objects [get_pins clk_tap_driver/A]] -load_pins [get_pins clk_tap_driver/A] \
                     -buffer_cell $::tap_delay_buffer -buffer_name clk_tap_delay_$inserted
             } else {
-                insert_buffer -net [get_nets -of_objects [lindex $root_pins 0]] -load_pins $root_pins \
-                    -buffer_cell $::tap_delay_buffer -buffer_name clk_root_delay_$inserted
-                set driver_pin [get_pins -of_objects [get_nets -of_objects [lindex $root_pins 0]] -filter "direction==output"]
-                set root_pins  [get_pins [get_full_name [get_cells -of_objects $driver_pin]]/A]
+                delay_tree_root 1 clk_root_delay_$inserted
             }
             incr inserted
         }
@@ -600,6 +625,14 @@ proc delay_chain {pin pattern} {
         set pin [get_pins [get_full_name $driver]/A]
     }
 }
+
+# Release 1.1's flat mean at the slow corner was 3.217 ns (run
+# release-1.1). With the leaner partitions the flat mean runs about
+# 0.18 ns behind the top registers' mean at this extraction (3.326 against
+# 3.145 ns on the dev build), so the top's registers aim at 3.04 ns. A root
+# delay buffer adds about 0.13 ns.
+set clock_mean_target  3.04
+set clock_root_step    0.13
 
 proc trim_clock_tree {report} {
     set sinks   [clock_sinks]
@@ -684,6 +717,16 @@ proc trim_clock_tree {report} {
         }
     }
 
+    # Mean insertion
+    # The SoC balances its own tree to the block's clk insertion, so the
+    # top's registers are brought up to clock_mean_target by delay buffers
+    # before the tree's root, and the partitions follow through the tap.
+    set lifted [expr {max(0, int(($::clock_mean_target - $mean) / $::clock_root_step + 0.5))}]
+    if {$lifted > 0} {
+        lappend changed [delay_tree_root $lifted clk_root_lift]
+        set mean [expr {$mean + $lifted * $::clock_root_step}]
+    }
+
     # Partition tap
     set insertion [partition_insertion [lindex $::partitions 0]]
     set pin       [get_pins clk_tap_driver/A]
@@ -735,25 +778,14 @@ proc trim_clock_tree {report} {
     set rooted 0
     set root_count [expr {int($late / 0.13 + 0.4)}]
     if {$root_count > 0} {
-        set root_pins {}
-        foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_tap_trunk_1"} {
-                lappend root_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-        for {set index 0} {$index < $root_count} {incr index} {
-            insert_buffer -net [get_nets -of_objects [lindex $root_pins 0]] -load_pins $root_pins \
-                -buffer_cell $::tap_delay_buffer -buffer_name clk_root_trim_$index
-            set driver_pin [get_pins -of_objects [get_nets -of_objects [lindex $root_pins 0]] -filter "direction==output"]
-            set root_pins  [get_pins [get_full_name [get_cells -of_objects $driver_pin]]/A]
-            incr rooted
-        }
+        lappend changed [delay_tree_root $root_count clk_root_trim]
+        set rooted $root_count
     }
     report_line $report [format "clock trim: undelayed registers' mean %.3f ns, %d delay buffers taken off %d free groups, new mean %.3f ns" \
         $reference $removed [dict size $groups] $mean]
     report_line $report [format "clock trim: partition pins at %.3f ns against %.3f ns, tap delay buffers %d taken off, %d added" \
         $arrival $target $taken $added]
-    report_line $report "clock trim: delay buffers added before the tree's root $rooted, before FIFO clock pins $sram_added"
+    report_line $report "clock trim: delay buffers added before the tree's root $lifted for the mean insertion, $rooted for the tap, before FIFO clock pins $sram_added"
     return $changed
 }
 
