@@ -253,26 +253,35 @@ proc after_clock_tree {report} {
 }
 
 # Port buffers
-# repair_clock_nets left the tree's first buffer on each clock port over
-# 1,000 um from the pin, and the port's own net then reached 0.55 ns of
-# slew at the slow corner. Each buffer on a clock port's net moves beside
-# the pin, so that its own output takes the long wire.
+# repair_clock_nets left the tree's first buffers on each clock port 600 to
+# 1,400 um from the pin, and the port's own net then reached 0.55 ns of
+# slew at the slow corner. Each gets a buffer of its own master beside the
+# pin to drive that wire, so that the pin sees the same cells as before and
+# the tree below stays as built. Moving the tree's buffers to the pin
+# instead lengthened the net between the tree's roots, delayed the gated
+# registers by 0.16 ns and cost about 900 more hold buffers.
 proc place_port_buffers {report} {
     set block [ord::get_db_block]
+    detailed_placement -max_displacement $::cts_displacement
     foreach port {clk ring_clk} {
         set bterm [$block findBTerm $port]
         set box   [[lindex [$bterm getBPins] 0] getBBox]
         set core  [$block getCoreArea]
-        set x     [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 20000)}]
-        set y     [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 20000)}]
+        set x     [ord::dbu_to_microns [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 20000)}]]
+        set y     [ord::dbu_to_microns [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 20000)}]]
+        set index 0
         foreach iterm [[$bterm getNet] getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
                     || [string match clk_tap_* [$inst getName]]} {
                 continue
             }
-            $inst setLocation $x $y
-            report_line $report "[$inst getName] on the $port port's net moves beside the pin"
+            set pin [get_pins [$inst getName]/A]
+            set buffer [insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+                -buffer_cell [[$inst getMaster] getName] -location [list $x $y] \
+                -buffer_name clk_port_${port}_$index -net_name clk_port_${port}_${index}_net]
+            report_line $report "[get_full_name $buffer] beside the $port pin drives [$inst getName]"
+            incr index
         }
     }
     detailed_placement -max_displacement $::cts_displacement
@@ -408,6 +417,18 @@ set tap_trunk_buffer    sg13g2_buf_8
 set tap_driver_buffer   sg13g2_buf_8
 set tap_trunk_spacing   300.0
 set tap_delay_buffer    sg13g2_buf_4
+
+# The tap may aim tap_offset behind that target. The leaner partitions'
+# trees scale more from the slow to the fast corner than the top's (their
+# slow insertion is 2.35 times their fast, against 2.16 in release 1.1), so
+# partitions aligned at the slow corner run early at the fast one, and the
+# top's tree-stage hold repair took 1,953 buffers against release 1.1's
+# 1,719 (0.22 ns behind: 1,648). Routed, 0.11 ns behind still took 2,245
+# hold buffers against 2,087, and it put the partitions 0.255 ns behind the
+# top's registers, which led the FIFO's clock pins 0.161 ns ahead of the
+# flat mean and moved that mean 0.08 ns; 0.17 ns gave a 0.815 ns window
+# (dev builds). The tap therefore aims at the target itself.
+set tap_offset          0.0
 set tap_delay_limit     16
 
 # Mean of the partition's inner clk insertion, min and max, in its slow view
@@ -555,7 +576,7 @@ proc build_partition_tap {report} {
         estimate_parasitics -placement
         set arrival [tap_arrival]
         set top_now [top_clock_mean]
-        set target  [expr {$top_now - $insertion}]
+        set target  [expr {$top_now - $insertion + $::tap_offset}]
         set count   [expr {int(abs($target - $arrival) / $step + ($pass > 1 ? 0.3 : 0.0))}]
         set count   [expr {min($::tap_delay_limit - $inserted, $count)}]
         for {set index 0} {$index < $count} {incr index} {
@@ -579,7 +600,7 @@ proc build_partition_tap {report} {
         set name [[$iterm getInst] getName]/clk
         lappend pins [format "%s %.3f" $name [get_property [get_pins $name] arrival_max_rise]]
     }
-    report_line $report [format "partition tap: top registers' mean %.3f ns, partition inner insertion %.3f ns, target %.3f ns at the slow corner" $top_mean $insertion [expr {$top_mean - $insertion}]]
+    report_line $report [format "partition tap: top registers' mean %.3f ns, partition inner insertion %.3f ns, target %.3f ns at the slow corner" $top_mean $insertion [expr {$top_mean - $insertion + $::tap_offset}]]
     report_line $report "partition tap: [llength $places] trunk buffers, $inserted delay buffers, pins [join $pins {, }]"
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match clk_root_delay_* [$inst getName]]} {
@@ -627,12 +648,13 @@ proc delay_chain {pin pattern} {
 }
 
 # Release 1.1's flat mean at the slow corner was 3.217 ns (run
-# release-1.1). With the leaner partitions the flat mean runs about
-# 0.18 ns behind the top registers' mean at this extraction (3.326 against
-# 3.145 ns on the dev build), so the top's registers aim at 3.04 ns. A root
+# release-1.1). The partitions' registers run 0.13 to 0.25 ns behind the
+# top's at this extraction (dev builds), which puts the flat mean about
+# 0.15 ns behind the top registers' mean, so these aim at 3.04 ns. A root
 # delay buffer adds about 0.13 ns.
 set clock_mean_target  3.04
 set clock_root_step    0.13
+set fifo_lag           0.10
 
 proc trim_clock_tree {report} {
     set sinks   [clock_sinks]
@@ -695,8 +717,10 @@ proc trim_clock_tree {report} {
     # FIFO clock pins
     # Each hangs on the nearest register leaf, which can run 0.2 ns ahead of
     # the registers' mean, and the SRAM lead on the flat flip-flop mean is
-    # held to 0.2 ns. A pin more than 0.7 of a buffer's delay ahead of the
-    # mean gets delay buffers of its own.
+    # held to release 1.1's 0.067 ns at the slow corner. The flat mean runs
+    # behind the top's own by the partitions' lateness, so a pin more than
+    # 0.7 of a buffer's delay ahead of the top's mean plus fifo_lag gets
+    # delay buffers of its own.
     set sram_added 0
     foreach sink $sinks {
         lassign $sink pin driver arrival
@@ -706,7 +730,7 @@ proc trim_clock_tree {report} {
         if {[dict exists $shifts $driver]} {
             set arrival [expr {$arrival - [dict get $shifts $driver]}]
         }
-        set count [expr {int(($mean - $arrival) / 0.13 + 0.3)}]
+        set count [expr {int(($mean + $::fifo_lag - $arrival) / 0.13 + 0.3)}]
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
                 -buffer_cell $::tap_delay_buffer -buffer_name clk_sram_trim_$sram_added
@@ -731,7 +755,7 @@ proc trim_clock_tree {report} {
     set insertion [partition_insertion [lindex $::partitions 0]]
     set pin       [get_pins clk_tap_driver/A]
     set arrival   [tap_arrival]
-    set target    [expr {$mean - $insertion}]
+    set target    [expr {$mean - $insertion + $::tap_offset}]
     set chain     [delay_chain $pin clk_tap_delay_*]
     set added     0
     set taken     0

@@ -9,9 +9,11 @@ Power recovery
 Release 1.2 rebuilds the clock trees of both levels for power. This record
 first measures the trees that release 1.1 delivers, from the outputs of run
 release-1.1 (record Release 1.1): the routed partition, ECO 1's top, their
-sign-off reports and power tables, and the hand-off views. No layout was
-built or changed for it. Every figure below is run release-1.1's unless
-stated.
+sign-off reports and power tables, and the hand-off views. Sections 1 to 8
+build or change no layout, and every figure in them is run release-1.1's
+unless stated. Sections 9 and 10 give the trees that were tried on the
+development build and why release 1.2's were chosen; the record Release 1.2
+gives that release's own figures against these.
 
 1. Clock trees of release 1.1
 =============================
@@ -313,6 +315,61 @@ from 0.725 to 0.338 ns between the releases, below its minimum of
 The views are written by ``flow/openroad/top_views.tcl``; the cause was not
 looked for.
 
-Not run: no layout, sign-off run or power analysis of any new tree; no
-activity other than the workload's; the flat clock-tree and slew checks,
-whose release 1.1 figures stand in record Release 1.1.
+Not run for sections 1 to 8: no layout, sign-off run or power analysis of
+any new tree, and no activity other than the workload's. The flat
+clock-tree check with the new clock slew limit was run on release 1.1's
+sign-off exports at the slow, typical and fast corners in both modes. At
+the slow corner four pins are over the 0.5 ns limit, all on the top's port
+nets, which run 1,121 and 1,466 um to the tree's first buffers: 0.546 ns
+at ``wire2797/A`` and 0.504 ns at ``clk_tap_trunk_1/A`` on ``clk``, 0.539
+and 0.508 ns at ``clkbuf_0_ring_clk/A`` and ``clkbuf_regs_1_ring_clk/A`` on
+``ring_clk``. Every other pin is under 0.36 ns at slow: 0.359 ns at the
+input of a partition's first tree buffer, 0.311 ns at the partitions'
+``clk`` pins, 0.274 ns at the tap driver's output, 0.271 ns at a clock
+gate's output and 0.161 ns at a flip-flop's clock pin. At the typical
+corner the worst is 0.358 ns.
+
+9. Partition trees tried
+========================
+
+Each tree below was built on the partition's repaired placement of the
+dev build (its ``7_repair.odb``, byte for byte release 1.1's) by the tree
+stage, ``flow/openroad/cts.tcl`` with its setup and hold repair, run from a
+scratch copy whose tree settings were overridden; the settings are given
+in the table. Power is ``scripts/power_estimate.tcl`` on the stage's
+database with placement parasitics and run release-1.1's workload
+activity. On release 1.1's routed partition, with its own extraction, that
+script gives 39.40 mW against the check's 39.43 mW, and on release 1.1's
+tree stage 38.99 mW (trees 12.80 mW). Figures are at the slow corner after
+the stage's legalization; the hold buffers are those of the stage, against
+1,563 in release 1.1's.
+
+=====  ==========================================  =======  =======  ========  ======  =====  ======
+Trial  Tree                                        Skew ns  Mean ns  Setup ns  Hold    Trees  Total
+                                                                               bufs.   mW     mW
+=====  ==========================================  =======  =======  ========  ======  =====  ======
+t1     OpenROAD's builder, ``buf_8`` root and      0.410    2.234    +0.228    1,635   7.96   34.06
+       trunk, ``buf_4`` leaves
+t2     ``buf_8`` root, ``buf_4`` trunk, ``buf_2``  0.525    2.733    -0.004    2,076   6.41   32.55
+       leaves
+t3     as t2, a trunk buffer every 300 um          0.511    2.430    +0.176    1,757   6.46   32.51
+f2     own builder, gates joined by latency, no    0.484    2.005    +0.295    1,685   4.26   30.23
+       balance
+f3     f2 with delay balance (0.22 ns window) and  0.308    2.133    +0.231    1,553   4.66   30.61
+       SRAM lag, a root buffer at the pin
+=====  ==========================================  =======  =======  ========  ======  =====  ======
+
+OpenROAD's builder keeps its H-tree with a buffer pair at each branch and
+a buffer every 100 um, so even with ``buf_2`` leaves (t2) its 672 trunk
+buffers draw 4.3 mW, and the trunk's depth adds 0.5 ns of insertion and
+0.1 ns of skew. A longer buffer distance (t3) saved little. None of the
+three can meet 31.5 mW once routed, since release 1.1's partition rose by
+0.44 mW from the tree stage to the routed layout. The project's own
+builder (``flow/openroad/fanout_tree.tcl``) builds stages of at most eight
+loads from the sinks up, so a tree has about one buffer for each seven
+sinks. Without balance (f2) the gated groups came 0.1 to 0.35 ns early and
+the window was 0.48 ns. Balancing by ``buf_2`` delays to the latest group
+less 0.22 ns (f3) took the window to 0.31 ns for 0.4 mW. The last change
+placed the free tree's last buffer beside the clock pin in place of a
+separate root buffer, which took one stage and about 0.4 ns out of the
+partition's insertion.

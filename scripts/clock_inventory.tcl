@@ -25,6 +25,8 @@ set origin_rules {
     {^clk_tap_trim_\d+$}            parana_rpd  *               tap_trim
     {^clk_root_delay_\d+$}          parana_rpd  *               root_delay
     {^clk_root_trim_\d+$}           parana_rpd  *               root_trim
+    {^clk_root_lift_\d+$}           parana_rpd  *               root_lift
+    {^clk_port_\w+_\d+$}            parana_rpd  *               port_buffer
     {^clk_sram_trim_\d+$}           parana_rpd  *               sram_trim
     {^clkbuf_.+_delay_\d+$}         parana_rpd  *               leaf_padding
     {^clkbuf_leaf_\d+_}             both        *               leaf
