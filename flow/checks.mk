@@ -40,7 +40,8 @@ TREE_CORNERS := slow typ fast
 FLAT_SESSION  = TOP_NETLIST=$(FINAL_NETLIST_parana_rpd) PART_NETLIST=$(FINAL_NETLIST_rpd_part) \
                 TOP_PARASITICS=$(PARASITICS_parana_rpd) PART_PARASITICS=$(PARASITICS_rpd_part)
 
-CHECKS := xcheck-rtl xcheck-netlist scan-shift flat-timing clock-tree utilization tm2-spacing cell-list-final ir-share
+CHECKS := xcheck-rtl xcheck-netlist scan-shift flat-timing clock-tree utilization tm2-spacing cell-list-final ir-share \
+          hold-buffers
 
 .PHONY: checks $(CHECKS)
 checks: $(CHECKS)
@@ -121,6 +122,18 @@ cell-list-final:
 ir-share:
 	$(PYTHON) scripts/ir_share.py --partition $(REPORT_rpd_part) --top $(REPORT_parana_rpd)
 
+# Release 1.1's counts (run release-1.1), which release 1.2 must not exceed
+HOLD_LIMIT_rpd_part   := 1803
+HOLD_LIMIT_parana_rpd := 2087
+
+hold-buffers:
+	status=0; \
+	for level in $(LEVELS); do \
+	    case $$level in rpd_part) netlist=$(FINAL_NETLIST_rpd_part); limit=$(HOLD_LIMIT_rpd_part);; \
+	                    *) netlist=$(FINAL_NETLIST_parana_rpd); limit=$(HOLD_LIMIT_parana_rpd);; esac; \
+	    $(PYTHON) scripts/hold_buffers.py --netlist $$netlist --module $$level --limit $$limit || status=1; \
+	done; exit $$status
+
 # ------------------------------------------------------------------------------
 # Checks of the checks
 # ------------------------------------------------------------------------------
@@ -137,7 +150,7 @@ must_fail = mkdir -p $(dir $(1)); status=0; $(3) > $(1) 2>&1 || status=$$?; cat 
     fi; echo "PASS: the check rejects the planted fault"
 
 TESTS := test-cell-list test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization \
-         test-floorplan test-tm2-spacing test-cell-list-final test-ir-share
+         test-floorplan test-tm2-spacing test-cell-list-final test-ir-share test-hold-buffers
 
 .PHONY: test-checks $(TESTS)
 test-checks: $(TESTS)
@@ -185,6 +198,11 @@ test-cell-list-final:
 test-ir-share:
 	$(PYTHON) scripts/plant_faults.py ir $(REPORT_rpd_part) $(FAULTS_DIR)/ir/report.json
 	@$(call must_fail,$(FAULTS_DIR)/ir.log,MISS,$(PYTHON) scripts/ir_share.py --partition $(FAULTS_DIR)/ir/report.json --top $(REPORT_parana_rpd))
+
+# One hold buffer more than the partition's final netlist has
+test-hold-buffers:
+	$(PYTHON) scripts/plant_faults.py hold-buffer $(FINAL_NETLIST_rpd_part) $(FAULTS_DIR)/hold_buffer.v
+	@$(call must_fail,$(FAULTS_DIR)/hold_buffer.log,MISS 1 hold buffers over,$(PYTHON) scripts/hold_buffers.py --netlist $(FAULTS_DIR)/hold_buffer.v --module rpd_part --limit $$($(PYTHON) scripts/hold_buffers.py --netlist $(FINAL_NETLIST_rpd_part) --module rpd_part --limit 1000000 | sed -n 's/.*: \([0-9]*\) hold buffers.*/\1/p'))
 
 # ------------------------------------------------------------------------------
 # Full sign-off

@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 USAGE = ("scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,buffer-netlist,buffer-gds,ir,"
-         "fifo-register,tree-name,power-row,view-pin,view-line} INPUT OUTPUT")
+         "fifo-register,tree-name,power-row,view-pin,view-line,hold-buffer} INPUT OUTPUT")
 
 
 class PlantError(Exception):
@@ -134,6 +134,22 @@ def plant_buffer_netlist(source, target):
         raise PlantError(f"{source}: no buffer of drive 2 or more")
     write(target, text)
     return f"{target}: one buffer changed to sg13g2_buf_1"
+
+
+# The netlist's first hold buffer gets a twin on the same net, one hold
+# buffer more than the layout has.
+HOLD_BUFFER = re.compile(r"^(\s*)(sg13g2_buf_\d+)\s+(hold\d+)\s*\((.*?)\);", re.M | re.S)
+
+
+def plant_hold_buffer(source, target):
+    text = read(source)
+    match = HOLD_BUFFER.search(text)
+    if not match:
+        raise PlantError(f"{source}: no hold buffer")
+    pins = re.sub(r"\.X\s*\(\s*[^)]*\)", ".X()", match.group(4))
+    twin = f"{match.group(1)}{match.group(2)} {match.group(3)}99999 ({pins});"
+    write(target, text[:match.end()] + "\n" + twin + text[match.end():])
+    return f"{target}: {match.group(3)} has a twin hold buffer"
 
 
 # In the GDS, the top cell's first such buffer is placed as sg13g2_buf_1,
@@ -311,7 +327,7 @@ def main():
     parser = argparse.ArgumentParser(usage=USAGE, description="Faulty copies of check inputs")
     parser.add_argument("fault", choices=["reset", "scan-swap", "scan-enable", "spef-drop", "clock-slew", "tm2",
                                           "buffer-netlist", "buffer-gds", "ir", "fifo-register", "tree-name",
-                                          "power-row", "view-pin", "view-line"])
+                                          "power-row", "view-pin", "view-line", "hold-buffer"])
     parser.add_argument("input", help="source file or folder; for tm2 the layer as NUMBER/DATATYPE")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -322,7 +338,7 @@ def main():
                 "spef-drop": plant_spef_drop, "clock-slew": plant_clock_slew, "tm2": plant_tm2,
                 "buffer-netlist": plant_buffer_netlist, "buffer-gds": plant_buffer_gds, "ir": plant_ir,
                 "fifo-register": plant_fifo_register, "tree-name": plant_tree_name, "power-row": plant_power_row,
-                "view-pin": plant_view_pin, "view-line": plant_view_line}
+                "view-pin": plant_view_pin, "view-line": plant_view_line, "hold-buffer": plant_hold_buffer}
     try:
         print(planters[arguments.fault](arguments.input, arguments.output))
     except PlantError as error:
