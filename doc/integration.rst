@@ -153,9 +153,12 @@ The SoC's own antenna check must therefore still cover the ratio that its
 wiring and the block's wiring reach together on each net across the
 block's edge: the kit's antenna deck on the chip's GDS with the block in
 place does that, while a check on the abstract counts the SoC's wiring
-alone. Inside the block, release 1.1 has a diode on the top net of every
-partition input pin, clock pins included (ECO 1), and the sign-off
-command's antenna check passes on the GDS of each level.
+alone. Inside the block, the top reads the partition's annotated abstract
+from its floorplan on, and its flow puts a diode on the top net of every
+partition input pin, clock pins included, and again after each repair
+that buffers. Its last stage stops unless every such pin has one and
+``check_antennas`` lists no net. The sign-off command's antenna check
+passes on the GDS of each level.
 
 2. Clocks
 =========

@@ -179,13 +179,21 @@ is accepted only with positive setup slack at the slow corner after the
 tree stage. ``ring_clk`` gets the same tree without gates.
 
 The top's own tree is built by OpenROAD's builder as in release 1.1. The
-first buffer of the partition tap is the cell at the block's ``clk`` pin
-and stays ``sg13g2_buf_16``, so that the pin's capacitance and antenna
-gate area do not change. The other tap buffers are sized for their loads,
-and the tap's delay buffers bring the partitions' pins to the top
-registers' mean less the partition's new insertion, so that the flat
-insertion to which the SoC balances its own tree stays within 0.1 ns of
-release 1.1's at the slow corner.
+two cells at the block's ``clk`` pin stay ``sg13g2_buf_16``, so that the
+pin's antenna gate area does not change: the partition tap's first buffer
+and a buffer of the tree's first buffer's master, placed beside the pin to
+drive the 700 um that the builder left on the port's net. Each
+``ring_clk`` root gets such a buffer too. The tap's other buffers drive
+300 um and the next input, or the four partition pins, about 55 and
+130 fF, and are ``sg13g2_buf_8``. The tap's delay buffers bring the
+partitions' pins to the top registers' mean less the partition's
+insertion from its slow view, and on the routed layout the clock trim
+delays the top tree's root until the top's registers reach 3.04 ns at the
+slow corner, so that the flat mean insertion, to which the SoC balances
+its own tree, stays within 0.1 ns of release 1.1's 3.217 ns. The FIFO's
+clock pins are set 0.10 ns behind the top's mean, because the flat mean
+runs behind the top's by the partitions' lateness and the SRAM lead on it
+must not exceed release 1.1's 0.067 ns.
 
 3.2 Ring clock and crossings
 ----------------------------
@@ -266,9 +274,10 @@ OpenROAD's abstract of a partition carries no antenna figures, so a check
 at the top cannot see the gates behind a partition pin: the partition's
 abstract is annotated with the gate and diffusion area on each pin's net
 and the net's own wiring by layer, and every partition input pin has a
-diode beside it on its top net, clock pins included. In release 1.1 the
-diodes that release 1.0's top lacked were added by ECO 1 on its routed
-database (integration datasheet, section 1.4).
+diode beside it on its top net, clock pins included. The top reads the
+annotated abstract from its floorplan on and places these diodes in its
+own flow (integration datasheet, section 1.4); release 1.1 had added them
+by ECO 1 on release 1.0's routed top.
 
 6. Cell list, scan and test
 ===========================

@@ -373,3 +373,63 @@ less 0.22 ns (f3) took the window to 0.31 ns for 0.4 mW. The last change
 placed the free tree's last buffer beside the clock pin in place of a
 separate root buffer, which took one stage and about 0.4 ns out of the
 partition's insertion.
+
+10. Top trees tried
+===================
+
+The top keeps OpenROAD's tree builder and its own steps of release 1.1
+(section 1). Four things changed around them. The tap's trunk buffers
+after the first and its driver became ``sg13g2_buf_8``, sized for their
+300 um spans and the four partition pins. The ``clk`` pin keeps its two
+``sg13g2_buf_16``. The clock slew limit needed the port nets short. And
+the leaner partitions moved the insertion at which the partitions' and the
+top's registers meet. Each variant below was routed on the development
+build from the top's floorplan, against the routed partition of release
+1.2; r1 still had release 1.1's antenna steps, the others release 1.2's.
+The flat figures are the flow's own flat clock-tree and timing check after
+route repair at the slow corner. Hold buffers are counted on the route
+repair's database, against release 1.1's 2,087; r1's database was
+overwritten before it was counted (n. c.).
+
+=======  =============================================  ======  =====  ======  ======  ======
+Variant  Change                                         Window  Mean   FIFO    Setup   Hold
+                                                        ns      ns     lead ns ns      bufs.
+=======  =============================================  ======  =====  ======  ======  ======
+r1       port's buffers moved beside the pins           0.458   2.875  0.058   +0.156  n. c.
+r2       r1 and three root delay buffers (aim 3.10)     0.382   3.326  -0.036  +0.023  3,084
+r3       a new buffer beside each pin, tap 0.11 ns      0.566   3.299  0.161   +0.016  2,245
+         behind its target, root aim 3.04
+r4       r3 with the tap 0.17 ns behind                 0.815   3.540  0.374   +0.044  2,238
+r5       r3 with the tap at its target, FIFO pins       0.433   3.160  0.043   +0.055  2,370
+         0.10 ns behind the top's mean
+=======  =============================================  ======  =====  ======  ======  ======
+
+Release 1.1 read a 0.625 ns window, a 3.217 ns mean and a 0.067 ns lead.
+Moving the tree's first buffer to the ``clk`` pin (r1) took the long wire
+off the port, but the net from that buffer to the tree's two roots then
+ran 1,700 um, the gated registers came 0.16 ns later against the free
+ones, the free leaves took 173 padding buffers in place of 139, and the
+top's registers ended 0.34 ns earlier than in release 1.1, whose port
+driver alone had taken 0.419 ns into its 1,121 um net (0.078 ns now). The
+route repair's clock trim then gained root delay buffers after the port's
+buffer (r2), which brought the mean back but left 3,084 hold buffers. A new buffer of the
+same master beside each pin, driving the tree's first buffer where the
+builder left it (r3), keeps the tree as built.
+
+The tree stage alone shows where the hold buffers come from. On the same
+placement, with the tap at its target, moving the port's buffers took
+2,820 hold buffers and leaving them 1,953, against release 1.1's 1,719;
+with the tap 0.22 ns behind its target they took 2,170 and 1,648. The
+partitions' own trees shrink more from the slow to the fast corner than
+release 1.1's (slow insertion 2.35 times the fast, against 2.16), so
+partitions aligned at slow run early at fast, and the boundary paths into
+the top's response and ingress registers and the FIFO need more hold
+delay. Routed, a tap 0.11 ns behind (r3) still left 2,245 hold buffers,
+put the partitions' registers 0.255 ns behind the top's, led the FIFO's
+clock pins 0.161 ns ahead of the flat mean and widened the window to
+0.566 ns; 0.17 ns behind (r4) broke the window. Release 1.2 keeps the tap
+at its target and sets the FIFO's pins 0.10 ns behind the top's mean
+(r5, the flow of release 1.2), which meets the window, the mean and the
+lead and leaves the hold-buffer count over release 1.1's, a listed miss.
+Runs r1 to r4 used 6 or 8 threads and r5 6; the release's run uses 8, so
+its figures differ in detail (record Release 1.2).
