@@ -486,3 +486,129 @@ rows below are what the ECO's own queries and runs found.
        added, no other cell added, removed, moved or resized, 25 nets
        rerouted, as the frozen check's 25.
      - run release-1.1 (run record Release 1.1, section 4)
+
+7. Review of the clock power respin
+===================================
+
+Release 1.2 rebuilds both levels' clock trees for power. The plan's review
+found four faults (P1 to P4), and the respin's own runs found the rest of
+the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - The bank turnaround path into the SRAM write port had +0.077 ns at
+       the slow corner. A leaner tree that gave the bank capture registers
+       a ``buf_2`` leaf or let the SRAM clock pins lead further would
+       take that margin.
+     - major
+     - The capture registers and the SRAM clock pins keep ``buf_8``
+       leaves, each SRAM is delayed until it lags the registers' mean by
+       at least release 1.1's lag, and a tree is accepted only with
+       positive setup slack at the slow corner after the tree stage.
+     - run release-1.2: the partition's setup at slow +0.270 ns after
+       the tree stage and +0.325 ns routed; the SRAMs' port A inputs
+       +0.630 to +0.646 ns against +0.388 to +0.567 ns. Banks 2 and 3
+       lag the partition's mean by 0.085 and 0.086 ns against 0.076 and
+       0.075 ns; banks 0 and 1 only by 0.037 and 0.050 ns against 0.091
+       ns, a miss of this fix by up to 0.054 ns (record Release 1.2,
+       section 3)
+   * - P2
+     - The drive-1 clock gate is slow into a subtree, so gated registers
+       would arrive late and widen the window.
+     - major
+     - Each gate drives one buffer beside it, joins the free tree at the
+       stage nearest its latency, and the groups are balanced by delay
+       at the slow corner, the delay buffers counted in the power.
+     - run release-1.2: the partition's ``clk`` window after the tree
+       stage 0.320 ns at slow, against 0.402 ns at release 1.1, and the
+       sign-off clock skew 0.283 ns against 0.320 ns; the flat window
+       0.433 ns at slow against 0.625 ns; the clock slew check at every gate output
+   * - P3
+     - A leaner partition tree lowers the flat ``clk`` insertion to which
+       the SoC balances its tree, and a smaller cell at the ``clk`` pin
+       changes its capacitance and antenna gate area.
+     - major
+     - The cells at the block's ``clk`` pin keep ``sg13g2_buf_16``, and
+       the route repair's clock trim brings the top's registers up to
+       release 1.1's mean with delay buffers before the tree's root, the
+       partitions following through the tap. The views are compared with
+       release 1.1's in the integration datasheet, section 1.5.
+     - run release-1.2: flat mean insertion 3.159 ns at slow against
+       3.217 ns; the ``clk`` pin's two ``sg13g2_buf_16`` and its 2.9016
+       um2 of gate area unchanged; its capacitance and the boundary arcs
+       changed and are listed (integration datasheet, section 1.5)
+   * - P4
+     - The block's power target of 140 mW left the top's own 15.43 mW no
+       room beside four partitions at 31.5 mW.
+     - minor
+     - The block's goal is 141.5 mW.
+     - run release-1.2: ``goals`` passes ``power_mw`` at 30.597 mW
+       (partition) and 137.893 mW (block)
+   * - R1
+     - Under the new clock slew limit, release 1.1's top reads 0.546 ns
+       at the slow corner at the first buffer on the ``clk`` port's net
+       and 0.539 ns on ``ring_clk``'s: ``repair_clock_nets`` left those
+       buffers 700 to 1,400 um from the pins, on the ports' own nets.
+     - major
+     - A buffer of the same master beside each pin drives the tree's
+       first buffer where the builder left it. Moving that buffer to the
+       pin instead kept the slew but lengthened the net to the tree's two
+       roots, moved the gated registers 0.16 ns and took about 900 more
+       hold buffers.
+     - run release-1.2: the clock slew check at every tree pin of both
+       levels, worst 0.337 ns at slow; the port buffers in the top's
+       tree-stage report; record Power recovery, section 10 (r1 to r3)
+   * - R2
+     - The top's hold buffers rose with the leaner partitions: their trees
+       shrink more from the slow to the fast corner than release 1.1's,
+       so partitions aligned at slow run early at fast and the boundary
+       paths into the top's registers and the FIFO need more hold delay.
+     - major
+     - Open. Aiming the tap 0.11 or 0.17 ns behind its target took up to
+       125 of the 283 extra buffers away but broke the FIFO's lead, the
+       mean insertion or the window (record Power recovery, section 10),
+       so the tap aims at its target and the count is a listed miss of
+       the own check ``hold-buffers``.
+     - run release-1.2: ``hold-buffers`` lists 2,370 at the top against
+       2,087 and 1,707 in the partition against 1,803; record Power
+       recovery, section 10
+   * - R3
+     - The incremental global route after the top's final repair can
+       route the tap's first trunk span far round (1,570 um for 263 um in
+       one build), which makes the partition pins late at route repair.
+     - minor
+     - The route repair's clock trim takes the tap's delay buffers off
+       and, where the tap stays late, delays the tree's root; the flat
+       check after route repair judges the result.
+     - run release-1.2: the route repair's trim took two of the tap's
+       delay buffers off and put one before the tree's root; the flat
+       window 0.433 ns
+   * - R4
+     - ``check_antennas`` with the annotated abstract never lists the
+       tap net to the four partition ``clk`` pins, even with the figures
+       scaled up, because it credits the tap driver's diffusion.
+     - minor
+     - Every partition input pin gets its diode by query in the flow, at
+       global route and after every later repair that buffers, and the
+       final stage stops unless each has one and ``check_antennas``
+       lists no net. This closes review E2 for the flow.
+     - run release-1.2: the top's last stage reports 224 partition input
+       pins, none without a diode, and ``check_antennas`` 0 nets; on the
+       development build the stage was seen to stop on a copy of its
+       database with one such diode removed
+   * - R5
+     - The top's timing views carry clock-tree-path figures that do not
+       agree with each other (fast ``ring_clk`` maximum below its
+       minimum), in release 1.0 and 1.1 alike.
+     - minor
+     - Found, not repaired; the cause in ``flow/openroad/top_views.tcl``
+       was not looked for. Listed in the integration datasheet.
+     - the view comparison (record Power recovery, section 7)

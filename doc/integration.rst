@@ -13,11 +13,10 @@ Liberty views or through its netlist and parasitics. The ports, registers and
 behaviour seen at them are specified in the interface datasheet.
 
 Figures that depend on the layout carry the name of the run that measured
-them, release-1.1, whose record is Release 1.1 among the run records. They
-stand in the tables of sections 1.3, 2.2, 3.2, 5.2, 6.2 and 7. The top's
-views are those of ECO 1 on release 1.0's routed top (section 1.4 and the
-design specification, section 5); the partition's are release 1.0's, its
-LEF with antenna figures added.
+them, release-1.2, whose record is Release 1.2 among the run records. They
+stand in the tables of sections 1.3, 1.5, 2.2, 3.2, 5.2, 6.2 and 7. Release
+1.2 rebuilt both levels' clock trees for power (design specification,
+section 3); section 1.5 lists how its views differ from release 1.1's.
 
 1. Views
 ========
@@ -61,7 +60,7 @@ driving cell into every arc. The parasitics come from the kit's extraction
 rules, with the capacitance scaled by 1.12 for the slow corner and by 0.88
 for the fast one, as in sign-off. The LEF states ``SYMMETRY X Y``. The
 off-list count is 0 in every delivered netlist and GDS file of both levels
-(run release-1.1).
+(run release-1.2).
 
 1.2 Constraints
 ---------------
@@ -93,12 +92,12 @@ read-back figures are given below beside the sign-off run's.
 ======  ======  ===================  ===================  ==================  ==================  =========
 Mode    Corner  Read-back setup ns   Sign-off setup ns    Read-back hold ns   Sign-off hold ns    Run
 ======  ======  ===================  ===================  ==================  ==================  =========
-func    slow    +0.173               +0.173               +0.232              +0.232              release-1.1
-func    typ     +3.064               +3.064               +0.162              +0.162              release-1.1
-func    fast    +3.337               +3.337               +0.095              +0.095              release-1.1
-shift   slow    +21.615              +21.615              +0.232              +0.232              release-1.1
-shift   typ     +22.409              +22.409              +0.162              +0.162              release-1.1
-shift   fast    +22.849              +22.849              +0.095              +0.095              release-1.1
+func    slow    +0.055               +0.055               +0.266              +0.266              release-1.2
+func    typ     +3.000               +3.000               +0.167              +0.167              release-1.2
+func    fast    +3.292               +3.292               +0.093              +0.093              release-1.2
+shift   slow    +21.548              +21.548              +0.266              +0.266              release-1.2
+shift   typ     +22.335              +22.335              +0.167              +0.167              release-1.2
+shift   fast    +22.753              +22.753              +0.093              +0.093              release-1.2
 ======  ======  ===================  ===================  ==================  ==================  =========
 
 The boundary paths, from the inputs and to the outputs in functional mode,
@@ -107,14 +106,14 @@ read as below on the netlist and through the Liberty.
 ======  ====================  ====================  ===================  ===================  =========
 Corner  Setup, netlist ns     Setup, Liberty ns     Hold, netlist ns     Hold, Liberty ns     Run
 ======  ====================  ====================  ===================  ===================  =========
-slow    +2.596                +2.672                +0.355               +0.438               release-1.1
-typ     +3.064                +3.166                +0.202               +0.273               release-1.1
-fast    +3.337                +3.424                +0.130               +0.162               release-1.1
+slow    +2.494                +2.635                +0.460               +0.463               release-1.2
+typ     +3.000                +3.096                +0.261               +0.266               release-1.2
+fast    +3.292                +3.364                +0.156               +0.150               release-1.2
 ======  ====================  ====================  ===================  ===================  =========
 
-The Liberty reads boundary setup up to 0.10 ns better than the netlist
-(typical corner, ``plane_ready`` to ``plane_valid``), so boundary paths in
-the SoC should keep that margin, or be timed on the netlist and SPEF.
+The Liberty reads boundary setup up to 0.14 ns better than the netlist (slow
+corner), so boundary paths in the SoC should keep that margin, or be timed
+on the netlist and SPEF.
 
 1.4 Antenna figures
 -------------------
@@ -160,6 +159,56 @@ that buffers. Its last stage stops unless every such pin has one and
 ``check_antennas`` lists no net. The sign-off command's antenna check
 passes on the GDS of each level.
 
+1.5 Changes from release 1.1
+----------------------------
+
+``make compare-views`` compared the hand-off folder of run release-1.1 with
+that of run release-1.2 pin by pin and arc by arc. No pin of either level
+was added, removed or moved, and every pin kept its layer, shapes,
+direction and use. The outlines are the same. The differences are given
+below, with what the SoC must do about each.
+
+=================================  ==========================================  ==========================================
+Item                               Release 1.1 to release 1.2                  For the SoC
+=================================  ==========================================  ==========================================
+Top ``clk`` pin, cells             two ``sg13g2_buf_16``, as before            nothing
+Top ``clk`` ``ANTENNAGATEAREA``    2.9016 um2 on Metal3, as before             nothing
+Top ``clk`` partial metal areas    Metal5 172.69 to 3.23 um2, Metal4 41.19     recheck the ratio of its own net with
+                                   to 20.23 um2 (a shorter net in the block)   the new figures
+Top ``clk`` pin capacitance        0.3138 to 0.0552 pF at slow (0.2859 to      re-time the driver of ``clk``: the
+                                   0.0550 typical, 0.2583 to 0.0552 fast)      block's buffer beside the pin now takes
+                                                                               the 700 um that loaded the pin
+Top ``ring_clk`` pin capacitance   0.2990 to 0.0370 pF at slow                 as for ``clk``
+Top boundary arcs                  clock to output, setup and hold 0.25 to     re-time the boundary with the new
+                                   0.26 ns later at slow, 0.15 typical,        Liberty, with its own driver on ``clk``
+                                   0.10 fast (plane outputs, disp inputs)      (below)
+Top ``clk`` clock tree path        max 1.023 to 3.031 ns, min 1.009 to         do not balance to these figures
+                                   2.619 ns at slow (rise)                     (below)
+Top other pins                     capacitance of 139 pins, up to 0.043 pF     re-time with the new Liberty
+                                   less (``disp_data[17]``)
+Top LEF antenna figures            115 pins changed                            recheck the ratios across the edge
+Partition views                    ``clk`` 0.1492 to 0.0174 pF, gate area      nothing; the partition is inside the
+                                   2.9016 to 1.4508 um2, every arc changed     block
+=================================  ==========================================  ==========================================
+
+The two changes at ``clk`` offset each other. In release 1.1 the tree's
+first buffer stood 734 um from the pin, on the port's own net, so that the
+pin carried 0.31 pF and the SoC's driver took that wire; the timing model,
+written without a driver, left that delay out. In release 1.2 a buffer of
+the same master beside the pin drives that wire, so the pin carries
+0.055 pF and the model carries the buffer's delay. With the
+``sg13g2_buf_4`` driver that the constraints assume, the top's reference
+register (section 3.2) sees the clock 0.037 ns earlier than in release
+1.1 at the slow corner, and the flat mean insertion is 0.058 ns lower
+(section 2.2). The SoC therefore need not rebalance its tree if it
+balanced to the flat insertion of section 2.2, but must re-time its
+boundary paths with the new views and its own ``clk`` driver, since that
+driver's delay falls with the load. The top's clock-tree-path figures
+(``min_clock_tree_path``, ``max_clock_tree_path``) disagree with each
+other in both releases (the minimum's fall and rise differ by 1.3 ns at
+slow in release 1.2), so the SoC should balance to section 2.2, not to
+them.
+
 2. Clocks
 =========
 
@@ -187,24 +236,28 @@ The ``clk`` tree runs from the west pin along the spine to the top's
 registers, the FIFO SRAM and the four partition clock pins, behind which
 each partition has its own tree. The figures below are the late arrival of
 the rising edge at every flip-flop and SRAM clock pin of both levels, read
-flat with the 5% derates, from the ``clk`` port driven by ``sg13g2_buf_4``.
-The specification's limits are an insertion of 5.1 ns and a skew of 0.7 ns.
-The slow and fast figures come from the flat clock-tree check of the run,
-and the typical figure from the same check run afterwards on its layouts
-(``CORNER=typ``).
+flat with the 5% derates, from the ``clk`` port driven by ``sg13g2_buf_4``,
+by the flat clock-tree check of the run at each corner. The
+specification's limits are an insertion of 5.1 ns and a skew of 0.7 ns.
+Release 1.2 also keeps the skew and SRAM lead at the slow corner at most
+release 1.1's (0.625 and 0.067 ns) and the mean within 0.1 ns of its
+3.217 ns, because the SoC balances its own tree to this insertion.
 
-======  ================  ================  ==========  ==============  =========
-Corner  Insertion min ns  Insertion max ns  Skew ns     SRAM lead ns    Run
-======  ================  ================  ==========  ==============  =========
-slow    2.913             3.538             0.625       0.067           release-1.1
-typ     1.889             2.230             0.341       0.012           release-1.1
-fast    1.292             1.515             0.224       -0.019          release-1.1
-======  ================  ================  ==========  ==============  =========
+======  ==============  ==============  =======  =======  ============  =========
+Corner  Insertion min   Insertion max   Mean     Skew     SRAM lead     Run
+        ns              ns              ns       ns       ns
+======  ==============  ==============  =======  =======  ============  =========
+slow    2.885           3.317           3.159    0.433    0.043         release-1.2
+typ     1.882           2.150           1.991    0.268    -0.026        release-1.2
+fast    1.250           1.487           1.325    0.237    -0.019        release-1.2
+======  ==============  ==============  =======  =======  ============  =========
 
 The four partition clock pins are driven from one buffer at the die center,
-set so that the partitions' registers fall amid the top's. The flat insertion
-of ``ring_clk`` is not measured. Section 3.2 gives the arrival of its
-reference register at the top.
+set so that the partitions' registers fall amid the top's. Every pin of
+both levels' trees stays under the 0.5 ns clock slew limit: the worst is
+0.337 ns at slow, at the input of the top's ``ring_clk`` root. The flat
+insertion of ``ring_clk`` is not measured. Section 3.2 gives the arrival
+of its reference register at the top.
 
 3. Port budgets
 ===============
@@ -244,14 +297,14 @@ nearest the mean arrival of its clock, at its early and late arrival.
 ======  =====================  =====================  =========
 Corner  clk reference ns       ring_clk reference ns  Run
 ======  =====================  =====================  =========
-slow    2.813 / 3.109          1.399 / 1.546          release-1.1
-typ     1.806 / 1.996          0.869 / 0.961          release-1.1
-fast    1.243 / 1.374          0.580 / 0.641          release-1.1
+slow    2.779 / 3.072          1.151 / 1.273          release-1.2
+typ     1.815 / 2.006          0.740 / 0.818          release-1.2
+fast    1.273 / 1.407          0.514 / 0.568          release-1.2
 ======  =====================  =====================  =========
 
 Times count from the ``clk`` edge at the input of the driver of the
 ``clk`` port. At the slow corner, for example, the input of the driver of
-``disp_data`` may switch up to 3.3 + 3.109 = 6.409 ns after that edge.
+``disp_data`` may switch up to 3.3 + 3.072 = 6.372 ns after that edge.
 
 4. Resets and start-up
 ======================
@@ -331,8 +384,8 @@ pins, in percent of 1.2 V.
 ==========  ==========  ==========  ==========  ================  =========
 Level       Share       VDD         VSS         Power, workload   Run
 ==========  ==========  ==========  ==========  ================  =========
-rpd_part    2.0%        0.046%      0.059%      39.4 mW each      release-1.1
-parana_rpd  1.0%        0.102%      0.093%      173.2 mW in all   release-1.1
+rpd_part    2.0%        0.034%      0.035%      30.6 mW each      release-1.2
+parana_rpd  1.0%        0.103%      0.088%      137.9 mW in all   release-1.2
 ==========  ==========  ==========  ==========  ================  =========
 
 6. Test
@@ -360,32 +413,33 @@ below.
 ==================  ==================  ========  ============  =========
 Ports               Registers           Clock     Length        Run
 ==================  ==================  ========  ============  =========
-scan_in/out[0]      top level           clk       1,866         release-1.1
-scan_in/out[1]      top level           ring_clk  743           release-1.1
-scan_in/out[2+2i]   partition i         clk       3,052         release-1.1
-scan_in/out[3+2i]   partition i         ring_clk  169           release-1.1
+scan_in/out[0]      top level           clk       1,866         release-1.2
+scan_in/out[1]      top level           ring_clk  743           release-1.2
+scan_in/out[2+2i]   partition i         clk       3,052         release-1.2
+scan_in/out[3+2i]   partition i         ring_clk  169           release-1.2
 ==================  ==================  ========  ============  =========
 
 The shift simulation of the final netlists passed every chain, and shift
-mode closes with +21.615 ns of setup slack at the slow corner and +0.095 ns
-of hold slack at the fast corner (run release-1.1). Each chain ends on a
+mode closes with +21.548 ns of setup slack at the slow corner and +0.093 ns
+of hold slack at the fast corner (run release-1.2). Each chain ends on a
 flip-flop with a reset whose value is known after reset, so ``scan_out`` is
 known in functional mode.
 
 7. Open misses
 ==============
 
-The block is not signed off. In run release-1.1 ``rpd_part`` gives SIGNOFF
-PASS, and ``parana_rpd`` and ECO 1's top ``parana_rpd_eco1`` give SIGNOFF
-OPEN, on the die-area goal alone; every project check passes but the top's
-starting utilization. These are one miss, the top's outline, which the ECO
-keeps, and the pending list carries it under each name.
+The block is not signed off. In run release-1.2 ``rpd_part`` gives SIGNOFF
+PASS and ``parana_rpd`` SIGNOFF OPEN, on the die-area goal alone; every
+project check passes but the top's starting utilization and the top's
+hold-buffer count. The pending list carries these.
 
 ==========================================  ==================  =================  ===========
 Target                                      Specification       Measured           Run
 ==========================================  ==================  =================  ===========
-Top-level die area                          6,050,509 um2 max   6,422,628 um2      release-1.1
-Top-level starting utilization              52%                 29.1%              release-1.1
+Top-level die area                          6,050,509 um2 max   6,422,628 um2      release-1.2
+Top-level starting utilization              52%                 29.1%              release-1.2
+Top-level hold buffers                      release 1.1's       2,370              release-1.2
+                                            2,087 at most
 ==========================================  ==================  =================  ===========
 
 The outline miss follows from the FIFO macro's 136.97 um short side under
@@ -397,28 +451,25 @@ of the spine; 6,483,123 um2 at 27.2% with them at 65%), and a bound
 independent of placement (6,103,606 um2 and 45.9%). None of these was
 built for the release.
 
-Two further items do not change the views' figures. The top's boundary
-hold was repaired on the partition's timing views with 0.04 ns of extra
-margin, not in a session that reads the partition flat as the plan says;
-flat hold at the fast corner is +0.074 ns with the 0.05 ns hold
-uncertainty, against +0.095 ns for the top with the partitions' timing
-views, because the views give the partitions' boundary paths less spread
-than the flat netlist has. The partition has 21,323 logic cells against the
+The hold buffers rose because the partitions' new trees shrink more from
+the slow to the fast corner than release 1.1's, so partitions aligned at
+slow run early at fast and the boundary paths into the top's registers
+and the FIFO need more hold delay. They draw 0.159 mW, and the block's
+hold slack is +0.093 ns at fast. Two further misses do not change the
+views' figures. Banks 0 and 1 of each partition lag the partition's mean by
+0.037 and 0.050 ns at slow against release 1.1's 0.091 ns, while the SRAMs'
+input paths gained setup slack (+0.630 ns or more against +0.388 ns). The
+top's own power is 15.50 mW against release 1.1's 15.42 mW, inside the
+block's goal.
+
+The top's boundary hold was repaired on the partition's timing views with
+0.04 ns of extra margin, not in a session that reads the partition flat as
+the plan says; flat hold at the fast corner is +0.079 ns with the 0.05 ns
+hold uncertainty, against +0.093 ns for the top with the partitions'
+timing views. The partition has 21,323 logic cells against the
 requirements' estimate of 16,000, at LANES 4; its outline follows the
 measured size. Seven mutants of the two mutant draws change no top-level
 output; the run record Mutant tests gives each reason.
 
-Release 1.0's top had no antenna diode on the net from the partition tap's
-driver to the four partition ``clk`` pins, nor on the ``ring_clk`` nets
-and 21 signal nets into the partitions; a stricter copy of the kit's deck
-read a ratio of 290 against 200 on the tap net. ECO 1 put a diode beside
-each of those 43 partition pins, and OpenROAD's ``check_antennas`` with the
-partition's antenna figures lists no net afterwards (one, ``net5270``,
-before). That check counts only the top's own wiring against a partition
-pin's gate area (section 1.4), so the SoC's check across the block's edge
-stays as section 1.4 gives it. The next full rebuild of the flow should
-read the annotated abstract at the top and protect clock nets in its own
-antenna repair; ECO 1 leaves release 1.0's flow as it is.
-
-The views of release 1.1 are those that ``make handoff`` wrote from run
-release-1.1; their manifest names commit f869014 and run release-1.1.
+The views of release 1.2 are those that ``make handoff`` wrote from run
+release-1.2; their manifest names commit 10fe3d1 and run release-1.2.

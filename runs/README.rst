@@ -35,6 +35,8 @@ release             parana_rpd   sign-off        +0.173     0           +0.095  
 release-1.1         rpd_part     sign-off        +0.077     0           +0.079    0         0     480,268
 release-1.1         parana_rpd   sign-off        +0.173     0           +0.095    0         0     338,340
 release-1.1         eco1 top     ECO sign-off    +0.173     0           +0.095    0         0     338,574
+release-1.2         rpd_part     sign-off        +0.325     0           +0.079    0         0     449,343
+release-1.2         parana_rpd   sign-off        +0.055     0           +0.093    0         0     340,307
 ==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
@@ -65,14 +67,18 @@ and the cell area of the placed cells without fill. The records are:
 - ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean
   checkout that builds release 1.0 and applies ECO 1 (run release-1.1),
   the hand-off from the ECO's top and the release runs of the partition
-  and the ECO's top; the logs ``signoff_rpd_part.txt``,
-  ``signoff_parana_rpd.txt`` and ``signoff_parana_rpd_eco1.txt``,
-  ``signoff.csv`` and ``parana_rpd_eco1_routed.png`` beside it are this
-  run's
-- ``power_recovery.rst``: release 1.2's clock power recovery, beginning
-  with the trees, their power and the hand-off views of run release-1.1
-  as ``make power-breakdown`` and ``make compare-views`` read them; no
-  new run
+  and the ECO's top; its logs are those of commit 801ccc6 in the history,
+  and ``parana_rpd_eco1_routed.png`` beside it is this run's
+- ``power_recovery.rst``: release 1.2's clock power recovery: the trees,
+  their power and the hand-off views of run release-1.1 as ``make
+  power-breakdown`` and ``make compare-views`` read them, then the
+  partition trees tried at the tree stage (t1 to t3, f2, f3) and the top
+  trees routed (r1 to r5) on the development build
+- ``release_1_2.rst``: release 1.2, one ``make signoff`` from a clean
+  checkout (run release-1.2), the hand-off from it and the release runs of
+  both levels; the logs ``signoff_rpd_part.txt`` and
+  ``signoff_parana_rpd.txt``, ``signoff.csv``, ``rpd_part_routed_1_2.png``
+  and ``parana_rpd_routed_1_2.png`` beside it are this run's
 - ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks
   of the first full pass; its logs, ``signoff.csv`` and pictures are those of
   commit e9e2a5e in the history

@@ -3,50 +3,33 @@ parana_rpd,bench_acquisition_cycles_per_sample,16
 parana_rpd,bench_conflict_rate_pct,34.16
 parana_rpd,bench_cycles,65725
 parana_rpd,bench_tracked_cycles_per_sample,4
-parana_rpd,cell_area_um2,338340
+parana_rpd,cell_area_um2,340307
 parana_rpd,core_area_um2,6.3795e+06
 parana_rpd,die_area_um2,6.42263e+06
 parana_rpd,excepted_endpoints,5930
 parana_rpd,exceptions,17
-parana_rpd,hold_slack_ns,0.094921
+parana_rpd,hold_slack_ns,0.093459
 parana_rpd,max_delays_ns,48.333
 parana_rpd,period_ns,8.333
-parana_rpd,power_mw,173.144
-parana_rpd,setup_slack_ns,0.173191
+parana_rpd,power_mw,137.893
+parana_rpd,setup_slack_ns,0.055067
 parana_rpd,synth_cells,12174
 parana_rpd,timed_endpoints,15750
-parana_rpd,wire_length_um,1.18759e+06
-parana_rpd_eco1,bench_acquisition_cycles_per_sample,16
-parana_rpd_eco1,bench_conflict_rate_pct,34.16
-parana_rpd_eco1,bench_cycles,65725
-parana_rpd_eco1,bench_tracked_cycles_per_sample,4
-parana_rpd_eco1,cell_area_um2,338574
-parana_rpd_eco1,core_area_um2,6.3795e+06
-parana_rpd_eco1,die_area_um2,6.42263e+06
-parana_rpd_eco1,excepted_endpoints,5930
-parana_rpd_eco1,exceptions,17
-parana_rpd_eco1,hold_slack_ns,0.095018
-parana_rpd_eco1,max_delays_ns,48.333
-parana_rpd_eco1,period_ns,8.333
-parana_rpd_eco1,power_mw,173.152
-parana_rpd_eco1,setup_slack_ns,0.173361
-parana_rpd_eco1,synth_cells,12174
-parana_rpd_eco1,timed_endpoints,15750
-parana_rpd_eco1,wire_length_um,1.1883e+06
+parana_rpd,wire_length_um,1.18914e+06
 rpd_part,bench_acquisition_cycles_per_sample,16
 rpd_part,bench_conflict_rate_pct,34.16
 rpd_part,bench_cycles,65725
 rpd_part,bench_tracked_cycles_per_sample,4
-rpd_part,cell_area_um2,480268
+rpd_part,cell_area_um2,449343
 rpd_part,core_area_um2,1.33439e+06
 rpd_part,die_area_um2,1.35415e+06
 rpd_part,excepted_endpoints,6666
 rpd_part,exceptions,17
-rpd_part,hold_slack_ns,0.078635
+rpd_part,hold_slack_ns,0.07945
 rpd_part,max_delays_ns,48.333
 rpd_part,period_ns,8.333
-rpd_part,power_mw,39.4338
-rpd_part,setup_slack_ns,0.077438
+rpd_part,power_mw,30.5973
+rpd_part,setup_slack_ns,0.325091
 rpd_part,synth_cells,22988
 rpd_part,timed_endpoints,19692
-rpd_part,wire_length_um,1.40466e+06
+rpd_part,wire_length_um,1.31564e+06
