@@ -391,18 +391,18 @@ route repair at the slow corner. Hold buffers are counted on the route
 repair's database, against release 1.1's 2,087; r1's database was
 overwritten before it was counted (n. c.).
 
-=======  =============================================  ======  =====  ======  ======  ======
-Variant  Change                                         Window  Mean   FIFO    Setup   Hold
-                                                        ns      ns     lead ns ns      bufs.
-=======  =============================================  ======  =====  ======  ======  ======
-r1       port's buffers moved beside the pins           0.458   2.875  0.058   +0.156  n. c.
-r2       r1 and three root delay buffers (aim 3.10)     0.382   3.326  -0.036  +0.023  3,084
-r3       a new buffer beside each pin, tap 0.11 ns      0.566   3.299  0.161   +0.016  2,245
+=======  =============================================  ======  =====  =======  ======  ======
+Variant  Change                                         Window  Mean   FIFO     Setup   Hold
+                                                        ns      ns     lead ns  ns      bufs.
+=======  =============================================  ======  =====  =======  ======  ======
+r1       port's buffers moved beside the pins           0.458   2.875  0.058    +0.156  n. c.
+r2       r1 and three root delay buffers (aim 3.10)     0.382   3.326  -0.036   +0.023  3,084
+r3       a new buffer beside each pin, tap 0.11 ns      0.566   3.299  0.161    +0.016  2,245
          behind its target, root aim 3.04
-r4       r3 with the tap 0.17 ns behind                 0.815   3.540  0.374   +0.044  2,238
-r5       r3 with the tap at its target, FIFO pins       0.433   3.160  0.043   +0.055  2,370
+r4       r3 with the tap 0.17 ns behind                 0.815   3.540  0.374    +0.044  2,238
+r5       r3 with the tap at its target, FIFO pins       0.433   3.160  0.043    +0.055  2,370
          0.10 ns behind the top's mean
-=======  =============================================  ======  =====  ======  ======  ======
+=======  =============================================  ======  =====  =======  ======  ======
 
 Release 1.1 read a 0.625 ns window, a 3.217 ns mean and a 0.067 ns lead.
 Moving the tree's first buffer to the ``clk`` pin (r1) took the long wire
