@@ -122,8 +122,9 @@ cell-list-final:
 ir-share:
 	$(PYTHON) scripts/ir_share.py --partition $(REPORT_rpd_part) --top $(REPORT_parana_rpd)
 
-# Release 1.1's counts (run release-1.1), which release 1.2 must not exceed
-HOLD_LIMIT_rpd_part   := 1803
+# Limits of release 1.3: the partition's count of release 1.2 (run
+# release-1.2) and the top's of release 1.1 (run release-1.1)
+HOLD_LIMIT_rpd_part   := 1707
 HOLD_LIMIT_parana_rpd := 2087
 
 hold-buffers:
