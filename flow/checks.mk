@@ -41,7 +41,7 @@ FLAT_SESSION  = TOP_NETLIST=$(FINAL_NETLIST_parana_rpd) PART_NETLIST=$(FINAL_NET
                 TOP_PARASITICS=$(PARASITICS_parana_rpd) PART_PARASITICS=$(PARASITICS_rpd_part)
 
 CHECKS := xcheck-rtl xcheck-netlist scan-shift flat-timing clock-tree utilization tm2-spacing cell-list-final ir-share \
-          hold-buffers
+          hold-buffers skew-loss
 
 .PHONY: checks $(CHECKS)
 checks: $(CHECKS)
@@ -95,6 +95,10 @@ clock-tree:
 	    $(FLAT_SESSION) MODE=$$mode CORNER=$$corner timeout 3600 \
 	        $(STA) -no_init -no_splash -exit scripts/clock_tree.tcl || status=1; \
 	done; done; exit $$status
+
+# Setup lost to skew between the top's registers, at slow
+skew-loss:
+	$(FLAT_SESSION) MODE=func CORNER=slow timeout 3600 $(STA) -no_init -no_splash -exit scripts/skew_loss.tcl
 
 # ------------------------------------------------------------------------------
 # Floorplan figures, TopMetal2 spacing, cell list and IR drop
@@ -151,7 +155,7 @@ must_fail = mkdir -p $(dir $(1)); status=0; $(3) > $(1) 2>&1 || status=$$?; cat 
     fi; echo "PASS: the check rejects the planted fault"
 
 TESTS := test-cell-list test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization \
-         test-floorplan test-tm2-spacing test-cell-list-final test-ir-share test-hold-buffers
+         test-floorplan test-tm2-spacing test-cell-list-final test-ir-share test-hold-buffers test-skew-loss
 
 .PHONY: test-checks $(TESTS)
 test-checks: $(TESTS)
@@ -204,6 +208,25 @@ test-ir-share:
 test-hold-buffers:
 	$(PYTHON) scripts/plant_faults.py hold-buffer $(FINAL_NETLIST_rpd_part) $(FAULTS_DIR)/hold_buffer.v
 	@$(call must_fail,$(FAULTS_DIR)/hold_buffer.log,MISS 1 hold buffers over,$(PYTHON) scripts/hold_buffers.py --netlist $(FAULTS_DIR)/hold_buffer.v --module rpd_part --limit $$($(PYTHON) scripts/hold_buffers.py --netlist $(FINAL_NETLIST_rpd_part) --module rpd_part --limit 1000000 | sed -n 's/.*: \([0-9]*\) hold buffers.*/\1/p'))
+
+# A small top of the project's own, read as the flat session reads the final
+# views, must pass with its 12 pairs; a copy in which four buffers delay its
+# FIFO read register's clock must fail on that register's one pair. It needs
+# no build.
+SKEW_CASE         := tests/cases/skew_loss
+SKEW_CASE_SESSION  = PART_NETLIST=$(SKEW_CASE)/rpd_part.v TOP_SPEF=$(SKEW_CASE)/parana_rpd.spef \
+                     PART_SPEF=$(SKEW_CASE)/rpd_part.spef SDC_FILE=$(SKEW_CASE)/parana_rpd.func.sdc MODE=func CORNER=slow
+
+test-skew-loss:
+	mkdir -p $(FAULTS_DIR)
+	status=0; $(SKEW_CASE_SESSION) TOP_NETLIST=$(SKEW_CASE)/parana_rpd.v OUT_DIR=$(FAULTS_DIR)/skew_loss_good \
+	    $(STA) -no_init -no_splash -exit scripts/skew_loss.tcl > $(FAULTS_DIR)/skew_loss_good.log 2>&1 || status=$$?; \
+	cat $(FAULTS_DIR)/skew_loss_good.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^skew_loss func slow: 12 pairs, .*: PASS$$' $(FAULTS_DIR)/skew_loss_good.log; then \
+	    echo "FAIL: the check did not pass the good case with its 12 pairs"; exit 1; \
+	fi
+	$(PYTHON) scripts/plant_faults.py clock-chain $(SKEW_CASE)/parana_rpd.v $(FAULTS_DIR)/skew_loss/parana_rpd.v
+	@$(call must_fail,$(FAULTS_DIR)/skew_loss.log,MISS 1 of 12 pairs lose more than,$(SKEW_CASE_SESSION) TOP_NETLIST=$(FAULTS_DIR)/skew_loss/parana_rpd.v OUT_DIR=$(FAULTS_DIR)/skew_loss $(STA) -no_init -no_splash -exit scripts/skew_loss.tcl)
 
 # ------------------------------------------------------------------------------
 # Full sign-off

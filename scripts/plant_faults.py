@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 USAGE = ("scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,buffer-netlist,buffer-gds,ir,"
-         "fifo-register,tree-name,power-row,view-pin,view-line,hold-buffer} INPUT OUTPUT")
+         "fifo-register,tree-name,power-row,view-pin,view-line,hold-buffer,clock-chain} INPUT OUTPUT")
 
 
 class PlantError(Exception):
@@ -150,6 +150,30 @@ def plant_hold_buffer(source, target):
     twin = f"{match.group(1)}{match.group(2)} {match.group(3)}99999 ({pins});"
     write(target, text[:match.end()] + "\n" + twin + text[match.end():])
     return f"{target}: {match.group(3)} has a twin hold buffer"
+
+
+# The netlist's first scan flip-flop gets four sg13g2_buf_2 in series
+# before its clock pin, so that it launches later than the registers that
+# it feeds.
+SCAN_FLOP = re.compile(r"^([ \t]*)sg13g2_sdfrbpq?_\d+\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.M | re.S)
+CLOCK_PIN = re.compile(r"\.CLK\(\s*([^()\s]+)\s*\)")
+
+
+def plant_clock_chain(source, target):
+    text = read(source)
+    match = SCAN_FLOP.search(text)
+    if not match or not CLOCK_PIN.search(match.group(3)):
+        raise PlantError(f"{source}: no scan flip-flop with a clock pin")
+    clock = CLOCK_PIN.search(match.group(3)).group(1)
+    indent = match.group(1)
+    nets = [clock] + [f"skew_chain_{index}" for index in range(1, 5)]
+    chain = "".join(f"{indent}wire {net};\n" for net in nets[1:])
+    chain += "".join(f"{indent}sg13g2_buf_2 skew_chain_buffer_{index} (.A({nets[index - 1]}), .X({nets[index]}));\n"
+                     for index in range(1, 5))
+    pins = CLOCK_PIN.sub(f".CLK({nets[-1]})", match.group(3), count=1)
+    flop = text[match.start():match.end()].replace(match.group(3), pins, 1)
+    write(target, text[:match.start()] + chain + flop + text[match.end():])
+    return f"{target}: four sg13g2_buf_2 before the clock pin of {match.group(2).strip()}"
 
 
 # In the GDS, the top cell's first such buffer is placed as sg13g2_buf_1,
@@ -327,7 +351,8 @@ def main():
     parser = argparse.ArgumentParser(usage=USAGE, description="Faulty copies of check inputs")
     parser.add_argument("fault", choices=["reset", "scan-swap", "scan-enable", "spef-drop", "clock-slew", "tm2",
                                           "buffer-netlist", "buffer-gds", "ir", "fifo-register", "tree-name",
-                                          "power-row", "view-pin", "view-line", "hold-buffer"])
+                                          "power-row", "view-pin", "view-line", "hold-buffer",
+                                          "clock-chain"])
     parser.add_argument("input", help="source file or folder; for tm2 the layer as NUMBER/DATATYPE")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -338,7 +363,8 @@ def main():
                 "spef-drop": plant_spef_drop, "clock-slew": plant_clock_slew, "tm2": plant_tm2,
                 "buffer-netlist": plant_buffer_netlist, "buffer-gds": plant_buffer_gds, "ir": plant_ir,
                 "fifo-register": plant_fifo_register, "tree-name": plant_tree_name, "power-row": plant_power_row,
-                "view-pin": plant_view_pin, "view-line": plant_view_line, "hold-buffer": plant_hold_buffer}
+                "view-pin": plant_view_pin, "view-line": plant_view_line, "hold-buffer": plant_hold_buffer,
+                "clock-chain": plant_clock_chain}
     try:
         print(planters[arguments.fault](arguments.input, arguments.output))
     except PlantError as error:
