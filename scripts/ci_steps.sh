@@ -33,8 +33,9 @@ step() {
 # Tools from the machine image
 step tools bash -c 'for tool in yosys openroad sta verilator iverilog signoff python3; do command -v $tool || exit 1; done'
 
-# Cell list and model
+# Cell list, skew-loss check and model
 step cell-list make test-cell-list
+step skew-loss-check make test-skew-loss
 step model-unit python3 -m unittest model/test_model.py
 
 # Python flow scripts compile
