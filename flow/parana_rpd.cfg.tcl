@@ -199,264 +199,204 @@ set hold_margin         0.12
 set route_setup_margin  0.3
 
 # Clock tree
-# As in the partition. The builder balances the partitions' clock pins by
-# the insertion delay that their timing views give, so the top's registers
-# are clocked with the partitions' registers, not with their pins. Levels
-# are balanced across the clock gates. The tree's branch points can fall on
-# a partition, 550 um from the nearest row, so the legalizer may reach that
-# far for the tree's buffers.
-set cts_root_buffer       sg13g2_buf_16
-set cts_tree_buffer       sg13g2_buf_16
-set cts_leaf_buffer       sg13g2_buf_8
-set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_cluster_size      8
-set cts_cluster_diameter  60
-set cts_buffer_distance   100
-set cts_options           {-balance_levels}
-set cts_displacement      {3000 1200}
-set hold_buffer_percent   40
+# Both trees are built from their loads by the partition's builder: stages
+# of at most eight loads, each on the smallest buffer for its load and wire,
+# so that the top's leaves are the partitions' sizes and both levels scale
+# alike between corners. Each clock gate, and each partition's ring_clk pin
+# by its inner insertion, joins the free tree at the stage nearest its own
+# latency. A stage along the spine takes about 0.40 ns at the slow corner,
+# against the partition's 0.28 ns, since its nets run up to 1.8 mm. Every
+# leaf, gated or not, is brought to at least the latest leaf less 0.1 ns at
+# the slow corner, so that a top path loses no more than that to skew, and
+# a delay that all leaves under a tree cell need goes before that cell. The
+# partitions' clk pins are driven by the tap below, off the tree.
+set cts_builder          fanout
+set cts_ports            {clk ring_clk}
+set cts_balance_clocks   {clk ring_clk}
+set cts_balance_floor    1
+set cts_balance_shared   1
+set cts_cluster_size     8
+set cts_keep_leaf        ""
+set cts_gate_cell        sg13g2_slgcp_1
+set cts_gate_delay       0.25
+set cts_stage_delay      0.40
+set cts_delay_buffer     sg13g2_buf_2
+set cts_delay_step       0.12
+set cts_window           0.1
+set cts_sram_lag {
+    u_ingress.u_sram.u_macro/*  0.03
+}
+set cts_displacement     {3000 1200}
+set hold_buffer_percent  40
 
-# FIFO clock pins
-# On the builder's macro tree the FIFO's clock pins came 0.4 ns after the
-# registers that feed them, which its 0.94 ns hold time at the slow corner
-# turned into 1.5 ns of hold repair on each input. They are taken off the
-# clock before the tree and hung on the nearest leaf of the register tree
-# that has room for them under the fanout limit of 8.
+# Shared trunk
+# One sg13g2_buf_16 beside the clk pin drives a chain of buffers along the
+# spine's north edge to the split at the center of the partitions' clk pins,
+# where the top tree's root and the partition tap start. The chain holds the
+# delay that both branches need, so it is common to every path between the
+# top and a partition and the common-path pessimism removal takes back its
+# derates. The tap holds only the difference between the top tree's
+# insertion and the partitions' own. A trunk along the spine's middle
+# detoured round the FIFO's pins to 0.38 pF on its first span.
+set port_buffer          sg13g2_buf_16
+set chain_buffer         sg13g2_buf_8
+set chain_spacing        300.0
+set chain_delay_buffer   sg13g2_buf_4
+set tap_driver_buffer    sg13g2_buf_8
+set tap_delay_buffer     sg13g2_buf_4
+set port_diode           sg13g2_antennanp
+
+# Insertion targets
+# The SoC balances its tree to the block's flat mean clk insertion, release
+# 1.1's 3.217 ns at the slow corner. The top session reads the top's
+# registers about 0.03 ns earlier than the flat session does (run
+# release-1.2), so the chain brings their mean to 3.19 ns. The partitions'
+# registers ran 0.10 ns behind the top's in the flat session when the tap
+# aimed their pins at the top's mean less the partition's view insertion
+# (run release-1.2), so the tap aims tap_offset earlier. The FIFO's clock
+# pins lag the top's mean by at least fifo_lag.
+set clock_mean_target    3.19
+set tap_offset           -0.10
+set fifo_lag             0.03
+set clock_delay_passes   3
+
 proc before_clock_tree {report} {
-    set ::fifo_clock_pins      {}
     set ::partition_clock_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        if {$master in $::srams} {
-            foreach iterm [$inst getITerms] {
-                if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
-                    lappend ::fifo_clock_pins $iterm
-                    $iterm disconnect
-                }
-            }
-        } elseif {$master in $::partitions} {
+        if {[[$inst getMaster] getName] in $::partitions} {
             set iterm [$inst findITerm clk]
-            set ::partition_clock_net [$iterm getNet]
             lappend ::partition_clock_pins $iterm
             $iterm disconnect
         }
     }
-    report_line $report "FIFO clock pins taken off the clock: [llength $::fifo_clock_pins]"
+    if {[llength $::partition_clock_pins] == 0} {
+        error "no partition clock pins to tap"
+    }
     report_line $report "partition clock pins taken off the clock: [llength $::partition_clock_pins]"
 }
 
-proc after_clock_tree {report} {
-    place_port_buffers $report
-    hang_fifo_clock_pins $report
-    delay_free_leaves $report
-    build_partition_tap $report
-}
-
-# Port buffers
-# repair_clock_nets left the tree's first buffers on each clock port 600 to
-# 1,400 um from the pin, and the port's own net then reached 0.55 ns of
-# slew at the slow corner. Each gets a buffer of its own master beside the
-# pin to drive that wire, so that the pin sees the same cells as before and
-# the tree below stays as built. Moving the tree's buffers to the pin
-# instead lengthened the net between the tree's roots, delayed the gated
-# registers by 0.16 ns and cost about 900 more hold buffers.
-proc place_port_buffers {report} {
-    set block [ord::get_db_block]
-    detailed_placement -max_displacement $::cts_displacement
-    foreach port {clk ring_clk} {
-        set bterm [$block findBTerm $port]
-        set box   [[lindex [$bterm getBPins] 0] getBBox]
-        set core  [$block getCoreArea]
-        set x     [ord::dbu_to_microns [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 20000)}]]
-        set y     [ord::dbu_to_microns [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 20000)}]]
-        set index 0
-        foreach iterm [[$bterm getNet] getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
-                    || [string match clk_tap_* [$inst getName]]} {
-                continue
-            }
-            set pin [get_pins [$inst getName]/A]
-            set buffer [insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-                -buffer_cell [[$inst getMaster] getName] -location [list $x $y] \
-                -buffer_name clk_port_${port}_$index -net_name clk_port_${port}_${index}_net]
-            report_line $report "[get_full_name $buffer] beside the $port pin drives [$inst getName]"
-            incr index
-        }
-    }
-    detailed_placement -max_displacement $::cts_displacement
-}
-
-proc hang_fifo_clock_pins {report} {
-    set block [ord::get_db_block]
-    set leaves {}
-    foreach inst [$block getInsts] {
-        if {[string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
-            lappend leaves $inst
-        }
-    }
-    foreach iterm $::fifo_clock_pins {
+# Center of the partitions' clk pins, and the y of the spine's north edge
+proc partition_pin_center {} {
+    set x_sum 0
+    set y_sum 0
+    set north_y 0
+    foreach iterm $::partition_clock_pins {
         lassign [$iterm getAvgXY] found x y
-        set best ""
-        set reach ""
-        foreach leaf $leaves {
-            set net [[$leaf findITerm X] getNet]
-            if {[$net getITermCount] > 7} {
-                continue
-            }
-            set box [$leaf getBBox]
-            set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-            if {$reach eq "" || $distance < $reach} {
-                set reach $distance
-                set best  $net
-            }
-        }
-        if {$best eq ""} {
-            error "no leaf of the register tree can take [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        $iterm connect $best
-        report_line $report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.0f [ord::dbu_to_microns $reach]] um away"
+        incr x_sum $x
+        incr y_sum $y
+        set north_y [expr {max($north_y, $y)}]
     }
+    set count [llength $::partition_clock_pins]
+    return [list [ord::dbu_to_microns [expr {$x_sum / $count}]] [ord::dbu_to_microns [expr {$y_sum / $count}]] \
+                 [expr {[ord::dbu_to_microns $north_y] - 6.0}]]
 }
 
-# Free leaves
-# A register behind a clock gate is clocked through the gate and its own
-# subtree, about 0.45 ns after the free registers, and the builder's level
-# balancing leaves that gap. The partitions' registers, clocked by their pin
-# and their inner tree, fall with the gated ones. Each leaf that clocks only
-# free registers and FIFO pins gets buffers in series, as many as bring its
-# arrival at the slow corner nearest the gated registers' mean.
-set leaf_delay_buffer  sg13g2_buf_4
-set leaf_delay_limit   10
-
-proc delay_free_leaves {report} {
+# A site beside a port's pin, inside the core
+proc port_site {port} {
     set block [ord::get_db_block]
-    set_propagated_clock [all_clocks]
+    set box   [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set core  [$block getCoreArea]
+    set x     [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 20000)}]
+    set y     [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 20000)}]
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc tree_anchor {port} {
+    if {$port eq "clk"} {
+        return [lrange [partition_pin_center] 0 1]
+    }
+    return [port_site $port]
+}
+
+# The tree's last buffer, the one load of the net that feeds it
+proc tree_root {port} {
+    set net  [[[ord::get_db_block] findBTerm $port] getNet]
+    set pins [input_loads [get_nets [$net getName]]]
+    foreach pin $pins {
+        set cell [get_cells -of_objects $pin]
+        if {[string match clktree_${port}_* [get_full_name $cell]]} {
+            return $cell
+        }
+    }
+    error "no tree root on the $port port's net"
+}
+
+proc input_loads {net} {
+    return [get_pins -of_objects $net -filter "direction==input"]
+}
+
+proc after_clock_tree {report} {
+    set block [ord::get_db_block]
+    detailed_placement -max_displacement $::cts_displacement
     estimate_parasitics -placement
 
-    # Arrivals of gated registers, and the free leaves of clk
-    # A register is free when a leaf of the clk register tree drives its
-    # clock pin, and gated when anything else in the clk domain does.
-    set free_leaf {^clkbuf_leaf_\d+_clk_regs$}
-    set gated     {}
-    foreach pin [all_registers -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || "clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-            continue
-        }
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-        if {![regexp $free_leaf [get_full_name [get_cells -of_objects $driver]]]} {
-            lappend gated [get_property $pin arrival_max_rise]
-        }
-    }
-    # Free registers by the cell that drives their clock pin
-    set groups [dict create]
-    foreach pin [all_registers -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {([get_property $cell is_macro] && [get_property $cell ref_name] ni $::srams)
-                || "clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-            continue
-        }
-        set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
-        if {[regexp $free_leaf $driver] || [string match clkbuf_*_clk_regs $driver]} {
-            dict lappend groups $driver $pin
-        }
-    }
-    if {[llength $gated] == 0 || [dict size $groups] == 0} {
-        error "no gated registers or no free leaves to balance"
-    }
-    set target [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
-
-    # Buffers in series
-    # Each goes right before the group's registers, so that a leaf that also
-    # clocks a gate keeps the gate's timing. Each pass legalizes the new
-    # buffers and reads the arrivals again, and adds a buffer only where the
-    # group is more than 0.7 of a buffer's delay (0.11 ns at the slow
-    # corner) early, so that no group ends late.
-    set step     0.11
-    set inserted 0
-    set added    [dict create]
-    foreach pass {1 2 3} {
+    # ring_clk
+    # The tree's last buffer stands beside the pin and becomes the pin's
+    # sg13g2_buf_16.
+    set root [tree_root ring_clk]
+    report_line $report "ring_clk: [get_full_name $root] beside the pin, [get_property $root ref_name] made $::port_buffer"
+    if {[get_property $root ref_name] ne $::port_buffer} {
+        replace_cell $root $::port_buffer
         estimate_parasitics -placement
-        set pass_added 0
-        dict for {name sinks} $groups {
-            set arrival [get_property [lindex $sinks 0] arrival_max_rise]
-            set done    [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
-            set count   [expr {min($::leaf_delay_limit - $done, max(0, int(($target - $arrival) / $step + 0.3)))}]
-            for {set index $done} {$index < $done + $count} {incr index} {
-                insert_buffer -net [get_nets -of_objects [lindex $sinks 0]] -load_pins $sinks \
-                    -buffer_cell $::leaf_delay_buffer -buffer_name ${name}_delay_$index
-                incr inserted
-                incr pass_added
-            }
-            dict set added $name [expr {$done + $count}]
-        }
-        detailed_placement -max_displacement $::cts_displacement
-        if {$pass_added == 0} {
-            break
-        }
     }
-    report_line $report [format "free register groups %d, buffers added %d, gated registers' mean %.3f ns" [dict size $groups] $inserted $target]
+
+    # clk port buffer and chain
+    set root      [tree_root clk]
+    set root_pin  [get_pins [get_full_name $root]/A]
+    lassign [port_site clk] port_x port_y
+    insert_buffer -net [get_nets -of_objects $root_pin] -load_pins $root_pin -buffer_cell $::port_buffer \
+        -location [list $port_x $port_y] -buffer_name clk_port_buffer -net_name clk_port_net
+    lassign [partition_pin_center] center_x center_y trunk_y
+    set steps [expr {max(1, int(ceil(abs($center_x - $port_x) / $::chain_spacing)))}]
+    for {set index 1} {$index < $steps} {incr index} {
+        set x [expr {$port_x + $index * ($center_x - $port_x) / $steps}]
+        insert_buffer -net [get_nets -of_objects $root_pin] -load_pins $root_pin -buffer_cell $::chain_buffer \
+            -location [list $x $trunk_y] -buffer_name clk_chain_trunk_$index -net_name clk_chain_trunk_${index}_net
+    }
+
+    # Partition tap
+    set split  [$block findNet [get_full_name [get_nets -of_objects $root_pin]]]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::tap_driver_buffer] clk_tap_driver]
+    [$driver findITerm A] connect $split
+    set tap [odb::dbNet_create $block clk_tap_driver_net]
+    $tap setSigType CLOCK
+    [$driver findITerm X] connect $tap
+    $driver setLocation [ord::microns_to_dbu $center_x] [ord::microns_to_dbu $center_y]
+    $driver setPlacementStatus PLACED
+    foreach iterm $::partition_clock_pins {
+        $iterm connect $tap
+    }
+
+    # Port diodes
+    foreach port {clk ring_clk} {
+        lassign [port_site $port] x y
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::port_diode] ${port}_port_diode]
+        [$diode findITerm A] connect [[$block findBTerm $port] getNet]
+        $diode setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y + 5.0}]]
+        $diode setPlacementStatus PLACED
+    }
+    global_connect
+    detailed_placement -max_displacement $::cts_displacement
+    report_line $report [format "clk: %s beside the pin, %d chain buffers to the split at %.1f, %.1f um" \
+        $::port_buffer [expr {$steps - 1}] $center_x $center_y]
+    align_clock_tree $report
 }
 
-# Partition tap
-# The four partitions' clock pins meet at the die center, off the builder's
-# tree. A trunk of buffers runs from the clk port along the spine's middle
-# to a driver at the center that takes all four pins, and delay buffers
-# before that driver bring the pins to the top registers' mean arrival at
-# the slow corner less the partition's mean inner insertion from its slow
-# view. The partitions' registers then fall amid the top's.
-# The first trunk buffer is the cell at the clk pin, whose master sets the
-# pin's capacitance and antenna gate area in the block's views, so it stays
-# sg13g2_buf_16. The other trunk buffers drive 300 um of wire and the next
-# input, about 55 fF, and the driver the four partition pins and their
-# branches, about 130 fF, so sg13g2_buf_8 keeps both near 0.2 ns at the slow
-# corner.
-set tap_port_buffer     sg13g2_buf_16
-set tap_trunk_buffer    sg13g2_buf_8
-set tap_driver_buffer   sg13g2_buf_8
-set tap_trunk_spacing   300.0
-set tap_delay_buffer    sg13g2_buf_4
-
-# The tap may aim tap_offset behind that target. The leaner partitions'
-# trees scale more from the slow to the fast corner than the top's (their
-# slow insertion is 2.35 times their fast, against 2.16 in release 1.1), so
-# partitions aligned at the slow corner run early at the fast one, and the
-# top's tree-stage hold repair took 1,953 buffers against release 1.1's
-# 1,719 (0.22 ns behind: 1,648). Routed, 0.11 ns behind still took 2,245
-# hold buffers against 2,087, and it put the partitions 0.255 ns behind the
-# top's registers, which led the FIFO's clock pins 0.161 ns ahead of the
-# flat mean and moved that mean 0.08 ns; 0.17 ns gave a 0.815 ns window
-# (dev builds). The tap therefore aims at the target itself.
-set tap_offset          0.0
-set tap_delay_limit     16
-
-# Mean of the partition's inner clk insertion, min and max, in its slow view
-proc partition_insertion {partition} {
+# Mean of the partition's inner insertion at a pin, min and max rise in its
+# slow view
+proc partition_insertion {partition {port clk}} {
     set file $::build_root/$partition/$::partition_views/${partition}_slow.lib
     set channel [open $file]
     set text [read $channel]
     close $channel
-    set start [string first {pin("clk")} $text]
+    set start [string first "pin(\"$port\")" $text]
     set end   [string first {pin(} $text [expr {$start + 1}]]
     set block [string range $text $start $end]
     if {$start < 0 || ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $block -> low]
             || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $block -> high]} {
-        error "$file gives no clock tree path of pin clk"
+        error "$file gives no clock tree path of pin $port"
     }
     return [expr {($low + $high) / 2.0}]
-}
-
-proc tap_buffer {name master net x y} {
-    set block [ord::get_db_block]
-    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    [$inst findITerm A] connect $net
-    set out [odb::dbNet_create $block ${name}_net]
-    $out setSigType CLOCK
-    [$inst findITerm X] connect $out
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    return $inst
 }
 
 # Partition pins' latest arrival, and the top's clk sinks' mean arrival
@@ -474,7 +414,7 @@ proc top_clock_mean {} {
     set arrivals {}
     foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell ref_name] in $::partitions
+        if {[get_property $cell ref_name] in $::partitions || [get_property $cell ref_name] in $::srams
                 || "clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
             continue
         }
@@ -483,155 +423,16 @@ proc top_clock_mean {} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Loads of the top tree's root, on the net of the clk port's own buffer, so
-# that delay buffers there leave the cells at the clk pin as they are.
-# Diodes stay where they are.
-proc tree_root_pins {} {
-    foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [string match clk_tap_* [$inst getName]]
-                || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set pins {}
-        foreach load [[[$inst findITerm X] getNet] getITerms] {
-            if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne $::antenna_diode} {
-                lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-            }
-        }
-        return $pins
-    }
-    error "no buffer of the top's tree on the clk port's net"
-}
-
-# Delay buffers in series before the tree's root, each beside the root
-proc delay_tree_root {count prefix} {
-    set pins [tree_root_pins]
+# Delay buffers in series, each driving what the last one drove
+proc insert_delays {pins count master prefix} {
+    set cell  [get_cells -of_objects [lindex $pins 0]]
+    set box   [[[ord::get_db_block] findInst [get_full_name $cell]] getBBox]
+    set place [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
     for {set index 0} {$index < $count} {incr index} {
-        set box [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [lindex $pins 0]]]] getBBox]
         set buffer [insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-            -buffer_cell $::tap_delay_buffer -buffer_name ${prefix}_$index \
-            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]]
+            -buffer_cell $master -buffer_name ${prefix}_$index -location $place]
         set pins [get_pins [get_full_name $buffer]/A]
     }
-    return [get_full_name [lindex $pins 0]]
-}
-
-proc build_partition_tap {report} {
-    set block [ord::get_db_block]
-    if {[llength $::partition_clock_pins] == 0} {
-        error "no partition clock pins to tap"
-    }
-
-    set_propagated_clock [all_clocks]
-    set insertion [partition_insertion [lindex $::partitions 0]]
-
-    # Center of the four pins, and the trunk along the spine's middle
-    set x_sum 0
-    set y_sum 0
-    set north_y 0
-    foreach iterm $::partition_clock_pins {
-        lassign [$iterm getAvgXY] found x y
-        incr x_sum $x
-        incr y_sum $y
-        set north_y [expr {max($north_y, $y)}]
-    }
-    set north_y [ord::dbu_to_microns $north_y]
-    set count    [llength $::partition_clock_pins]
-    set center_x [ord::dbu_to_microns [expr {$x_sum / $count}]]
-    set center_y [ord::dbu_to_microns [expr {$y_sum / $count}]]
-    set port     [$block findBTerm clk]
-    set port_x   [ord::dbu_to_microns [[$port getBBox] xMin]]
-    set net      $::partition_clock_net
-    # The first trunk buffer stands at the port, so that the port's own net
-    # stays short. The trunk runs along the spine's north edge, clear of the
-    # FIFO and of the wiring at its pins, where a trunk along the middle
-    # detoured to 0.38 pF on its first span.
-    set trunk_y  [expr {$north_y - 6.0}]
-    set steps    [expr {max(1, int(ceil(($center_x - $port_x) / $::tap_trunk_spacing)))}]
-    set places   [list [expr {$port_x + 20.0}]]
-    for {set index 1} {$index < $steps} {incr index} {
-        lappend places [expr {$port_x + $index * ($center_x - $port_x) / $steps}]
-    }
-    set index 1
-    foreach x $places {
-        set inst [tap_buffer clk_tap_trunk_$index [expr {$index == 1 ? $::tap_port_buffer : $::tap_trunk_buffer}] $net $x $trunk_y]
-        set net  [[$inst findITerm X] getNet]
-        incr index
-    }
-    set driver [tap_buffer clk_tap_driver $::tap_driver_buffer $net $center_x $center_y]
-    foreach iterm $::partition_clock_pins {
-        $iterm connect [[$driver findITerm X] getNet]
-    }
-    detailed_placement -max_displacement $::cts_displacement
-
-    # Delay buffers
-    # Where the pins come early, buffers go before the center driver. Where
-    # the trunk alone is late, they go before the tree's root instead, so
-    # that every top register moves later by their delay. Each pass adds
-    # the whole buffers' delays that fit, legalizes them and reads again.
-    set step      0.11
-    set inserted  0
-    foreach pass {1 2 3 4} {
-        estimate_parasitics -placement
-        set arrival [tap_arrival]
-        set top_now [top_clock_mean]
-        set target  [expr {$top_now - $insertion + $::tap_offset}]
-        set count   [expr {int(abs($target - $arrival) / $step + ($pass > 1 ? 0.3 : 0.0))}]
-        set count   [expr {min($::tap_delay_limit - $inserted, $count)}]
-        for {set index 0} {$index < $count} {incr index} {
-            if {$arrival < $target} {
-                insert_buffer -net [get_nets -of_objects [get_pins clk_tap_driver/A]] -load_pins [get_pins clk_tap_driver/A] \
-                    -buffer_cell $::tap_delay_buffer -buffer_name clk_tap_delay_$inserted
-            } else {
-                delay_tree_root 1 clk_root_delay_$inserted
-            }
-            incr inserted
-        }
-        detailed_placement -max_displacement $::cts_displacement
-        if {$count == 0} {
-            break
-        }
-    }
-    set top_mean [top_clock_mean]
-    estimate_parasitics -placement
-    set pins {}
-    foreach iterm $::partition_clock_pins {
-        set name [[$iterm getInst] getName]/clk
-        lappend pins [format "%s %.3f" $name [get_property [get_pins $name] arrival_max_rise]]
-    }
-    report_line $report [format "partition tap: top registers' mean %.3f ns, partition inner insertion %.3f ns, target %.3f ns at the slow corner" $top_mean $insertion [expr {$top_mean - $insertion + $::tap_offset}]]
-    report_line $report "partition tap: [llength $places] trunk buffers, $inserted delay buffers, pins [join $pins {, }]"
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match clk_root_delay_* [$inst getName]]} {
-            report_line $report "partition tap: delay before the tree's root [$inst getName]"
-        }
-    }
-}
-
-# Clock trim
-# Placement estimates put the delay buffers of free leaves and the partition
-# tap off their extracted delays by up to 0.4 ns, in opposite directions,
-# and the global routes' estimate moved by 0.25 ns between two routes of one
-# placement. The route repair therefore trims both on the routed stage's
-# extraction at the slow corner, through the resizer's own commands, since
-# edits made through the database left its parasitics inconsistent
-# (EST-0104). A free group whose delay buffers bring it past the undelayed
-# registers' mean loses the buffers nearest its registers, as many as bring
-# it nearest that mean. The tap then gains or loses delay buffers before
-# its center driver to meet the new mean less the partition's insertion.
-proc clock_sinks {} {
-    set sinks {}
-    foreach pin [all_registers -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell ref_name] in $::partitions
-                || "clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-            continue
-        }
-        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
-        lappend sinks [list $pin [get_full_name $driver] [get_property $pin arrival_max_rise]]
-    }
-    return $sinks
 }
 
 # Delay buffers in series before a pin, nearest first
@@ -647,169 +448,191 @@ proc delay_chain {pin pattern} {
     }
 }
 
-# Release 1.1's flat mean at the slow corner was 3.217 ns (run
-# release-1.1). The partitions' registers run 0.13 to 0.25 ns behind the
-# top's at this extraction (dev builds), which puts the flat mean about
-# 0.15 ns behind the top registers' mean, so these aim at 3.04 ns. A root
-# delay buffer adds about 0.13 ns.
-set clock_mean_target  3.04
-set clock_root_step    0.13
-set fifo_lag           0.10
+# The top tree's root, below the split and any delay buffers before it
+proc clk_tree_root {} {
+    foreach load [split_loads] {
+        set cell [get_full_name [get_cells -of_objects $load]]
+        while {[string match clk_root_* $cell]} {
+            set cell [get_full_name [get_cells -of_objects [lindex [input_loads [get_nets -of_objects [get_pins $cell/X]]] 0]]]
+        }
+        if {[string match clktree_clk_* $cell]} {
+            return $cell
+        }
+    }
+    error "no top tree root below the split"
+}
+
+# Loads of the split: the heads of the tap and of the top tree's branch
+proc split_loads {} {
+    set head  [get_pins clk_tap_driver/A]
+    set chain [delay_chain $head clk_tap_*]
+    if {[llength $chain] > 0} {
+        set head [get_pins [lindex $chain end]/A]
+    }
+    return [input_loads [get_nets -of_objects $head]]
+}
+
+# Alignment at the slow corner
+# The tap gets delay buffers before its driver until the partitions' pins
+# meet the top registers' mean less the partition's inner insertion, or the
+# tree's root gets them where the tap alone is late. The chain then gets
+# delay buffers at the split until the top registers' mean meets the
+# target. Each pass reads the arrivals again.
+proc align_clock_tree {report} {
+    set insertion [partition_insertion [lindex $::partitions 0]]
+    set tap_count   0
+    set root_count  0
+    set chain_count 0
+    for {set pass 1} {$pass <= $::clock_delay_passes} {incr pass} {
+        estimate_parasitics -placement
+        set step  0.12
+        set late  [expr {[tap_arrival] - ([top_clock_mean] - $insertion + $::tap_offset)}]
+        set count [expr {int(round(abs($late) / $step))}]
+        if {$count > 0 && $late < 0} {
+            insert_delays [get_pins clk_tap_driver/A] $count $::tap_delay_buffer clk_tap_delay_$pass
+            incr tap_count $count
+        } elseif {$count > 0} {
+            insert_delays [get_pins [clk_tree_root]/A] $count $::tap_delay_buffer clk_root_delay_$pass
+            incr root_count $count
+        }
+        detailed_placement -max_displacement $::cts_displacement
+        estimate_parasitics -placement
+        set short [expr {$::clock_mean_target - [top_clock_mean]}]
+        set added [expr {max(0, int(round($short / $step)))}]
+        if {$added > 0} {
+            insert_delays [split_loads] $added $::chain_delay_buffer clk_chain_delay_$pass
+            incr chain_count $added
+        }
+        detailed_placement -max_displacement $::cts_displacement
+        report_line $report [format "clock alignment pass %d: partition pins %.3f ns off their target, top mean %.3f ns short of %.3f, %d tap, %d root and %d chain delay buffers" \
+            $pass $late $short $::clock_mean_target $tap_count $root_count $chain_count]
+        if {$count == 0 && $added == 0} {
+            break
+        }
+    }
+    estimate_parasitics -placement
+    set pins {}
+    foreach iterm $::partition_clock_pins {
+        set name [[$iterm getInst] getName]/clk
+        lappend pins [format "%s %.3f" $name [get_property [get_pins $name] arrival_max_rise]]
+    }
+    report_line $report [format "clock alignment: top registers' mean %.3f ns, partition inner insertion %.3f ns, pins %s" \
+        [top_clock_mean] $insertion [join $pins {, }]]
+}
+
+# Clock trim
+# Placement estimates put delay buffers off their extracted delays by up to
+# 0.4 ns, and the global routes' estimate moved by 0.25 ns between two
+# routes of one placement. The route repair therefore trims the tap, the
+# chain and the FIFO's clock pins on the routed stage's extraction at the
+# slow corner, through the resizer's own commands, since edits made through
+# the database left its parasitics inconsistent (EST-0104). Delay buffers
+# that are taken off go nearest the loads first.
+set clock_trim_step  0.12
+
+proc trim_count {chain pin target_shift} {
+    set best  0
+    set reach [expr {abs($target_shift)}]
+    set index 0
+    foreach name $chain {
+        incr index
+        set saving [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+        if {abs($target_shift + $saving) < $reach} {
+            set best  $index
+            set reach [expr {abs($target_shift + $saving)}]
+        }
+    }
+    return $best
+}
 
 proc trim_clock_tree {report} {
-    set sinks   [clock_sinks]
     set changed {}
+    set step    $::clock_trim_step
 
     # The resizer legalizes each buffer that it inserts, and its legalizer
     # crashes (in pointOffMacro) unless a legalization has run in the session.
     detailed_placement -max_displacement $::cts_displacement
 
-    # Reference
-    set plain {}
-    foreach sink $sinks {
-        if {![string match *_delay_* [lindex $sink 1]]} {
-            lappend plain [lindex $sink 2]
-        }
-    }
-    set reference [expr {[tcl::mathop::+ {*}$plain] / [llength $plain]}]
-
-    # Free groups
-    set groups [dict create]
-    foreach sink $sinks {
-        if {[string match *_delay_* [lindex $sink 1]]} {
-            dict lappend groups [lindex $sink 1] $sink
-        }
-    }
-    set arrivals $plain
-    set removed  0
-    set shifts   [dict create]
-    dict for {driver members} $groups {
-        set first   [lindex $members 0]
-        set chain   [delay_chain [lindex $first 0] *_delay_*]
-        set best    0
-        set reach   [expr {abs([lindex $first 2] - $reference)}]
-        set index   0
-        foreach name $chain {
-            incr index
-            set arrival [get_property [get_pins $name/A] arrival_max_rise]
-            if {abs($arrival - $reference) < $reach} {
-                set best  $index
-                set reach [expr {abs($arrival - $reference)}]
-            }
-        }
-        set shift 0.0
-        if {$best > 0} {
-            set shift [expr {[lindex $first 2] - [get_property [get_pins [lindex $chain [expr {$best - 1}]]/A] arrival_max_rise]}]
-            set names [lrange $chain 0 [expr {$best - 1}]]
+    # Partition tap
+    set insertion [partition_insertion [lindex $::partitions 0]]
+    set mean      [top_clock_mean]
+    set reference $mean
+    set arrival   [tap_arrival]
+    set late      [expr {$arrival - ($mean - $insertion + $::tap_offset)}]
+    set tap_pin   [get_pins clk_tap_driver/A]
+    set chain     [delay_chain $tap_pin clk_tap_*]
+    set taken     0
+    set added     0
+    set rooted    0
+    if {$late > 0 && [llength $chain] > 0} {
+        set taken [trim_count $chain $tap_pin [expr {-$late}]]
+        if {$taken > 0} {
+            set names [lrange $chain 0 [expr {$taken - 1}]]
+            set late  [expr {$late - ([get_property $tap_pin arrival_max_rise] - [get_property [get_pins [lindex $names end]/A] arrival_max_rise])}]
             remove_buffers {*}$names
-            incr removed [llength $names]
-            foreach member $members {
-                lappend changed [get_full_name [lindex $member 0]]
-            }
+            lappend changed clk_tap_driver/A
         }
-        foreach member $members {
-            lappend arrivals [expr {[lindex $member 2] - $shift}]
-        }
-        dict set shifts $driver $shift
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$late < 0} {
+        set added [expr {int(round(-$late / $step))}]
+        if {$added > 0} {
+            insert_delays $tap_pin $added $::tap_delay_buffer clk_tap_trim
+            lappend changed clk_tap_driver/A
+        }
+    } else {
+        set rooted [expr {int(round($late / $step))}]
+        if {$rooted > 0} {
+            set root [clk_tree_root]
+            insert_delays [get_pins $root/A] $rooted $::tap_delay_buffer clk_root_trim
+            set mean [expr {$mean + $rooted * $step}]
+            lappend changed $root/A
+        }
+    }
 
-    # FIFO clock pins
-    # Each hangs on the nearest register leaf, which can run 0.2 ns ahead of
-    # the registers' mean, and the SRAM lead on the flat flip-flop mean is
-    # held to release 1.1's 0.067 ns at the slow corner. The flat mean runs
-    # behind the top's own by the partitions' lateness, so a pin more than
-    # 0.7 of a buffer's delay ahead of the top's mean plus fifo_lag gets
-    # delay buffers of its own.
-    set sram_added 0
-    foreach sink $sinks {
-        lassign $sink pin driver arrival
-        if {[get_property [get_cells -of_objects $pin] ref_name] ni $::srams} {
-            continue
+    # Chain
+    set short  [expr {$::clock_mean_target - $mean}]
+    set heads  [split_loads]
+    set chain  [delay_chain [lindex $heads 0] clk_chain_*]
+    set chain  [lsearch -all -inline $chain clk_chain_delay_*]
+    set chained 0
+    set cut     0
+    if {$short < 0 && [llength $chain] > 0} {
+        set cut [trim_count $chain [lindex $heads 0] $short]
+        if {$cut > 0} {
+            set names [lrange $chain 0 [expr {$cut - 1}]]
+            set mean  [expr {$mean - ([get_property [lindex $heads 0] arrival_max_rise] - [get_property [get_pins [lindex $names end]/A] arrival_max_rise])}]
+            remove_buffers {*}$names
         }
-        if {[dict exists $shifts $driver]} {
-            set arrival [expr {$arrival - [dict get $shifts $driver]}]
+    } elseif {$short > 0} {
+        set chained [expr {int(round($short / $step))}]
+        if {$chained > 0} {
+            insert_delays $heads $chained $::chain_delay_buffer clk_chain_trim
+            set mean [expr {$mean + $chained * $step}]
         }
-        set count [expr {int(($mean + $::fifo_lag - $arrival) / 0.13 + 0.3)}]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-                -buffer_cell $::tap_delay_buffer -buffer_name clk_sram_trim_$sram_added
-            incr sram_added
-        }
-        if {$count > 0} {
+    }
+    if {$cut > 0 || $chained > 0} {
+        foreach pin $heads {
             lappend changed [get_full_name $pin]
         }
     }
 
-    # Mean insertion
-    # The SoC balances its own tree to the block's clk insertion, so the
-    # top's registers are brought up to clock_mean_target by delay buffers
-    # before the tree's root, and the partitions follow through the tap.
-    set lifted [expr {max(0, int(($::clock_mean_target - $mean) / $::clock_root_step + 0.5))}]
-    if {$lifted > 0} {
-        lappend changed [delay_tree_root $lifted clk_root_lift]
-        set mean [expr {$mean + $lifted * $::clock_root_step}]
-    }
-
-    # Partition tap
-    set insertion [partition_insertion [lindex $::partitions 0]]
-    set pin       [get_pins clk_tap_driver/A]
-    set arrival   [tap_arrival]
-    set target    [expr {$mean - $insertion + $::tap_offset}]
-    set chain     [delay_chain $pin clk_tap_delay_*]
-    set added     0
-    set taken     0
-    if {$arrival > $target && [llength $chain] > 0} {
-        set best  0
-        set reach [expr {abs($arrival - $target)}]
-        set index 0
-        foreach name $chain {
-            incr index
-            set saving [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-            if {abs($arrival - $saving - $target) < $reach} {
-                set best  $index
-                set reach [expr {abs($arrival - $saving - $target)}]
-            }
+    # FIFO clock pins
+    set sram_added 0
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $::srams} {
+            continue
         }
-        if {$best > 0} {
-            set names [lrange $chain 0 [expr {$best - 1}]]
-            set saved [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins [lindex $names end]/A] arrival_max_rise]}]
-            remove_buffers {*}$names
-            set taken [llength $names]
-            lappend changed clk_tap_driver/A
-        }
-    } elseif {$arrival < $target} {
-        set step 0.13
-        if {[llength $chain] > 0} {
-            set name [lindex $chain 0]
-            set step [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-        }
-        set added [expr {int(($target - $arrival) / $step + 0.5)}]
-        set load  $pin
-        for {set index 0} {$index < $added} {incr index} {
-            insert_buffer -net [get_nets -of_objects $load] -load_pins $load \
-                -buffer_cell $::tap_delay_buffer -buffer_name clk_tap_trim_$index
-            set load [get_pins [get_full_name [get_cells -of_objects \
-                [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]]]/A]
+        set count [expr {int(($reference + $::fifo_lag - [get_property $pin arrival_max_rise]) / $step + 0.3)}]
+        if {$count > 0} {
+            insert_delays $pin $count $::tap_delay_buffer clk_sram_trim_$sram_added
+            incr sram_added $count
+            lappend changed [get_full_name $pin]
         }
     }
-    # Where the tap stays late with no delay of its own left, the tree's root
-    # takes delay buffers instead, which move every top register later.
-    set late [expr {$arrival - $target}]
-    if {$taken > 0} {
-        set late [expr {$late - $saved}]
-    }
-    set rooted 0
-    set root_count [expr {int($late / 0.13 + 0.4)}]
-    if {$root_count > 0} {
-        lappend changed [delay_tree_root $root_count clk_root_trim]
-        set rooted $root_count
-    }
-    report_line $report [format "clock trim: undelayed registers' mean %.3f ns, %d delay buffers taken off %d free groups, new mean %.3f ns" \
-        $reference $removed [dict size $groups] $mean]
-    report_line $report [format "clock trim: partition pins at %.3f ns against %.3f ns, tap delay buffers %d taken off, %d added" \
-        $arrival $target $taken $added]
-    report_line $report "clock trim: delay buffers added before the tree's root $lifted for the mean insertion, $rooted for the tap, before FIFO clock pins $sram_added"
+    report_line $report [format "clock trim: partition pins %.3f ns, tap delay buffers %d taken off, %d added, %d before the tree's root" \
+        $arrival $taken $added $rooted]
+    report_line $report [format "clock trim: top mean %.3f ns against %.3f, chain delay buffers %d taken off, %d added, before FIFO clock pins %d" \
+        $mean $::clock_mean_target $cut $chained $sram_added]
     return $changed
 }
 

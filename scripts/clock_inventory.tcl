@@ -15,19 +15,23 @@
 # glob on the master and the origin. A tree cell that no rule matches fails
 # the script.
 set origin_rules {
-    {^clktree_balance_}             both        *               balance_delay
+    {^clktree_(ring_clk_)?balance_}  both        *               balance_delay
     {^clktree_sram_}                both        *               sram_delay
     {^clktree_\w+_leaf\d+_0_}       both        *               leaf
     {^clktree_}                     both        *               stage
+    {^clk_port_buffer\d*$}          parana_rpd  *               port_buffer
+    {^clk_chain_trunk_}             parana_rpd  *               chain_trunk
+    {^clk_chain_delay_}             parana_rpd  *               chain_delay
+    {^clk_chain_trim_}              parana_rpd  *               chain_trim
     {^clk_tap_trunk_\d+$}           parana_rpd  *               tap_trunk
     {^clk_tap_driver$}              parana_rpd  *               tap_driver
-    {^clk_tap_delay_\d+$}           parana_rpd  *               tap_delay
-    {^clk_tap_trim_\d+$}            parana_rpd  *               tap_trim
-    {^clk_root_delay_\d+$}          parana_rpd  *               root_delay
-    {^clk_root_trim_\d+$}           parana_rpd  *               root_trim
+    {^clk_tap_delay_}               parana_rpd  *               tap_delay
+    {^clk_tap_trim_}                parana_rpd  *               tap_trim
+    {^clk_root_delay_}              parana_rpd  *               root_delay
+    {^clk_root_trim_}               parana_rpd  *               root_trim
     {^clk_root_lift_\d+$}           parana_rpd  *               root_lift
     {^clk_port_\w+_\d+$}            parana_rpd  *               port_buffer
-    {^clk_sram_trim_\d+$}           parana_rpd  *               sram_trim
+    {^clk_sram_trim_}               parana_rpd  *               sram_trim
     {^clkbuf_.+_delay_\d+$}         parana_rpd  *               leaf_padding
     {^clkbuf_leaf_\d+_}             both        *               leaf
     {^clkbuf_regs_\d+_}             both        *               register_root

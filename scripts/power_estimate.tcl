@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------------------
-# power_estimate.tcl   Workload power of a placed partition, for tree trials
+# power_estimate.tcl   Workload power of a placed level, for tree trials
 # ------------------------------------------------------------------------------
 
-# Usage: DATABASE=X.odb ACTIVITY=build/signoff/rpd_part/activity/activity.tcl
-# [SPEF=X.spef] openroad -no_init -no_splash -exit scripts/power_estimate.tcl
+# Usage: DATABASE=X.odb ACTIVITY=build/signoff/LEVEL/activity/activity.tcl
+# [LEVEL=rpd_part|parana_rpd SPEF=X.spef] openroad -no_init -no_splash -exit scripts/power_estimate.tcl
 #
 # The sign-off power check needs a routed layout. This reads a database from
 # any stage after the tree at the typical corner, with placement parasitics
@@ -25,13 +25,26 @@ foreach name {DATABASE ACTIVITY} {
 }
 
 # Views
+# LEVEL=parana_rpd reads the top with the partition's typical view.
+set level rpd_part
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} {
+    set level $::env(LEVEL)
+}
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+if {$level eq "rpd_part"} {
+    read_liberty $srams/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+} elseif {$level eq "parana_rpd"} {
+    read_liberty $srams/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+    read_liberty build/rpd_part/views/rpd_part_typ.lib
+} else {
+    fail "unknown level $level"
+}
 read_db $::env(DATABASE)
 source $platform/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/rpd_part.func.sdc
+read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)

@@ -27,6 +27,7 @@ foreach {name default} {
     cts_options          {}
     cts_displacement     {2000 400}
     hold_buffer_percent  20
+    cts_balance_clocks   clk
 } {
     if {![info exists $name]} {
         set $name $default
@@ -39,7 +40,9 @@ estimate_parasitics -placement
 if {$cts_builder eq "fanout"} {
     source flow/openroad/fanout_tree.tcl
     build_fanout_trees $report
-    balance_fanout_trees $report
+    foreach clock $cts_balance_clocks {
+        balance_fanout_trees $report $clock
+    }
 } else {
     clock_tree_synthesis {*}$cts_options \
         -root_buf                     $cts_root_buffer \

@@ -208,6 +208,18 @@ sta::redirect_string_begin
 report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set timing [sta::redirect_string_end]
+
+# Top to partition
+# The worst path from a top register into a partition, with its clock
+# paths expanded, shows the common-path pessimism credit for the clock's
+# shared trunk.
+if {[llength $partitions] > 0} {
+    sta::redirect_string_begin
+    set part [lindex [get_cells -filter "ref_name==[lindex $partitions 0]"] 0]
+    report_checks -path_delay max -corner slow -from [get_pins */CLK] -to [get_pins -of_objects $part -filter "direction==input"] \
+        -format full_clock_expanded -digits 3
+    append timing [sta::redirect_string_end]
+}
 report_line $report $timing
 report_line $report "stage time [expr {[clock seconds] - $start}] s"
 close $report

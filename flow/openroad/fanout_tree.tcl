@@ -15,6 +15,10 @@ set tree_pin_capacitance {
     sg13g2_buf_16/A                       17.05
     RM_IHPSG13_2P_512x32_c2_bm_bist/A_CLK  3.79
     RM_IHPSG13_2P_512x32_c2_bm_bist/B_CLK  3.79
+    RM_IHPSG13_2P_256x32_c2_bm_bist/A_CLK  3.80
+    RM_IHPSG13_2P_256x32_c2_bm_bist/B_CLK  3.80
+    rpd_part/clk                          18.40
+    rpd_part/ring_clk                     11.80
 }
 
 # Load (fF) that keeps each buffer's output slew near 0.2 ns at the slow
@@ -234,17 +238,25 @@ proc build_fanout_trees {report} {
     }
 
     # Free trees
+    # A partition's clock pin joins like a gate, at the stage nearest its
+    # inner insertion from the partition's slow view.
     foreach port $::cts_ports {
         set net   [[$block findBTerm $port] getNet]
         set keep  {}
         set sized {}
         set macro_sinks [dict create]
+        set port_joins  [expr {$port eq "clk" ? $joins : [dict create]}]
         foreach iterm [tree_sinks $net] {
             set inst [$iterm getInst]
             if {[[$inst getMaster] getName] eq $::cts_gate_cell} {
                 continue
             }
-            if {[[$inst getMaster] isBlock]} {
+            if {[[$inst getMaster] getName] in $::partitions} {
+                set latency [partition_insertion [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
+                set stage   [expr {max(1, int(round($latency / $::cts_stage_delay)))}]
+                dict lappend port_joins $stage [tree_load $iterm]
+                report_line $report [format "%s/%s: inner insertion %.3f ns, joins stage %d" [$inst getName] [[$iterm getMTerm] getName] $latency $stage]
+            } elseif {[[$inst getMaster] isBlock]} {
                 dict lappend macro_sinks [$inst getName] [tree_load $iterm]
             } elseif {[$inst getGroup] ne "NULL"} {
                 lappend keep [tree_load $iterm]
@@ -256,11 +268,15 @@ proc build_fanout_trees {report} {
         dict for {macro sinks} $macro_sinks {
             lappend leaf_sets $sinks $::cts_keep_leaf
         }
-        # The tree's last buffer stands beside the port
+        # The tree's last buffer stands beside the port, or where the level's
+        # tree_anchor puts it
         set box    [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
         set anchor [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                          [ord::dbu_to_microns [expr {[$box yMin] - 10000}]]]
-        set top [tree_build $net $leaf_sets clktree_$port $anchor [expr {$port eq "clk" ? $joins : {}}]]
+        if {[llength [info procs tree_anchor]] > 0} {
+            set anchor [tree_anchor $port]
+        }
+        set top [tree_build $net $leaf_sets clktree_$port $anchor $port_joins]
         report_line $report [format "%s: %d sinks on kept leaves, %d on sized leaves, top %s" $port [llength $keep] [llength $sized] [$top getName]]
     }
 
@@ -302,22 +318,31 @@ proc tree_delay {iterm count prefix} {
 # leaf, or before its gate, as many as bring it nearest the latest group
 # less cts_window at the slow corner, in three passes. In the last, each
 # SRAM gets as many before its own leaf as bring it at least its lag from
-# cts_sram_lag behind the registers' mean.
-proc balance_fanout_trees {report} {
+# cts_sram_lag behind the registers' mean. A level may balance more clocks
+# than clk (cts_balance_clocks), and may bring each group to at least the
+# window's edge rather than nearest it (cts_balance_floor). With
+# cts_balance_shared every leaf is a group, gated or not, and a delay that
+# all groups under a tree cell need goes before that cell once.
+proc balance_fanout_trees {report {clock clk}} {
     set block [ord::get_db_block]
     set added 0
+    set floor  [expr {[info exists ::cts_balance_floor] && $::cts_balance_floor}]
+    set shared [expr {[info exists ::cts_balance_shared] && $::cts_balance_shared}]
     foreach pass {1 2 3} {
         estimate_parasitics -placement
         set groups [dict create]
         set srams  [dict create]
         set flops  {}
         foreach pin [all_registers -clock_pins] {
-            if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            if {$clock ni [lmap name [get_property $pin clocks] {get_name $name}]} {
                 continue
             }
             set arrival [get_property $pin arrival_max_rise]
             set cell    [get_cells -of_objects $pin]
             set driver  [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
+            if {[get_property $cell ref_name] in $::partitions} {
+                continue
+            }
             if {[get_property $cell ref_name] in $::srams} {
                 dict lappend srams $driver $arrival
                 continue
@@ -326,21 +351,39 @@ proc balance_fanout_trees {report} {
             # a gated group is delayed at its gate
             set unit [$block findInst $driver]
             set gate [tree_gate_of $unit]
+            if {$shared} {
+                set gate ""
+            }
             dict lappend groups [expr {$gate ne "" ? $gate : $driver}] $arrival
         }
         set mean   [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
         set late   [tcl::mathfunc::max {*}[lmap {unit arrivals} $groups {expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}}]]
         set target [expr {$late - $::cts_window}]
         set pass_added 0
+        set counts [dict create]
         dict for {unit arrivals} $groups {
             set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-            set count   [expr {int(($target - $arrival) / $::cts_delay_step + 0.5)}]
+            if {$floor} {
+                set count [expr {int(ceil(($target - $arrival) / $::cts_delay_step))}]
+            } else {
+                set count [expr {int(($target - $arrival) / $::cts_delay_step + 0.5)}]
+            }
+            dict set counts $unit [expr {max(0, $count)}]
+        }
+        if {$shared} {
+            set counts [tree_shared_delays $counts]
+        }
+        dict for {unit count} $counts {
             if {$count <= 0} {
                 continue
             }
             set inst  [$block findInst $unit]
             set input [expr {[[$inst getMaster] getName] eq $::cts_gate_cell ? "CLK" : "A"}]
-            tree_delay [$inst findITerm $input] $count clktree_balance_${pass}_$added
+            set name  clktree_balance_${pass}_$added
+            if {$clock ne "clk"} {
+                set name clktree_${clock}_balance_${pass}_$added
+            }
+            tree_delay [$inst findITerm $input] $count $name
             incr added $count
             incr pass_added $count
         }
@@ -367,8 +410,56 @@ proc balance_fanout_trees {report} {
             incr added $count
             incr pass_added $count
         }
-        report_line $report [format "balance pass %d: register mean %.3f ns, latest group %.3f ns, %d delay buffers" $pass $mean $late $pass_added]
+        if {$clock eq "clk"} {
+            report_line $report [format "balance pass %d: register mean %.3f ns, latest group %.3f ns, %d delay buffers" $pass $mean $late $pass_added]
+        } else {
+            report_line $report [format "%s balance pass %d: register mean %.3f ns, latest group %.3f ns, %d delay buffers" $clock $pass $mean $late $pass_added]
+        }
     }
+}
+
+# Shared delays
+# A delay that every group under a tree cell needs goes before that cell
+# once, rather than before each group. Each cell takes the least count of
+# the groups under it, less what the cells above it already give.
+proc tree_parent {name} {
+    set inst   [[ord::get_db_block] findInst $name]
+    set input  [expr {[[$inst getMaster] getName] eq $::cts_gate_cell ? "CLK" : "A"}]
+    set driver [[[$inst findITerm $input] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set up [$driver getInst]
+    if {[[$up getMaster] getName] ne $::cts_gate_cell && ![string match clktree_* [$up getName]]} {
+        return ""
+    }
+    return [$up getName]
+}
+
+proc tree_shared_delays {counts} {
+    set least  [dict create]
+    set parent [dict create]
+    dict for {unit count} $counts {
+        set node $unit
+        while {$node ne ""} {
+            if {![dict exists $least $node] || $count < [dict get $least $node]} {
+                dict set least $node $count
+            }
+            if {![dict exists $parent $node]} {
+                dict set parent $node [tree_parent $node]
+            }
+            set node [dict get $parent $node]
+        }
+    }
+    set shared [dict create]
+    dict for {node count} $least {
+        set up [dict get $parent $node]
+        set own [expr {$count - ($up eq "" ? 0 : [dict get $least $up])}]
+        if {$own > 0} {
+            dict set shared $node $own
+        }
+    }
+    return $shared
 }
 
 # The gate above a leaf, through single-load buffers of its tree, if any
