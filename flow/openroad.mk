@@ -189,7 +189,7 @@ $(foreach level,$(LEVELS),$(eval $(call route_stages,$(level))))
 # record; the project's check judges it on the final views.
 TOP_FLAT_INPUTS := build/parana_rpd/12_route_repair.odb build/rpd_part/final/rpd_part.v \
                    build/rpd_part/views/rpd_part_slow.lib build/rpd_part/views/rpd_part_fast.lib \
-                   scripts/flat_session.tcl scripts/flat_timing.tcl scripts/clock_tree.tcl \
+                   scripts/flat_session.tcl scripts/flat_timing.tcl scripts/clock_tree.tcl scripts/tree_figures.tcl \
                    constraints/parana_rpd.func.sdc constraints/parana_rpd.shift.sdc \
                    constraints/rpd_part.func.sdc constraints/rpd_part.shift.sdc
 

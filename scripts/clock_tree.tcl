@@ -1,22 +1,57 @@
 # ------------------------------------------------------------------------------
-# clock_tree.tcl   clk insertion delay and skew across both levels
+# clock_tree.tcl   Clock insertion, skew and slew across both levels
 # ------------------------------------------------------------------------------
 
-# Usage: CORNER=slow|fast [MODE=func|shift TOP_NETLIST= PART_NETLIST=
-# TOP_PARASITICS= PART_PARASITICS= OUT_DIR=] sta -no_init -no_splash -exit
-# scripts/clock_tree.tcl
+# Usage: CORNER=slow|typ|fast [MODE=func|shift TOP_NETLIST= PART_NETLIST=
+# TOP_PARASITICS= PART_PARASITICS= OUT_DIR= FIGURES= FIGURES_ONLY=1
+# LEVEL=rpd_part] sta -no_init -no_splash -exit scripts/clock_tree.tcl
 
 proc fail {text} {
     puts "clock_tree: FAIL, $text"
     exit 1
 }
 
-if {[catch {source scripts/flat_session.tcl} message]} {
+set held_commands {set_driving_cell set_timing_derate}
+if {[catch {source scripts/flat_session.tcl; source scripts/tree_figures.tcl} message]} {
     fail $message
 }
 set label "clock_tree $mode $corner"
 set out_dir [setting OUT_DIR build/checks/clock_tree/${mode}_$corner]
 file mkdir $out_dir
+
+# Figures of the views
+# The earliest and latest arrival behind each clock pin, read before the
+# SDC's driver and derates apply. The views' check compares them with the
+# Liberty's clock-tree paths. LEVEL=rpd_part reads the partition alone for
+# these figures and nothing else.
+set figures_only [expr {[setting FIGURES_ONLY 0] eq "1"}]
+if {$level ne "parana_rpd" && !$figures_only} {
+    fail "the partition alone is read for its figures only (FIGURES_ONLY=1)"
+}
+if {[catch {
+    set view_figures [tree_figures {clk ring_clk}]
+    write_tree_figures [setting FIGURES $out_dir/figures.tsv] $level $corner {clk ring_clk} $view_figures
+} message]} {
+    fail $message
+}
+foreach clock {clk ring_clk} {
+    foreach edge {rise fall} {
+        set row [dict get $view_figures [list $clock $edge]]
+        puts [format "  %s %s %s, no derates and no driver: %.3f to %.3f ns at %d pins" \
+            $level $clock $edge [dict get $row min] [dict get $row max] [dict size [dict get $row sinks]]]
+    }
+}
+if {$figures_only} {
+    puts "$label: figures written"
+    exit 0
+}
+
+# Checks
+# The SDC's driver and derates apply from here on. The parasitics are read
+# again, as after the SDC, because nets reduced for the figures above were
+# reduced before the driver applied (one pin's slew moved by 0.1 ps).
+apply_held_commands
+read_parasitics
 
 # The specification's limits in ns
 set insertion_limit 5.1
@@ -32,12 +67,21 @@ set reference {
 set mean_tolerance 0.1
 
 # Sinks
-# Every flip-flop and SRAM clock pin that clk reaches, at the late arrival of
-# its rising edge with the SDC's derates. Clock gates are no sinks.
+# Every flip-flop and SRAM clock pin that clk or ring_clk reaches, at the
+# late arrival of its rising edge with the SDC's derates. Clock gates are no
+# sinks.
 set flop_latency {}
 set sram_latency {}
+set ring_latency {}
 foreach pin [all_registers -clock_pins] {
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {"ring_clk" in $clocks} {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || $arrival > 1e20} {
+            fail "no clock arrival at [get_full_name $pin]"
+        }
+        dict set ring_latency [get_full_name $pin] $arrival
+    }
     if {"clk" ni $clocks} {
         continue
     }
@@ -55,6 +99,9 @@ foreach pin [all_registers -clock_pins] {
 if {[dict size $flop_latency] == 0 || [dict size $sram_latency] == 0} {
     fail "clk reaches [dict size $flop_latency] flip-flops and [dict size $sram_latency] SRAM clock pins"
 }
+if {[dict size $ring_latency] == 0} {
+    fail "ring_clk reaches no flip-flop"
+}
 
 proc extreme {latencies order} {
     set sorted [lsort -real -stride 2 -index 1 $order $latencies]
@@ -68,6 +115,13 @@ set skew [expr {$latest - $earliest}]
 set flop_mean [expr {[tcl::mathop::+ {*}[dict values $flop_latency]] / [dict size $flop_latency]}]
 lassign [extreme $sram_latency -increasing] leading_pin leading
 set lead [expr {$flop_mean - $leading}]
+
+# ring_clk is reported with no limit of its own, since the specification
+# sets none, beyond the clock-path slew below.
+lassign [extreme $ring_latency -decreasing] ring_latest_pin ring_latest
+lassign [extreme $ring_latency -increasing] ring_earliest_pin ring_earliest
+set ring_spread [expr {$ring_latest - $ring_earliest}]
+set ring_mean   [expr {[tcl::mathop::+ {*}[dict values $ring_latency]] / [dict size $ring_latency]}]
 
 set misses {}
 if {$latest > $insertion_limit} {
@@ -127,7 +181,8 @@ foreach path [list $sdc_file $part_sdc_file] {
 
 # Each pin's worst slew goes to slew.tsv with its kind: the pin of a
 # partition instance, a flip-flop's or SRAM's clock pin, or the input or
-# output of a tree cell (buffer, inverter, clock gate, multiplexer).
+# output of a tree cell (buffer, inverter, clock gate, multiplexer). The
+# worst pin of ring_clk's tree is reported on its own as well.
 proc pin_kind {pin} {
     set cell [get_cells -of_objects $pin]
     set ref  [get_property $cell ref_name]
@@ -142,6 +197,9 @@ proc pin_kind {pin} {
 
 set worst_slew 0.0
 set worst_slew_pin ""
+set ring_slew 0.0
+set ring_slew_pin ""
+set ring_pins 0
 set tree_pins 0
 set kinds  [dict create]
 set counts [dict create]
@@ -165,6 +223,13 @@ foreach pin [get_pins -hierarchical *] {
     if {$slew > $worst_slew} {
         set worst_slew     $slew
         set worst_slew_pin [get_full_name $pin]
+    }
+    if {"ring_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        incr ring_pins
+        if {$slew > $ring_slew} {
+            set ring_slew     $slew
+            set ring_slew_pin [get_full_name $pin]
+        }
     }
 }
 # A partition's clk and ring_clk pins are hierarchical in the flat
@@ -198,6 +263,13 @@ foreach part $parts {
             set worst_slew     $slew
             set worst_slew_pin $part/$port
         }
+        if {$port eq "ring_clk"} {
+            incr ring_pins
+            if {$slew > $ring_slew} {
+                set ring_slew     $slew
+                set ring_slew_pin $part/$port
+            }
+        }
     }
 }
 close $channel
@@ -219,10 +291,15 @@ if {$worst_slew > $slew_limit} {
 # Report
 set channel [open $out_dir/latency.tsv w]
 dict for {pin arrival} $all_latency {
-    puts $channel [format "%s\t%.4f\t%s" $pin $arrival [expr {[dict exists $sram_latency $pin] ? "sram" : "flop"}]]
+    puts $channel [format "%s\t%.4f\t%s\tclk" $pin $arrival [expr {[dict exists $sram_latency $pin] ? "sram" : "flop"}]]
+}
+dict for {pin arrival} $ring_latency {
+    puts $channel [format "%s\t%.4f\tflop\tring_clk" $pin $arrival]
 }
 close $channel
 
+puts [format "  ring_clk: %d flip-flops, insertion %.3f to %.3f ns, spread %.3f ns, mean %.3f ns, clock-path slew %.3f ns at %s over %d pins" \
+    [dict size $ring_latency] $ring_earliest $ring_latest $ring_spread $ring_mean $ring_slew $ring_slew_pin $ring_pins]
 foreach miss $misses {
     puts "  MISS $miss"
 }

@@ -2,8 +2,9 @@
 # flat_session.tcl   Both levels linked flat for one corner and mode
 # ------------------------------------------------------------------------------
 
-# Sourced by flat_timing.tcl and clock_tree.tcl in an sta session from the
+# Sourced by the flat checks and the clock views in an sta session from the
 # project's root. The defaults are the sign-off runs' exports of each level.
+# LEVEL=rpd_part links the partition alone, with its own SDC.
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -20,6 +21,10 @@ proc require_file {path} {
 
 set corner [setting CORNER slow]
 set mode   [setting MODE func]
+set level  [setting LEVEL parana_rpd]
+if {$level ni {parana_rpd rpd_part}} {
+    error "unknown level $level (parana_rpd or rpd_part)"
+}
 
 # Corners
 # Slow with the maximum RC and fast with the minimum, as the sign-off
@@ -52,7 +57,14 @@ set top_spef        [setting TOP_SPEF        $top_parasitics/[dict get $suffix s
 set part_spef       [setting PART_SPEF       $part_parasitics/[dict get $suffix spef].spef]
 set sdc_file        [setting SDC_FILE        constraints/parana_rpd.$mode.sdc]
 set part_sdc_file   [setting PART_SDC_FILE   constraints/rpd_part.$mode.sdc]
-foreach path [list $top_netlist $part_netlist $top_spef $part_spef $sdc_file $part_sdc_file] {
+set session_files [list $part_netlist $part_spef $part_sdc_file]
+if {$level eq "parana_rpd"} {
+    lappend session_files $top_netlist $top_spef $sdc_file
+} else {
+    set sdc_file $part_sdc_file
+    set parts    {}
+}
+foreach path $session_files {
     require_file $path
 }
 
@@ -61,15 +73,18 @@ read_liberty [require_file $cell_views/sg13g2_stdcell_[dict get $suffix cells].l
 foreach sram $srams {
     read_liberty [require_file $sram_views/${sram}_[dict get $suffix sram].lib]
 }
-read_verilog $top_netlist
+if {$level eq "parana_rpd"} {
+    read_verilog $top_netlist
+}
 read_verilog $part_netlist
-link_design parana_rpd
+link_design $level
 
 # Parasitics
 # Each partition instance takes the partition's own extraction.
 proc read_parasitics {} {
-    global top_spef part_spef parts
-    foreach {file path} [concat [list $top_spef ""] [join [lmap part $parts {list $part_spef $part}]]] {
+    global level top_spef part_spef parts
+    set files [list [expr {$level eq "parana_rpd" ? $top_spef : $part_spef}] ""]
+    foreach {file path} [concat $files [join [lmap part $parts {list $part_spef $part}]]] {
         sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
         if {$path eq ""} {
             read_spef $file
@@ -86,8 +101,33 @@ read_parasitics
 # propagated before it is read. The parasitics are read again afterwards,
 # because a net's reduced model kept from an arrival query does not see the
 # SDC's loads.
+#
+# SDC commands named in held_commands are kept with their arguments and
+# applied only by apply_held_commands. The clock views hold back
+# set_driving_cell and set_timing_derate in this way, since neither can be
+# undone once applied.
 set ::clock_tree_built 1
+set held_calls {}
+if {![info exists held_commands]} {
+    set held_commands {}
+}
+foreach command $held_commands {
+    rename $command held_$command
+    proc $command {args} "lappend ::held_calls $command \$args"
+}
 read_sdc $sdc_file
+foreach command $held_commands {
+    rename $command {}
+    rename held_$command $command
+}
+
+proc apply_held_commands {} {
+    foreach {command arguments} $::held_calls {
+        $command {*}$arguments
+    }
+    set ::held_calls {}
+}
+
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
