@@ -41,7 +41,7 @@ FLAT_SESSION  = TOP_NETLIST=$(FINAL_NETLIST_parana_rpd) PART_NETLIST=$(FINAL_NET
                 TOP_PARASITICS=$(PARASITICS_parana_rpd) PART_PARASITICS=$(PARASITICS_rpd_part)
 
 CHECKS := xcheck-rtl xcheck-netlist scan-shift flat-timing clock-tree utilization tm2-spacing cell-list-final ir-share \
-          hold-buffers
+          hold-buffers sram-lag
 
 .PHONY: checks $(CHECKS)
 checks: $(CHECKS)
@@ -95,6 +95,11 @@ clock-tree:
 	    $(FLAT_SESSION) MODE=$$mode CORNER=$$corner timeout 3600 \
 	        $(STA) -no_init -no_splash -exit scripts/clock_tree.tcl || status=1; \
 	done; done; exit $$status
+
+# Each bank SRAM's lag behind its partition's flip-flop mean, at the slow
+# corner, in every partition instance
+sram-lag:
+	$(FLAT_SESSION) MODE=func CORNER=slow timeout 3600 $(STA) -no_init -no_splash -exit scripts/sram_lag.tcl
 
 # ------------------------------------------------------------------------------
 # Floorplan figures, TopMetal2 spacing, cell list and IR drop
@@ -150,7 +155,7 @@ must_fail = mkdir -p $(dir $(1)); status=0; $(3) > $(1) 2>&1 || status=$$?; cat 
     fi; echo "PASS: the check rejects the planted fault"
 
 TESTS := test-cell-list test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization \
-         test-floorplan test-tm2-spacing test-cell-list-final test-ir-share test-hold-buffers
+         test-floorplan test-tm2-spacing test-cell-list-final test-ir-share test-hold-buffers test-sram-lag
 
 .PHONY: test-checks $(TESTS)
 test-checks: $(TESTS)
@@ -203,6 +208,13 @@ test-ir-share:
 test-hold-buffers:
 	$(PYTHON) scripts/plant_faults.py hold-buffer $(FINAL_NETLIST_rpd_part) $(FAULTS_DIR)/hold_buffer.v
 	@$(call must_fail,$(FAULTS_DIR)/hold_buffer.log,MISS 1 hold buffers over,$(PYTHON) scripts/hold_buffers.py --netlist $(FAULTS_DIR)/hold_buffer.v --module rpd_part --limit $$($(PYTHON) scripts/hold_buffers.py --netlist $(FINAL_NETLIST_rpd_part) --module rpd_part --limit 1000000 | sed -n 's/.*: \([0-9]*\) hold buffers.*/\1/p'))
+
+# Bank 2's SRAM clock pins move to bank 0's leaf, in a copy of the
+# partition's final netlist. Banks 0 and 1 are a listed miss, so the planted
+# miss is matched by its own line.
+test-sram-lag:
+	$(PYTHON) scripts/plant_faults.py sram-clock $(FINAL_NETLIST_rpd_part) $(FAULTS_DIR)/sram_clock.v
+	@$(call must_fail,$(FAULTS_DIR)/sram_clock.log,MISS u_part0 bank 2 ,$(FLAT_SESSION) PART_NETLIST=$(FAULTS_DIR)/sram_clock.v OUT_DIR=$(FAULTS_DIR)/sram_lag MODE=func CORNER=slow $(STA) -no_init -no_splash -exit scripts/sram_lag.tcl)
 
 # ------------------------------------------------------------------------------
 # Full sign-off

@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 USAGE = ("scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,buffer-netlist,buffer-gds,ir,"
-         "fifo-register,tree-name,power-row,view-pin,view-line,hold-buffer} INPUT OUTPUT")
+         "fifo-register,tree-name,power-row,view-pin,view-line,hold-buffer,sram-clock} INPUT OUTPUT")
 
 
 class PlantError(Exception):
@@ -150,6 +150,29 @@ def plant_hold_buffer(source, target):
     twin = f"{match.group(1)}{match.group(2)} {match.group(3)}99999 ({pins});"
     write(target, text[:match.end()] + "\n" + twin + text[match.end():])
     return f"{target}: {match.group(3)} has a twin hold buffer"
+
+
+# Bank 2's SRAM clock pins move to bank 0's leaf net, which arrives about
+# 0.05 ns earlier, so that bank 2 lags its partition's registers by less
+# than before.
+SRAM_CLOCK = re.compile(r"(\\u_bank(\d)\.u_sram\.u_macro\s*\()(.*?)\);", re.S)
+
+
+def plant_sram_clock(source, target):
+    text = read(source)
+    instances = {match.group(2): match for match in SRAM_CLOCK.finditer(text)}
+    if "0" not in instances or "2" not in instances:
+        raise PlantError(f"{source}: no SRAM instances of banks 0 and 2")
+    leaf = re.search(r"\.A_CLK\(([^()]*)\)", instances["0"].group(3))
+    if leaf is None:
+        raise PlantError(f"{source}: bank 0's SRAM has no A_CLK net")
+    pins, count = re.subn(r"\.([AB])_CLK\([^()]*\)", lambda pin: f".{pin.group(1)}_CLK({leaf.group(1)})",
+                          instances["2"].group(3))
+    if count != 2:
+        raise PlantError(f"{source}: bank 2's SRAM has {count} clock pins")
+    match = instances["2"]
+    write(target, text[:match.start(3)] + pins + text[match.end(3):])
+    return f"{target}: bank 2's SRAM clock pins moved to {leaf.group(1).strip()}"
 
 
 # In the GDS, the top cell's first such buffer is placed as sg13g2_buf_1,
@@ -327,7 +350,8 @@ def main():
     parser = argparse.ArgumentParser(usage=USAGE, description="Faulty copies of check inputs")
     parser.add_argument("fault", choices=["reset", "scan-swap", "scan-enable", "spef-drop", "clock-slew", "tm2",
                                           "buffer-netlist", "buffer-gds", "ir", "fifo-register", "tree-name",
-                                          "power-row", "view-pin", "view-line", "hold-buffer"])
+                                          "power-row", "view-pin", "view-line", "hold-buffer",
+                                          "sram-clock"])
     parser.add_argument("input", help="source file or folder; for tm2 the layer as NUMBER/DATATYPE")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -338,7 +362,8 @@ def main():
                 "spef-drop": plant_spef_drop, "clock-slew": plant_clock_slew, "tm2": plant_tm2,
                 "buffer-netlist": plant_buffer_netlist, "buffer-gds": plant_buffer_gds, "ir": plant_ir,
                 "fifo-register": plant_fifo_register, "tree-name": plant_tree_name, "power-row": plant_power_row,
-                "view-pin": plant_view_pin, "view-line": plant_view_line, "hold-buffer": plant_hold_buffer}
+                "view-pin": plant_view_pin, "view-line": plant_view_line, "hold-buffer": plant_hold_buffer,
+                "sram-clock": plant_sram_clock}
     try:
         print(planters[arguments.fault](arguments.input, arguments.output))
     except PlantError as error:

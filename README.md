@@ -149,7 +149,7 @@ sign-off and is required. `make model` also needs Debian's `rumur`.
 | `make signoff` | builds both levels to GDS and the partition's views, runs `signoff run` on the partition beside the top's build and then on the top, then every own check on the final views and the checks of the checks; `SIGNOFF_ARGS=--record` records the figures |
 | `make route-rpd_part views-rpd_part` | the partition from synthesis to GDS, and its LEF, Liberty and SPEF per corner, each written in a session with that corner alone |
 | `make route-parana_rpd` | the top from synthesis to GDS, against the routed partition's views and its abstract with antenna figures |
-| `make -k checks` | the project's own checks on the final views: four-state reset simulation, scan shift, flat timing, flat clock tree with clock slew at three corners, utilization, TopMetal2 spacing, off-list cells, IR share, hold-buffer counts |
+| `make -k checks` | the project's own checks on the final views: four-state reset simulation, scan shift, flat timing, flat clock tree of `clk` and `ring_clk` with clock slew at three corners, bank SRAM lag, utilization, TopMetal2 spacing, off-list cells, IR share, hold-buffer counts |
 | `make -k test-checks` | plants one fault for each own check and passes when each check rejects it |
 | `make handoff` | after `make signoff`: both levels' views for the SoC (GDS, LEF with antenna figures, Liberty and SPEF per corner, netlists with and without supply pins, stand-alone SDCs, cell list), with a manifest and a read-back, into `build/handoff` |
 | `make power-breakdown`, `make compare-views OLD= NEW=` | clock-tree inventory of both final databases and their share of the sign-off power tables; the hand-off views of two releases compared (`flow/power.mk`) |
@@ -204,12 +204,13 @@ among the sign-off command's checks. What is open:
   Aiming the tap later cut the count but broke the FIFO's lead, the flat
   mean or the window (record Power recovery, section 10). The hold buffers
   draw 0.159 mW, as release 1.1's 0.160 mW.
-- Miss, no own check: banks 0 and 1 of the partition lag its registers'
-  mean by 0.037 and 0.050 ns at slow against release 1.1's 0.091 ns, so
-  their SRAMs lead by up to 0.054 ns more than before; the tree stage had
-  them 0.148 and 0.155 ns behind, and the routed clock came earlier. The
-  SRAM inputs' setup slack rose to +0.630 ns or more (+0.388 ns in release
-  1.1), and the flat SRAM lead is 0.043 ns against 0.067 ns.
+- Listed miss (`signoff/pending`, own check `sram-lag`): banks 0 and 1 of
+  the partition lag its registers' mean by 0.037 and 0.050 ns at slow
+  against release 1.1's 0.091 ns, so their SRAMs lead by up to 0.054 ns
+  more than before; the tree stage had them 0.148 and 0.155 ns behind, and
+  the routed clock came earlier. The SRAM inputs' setup slack rose to
+  +0.630 ns or more (+0.388 ns in release 1.1), and the flat SRAM lead is
+  0.043 ns against 0.067 ns.
 - Miss: the top's own power is 15.50 mW against release 1.1's 15.42 mW
   (0.6% more), mostly 169 free-leaf padding buffers in place of 136; the
   block's goal of 141.5 mW is met with 137.89 mW.
