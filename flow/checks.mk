@@ -155,7 +155,8 @@ must_fail = mkdir -p $(dir $(1)); status=0; $(3) > $(1) 2>&1 || status=$$?; cat 
     fi; echo "PASS: the check rejects the planted fault"
 
 TESTS := test-cell-list test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization \
-         test-floorplan test-tm2-spacing test-cell-list-final test-ir-share test-hold-buffers test-sram-lag
+         test-floorplan test-tm2-spacing test-cell-list-final test-ir-share test-hold-buffers test-sram-lag \
+         test-clock-views
 
 .PHONY: test-checks $(TESTS)
 test-checks: $(TESTS)
@@ -215,6 +216,19 @@ test-hold-buffers:
 test-sram-lag:
 	$(PYTHON) scripts/plant_faults.py sram-clock $(FINAL_NETLIST_rpd_part) $(FAULTS_DIR)/sram_clock.v
 	@$(call must_fail,$(FAULTS_DIR)/sram_clock.log,MISS u_part0 bank 2 ,$(FLAT_SESSION) PART_NETLIST=$(FAULTS_DIR)/sram_clock.v OUT_DIR=$(FAULTS_DIR)/sram_lag MODE=func CORNER=slow $(STA) -no_init -no_splash -exit scripts/sram_lag.tcl)
+
+# The views' check on committed excerpts, with no build: release 1.2's
+# Liberty figures against its flat tree must fail, on the top's ring_clk
+# among others, and the figures that flow/openroad/clock_views.tcl wrote
+# from the same build must pass, but not once one partition figure is
+# moved by 11 ps.
+CLOCK_VIEW_CASES := tests/cases/clock_views
+
+test-clock-views:
+	@$(call must_fail,$(FAULTS_DIR)/clock_views.log,parana_rpd ring_clk rise slow: .*min above max,$(PYTHON) scripts/check_clock_views.py check --views-table $(CLOCK_VIEW_CASES)/release_views.tsv --figures $(CLOCK_VIEW_CASES)/flat_tree.tsv)
+	$(PYTHON) scripts/check_clock_views.py check --views-table $(CLOCK_VIEW_CASES)/rewritten_views.tsv --figures $(CLOCK_VIEW_CASES)/flat_tree.tsv
+	$(PYTHON) scripts/plant_faults.py view-figure $(CLOCK_VIEW_CASES)/rewritten_views.tsv $(FAULTS_DIR)/view_figure.tsv
+	@$(call must_fail,$(FAULTS_DIR)/view_figure.log,rpd_part ring_clk rise fast: .*MISS max +0.011 ns,$(PYTHON) scripts/check_clock_views.py check --views-table $(FAULTS_DIR)/view_figure.tsv --figures $(CLOCK_VIEW_CASES)/flat_tree.tsv)
 
 # ------------------------------------------------------------------------------
 # Full sign-off

@@ -64,18 +64,21 @@ $(HANDOFF_WORK)/rpd_part/views/rpd_part_%.lib: $(HANDOFF_DIR)/rpd_part_%.lib
 
 # One corner a session, as the partition's views. The slow corner's session
 # also writes the LEF, to which flow/openroad/antenna_lef.py then adds the
-# antenna figures, with the partition's own for the partitions' pins.
+# antenna figures, with the partition's own for the partitions' pins. The
+# timing model goes to the work folder, and its clock-tree paths are
+# replaced below.
 HANDOFF_TOP_DB = $(call handoff_source,parana_rpd)/final/parana_rpd.odb
 HANDOFF_TOP_LEF_INPUTS = flow/openroad/antenna_lef.py flow/openroad/wire_shapes.py $(HANDOFF_DIR)/rpd_part.lef
+HANDOFF_MODELS = $(HANDOFF_WORK)/timing_models
 
 define handoff_top_view
 $(HANDOFF_WORK)/stamps/parana_rpd_views_$(1).sha256: $(HANDOFF_DIR)/rpd_part_$(1).lib $(CELLS_DIR)/dont_use.txt $(if $(filter slow,$(1)),$(HANDOFF_DIR)/rpd_part.lef) FORCE
 	@$$(call content_stamp,$$@,$(HANDOFF_TOP_DB) flow/openroad/top_views.tcl $(call OPENROAD_SHARE,parana_rpd) $(HANDOFF_DIR)/rpd_part_$(1).lib $(if $(filter slow,$(1)),$(HANDOFF_TOP_LEF_INPUTS)),$(1) $$(OPENROAD_VERSION))
 
-$(HANDOFF_DIR)/parana_rpd_$(1).lib $(HANDOFF_DIR)/parana_rpd_$(1).spef $(if $(filter slow,$(1)),$(HANDOFF_DIR)/parana_rpd.lef) &: \
+$(HANDOFF_MODELS)/parana_rpd_$(1).lib $(HANDOFF_DIR)/parana_rpd_$(1).spef $(if $(filter slow,$(1)),$(HANDOFF_DIR)/parana_rpd.lef) &: \
         $(HANDOFF_WORK)/stamps/parana_rpd_views_$(1).sha256 | $(HANDOFF_WORK)/rpd_part/views/rpd_part_$(1).lib
 	@echo "hand-off: parana_rpd views, $(1) corner"
-	@$$(call handoff_session,parana_rpd,flow/openroad/top_views.tcl,parana_rpd_views_$(1),CORNERS=$(1) SOURCE=$(HANDOFF_TOP_DB) VIEWS=$(HANDOFF_DIR))
+	@$$(call handoff_session,parana_rpd,flow/openroad/top_views.tcl,parana_rpd_views_$(1),CORNERS=$(1) SOURCE=$(HANDOFF_TOP_DB) VIEWS=$(HANDOFF_DIR) LIBERTY=$(HANDOFF_MODELS)/parana_rpd_$(1).lib)
 	@if [ $(1) = slow ]; then \
 	    SOURCE=$(HANDOFF_TOP_DB) LEF=$(HANDOFF_DIR)/parana_rpd.lef OUT=$(HANDOFF_DIR)/parana_rpd.lef \
 	        REPORT=$(HANDOFF_WORK)/parana_rpd.antenna.txt BLOCK_LEFS=$(HANDOFF_DIR)/rpd_part.lef \
@@ -85,6 +88,47 @@ $(HANDOFF_DIR)/parana_rpd_$(1).lib $(HANDOFF_DIR)/parana_rpd_$(1).spef $(if $(fi
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
+
+# Clock-tree paths
+# write_timing_model picks the top's extreme clock sink by its full latency
+# but writes only the delay to a partition's pin (run record Clock views),
+# so flow/openroad/clock_views.tcl writes the figures into the top's
+# Liberty from a flat session over the delivered netlists and parasitics of
+# both levels. The partition's views keep write_timing_model's figures,
+# which equal the same figures read over the partition alone; the views'
+# check below holds both levels to them.
+# The cell and SRAM views that scripts/flat_session.tcl reads at each corner
+TREE_CELLS_slow := slow_1p08V_125C
+TREE_CELLS_typ  := typ_1p20V_25C
+TREE_CELLS_fast := fast_1p32V_m40C
+TREE_SRAMS_slow := slow_1p08V_125C
+TREE_SRAMS_typ  := typ_1p20V_25C
+TREE_SRAMS_fast := fast_1p32V_m55C
+HANDOFF_CELL_LIBERTY = $(OPENROAD_HOME)/lib/sg13g2_stdcell_$(TREE_CELLS_$(1)).lib \
+    $(foreach size,512x32 256x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_$(size)_c2_bm_bist_$(TREE_SRAMS_$(1)).lib)
+HANDOFF_FIGURE_SCRIPTS = scripts/flat_session.tcl scripts/tree_figures.tcl constraints/parana_rpd.func.sdc constraints/rpd_part.func.sdc
+
+define handoff_clock_view
+HANDOFF_CLOCK_VIEW_INPUTS_$(1) = $(HANDOFF_MODELS)/parana_rpd_$(1).lib $(HANDOFF_DIR)/parana_rpd.v $(HANDOFF_DIR)/rpd_part.v \
+    $(HANDOFF_DIR)/parana_rpd_$(1).spef $(HANDOFF_DIR)/rpd_part_$(1).spef
+
+$(HANDOFF_WORK)/stamps/parana_rpd_clock_views_$(1).sha256: $$(HANDOFF_CLOCK_VIEW_INPUTS_$(1)) FORCE
+	@$$(call content_stamp,$$@,$$(HANDOFF_CLOCK_VIEW_INPUTS_$(1)) flow/openroad/clock_views.tcl $(HANDOFF_FIGURE_SCRIPTS) $(call HANDOFF_CELL_LIBERTY,$(1)),$(1) $$(STA_VERSION))
+
+$(HANDOFF_DIR)/parana_rpd_$(1).lib: $(HANDOFF_WORK)/stamps/parana_rpd_clock_views_$(1).sha256
+	@echo "hand-off: parana_rpd clock-tree paths, $(1) corner"
+	@mkdir -p $(HANDOFF_WORK)/logs; \
+	if ! env LEVEL=parana_rpd CORNER=$(1) LIBERTY=$(HANDOFF_MODELS)/parana_rpd_$(1).lib OUT=$$@ \
+	        FIGURES=$(HANDOFF_WORK)/clock_views/parana_rpd_$(1).tsv \
+	        TOP_NETLIST=$(HANDOFF_DIR)/parana_rpd.v PART_NETLIST=$(HANDOFF_DIR)/rpd_part.v \
+	        TOP_SPEF=$(HANDOFF_DIR)/parana_rpd_$(1).spef PART_SPEF=$(HANDOFF_DIR)/rpd_part_$(1).spef \
+	        $(STA) -no_init -no_splash -exit flow/openroad/clock_views.tcl > $(HANDOFF_WORK)/logs/parana_rpd_clock_views_$(1).log 2>&1; then \
+	    tail -n 30 $(HANDOFF_WORK)/logs/parana_rpd_clock_views_$(1).log; exit 1; \
+	fi; \
+	grep '^clock_views' $(HANDOFF_WORK)/logs/parana_rpd_clock_views_$(1).log
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_clock_view,$(corner))))
 
 # Netlists with and without supply pins, from the final database
 HANDOFF_PART_LIB_parana_rpd = $(HANDOFF_DIR)/rpd_part_slow.lib
@@ -179,10 +223,73 @@ $(HANDOFF_DIR)/readback.log: $(HANDOFF_WORK)/stamps/readback.sha256
 	mv $@.new $@
 
 # ------------------------------------------------------------------------------
+# Clock-tree paths against the flat tree
+# ------------------------------------------------------------------------------
+
+# The flat clock-tree check writes the same figures from the sign-off runs'
+# exports, flat for the top and over the partition alone, and
+# scripts/check_clock_views.py compares every Liberty view of both levels
+# with them. A failure removes the manifest, as the read-back's does.
+HANDOFF_TREE_FIGURES = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/tree_figures/$(level)_$(corner).tsv))
+
+# $(call handoff_tree_figures,LEVEL,CORNER)
+define handoff_tree_figures
+HANDOFF_TREE_INPUTS_$(1)_$(2) = $(FINAL_NETLIST_rpd_part) $(PARASITICS_rpd_part)/$(TREE_CELLS_$(2)).spef \
+    $(if $(filter parana_rpd,$(1)),$(FINAL_NETLIST_parana_rpd) $(PARASITICS_parana_rpd)/$(TREE_CELLS_$(2)).spef) \
+    scripts/clock_tree.tcl $(HANDOFF_FIGURE_SCRIPTS) $(call HANDOFF_CELL_LIBERTY,$(2))
+
+$(HANDOFF_WORK)/stamps/tree_figures_$(1)_$(2).sha256: FORCE
+	@$$(call content_stamp,$$@,$$(HANDOFF_TREE_INPUTS_$(1)_$(2)),$(1) $(2) $$(STA_VERSION))
+
+$(HANDOFF_WORK)/tree_figures/$(1)_$(2).tsv: $(HANDOFF_WORK)/stamps/tree_figures_$(1)_$(2).sha256
+	@echo "hand-off: flat clock-tree figures, $(1) $(2)"
+	@mkdir -p $(HANDOFF_WORK)/logs; \
+	if ! env $(FLAT_SESSION) LEVEL=$(1) CORNER=$(2) MODE=func FIGURES_ONLY=1 FIGURES=$$@ \
+	        OUT_DIR=$(HANDOFF_WORK)/tree_figures/$(1)_$(2) \
+	        $(STA) -no_init -no_splash -exit scripts/clock_tree.tcl > $(HANDOFF_WORK)/logs/tree_figures_$(1)_$(2).log 2>&1; then \
+	    tail -n 30 $(HANDOFF_WORK)/logs/tree_figures_$(1)_$(2).log; rm -f $(HANDOFF_DIR)/manifest.txt; exit 1; \
+	fi
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_tree_figures,$(level),$(corner)))))
+
+HANDOFF_CLOCK_LIBS = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).lib))
+
+$(HANDOFF_WORK)/stamps/clock_views_check.sha256: $(HANDOFF_CLOCK_LIBS) $(HANDOFF_TREE_FIGURES) FORCE
+	@$(call content_stamp,$@,$(HANDOFF_CLOCK_LIBS) $(HANDOFF_TREE_FIGURES) scripts/check_clock_views.py scripts/compare_views.py)
+
+$(HANDOFF_DIR)/clock_views.log: $(HANDOFF_WORK)/stamps/clock_views_check.sha256
+	@echo "hand-off: clock-tree paths of the views against the flat tree"
+	@rm -f $@; status=0; \
+	$(PYTHON) scripts/check_clock_views.py check --views $(HANDOFF_DIR) --figures $(HANDOFF_TREE_FIGURES) > $@.new 2>&1 || status=1; \
+	cat $@.new; \
+	if [ $$status -ne 0 ]; then rm -f $(HANDOFF_DIR)/manifest.txt; echo "hand-off: clock-tree paths check failed"; exit 1; fi; \
+	mv $@.new $@
+
+# Excerpts for the check's own test, which runs without a build:
+# RELEASE_VIEWS names a released hand-off folder built from the same run as
+# this build, whose views this hand-off has rewritten.
+# make clock-views-cases RELEASE_VIEWS=dir RELEASE_NAME='release 1.2 (run release-1.2)'
+RELEASE_VIEWS ?=
+RELEASE_NAME  ?=
+
+.PHONY: clock-views-cases
+clock-views-cases: $(HANDOFF_CLOCK_LIBS) $(HANDOFF_TREE_FIGURES)
+	@if [ -z "$(RELEASE_VIEWS)" ] || [ -z "$(RELEASE_NAME)" ]; then echo "clock-views-cases: give RELEASE_VIEWS=dir RELEASE_NAME=text"; exit 1; fi
+	mkdir -p $(CLOCK_VIEW_CASES)
+	$(PYTHON) scripts/check_clock_views.py excerpt --views $(RELEASE_VIEWS) --out $(CLOCK_VIEW_CASES)/release_views.tsv \
+	    --source "the hand-off Liberty views of $(RELEASE_NAME)"
+	$(PYTHON) scripts/check_clock_views.py excerpt --views $(HANDOFF_DIR) --out $(CLOCK_VIEW_CASES)/rewritten_views.tsv \
+	    --source "the same views with flow/openroad/clock_views.tcl's figures, written by make handoff from $(RELEASE_NAME)"
+	$(PYTHON) scripts/check_clock_views.py excerpt --figures $(HANDOFF_TREE_FIGURES) --out $(CLOCK_VIEW_CASES)/flat_tree.tsv \
+	    --source "the tables of scripts/clock_tree.tcl (FIGURES_ONLY=1) over the sign-off exports of $(RELEASE_NAME)"
+
+# ------------------------------------------------------------------------------
 # Manifest
 # ------------------------------------------------------------------------------
 
 HANDOFF_FILES = $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/readback.log $(HANDOFF_DIR)/off_list_count.txt \
+    $(HANDOFF_DIR)/clock_views.log \
     $(HANDOFF_DIR)/cell_list.py $(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_DIR)/cell_list_report.txt \
     $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).lef \
         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).lib $(HANDOFF_DIR)/$(level)_$(corner).spef \
@@ -200,7 +307,8 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_WORK)/stamps/manifest.sha256
 	    $(foreach level,$(LEVELS),--level $(level) $(call handoff_source,$(level)) $(call handoff_report,$(level))) \
 	    --origin cell_list.py=scripts/cell_list.py --origin approved_cells.txt=$(CELLS_DIR)/approved.txt \
 	    --origin cell_list_report.txt=$(CELLS_DIR)/report.txt --origin off_list_count.txt=scripts/cell_list.py \
-	    --origin 'readback.log=scripts/handoff_wrapper.tcl and scripts/handoff_timing.tcl'
+	    --origin 'readback.log=scripts/handoff_wrapper.tcl and scripts/handoff_timing.tcl' \
+	    --origin 'clock_views.log=scripts/check_clock_views.py and scripts/clock_tree.tcl'
 	@cat $@
 
 .PHONY: handoff

@@ -38,7 +38,10 @@ step cell-list make test-cell-list
 step model-unit python3 -m unittest model/test_model.py
 
 # Python flow scripts compile
-step python-scripts python3 -c "import ast, sys; [ast.parse(open(name).read(), name) for name in sys.argv[1:]]" flow/openroad/antenna_lef.py flow/openroad/wire_shapes.py scripts/handoff_manifest.py
+step python-scripts python3 -c "import ast, sys; [ast.parse(open(name).read(), name) for name in sys.argv[1:]]" flow/openroad/antenna_lef.py flow/openroad/wire_shapes.py scripts/handoff_manifest.py scripts/check_clock_views.py scripts/compare_views.py
+
+# The views' clock-tree check on its committed excerpts
+step clock-views make test-clock-views
 
 # The floorplan document's derived outline bounds
 step outline-bounds python3 scripts/outline_bounds.py --check

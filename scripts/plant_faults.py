@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 USAGE = ("scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,buffer-netlist,buffer-gds,ir,"
-         "fifo-register,tree-name,power-row,view-pin,view-line,hold-buffer,sram-clock} INPUT OUTPUT")
+         "fifo-register,tree-name,power-row,view-pin,view-line,hold-buffer,sram-clock,view-figure} INPUT OUTPUT")
 
 
 class PlantError(Exception):
@@ -346,12 +346,27 @@ def plant_view_line(source, target):
     return message + "; parana_rpd_typ.lib: first capacitance line without its colon"
 
 
+# In a copy of a table of the views' clock-tree figures, the partition's
+# ring_clk maximum for the rising edge at the fast corner grows by 11 ps,
+# just over the check's tolerance.
+def plant_view_figure(source, target):
+    lines = read(source).splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        fields = line.rstrip("\n").split("\t")
+        if fields[:4] == ["rpd_part", "ring_clk", "rise", "fast"] and len(fields) == 6:
+            fields[5] = f"{float(fields[5]) + 0.011:.5f}"
+            lines[index] = "\t".join(fields) + "\n"
+            write(target, "".join(lines))
+            return f"{target}: rpd_part ring_clk rise fast maximum {fields[5]} ns, 11 ps over the source"
+    raise PlantError(f"{source}: no row rpd_part ring_clk rise fast")
+
+
 def main():
     parser = argparse.ArgumentParser(usage=USAGE, description="Faulty copies of check inputs")
     parser.add_argument("fault", choices=["reset", "scan-swap", "scan-enable", "spef-drop", "clock-slew", "tm2",
                                           "buffer-netlist", "buffer-gds", "ir", "fifo-register", "tree-name",
                                           "power-row", "view-pin", "view-line", "hold-buffer",
-                                          "sram-clock"])
+                                          "sram-clock", "view-figure"])
     parser.add_argument("input", help="source file or folder; for tm2 the layer as NUMBER/DATATYPE")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -363,7 +378,7 @@ def main():
                 "buffer-netlist": plant_buffer_netlist, "buffer-gds": plant_buffer_gds, "ir": plant_ir,
                 "fifo-register": plant_fifo_register, "tree-name": plant_tree_name, "power-row": plant_power_row,
                 "view-pin": plant_view_pin, "view-line": plant_view_line, "hold-buffer": plant_hold_buffer,
-                "sram-clock": plant_sram_clock}
+                "sram-clock": plant_sram_clock, "view-figure": plant_view_figure}
     try:
         print(planters[arguments.fault](arguments.input, arguments.output))
     except PlantError as error:

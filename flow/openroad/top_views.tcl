@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------------------
 
 # One corner a session, from the final database, as the partition's views
-# are written. SOURCE names the database and VIEWS the folder. The slow
-# corner's session also writes the LEF.
+# are written. SOURCE names the database and VIEWS the folder, and LIBERTY
+# the timing model's file if it goes elsewhere. The slow corner's session
+# also writes the LEF.
 source flow/openroad/load.tcl
 
 set views_dir $::env(VIEWS)
@@ -27,7 +28,12 @@ if {[llength $corners] != 1} {
 load_parasitics views_$corner
 set_clock_latency -source 0 [all_clocks]
 file mkdir $views_dir
-write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
+set liberty_file $views_dir/${level}_$corner.lib
+if {[info exists ::env(LIBERTY)]} {
+    set liberty_file $::env(LIBERTY)
+}
+file mkdir [file dirname $liberty_file]
+write_timing_model -library_name ${level}_$corner -cell_name $level $liberty_file
 
 # Parasitics
 file copy -force $build/parasitics/views_$corner.$corner.spef $views_dir/${level}_$corner.spef

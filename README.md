@@ -151,7 +151,7 @@ sign-off and is required. `make model` also needs Debian's `rumur`.
 | `make route-parana_rpd` | the top from synthesis to GDS, against the routed partition's views and its abstract with antenna figures |
 | `make -k checks` | the project's own checks on the final views: four-state reset simulation, scan shift, flat timing, flat clock tree of `clk` and `ring_clk` with clock slew at three corners, bank SRAM lag, utilization, TopMetal2 spacing, off-list cells, IR share, hold-buffer counts |
 | `make -k test-checks` | plants one fault for each own check and passes when each check rejects it |
-| `make handoff` | after `make signoff`: both levels' views for the SoC (GDS, LEF with antenna figures, Liberty and SPEF per corner, netlists with and without supply pins, stand-alone SDCs, cell list), with a manifest and a read-back, into `build/handoff` |
+| `make handoff` | after `make signoff`: both levels' views for the SoC (GDS, LEF with antenna figures, Liberty and SPEF per corner, netlists with and without supply pins, stand-alone SDCs, cell list), with a manifest and a read-back, into `build/handoff`; the top's clock-tree paths are written from the flat tree, and both levels' are checked against it |
 | `make power-breakdown`, `make compare-views OLD= NEW=` | clock-tree inventory of both final databases and their share of the sign-off power tables; the hand-off views of two releases compared (`flow/power.mk`) |
 | `make synth` | synthesis of both levels into `build/LEVEL/synth` |
 | `make model` | the Murphi protocol models (outside CI) |
