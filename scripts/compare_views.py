@@ -13,6 +13,7 @@ USAGE = "scripts/compare_views.py OLD_DIR NEW_DIR [--level LEVEL ...] [--corner 
 LEVELS = ("rpd_part", "parana_rpd")
 CORNERS = ("slow", "typ", "fast")
 CLOCK_PINS = ("clk", "ring_clk")
+CLOCK_TREE_PATHS = ("min_clock_tree_path", "max_clock_tree_path")
 
 # Antenna figures that depend on the oxide model in force
 MODEL_FIGURES = {"ANTENNAGATEAREA", "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR"}
@@ -393,7 +394,7 @@ def compare_liberty(name, old_path, new_path, tolerance):
     new_library, new_cell, new_pins = liberty_pins(new_path)
     lines = []
     counts = {"pins": 0, "added": 0, "removed": 0, "capacitance": 0, "arcs": 0, "arcs_added": 0,
-              "arcs_removed": 0, "arcs_changed": 0, "differences": 0}
+              "arcs_removed": 0, "arcs_changed": 0, "tree_paths": 0, "tree_paths_changed": 0, "differences": 0}
 
     def report(text, difference=True):
         lines.append(f"{name}: {text}")
@@ -430,8 +431,28 @@ def compare_liberty(name, old_path, new_path, tolerance):
             if key != "capacitance" and old_attributes.get(key) != new_attributes.get(key):
                 report(f"pin {pin} {key} {old_attributes.get(key)} -> {new_attributes.get(key)}")
 
+        # Clock-tree paths
+        # Every one is listed, changed or not and whatever the tolerance, and
+        # counted apart from the other arcs, so that a view whose figures
+        # were rewritten shows its other arcs unchanged.
+        for arc in sorted(key for key in set(old_arcs) | set(new_arcs) if key[1] in CLOCK_TREE_PATHS):
+            old_tables = old_arcs.get(arc, {})
+            new_tables = new_arcs.get(arc, {})
+            texts = []
+            changed = arc not in old_arcs or arc not in new_arcs
+            for table in sorted(set(old_tables) | set(new_tables), key=lambda name: (name != "cell_rise", name)):
+                old_range = old_tables.get(table)
+                new_range = new_tables.get(table)
+                texts.append(f"{table} {range_text(old_range)} -> {range_text(new_range)}")
+                changed |= old_range != new_range
+            counts["tree_paths"] += 1
+            counts["tree_paths_changed"] += changed
+            report(f"pin {pin} {arc[1]}: {', '.join(texts)}{'' if changed else ', unchanged'}", changed)
+
         # Timing arcs
         for arc in sorted(set(old_arcs) | set(new_arcs)):
+            if arc[1] in CLOCK_TREE_PATHS:
+                continue
             label = f"pin {pin} arc {' '.join(part for part in arc if part)}"
             counts["arcs"] += 1
             if arc not in new_arcs:
@@ -454,8 +475,9 @@ def compare_liberty(name, old_path, new_path, tolerance):
 
     clocks = ", ".join(f"{pin} {new_pins[pin][0].get('capacitance')} pF" for pin in CLOCK_PINS if pin in new_pins)
     summary = (f"{name}: {counts['pins']} pins compared, {counts['added']} added, {counts['removed']} removed, "
-               f"{counts['capacitance']} capacitance changes; {counts['arcs']} arcs, {counts['arcs_added']} added, "
-               f"{counts['arcs_removed']} removed, {counts['arcs_changed']} changed; new {clocks}; "
+               f"{counts['capacitance']} capacitance changes; {counts['arcs']} arcs besides the clock-tree paths, "
+               f"{counts['arcs_added']} added, {counts['arcs_removed']} removed, {counts['arcs_changed']} changed; "
+               f"{counts['tree_paths']} clock-tree paths, {counts['tree_paths_changed']} changed; new {clocks}; "
                f"{counts['differences']} differences")
     return lines, summary
 
