@@ -256,8 +256,31 @@ The four partition clock pins are driven from one buffer at the die center,
 set so that the partitions' registers fall amid the top's. Every pin of
 both levels' trees stays under the 0.5 ns clock slew limit: the worst is
 0.337 ns at slow, at the input of the top's ``ring_clk`` root. The flat
-insertion of ``ring_clk`` is not measured. Section 3.2 gives the arrival
-of its reference register at the top.
+check reads ``ring_clk``'s tree in the same way, with no limit of its own:
+on release 1.2's layout its 1,419 flip-flops see it at 1.120 to 1.554 ns
+at slow, 0.720 to 1.011 ns typical and 0.501 to 0.692 ns fast (run record
+Clock views). Section 3.2 gives the arrival of its reference register at
+the top.
+
+2.3 Clock-tree paths of the views
+---------------------------------
+
+Each level's Liberty view gives its ``clk`` and ``ring_clk`` pins a
+``min_clock_tree_path`` and a ``max_clock_tree_path``, with a rise and a
+fall figure. They are the earliest and the latest arrival, counted from
+that edge at the pin, at every flip-flop and SRAM clock pin behind the
+pin, without derates, with the pin switching in no time and no driver.
+The top's figures are read flat over both levels' netlists and
+parasitics, the partition's over the partition alone. The hand-off
+compares every figure with the flat clock-tree check's within 10 ps, and
+requires the minimum at most the maximum and the slow corner above the
+typical above the fast.
+
+The SoC balances its tree to the flat mean of section 2.2, from which the
+port budgets count, and takes these figures as the spread around it, with
+its own driver's delay and derates added. The top's views of release 1.2
+and earlier carry figures that stop at a partition's pin, and are not to
+be used.
 
 3. Port budgets
 ===============

@@ -37,6 +37,7 @@ release-1.1         parana_rpd   sign-off        +0.173     0           +0.095  
 release-1.1         eco1 top     ECO sign-off    +0.173     0           +0.095    0         0     338,574
 release-1.2         rpd_part     sign-off        +0.325     0           +0.079    0         0     449,343
 release-1.2         parana_rpd   sign-off        +0.055     0           +0.093    0         0     340,307
+clock-views         both         hand-off views  --         --          --        --        --    --
 ==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
@@ -79,6 +80,11 @@ and the cell area of the placed cells without fill. The records are:
   both levels; the logs ``signoff_rpd_part.txt`` and
   ``signoff_parana_rpd.txt``, ``signoff.csv``, ``rpd_part_routed_1_2.png``
   and ``parana_rpd_routed_1_2.png`` beside it are this run's
+- ``clock_views.rst``: why the top's clock-tree-path figures disagree
+  (the timing-model writer stops at the partitions' pins), their
+  definition and release 1.2's figures by it, the views stage and check
+  that write and hold them, ``ring_clk`` in the flat clock-tree check, and
+  the bank SRAM lag check, all on a copy of run release-1.2's build
 - ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks
   of the first full pass; its logs, ``signoff.csv`` and pictures are those of
   commit e9e2a5e in the history

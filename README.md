@@ -218,8 +218,11 @@ among the sign-off command's checks. What is open:
   +0.173 ns), on a path of the top's own from `u_ingress.buffer_read[0]`
   to `u_window.held_keep`, whose capture clock arrives 0.30 ns before the
   launch clock in the top's tree.
-- Weakness: the top's views carry clock-tree-path figures that disagree
-  with each other (record Power recovery, section 8); not looked into.
+- Weakness of release 1.2's views: the top's clock-tree-path figures
+  disagree with each other, because the timing-model writer takes a
+  partition's register as the extreme but writes only the delay to the
+  partition's pin (record Clock views). `make handoff` now writes the
+  top's figures from the flat tree and checks both levels' against it.
 - Weakness: the partition is 33% over the requirements' cell estimate.
 - Deviation: the top's boundary hold repair reads the partition's views
   with 0.04 ns of extra margin rather than the flat netlist.
