@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 USAGE = ("scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,buffer-netlist,buffer-gds,ir,"
-         "fifo-register,tree-name,power-row,view-pin,view-line,hold-buffer,clock-chain} INPUT OUTPUT")
+         "fifo-register,tree-name,power-row,view-pin,view-line,hold-buffer,clock-chain,sram-clock,view-figure} INPUT OUTPUT")
 
 
 class PlantError(Exception):
@@ -174,6 +174,29 @@ def plant_clock_chain(source, target):
     flop = text[match.start():match.end()].replace(match.group(3), pins, 1)
     write(target, text[:match.start()] + chain + flop + text[match.end():])
     return f"{target}: four sg13g2_buf_2 before the clock pin of {match.group(2).strip()}"
+
+
+# Bank 2's SRAM clock pins move to bank 0's leaf net, which arrives about
+# 0.05 ns earlier, so that bank 2 lags its partition's registers by less
+# than before.
+SRAM_CLOCK = re.compile(r"(\\u_bank(\d)\.u_sram\.u_macro\s*\()(.*?)\);", re.S)
+
+
+def plant_sram_clock(source, target):
+    text = read(source)
+    instances = {match.group(2): match for match in SRAM_CLOCK.finditer(text)}
+    if "0" not in instances or "2" not in instances:
+        raise PlantError(f"{source}: no SRAM instances of banks 0 and 2")
+    leaf = re.search(r"\.A_CLK\(([^()]*)\)", instances["0"].group(3))
+    if leaf is None:
+        raise PlantError(f"{source}: bank 0's SRAM has no A_CLK net")
+    pins, count = re.subn(r"\.([AB])_CLK\([^()]*\)", lambda pin: f".{pin.group(1)}_CLK({leaf.group(1)})",
+                          instances["2"].group(3))
+    if count != 2:
+        raise PlantError(f"{source}: bank 2's SRAM has {count} clock pins")
+    match = instances["2"]
+    write(target, text[:match.start(3)] + pins + text[match.end(3):])
+    return f"{target}: bank 2's SRAM clock pins moved to {leaf.group(1).strip()}"
 
 
 # In the GDS, the top cell's first such buffer is placed as sg13g2_buf_1,
@@ -347,12 +370,27 @@ def plant_view_line(source, target):
     return message + "; parana_rpd_typ.lib: first capacitance line without its colon"
 
 
+# In a copy of a table of the views' clock-tree figures, the partition's
+# ring_clk maximum for the rising edge at the fast corner grows by 11 ps,
+# just over the check's tolerance.
+def plant_view_figure(source, target):
+    lines = read(source).splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        fields = line.rstrip("\n").split("\t")
+        if fields[:4] == ["rpd_part", "ring_clk", "rise", "fast"] and len(fields) == 6:
+            fields[5] = f"{float(fields[5]) + 0.011:.5f}"
+            lines[index] = "\t".join(fields) + "\n"
+            write(target, "".join(lines))
+            return f"{target}: rpd_part ring_clk rise fast maximum {fields[5]} ns, 11 ps over the source"
+    raise PlantError(f"{source}: no row rpd_part ring_clk rise fast")
+
+
 def main():
     parser = argparse.ArgumentParser(usage=USAGE, description="Faulty copies of check inputs")
     parser.add_argument("fault", choices=["reset", "scan-swap", "scan-enable", "spef-drop", "clock-slew", "tm2",
                                           "buffer-netlist", "buffer-gds", "ir", "fifo-register", "tree-name",
                                           "power-row", "view-pin", "view-line", "hold-buffer",
-                                          "clock-chain"])
+                                          "clock-chain", "sram-clock", "view-figure"])
     parser.add_argument("input", help="source file or folder; for tm2 the layer as NUMBER/DATATYPE")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -364,7 +402,7 @@ def main():
                 "buffer-netlist": plant_buffer_netlist, "buffer-gds": plant_buffer_gds, "ir": plant_ir,
                 "fifo-register": plant_fifo_register, "tree-name": plant_tree_name, "power-row": plant_power_row,
                 "view-pin": plant_view_pin, "view-line": plant_view_line, "hold-buffer": plant_hold_buffer,
-                "clock-chain": plant_clock_chain}
+                "clock-chain": plant_clock_chain, "sram-clock": plant_sram_clock, "view-figure": plant_view_figure}
     try:
         print(planters[arguments.fault](arguments.input, arguments.output))
     except PlantError as error:
