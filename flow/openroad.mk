@@ -97,7 +97,7 @@ $(foreach level,$(LEVELS),$(eval $(call openroad_level,$(level))))
 # top's tree must balance against the partition's internal latency, so it
 # waits for views written from the partition's tree.
 define clock_stages
-$(call openroad_stage,$(1),8_cts,cts,build/$(1)/7_repair.odb flow/openroad/fanout_tree.tcl)
+$(call openroad_stage,$(1),8_cts,cts,build/$(1)/7_repair.odb flow/openroad/fanout_tree.tcl flow/openroad/skew_loss.tcl)
 $(call openroad_stage,$(1),9_shift_hold,shift_hold,build/$(1)/8_cts.odb)
 
 build/$(1)/stamps/9_shift_hold_modes.sha256: build/$(1)/9_shift_hold.odb $(OPENROAD_VIEWS_$(1)) FORCE
@@ -154,7 +154,7 @@ endef
 define route_stages
 $(call openroad_stage,$(1),10_global_route,global_route,build/$(1)/9_shift_hold.odb)
 $(call openroad_stage,$(1),11_detail_route,detail_route,build/$(1)/10_global_route.odb)
-$(call openroad_stage,$(1),12_route_repair,route_repair,build/$(1)/11_detail_route.odb)
+$(call openroad_stage,$(1),12_route_repair,route_repair,build/$(1)/11_detail_route.odb flow/openroad/fanout_tree.tcl flow/openroad/skew_loss.tcl)
 $(call openroad_stage,$(1),13_fill,fill,build/$(1)/12_route_repair.odb)
 $(call openroad_stage,$(1),14_eco,eco,build/$(1)/13_fill.odb)
 $(call mode_reports,$(1),10_global_route)

@@ -204,18 +204,22 @@ set route_setup_margin  0.3
 # so that the top's leaves are the partitions' sizes and both levels scale
 # alike between corners. Each clock gate, and each partition's ring_clk pin
 # by its inner insertion, joins the free tree at the stage nearest its own
-# latency. A stage along the spine takes about 0.40 ns at the slow corner,
-# against the partition's 0.28 ns, since its nets run up to 1.8 mm. Every
-# leaf, gated or not, is brought to at least the latest leaf less 0.1 ns at
-# the slow corner, so that a top path loses no more than that to skew, and
-# a delay that all leaves under a tree cell need goes before that cell. The
-# partitions' clk pins are driven by the tap below, off the tree.
+# latency, at about 0.40 ns a stage at the slow corner. A leaf spans at
+# most 150 um, since a gate's registers can lie 1 mm apart and one of them
+# then ran 0.1 ns behind its leaf. Every leaf, gated or not, is brought to
+# at least the latest leaf less 0.1 ns at the slow corner, a delay that all
+# leaves under a tree cell need going before that cell once. Registers that
+# talk to each other across leaves are then brought within 0.07 ns where
+# their leaves allow, so that a top path loses no more than 0.1 ns to skew
+# once routed. The partitions' clk pins are driven by the tap below, off
+# the tree.
 set cts_builder          fanout
 set cts_ports            {clk ring_clk}
 set cts_balance_clocks   {clk ring_clk}
 set cts_balance_floor    1
 set cts_balance_shared   1
 set cts_cluster_size     8
+set cts_leaf_span        150.0
 set cts_keep_leaf        ""
 set cts_gate_cell        sg13g2_slgcp_1
 set cts_gate_delay       0.25
@@ -223,6 +227,7 @@ set cts_stage_delay      0.40
 set cts_delay_buffer     sg13g2_buf_2
 set cts_delay_step       0.12
 set cts_window           0.1
+set cts_pair_target      0.07
 set cts_sram_lag {
     u_ingress.u_sram.u_macro/*  0.03
 }
@@ -553,11 +558,27 @@ proc trim_clock_tree {report} {
     # crashes (in pointOffMacro) unless a legalization has run in the session.
     detailed_placement -max_displacement $::cts_displacement
 
+    # Leaves
+    # The routed tree's leaves spread about twice as far as the placement's
+    # estimate gave them, so they are balanced again first.
+    uplevel #0 source flow/openroad/fanout_tree.tcl
+    uplevel #0 source flow/openroad/skew_loss.tcl
+    foreach clock $::cts_balance_clocks {
+        rebalance_leaves $report $clock
+    }
+    repair_skew_pairs $report 1 0
+
     # Partition tap
     set insertion [partition_insertion [lindex $::partitions 0]]
     set mean      [top_clock_mean]
     set reference $mean
     set arrival   [tap_arrival]
+    set fifo_pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $::srams} {
+            dict set fifo_pins [get_full_name $pin] [get_property $pin arrival_max_rise]
+        }
+    }
     set late      [expr {$arrival - ($mean - $insertion + $::tap_offset)}]
     set tap_pin   [get_pins clk_tap_driver/A]
     set chain     [delay_chain $tap_pin clk_tap_*]
@@ -616,17 +637,14 @@ proc trim_clock_tree {report} {
         }
     }
 
-    # FIFO clock pins
+    # FIFO clock pins, against their arrival before the changes above
     set sram_added 0
-    foreach pin [all_registers -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ni $::srams} {
-            continue
-        }
-        set count [expr {int(($reference + $::fifo_lag - [get_property $pin arrival_max_rise]) / $step + 0.3)}]
+    dict for {name fifo_arrival} $fifo_pins {
+        set count [expr {int(($reference + $::fifo_lag - $fifo_arrival) / $step + 0.3)}]
         if {$count > 0} {
-            insert_delays $pin $count $::tap_delay_buffer clk_sram_trim_$sram_added
+            insert_delays [get_pins $name] $count $::tap_delay_buffer clk_sram_trim_$sram_added
             incr sram_added $count
-            lappend changed [get_full_name $pin]
+            lappend changed $name
         }
     }
     report_line $report [format "clock trim: partition pins %.3f ns, tap delay buffers %d taken off, %d added, %d before the tree's root" \

@@ -97,8 +97,15 @@ reason = "held words, loaded only while the handshake is idle and captured when 
 # Goals
 # ------------------------------------------------------------------------------
 
-# Power on the workload: four partitions at their 31.5 mW goal and the
-# top's own 15.43 mW of release 1.1 (design specification, section 3.5)
+# Power on the workload: four partitions at release 1.2's 30.60 mW and the
+# top's own at most 11.1 mW, its clock trees at no more than half of release
+# 1.2's 8.87 mW (design specification, section 3.5)
 [[goal]]
 figure = "power_mw"
-max    = 141.5
+max    = 133.5
+
+# Worst setup slack of the top at least release 1.1's (design specification,
+# section 3.6)
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.173

@@ -43,6 +43,10 @@ if {$cts_builder eq "fanout"} {
     foreach clock $cts_balance_clocks {
         balance_fanout_trees $report $clock
     }
+    if {[info exists cts_pair_target]} {
+        source flow/openroad/skew_loss.tcl
+        repair_skew_pairs $report
+    }
 } else {
     clock_tree_synthesis {*}$cts_options \
         -root_buf                     $cts_root_buffer \
@@ -110,6 +114,12 @@ report_line $report "tree, repair and legal placement [expr {[clock seconds] - $
 report_utilization $report
 estimate_parasitics -placement
 report_clock_tree $report
+
+# Setup lost to skew between the top's own registers, every pair
+if {[llength $partitions] > 0} {
+    source flow/openroad/skew_loss.tcl
+    report_skew_loss $report $build/reports/8_cts_skew_loss.tsv
+}
 foreach corner $corners {
     report_slack $report "after legal placement" max $corner
 }

@@ -53,21 +53,34 @@ proc tree_load {iterm} {
 # Parts of at most limit loads
 # The loads are split in halves across their wider side until each part
 # fits, with the halves' sizes in proportion to the parts that each needs.
-proc tree_parts {loads limit} {
+# With a span (um), a part wider or taller than that is split too.
+proc tree_parts {loads limit {span ""}} {
     set count [llength $loads]
-    if {$count <= $limit} {
-        return [list $loads]
-    }
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $limit && ($span eq "" || $count == 1 || max($width, $height) <= $span)} {
+        return [list $loads]
+    }
     set axis   [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $axis $loads]
-    set parts  [expr {($count + $limit - 1) / $limit}]
+    set parts  [expr {max(2, ($count + $limit - 1) / $limit)}]
     set left   [expr {int(round(double($count) * ($parts / 2) / $parts))}]
-    return [concat [tree_parts [lrange $sorted 0 [expr {$left - 1}]] $limit] \
-                   [tree_parts [lrange $sorted $left end] $limit]]
+    if {$count <= $limit} {
+        set values [lmap load $sorted {lindex $load $axis}]
+        set left   1
+        set gap    0.0
+        for {set index 1} {$index < $count} {incr index} {
+            set step [expr {[lindex $values $index] - [lindex $values [expr {$index - 1}]]}]
+            if {$step > $gap} {
+                set gap  $step
+                set left $index
+            }
+        }
+    }
+    return [concat [tree_parts [lrange $sorted 0 [expr {$left - 1}]] $limit $span] \
+                   [tree_parts [lrange $sorted $left end] $limit $span]]
 }
 
 # Smallest buffer for a part, or the given master
@@ -94,7 +107,11 @@ proc tree_buffer {part x y {master ""}} {
 proc tree_stage {net loads prefix stage {master ""} {anchor ""}} {
     set inputs {}
     set index 0
-    foreach part [tree_parts $loads $::cts_cluster_size] {
+    set span ""
+    if {$stage eq "0" && [info exists ::cts_leaf_span]} {
+        set span $::cts_leaf_span
+    }
+    foreach part [tree_parts $loads $::cts_cluster_size $span] {
         set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
         if {$anchor ne ""} {
@@ -478,4 +495,158 @@ proc tree_gate_of {inst} {
             return ""
         }
     }
+}
+
+# Whether a leaf clocks an SRAM, whose lag the balance sets
+proc tree_drives_macro {inst} {
+    foreach iterm [tree_sinks [[$inst findITerm X] getNet]] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Pair repair
+# Leaves balanced by their means can still leave a register more than the
+# skew limit after one that it captures from, where leaves of one stage lie
+# apart. A leaf whose registers capture from a later leaf by more than
+# cts_pair_target gets one delay buffer, where the registers that it
+# launches into can take the delay, in up to three passes. A leaf whose
+# registers launch into an earlier leaf by more than that loses a delay
+# buffer that serves it alone, or gets the next larger buffer. Leaves of
+# SRAMs keep the lag that the balance gives them. On a routed layout it
+# runs on the session's parasitics, without estimates. Needs skew_loss.tcl.
+proc repair_skew_pairs {report {passes 3} {estimate 1}} {
+    set block [ord::get_db_block]
+    set added 0
+    set leaf_of [dict create]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
+        set rows [skew_loss_rows clock_pins unclocked traced by_clock]
+        set need   [dict create]
+        set launch [dict create]
+        foreach row $rows {
+            lassign $row clocks from to - - loss
+            foreach pin [list $from $to] {
+                if {![dict exists $leaf_of $pin]} {
+                    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+                    dict set leaf_of $pin [get_full_name [get_cells -of_objects $driver]]
+                }
+            }
+            set capture_leaf [dict get $leaf_of $to]
+            set launch_leaf  [dict get $leaf_of $from]
+            if {$capture_leaf eq $launch_leaf} {
+                continue
+            }
+            if {![dict exists $need $capture_leaf] || $loss > [dict get $need $capture_leaf]} {
+                dict set need $capture_leaf $loss
+            }
+            if {![dict exists $launch $launch_leaf] || $loss > [dict get $launch $launch_leaf]} {
+                dict set launch $launch_leaf $loss
+            }
+        }
+        # Early captures get a delay buffer before their leaf
+        set count 0
+        set held  0
+        dict for {leaf loss} $need {
+            if {$loss <= $::cts_pair_target} {
+                continue
+            }
+            set inst [$block findInst $leaf]
+            if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]] || [tree_drives_macro $inst]
+                    || ([dict exists $launch $leaf] && [dict get $launch $leaf] + $::cts_delay_step > $::cts_pair_target)} {
+                incr held
+                continue
+            }
+            tree_delay [$inst findITerm A] 1 clktree_pair_${pass}_$added
+            incr added
+            incr count
+        }
+
+        # Late launches lose a delay buffer that serves their leaf alone, or
+        # else get the next larger leaf buffer
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
+        set removed {}
+        set larger  {}
+        dict for {leaf loss} $launch {
+            if {$loss <= $::cts_pair_target} {
+                continue
+            }
+            set inst [$block findInst $leaf]
+            if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]] || [tree_drives_macro $inst]} {
+                continue
+            }
+            set captured [expr {[dict exists $need $leaf] ? [dict get $need $leaf] : -1e9}]
+            set above [[[$inst findITerm A] getNet] getFirstOutput]
+            if {$above ne "NULL" && [regexp {^clktree_\w*(balance|pair)_} [[$above getInst] getName]]
+                    && [llength [tree_sinks [$above getNet]]] == 1
+                    && $captured + $::cts_delay_step <= $::cts_pair_target} {
+                lappend removed [[$above getInst] getName]
+                continue
+            }
+            set master [dict get {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 ""} [[$inst getMaster] getName]]
+            if {$master ne "" && $captured + 0.04 <= $::cts_pair_target} {
+                lappend larger $leaf $master
+            }
+        }
+        if {[llength $removed] > 0} {
+            remove_buffers {*}$removed
+            if {$estimate} {
+                estimate_parasitics -placement
+            }
+        }
+        foreach {leaf master} $larger {
+            replace_cell [get_cells $leaf] $master
+            if {$estimate} {
+                estimate_parasitics -placement
+            }
+        }
+        set sized [expr {[llength $larger] / 2}]
+        report_line $report [format "pair repair pass %d: worst loss %.3f ns, %d leaves delayed, %d held, %d delay buffers removed, %d leaves sized up" \
+            $pass [lindex $rows 0 5] $count $held [llength $removed] $sized]
+        if {$count == 0 && [llength $removed] == 0 && $sized == 0} {
+            break
+        }
+    }
+}
+
+# Balance on the extraction
+# After routing, each leaf of a clock whose registers arrive more than
+# cts_window before the latest leaf gets delay buffers before it, shared
+# above the leaves as in the balance, in one pass on the session's
+# parasitics. SRAM leaves and partitions are left as they are. Returns the
+# count of buffers added.
+proc rebalance_leaves {report clock} {
+    set block  [ord::get_db_block]
+    set groups [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {$clock ni [lmap name [get_property $pin clocks] {get_name $name}]} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $::partitions || [get_property $cell ref_name] in $::srams} {
+            continue
+        }
+        set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
+        dict lappend groups $driver [get_property $pin arrival_max_rise]
+    }
+    set means  [dict map {unit arrivals} $groups {expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}}]
+    set late   [tcl::mathfunc::max {*}[dict values $means]]
+    set early  [tcl::mathfunc::min {*}[dict values $means]]
+    set counts [dict map {unit mean} $means {expr {max(0, int(ceil(($late - $::cts_window - $mean) / $::cts_delay_step)))}}]
+    set added  0
+    dict for {unit count} [tree_shared_delays $counts] {
+        set inst  [$block findInst $unit]
+        set input [expr {[[$inst getMaster] getName] eq $::cts_gate_cell ? "CLK" : "A"}]
+        tree_delay [$inst findITerm $input] $count clktree_${clock}_rebalance_$added
+        incr added $count
+    }
+    report_line $report [format "%s on the extraction: %d leaves from %.3f to %.3f ns, %d delay buffers" \
+        $clock [dict size $means] $early $late $added]
+    return $added
 }

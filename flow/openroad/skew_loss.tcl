@@ -96,6 +96,42 @@ proc report_skew_loss {report {tsv ""} {limit 0.1}} {
         set tsv $::build/reports/skew_loss.tsv
     }
     set start [clock milliseconds]
+    set rows  [skew_loss_rows clock_pins unclocked traced by_clock]
+
+    # Pairs
+    file mkdir [file dirname $tsv]
+    set channel [open $tsv w]
+    puts $channel [join {clock launch capture launch_ns capture_ns loss_ns checks} \t]
+    foreach row $rows {
+        lassign $row clocks launch capture launch_arrival capture_arrival loss checks
+        puts $channel [format "%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%s" $clocks $launch $capture $launch_arrival $capture_arrival $loss $checks]
+    }
+    close $channel
+
+    # Summary
+    set over [llength [lmap row $rows {expr {[lindex $row 5] > $limit ? 1 : [continue]}}]]
+    lassign [lindex $rows 0] worst_clocks worst_launch worst_capture - - worst
+    set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    set counts [join [lmap {clock count} $by_clock {format "%s %d" $clock $count}] ", "]
+    report_line $report [format "skew loss: %d register clock pins, %d checked pins traced, %d launch and capture pairs (%s) in %.1f s" \
+        [dict size $clock_pins] $traced [llength $rows] $counts $seconds]
+    report_line $report [format "skew loss: worst %.3f ns from %s to %s (%s), pairs over %.3f ns: %d, list in %s" \
+        $worst $worst_launch $worst_capture $worst_clocks $limit $over $tsv]
+    foreach row [lrange $rows 0 9] {
+        lassign $row clocks launch capture launch_arrival capture_arrival loss
+        report_line $report [format "  %7.3f  %s (%.3f) -> %s (%.3f)" $loss $launch $launch_arrival $capture $capture_arrival]
+    }
+    if {[llength $unclocked] > 0} {
+        report_line $report "skew loss: [llength $unclocked] register clock pins without a clock, first [lindex $unclocked 0]"
+    }
+    return [dict create pairs [llength $rows] worst $worst launch $worst_launch capture $worst_capture \
+        over $over limit $limit unclocked [llength $unclocked] seconds $seconds]
+}
+
+# Rows {clocks launch capture launch_arrival capture_arrival loss checks},
+# worst loss first
+proc skew_loss_rows {clock_pins_name unclocked_name traced_name by_clock_name} {
+    upvar $clock_pins_name clock_pins $unclocked_name unclocked $traced_name traced $by_clock_name by_clock
     set clock_pins [skew_loss_clock_pins cells unclocked]
     if {[dict size $clock_pins] == 0} {
         error "no clocked register of the top"
@@ -167,33 +203,5 @@ proc report_skew_loss {report {tsv ""} {limit 0.1}} {
             error "no launch and capture pair in clock $clock"
         }
     }
-
-    # Pairs
-    file mkdir [file dirname $tsv]
-    set channel [open $tsv w]
-    puts $channel [join {clock launch capture launch_ns capture_ns loss_ns checks} \t]
-    foreach row $rows {
-        lassign $row clocks launch capture launch_arrival capture_arrival loss checks
-        puts $channel [format "%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%s" $clocks $launch $capture $launch_arrival $capture_arrival $loss $checks]
-    }
-    close $channel
-
-    # Summary
-    set over [llength [lmap row $rows {expr {[lindex $row 5] > $limit ? 1 : [continue]}}]]
-    lassign [lindex $rows 0] worst_clocks worst_launch worst_capture - - worst
-    set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
-    set counts [join [lmap {clock count} $by_clock {format "%s %d" $clock $count}] ", "]
-    report_line $report [format "skew loss: %d register clock pins, %d checked pins traced, %d launch and capture pairs (%s) in %.1f s" \
-        [dict size $clock_pins] $traced [llength $rows] $counts $seconds]
-    report_line $report [format "skew loss: worst %.3f ns from %s to %s (%s), pairs over %.3f ns: %d, list in %s" \
-        $worst $worst_launch $worst_capture $worst_clocks $limit $over $tsv]
-    foreach row [lrange $rows 0 9] {
-        lassign $row clocks launch capture launch_arrival capture_arrival loss
-        report_line $report [format "  %7.3f  %s (%.3f) -> %s (%.3f)" $loss $launch $launch_arrival $capture $capture_arrival]
-    }
-    if {[llength $unclocked] > 0} {
-        report_line $report "skew loss: [llength $unclocked] register clock pins without a clock, first [lindex $unclocked 0]"
-    }
-    return [dict create pairs [llength $rows] worst $worst launch $worst_launch capture $worst_capture \
-        over $over limit $limit unclocked [llength $unclocked] seconds $seconds]
+    return $rows
 }
