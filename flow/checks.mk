@@ -219,7 +219,7 @@ test-hold-buffers:
 # views, must pass with its 12 pairs; a copy in which four buffers delay its
 # FIFO read register's clock must fail on that register's one pair. It needs
 # no build.
-SKEW_CASE         := tests/cases/skew_loss
+SKEW_CASE         := tests/checks/skew_loss
 SKEW_CASE_SESSION  = PART_NETLIST=$(SKEW_CASE)/rpd_part.v TOP_SPEF=$(SKEW_CASE)/parana_rpd.spef \
                      PART_SPEF=$(SKEW_CASE)/rpd_part.spef SDC_FILE=$(SKEW_CASE)/parana_rpd.func.sdc MODE=func CORNER=slow
 
@@ -246,7 +246,7 @@ test-sram-lag:
 # among others, and the figures that flow/openroad/clock_views.tcl wrote
 # from the same build must pass, but not once one partition figure is
 # moved by 11 ps.
-CLOCK_VIEW_CASES := tests/cases/clock_views
+CLOCK_VIEW_CASES := tests/checks/clock_views
 
 test-clock-views:
 	@$(call must_fail,$(FAULTS_DIR)/clock_views.log,parana_rpd ring_clk rise slow: .*min above max,$(PYTHON) scripts/check_clock_views.py check --views-table $(CLOCK_VIEW_CASES)/release_views.tsv --figures $(CLOCK_VIEW_CASES)/flat_tree.tsv)

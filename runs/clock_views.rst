@@ -176,7 +176,7 @@ arcs a corner unchanged but two clock-tree paths at each corner (the
 
 ``make test-clock-views`` runs without a build, on excerpts of the two
 views' figures and of the flat figures committed in
-``tests/cases/clock_views`` with their generator (``make
+``tests/checks/clock_views`` with their generator (``make
 clock-views-cases``). It fails the check on release 1.2's figures, passes
 it on the rewritten ones, and fails it once a partition figure moves by
 11 ps. CI runs it.
