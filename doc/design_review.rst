@@ -612,3 +612,79 @@ the rows below.
      - Found, not repaired; the cause in ``flow/openroad/top_views.tcl``
        was not looked for. Listed in the integration datasheet.
      - the view comparison (record Power recovery, section 7)
+
+8. Review of the top's clock trees and views
+============================================
+
+Release 1.3 rebuilds the top's clock trees with the partition's builder and
+writes the top's clock-tree-path figures from the flat tree. The plan's
+review found two serious and two minor faults (T1 to T4), each with the fix
+that the plan now carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - The ``clk`` pin's net fed two ``sg13g2_buf_16``, the tap's first
+       buffer and the top tree's port buffer, which were already the
+       split. A delay chain after them lies in one branch or both, so
+       nothing below the pin is common and about 1.3 ns of divergent
+       chain costs about 0.13 ns of setup at slow on every path between
+       the top and a partition.
+     - serious
+     - One ``sg13g2_buf_16`` beside the pin drives the chain ahead of the
+       split into the tap and the top tree, with a diode on the port's
+       net; the pin's changed gate area and capacitance are listed for
+       the SoC.
+     - run release-1.3: one ``sg13g2_buf_16`` and a diode at the pin
+       (``ANTENNAGATEAREA`` 1.4508 um2); the final stage's path from
+       ``cmd_data[30]`` into ``u_part0`` shows 0.143 ns of common-path
+       pessimism credit; integration datasheet, section 1.5
+   * - T2
+     - The views' clock-tree-path figures were compared with the flat
+       check's late, derated arrivals from a driven port, two different
+       quantities; the timing-model writer also stops at the partitions'
+       pins, and the flat check did not read ``ring_clk``.
+     - serious
+     - The figures are defined as the earliest and latest arrival at
+       every flip-flop and SRAM clock pin behind a clock pin, without
+       derates or driver, computed flat over both levels and written into
+       the top's Liberty in the views stage; the check in ``make
+       handoff`` compares them with the flat tree by the same definition
+       within 10 ps, covers ``ring_clk`` and holds the partition's views
+       to the same rules.
+     - ``make handoff`` of run release-1.3: 24 minimum and maximum
+       pairs of both levels equal to the flat tree, 0 misses; ``make
+       test-clock-views`` sees the check fail on release 1.2's views
+       (17 misses)
+   * - T3
+     - The partition's 0.22 ns balance window would let a top path lose up
+       to 0.22 ns of setup to skew, below the +0.173 ns target on the
+       worst path.
+     - minor
+     - The top's leaves are balanced to at least the latest leaf less
+       0.1 ns, pairs of registers across leaves are brought within
+       0.07 ns where the leaves allow, and the route repair balances the
+       leaves again on the extraction; the check ``skew-loss`` traces
+       every pair of the top's registers on the final layout.
+     - run release-1.3: top setup +0.306 ns at slow (goal +0.173 ns)
+       and the tree stage's skew-loss report; the check ``skew-loss``
+       on the final layout finds 523 of 34,505 pairs over 0.1 ns (worst
+       0.169 ns), a listed miss
+   * - T4
+     - The ``ring_clk`` pin fed two ``sg13g2_buf_16``; a tree ending in one
+       buffer sized for its load would change the pin's gate area and the
+       SoC's antenna ratio without a word in the notes.
+     - minor
+     - The ``ring_clk`` tree's last buffer stands beside the pin as one
+       ``sg13g2_buf_16``, with a diode on the port's net, and the change
+       is listed in the integration datasheet.
+     - run release-1.3: ``ring_clk``'s gate area 2.9016 to
+       1.4508 um2 and capacitance 0.0370 to 0.0239 pF at slow, listed in
+       the integration datasheet, section 1.5

@@ -13,10 +13,10 @@ Liberty views or through its netlist and parasitics. The ports, registers and
 behaviour seen at them are specified in the interface datasheet.
 
 Figures that depend on the layout carry the name of the run that measured
-them, release-1.2, whose record is Release 1.2 among the run records. They
-stand in the tables of sections 1.3, 1.5, 2.2, 3.2, 5.2, 6.2 and 7. Release
-1.2 rebuilt both levels' clock trees for power (design specification,
-section 3); section 1.5 lists how its views differ from release 1.1's.
+them, release-1.3 or an earlier one, whose record is among the run records.
+Release 1.3 rebuilt the top's clock trees and writes the top's clock-tree
+paths from the flat tree (design specification, section 3.1); section 1.5
+lists how its views differ from release 1.2's.
 
 1. Views
 ========
@@ -60,7 +60,7 @@ driving cell into every arc. The parasitics come from the kit's extraction
 rules, with the capacitance scaled by 1.12 for the slow corner and by 0.88
 for the fast one, as in sign-off. The LEF states ``SYMMETRY X Y``. The
 off-list count is 0 in every delivered netlist and GDS file of both levels
-(run release-1.2).
+(run release-1.3).
 
 1.2 Constraints
 ---------------
@@ -92,12 +92,12 @@ read-back figures are given below beside the sign-off run's.
 ======  ======  ===================  ===================  ==================  ==================  =========
 Mode    Corner  Read-back setup ns   Sign-off setup ns    Read-back hold ns   Sign-off hold ns    Run
 ======  ======  ===================  ===================  ==================  ==================  =========
-func    slow    +0.055               +0.055               +0.266              +0.266              release-1.2
-func    typ     +3.000               +3.000               +0.167              +0.167              release-1.2
-func    fast    +3.292               +3.292               +0.093              +0.093              release-1.2
-shift   slow    +21.548              +21.548              +0.266              +0.266              release-1.2
-shift   typ     +22.335              +22.335              +0.167              +0.167              release-1.2
-shift   fast    +22.753              +22.753              +0.093              +0.093              release-1.2
+func    slow    +0.306               +0.306               +0.311              +0.311              release-1.3
+func    typ     +2.848               +2.848               +0.183              +0.183              release-1.3
+func    fast    +3.210               +3.211               +0.102              +0.102              release-1.3
+shift   slow    +21.553              +21.553              +0.311              +0.311              release-1.3
+shift   typ     +22.393              +22.393              +0.183              +0.183              release-1.3
+shift   fast    +22.853              +22.854              +0.102              +0.102              release-1.3
 ======  ======  ===================  ===================  ==================  ==================  =========
 
 The boundary paths, from the inputs and to the outputs in functional mode,
@@ -106,14 +106,19 @@ read as below on the netlist and through the Liberty.
 ======  ====================  ====================  ===================  ===================  =========
 Corner  Setup, netlist ns     Setup, Liberty ns     Hold, netlist ns     Hold, Liberty ns     Run
 ======  ====================  ====================  ===================  ===================  =========
-slow    +2.494                +2.635                +0.460               +0.463               release-1.2
-typ     +3.000                +3.096                +0.261               +0.266               release-1.2
-fast    +3.292                +3.364                +0.156               +0.150               release-1.2
+slow    +2.196                +2.382                +0.446               +0.443               release-1.3
+typ     +2.848                +2.967                +0.261               +0.278               release-1.3
+fast    +3.210                +3.292                +0.156               +0.180               release-1.3
 ======  ====================  ====================  ===================  ===================  =========
 
-The Liberty reads boundary setup up to 0.14 ns better than the netlist (slow
-corner), so boundary paths in the SoC should keep that margin, or be timed
-on the netlist and SPEF.
+The Liberty reads boundary setup up to 0.186 ns better than the netlist at
+the slow corner, over the 0.167 ns allowed, so ``make handoff`` of run
+release-1.3 stopped at the read-back and wrote no manifest; every view was
+delivered. The timing-model writer leaves the constraints' 5% derates out,
+and the worst boundary path (``plane_ready`` into ``plane_valid``) has its
+capture register 3.10 ns behind the pin. Boundary paths in the SoC should
+keep 0.19 ns of margin at the slow corner, or be timed on the netlist and
+SPEF.
 
 1.4 Antenna figures
 -------------------
@@ -159,55 +164,60 @@ that buffers. Its last stage stops unless every such pin has one and
 ``check_antennas`` lists no net. The sign-off command's antenna check
 passes on the GDS of each level.
 
-1.5 Changes from release 1.1
+1.5 Changes from release 1.2
 ----------------------------
 
-``make compare-views`` compared the hand-off folder of run release-1.1 with
-that of run release-1.2 pin by pin and arc by arc. No pin of either level
-was added, removed or moved, and every pin kept its layer, shapes,
-direction and use. The outlines are the same. The differences are given
-below, with what the SoC must do about each.
+``make compare-views`` compared the hand-off folder of run release-1.2 with
+that of run release-1.3 pin by pin and arc by arc. No pin of either level
+was added, removed or moved, every pin kept its layer, shapes, direction
+and use, and the outlines are the same. The partition's LEF and Liberty are
+unchanged at every corner, clock-tree paths included. The top's
+differences are given below, with what the SoC must do about each.
 
 =================================  ==========================================  ==========================================
-Item                               Release 1.1 to release 1.2                  For the SoC
+Item                               Release 1.2 to release 1.3                  For the SoC
 =================================  ==========================================  ==========================================
-Top ``clk`` pin, cells             two ``sg13g2_buf_16``, as before            nothing
-Top ``clk`` ``ANTENNAGATEAREA``    2.9016 um2 on Metal3, as before             nothing
-Top ``clk`` partial metal areas    Metal5 172.69 to 3.23 um2, Metal4 41.19     recheck the ratio of its own net with
-                                   to 20.23 um2 (a shorter net in the block)   the new figures
-Top ``clk`` pin capacitance        0.3138 to 0.0552 pF at slow (0.2859 to      re-time the driver of ``clk``: the
-                                   0.0550 typical, 0.2583 to 0.0552 fast)      block's buffer beside the pin now takes
-                                                                               the 700 um that loaded the pin
-Top ``ring_clk`` pin capacitance   0.2990 to 0.0370 pF at slow                 as for ``clk``
-Top boundary arcs                  clock to output, setup and hold 0.25 to     re-time the boundary with the new
-                                   0.26 ns later at slow, 0.15 typical,        Liberty, with its own driver on ``clk``
-                                   0.10 fast (plane outputs, disp inputs)      (below)
-Top ``clk`` clock tree path        max 1.023 to 3.031 ns, min 1.009 to         do not balance to these figures
-                                   2.619 ns at slow (rise)                     (below)
-Top other pins                     capacitance of 139 pins, up to 0.043 pF     re-time with the new Liberty
-                                   less (``disp_data[17]``)
-Top LEF antenna figures            115 pins changed                            recheck the ratios across the edge
-Partition views                    ``clk`` 0.1492 to 0.0174 pF, gate area      nothing; the partition is inside the
-                                   2.9016 to 1.4508 um2, every arc changed     block
+Top ``clk`` pin, cells             two ``sg13g2_buf_16`` to one, with an       recheck the antenna ratio of its own
+                                   antenna diode                               ``clk`` net with the new figures
+Top ``clk`` antenna figures        ``ANTENNAGATEAREA`` 2.9016 to 1.4508 um2,   as above
+                                   ``ANTENNADIFFAREA`` none to 2.0154 um2 on
+                                   Metal3
+Top ``clk`` pin capacitance        0.0552 to 0.0213 pF at slow (0.0220         re-time the driver of ``clk``
+                                   typical, 0.0228 fast)
+Top ``ring_clk`` pin               the same change of cells and gate area,     as for ``clk``
+                                   capacitance 0.0370 to 0.0239 pF at slow
+Top clock-tree paths, ``clk``      now the flat earliest and latest arrival    balance to the flat mean of section 2.2,
+                                   behind the pin (section 2.3): rise 2.896    and take these as the spread around it
+                                   to 3.181 ns at slow (was 2.619 to 3.031),
+                                   fall 2.702 to 3.031 ns (was 1.338 to
+                                   3.053)
+Top clock-tree paths,              rise 1.093 to 1.290 ns at slow (was 0.974   as for ``clk``
+``ring_clk``                       to 0.649, minimum over maximum)
+Top input arcs, ``clk``            setup and hold of ``disp_*`` up to 0.89 ns  re-time the boundary with the new Liberty
+                                   later at slow (the input registers are no
+                                   longer ahead of the tree), ``rst_n`` 0.62
+                                   ns, ``test_mode`` and ``scan_en`` up to
+                                   0.47 ns, ``scan_in`` within 0.25 ns,
+                                   ``plane_ready`` 0.03 ns
+Top output arcs, ``clk``           clock to output 0.23 ns later for           re-time the boundary with the new Liberty
+                                   ``plane_data`` and 0.07 ns for
+                                   ``disp_ready`` at slow
+Top ``ring_clk`` arcs              ``ring_in_*`` setup and hold within         re-time
+                                   0.16 ns
+Top other pins                     capacitance of 142 pins at slow             re-time with the new Liberty
+Top LEF antenna figures            138 pins changed                            recheck the ratios across the edge
 =================================  ==========================================  ==========================================
 
-The two changes at ``clk`` offset each other. In release 1.1 the tree's
-first buffer stood 734 um from the pin, on the port's own net, so that the
-pin carried 0.31 pF and the SoC's driver took that wire; the timing model,
-written without a driver, left that delay out. In release 1.2 a buffer of
-the same master beside the pin drives that wire, so the pin carries
-0.055 pF and the model carries the buffer's delay. With the
-``sg13g2_buf_4`` driver that the constraints assume, the top's reference
-register (section 3.2) sees the clock 0.037 ns earlier than in release
-1.1 at the slow corner, and the flat mean insertion is 0.058 ns lower
-(section 2.2). The SoC therefore need not rebalance its tree if it
-balanced to the flat insertion of section 2.2, but must re-time its
-boundary paths with the new views and its own ``clk`` driver, since that
-driver's delay falls with the load. The top's clock-tree-path figures
-(``min_clock_tree_path``, ``max_clock_tree_path``) disagree with each
-other in both releases (the minimum's fall and rise differ by 1.3 ns at
-slow in release 1.2), so the SoC should balance to section 2.2, not to
-them.
+The port's own net is now one buffer and a diode beside the pin, so the
+pin carries less capacitance and gate area than in release 1.2. The flat
+mean ``clk`` insertion is 3.265 ns at slow, 0.106 ns over release 1.2's and
+0.048 ns over release 1.1's 3.217 ns, within the 0.1 ns that the
+specification allows against release 1.1. A SoC tree balanced to release
+1.2's mean needs 0.11 ns more delay at slow, and one balanced to release
+1.1's needs none within that tolerance. The input registers that the
+``disp_*`` pins reach were clocked up to 0.6 ns early in release 1.2's
+tree; they now fall with the rest, which moves the setup and hold arcs of
+those pins later by the same amount.
 
 2. Clocks
 =========
@@ -239,27 +249,28 @@ the rising edge at every flip-flop and SRAM clock pin of both levels, read
 flat with the 5% derates, from the ``clk`` port driven by ``sg13g2_buf_4``,
 by the flat clock-tree check of the run at each corner. The
 specification's limits are an insertion of 5.1 ns and a skew of 0.7 ns.
-Release 1.2 also keeps the skew and SRAM lead at the slow corner at most
-release 1.1's (0.625 and 0.067 ns) and the mean within 0.1 ns of its
-3.217 ns, because the SoC balances its own tree to this insertion.
+The skew and SRAM lead at the slow corner are also kept at most release
+1.1's (0.625 and 0.067 ns) and the mean within 0.1 ns of its 3.217 ns,
+because the SoC balances its own tree to this insertion.
 
 ======  ==============  ==============  =======  =======  ============  =========
 Corner  Insertion min   Insertion max   Mean     Skew     SRAM lead     Run
         ns              ns              ns       ns       ns
 ======  ==============  ==============  =======  =======  ============  =========
-slow    2.885           3.317           3.159    0.433    0.043         release-1.2
-typ     1.882           2.150           1.991    0.268    -0.026        release-1.2
-fast    1.250           1.487           1.325    0.237    -0.019        release-1.2
+slow    3.104           3.403           3.265    0.299    0.014         release-1.3
+typ     1.949           2.127           2.047    0.178    0.026         release-1.3
+fast    1.285           1.430           1.362    0.145    0.013         release-1.3
 ======  ==============  ==============  =======  =======  ============  =========
 
-The four partition clock pins are driven from one buffer at the die center,
-set so that the partitions' registers fall amid the top's. Every pin of
-both levels' trees stays under the 0.5 ns clock slew limit: the worst is
-0.337 ns at slow, at the input of the top's ``ring_clk`` root. The flat
-check reads ``ring_clk``'s tree in the same way, with no limit of its own:
-on release 1.2's layout its 1,419 flip-flops see it at 1.120 to 1.554 ns
-at slow, 0.720 to 1.011 ns typical and 0.501 to 0.692 ns fast (run record
-Clock views). Section 3.2 gives the arrival of its reference register at
+One ``sg13g2_buf_16`` beside the pin drives a chain of buffers along the
+spine to the die center, where the top's tree and the buffer that drives
+the four partition clock pins split, so that the partitions' registers
+fall amid the top's. Every pin of both levels' trees stays under the
+0.5 ns clock slew limit: the worst is 0.399 ns at slow, at a delay buffer
+of the top's tree. The flat check reads ``ring_clk``'s tree in the same
+way, with no limit of its own: its 1,419 flip-flops see it at 1.215 to
+1.422 ns at slow (mean 1.304 ns), 0.773 to 0.921 ns typical (run
+release-1.3). Section 3.2 gives the arrival of its reference register at
 the top.
 
 2.3 Clock-tree paths of the views
@@ -278,9 +289,21 @@ typical above the fast.
 
 The SoC balances its tree to the flat mean of section 2.2, from which the
 port budgets count, and takes these figures as the spread around it, with
-its own driver's delay and derates added. The top's views of release 1.2
-and earlier carry figures that stop at a partition's pin, and are not to
-be used.
+its own driver's delay and derates added. The figures of release 1.3 at
+the slow corner are given below; the hand-off check found every figure of
+both levels equal to the flat tree's.
+
+==========  ====  ==================  ==================  =========
+Pin         Edge  Minimum ns          Maximum ns          Run
+==========  ====  ==================  ==================  =========
+clk         rise  2.896               3.181               release-1.3
+clk         fall  2.702               3.031               release-1.3
+ring_clk    rise  1.093               1.290               release-1.3
+ring_clk    fall  1.006               1.229               release-1.3
+==========  ====  ==================  ==================  =========
+
+The top's views of release 1.2 and earlier carry figures that stop at a
+partition's pin, and are not to be used.
 
 3. Port budgets
 ===============
@@ -320,9 +343,9 @@ nearest the mean arrival of its clock, at its early and late arrival.
 ======  =====================  =====================  =========
 Corner  clk reference ns       ring_clk reference ns  Run
 ======  =====================  =====================  =========
-slow    2.779 / 3.072          1.151 / 1.273          release-1.2
-typ     1.815 / 2.006          0.740 / 0.818          release-1.2
-fast    1.273 / 1.407          0.514 / 0.568          release-1.2
+slow    2.941 / 3.250          1.141 / 1.262          release-1.3
+typ     1.839 / 2.033          0.731 / 0.808          release-1.3
+fast    1.229 / 1.359          0.493 / 0.545          release-1.3
 ======  =====================  =====================  =========
 
 Times count from the ``clk`` edge at the input of the driver of the
@@ -407,8 +430,8 @@ pins, in percent of 1.2 V.
 ==========  ==========  ==========  ==========  ================  =========
 Level       Share       VDD         VSS         Power, workload   Run
 ==========  ==========  ==========  ==========  ================  =========
-rpd_part    2.0%        0.034%      0.035%      30.6 mW each      release-1.2
-parana_rpd  1.0%        0.103%      0.088%      137.9 mW in all   release-1.2
+rpd_part    2.0%        0.034%      0.035%      30.6 mW each      release-1.3
+parana_rpd  1.0%        0.068%      0.062%      132.2 mW in all   release-1.3
 ==========  ==========  ==========  ==========  ================  =========
 
 6. Test
@@ -436,33 +459,36 @@ below.
 ==================  ==================  ========  ============  =========
 Ports               Registers           Clock     Length        Run
 ==================  ==================  ========  ============  =========
-scan_in/out[0]      top level           clk       1,866         release-1.2
-scan_in/out[1]      top level           ring_clk  743           release-1.2
-scan_in/out[2+2i]   partition i         clk       3,052         release-1.2
-scan_in/out[3+2i]   partition i         ring_clk  169           release-1.2
+scan_in/out[0]      top level           clk       1,866         release-1.3
+scan_in/out[1]      top level           ring_clk  743           release-1.3
+scan_in/out[2+2i]   partition i         clk       3,052         release-1.3
+scan_in/out[3+2i]   partition i         ring_clk  169           release-1.3
 ==================  ==================  ========  ============  =========
 
 The shift simulation of the final netlists passed every chain, and shift
-mode closes with +21.548 ns of setup slack at the slow corner and +0.093 ns
-of hold slack at the fast corner (run release-1.2). Each chain ends on a
+mode closes with +21.553 ns of setup slack at the slow corner and +0.102 ns
+of hold slack at the fast corner (run release-1.3). Each chain ends on a
 flip-flop with a reset whose value is known after reset, so ``scan_out`` is
 known in functional mode.
 
 7. Open misses
 ==============
 
-The block is not signed off. In run release-1.2 ``rpd_part`` gives SIGNOFF
+The block is not signed off. In run release-1.3 ``rpd_part`` gives SIGNOFF
 PASS and ``parana_rpd`` SIGNOFF OPEN, on the die-area goal alone; every
-project check passes but the top's starting utilization and the top's
-hold-buffer count. The pending list carries these.
+project check passes but the top's starting utilization, the setup lost
+to skew between the top's registers and the partitions' bank SRAM lag.
+The pending list carries these.
 
 ==========================================  ==================  =================  ===========
 Target                                      Specification       Measured           Run
 ==========================================  ==================  =================  ===========
-Top-level die area                          6,050,509 um2 max   6,422,628 um2      release-1.2
-Top-level starting utilization              52%                 29.1%              release-1.2
-Top-level hold buffers                      release 1.1's       2,370              release-1.2
-                                            2,087 at most
+Top-level die area                          6,050,509 um2 max   6,422,628 um2      release-1.3
+Top-level starting utilization              52%                 29.1%              release-1.3
+Setup lost to skew, top pairs at slow       0.1 ns at most      0.169 ns, 523 of   release-1.3
+                                                                34,505 pairs over
+Bank 0 and 1 SRAM lag behind the            release 1.1's       0.037, 0.050 ns    release-1.3
+partition's mean, slow                      0.091 ns at least
 ==========================================  ==================  =================  ===========
 
 The outline miss follows from the FIFO macro's 136.97 um short side under
@@ -474,25 +500,24 @@ of the spine; 6,483,123 um2 at 27.2% with them at 65%), and a bound
 independent of placement (6,103,606 um2 and 45.9%). None of these was
 built for the release.
 
-The hold buffers rose because the partitions' new trees shrink more from
-the slow to the fast corner than release 1.1's, so partitions aligned at
-slow run early at fast and the boundary paths into the top's registers
-and the FIFO need more hold delay. They draw 0.159 mW, and the block's
-hold slack is +0.093 ns at fast. Two further misses do not change the
-views' figures. Banks 0 and 1 of each partition lag the partition's mean by
-0.037 and 0.050 ns at slow against release 1.1's 0.091 ns, while the SRAMs'
-input paths gained setup slack (+0.630 ns or more against +0.388 ns). The
-top's own power is 15.50 mW against release 1.1's 15.42 mW, inside the
-block's goal.
+The pairs over 0.1 ns of skew loss are mostly registers that launch into
+many: the reset synchronizers' second stages into reset pins (recovery
+paths with +2.9 ns of slack or more) and a few data registers, worst
+0.143 ns on a setup pair. The top's worst setup path is +0.306 ns at slow,
+with 0.045 ns lost to skew. The bank SRAMs' lag is release 1.2's, since
+the partition was not rebuilt; their input paths have +0.630 ns of setup
+or more. The hand-off's read-back through the Liberty misses at slow
+(section 1.3), because the timing model leaves the 5% derates out.
 
 The top's boundary hold was repaired on the partition's timing views with
 0.04 ns of extra margin, not in a session that reads the partition flat as
 the plan says; flat hold at the fast corner is +0.079 ns with the 0.05 ns
-hold uncertainty, against +0.093 ns for the top with the partitions'
-timing views. The partition has 21,323 logic cells against the
+hold uncertainty, against +0.102 ns for the top with the partitions'
+timing views (run release-1.3). The partition has 21,323 logic cells against the
 requirements' estimate of 16,000, at LANES 4; its outline follows the
 measured size. Seven mutants of the two mutant draws change no top-level
 output; the run record Mutant tests gives each reason.
 
-The views of release 1.2 are those that ``make handoff`` wrote from run
-release-1.2; their manifest names commit 10fe3d1 and run release-1.2.
+The views of release 1.3 are those that ``make handoff`` wrote from run
+release-1.3, at commit ba5dc06; since the read-back missed, no manifest was
+written.

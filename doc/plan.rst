@@ -178,22 +178,60 @@ registers' mean, as far behind as in release 1.1's routed partition
 is accepted only with positive setup slack at the slow corner after the
 tree stage. ``ring_clk`` gets the same tree without gates.
 
-The top's own tree is built by OpenROAD's builder as in release 1.1. The
-two cells at the block's ``clk`` pin stay ``sg13g2_buf_16``, so that the
-pin's antenna gate area does not change: the partition tap's first buffer
-and a buffer of the tree's first buffer's master, placed beside the pin to
-drive the 700 um that the builder left on the port's net. Each
-``ring_clk`` root gets such a buffer too. The tap's other buffers drive
-300 um and the next input, or the four partition pins, about 55 and
-130 fF, and are ``sg13g2_buf_8``. The tap's delay buffers bring the
-partitions' pins to the top registers' mean less the partition's
-insertion from its slow view, and on the routed layout the clock trim
-delays the top tree's root until the top's registers reach 3.04 ns at the
-slow corner, so that the flat mean insertion, to which the SoC balances
-its own tree, stays within 0.1 ns of release 1.1's 3.217 ns. The FIFO's
-clock pins are set 0.10 ns behind the top's mean, because the flat mean
-runs behind the top's by the partitions' lateness and the SRAM lead on it
-must not exceed release 1.1's 0.067 ns.
+The top builds both its trees with the same builder and rules (release
+1.3), so that its leaves are of the partitions' sizes and both levels scale
+alike from the slow to the fast corner. Its loads differ from the
+partition's:
+
+==========================  =====  ==========================================
+Load at the top             Count  Tree
+==========================  =====  ==========================================
+Free flip-flops on ``clk``    988  sized leaves, at most 150 um across
+Clock gates                    14  join a stage of the free tree
+Gated flip-flops              878  in each gate's own tree
+FIFO clock pins                 2  one sized leaf
+Partition ``clk`` pins          4  the partition tap, off the tree
+Flip-flops on ``ring_clk``    743  sized leaves
+Partition ``ring_clk`` pins     4  join the stage nearest their insertion
+==========================  =====  ==========================================
+
+A stage of the top's tree takes about 0.40 ns at the slow corner, against
+0.28 ns in the partition, because its upper nets run along the 2.7 mm
+spine, and the gates join by that figure. A leaf is split where its
+registers lie more than 150 um apart, since one register of a gate's group
+1.1 mm from the rest ran 0.1 ns behind its leaf. Every leaf, gated or not,
+is then delayed to at least the latest leaf less 0.1 ns at the slow corner,
+and a delay that every leaf under a tree cell needs is placed once before
+that cell. The window is 0.1 ns rather than the partition's 0.22 ns because
+a top path must not lose more than 0.1 ns of setup to skew between its
+launch and capture registers. Registers that talk to each other across
+leaves are next brought within 0.07 ns where their leaves allow: a leaf
+that captures from a later one gets a delay buffer if what it launches can
+take it, and a leaf that launches into an earlier one loses a delay buffer
+that serves it alone or gets the next larger buffer. The routed tree's
+leaves spread about twice as far as the placement's estimate, so the route
+repair balances them once more on the extraction.
+
+A single ``sg13g2_buf_16`` beside the ``clk`` pin, with an antenna diode on
+the port's net, drives a chain of ``sg13g2_buf_8`` every 300 um along the
+spine's north edge to the center of the four partition ``clk`` pins, and
+``sg13g2_buf_4`` delay buffers there, up to the split. From the split one
+branch runs to the top tree's root, the other to the tap's
+``sg13g2_buf_8``, which drives the four partition pins. The chain is common
+to every launch and capture path between the top and a partition, so the
+common-path pessimism removal takes back its derates. The delay buffers of
+the chain bring the top's registers to 3.19 ns at the slow corner, so that
+the flat mean insertion stays within 0.1 ns of release 1.1's 3.217 ns; the
+SoC balances its own tree to that mean. The tap's delay buffers, or delay
+buffers before the top tree's root where the top tree is the shorter
+branch, bring the partition pins to the top registers' mean less the
+partition's insertion from its slow view and a further 0.10 ns, because
+the partitions' registers ran that far behind the top's in the flat session
+of release 1.2. The route repair trims the tap, the chain and the FIFO's
+clock pins on the extraction, and the FIFO's clock pins are kept at least
+0.03 ns behind the top registers' mean, so that they lead the flat mean by
+no more than release 1.1's 0.067 ns. ``ring_clk``'s tree ends in one
+``sg13g2_buf_16`` beside its pin, with a diode on the port's net.
 
 3.2 Ring clock and crossings
 ----------------------------
@@ -229,9 +267,23 @@ both modes, and fails where one is over.
 Power is judged on the testbench's workload at the typical corner, as the
 sign-off power check measures it. Release 1.1's partition drew 39.43 mW,
 of which its clock trees drew 12.90 mW (run release-1.1). The partition's
-goal is at most 31.5 mW, 20% below that, and the block's at most
-141.5 mW, which is four partitions at 31.5 mW and the top's own 15.43 mW
-of release 1.1, not rising.
+goal is at most 31.5 mW, 20% below that. In release 1.2 the partition drew
+30.60 mW and the top's own cells 15.50 mW, of which its clock trees drew
+8.87 mW (run release-1.2). The top's trees must draw at most half of that,
+so the block's goal is at most 133.5 mW: four partitions at 30.60 mW and
+the top's own cells at no more than 11.1 mW.
+
+3.6 Setup and skew at the top
+-----------------------------
+
+The top's worst setup slack at the slow corner must be at least release
+1.1's +0.173 ns, a goal of the sign-off run. No path between two of the
+top's own registers (flip-flops and the FIFO's clock pins) in one clock may
+lose more than 0.1 ns of setup to skew, which is the late arrival at the
+launch register's clock pin less that at the capture register's, at the
+slow corner on the final layout. The project's check ``skew-loss`` traces
+every such pair. The derates' share is not counted there: it falls on the
+branches below the chain, and the setup goal covers it.
 
 4. Floorplan
 ============

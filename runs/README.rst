@@ -38,6 +38,8 @@ release-1.1         eco1 top     ECO sign-off    +0.173     0           +0.095  
 release-1.2         rpd_part     sign-off        +0.325     0           +0.079    0         0     449,343
 release-1.2         parana_rpd   sign-off        +0.055     0           +0.093    0         0     340,307
 clock-views         both         hand-off views  --         --          --        --        --    --
+release-1.3         rpd_part     sign-off        +0.325     0           +0.079    0         0     449,343
+release-1.3         parana_rpd   sign-off        +0.306     0           +0.102    0         0     310,761
 ==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
@@ -77,9 +79,15 @@ and the cell area of the placed cells without fill. The records are:
   trees routed (r1 to r5) on the development build
 - ``release_1_2.rst``: release 1.2, one ``make signoff`` from a clean
   checkout (run release-1.2), the hand-off from it and the release runs of
-  both levels; the logs ``signoff_rpd_part.txt`` and
-  ``signoff_parana_rpd.txt``, ``signoff.csv``, ``rpd_part_routed_1_2.png``
-  and ``parana_rpd_routed_1_2.png`` beside it are this run's
+  both levels; its logs and ``signoff.csv`` are those of commit b001306
+  in the history, and ``rpd_part_routed_1_2.png`` and
+  ``parana_rpd_routed_1_2.png`` beside it are this run's
+- ``release_1_3.rst``: release 1.3, the top's trees from their loads and
+  the views' clock figures, one ``make signoff`` from a clean checkout (run
+  release-1.3), the hand-off from it and the release runs of both levels;
+  the logs ``signoff_rpd_part.txt`` and ``signoff_parana_rpd.txt``,
+  ``signoff.csv`` and ``parana_rpd_routed_1_3.png`` beside it are this
+  run's
 - ``clock_views.rst``: why the top's clock-tree-path figures disagree
   (the timing-model writer stops at the partitions' pins), their
   definition and release 1.2's figures by it, the views stage and check

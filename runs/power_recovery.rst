@@ -13,7 +13,8 @@ sign-off reports and power tables, and the hand-off views. Sections 1 to 8
 build or change no layout, and every figure in them is run release-1.1's
 unless stated. Sections 9 and 10 give the trees that were tried on the
 development build and why release 1.2's were chosen; the record Release 1.2
-gives that release's own figures against these.
+gives that release's own figures against these. Section 11 gives the top's
+trees tried for release 1.3.
 
 1. Clock trees of release 1.1
 =============================
@@ -433,3 +434,94 @@ at its target and sets the FIFO's pins 0.10 ns behind the top's mean
 lead and leaves the hold-buffer count over release 1.1's, a listed miss.
 Runs r1 to r4 used 6 or 8 threads and r5 6; the release's run uses 8, so
 its figures differ in detail (record Release 1.2).
+
+11. Top trees of release 1.3
+============================
+
+Release 1.3 builds the top's trees with the partition's builder and puts
+the ``clk`` delay into one chain ahead of the split into the tap and the
+top's tree (design specification, section 3.1). The trials below ran on
+the development build, from the top's repaired placement of release 1.2
+against the routed partition of release 1.2, the tree stage at 4 threads
+and the routed runs at 8. Figures at the tree stage are on the placement's
+estimate at slow; the routed ones are the flow's flat clock-tree check
+after route repair and the skew-loss check on the final layout with the
+flow's own extraction, at slow. Power is ``scripts/power_estimate.tcl`` on
+the workload's recorded activity at typical with placement parasitics,
+which gave 15.16 mW and 8.62 mW for release 1.2's routed top against the
+sign-off check's 15.50 and 8.87 mW.
+
+Tree stage
+----------
+
+The table gives the top's ``clk`` flip-flops' arrival range, the pairs of
+the top's registers that lose more than 0.1 ns of setup to skew (of
+34,505) and the worst loss.
+
+=====  ==================================================  =============  =====  =====
+Trial  Change                                              Range ns       Pairs  Worst
+=====  ==================================================  =============  =====  =====
+t1     gates as groups, shared delays, 0.40 ns a stage     3.052 - 3.531  n. c.  n. c.
+t2     every leaf a group                                  3.165 - 3.307  101    0.128
+t3     t2 with a 0.06 ns window                            3.140 - 3.344  203    0.166
+t4     t2 with the pair repair                             n. c.          35     0.128
+t5     t4 with leaves of at most 150 um                    3.163 - 3.363  173    0.180
+=====  ==================================================  =============  =====  =====
+
+A first build at the partition's 0.28 ns a stage joined the gates so
+early that their registers came 0.2 to 0.7 ns before the free ones, since
+the top's upper nets run up to 1.8 mm along the spine, and balancing each
+leaf or gate on its own took 258 delay buffers. t1 joins the gates at
+0.40 ns a stage and places a delay that all groups under a tree cell need
+before that cell once (70 buffers), but balanced each gate's group as one,
+so that ``u_fit``'s 161 registers spread 0.48 ns under their gate. t2
+makes every leaf a group, gated or not: 136 ``clk`` delay buffers, and the
+spread fell to 0.14 ns. A 0.06 ns window (t3) made the latest leaf move up
+every pass and did worse. Most pairs over 0.1 ns came from a few
+registers that launch into many (``u_fit.negative``, the ingress write
+pointer); t4 delays a leaf that captures from a later one when its own
+launches allow it, and takes a delay buffer from or sizes up a leaf that
+launches into an earlier one. One of t4's leaves spanned 1,100 um, a gate's
+register far from the rest, 0.09 ns behind its leaf; leaves are since split
+at 150 um (t5), where the FIFO's leaf then led the worst pair until the
+pair repair left SRAM leaves alone.
+
+Routed
+------
+
+======  ===========================================  ======  =====  =====  ======  =====  =====  ======
+Run     Tree                                         Window  Mean   FIFO   Setup   Hold   Pairs  Worst
+                                                     ns      ns     lead   ns      bufs.         ns
+======  ===========================================  ======  =====  =====  ======  =====  =====  ======
+top2    t2                                           0.437   3.227  0.111  +0.312  1,452  3,443  0.298
+top3    t5, clock nets on Metal4 and above           0.539   3.354  -0.003 n. c.   n. c.  n. c.  n. c.
+top4    t5, leaves balanced again on the extraction  0.301   3.256  0.035  +0.365  1,872  913    0.140
+top6    top4 and one pass of the pair repair there   0.299   3.265  0.016  +0.306  1,688  523    0.169
+======  ===========================================  ======  =====  =====  ======  =====  =====  ======
+
+The routed tree spread its registers about twice as far as the estimate
+(top2: the top's ``clk`` registers 3.09 to 3.39 ns against 3.165 to 3.307
+at the tree stage), and the route repair's trim then read the FIFO's pins
+after its own root delay buffer and left them 0.111 ns ahead of the flat
+mean; the trim now reads them first. The cause of the spread is the long
+upper nets: with the platform's wire estimate, about Metal2's, against
+Metal5's, the top's registers move by 0.49 to 0.90 ns, a spread of 0.41 ns
+(the partition's: 0.29 ns). Routing the clock nets on Metal4 and above and
+estimating them there (top3) gave a good tree stage (6 pairs over, worst
+0.111 ns) but routed worse: a net over the FIFO's west end reached 0.47 ns
+of slew, the window 0.539 ns, the mean 3.354 ns and flat hold -0.080 ns at
+fast, so it was dropped. Repeaters every 400 um on the tree's nets
+(``repair_clock_nets``) cut that spread to 0.25 ns, but the balance then
+chased the latest leaf up by 0.5 ns a pass and the builder lost its root,
+so it was dropped too. Balancing the leaves once more on the extraction
+(top4) and one pass of the pair repair there (top6) gave the best routed
+figures: the window, the mean, the lead, setup and hold all met, 1,688
+hold buffers against release 1.1's 2,087, but 523 pairs still over
+0.1 ns. Those are mostly registers that launch into many: the ``clk``
+reset synchronizer's second stage into reset pins (200 pairs, recovery),
+``u_fit.weight`` (122) and ``readback_index`` (75). The route repair's
+incremental routes move the balanced leaves again by up to 0.05 ns, and
+the 0.12 ns step of a delay buffer leaves no room for that. Release 1.3
+builds top6's tree; the skew-loss check stays a listed miss with run
+release-1.3's figure. top6's trees read 3.28 mW and the top 9.68 mW on the
+estimate.

@@ -3,19 +3,19 @@ parana_rpd,bench_acquisition_cycles_per_sample,16
 parana_rpd,bench_conflict_rate_pct,34.16
 parana_rpd,bench_cycles,65725
 parana_rpd,bench_tracked_cycles_per_sample,4
-parana_rpd,cell_area_um2,340307
+parana_rpd,cell_area_um2,310761
 parana_rpd,core_area_um2,6.3795e+06
 parana_rpd,die_area_um2,6.42263e+06
 parana_rpd,excepted_endpoints,5930
 parana_rpd,exceptions,17
-parana_rpd,hold_slack_ns,0.093459
+parana_rpd,hold_slack_ns,0.101892
 parana_rpd,max_delays_ns,48.333
 parana_rpd,period_ns,8.333
-parana_rpd,power_mw,137.893
-parana_rpd,setup_slack_ns,0.055067
+parana_rpd,power_mw,132.196
+parana_rpd,setup_slack_ns,0.306461
 parana_rpd,synth_cells,12174
 parana_rpd,timed_endpoints,15750
-parana_rpd,wire_length_um,1.18914e+06
+parana_rpd,wire_length_um,1.06516e+06
 rpd_part,bench_acquisition_cycles_per_sample,16
 rpd_part,bench_conflict_rate_pct,34.16
 rpd_part,bench_cycles,65725
