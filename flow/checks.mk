@@ -161,7 +161,7 @@ must_fail = mkdir -p $(dir $(1)); status=0; $(3) > $(1) 2>&1 || status=$$?; cat 
 
 TESTS := test-cell-list test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization \
          test-floorplan test-tm2-spacing test-cell-list-final test-ir-share test-hold-buffers test-skew-loss \
-         test-sram-lag test-clock-views
+         test-sram-lag test-clock-views test-spare-reach
 
 .PHONY: test-checks $(TESTS)
 test-checks: $(TESTS)
@@ -194,6 +194,14 @@ test-utilization:
 test-floorplan:
 	OPENROAD=$(OPENROAD) $(PYTHON) scripts/plant_faults.py fifo-register $(PLACED_DATABASE_parana_rpd) $(FAULTS_DIR)/fifo_register.odb
 	@$(call must_fail,$(FAULTS_DIR)/fifo_register.log,MISS  FIFO read-data registers,LEVEL=parana_rpd DATABASE=$(FAULTS_DIR)/fifo_register.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl)
+
+# The spare cluster nearest the middle of the partition's logic is removed
+# from a copy of its stitched placement, as CI builds it.
+SPARE_DATABASE ?= build/rpd_part/5_scan_stitch.odb
+
+test-spare-reach:
+	OPENROAD=$(OPENROAD) $(PYTHON) scripts/plant_faults.py spare-cluster $(SPARE_DATABASE) $(FAULTS_DIR)/spare_cluster.odb
+	@$(call must_fail,$(FAULTS_DIR)/spare_cluster.log,MISS  .* spare clusters. farthest logic cell,LEVEL=rpd_part DATABASE=$(FAULTS_DIR)/spare_cluster.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl)
 
 test-tm2-spacing:
 	$(PYTHON_EXE) scripts/plant_faults.py tm2 134/0 $(FAULTS_DIR)/tm2.gds

@@ -53,7 +53,7 @@ $(call openroad_stage,$(1),1_floorplan,floorplan,build/$(1)/synth/1_synth.v)
 $(call openroad_stage,$(1),2_scan_swap,scan_swap,build/$(1)/1_floorplan.odb)
 $(call openroad_stage,$(1),3_pdn,pdn,build/$(1)/2_scan_swap.odb)
 $(call openroad_stage,$(1),4_global_place,place,build/$(1)/3_pdn.odb)
-$(call openroad_stage,$(1),5_scan_stitch,scan_stitch,build/$(1)/4_global_place.odb)
+$(call openroad_stage,$(1),5_scan_stitch,scan_stitch,build/$(1)/4_global_place.odb flow/openroad/spares.tcl flow/openroad/spare_reach.tcl)
 $(call openroad_stage,$(1),6_detail_place,detail_place,build/$(1)/5_scan_stitch.odb)
 $(call openroad_stage,$(1),7_repair,repair,build/$(1)/6_detail_place.odb)
 

@@ -654,6 +654,18 @@ proc trim_clock_tree {report} {
     return $changed
 }
 
+# Spare cells
+# Clusters cover the placed logic to within spare_cover (um), inside the
+# specification's spare_reach, since the tree, hold and repair buffers come
+# later and legalization spreads each cluster. Every cluster carries a
+# ring_clk flip-flop (spare_ring_reach empty).
+set spare_reach       200.0
+set spare_cover       175.0
+set spare_ring_reach  ""
+# Each cluster also carries a clk flip-flop whose reset is tied high
+# (spare_hold), as the held registers of the status handshake have it.
+set spare_hold        1
+
 # Scan chains
 # The top's own chains. The partitions' chains are wired in RTL.
 set scan_chains {

@@ -74,7 +74,7 @@ test-power: test-clock-inventory test-power-breakdown test-compare-views
 
 test-clock-inventory:
 	OPENROAD=$(OPENROAD) $(PYTHON) scripts/plant_faults.py tree-name $(CLOCK_DATABASE_rpd_part) $(POWER_FAULTS)/tree_name.odb
-	@$(call must_fail,$(POWER_FAULTS)/tree_name.log,spare_clock_buffer (sg13g2_buf_8) matches no name rule,DATABASE=$(POWER_FAULTS)/tree_name.odb LEVEL=rpd_part OUT_DIR=$(POWER_FAULTS)/tree_name $(OPENROAD) -no_init -no_splash -exit scripts/clock_inventory.tcl)
+	@$(call must_fail,$(POWER_FAULTS)/tree_name.log,stray_clock_buffer (sg13g2_buf_8) matches no name rule,DATABASE=$(POWER_FAULTS)/tree_name.odb LEVEL=rpd_part OUT_DIR=$(POWER_FAULTS)/tree_name $(OPENROAD) -no_init -no_splash -exit scripts/clock_inventory.tcl)
 
 test-power-breakdown: clock-inventory
 	$(PYTHON) scripts/plant_faults.py power-row $(POWER_INSTANCES_rpd_part) $(POWER_FAULTS)/power_row/instances.tsv

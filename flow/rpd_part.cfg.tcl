@@ -137,6 +137,15 @@ set cts_sram_lag {
     u_bank3.u_sram.u_macro/*  0.09
 }
 
+# Spare cells
+# Clusters cover the placed logic to within spare_cover (um), inside the
+# specification's spare_reach, since the tree, hold and repair buffers come
+# later and legalization spreads each cluster. Clusters within
+# spare_ring_reach of the ring node carry a ring_clk flip-flop too.
+set spare_reach       200.0
+set spare_cover       175.0
+set spare_ring_reach  300.0
+
 # Scan chains
 # Clock port of each chain's domain, and the chain's scan_in and scan_out bit.
 set scan_chains {

@@ -166,14 +166,15 @@ if {$level eq "rpd_part"} {
                 continue
             }
             set master [[$inst getMaster] getName]
-            if {[dict exists $capture_names [$inst getName]] || [string match sg13g2_tie* $master] || [string match sg13g2_buf_* $master]} {
+            if {[dict exists $capture_names [$inst getName]] || [string match sg13g2_tie* $master] || [string match sg13g2_buf_* $master]
+                    || [string match spare_* [$inst getName]]} {
                 incr members
             } else {
                 lappend intruders [$inst getName]
             }
         }
         verdict [expr {[llength $intruders] == 0}] \
-            "channel$pair holds only capture registers, ties and buffers ($members cells[if {[llength $intruders]} {format {, intruders %s} [lrange $intruders 0 4]}])"
+            "channel$pair holds only capture registers, ties, buffers and spares ($members cells[if {[llength $intruders]} {format {, intruders %s} [lrange $intruders 0 4]}])"
     }
     foreach bank $banks index {0 1 2 3} {
         set pair    [expr {$index / 2}]
@@ -576,6 +577,17 @@ dict for {port index} $scan_chains {
     verdict [expr {$last ne "" && ![string match $sync_first_stage [$last getName]]}] \
         "chain $index does not end on a synchronizer's first stage"
 }
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+source flow/openroad/spare_reach.tcl
+
+set clusters [spare_clusters $block]
+lassign [spare_farthest $block] farthest farthest_name
+verdict [expr {[dict size $clusters] > 0 && $farthest <= $spare_reach}] \
+    "[dict size $clusters] spare clusters, farthest logic cell $farthest_name [format %.1f $farthest] um from one (at most $spare_reach)"
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -53,6 +53,7 @@ step signoff-function signoff run signoff/parana_rpd.toml --only lock,design,ben
 # Partition through global placement and stitching, and the floorplan and scan targets
 step partition-place make THREADS="$threads" build/rpd_part/5_scan_stitch.odb
 step partition-floorplan-check make THREADS="$threads" check-floorplan-rpd_part DATABASE=build/rpd_part/5_scan_stitch.odb
+step partition-spare-fault make THREADS="$threads" test-spare-reach
 
 # Constraints of every level
 step early-rpd_part make THREADS="$threads" early-rpd_part

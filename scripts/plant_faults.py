@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 USAGE = ("scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,buffer-netlist,buffer-gds,ir,"
-         "fifo-register,tree-name,power-row,view-pin,view-line,hold-buffer,clock-chain,sram-clock,view-figure} INPUT OUTPUT")
+         "fifo-register,tree-name,power-row,view-pin,view-line,hold-buffer,clock-chain,sram-clock,view-figure,spare-cluster} INPUT OUTPUT")
 
 
 class PlantError(Exception):
@@ -286,6 +286,59 @@ def plant_fifo_register(source, target):
     return f"{target}: FIFO read-data register {moved.group(1)} moved ten rows from its pin"
 
 
+# In a copy of a placed database, the spare cluster nearest the middle of
+# the logic is removed with its tie nets.
+SPARE_CLUSTER_EDIT = """
+import odb, os, re
+database = odb.read_db(odb.dbDatabase.create(), os.environ["PLANT_SOURCE"])
+block = database.getChip().getBlock()
+clusters = {}
+logic = []
+for inst in block.getInsts():
+    x, y = inst.getLocation()
+    found = re.match(r"spare_(\\d+)_", inst.getName())
+    if found:
+        clusters.setdefault(found.group(1), []).append(inst)
+    elif not inst.getMaster().isBlock():
+        logic.append((x, y))
+if not clusters:
+    raise SystemExit("no spare cluster")
+middle_x = sum(x for x, _ in logic) / len(logic)
+middle_y = sum(y for _, y in logic) / len(logic)
+def reach(members):
+    x, y = members[0].getLocation()
+    return abs(x - middle_x) + abs(y - middle_y)
+name = min(clusters, key=lambda cluster: reach(clusters[cluster]))
+for inst in clusters[name]:
+    inst.setDoNotTouch(False)
+for inst in clusters[name]:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and net.getName().startswith("spare_"):
+            iterm.disconnect()
+            if net.getITermCount() == 0:
+                odb.dbNet_destroy(net)
+    odb.dbInst_destroy(inst)
+odb.write_db(database, os.environ["PLANT_TARGET"])
+print("removed spare_" + name)
+"""
+
+
+def plant_spare_cluster(source, target):
+    if not os.path.isfile(source):
+        raise PlantError(f"missing input {source}")
+    os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
+    script = os.path.splitext(os.path.abspath(target))[0] + ".edit.py"
+    write(script, SPARE_CLUSTER_EDIT)
+    environment = dict(os.environ, PLANT_SOURCE=os.path.abspath(source), PLANT_TARGET=os.path.abspath(target))
+    result = subprocess.run([os.environ.get("OPENROAD", "openroad"), "-python", "-no_init", "-no_splash", "-exit", script],
+                            env=environment, capture_output=True, text=True)
+    removed = re.search(r"^removed (\S+)$", result.stdout, re.M)
+    if result.returncode != 0 or removed is None or not os.path.isfile(target):
+        raise PlantError(f"{source}: database edit failed: {(result.stdout + result.stderr).strip()[-300:]}")
+    return f"{target}: spare cluster {removed.group(1)} removed"
+
+
 # In a copy of a routed database, the first leaf of the register tree is
 # renamed to a name that no origin rule of the clock inventory knows.
 TREE_NAME_EDIT = """
@@ -295,7 +348,7 @@ block = database.getChip().getBlock()
 for inst in block.getInsts():
     if inst.getName().startswith("clkbuf_leaf_"):
         old = inst.getName()
-        inst.rename("spare_clock_buffer")
+        inst.rename("stray_clock_buffer")
         break
 else:
     raise SystemExit("no clkbuf_leaf_ instance")
@@ -316,7 +369,7 @@ def plant_tree_name(source, target):
     renamed = re.search(r"^renamed (\S+)$", result.stdout, re.M)
     if result.returncode != 0 or renamed is None or not os.path.isfile(target):
         raise PlantError(f"{source}: database edit failed: {(result.stdout + result.stderr).strip()[-300:]}")
-    return f"{target}: tree leaf {renamed.group(1)} renamed spare_clock_buffer"
+    return f"{target}: tree leaf {renamed.group(1)} renamed stray_clock_buffer"
 
 
 # The first clock-tree leaf's row leaves a copy of the power table.
@@ -390,7 +443,7 @@ def main():
     parser.add_argument("fault", choices=["reset", "scan-swap", "scan-enable", "spef-drop", "clock-slew", "tm2",
                                           "buffer-netlist", "buffer-gds", "ir", "fifo-register", "tree-name",
                                           "power-row", "view-pin", "view-line", "hold-buffer",
-                                          "clock-chain", "sram-clock", "view-figure"])
+                                          "clock-chain", "sram-clock", "view-figure", "spare-cluster"])
     parser.add_argument("input", help="source file or folder; for tm2 the layer as NUMBER/DATATYPE")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -402,7 +455,8 @@ def main():
                 "buffer-netlist": plant_buffer_netlist, "buffer-gds": plant_buffer_gds, "ir": plant_ir,
                 "fifo-register": plant_fifo_register, "tree-name": plant_tree_name, "power-row": plant_power_row,
                 "view-pin": plant_view_pin, "view-line": plant_view_line, "hold-buffer": plant_hold_buffer,
-                "clock-chain": plant_clock_chain, "sram-clock": plant_sram_clock, "view-figure": plant_view_figure}
+                "clock-chain": plant_clock_chain, "sram-clock": plant_sram_clock, "view-figure": plant_view_figure,
+                "spare-cluster": plant_spare_cluster}
     try:
         print(planters[arguments.fault](arguments.input, arguments.output))
     except PlantError as error:

@@ -7,6 +7,9 @@ source flow/openroad/load.tcl
 read_db $build/4_global_place.odb
 read_constraints
 
+# Spare cells
+source flow/openroad/spares.tcl
+
 set block  [ord::get_db_block]
 set report [open_report 5_scan_stitch]
 
@@ -116,9 +119,8 @@ proc known_after_reset {inst} {
 # Each chain starts at its scan_in pin and always takes the nearest flip-flop
 # left, by Manhattan distance. The chain must end on a flip-flop with a reset
 # whose value stays known after reset, so that scan_out is known, and not on
-# a synchronizer's first stage nor on a flip-flop that already drives a port,
-# so the last flip-flop in the order that meets all of these is moved to the
-# end.
+# a synchronizer's stage, a spare or a flip-flop that already drives a port, so the last flip-flop in the order that meets all of these is moved
+# to the end.
 set chain_file [open $build/5_scan_stitch.chains w]
 dict for {port index} $scan_chains {
     if {![dict exists $members $port]} {
@@ -157,7 +159,9 @@ dict for {port index} $scan_chains {
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
         set candidate [lindex $order $last]
         set q_net [[$candidate findITerm Q] getNet]
-        if {![string match $sync_first_stage [$candidate getName]] && [$q_net getBTermCount] == 0
+        if {![string match $sync_first_stage [$candidate getName]] && ![string match *sync_stage* [$candidate getName]]
+                && ![string match spare_* [$candidate getName]]
+                && [$q_net getBTermCount] == 0
                 && [has_reset $candidate] && [known_after_reset $candidate]} {
             break
         }
