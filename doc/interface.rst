@@ -252,7 +252,9 @@ Bits     Name        Meaning
 55:42    height      height estimate, 6.8 fixed point
 41:29    pitch       pitch estimate, 5.8 fixed point
 28:18    roll        roll estimate, 3.8 fixed point
-17:16    --          0
+17       --          0
+16       edge        0 in the base layout; with ECO 2, 1 when the fit left out
+                     a neighbor (section 6.1)
 15:0     count       peak count (0 for a resync frame)
 =======  ==========  ========================================================
 
@@ -260,6 +262,18 @@ The first result after a reset has frame number 0. A result with ``plane``
 = 0 carries the held estimate and the peak count that was found, which is
 below ``min_count``. The resync result carries ``tracked`` = 0, the reset
 estimate of 0 and a count of 0.
+
+6.1 Edge flag (ECO 2)
+---------------------
+
+Bit 16 is 0 in every result of the base layout. ECO 2 makes it ``edge``,
+which is 1 when the frame had a valid peak and at least one bin of the peak's
+3x3x3 neighborhood was given weight 0 by its range (section 5.3). That is
+the case when the peak lies on a face of the accumulator (``gp`` of 0 or 31,
+``rp`` of 0 or 7, ``hp`` of 0 or 63), or when the frame was voted in tracked
+mode and ``gp`` is ``pitch_start`` or ``pitch_start + 7`` of that frame's
+window. A neighbor inside both ranges whose count is 0 does not set it.
+``edge`` is 0 for a frame without a valid peak and for the resync result.
 
 7. Register ring
 ================
@@ -317,7 +331,7 @@ Addr   Name              Type  Reset        Fields
 0x11   FRAME_COUNT       RO    0            results sent since the release of rst_n
 0x12   NO_PLANE_COUNT    RO    0            results with plane = 0
 0x13   RESULT_HIGH       RO    0            last result, bits 63:32
-0x14   RESULT_LOW        RO    0            last result, bits 31:0
+0x14   RESULT_LOW        RO    0            last result, bits 31:0 (bit 16 as in section 6.1)
 =====  ================  ====  ===========  ============================================
 
 Unused bits read as 0. STATUS bit 0 gives the tracker's mode for the next
