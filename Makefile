@@ -121,6 +121,7 @@ model:
 include flow/checks.mk
 include flow/handoff.mk
 include flow/power.mk
+-include flow/eco2_source.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -38,8 +38,10 @@ foreach cell $dont_use_cells {
 # Design
 # ------------------------------------------------------------------------------
 
-# The top level sees the hardened partition as a black box.
-set rtl [lsort [glob rtl/*.v]]
+# The top level sees the hardened partition as a black box. An ECO names
+# its patched copy of the RTL in RTL_DIR.
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set rtl [lsort [glob $rtl_dir/*.v]]
 set slang_options [list --top $level -j $threads --ignore-assertions]
 if {$level eq "parana_rpd"} {
     lappend slang_options --blackboxed-module rpd_part
