@@ -82,3 +82,20 @@ $(ECO2_REGISTERS): build/parana_rpd/synth/1_synth.v $(ECO2_SYNTH)/1_synth.v scri
 
 .PHONY: eco2-registers
 eco2-registers: $(ECO2_REGISTERS)
+
+# ------------------------------------------------------------------------------
+# The edge flag's cone on spare gates
+# ------------------------------------------------------------------------------
+
+ECO2_CONE := build/parana_rpd_eco2/cone
+
+$(ECO2_CONE)/inputs.sha256: $(ECO2_SOURCE)/applied.txt FORCE
+	@$(call content_stamp,$@,$(ECO2_SOURCE)/rtl/*.v flow/yosys/eco2_cone.tcl $(SYNTH_LIBERTY),$(YOSYS_VERSION))
+
+$(ECO2_CONE)/edge_cone.rpt: $(ECO2_CONE)/inputs.sha256
+	RTL_DIR=$(ECO2_SOURCE)/rtl OUT_DIR=$(ECO2_CONE) THREADS=$(THREADS) \
+	    $(YOSYS) -q -l $(ECO2_CONE)/cone.log -c flow/yosys/eco2_cone.tcl
+	@cat $@
+
+.PHONY: eco2-cone
+eco2-cone: $(ECO2_CONE)/edge_cone.rpt
