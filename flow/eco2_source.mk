@@ -42,7 +42,10 @@ eco2-source: $(ECO2_SOURCE)/applied.txt
 # Design file
 # ------------------------------------------------------------------------------
 
-$(ECO2_DIR)/design.json: $(ECO2_SOURCE)/applied.txt design.json scripts/eco2_design.py
+$(ECO2_DIR)/stamps/design.sha256: $(ECO2_SOURCE)/applied.txt FORCE
+	@$(call content_stamp,$@,$(ECO2_SOURCE)/applied.txt design.json scripts/eco2_design.py)
+
+$(ECO2_DIR)/design.json: $(ECO2_DIR)/stamps/design.sha256
 	$(PYTHON) scripts/eco2_design.py --design design.json --source $(ECO2_SOURCE) --out $@
 
 .PHONY: eco2-design
@@ -74,7 +77,10 @@ synth-parana_rpd_eco2: $(ECO2_SYNTH)/1_synth.v
 # and remove none.
 ECO2_REGISTERS := $(ECO2_SYNTH)/registers.rpt
 
-$(ECO2_REGISTERS): build/parana_rpd/synth/1_synth.v $(ECO2_SYNTH)/1_synth.v scripts/compare_registers.py
+$(ECO2_SYNTH)/registers.sha256: build/parana_rpd/synth/1_synth.v $(ECO2_SYNTH)/1_synth.v FORCE
+	@$(call content_stamp,$@,build/parana_rpd/synth/1_synth.v $(ECO2_SYNTH)/1_synth.v scripts/compare_registers.py)
+
+$(ECO2_REGISTERS): $(ECO2_SYNTH)/registers.sha256
 	$(PYTHON) scripts/compare_registers.py --base build/parana_rpd/synth/1_synth.v \
 	    --changed $(ECO2_SYNTH)/1_synth.v --added 4 --removed 0 > $@.new || \
 	    { cat $@.new; rm -f $@.new; exit 1; }

@@ -13,19 +13,22 @@ import sys
 FLOP = re.compile(r"^\s*(sg13g2_s?df\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
 CLOCK = re.compile(r"\.CLK\(\s*(\\\S+|[\w\[\]]+)\s*\)")
 RESET = re.compile(r"\.RESET_B\(\s*(\\\S+|[\w\[\]]+)\s*\)")
+TIE_HIGH = re.compile(r"sg13g2_tiehi\s+\S+\s*\(\s*\.L_HI\(\s*(\\\S+|[\w\[\]]+)\s*\)")
 
 
 def registers(path):
     with open(path) as handle:
         text = handle.read()
+    high = {net.lstrip("\\") for net in TIE_HIGH.findall(text)}
     found = {}
     for master, instance, pins in FLOP.findall(text):
         name = instance.lstrip("\\").split("$")[0]
         clock = CLOCK.search(pins)
         reset = RESET.search(pins)
+        reset_net = reset.group(1).lstrip("\\") if reset else "-"
         found[name] = (master,
                        clock.group(1).lstrip("\\") if clock else "-",
-                       reset.group(1).lstrip("\\") if reset else "-")
+                       "none (tied high)" if reset_net in high else reset_net)
     if not found:
         sys.exit(f"compare_registers.py: no flip-flop in {path}")
     return found
