@@ -253,8 +253,7 @@ Bits     Name        Meaning
 41:29    pitch       pitch estimate, 5.8 fixed point
 28:18    roll        roll estimate, 3.8 fixed point
 17       --          0
-16       edge        0 in the base layout; with ECO 2, 1 when the fit left out
-                     a neighbor (section 6.1)
+16       edge        ECO 2's edge flag (section 6.1), 0 in the base layout
 15:0     count       peak count (0 for a resync frame)
 =======  ==========  ========================================================
 
@@ -274,6 +273,8 @@ the case when the peak lies on a face of the accumulator (``gp`` of 0 or 31,
 mode and ``gp`` is ``pitch_start`` or ``pitch_start + 7`` of that frame's
 window. A neighbor inside both ranges whose count is 0 does not set it.
 ``edge`` is 0 for a frame without a valid peak and for the resync result.
+Bit 16 of RESULT_LOW carries it with the rest of the status snapshot
+(section 7.2), and bit 17 stays 0.
 
 7. Register ring
 ================
