@@ -90,6 +90,8 @@ from   = [
 ]
 reason = "four-phase handshake levels and the copy request, each into an rpd_sync two-flop synchronizer"
 
+# ECO 2's held bit is found by its output net, which keeps the name
+# u_ring_node.u_status_handshake.hold_data[117] on the spare flip-flop.
 [[crossing]]
 scheme = "qualified"
 from   = [
