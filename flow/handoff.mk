@@ -65,8 +65,10 @@ $(HANDOFF_WORK)/rpd_part/views/rpd_part_%.lib: $(HANDOFF_DIR)/rpd_part_%.lib
 # One corner a session, as the partition's views. The slow corner's session
 # also writes the LEF, to which flow/openroad/antenna_lef.py then adds the
 # antenna figures, with the partition's own for the partitions' pins. The
-# timing model goes to the work folder, and its clock-tree paths are
-# replaced below.
+# timing model goes to the work folder with its check and clock-to-output
+# arcs derated as sign-off times them, and its clock-tree paths are
+# replaced below. The partition's views stay without derates, because the
+# top's flow and sign-off derate them.
 HANDOFF_TOP_DB = $(call handoff_source,parana_rpd)/final/parana_rpd.odb
 HANDOFF_TOP_LEF_INPUTS = flow/openroad/antenna_lef.py flow/openroad/wire_shapes.py $(HANDOFF_DIR)/rpd_part.lef
 HANDOFF_MODELS = $(HANDOFF_WORK)/timing_models
@@ -79,6 +81,7 @@ $(HANDOFF_MODELS)/parana_rpd_$(1).lib $(HANDOFF_DIR)/parana_rpd_$(1).spef $(if $
         $(HANDOFF_WORK)/stamps/parana_rpd_views_$(1).sha256 | $(HANDOFF_WORK)/rpd_part/views/rpd_part_$(1).lib
 	@echo "hand-off: parana_rpd views, $(1) corner"
 	@$$(call handoff_session,parana_rpd,flow/openroad/top_views.tcl,parana_rpd_views_$(1),CORNERS=$(1) SOURCE=$(HANDOFF_TOP_DB) VIEWS=$(HANDOFF_DIR) LIBERTY=$(HANDOFF_MODELS)/parana_rpd_$(1).lib)
+	@grep '^top_views' $(HANDOFF_WORK)/logs/parana_rpd_views_$(1).log
 	@if [ $(1) = slow ]; then \
 	    SOURCE=$(HANDOFF_TOP_DB) LEF=$(HANDOFF_DIR)/parana_rpd.lef OUT=$(HANDOFF_DIR)/parana_rpd.lef \
 	        REPORT=$(HANDOFF_WORK)/parana_rpd.antenna.txt BLOCK_LEFS=$(HANDOFF_DIR)/rpd_part.lef \
@@ -193,14 +196,16 @@ $(HANDOFF_DIR)/off_list_count.txt: $(HANDOFF_WORK)/stamps/off_list.sha256
 # The top's netlist, SPEF and SDC are read by OpenSTA in each mode and
 # corner, whose worst setup and hold must come within 2% of the period of
 # the sign-off report's. Its LEF and Liberty are then read by OpenROAD in a
-# wrapper design at each corner, whose boundary paths must come as close to
-# the netlist's. Every session runs before the target fails.
+# wrapper design at each corner, without derates on the model, whose
+# boundary paths of each clock must come within 2% of that clock's period
+# of the netlist's and never more than 0.03 ns more optimistic. Every
+# session runs before the target fails.
 HANDOFF_TOP_VIEWS = $(HANDOFF_DIR)/parana_rpd.lef $(HANDOFF_DIR)/parana_rpd.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/parana_rpd_$(corner).lib $(HANDOFF_DIR)/parana_rpd_$(corner).spef \
         $(HANDOFF_DIR)/rpd_part_$(corner).lib $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/parana_rpd.$(mode).$(corner).sdc))
 
 $(HANDOFF_WORK)/stamps/readback.sha256: $(HANDOFF_TOP_VIEWS) FORCE
-	@$(call content_stamp,$@,$(HANDOFF_TOP_VIEWS) $(call handoff_report,parana_rpd) scripts/handoff_wrapper.tcl scripts/handoff_timing.tcl,$(OPENROAD_VERSION) $(STA_VERSION))
+	@$(call content_stamp,$@,$(HANDOFF_TOP_VIEWS) $(call handoff_report,parana_rpd) scripts/handoff_wrapper.tcl scripts/handoff_timing.tcl scripts/boundary_slack.tcl,$(OPENROAD_VERSION) $(STA_VERSION))
 
 $(HANDOFF_DIR)/readback.log: $(HANDOFF_WORK)/stamps/readback.sha256
 	@echo "hand-off: read-back of the top's views"
@@ -307,7 +312,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_WORK)/stamps/manifest.sha256
 	    $(foreach level,$(LEVELS),--level $(level) $(call handoff_source,$(level)) $(call handoff_report,$(level))) \
 	    --origin cell_list.py=scripts/cell_list.py --origin approved_cells.txt=$(CELLS_DIR)/approved.txt \
 	    --origin cell_list_report.txt=$(CELLS_DIR)/report.txt --origin off_list_count.txt=scripts/cell_list.py \
-	    --origin 'readback.log=scripts/handoff_wrapper.tcl and scripts/handoff_timing.tcl' \
+	    --origin 'readback.log=scripts/handoff_wrapper.tcl, scripts/handoff_timing.tcl and scripts/boundary_slack.tcl' \
 	    --origin 'clock_views.log=scripts/check_clock_views.py and scripts/clock_tree.tcl'
 	@cat $@
 

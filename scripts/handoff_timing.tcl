@@ -82,22 +82,14 @@ set passed [expr {abs($setup - $signoff_setup) <= $tolerance && abs($hold - $sig
 
 # Boundary
 # With BOUNDARY set, the worst slack of the paths from the inputs and to
-# the outputs is written there, for the Liberty's read-back to compare. The
-# timer frees the paths of one search at the next, so each slack is read
-# before the next search.
+# the outputs is written there for each clock and side, one
+# "clock max|min slack" a line, for the Liberty's read-back to compare.
 if {[info exists ::env(BOUNDARY)]} {
-    set boundary {}
-    foreach side {max min} {
-        set worst 1e30
-        foreach query [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
-            foreach path [find_timing_paths {*}$query -path_delay $side -group_path_count 1] {
-                set worst [expr {min($worst, [get_property $path slack])}]
-            }
-        }
-        lappend boundary $worst
-    }
+    source scripts/boundary_slack.tcl
     set channel [open $::env(BOUNDARY) w]
-    puts $channel $boundary
+    dict for {key slack} [boundary_slack] {
+        puts $channel "$key $slack"
+    }
     close $channel
 }
 puts [format "handoff_timing %s %s: setup %+.3f ns (sign-off %+.3f), hold %+.3f ns (sign-off %+.3f), allowed difference %.3f ns: %s" \

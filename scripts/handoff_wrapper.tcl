@@ -143,20 +143,55 @@ foreach {label list} [list LEF $lef_pins Liberty $liberty_signals] {
 
 # Timing through the Liberty
 # The functional SDC of this corner names only ports and clocks, so it
-# applies to the wrapper unchanged. Its worst setup and hold must come
-# within 2% of the clk period of the netlist's own boundary paths, which
-# the netlist's read-back wrote to BOUNDARY.
+# applies to the wrapper unchanged. The model carries the block's derates,
+# so the SDC's are taken off its instance, as the SoC must take its own off
+# the block. For each clock, the worst boundary setup and hold must come
+# within 2% of that clock's period of the netlist's own, which the
+# netlist's read-back wrote to BOUNDARY, and never be more than 0.03 ns
+# more optimistic.
 read_sdc [require_file $views/parana_rpd.func.$corner.sdc]
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {abs($setup) > 1e20 || abs($hold) > 1e20} {
-    fail "no path timed through the Liberty at the $corner corner"
-}
+set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
+set_timing_derate -late  1.0 -cell_delay [get_cells u_block]
+source scripts/boundary_slack.tcl
+set liberty [boundary_slack]
+
+set netlist {}
 set channel [open [require_file $::env(BOUNDARY)]]
-lassign [read $channel] netlist_setup netlist_hold
+foreach line [split [string trim [read $channel]] \n] {
+    lassign $line clock side slack
+    dict set netlist [list $clock $side] $slack
+}
 close $channel
-set tolerance [expr {0.02 * [get_property [get_clocks clk] period]}]
-set passed [expr {abs($setup - $netlist_setup) <= $tolerance && abs($hold - $netlist_hold) <= $tolerance}]
-puts [format "handoff_wrapper %s: %d signal pins, supplies on %s; boundary through the Liberty setup %+.3f ns (netlist %+.3f), hold %+.3f ns (netlist %+.3f), allowed difference %.3f ns: %s" \
-    $corner [llength $bits] $supply_layer $setup $netlist_setup $hold $netlist_hold $tolerance [expr {$passed ? "PASS" : "FAIL"}]]
+
+set optimism 0.03
+set passed 1
+puts "handoff_wrapper $corner: [llength $bits] signal pins, supplies on $supply_layer"
+foreach clock [lsort -unique [lmap key [concat [dict keys $netlist] [dict keys $liberty]] {lindex $key 0}]] {
+    set tolerance [expr {0.02 * [get_property [get_clocks $clock] period]}]
+    set figures {}
+    set verdict PASS
+    foreach side {max min} label {setup hold} {
+        set key [list $clock $side]
+        if {![dict exists $netlist $key] || ![dict exists $liberty $key]} {
+            set verdict FAIL
+            append figures [format "%s on the %s alone; " $label [expr {[dict exists $netlist $key] ? "netlist" : "Liberty"}]]
+            continue
+        }
+        set through [dict get $liberty $key]
+        set own     [dict get $netlist $key]
+        if {abs($through - $own) > $tolerance || $through - $own > $optimism} {
+            set verdict FAIL
+        }
+        append figures [format "%s %+.3f ns (netlist %+.3f), " $label $through $own]
+    }
+    if {$verdict eq "FAIL"} {
+        set passed 0
+    }
+    puts [format "handoff_wrapper %s %s: boundary through the Liberty %sallowed difference %.3f ns, at most %.3f ns more optimistic: %s" \
+        $corner $clock $figures $tolerance $optimism $verdict]
+}
+if {[dict size $liberty] == 0} {
+    puts "handoff_wrapper $corner: FAIL, no boundary path timed through the Liberty"
+    set passed 0
+}
 exit [expr {$passed ? 0 : 1}]

@@ -13,12 +13,30 @@ read_db $::env(SOURCE)
 
 # Constraints
 # write_timing_model counts a port's driving cell into every arc, so the
-# views are written from the SDC with its set_driving_cell left out.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+# SDC's set_driving_cell is held back while the model is written, and so
+# are its derates, which the derated arcs below apply. The port budgets
+# are left out. The writer sets its own port delays, and the derated arcs
+# set a delay on every input, which OpenSTA refuses on a port whose budget
+# has a reference pin.
+set held_commands {set_driving_cell set_timing_derate set_input_delay set_output_delay}
+set held_calls {}
+foreach command $held_commands {
+    rename $command sdc_$command
+    proc $command {args} "lappend ::held_calls \[list $command {*}\$args\]"
+}
 read_constraints
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+foreach command $held_commands {
+    rename $command {}
+    rename sdc_$command $command
+}
+
+proc apply_held {command} {
+    foreach call $::held_calls {
+        if {[lindex $call 0] eq $command} {
+            {*}$call
+        }
+    }
+}
 
 # Timing model
 set corner [lindex $corners 0]
@@ -34,6 +52,291 @@ if {[info exists ::env(LIBERTY)]} {
 }
 file mkdir [file dirname $liberty_file]
 write_timing_model -library_name ${level}_$corner -cell_name $level $liberty_file
+
+# Derated arcs
+# write_timing_model takes the SDC's derates out while it times, so each
+# check and clock-to-output arc is timed again here as sign-off times it
+# and replaces the writer's figure: data late and the capture clock early
+# for setup and recovery, the reverse for hold and removal, launch clock
+# and data late to the outputs. Each input has the slew of the SDC's
+# driving cell but not its delay, which the SoC counts itself. The same
+# arcs timed without derates or drivers must first give the writer's
+# figures, so that both describe the same paths. The SoC must not derate
+# the model again.
+proc time_ns {value} {
+    return [sta::time_sta_ui $value]
+}
+
+# Drive delay
+# The delay of each input's driving cell, from the latest arrival at the
+# port's loads with the cell and without it, by port, edge and side. The
+# loads of one port differ only by their wires. An edge that no path
+# times, such as a reset's assertion for hold, has no arrival.
+proc load_arrivals {ports} {
+    set arrivals {}
+    foreach port $ports {
+        set net [sta::Term_net [sta::Pin_term [sta::get_port_pin $port]]]
+        foreach edge {rise fall} {
+            foreach side {max min} {
+                set latest {}
+                foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+                    set arrival [get_property $pin arrival_${side}_$edge]
+                    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                        lappend latest $arrival
+                    }
+                }
+                if {[llength $latest] > 0} {
+                    dict set arrivals [list [get_full_name $port] $edge $side] [tcl::mathfunc::max {*}$latest]
+                }
+            }
+        }
+    }
+    return $arrivals
+}
+
+proc drive_delay {key} {
+    if {![dict exists $::driven_loads $key] || ![dict exists $::undriven_loads $key]} {
+        error "no arrival at the loads of [join $key]"
+    }
+    return [expr {[dict get $::driven_loads $key] - [dict get $::undriven_loads $key]}]
+}
+
+# Checks of each input
+# As the writer does, each input is timed from a delay of 0 without a
+# clock, and the worst check of each capture clock edge, side and input
+# edge is kept: data delay less the capture clock's latency, plus the
+# pin's setup or recovery time (for hold and removal, the reverse). Each
+# figure is listed as {written timed}, the first as the writer counts it.
+# The resets reach their pins under a set_max_delay -ignore_clock_latency,
+# so sign-off counts no clock latency on those paths, and the timed figure
+# is their data delay plus the pin's time. A bound that counts latency
+# would give its paths different required times, and stops the session.
+# With DRIVEN set, each driving cell's delay is taken off.
+proc check_figures {ports {driven 0}} {
+    set figures {}
+    foreach port $ports {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            foreach side {max min} {
+                set sign   [expr {$side eq "max" ? 1 : -1}]
+                set other  [expr {$side eq "max" ? "min" : "max"}]
+                set bounds {}
+                # The paths of one search are freed by the next, so each is
+                # read within its own loop.
+                foreach path [find_timing_paths -${edge}_from $port -path_delay $side \
+                                  -group_path_count 1000000 -endpoint_path_count 1] {
+                    set capture [$path target_clk_edge]
+                    if {$capture eq "NULL"} {
+                        continue
+                    }
+                    set clock    [get_name [sta::ClockEdge_clock $capture]]
+                    set active   [string map {^ rise v fall} [sta::ClockEdge_transition $capture]]
+                    set key      [list $name $clock $active $side $edge]
+                    set data     [time_ns [$path data_arrival_time]]
+                    set latency  [time_ns [$path target_clk_delay]]
+                    set margin   [time_ns [$path margin]]
+                    set written  [expr {$sign * ($data - $latency) + $margin}]
+                    set drive    [expr {$driven ? [drive_delay [list $name $edge $side]] : 0.0}]
+                    set source   [expr {$driven ? [drive_delay [list [dict get $::source_of_clock $clock] $active $other]] : 0.0}]
+                    set timed    [expr {$sign * ($data - $drive - $latency + $source) + $margin}]
+                    if {[$path is_path_delay]} {
+                        set timed [expr {$sign * ($data - $drive) + $margin}]
+                        dict lappend bounds $key [expr {[time_ns [$path data_required_time]] + $sign * $margin}]
+                    }
+                    if {![dict exists $figures $key]} {
+                        dict set figures $key [list $written $timed]
+                    }
+                    lassign [dict get $figures $key] worst_written worst_timed
+                    dict set figures $key [list [expr {max($written, $worst_written)}] [expr {max($timed, $worst_timed)}]]
+                }
+                dict for {key required} $bounds {
+                    if {[tcl::mathfunc::max {*}$required] - [tcl::mathfunc::min {*}$required] > 0.001} {
+                        error "the bounded paths of [join $key] differ in required time, so their bound counts clock latency"
+                    }
+                }
+            }
+        }
+    }
+    return $figures
+}
+
+# Clock to output
+# The latest arrival at each output from the launching clock edge, at the
+# design's own load. ARCS lists {port clock edge}. With DRIVEN set, the
+# clock port's driving cell's delay is taken off.
+proc output_figures {arcs {driven 0}} {
+    set figures {}
+    foreach arc $arcs {
+        lassign $arc name clock launch
+        set drive  [expr {$driven ? [drive_delay [list [dict get $::source_of_clock $clock] $launch max]] : 0.0}]
+        foreach edge {rise fall} {
+            foreach path [find_timing_paths -${launch}_from [get_clocks $clock] -${edge}_to [get_ports $name] \
+                              -unconstrained -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+                dict set figures [list $name $clock $launch $edge] [expr {[time_ns [$path data_arrival_time]] - $drive}]
+            }
+        }
+    }
+    return $figures
+}
+
+# Model's tables
+# The writer puts each attribute and table row on a line of its own. Each
+# table is listed as {line pin related_pin timing_type table index values}.
+set channel [open $liberty_file]
+set lines [split [read $channel] \n]
+close $channel
+set tables {}
+set number 0
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+        set related ""
+        set type    ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\(\w+\) \{} $line -> kind]} {
+        set index {}
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> row]} {
+        set index [lmap value [split $row ,] {string trim $value}]
+    } elseif {[regexp {^\s*values\("([^"]+)"\);} $line -> row]} {
+        lappend tables [list $number $pin $related $type $kind $index [lmap value [split $row ,] {string trim $value}]]
+    }
+    incr number
+}
+
+set clock_of_pin    {}
+set source_of_clock {}
+foreach clock [all_clocks] {
+    set source [get_property $clock sources]
+    if {[llength $source] != 1} {
+        error "clock [get_name $clock] has [llength $source] sources, not one port"
+    }
+    dict set clock_of_pin [get_full_name $source] [get_name $clock]
+    dict set source_of_clock [get_name $clock] [get_full_name $source]
+}
+set output_arcs {}
+foreach table $tables {
+    if {[regexp {^(rising|falling)_edge$} [lindex $table 3] -> launch]} {
+        lappend output_arcs [list [lindex $table 1] [dict get $clock_of_pin [lindex $table 2]] [string map {rising rise falling fall} $launch]]
+    }
+}
+set output_arcs [lsort -unique $output_arcs]
+
+# Timing
+# Three passes: as the writer times, with the derates, and with the
+# derates and the SDC's driving cells. OpenSTA cannot take a driving cell
+# back, so that pass comes last. An input delay without a clock reaches
+# the registers only through the default arrival clock, as the writer
+# times it. Every search would warn that clk and ring_clk share no
+# period, which the SDC's bounds cover.
+sta::set_use_default_arrival_clock 1
+suppress_message STA 1010
+set_input_delay 0 [all_inputs -no_clocks]
+set written_checks  [check_figures [all_inputs -no_clocks]]
+set written_outputs [output_figures $output_arcs]
+
+apply_held set_timing_derate
+set derated_outputs [output_figures $output_arcs]
+set undriven_loads  [load_arrivals [all_inputs]]
+
+apply_held set_driving_cell
+set driven_loads    [load_arrivals [all_inputs]]
+set driven_checks   [check_figures [all_inputs -no_clocks] 1]
+set driven_outputs  [output_figures $output_arcs 1]
+
+# Figures written
+# A check is one scalar a side and input edge, replaced by the driven one.
+# A clock-to-output table is the writer's over the load, which at the
+# design's load equals the arrival timed as the writer times it. Every
+# delay on such a path is derated by the same late factor, so the table
+# is scaled by the derated arrival over the written one, and then moved
+# by the driving cell's effect on the clock's arrival, which the load
+# does not change. Output slews carry no derate.
+set tolerance 0.001
+set shifts {}
+set ratios {}
+foreach table $tables {
+    lassign $table number pin related type kind index values
+    if {$type in {min_clock_tree_path max_clock_tree_path}} {
+        continue
+    }
+    if {[regexp {^(setup|recovery|hold|removal)_(rising|falling)$} $type -> check capture]} {
+        if {$kind ni {rise_constraint fall_constraint} || [llength $values] != 1} {
+            error "$liberty_file: pin $pin has a $type $kind table that is not one scalar"
+        }
+        set side [expr {$check in {setup recovery} ? "max" : "min"}]
+        set key  [list $pin [dict get $clock_of_pin $related] [string map {rising rise falling fall} $capture] \
+                      $side [string map {_constraint ""} $kind]]
+        if {![dict exists $written_checks $key] || ![dict exists $driven_checks $key]} {
+            error "no path timed for the $type $kind arc of pin $pin"
+        }
+        set written [lindex [dict get $written_checks $key] 0]
+        if {abs($written - $values) > $tolerance} {
+            error "the $type $kind arc of pin $pin: the writer gives $values ns, timed here [format %.5f $written] ns"
+        }
+        set value [lindex [dict get $driven_checks $key] 1]
+        lappend shifts [expr {$value - $values}]
+        set new [list [format %.5f $value]]
+        dict unset written_checks $key
+    } elseif {[regexp {^(rising|falling)_edge$} $type -> launch]} {
+        if {$kind in {rise_transition fall_transition}} {
+            continue
+        }
+        set key [list $pin [dict get $clock_of_pin $related] [string map {rising rise falling fall} $launch] \
+                     [string map {cell_ ""} $kind]]
+        if {![dict exists $written_outputs $key] || ![dict exists $driven_outputs $key]} {
+            error "no path timed for the $type $kind arc of pin $pin"
+        }
+        set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $pin] max]]
+        if {$load < [lindex $index 0] || $load > [lindex $index end]} {
+            error "pin $pin: the design's load of $load pF lies outside its $kind table"
+        }
+        foreach low [lrange $index 0 end-1] high [lrange $index 1 end] below [lrange $values 0 end-1] above [lrange $values 1 end] {
+            if {$load <= $high} {
+                set written [expr {$below + ($above - $below) * ($load - $low) / ($high - $low)}]
+                break
+            }
+        }
+        set arrival [dict get $written_outputs $key]
+        if {abs($written - $arrival) > $tolerance} {
+            error "the $type $kind arc of pin $pin: the writer gives [format %.5f $written] ns at $load pF, timed here [format %.5f $arrival] ns"
+        }
+        set derated [dict get $derated_outputs $key]
+        set ratio   [expr {$derated / $arrival}]
+        set shift   [expr {[dict get $driven_outputs $key] - $derated}]
+        lappend ratios $ratio
+        lappend shifts [expr {[dict get $driven_outputs $key] - $arrival}]
+        set new [lmap value $values {format %.5f [expr {$value * $ratio + $shift}]}]
+    } else {
+        error "$liberty_file: no derated figure for the $type arc of pin $pin"
+    }
+    set line [lindex $lines $number]
+    lset lines $number [string replace $line [string first "values(" $line] end "values(\"[join $new ,]\");"]
+}
+if {[dict size $written_checks] > 0} {
+    error "[dict size $written_checks] timed checks have no arc in the model, first [lindex [dict keys $written_checks] 0]"
+}
+if {[llength $ratios] == 0} {
+    error "$liberty_file has no clock-to-output arc"
+}
+if {[tcl::mathfunc::max {*}$ratios] - [tcl::mathfunc::min {*}$ratios] > 0.0005} {
+    error "clock-to-output paths are derated by different factors, so their tables need timing at every load"
+}
+
+# The note follows the library's opening line.
+set note "  /* Check and clock-to-output arcs with the SDC's derates as sign-off times them: data late and\
+capture clock early for setup and recovery, data early and capture clock late for hold and removal,\
+launch clock and data late to the outputs; the reset inputs' recovery without clock latency, as their\
+set_max_delay -ignore_clock_latency; each input at the slew of the SDC's driving cell, without that\
+cell's delay; time it without further derates; written by flow/openroad/top_views.tcl */"
+if {![string match "library (*) \{" [lindex $lines 0]]} {
+    error "$liberty_file does not open with a library group"
+}
+set lines [linsert $lines 1 $note]
+set channel [open $liberty_file w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+puts [format "top_views %s: %d arcs derated, %+.3f to %+.3f ns at the design's load" \
+    $corner [llength $shifts] [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
 
 # Parasitics
 file copy -force $build/parasitics/views_$corner.$corner.spef $views_dir/${level}_$corner.spef
