@@ -14,6 +14,8 @@ behaviour seen at them are specified in the interface datasheet.
 
 Figures that depend on the layout carry the name of the run that measured
 them, release-1.3 or an earlier one, whose record is among the run records.
+Run handoff-derates rewrote release 1.3's views with the derates in the
+top's Liberty (section 1.3).
 Release 1.3 rebuilt the top's clock trees and writes the top's clock-tree
 paths from the flat tree (design specification, section 3.1); section 1.5
 lists how its views differ from release 1.2's.
@@ -38,7 +40,8 @@ LEVEL.lef                     abstract: signal pins with their antenna figures (
                               supply pins, and a blockage over every layer that the level
                               uses, notched around each signal pin
 LEVEL_CORNER.lib              timing model, written from the final database and its extraction
-                              in an OpenROAD session with that corner alone loaded
+                              in an OpenROAD session with that corner alone loaded; the top's
+                              arcs carry the derates (section 1.3)
 LEVEL_CORNER.spef             extraction of the final database, scaled for the corner
 LEVEL.v, LEVEL.pg.v           final netlist without and with supply pins
 LEVEL.MODE.CORNER.sdc         constraints of each mode, with port budgets resolved to numbers
@@ -56,7 +59,8 @@ database in the same way, one corner a session, because a timing model
 written with several corners loaded takes the slow corner's clock-to-output
 delays at every corner. Every ``set_driving_cell`` of the SDC is left out
 while a model is written, since the timer would count the clock port's
-driving cell into every arc. The parasitics come from the kit's extraction
+driving cell into every arc; the top's arcs are then timed again with the
+cell's slew but without its delay (section 1.3). The parasitics come from the kit's extraction
 rules, with the capacitance scaled by 1.12 for the slow corner and by 0.88
 for the fast one, as in sign-off. The LEF states ``SYMMETRY X Y``. The
 off-list count is 0 in every delivered netlist and GDS file of both levels
@@ -82,43 +86,103 @@ and SDC are timed by OpenSTA in each mode and corner, and their worst setup
 and hold slack must come within 2% of the 8.333 ns period of the sign-off
 run's figures. The top's LEF and Liberty are then read by OpenROAD in a
 generated wrapper design that instantiates ``parana_rpd``. Its LEF pins, its
-Liberty pins and the netlist's ports must be the same set, its supply pins
-must lie on TopMetal2, and its boundary paths, timed through the Liberty
-with the functional SDC, must come within the same 2% of the netlist's. The
-manifest is written only when every recorded digest of the sign-off report
-still matches the delivered layout, views and committed constraints. The
-read-back figures are given below beside the sign-off run's.
+Liberty pins and the netlist's ports must be the same set, and its supply
+pins must lie on TopMetal2. Its boundary paths are timed through the
+Liberty with the functional SDC and a derate of 1.0 on the block's
+instance. For each clock, their worst setup and hold must come within 2% of
+that clock's period of the netlist's (0.167 ns for ``clk``, 0.800 ns for
+``ring_clk``) and never be more than 0.03 ns more optimistic. The manifest
+is written only when every recorded digest of the sign-off report still
+matches the delivered layout, views and committed constraints.
 
-======  ======  ===================  ===================  ==================  ==================  =========
+The figures below come from run handoff-derates, a ``make handoff`` at
+commit 133a24b on a copy of run release-1.3's build, which rewrote the
+top's views and wrote the manifest. The netlist reads back as the sign-off
+run.
+
+======  ======  ===================  ===================  ==================  ==================  ===============
 Mode    Corner  Read-back setup ns   Sign-off setup ns    Read-back hold ns   Sign-off hold ns    Run
-======  ======  ===================  ===================  ==================  ==================  =========
-func    slow    +0.306               +0.306               +0.311              +0.311              release-1.3
-func    typ     +2.848               +2.848               +0.183              +0.183              release-1.3
-func    fast    +3.210               +3.211               +0.102              +0.102              release-1.3
-shift   slow    +21.553              +21.553              +0.311              +0.311              release-1.3
-shift   typ     +22.393              +22.393              +0.183              +0.183              release-1.3
-shift   fast    +22.853              +22.854              +0.102              +0.102              release-1.3
-======  ======  ===================  ===================  ==================  ==================  =========
+======  ======  ===================  ===================  ==================  ==================  ===============
+func    slow    +0.306               +0.306               +0.311              +0.311              handoff-derates
+func    typ     +2.848               +2.848               +0.183              +0.183              handoff-derates
+func    fast    +3.210               +3.211               +0.102              +0.102              handoff-derates
+shift   slow    +21.553              +21.553              +0.311              +0.311              handoff-derates
+shift   typ     +22.393              +22.393              +0.183              +0.183              handoff-derates
+shift   fast    +22.853              +22.854              +0.102              +0.102              handoff-derates
+======  ======  ===================  ===================  ==================  ==================  ===============
 
-The boundary paths, from the inputs and to the outputs in functional mode,
-read as below on the netlist and through the Liberty.
+The boundary paths of each clock, from the inputs and to the outputs in
+functional mode, read as below on the netlist and through the Liberty.
 
-======  ====================  ====================  ===================  ===================  =========
-Corner  Setup, netlist ns     Setup, Liberty ns     Hold, netlist ns     Hold, Liberty ns     Run
-======  ====================  ====================  ===================  ===================  =========
-slow    +2.196                +2.382                +0.446               +0.443               release-1.3
-typ     +2.848                +2.967                +0.261               +0.278               release-1.3
-fast    +3.210                +3.292                +0.156               +0.180               release-1.3
-======  ====================  ====================  ===================  ===================  =========
+======  ========  =================  =================  ================  ================  ===============
+Corner  Clock     Setup, netlist ns  Setup, Liberty ns  Hold, netlist ns  Hold, Liberty ns  Run
+======  ========  =================  =================  ================  ================  ===============
+slow    clk       +2.196             +2.196             +0.456            +0.456            handoff-derates
+slow    ring_clk  +20.032            +20.032            +0.446            +0.445            handoff-derates
+typ     clk       +2.848             +2.848             +0.270            +0.270            handoff-derates
+typ     ring_clk  +20.704            +20.704            +0.261            +0.260            handoff-derates
+fast    clk       +3.210             +3.210             +0.163            +0.163            handoff-derates
+fast    ring_clk  +21.086            +21.086            +0.156            +0.156            handoff-derates
+======  ========  =================  =================  ================  ================  ===============
 
-The Liberty reads boundary setup up to 0.186 ns better than the netlist at
-the slow corner, over the 0.167 ns allowed, so ``make handoff`` of run
-release-1.3 stopped at the read-back and wrote no manifest; every view was
-delivered. The timing-model writer leaves the constraints' 5% derates out,
-and the worst boundary path (``plane_ready`` into ``plane_valid``) has its
-capture register 3.10 ns behind the pin. Boundary paths in the SoC should
-keep 0.19 ns of margin at the slow corner, or be timed on the netlist and
-SPEF.
+The top's Liberty carries the block's 5% derates. The timing-model writer
+leaves them out, so the views stage times every check and clock-to-output
+arc again as sign-off does and writes that figure: data late and the
+capture clock early for setup and recovery, data early and the capture
+clock late for hold and removal, and launch clock and data late to the
+outputs. Each input is timed at the slew that the SDC's driving cell
+(``sg13g2_buf_4``) gives it, without that cell's own delay, which the SoC
+counts itself. The recovery arcs of ``rst_n`` and ``ring_rst_n`` hold the
+reset's delay and the recovery time without clock latency, because the SDC
+bounds the resets with ``set_max_delay -ignore_clock_latency``. Before it
+writes a figure, the stage times the same arc without derates or driving
+cell and stops unless that equals the writer's own figure within 1 ps.
+The clock-tree paths of section 2.3 carry no derates, and neither do the
+partition's views, which the top's flow derates itself.
+
+The SoC must therefore not derate the block's model again. Where the SoC
+sets global derates, it sets 1.0 on the block's instance, as the
+read-back does:
+
+.. code-block:: tcl
+
+   set block [get_cells -hierarchical -filter "ref_name == parana_rpd"]
+   set_timing_derate -early 1.0 -cell_delay $block
+   set_timing_derate -late  1.0 -cell_delay $block
+
+A derate on the model cannot stand in for the block's own. An input's
+setup arc is the data delay less the capture clock's insertion, -1.601 ns
+for a rising ``plane_ready`` at slow, and a late derate makes that negative
+figure more negative, which is optimistic. With the derates in, the arcs of
+run handoff-derates exceed release 1.3's by the figures below, taken at the
+design's own load of 0.020 pF for the clock-to-output arcs.
+
+======  ==================  ==================  ==================  ==================  =======  ==========
+Corner  Setup, clk ns       Hold, clk ns        Clock to output,    ``ring_clk`` arcs   rst_n    ring_rst_n
+                                                clk ns              ns                  ns       ns
+======  ==================  ==================  ==================  ==================  =======  ==========
+slow    +0.101 to +0.391    +0.122 to +0.284    +0.214 to +0.279    +0.047 to +0.193    +3.276   +1.084
+typ     +0.063 to +0.243    +0.076 to +0.176    +0.132 to +0.171    +0.032 to +0.119    +2.059   +0.685
+fast    +0.043 to +0.159    +0.049 to +0.115    +0.086 to +0.110    +0.023 to +0.071    +1.381   +0.449
+======  ==================  ==================  ==================  ==================  =======  ==========
+
+The model has one clock-to-output arc for each output and clock edge, and
+it holds the late figure, which the SoC's hold check at the outputs also
+reads. Timed through the Liberty, the outputs' worst hold is +0.837 ns at
+slow, +0.523 ns typical and +0.342 ns fast, against +0.475, +0.295 and
++0.189 ns on the netlist (run handoff-derates). The read-back does not see
+this, because each clock's worst boundary hold lies at an input. The SoC
+should time hold at the outputs on the netlist and SPEF, or keep that
+difference as margin.
+
+Release 1.3's views, whose arcs carry no derates, fail the same read-back
+at slow (run handoff-derates, the wrapper session alone on release 1.3's
+Liberty): through their Liberty, ``clk`` reads setup +2.382 ns and hold
++0.622 ns against the netlist's +2.196 and +0.456 ns, and ``ring_clk``
++20.206 and +0.544 ns against +20.032 and +0.446 ns. Run release-1.3
+stopped at its own read-back (0.186 ns of setup over the netlist's at slow
+against 0.167 ns allowed) and wrote no manifest, so its views are not to
+be used.
 
 1.4 Antenna figures
 -------------------
@@ -506,8 +570,10 @@ paths with +2.9 ns of slack or more) and a few data registers, worst
 0.143 ns on a setup pair. The top's worst setup path is +0.306 ns at slow,
 with 0.045 ns lost to skew. The bank SRAMs' lag is release 1.2's, since
 the partition was not rebuilt; their input paths have +0.630 ns of setup
-or more. The hand-off's read-back through the Liberty misses at slow
-(section 1.3), because the timing model leaves the 5% derates out.
+or more. The hand-off's read-back through the Liberty missed at slow in
+run release-1.3, because the timing model left the 5% derates out. The
+views stage now writes them into the top's arcs, and the read-back passes
+at every corner in run handoff-derates (section 1.3).
 
 The top's boundary hold was repaired on the partition's timing views with
 0.04 ns of extra margin, not in a session that reads the partition flat as
@@ -520,4 +586,5 @@ output; the run record Mutant tests gives each reason.
 
 The views of release 1.3 are those that ``make handoff`` wrote from run
 release-1.3, at commit ba5dc06; since the read-back missed, no manifest was
-written.
+written. Run handoff-derates rewrote them from the same build at commit
+133a24b and wrote the manifest.
