@@ -50,6 +50,11 @@ step outline-bounds python3 scripts/outline_bounds.py --check
 # Function: lock, design, bench, coverage and mutants of the top, which tests every partition where it stands
 step signoff-function signoff run signoff/parana_rpd.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$log_dir/function"
 
+# ECO 2's function: the patched RTL, model and bench in a copy, judged by
+# ECO 2's configuration
+step eco2-source make eco2-source eco2-design
+step eco2-function signoff run signoff/parana_rpd_eco2.toml --only lock,design,bench -j "$threads" --out "$log_dir/eco2_function"
+
 # Partition through global placement and stitching, and the floorplan and scan targets
 step partition-place make THREADS="$threads" build/rpd_part/5_scan_stitch.odb
 step partition-floorplan-check make THREADS="$threads" check-floorplan-rpd_part DATABASE=build/rpd_part/5_scan_stitch.odb
