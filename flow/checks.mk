@@ -266,26 +266,45 @@ test-clock-views:
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels are built from the sources and judged by the sign-off command.
-# The partition's run goes alongside the top's build, on SIGNOFF_SIDE_THREADS,
-# and the top's run waits for it, because the top's levels check reads it.
-# The project's checks and their own tests follow. Every step after the
-# build runs even when an earlier one failed, so that one run shows every
-# miss, and each step's output is kept under build/checks/signoff. A check
-# that fails while signoff/pending lists it by name is reported as a listed
-# miss, and the run ends OPEN rather than PASS. A level counts as passed only
-# on SIGNOFF PASS: SIGNOFF OPEN (every failure on signoff/pending, exit 0) is
-# a listed miss as well, and any other verdict or exit fails the run.
-# SIGNOFF_ARGS adds options to both runs, such as --record.
+# Both levels are built from the sources, ECO 2 is made on the top's routed
+# database, and the three configurations are judged by the sign-off command.
+# The partition's run goes alongside the top's build and the top's run
+# alongside ECO 2's, on SIGNOFF_SIDE_THREADS; each top run waits for the
+# partition's, because its levels check reads it. The project's checks and
+# their own tests follow, and then the checks that read a top layout again
+# on ECO 2's (ECO2_STEPS, logged as eco2-NAME, with a listed miss looked up
+# under the check's own name). Every step after the build runs even when an
+# earlier one failed, so that one run shows every miss, and each step's
+# output is kept under build/checks/signoff. A check that fails while
+# signoff/pending lists it by name is reported as a listed miss, and the run
+# ends OPEN rather than PASS. A configuration counts as passed only on
+# SIGNOFF PASS: SIGNOFF OPEN (every failure on signoff/pending, exit 0) is a
+# listed miss as well, and any other verdict or exit fails the run.
+# SIGNOFF_ARGS adds options to every run, such as --record.
 SIGNOFF_LOGS         := $(CHECKS_DIR)/signoff
-SIGNOFF_CONFIGS      := rpd_part parana_rpd
+SIGNOFF_CONFIGS      := rpd_part parana_rpd parana_rpd_eco2
 SIGNOFF_STEPS        ?= $(CHECKS) test-checks
 SIGNOFF_ARGS         ?=
 SIGNOFF_SIDE_THREADS ?= 6
+ECO2_STEPS           ?= xcheck-netlist scan-shift flat-timing clock-tree cell-list-final tm2-spacing ir-share \
+                        hold-buffers skew-loss
+ECO2_CHECK_FILES     := FINAL_NETLIST_parana_rpd=build/signoff/parana_rpd_eco2/layout/final.v \
+                        PARASITICS_parana_rpd=build/signoff/parana_rpd_eco2/parasitics \
+                        FINAL_GDS_parana_rpd=build/parana_rpd_eco2/final/parana_rpd.gds \
+                        REPORT_parana_rpd=build/signoff/parana_rpd_eco2/report.json \
+                        CHECKS_DIR=$(CHECKS_DIR)/eco2
 
 # $(call signoff_config,NAME,THREADS) runs one configuration into its log
 signoff_config = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
     echo $$? > $(SIGNOFF_LOGS)/$(1).status
+
+# $(call signoff_step,LOG_NAME,PENDING_NAME,MAKE_ARGUMENTS) runs one check
+signoff_step = echo "== $(1)"; \
+    if $(MAKE) --no-print-directory THREADS=$(THREADS) $(3) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+    then outcome=pass; \
+    elif grep -q "^$(2)[[:space:]]" signoff/pending 2>/dev/null; then outcome="MISS, on signoff/pending"; listed="$$listed $(1)"; \
+    else outcome=FAIL; failed="$$failed $(1)"; fi; \
+    results="$$results$$(printf '  %-22s %s' $(1) "$$outcome")\n"
 
 .PHONY: signoff
 signoff:
@@ -297,11 +316,18 @@ signoff:
 	    wait $$side; cat $(SIGNOFF_LOGS)/rpd_part.log; echo "make signoff: FAIL (route-parana_rpd)"; exit 1; \
 	fi; \
 	wait $$side; \
-	echo "== signoff run signoff/parana_rpd.toml"; \
-	$(call signoff_config,parana_rpd,$(THREADS)); \
+	echo "== signoff run signoff/parana_rpd.toml, beside ECO 2's build"; \
+	( $(call signoff_config,parana_rpd,$(SIGNOFF_SIDE_THREADS)) ) & side=$$!; \
+	if $(MAKE) --no-print-directory THREADS=$(THREADS) route-parana_rpd_eco2; then \
+	    echo "== signoff run signoff/parana_rpd_eco2.toml"; \
+	    $(call signoff_config,parana_rpd_eco2,$(THREADS)); \
+	else \
+	    failed="$$failed route-parana_rpd_eco2"; \
+	fi; \
+	wait $$side; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    echo "== signoff run signoff/$$config.toml"; cat $(SIGNOFF_LOGS)/$$config.log; \
-	    verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/$$config.log | tail -n 1); \
+	    echo "== signoff run signoff/$$config.toml"; cat $(SIGNOFF_LOGS)/$$config.log 2>/dev/null; \
+	    verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/$$config.log 2>/dev/null | tail -n 1); \
 	    if [ "$$(cat $(SIGNOFF_LOGS)/$$config.status 2>/dev/null)" != 0 ]; then outcome=FAIL; failed="$$failed $$config"; \
 	    elif [ "$$verdict" = "SIGNOFF PASS" ]; then outcome=pass; \
 	    elif [ "$$verdict" = "SIGNOFF OPEN" ]; then outcome="OPEN, on signoff/pending"; listed="$$listed $$config"; \
@@ -309,12 +335,10 @@ signoff:
 	    results="$$results$$(printf '  %-22s %-5s %s' $$config "$$outcome" "$${verdict:-no verdict}")\n"; \
 	done; \
 	for step in $(SIGNOFF_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory THREADS=$(THREADS) $$step 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; \
-	    then outcome=pass; \
-	    elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then outcome="MISS, on signoff/pending"; listed="$$listed $$step"; \
-	    else outcome=FAIL; failed="$$failed $$step"; fi; \
-	    results="$$results$$(printf '  %-22s %s' $$step "$$outcome")\n"; \
+	    $(call signoff_step,$$step,$$step,$$step); \
+	done; \
+	for step in $(ECO2_STEPS); do \
+	    $(call signoff_step,eco2-$$step,$$step,$$step $(ECO2_CHECK_FILES)); \
 	done; \
 	echo; echo "make signoff, logs in $(SIGNOFF_LOGS)"; printf "$$results"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($${failed# })"; exit 1; fi; \
