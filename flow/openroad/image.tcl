@@ -29,6 +29,9 @@ gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Regions" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Spare clusters
+select -type Inst -name spare_* -highlight 4
+
 # Picture
 # Under the offscreen Qt platform save_image fails unless it is given an
 # area, so it gets the die's box.

@@ -51,6 +51,16 @@ foreach inst [$block getInsts] {
     dict lappend members $port $inst
 }
 
+# A flip-flop's clock group is the clock gate that its CLK net comes from,
+# or the domain's free tree.
+proc clock_group {inst} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return ""
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -117,7 +127,11 @@ proc known_after_reset {inst} {
 
 # Chains
 # Each chain starts at its scan_in pin and always takes the nearest flip-flop
-# left, by Manhattan distance. The chain must end on a flip-flop with a reset
+# left, by Manhattan distance, of the current flip-flop's clock group while
+# that group has any left. A gate's registers arrive up to 0.3 ns before the
+# free tree's, and every step between the two needed hold buffers on the
+# scan path (about 400 in the partition with the spares, against 140 when
+# the chain walks each group through). The chain must end on a flip-flop with a reset
 # whose value stays known after reset, so that scan_out is known, and not on
 # a synchronizer's stage, a spare or a flip-flop that already drives a port, so the last flip-flop in the order that meets all of these is moved
 # to the end.
@@ -132,27 +146,35 @@ dict for {port index} $scan_chains {
     set here_y [[$scan_in getBBox] yMin]
 
     set left {}
+    set group_left [dict create]
     foreach inst [dict get $members $port] {
-        lappend left [list $inst {*}[center $inst]]
+        set group [clock_group $inst]
+        lappend left [list $inst {*}[center $inst] $group]
+        dict incr group_left $group
     }
     set order {}
     set length 0
+    set here_group "none"
     while {[llength $left] > 0} {
+        set stay [expr {[dict exists $group_left $here_group] && [dict get $group_left $here_group] > 0}]
         set best       0
         set best_reach 1e18
         set position   0
         foreach entry $left {
-            set reach [expr {abs([lindex $entry 1] - $here_x) + abs([lindex $entry 2] - $here_y)}]
-            if {$reach < $best_reach} {
-                set best_reach $reach
-                set best       $position
+            if {!$stay || [lindex $entry 3] eq $here_group} {
+                set reach [expr {abs([lindex $entry 1] - $here_x) + abs([lindex $entry 2] - $here_y)}]
+                if {$reach < $best_reach} {
+                    set best_reach $reach
+                    set best       $position
+                }
             }
             incr position
         }
         set entry [lindex $left $best]
         set left  [lreplace $left $best $best]
         lappend order [lindex $entry 0]
-        lassign [lrange $entry 1 2] here_x here_y
+        lassign [lrange $entry 1 3] here_x here_y here_group
+        dict incr group_left $here_group -1
         set length [expr {$length + $best_reach}]
     }
 
