@@ -84,7 +84,13 @@ sees the same capacity there.
 
 Each channel is an exclusive placement region over its whole rows. It holds
 the 64 ``A_DOUT`` capture registers of its two banks, the tie cells of their
-pins and the buffers that the electrical repair puts on their pins. A capture
+pins, the buffers that the electrical repair puts on their pins, and small
+spare clusters (design specification, section 8). A channel's capture
+registers and hold buffers lie up to about 690 um from the logic column,
+beyond the 200 um that a spare cluster may be from the logic it serves, so
+the spare script places clusters in the outer part of each channel, where
+its cover of the placed cells asks for them (two a channel in the
+development build). A capture
 register is the flip-flop whose D pin ``A_DOUT`` drives directly. The
 ``A_DOUT`` pins are 17.68 um apart and a scan flip-flop is 17.28 um wide, so
 each register is fixed in the channel row next to its bank, centered on its

@@ -296,7 +296,7 @@ In the partition the four banks form one column along the west edge, as two
 pairs that face each other across a pin channel of 80 um, which the
 floorplan document derives from the nets that must leave it. A channel
 holds only its banks' ``A_DOUT`` capture registers, the hold buffers of the
-SRAM inputs and the tie cells. The rest of each bank pipeline sits in the
+SRAM inputs, the tie cells and the small spare clusters of section 8. The rest of each bank pipeline sits in the
 logic column at the channel's mouth, beside the command queue, lanes, arbiter
 and peak scan. The ports lie on the inner part of the north edge, which faces
 the top's spine, with ``clk`` at the north-east corner. Banks are placed as N
@@ -343,7 +343,10 @@ with buffers.
 
 Every register is a scan flip-flop. Chains stay within one clock domain,
 because the list leaves no lockup latch, and no chain ends on a
-synchronizer's first stage. In ``test_mode`` the reset synchronizers are
+synchronizer stage or a spare. A chain takes the nearest flip-flop of the
+current clock gate's group while that group has any left, because a gate's
+registers arrive up to 0.3 ns before the free tree's and every step between
+the two needs hold buffers on the scan path. In ``test_mode`` the reset synchronizers are
 bypassed so that the reset ports control every register.
 
 7. Verification
@@ -355,3 +358,95 @@ separately from the RTL, and tests each partition where it stands. One of its
 runs is a sustained workload that prints the tracked and acquisition cycles
 per sample and the conflict rate. The replay, forwarding and credit rules are
 model-checked in Murphi before the bank and arbiter RTL (``make model``).
+
+8. Spare cells and metal-only ECOs
+==================================
+
+8.1 Clusters
+------------
+
+Both levels carry clusters of spare cells in their base layers, so that a
+late functional fix can be made in Metal1 to Metal4 alone. The cells are
+taken from the approved list without regard to any particular change. A
+full cluster holds the cells below, about 258 um2, and a small one in a
+bank pin channel holds one flip-flop, a NAND2, a NOR2, an inverter, a MUX2
+and a diode. Tie cells come on top of both.
+
+========================  ======  ==========================================
+Cell                      Count   Connections in the base
+========================  ======  ==========================================
+``sg13g2_sdfrbpq_2``      2       ``clk`` tree sink, domain reset, scan chain
+``sg13g2_nand2_1``        2       inputs tied low, output open
+``sg13g2_nor2_1``         2       inputs tied low, output open
+``sg13g2_inv_2``          2       input tied low, output open
+``sg13g2_and2_1``         1       inputs tied low, output open
+``sg13g2_or2_1``          1       inputs tied low, output open
+``sg13g2_mux2_1``         1       inputs tied low, output open
+``sg13g2_xor2_1``         1       inputs tied low, output open
+``sg13g2_a21oi_1``        1       inputs tied low, output open
+``sg13g2_o21ai_1``        1       inputs tied low, output open
+``sg13g2_buf_2``          1       input tied low, output open
+``sg13g2_antennanp``      1       pin open
+========================  ======  ==========================================
+
+Every top cluster, and each partition cluster within 300 um of the
+partition's ring node, adds a flip-flop on ``ring_clk``. Every top cluster
+also adds a ``clk`` flip-flop whose reset is tied high, as the held
+registers of the top's status handshake have it, because such a register
+cannot be made from a flip-flop on the reset net.
+
+A spare flip-flop is a full member of its domain: its clock pin is a sink
+of the domain's tree and is balanced with the others, its reset pin is on
+the domain's reset net (or tied high, as above), its scan enable is
+``scan_en`` and it sits on the domain's chain. Only its data input is tied.
+All other spare inputs are tied low through ``sg13g2_tielo`` cells of at
+most eight loads each, the kit's fanout limit, and the outputs are open, so
+spare logic draws leakage alone and a spare flip-flop its clock pin's power.
+Spare instances are named ``spare_NN_KIND_K``, so that the repairs, which
+leave every spare but the flip-flops untouched, the checks, the clock
+inventory, the power breakdown and an ECO's frozen table find them.
+
+8.2 Placement
+-------------
+
+``spares.tcl`` places the clusters at the start of the scan-stitch stage,
+after global placement and before the chains and the tree. Its points are
+derived from the placed standard cells: the logic cell farthest from every
+point so far seeds the next one, which moves to the logic cell nearest the
+mean of the cells within 175 um of the seed. It stops when every logic cell
+lies within 175 um of a point, and a cluster whose point lies in a bank pin
+channel takes the small mix and joins the channel's region. Every placed
+logic cell must lie within 200 um of a cluster's center. The stage fails
+otherwise, and the floorplan check holds the placement to the same rule at
+any later stage; the 25 um between the two allows for legalization and for
+the tree, hold and repair buffers that come after the clusters. The outlines
+and starting utilizations are unchanged, and the placement density rises by
+the spares' share.
+
+8.3 Use in a metal-only ECO
+---------------------------
+
+A metal-only ECO synthesizes the changed RTL, takes the fan-in cones of the
+changed registers cut at registers and ports that the base already has, maps
+them onto the spare masters and assigns each cell to the nearest free spare
+of its master. It reconnects data pins only. A spare flip-flop keeps its
+clock, reset, scan enable and chain, since a tree built to eight loads a
+stage has no free input for a late sink, and only its data input leaves its
+tie cell. Inputs of used gates leave their tie cells in the same way. No cell
+is added, removed, moved or resized, and the routes change on Metal1 to
+Metal4 and Via1 to Via4 only, so that the base layers, Metal5, TopMetal1,
+TopMetal2 and the vias to them keep their masks. Antennas on rerouted nets
+are repaired by layer changes or a spare diode. At the partition the same
+rules hold, and its views must then be written again for the top.
+
+8.4 ECO 2
+---------
+
+ECO 2 makes bit 16 of the result ``edge`` (interface datasheet, section 6.1)
+on the top. It needs four flip-flops: the edge flag, the result's bit and
+the status handshake's held bit on ``clk``, and the destination bit on
+``ring_clk``. The held bit takes a spare whose reset is tied high, like the
+other held bits, so that ``rst_n`` during a status transfer cannot clear it
+alone. The patches to the RTL, the model and the testbench are in ``eco/``
+and make applies them to a copy; the layout stage is ``flow/eco2.mk``.
+
