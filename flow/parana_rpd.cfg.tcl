@@ -657,11 +657,14 @@ proc trim_clock_tree {report} {
 # Spare cells
 # Clusters cover the placed logic to within spare_cover (um), inside the
 # specification's spare_reach, since the tree, hold and repair buffers come
-# later and legalization spreads each cluster. Every cluster carries a
-# ring_clk flip-flop (spare_ring_reach empty).
+# later and legalization spreads each cluster. Clusters within
+# spare_ring_reach of the ring_clk registers' mean carry a ring_clk
+# flip-flop, which keeps the ring tree within the 665 um that its registers
+# span: with one in every cluster it crossed the die, and its insertion rose
+# from 0.74 to 1.38 ns to 0.97 to 1.78 ns at the tree stage.
 set spare_reach       200.0
 set spare_cover       175.0
-set spare_ring_reach  ""
+set spare_ring_reach  600.0
 # Each cluster also carries a clk flip-flop whose reset is tied high
 # (spare_hold), as the held registers of the status handshake have it.
 set spare_hold        1

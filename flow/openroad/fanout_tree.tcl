@@ -567,7 +567,9 @@ proc repair_skew_pairs {report {passes 3} {estimate 1}} {
         }
 
         # Late launches lose a delay buffer that serves their leaf alone, or
-        # else get the next larger leaf buffer
+        # else get the next larger leaf buffer. On the extraction no buffer
+        # is removed: the incremental global router stops (GRT-0013) when a
+        # buffer that the same session inserted goes again.
         if {$estimate} {
             estimate_parasitics -placement
         }
@@ -583,7 +585,7 @@ proc repair_skew_pairs {report {passes 3} {estimate 1}} {
             }
             set captured [expr {[dict exists $need $leaf] ? [dict get $need $leaf] : -1e9}]
             set above [[[$inst findITerm A] getNet] getFirstOutput]
-            if {$above ne "NULL" && [regexp {^clktree_\w*(balance|pair)_} [[$above getInst] getName]]
+            if {$estimate && $above ne "NULL" && [regexp {^clktree_\w*(balance|pair)_} [[$above getInst] getName]]
                     && [llength [tree_sinks [$above getNet]]] == 1
                     && $captured + $::cts_delay_step <= $::cts_pair_target} {
                 lappend removed [[$above getInst] getName]

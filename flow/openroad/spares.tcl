@@ -124,6 +124,7 @@ foreach iterm [[lindex [dict get $domain_nets ring_clk] 0] getITerms] {
 }
 set ring_x [expr {$ring_x / $ring_count}]
 set ring_y [expr {$ring_y / $ring_count}]
+report_line $spares [format "ring_clk registers' mean at (%.1f, %.1f) um" $ring_x $ring_y]
 
 # Mixes
 # A full cluster and the small one of a bank pin channel
