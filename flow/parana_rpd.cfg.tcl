@@ -664,6 +664,7 @@ proc trim_clock_tree {report} {
 # from 0.74 to 1.38 ns to 0.97 to 1.78 ns at the tree stage.
 set spare_reach       200.0
 set spare_cover       175.0
+set spare_pin_clearance 150.0
 set spare_ring_reach  600.0
 # Each cluster also carries a clk flip-flop whose reset is tied high
 # (spare_hold), as the held registers of the status handshake have it.

@@ -32,6 +32,30 @@ foreach point $points {
     lappend reach [expr {hypot([lindex $point 0] - $mean_x, [lindex $point 1] - $mean_y)}]
 }
 
+# Clock pins
+# No point lies within spare_pin_clearance of a clock pin. At the top a
+# cluster beside the clk pin, in the 99 um strip between the die's edge and
+# the FIFO, took the vertical tracks by which the pin's net leaves the strip,
+# and the global router sent that net 900 um round the FIFO (0.3 ns). The
+# partition's clock pins face its open logic column and need no clearance.
+if {![info exists spare_pin_clearance]} {
+    set spare_pin_clearance 0.0
+}
+set pins {}
+foreach port $cts_ports {
+    set box [[$block findBTerm $port] getBBox]
+    lappend pins [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc clear_of_pins {point pins clearance} {
+    foreach pin $pins {
+        if {hypot([lindex $point 0] - [lindex $pin 0], [lindex $point 1] - [lindex $pin 1]) < $clearance} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set centers {}
 while {true} {
     set seed  -1
@@ -60,14 +84,21 @@ while {true} {
     }
     set target_x [expr {$sum_x / [llength $near]}]
     set target_y [expr {$sum_y / [llength $near]}]
-    set center [lindex $points $seed]
+    set center ""
     set best   1e18
     foreach point $near {
         set distance [expr {hypot([lindex $point 0] - $target_x, [lindex $point 1] - $target_y)}]
-        if {$distance < $best && hypot([lindex $point 0] - $seed_x, [lindex $point 1] - $seed_y) <= $spare_cover} {
+        if {$distance < $best && [clear_of_pins $point $pins $spare_pin_clearance]} {
             set best   $distance
             set center $point
         }
+    }
+
+    # A seed that no point clear of the pins covers is left to the reach
+    # check below.
+    if {$center eq ""} {
+        lset reach $seed 0.0
+        continue
     }
     lappend centers $center
     lassign $center center_x center_y
