@@ -137,6 +137,36 @@ set cts_sram_lag {
     u_bank3.u_sram.u_macro/*  0.09
 }
 
+# Clock trim
+# Routing brings some SRAM leaves forward against the registers: release
+# 1.3 left banks 0 and 1 only 0.037 and 0.050 ns behind the mean. The route
+# repair therefore reads each bank SRAM's lag on the routed stage's
+# extraction at the slow corner and puts delay buffers before its leaf
+# until it lags by at least release 1.1's figure (0.091, 0.091, 0.076 and
+# 0.075 ns) plus 5 ps for the routes that the repair changes.
+set route_sram_lag {
+    u_bank0.u_sram.u_macro  0.096
+    u_bank1.u_sram.u_macro  0.096
+    u_bank2.u_sram.u_macro  0.081
+    u_bank3.u_sram.u_macro  0.080
+}
+
+# The resizer legalizes each buffer that it inserts, and at the top its
+# legalizer crashed (in pointOffMacro) unless a legalization had run in the
+# session. The route repair finds the new buffers' nets as changed cells,
+# so no pins are returned.
+proc trim_clock_tree {report} {
+    detailed_placement -max_displacement {2000 400}
+    uplevel #0 source flow/openroad/fanout_tree.tcl
+    rebalance_srams $report clk
+    return {}
+}
+
+proc report_clock_trim {report} {
+    set lags [lmap {name lag} [sram_lags clk] {format "%s %.3f ns" $name $lag}]
+    report_line $report "clk SRAM lag on the repaired extraction: [join $lags {, }]"
+}
+
 # Scan chains
 # Clock port of each chain's domain, and the chain's scan_in and scan_out bit.
 set scan_chains {

@@ -18,6 +18,7 @@ set origin_rules {
     {^clktree_(ring_clk_)?balance_}  both        *               balance_delay
     {^clktree_\w+_rebalance_}       parana_rpd  *               rebalance_delay
     {^clktree_pair_}                parana_rpd  *               pair_delay
+    {^clktree_sram_trim_}           rpd_part    *               sram_trim
     {^clktree_sram_}                both        *               sram_delay
     {^clktree_\w+_leaf\d+_0_}       both        *               leaf
     {^clktree_}                     both        *               stage

@@ -650,3 +650,93 @@ proc rebalance_leaves {report clock} {
         $clock [dict size $means] $early $late $added]
     return $added
 }
+
+# SRAM lag
+# Each SRAM's earliest clock pin of a clock less the mean of the clock's
+# register pins, late and rising at the slow corner, as the SRAM lag check
+# reads it. Returns {instance lag ...}, and with a variable's name puts
+# {instance {pin ...} ...} in it.
+proc sram_lags {clock {pins_name ""}} {
+    if {$pins_name ne ""} {
+        upvar $pins_name sram_pins
+    }
+    set sram_pins [dict create]
+    set flops {}
+    set srams [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {$clock ni [lmap name [get_property $pin clocks] {get_name $name}]} {
+            continue
+        }
+        set cell    [get_cells -of_objects $pin]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[get_property $cell ref_name] in $::partitions} {
+            continue
+        }
+        if {[get_property $cell ref_name] ni $::srams} {
+            lappend flops $arrival
+            continue
+        }
+        set name [get_full_name $cell]
+        dict lappend sram_pins $name $pin
+        if {![dict exists $srams $name] || $arrival < [dict get $srams $name]} {
+            dict set srams $name $arrival
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    return [dict map {name arrival} $srams {expr {$arrival - $mean}}]
+}
+
+# SRAM balance on the extraction
+# After routing, each SRAM that lags the registers' mean by less than its
+# figure in route_sram_lag gets delay buffers before its leaf, as many as
+# bring it to that figure at cts_delay_step each, on the session's
+# parasitics. A second pass reads the lag again on the new cells' estimate
+# and adds one more where a buffer gave less than the step. An SRAM whose
+# leaf drives other loads is left as it is. Returns the count of buffers
+# added.
+proc rebalance_srams {report clock} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach pass {1 2} {
+        set pass_added 0
+        set lines {}
+        dict for {name lag} [sram_lags $clock sram_pins] {
+            set floor ""
+            foreach {pattern value} $::route_sram_lag {
+                if {[string match $pattern $name]} {
+                    set floor $value
+                }
+            }
+            if {$floor eq ""} {
+                lappend lines [format "%s %.3f ns" $name $lag]
+                continue
+            }
+            set count [expr {max(0, int(ceil(($floor - $lag) / $::cts_delay_step)))}]
+            lappend lines [format "%s %.3f ns against %.3f" $name $lag $floor]
+            if {$count == 0} {
+                continue
+            }
+            set leaves [lsort -unique [lmap pin [dict get $sram_pins $name] {
+                get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+            }]]
+            set leaf [$block findInst [lindex $leaves 0]]
+            set loads {}
+            if {[llength $leaves] == 1 && [string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+                set loads [lsort -unique [lmap iterm [tree_sinks [[$leaf findITerm X] getNet]] {[$iterm getInst] getName}]]
+            }
+            if {$loads ne [list $name]} {
+                lappend lines "$name left as it is, since its leaf drives other loads"
+                continue
+            }
+            tree_delay [$leaf findITerm A] $count clktree_sram_trim_${pass}_$added
+            incr added $count
+            incr pass_added $count
+        }
+        report_line $report [format "%s SRAM lag on the extraction, pass %d: %s; %d delay buffers" \
+            $clock $pass [join $lines {, }] $pass_added]
+        if {$pass_added == 0} {
+            break
+        }
+    }
+    return $added
+}

@@ -149,6 +149,10 @@ report_line $report "stage checkpoint [expr {[clock seconds] - $start}] s"
 # Report
 report_utilization $report
 load_parasitics 12_route_repair
+# A level that trims its tree may report the result on the new extraction
+if {[llength [info procs report_clock_trim]] > 0} {
+    report_clock_trim $report
+}
 foreach corner $corners {
     report_slack $report "after repair" max $corner
 }
