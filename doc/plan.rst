@@ -393,9 +393,9 @@ Each cluster within 300 um of the partition's ring node, and within 600 um
 of the mean place of the top's ``ring_clk`` registers, adds a flip-flop on
 ``ring_clk``. The top's ring registers span 665 um around their mean, and
 with a ``ring_clk`` flip-flop in every top cluster the ring tree crossed the
-die (insertion 0.97 to 1.78 ns at the tree stage against 0.74 to 1.38 ns). Every top cluster
-also adds a ``clk`` flip-flop whose reset is tied high, as the held
-registers of the top's status handshake have it, because such a register
+die (insertion 0.97 to 1.78 ns at the tree stage against 0.74 to 1.38 ns). The same top
+clusters also add a ``clk`` flip-flop whose reset is tied high, as the held
+registers of the ring node's handshakes have it, because such a register
 cannot be made from a flip-flop on the reset net.
 
 A spare flip-flop is a full member of its domain: its clock pin is a sink

@@ -666,8 +666,10 @@ set spare_reach       200.0
 set spare_cover       175.0
 set spare_pin_clearance 150.0
 set spare_ring_reach  600.0
-# Each cluster also carries a clk flip-flop whose reset is tied high
-# (spare_hold), as the held registers of the status handshake have it.
+# The same clusters also carry a clk flip-flop whose reset is tied high
+# (spare_hold), as the held registers of the ring node's handshakes have it.
+# A spare flip-flop on the free clk tree draws about 4.5 uW, twice a logic
+# register's mean.
 set spare_hold        1
 
 # Scan chains

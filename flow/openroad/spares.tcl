@@ -196,10 +196,11 @@ foreach center $centers {
     lassign $center center_x center_y anchor
     set group [$anchor getGroup]
     set mix [expr {$group ne "NULL" ? $channel_mix : $full_mix}]
-    if {$spare_ring_reach eq "" || hypot($center_x - $ring_x, $center_y - $ring_y) <= $spare_ring_reach} {
+    set near_ring [expr {$spare_ring_reach eq "" || hypot($center_x - $ring_x, $center_y - $ring_y) <= $spare_ring_reach}]
+    if {$near_ring} {
         lappend mix ring_dff sg13g2_sdfrbpq_2 1
     }
-    if {[info exists spare_hold] && $spare_hold && $group eq "NULL"} {
+    if {[info exists spare_hold] && $spare_hold && $near_ring && $group eq "NULL"} {
         lappend mix hold_dff sg13g2_sdfrbpq_2 1
     }
     set prefix [format spare_%02d $cluster]
