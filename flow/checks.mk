@@ -40,8 +40,9 @@ TREE_CORNERS := slow typ fast
 FLAT_SESSION  = TOP_NETLIST=$(FINAL_NETLIST_parana_rpd) PART_NETLIST=$(FINAL_NETLIST_rpd_part) \
                 TOP_PARASITICS=$(PARASITICS_parana_rpd) PART_PARASITICS=$(PARASITICS_rpd_part)
 
+# power-breakdown, with the top's own share of the power, is in power.mk.
 CHECKS := xcheck-rtl xcheck-netlist scan-shift flat-timing clock-tree utilization tm2-spacing cell-list-final ir-share \
-          hold-buffers skew-loss sram-lag
+          hold-buffers skew-loss sram-lag power-breakdown
 
 .PHONY: checks $(CHECKS)
 checks: $(CHECKS)
@@ -161,7 +162,7 @@ must_fail = mkdir -p $(dir $(1)); status=0; $(3) > $(1) 2>&1 || status=$$?; cat 
 
 TESTS := test-cell-list test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization \
          test-floorplan test-tm2-spacing test-cell-list-final test-ir-share test-hold-buffers test-skew-loss \
-         test-sram-lag test-clock-views test-spare-reach
+         test-sram-lag test-clock-views test-spare-reach test-clock-inventory test-power-breakdown
 
 .PHONY: test-checks $(TESTS)
 test-checks: $(TESTS)
@@ -218,7 +219,8 @@ test-ir-share:
 	$(PYTHON) scripts/plant_faults.py ir $(REPORT_rpd_part) $(FAULTS_DIR)/ir/report.json
 	@$(call must_fail,$(FAULTS_DIR)/ir.log,MISS,$(PYTHON) scripts/ir_share.py --partition $(FAULTS_DIR)/ir/report.json --top $(REPORT_parana_rpd))
 
-# One hold buffer more than the partition's final netlist has
+# One hold buffer more than the partition's final netlist has, beside a
+# spare buffer that must not count
 test-hold-buffers:
 	$(PYTHON) scripts/plant_faults.py hold-buffer $(FINAL_NETLIST_rpd_part) $(FAULTS_DIR)/hold_buffer.v
 	@$(call must_fail,$(FAULTS_DIR)/hold_buffer.log,MISS 1 hold buffers over,$(PYTHON) scripts/hold_buffers.py --netlist $(FAULTS_DIR)/hold_buffer.v --module rpd_part --limit $$($(PYTHON) scripts/hold_buffers.py --netlist $(FINAL_NETLIST_rpd_part) --module rpd_part --limit 1000000 | sed -n 's/.*: \([0-9]*\) hold buffers.*/\1/p'))

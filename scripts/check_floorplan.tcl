@@ -48,6 +48,7 @@ verdict [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
     "outline [format {%.2f x %.2f} [um [$die dx]] [um [$die dy]]] um, ratio [format %.3f $ratio] (target $aspect_ratio)"
 
 set cell_area  0.0
+set spare_area 0.0
 set macro_area 0.0
 set macros     {}
 foreach inst [$block getInsts] {
@@ -58,6 +59,9 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     } else {
         set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
 }
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
@@ -72,7 +76,7 @@ if {$start eq "NULL"} {
         "starting utilization [format %.1f [expr {100 * $start_utilization}]]% (target [format %.0f [expr {100 * $utilization}]]% within 2 points)"
 }
 verdict [expr {$placed_utilization < $place_density}] \
-    "placed utilization [format %.1f [expr {100 * $placed_utilization}]]% (below the placement density of [format %.0f [expr {100 * $place_density}]]%)"
+    "placed utilization [format %.1f [expr {100 * $placed_utilization}]]%, spare cells [format %.1f [expr {100 * $spare_area / $free_area}]] points of it (below the placement density of [format %.0f [expr {100 * $place_density}]]%)"
 
 # ------------------------------------------------------------------------------
 # Macros

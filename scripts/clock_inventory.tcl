@@ -52,6 +52,8 @@ set tree_masters {
 }
 
 # Loads that end the walk, by master and pin. A diode is a load and no sink.
+# A flip-flop named spare_NN_KIND_K is a spare sink, listed apart, and must
+# be on the clock of its kind.
 set sink_rules {
     sg13g2_*df*     CLK       flip_flop
     RM_IHPSG13_*    A_CLK     sram
@@ -60,6 +62,7 @@ set sink_rules {
     rpd_part        ring_clk  partition
     sg13g2_antenna* A         diode
 }
+set spare_clocks {dff clk ring_dff ring_clk}
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -133,13 +136,24 @@ proc tree_pins {master} {
     return {}
 }
 
-proc sink_kind {master pin} {
+proc sink_kind {name master pin} {
     foreach {glob sink_pin kind} $::sink_rules {
         if {[string match $glob $master] && $pin eq $sink_pin} {
+            if {$kind eq "flip_flop" && [string match spare_* $name]} {
+                return spare_flip_flop
+            }
             return $kind
         }
     }
     return ""
+}
+
+# Clock of a spare flip-flop by the kind in its name
+proc spare_clock {name} {
+    if {![regexp {^spare_\d+_(\w+)_\d+$} $name -> kind] || ![dict exists $::spare_clocks $kind]} {
+        fail "spare flip-flop $name has no flip-flop kind ([join [dict keys $::spare_clocks] {, }]) in its name"
+    }
+    return [dict get $::spare_clocks $kind]
 }
 
 # Input pin capacitance in fF, from the typical Liberty
@@ -192,9 +206,10 @@ proc plain {name} {
 # ------------------------------------------------------------------------------
 
 # Each net's loads are tree cells, whose output nets are walked next, or
-# sinks. A load of any other kind, an unrouted tree net or a cell reached
-# twice fails the script.
+# sinks. A load of any other kind, an unrouted tree net, a cell reached
+# twice or a spare cell in the tree fails the script.
 set rows       {}
+set spare_rows {}
 set visited    [dict create]
 set sink_count [dict create]
 set port_nets  [dict create]
@@ -203,11 +218,11 @@ foreach clock {clk ring_clk} {
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         fail "no port $clock in $level"
     }
-    set queue [list [list [$port getNet] 0 0]]
+    set queue [list [list [$port getNet] 0 0 $clock port]]
     dict set port_nets $clock [wire_length [$port getNet]]
     while {[llength $queue] > 0} {
         set queue [lassign $queue item]
-        lassign $item net depth gated
+        lassign $item net depth gated driver driver_origin
         if {[llength [$net getBTerms]] > 1 || ($depth > 0 && [llength [$net getBTerms]] > 0)} {
             fail "clock net [$net getName] reaches a port"
         }
@@ -221,12 +236,22 @@ foreach clock {clk ring_clk} {
             set pin    [[$iterm getMTerm] getName]
             set pins   [tree_pins $master]
             if {[llength $pins] == 0} {
-                set kind [sink_kind $master $pin]
+                set kind [sink_kind $name $master $pin]
                 if {$kind eq ""} {
                     fail "$clock reaches $name/$pin ($master), neither tree cell nor sink"
                 }
+                if {$kind eq "spare_flip_flop"} {
+                    set spare_clock [spare_clock $name]
+                    if {$spare_clock ne $clock} {
+                        fail "spare flip-flop $name is a sink of $clock, its kind belongs on $spare_clock"
+                    }
+                    lappend spare_rows [list [plain $name] $master $clock $depth $gated [plain $driver] $driver_origin]
+                }
                 dict incr sink_count "$clock $kind"
                 continue
+            }
+            if {[string match spare_* $name]} {
+                fail "spare cell $name ($master) is a cell of the $clock tree"
             }
             lassign $pins input output
             if {$pin ne $input} {
@@ -247,7 +272,7 @@ foreach clock {clk ring_clk} {
             # Output net's loads
             set load_cap 0.0
             set fanout   0
-            set sinks    [dict create flip_flop 0 sram 0 partition 0]
+            set sinks    [dict create flip_flop 0 spare_flip_flop 0 sram 0 partition 0]
             foreach load [$out_net getITerms] {
                 if {![$load isInputSignal]} {
                     continue
@@ -256,28 +281,29 @@ foreach clock {clk ring_clk} {
                 set load_pin    [[$load getMTerm] getName]
                 set load_cap [expr {$load_cap + [pin_cap $load_master $load_pin]}]
                 incr fanout
-                set kind [sink_kind $load_master $load_pin]
+                set kind [sink_kind [[$load getInst] getName] $load_master $load_pin]
                 if {[dict exists $sinks $kind] && [llength [tree_pins $load_master]] == 0} {
                     dict incr sinks $kind
                 }
             }
+            set origin [origin_of $name $master]
             lappend rows [list [plain $name] $master $clock [expr {$depth + 1}] $gated [pin_cap $master $pin] \
                 [wire_length $out_net] $load_cap $fanout \
-                [dict get $sinks flip_flop] [dict get $sinks sram] [dict get $sinks partition] \
-                [origin_of $name $master]]
+                [dict get $sinks flip_flop] [dict get $sinks spare_flip_flop] [dict get $sinks sram] \
+                [dict get $sinks partition] $origin]
             set behind [expr {$gated || [string match sg13g2_slgcp_* $master]}]
-            lappend queue [list $out_net [expr {$depth + 1}] $behind]
+            lappend queue [list $out_net [expr {$depth + 1}] $behind $name $origin]
         }
     }
 }
 
-# Every flip-flop, SRAM clock pin and partition clock pin of the level must
-# have been reached.
-set expected [dict create flip_flop 0 sram 0 partition 0]
+# Every flip-flop, spare flip-flop, SRAM clock pin and partition clock pin
+# of the level must have been reached.
+set expected [dict create flip_flop 0 spare_flip_flop 0 sram 0 partition 0]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     foreach iterm [$inst getITerms] {
-        set kind [sink_kind $master [[$iterm getMTerm] getName]]
+        set kind [sink_kind [$inst getName] $master [[$iterm getMTerm] getName]]
         if {[dict exists $expected $kind]} {
             dict incr expected $kind
         }
@@ -300,11 +326,20 @@ dict for {kind count} $expected {
 # ------------------------------------------------------------------------------
 
 set channel [open $out_dir/clock_inventory.tsv w]
-puts $channel [join {instance master clock depth gated input_cap_ff wire_um load_cap_ff fanout flip_flop_sinks sram_sinks partition_sinks origin} \t]
+puts $channel [join {instance master clock depth gated input_cap_ff wire_um load_cap_ff fanout flip_flop_sinks spare_sinks
+                     sram_sinks partition_sinks origin} \t]
 foreach row $rows {
-    lassign $row name master clock depth gated input_cap wire load_cap fanout flops srams parts origin
+    lassign $row name master clock depth gated input_cap wire load_cap fanout flops spares srams parts origin
     puts $channel [join [list $name $master $clock $depth $gated [format %.3f $input_cap] [format %.2f $wire] \
-        [format %.3f $load_cap] $fanout $flops $srams $parts $origin] \t]
+        [format %.3f $load_cap] $fanout $flops $spares $srams $parts $origin] \t]
+}
+close $channel
+
+# Spare flip-flops with the tree cell that drives each
+set channel [open $out_dir/clock_spares.tsv w]
+puts $channel [join {instance master clock depth gated driver driver_origin} \t]
+foreach row [lsort -index 0 $spare_rows] {
+    puts $channel [join $row \t]
 }
 close $channel
 
@@ -326,7 +361,7 @@ set by_depth  [dict create]
 set by_clock  [dict create]
 set by_gating [dict create]
 foreach row $rows {
-    lassign $row name master clock depth gated input_cap wire load_cap fanout flops srams parts origin
+    lassign $row name master clock depth gated input_cap wire load_cap fanout flops spares srams parts origin
     add by_origin [list $clock $origin $master] $input_cap $wire
     add by_depth  [list $clock $depth] $input_cap $wire
     add by_clock  $clock $input_cap $wire
@@ -356,7 +391,7 @@ foreach key [lsort [dict keys $by_gating]] {
 lappend lines ""
 foreach clock {clk ring_clk} {
     set sinks {}
-    foreach kind {flip_flop sram partition diode} {
+    foreach kind {flip_flop spare_flip_flop sram partition diode} {
         set count [expr {[dict exists $sink_count "$clock $kind"] ? [dict get $sink_count "$clock $kind"] : 0}]
         lappend sinks "$count $kind"
     }
@@ -365,10 +400,23 @@ foreach clock {clk ring_clk} {
         $clock $count $cap $wire [dict get $port_nets $clock] [join $sinks {, }]]
 }
 
+foreach clock {clk ring_clk} {
+    set spares  [lsearch -all -inline -index 2 $spare_rows $clock]
+    set drivers [lsort -unique [lmap row $spares {lindex $row 5}]]
+    set origins [dict create]
+    foreach row $spares {
+        dict incr origins [lindex $row 6]
+    }
+    set by_origin_text [lmap origin [lsort [dict keys $origins]] {format "%d %s" [dict get $origins $origin] $origin}]
+    lappend lines [format "%s: %d spare flip-flops on %d tree cells, behind %s" $clock [llength $spares] [llength $drivers] \
+        [expr {[llength $spares] ? [join $by_origin_text {, }] : "none"}]]
+}
+
 set channel [open $out_dir/clock_summary.txt w]
 foreach line $lines {
     puts $line
     puts $channel $line
 }
 close $channel
-puts "clock_inventory $level: [llength $rows] tree cells written to $out_dir/clock_inventory.tsv"
+puts "clock_inventory $level: [llength $rows] tree cells written to $out_dir/clock_inventory.tsv,\
+    [llength $spare_rows] spare flip-flops to $out_dir/clock_spares.tsv"

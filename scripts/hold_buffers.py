@@ -7,7 +7,8 @@
 
 Counts the instances that the flow's hold repair inserted (OpenROAD names
 them holdN) in one module of a final netlist, by master, and fails when
-there are more than the limit.
+there are more than the limit. Spare buffers (prefix spare_) are counted
+apart and never as hold buffers.
 """
 
 import argparse
@@ -25,6 +26,7 @@ def fail(text):
 
 def count(path, module):
     masters = collections.Counter()
+    spares = collections.Counter()
     inside = False
     seen = False
     try:
@@ -43,11 +45,17 @@ def count(path, module):
         if not inside:
             continue
         match = INSTANCE.match(line)
-        if match and re.fullmatch(r"hold\d+", match.group(2).strip().lstrip("\\")):
+        if not match:
+            continue
+        name = match.group(2).strip().lstrip("\\")
+        if name.startswith("spare_"):
+            if match.group(1).startswith("sg13g2_buf_"):
+                spares[match.group(1)] += 1
+        elif re.fullmatch(r"hold\d+", name):
             masters[match.group(1)] += 1
     if not seen:
         fail(f"no module {module} in {path}")
-    return masters
+    return masters, spares
 
 
 def main():
@@ -57,11 +65,13 @@ def main():
     parser.add_argument("--limit", required=True, type=int)
     arguments = parser.parse_args()
 
-    masters = count(arguments.netlist, arguments.module)
+    masters, spares = count(arguments.netlist, arguments.module)
     total = sum(masters.values())
     detail = ", ".join(f"{number} {master}" for master, number in sorted(masters.items())) or "none"
+    spare_detail = ", ".join(f"{number} {master}" for master, number in sorted(spares.items())) or "none"
     verdict = "PASS" if total <= arguments.limit else "FAIL"
-    print(f"hold_buffers {arguments.module}: {total} hold buffers ({detail}), limit {arguments.limit}: {verdict}")
+    print(f"hold_buffers {arguments.module}: {total} hold buffers ({detail}), limit {arguments.limit}, "
+          f"spare buffers apart ({spare_detail}): {verdict}")
     if total > arguments.limit:
         print(f"  MISS {total - arguments.limit} hold buffers over the limit in {arguments.netlist}")
         sys.exit(1)

@@ -11,7 +11,8 @@ import subprocess
 import sys
 
 USAGE = ("scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,buffer-netlist,buffer-gds,ir,"
-         "fifo-register,tree-name,power-row,view-pin,view-line,hold-buffer,clock-chain,sram-clock,view-figure,spare-cluster} INPUT OUTPUT")
+         "fifo-register,tree-name,spare-leaf,spare-sink,power-row,spare-row,power-own,view-pin,view-line,hold-buffer,clock-chain,"
+         "sram-clock,view-figure,spare-cluster} INPUT OUTPUT")
 
 
 class PlantError(Exception):
@@ -137,7 +138,8 @@ def plant_buffer_netlist(source, target):
 
 
 # The netlist's first hold buffer gets a twin on the same net, one hold
-# buffer more than the layout has.
+# buffer more than the layout has, and a spare buffer of the same master,
+# which the count must leave out.
 HOLD_BUFFER = re.compile(r"^(\s*)(sg13g2_buf_\d+)\s+(hold\d+)\s*\((.*?)\);", re.M | re.S)
 
 
@@ -148,8 +150,9 @@ def plant_hold_buffer(source, target):
         raise PlantError(f"{source}: no hold buffer")
     pins = re.sub(r"\.X\s*\(\s*[^)]*\)", ".X()", match.group(4))
     twin = f"{match.group(1)}{match.group(2)} {match.group(3)}99999 ({pins});"
-    write(target, text[:match.end()] + "\n" + twin + text[match.end():])
-    return f"{target}: {match.group(3)} has a twin hold buffer"
+    spare = f"{match.group(1)}{match.group(2)} spare_99_buf_0 ({pins});"
+    write(target, text[:match.end()] + "\n" + twin + "\n" + spare + text[match.end():])
+    return f"{target}: {match.group(3)} has a twin hold buffer and a spare buffer spare_99_buf_0"
 
 
 # The netlist's first scan flip-flop gets four sg13g2_buf_2 in series
@@ -339,47 +342,101 @@ def plant_spare_cluster(source, target):
     return f"{target}: spare cluster {removed.group(1)} removed"
 
 
-# In a copy of a routed database, the first leaf of the register tree is
-# renamed to a name that no origin rule of the clock inventory knows.
+# In a copy of a routed database, the first leaf of the clk tree or a
+# flip-flop that it drives takes a new name: one that no origin rule of the
+# clock inventory knows, a spare buffer's, or a spare ring_clk flip-flop's.
+TREE_LEAF = r"^(clkbuf_leaf_\d+_clk|clktree_clk_leaf)"
+
 TREE_NAME_EDIT = """
-import odb, os
+import odb, os, re
 database = odb.read_db(odb.dbDatabase.create(), os.environ["PLANT_SOURCE"])
 block = database.getChip().getBlock()
+renamed = None
 for inst in block.getInsts():
-    if inst.getName().startswith("clkbuf_leaf_"):
-        old = inst.getName()
-        inst.rename("stray_clock_buffer")
+    if not re.match(os.environ["PLANT_LEAF"], inst.getName()):
+        continue
+    if os.environ["PLANT_WHAT"] == "leaf":
+        renamed = inst
         break
-else:
-    raise SystemExit("no clkbuf_leaf_ instance")
+    for load in inst.findITerm("X").getNet().getITerms():
+        if load.getMTerm().getName() == "CLK" and "df" in load.getInst().getMaster().getName():
+            renamed = load.getInst()
+            break
+    if renamed is not None:
+        break
+if renamed is None:
+    raise SystemExit("no clk tree leaf, or none that drives a flip-flop")
+old = renamed.getName()
+renamed.rename(os.environ["PLANT_NAME"])
 odb.write_db(database, os.environ["PLANT_TARGET"])
 print("renamed " + old)
 """
 
 
-def plant_tree_name(source, target):
+def rename_in_tree(source, target, what, name):
     if not os.path.isfile(source):
         raise PlantError(f"missing input {source}")
     os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
     script = os.path.splitext(os.path.abspath(target))[0] + ".edit.py"
     write(script, TREE_NAME_EDIT)
-    environment = dict(os.environ, PLANT_SOURCE=os.path.abspath(source), PLANT_TARGET=os.path.abspath(target))
+    environment = dict(os.environ, PLANT_SOURCE=os.path.abspath(source), PLANT_TARGET=os.path.abspath(target),
+                       PLANT_LEAF=TREE_LEAF, PLANT_WHAT=what, PLANT_NAME=name)
     result = subprocess.run([os.environ.get("OPENROAD", "openroad"), "-python", "-no_init", "-no_splash", "-exit", script],
                             env=environment, capture_output=True, text=True)
     renamed = re.search(r"^renamed (\S+)$", result.stdout, re.M)
     if result.returncode != 0 or renamed is None or not os.path.isfile(target):
         raise PlantError(f"{source}: database edit failed: {(result.stdout + result.stderr).strip()[-300:]}")
-    return f"{target}: tree leaf {renamed.group(1)} renamed stray_clock_buffer"
+    return f"{target}: {'tree leaf' if what == 'leaf' else 'flip-flop'} {renamed.group(1)} renamed {name}"
+
+
+def plant_tree_name(source, target):
+    return rename_in_tree(source, target, "leaf", "stray_clock_buffer")
+
+
+def plant_spare_leaf(source, target):
+    return rename_in_tree(source, target, "leaf", "spare_99_buf_0")
+
+
+def plant_spare_sink(source, target):
+    return rename_in_tree(source, target, "sink", "spare_99_ring_dff_0")
 
 
 # The first clock-tree leaf's row leaves a copy of the power table.
 def plant_power_row(source, target):
     lines = read(source).splitlines(keepends=True)
     for index, line in enumerate(lines):
-        if line.startswith("clkbuf_leaf_"):
+        if re.match(TREE_LEAF, line):
             write(target, "".join(lines[:index] + lines[index + 1:]))
             return f"{target}: row of {line.split(chr(9))[0]} removed"
-    raise PlantError(f"{source}: no clkbuf_leaf_ row")
+    raise PlantError(f"{source}: no clk tree leaf row")
+
+
+# In a copy of the power table, the first scan flip-flop takes a spare's
+# name, a spare flip-flop that no clock tree reaches.
+def plant_spare_row(source, target):
+    lines = read(source).splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        fields = line.split("\t")
+        if len(fields) > 1 and re.match(r"sg13g2_sdfrbpq?_\d+$", fields[1]):
+            lines[index] = "\t".join(["spare_99_dff_0"] + fields[1:])
+            write(target, "".join(lines))
+            return f"{target}: flip-flop {fields[0]} renamed spare_99_dff_0"
+    raise PlantError(f"{source}: no scan flip-flop row")
+
+
+# In a copy of the power table, the FIFO SRAM draws 1 uW more, which puts
+# the level's own share above a limit set to its measured figure.
+def plant_power_own(source, target):
+    lines = read(source).splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) == 6 and fields[1].startswith("RM_IHPSG13_2P_256x32"):
+            fields[2] = repr(float(fields[2]) + 1e-6)
+            fields[5] = repr(float(fields[5]) + 1e-6)
+            lines[index] = "\t".join(fields) + "\n"
+            write(target, "".join(lines))
+            return f"{target}: {fields[0]} draws 1 uW more"
+    raise PlantError(f"{source}: no FIFO SRAM row")
 
 
 # A copy of a hand-off folder's LEF and Liberty files, in which the
@@ -442,7 +499,8 @@ def main():
     parser = argparse.ArgumentParser(usage=USAGE, description="Faulty copies of check inputs")
     parser.add_argument("fault", choices=["reset", "scan-swap", "scan-enable", "spef-drop", "clock-slew", "tm2",
                                           "buffer-netlist", "buffer-gds", "ir", "fifo-register", "tree-name",
-                                          "power-row", "view-pin", "view-line", "hold-buffer",
+                                          "spare-leaf", "spare-sink", "power-row", "spare-row", "power-own",
+                                          "view-pin", "view-line", "hold-buffer",
                                           "clock-chain", "sram-clock", "view-figure", "spare-cluster"])
     parser.add_argument("input", help="source file or folder; for tm2 the layer as NUMBER/DATATYPE")
     parser.add_argument("output")
@@ -453,7 +511,9 @@ def main():
     planters = {"reset": plant_reset, "scan-swap": plant_scan_swap, "scan-enable": plant_scan_enable,
                 "spef-drop": plant_spef_drop, "clock-slew": plant_clock_slew, "tm2": plant_tm2,
                 "buffer-netlist": plant_buffer_netlist, "buffer-gds": plant_buffer_gds, "ir": plant_ir,
-                "fifo-register": plant_fifo_register, "tree-name": plant_tree_name, "power-row": plant_power_row,
+                "fifo-register": plant_fifo_register, "tree-name": plant_tree_name, "spare-leaf": plant_spare_leaf,
+                "spare-sink": plant_spare_sink, "power-row": plant_power_row, "spare-row": plant_spare_row,
+                "power-own": plant_power_own,
                 "view-pin": plant_view_pin, "view-line": plant_view_line, "hold-buffer": plant_hold_buffer,
                 "clock-chain": plant_clock_chain, "sram-clock": plant_sram_clock, "view-figure": plant_view_figure,
                 "spare-cluster": plant_spare_cluster}

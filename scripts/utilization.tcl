@@ -52,13 +52,16 @@ proc verdict {passed text} {
 # ------------------------------------------------------------------------------
 
 # Fill, tap and decap cells are counted apart, so that the figure without
-# them is the one the floorplan was sized for.
+# them is the one the floorplan was sized for. Spare cells (prefix spare_)
+# are counted apart as well. Their clusters go in after global placement, so
+# the starting utilization leaves them out on every database.
 set core [$block getCoreArea]
 set core_area  [expr {[um [$core dx]] * [um [$core dy]]}]
 set macro_area 0.0
-set logic_area 0.0
-set physical_area 0.0
 set macros {}
+set classes {logic {0 0.0} spare {0 0.0} physical {0 0.0}}
+set spare_kinds [dict create]
+set spare_clusters [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -70,13 +73,28 @@ foreach inst [$block getInsts] {
             set macro_area [expr {$macro_area + [um $width] * [um $height]}]
         }
         lappend macros $inst
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        set class spare
+        if {[regexp {^spare_(\d+)_(\w+)_\d+$} [$inst getName] -> cluster kind]} {
+            dict incr spare_kinds $kind
+            dict set spare_clusters $cluster 1
+        } else {
+            dict incr spare_kinds "(unnamed)"
+        }
     } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
               || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} {
-        set physical_area [expr {$physical_area + $area}]
+        set class physical
     } else {
-        set logic_area [expr {$logic_area + $area}]
+        set class logic
     }
+    lassign [dict get $classes $class] count sum
+    dict set classes $class [list [expr {$count + 1}] [expr {$sum + $area}]]
 }
+lassign [dict get $classes logic] logic_count logic_area
+lassign [dict get $classes spare] spare_count spare_area
+lassign [dict get $classes physical] physical_count physical_area
 set free_area [expr {$core_area - $macro_area}]
 if {$free_area <= 0} {
     fail "macros cover the core"
@@ -85,9 +103,15 @@ set utilization [expr {$logic_area / $free_area}]
 set with_physical [expr {($logic_area + $physical_area) / $free_area}]
 set target [dict get $utilization_targets $level]
 
-puts [format "utilization %s: core %.0f um2, macros %.0f um2, cells %.0f um2, fill, tap and decap %.0f um2" \
-    $level $core_area $macro_area $logic_area $physical_area]
-set utilization_text [format "starting utilization %.1f%% without fill, tap and decap, %.1f%% with them (target %.0f%% within %.0f point)" \
+puts [format "utilization %s: core %.0f um2, macros %.0f um2, logic %d cells %.0f um2, spares %d cells %.0f um2, fill, tap and decap %d cells %.0f um2" \
+    $level $core_area $macro_area $logic_count $logic_area $spare_count $spare_area $physical_count $physical_area]
+if {$spare_count > 0} {
+    set kinds [lmap kind [lsort [dict keys $spare_kinds]] {format "%d %s" [dict get $spare_kinds $kind] $kind}]
+    puts [format "  spares in %d clusters, %.2f%% of the standard-cell area without fill, tap and decap: %s" \
+        [dict size $spare_clusters] [expr {100 * $spare_area / ($logic_area + $spare_area)}] [join $kinds {, }]]
+    puts [format "  placed density with spares %.1f%%" [expr {100 * ($logic_area + $spare_area) / $free_area}]]
+}
+set utilization_text [format "starting utilization %.1f%% without spares, fill, tap and decap, %.1f%% with fill, tap and decap (target %.0f%% within %.0f point)" \
     [expr {100 * $utilization}] [expr {100 * $with_physical}] [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
 set utilization_passed [expr {abs($utilization - $target) <= $utilization_tolerance}]
 if {!$utilization_passed && $report_only && $level eq "parana_rpd"} {

@@ -170,10 +170,10 @@ sign-off and is required. `make model` also needs Debian's `rumur`.
 | `make signoff` | builds both levels to GDS and the partition's views, runs `signoff run` on the partition beside the top's build and then on the top, then every own check on the final views and the checks of the checks; `SIGNOFF_ARGS=--record` records the figures |
 | `make route-rpd_part views-rpd_part` | the partition from synthesis to GDS, and its LEF, Liberty and SPEF per corner, each written in a session with that corner alone |
 | `make route-parana_rpd` | the top from synthesis to GDS, against the routed partition's views and its abstract with antenna figures |
-| `make -k checks` | the project's own checks on the final views: four-state reset simulation, scan shift, flat timing, flat clock tree of `clk` and `ring_clk` with clock slew at three corners, bank SRAM lag, utilization, TopMetal2 spacing, off-list cells, IR share, hold-buffer counts, setup lost to clock skew between the top's registers at slow (`skew-loss`) |
+| `make -k checks` | the project's own checks on the final views: four-state reset simulation, scan shift, flat timing, flat clock tree of `clk` and `ring_clk` with clock slew at three corners, bank SRAM lag, utilization, TopMetal2 spacing, off-list cells, IR share, hold-buffer counts with spare buffers apart, setup lost to clock skew between the top's registers at slow (`skew-loss`), the clock-tree inventory and power breakdown with the top's own share of the power (`power-breakdown`) |
 | `make -k test-checks` | plants one fault for each own check and passes when each check rejects it |
 | `make handoff` | after `make signoff`: both levels' views for the SoC (GDS, LEF with antenna figures, Liberty and SPEF per corner, netlists with and without supply pins, stand-alone SDCs, cell list), with a manifest and a read-back, into `build/handoff`; the top's clock-tree paths are written from the flat tree, and both levels' are checked against it |
-| `make power-breakdown`, `make compare-views OLD= NEW=` | clock-tree inventory of both final databases and their share of the sign-off power tables; the hand-off views of two releases compared (`flow/power.mk`) |
+| `make power-breakdown`, `make compare-views OLD= NEW=` | clock-tree inventory of both final databases, with the spare flip-flops among the sinks listed apart, and the trees' and spare cells' shares of the sign-off power tables, the top's own share against its limit; the hand-off views of two releases compared (`flow/power.mk`) |
 | `make synth` | synthesis of both levels into `build/LEVEL/synth` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make cases` is `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
