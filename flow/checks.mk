@@ -132,10 +132,10 @@ cell-list-final:
 ir-share:
 	$(PYTHON) scripts/ir_share.py --partition $(REPORT_rpd_part) --top $(REPORT_parana_rpd)
 
-# Limits of release 1.3: the partition's count of release 1.2 (run
-# release-1.2) and the top's of release 1.1 (run release-1.1)
-HOLD_LIMIT_rpd_part   := 1707
-HOLD_LIMIT_parana_rpd := 2087
+# Limits of release 1.4: release 1.3's counts (run release-1.3, 1,707 and
+# 1,688) with 2% for the levels rebuilt around their spare cells
+HOLD_LIMIT_rpd_part   := 1741
+HOLD_LIMIT_parana_rpd := 1722
 
 hold-buffers:
 	status=0; \

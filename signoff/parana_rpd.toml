@@ -97,9 +97,10 @@ reason = "held words, loaded only while the handshake is idle and captured when 
 # Goals
 # ------------------------------------------------------------------------------
 
-# Power on the workload: four partitions at release 1.2's 30.60 mW and the
-# top's own at most 11.1 mW, its clock trees at no more than half of release
-# 1.2's 8.87 mW (design specification, section 3.5)
+# Power on the workload, four partitions at their goal of 30.9 mW and the
+# top's own at most 9.9 mW (held by make power-breakdown), its clock trees at
+# no more than half of release 1.2's 8.87 mW (design specification, section
+# 3.5)
 [[goal]]
 figure = "power_mw"
 max    = 133.5

@@ -110,8 +110,9 @@ reason = "held status word, loaded only while the handshake is idle and captured
 # Goals
 # ------------------------------------------------------------------------------
 
-# Power on the workload, 20% below release 1.1's 39.43 mW (design
-# specification, section 3.5)
+# Power on the workload, release 1.3's 30.60 mW and 1% for the spare cells'
+# clock pins and leakage. Four partitions at this goal and the top's own
+# 9.9 mW make the block's 133.5 mW (design specification, section 3.5).
 [[goal]]
 figure = "power_mw"
-max    = 31.5
+max    = 30.9
