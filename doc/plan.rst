@@ -274,12 +274,13 @@ so the block's goal is at most 133.5 mW: four partitions at 30.60 mW and
 the top's own cells at no more than 11.1 mW.
 
 In release 1.3 the partition drew 30.60 mW and the top's own cells 9.81 mW
-(run release-1.3). Release 1.4 adds spare cells to both levels and allows
-1% for their flip-flops' clock pins and their leakage. The partition's goal
-is then at most 30.9 mW and the top's own cells at most 9.9 mW, which with
-four partitions make the block's 133.5 mW. The top's own share is the top's
-sign-off power table without the partitions, and ``make power-breakdown``
-holds it to that limit and lists the spare cells apart from the logic.
+(run release-1.3). Release 1.4 adds spare cells to both levels (section 8)
+and allows 1% for their flip-flops' clock pins and their leakage. The
+partition's goal is then at most 30.9 mW and the top's own cells at most
+9.9 mW, which with four partitions make the block's 133.5 mW. The top's own
+share is the top's sign-off power table without the partitions, and ``make
+power-breakdown`` holds it to that limit and lists the spare cells apart
+from the logic.
 
 3.6 Setup and skew at the top
 -----------------------------

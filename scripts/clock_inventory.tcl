@@ -62,7 +62,7 @@ set sink_rules {
     rpd_part        ring_clk  partition
     sg13g2_antenna* A         diode
 }
-set spare_clocks {dff clk ring_dff ring_clk}
+set spare_clocks {dff clk hold_dff clk ring_dff ring_clk}
 
 # ------------------------------------------------------------------------------
 # Settings

@@ -411,13 +411,13 @@ def plant_power_row(source, target):
     raise PlantError(f"{source}: no clk tree leaf row")
 
 
-# In a copy of the power table, the first scan flip-flop takes a spare's
-# name, a spare flip-flop that no clock tree reaches.
+# In a copy of the power table, the first scan flip-flop that is not a
+# spare takes a spare's name, a spare flip-flop that no clock tree reaches.
 def plant_spare_row(source, target):
     lines = read(source).splitlines(keepends=True)
     for index, line in enumerate(lines):
         fields = line.split("\t")
-        if len(fields) > 1 and re.match(r"sg13g2_sdfrbpq?_\d+$", fields[1]):
+        if len(fields) > 1 and re.match(r"sg13g2_sdfrbpq?_\d+$", fields[1]) and not fields[0].startswith("spare_"):
             lines[index] = "\t".join(["spare_99_dff_0"] + fields[1:])
             write(target, "".join(lines))
             return f"{target}: flip-flop {fields[0]} renamed spare_99_dff_0"

@@ -24,7 +24,7 @@ CLOCK_GATE = re.compile(r"^sg13g2_slgcp_")
 FLIP_FLOP = re.compile(r"^sg13g2_\w*df")
 SRAM = re.compile(r"^RM_IHPSG13_")
 HOLD_BUFFER = re.compile(r"^hold\d*$")
-SPARE = re.compile(r"^spare_(?:\d+_(\w+)_\d+)?")
+SPARE = re.compile(r"^spare_(?:\d+_(\w+?)(?:_\d+)?$)?")
 PARTITION = "rpd_part"
 
 

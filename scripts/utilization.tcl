@@ -77,8 +77,8 @@ foreach inst [$block getInsts] {
     }
     if {[string match spare_* [$inst getName]]} {
         set class spare
-        if {[regexp {^spare_(\d+)_(\w+)_\d+$} [$inst getName] -> cluster kind]} {
-            dict incr spare_kinds $kind
+        if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster kind]} {
+            dict incr spare_kinds [regsub {_\d+$} $kind ""]
             dict set spare_clusters $cluster 1
         } else {
             dict incr spare_kinds "(unnamed)"
