@@ -289,12 +289,14 @@ SIGNOFF_STEPS        ?= $(CHECKS) test-checks
 SIGNOFF_ARGS         ?=
 SIGNOFF_SIDE_THREADS ?= 6
 ECO2_STEPS           ?= xcheck-netlist scan-shift flat-timing clock-tree cell-list-final tm2-spacing ir-share \
-                        hold-buffers skew-loss
+                        hold-buffers skew-loss power-breakdown
 ECO2_CHECK_FILES     := FINAL_NETLIST_parana_rpd=build/signoff/parana_rpd_eco2/layout/final.v \
                         PARASITICS_parana_rpd=build/signoff/parana_rpd_eco2/parasitics \
                         FINAL_GDS_parana_rpd=build/parana_rpd_eco2/final/parana_rpd.gds \
                         REPORT_parana_rpd=build/signoff/parana_rpd_eco2/report.json \
-                        CHECKS_DIR=$(CHECKS_DIR)/eco2
+                        CLOCK_DATABASE_parana_rpd=build/parana_rpd_eco2/final/parana_rpd.odb \
+                        POWER_REPORT_parana_rpd=build/signoff/parana_rpd_eco2/report.json \
+                        POWER_DIR=build/power/eco2 CHECKS_DIR=$(CHECKS_DIR)/eco2
 
 # $(call signoff_config,NAME,THREADS) runs one configuration into its log
 signoff_config = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
