@@ -40,8 +40,9 @@ TREE_CORNERS := slow typ fast
 FLAT_SESSION  = TOP_NETLIST=$(FINAL_NETLIST_parana_rpd) PART_NETLIST=$(FINAL_NETLIST_rpd_part) \
                 TOP_PARASITICS=$(PARASITICS_parana_rpd) PART_PARASITICS=$(PARASITICS_rpd_part)
 
+# power-breakdown, with the top's own share of the power, is in power.mk.
 CHECKS := xcheck-rtl xcheck-netlist scan-shift flat-timing clock-tree utilization tm2-spacing cell-list-final ir-share \
-          hold-buffers skew-loss sram-lag
+          hold-buffers skew-loss sram-lag power-breakdown
 
 .PHONY: checks $(CHECKS)
 checks: $(CHECKS)
@@ -131,10 +132,10 @@ cell-list-final:
 ir-share:
 	$(PYTHON) scripts/ir_share.py --partition $(REPORT_rpd_part) --top $(REPORT_parana_rpd)
 
-# Limits of release 1.3: the partition's count of release 1.2 (run
-# release-1.2) and the top's of release 1.1 (run release-1.1)
-HOLD_LIMIT_rpd_part   := 1707
-HOLD_LIMIT_parana_rpd := 2087
+# Limits of release 1.4: release 1.3's counts (run release-1.3, 1,707 and
+# 1,688) with 2% for the levels rebuilt around their spare cells
+HOLD_LIMIT_rpd_part   := 1741
+HOLD_LIMIT_parana_rpd := 1722
 
 hold-buffers:
 	status=0; \
@@ -161,7 +162,7 @@ must_fail = mkdir -p $(dir $(1)); status=0; $(3) > $(1) 2>&1 || status=$$?; cat 
 
 TESTS := test-cell-list test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization \
          test-floorplan test-tm2-spacing test-cell-list-final test-ir-share test-hold-buffers test-skew-loss \
-         test-sram-lag test-clock-views test-spare-reach
+         test-sram-lag test-clock-views test-spare-reach test-clock-inventory test-power-breakdown
 
 .PHONY: test-checks $(TESTS)
 test-checks: $(TESTS)
@@ -218,7 +219,8 @@ test-ir-share:
 	$(PYTHON) scripts/plant_faults.py ir $(REPORT_rpd_part) $(FAULTS_DIR)/ir/report.json
 	@$(call must_fail,$(FAULTS_DIR)/ir.log,MISS,$(PYTHON) scripts/ir_share.py --partition $(FAULTS_DIR)/ir/report.json --top $(REPORT_parana_rpd))
 
-# One hold buffer more than the partition's final netlist has
+# One hold buffer more than the partition's final netlist has, beside a
+# spare buffer that must not count
 test-hold-buffers:
 	$(PYTHON) scripts/plant_faults.py hold-buffer $(FINAL_NETLIST_rpd_part) $(FAULTS_DIR)/hold_buffer.v
 	@$(call must_fail,$(FAULTS_DIR)/hold_buffer.log,MISS 1 hold buffers over,$(PYTHON) scripts/hold_buffers.py --netlist $(FAULTS_DIR)/hold_buffer.v --module rpd_part --limit $$($(PYTHON) scripts/hold_buffers.py --netlist $(FINAL_NETLIST_rpd_part) --module rpd_part --limit 1000000 | sed -n 's/.*: \([0-9]*\) hold buffers.*/\1/p'))
@@ -287,12 +289,14 @@ SIGNOFF_STEPS        ?= $(CHECKS) test-checks
 SIGNOFF_ARGS         ?=
 SIGNOFF_SIDE_THREADS ?= 6
 ECO2_STEPS           ?= xcheck-netlist scan-shift flat-timing clock-tree cell-list-final tm2-spacing ir-share \
-                        hold-buffers skew-loss
+                        hold-buffers skew-loss power-breakdown
 ECO2_CHECK_FILES     := FINAL_NETLIST_parana_rpd=build/signoff/parana_rpd_eco2/layout/final.v \
                         PARASITICS_parana_rpd=build/signoff/parana_rpd_eco2/parasitics \
                         FINAL_GDS_parana_rpd=build/parana_rpd_eco2/final/parana_rpd.gds \
                         REPORT_parana_rpd=build/signoff/parana_rpd_eco2/report.json \
-                        CHECKS_DIR=$(CHECKS_DIR)/eco2
+                        CLOCK_DATABASE_parana_rpd=build/parana_rpd_eco2/final/parana_rpd.odb \
+                        POWER_REPORT_parana_rpd=build/signoff/parana_rpd_eco2/report.json \
+                        POWER_DIR=build/power/eco2 CHECKS_DIR=$(CHECKS_DIR)/eco2
 
 # $(call signoff_config,NAME,THREADS) runs one configuration into its log
 signoff_config = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
