@@ -178,6 +178,21 @@ registers' mean, as far behind as in release 1.1's routed partition
 is accepted only with positive setup slack at the slow corner after the
 tree stage. ``ring_clk`` gets the same tree without gates.
 
+Routing moves the SRAM leaves against the registers. In release 1.3 the
+tree stage left banks 0 and 1 about 0.15 ns behind the mean, and the
+routed partition 0.037 and 0.050 ns. The partition's route repair
+therefore balances each bank SRAM again on the routed stage's extraction
+at the slow corner. The lag is read as the SRAM lag check reads it: the
+earlier of the SRAM's two clock pins less the mean of every flip-flop on
+``clk``, late and rising. An SRAM that lags less than release 1.1's figure
+for its bank gets ``sg13g2_buf_2`` delay buffers before its own leaf,
+one for each 0.12 ns that it is short, and a second pass on the new
+buffers' estimate adds one where a buffer gave less. The figures are
+0.091, 0.091, 0.076 and 0.075 ns for banks 0 to 3, each with 5 ps added
+for the routes that the repair changes. A bank that already lags more is
+left as it is. The hold repair that follows covers the SRAM inputs that
+each delay buffer brings under its margin at the fast corner.
+
 The top builds both its trees with the same builder and rules (release
 1.3), so that its leaves are of the partitions' sizes and both levels scale
 alike from the slow to the fast corner. Its loads differ from the

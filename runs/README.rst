@@ -40,6 +40,7 @@ release-1.2         parana_rpd   sign-off        +0.055     0           +0.093  
 clock-views         both         hand-off views  --         --          --        --        --    --
 release-1.3         rpd_part     sign-off        +0.325     0           +0.079    0         0     449,343
 release-1.3         parana_rpd   sign-off        +0.306     0           +0.102    0         0     310,761
+sram-lag            rpd_part     sign-off        +0.327     0           +0.064    0         0     449,588
 ==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
@@ -93,6 +94,10 @@ and the cell area of the placed cells without fill. The records are:
   definition and release 1.2's figures by it, the views stage and check
   that write and hold them, ``ring_clk`` in the flat clock-tree check, and
   the bank SRAM lag check, all on a copy of run release-1.2's build
+- ``sram_lag.rst``: the bank SRAMs balanced on the extraction by the
+  partition's route repair (run sram-lag), the partition rebuilt from a
+  copy of run release-1.3's build and signed off alone, with the flat lag
+  check on release 1.3's top
 - ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks
   of the first full pass; its logs, ``signoff.csv`` and pictures are those of
   commit e9e2a5e in the history
