@@ -41,6 +41,7 @@ clock-views         both         hand-off views  --         --          --      
 release-1.3         rpd_part     sign-off        +0.325     0           +0.079    0         0     449,343
 release-1.3         parana_rpd   sign-off        +0.306     0           +0.102    0         0     310,761
 handoff-derates     parana_rpd   hand-off views  --         --          --        --        --    --
+sram-lag            rpd_part     sign-off        +0.327     0           +0.064    0         0     449,588
 ==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
@@ -98,6 +99,10 @@ and the cell area of the placed cells without fill. The records are:
   its check and clock-to-output arcs, and the read-back of each clock
   through it without derates, before and after, with two bad inputs, on a
   copy of run release-1.3's build
+- ``sram_lag.rst``: the bank SRAMs balanced on the extraction by the
+  partition's route repair (run sram-lag), the partition rebuilt from a
+  copy of run release-1.3's build and signed off alone, with the flat lag
+  check on release 1.3's top
 - ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks
   of the first full pass; its logs, ``signoff.csv`` and pictures are those of
   commit e9e2a5e in the history
