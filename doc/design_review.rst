@@ -688,3 +688,99 @@ that the plan now carries.
      - run release-1.3: ``ring_clk``'s gate area 2.9016 to
        1.4508 um2 and capacitance 0.0370 to 0.0239 pF at slow, listed in
        the integration datasheet, section 1.5
+
+9. Review of the spare cells and ECO 2
+======================================
+
+Release 1.4 places spare cells in both levels' base layers and makes ECO 2,
+result bit 16, in Metal1 to Metal4 on the top. The plan's review found four
+serious and two minor faults (S1 to S6), each with the fix that the plan
+now carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - The trees are built to eight loads a stage, the kit's fanout
+       limit, so a tied-off spare flip-flop joined to a leaf by the ECO
+       makes nine loads there, and a spare buffer as a new leaf moves the
+       problem to its parent against the 0.1 ns skew-loss limit. Reset and
+       ``scan_en`` nets repeat the case.
+     - serious
+     - Spare flip-flops are full members of their domain in the base:
+       tree sinks, on the domain's reset net (or tied high, for the held
+       bit), on ``scan_en`` and on a chain, with only the data input
+       tied. ECO 2 changes no clock, reset or scan-enable net and no
+       chain.
+     - ECO 2's ``[frozen]`` table keeps ``clock_tree``; the sign-off
+       electrical check, the flat clock-tree check and the scan-shift
+       check on ECO 2's layout (``make signoff``, ``eco2-*`` steps)
+   * - S2
+     - With bit 16 constant, synthesis removed the status handshake's held
+       bit as well as the result's and the destination bit. Loading the
+       ring-domain copy straight from the result's bit, which ``rst_n``
+       clears asynchronously to ``ring_clk``, gives RESULT_LOW a bit 16 of
+       0 beside an edge frame's other bits when ``rst_n`` falls during the
+       transfer.
+     - serious
+     - ECO 2 restores the held bit, four flip-flops in all, loaded with the
+       other held bits under the same rule, and the new pair joins the
+       handshake's crossing entry. The held bit takes a spare whose reset
+       is tied high, as the other held bits have it, because a spare on
+       the reset net would clear it alone.
+     - ECO 2's bench: ``rst_n`` and then ``ring_rst_n`` in each cycle of
+       an edge frame's status transfer, RESULT_LOW's bit 16 checked
+       against its other bits; the bench fails on the base RTL
+   * - S3
+     - The partition's bank channels hold capture registers and hold
+       buffers up to about 690 um from a cluster in the logic column, and
+       the top's spine clusters miss the port registers of the strips.
+       Twenty clusters of the first mix would take about 3% of the
+       partition's cell area.
+     - serious
+     - Cluster points are derived from the placed standard cells, with
+       small clusters in the outer part of each bank channel, which the
+       channel rule admits, and a smaller mix of about 258 um2; the script
+       reports the count, the area share and the farthest logic cell, and
+       fails over 200 um.
+     - the spare report of both levels' scan-stitch stage; the floorplan
+       check on the partition's placement in CI, and ``make
+       test-spare-reach``, which removes one cluster and sees the check
+       fail
+   * - S4
+     - An input's setup check in the Liberty holds the data delay less the
+       capture clock's insertion, so a derate that the SoC sets on the
+       model moves it the wrong way: the netlist loses 0.186 ns at slow,
+       and a factor of 1.05 on the check makes the Liberty 0.32 ns
+       optimistic.
+     - serious
+     - The views' script writes each boundary check and clock-to-output
+       arc with the block's data derated late and its clocks early, the
+       integration datasheet tells the SoC not to derate the model again,
+       and the read-back runs without derates on the model.
+     - ``make handoff``'s read-back of each clock at every corner, within
+       2% of the period and at most 0.03 ns optimistic, with the manifest
+       written
+   * - S5
+     - Four partitions at their 31.5 mW goal and the top's 11.1 mW give
+       137.1 mW against the block's 133.5 mW.
+     - minor
+     - The partition's goal is 30.9 mW and the top's own share at most
+       9.9 mW, which sum to 133.5 mW.
+     - the sign-off power check of both levels with goals on
+       ``power_mw``; the power breakdown's limit on the top's own share
+   * - S6
+     - ECO 2's ``[frozen]`` table kept ``base_layers`` but not
+       ``clock_tree``, and listed the used spare flip-flops under
+       ``except``, which excused nothing or took them out of the
+       base-layer comparison.
+     - minor
+     - No spare joins a tree in ECO 2 (S1), so ``clock_tree`` is kept and
+       nothing stands under ``except``.
+     - the ``[frozen]`` check of ECO 2's configuration
