@@ -535,6 +535,41 @@ proc align_clock_tree {report} {
 # that are taken off go nearest the loads first.
 set clock_trim_step  0.12
 
+# Delay buffers in series, nearest the loads first, leave the net: their
+# loads move to the farthest one's input net. The resizer's remove_buffers
+# stopped the incremental global router here (GRT-0013, a net not present
+# when it merged two nets' routes), while these database edits only mark
+# the nets for the router's next incremental round.
+proc bypass_buffers {names} {
+    set block  [ord::get_db_block]
+    set first  [$block findInst [lindex $names 0]]
+    set last   [$block findInst [lindex $names end]]
+    set output [[$first findITerm X] getNet]
+    set input  [[$last findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $first} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    foreach name $names {
+        set inst [$block findInst $name]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                lappend nets [$iterm getNet]
+                $iterm disconnect
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {$net ne $input && [$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+}
+
 proc trim_count {chain pin target_shift} {
     set best  0
     set reach [expr {abs($target_shift)}]
@@ -590,7 +625,7 @@ proc trim_clock_tree {report} {
         if {$taken > 0} {
             set names [lrange $chain 0 [expr {$taken - 1}]]
             set late  [expr {$late - ([get_property $tap_pin arrival_max_rise] - [get_property [get_pins [lindex $names end]/A] arrival_max_rise])}]
-            remove_buffers {*}$names
+            bypass_buffers $names
             lappend changed clk_tap_driver/A
         }
     }
@@ -622,7 +657,7 @@ proc trim_clock_tree {report} {
         if {$cut > 0} {
             set names [lrange $chain 0 [expr {$cut - 1}]]
             set mean  [expr {$mean - ([get_property [lindex $heads 0] arrival_max_rise] - [get_property [get_pins [lindex $names end]/A] arrival_max_rise])}]
-            remove_buffers {*}$names
+            bypass_buffers $names
         }
     } elseif {$short > 0} {
         set chained [expr {int(round($short / $step))}]
