@@ -429,9 +429,15 @@ proc top_clock_mean {} {
 }
 
 # Delay buffers in series, each driving what the last one drove
+# A macro's delay goes beside its pin, not at its corner: the FIFO's corner
+# lies 350 um from its clock pins.
 proc insert_delays {pins count master prefix} {
     set cell  [get_cells -of_objects [lindex $pins 0]]
-    set box   [[[ord::get_db_block] findInst [get_full_name $cell]] getBBox]
+    set inst  [[ord::get_db_block] findInst [get_full_name $cell]]
+    set box   [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        set box [[$inst findITerm [get_property [lindex $pins 0] lib_pin_name]] getBBox]
+    }
     set place [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
     for {set index 0} {$index < $count} {incr index} {
         set buffer [insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
