@@ -30,7 +30,7 @@ gui::set_display_controls "Misc/Regions" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Spare clusters
-select -type Inst -name spare_* -highlight 4
+select -type Inst -name spare_* -highlight 1
 
 # Picture
 # Under the offscreen Qt platform save_image fails unless it is given an
