@@ -279,7 +279,10 @@ foreach center $centers {
     }
 
     # The repairs leave spare logic alone. The flip-flops stay free, since
-    # the tree and the hold repair must reach their pins.
+    # the tree and the hold repair must reach their pins. global_connect
+    # passes over an instance once it is untouchable, so the supplies are
+    # joined first.
+    global_connect
     foreach inst $members {
         if {[[$inst getMaster] getName] ni $scan_masters} {
             $inst setDoNotTouch 1
