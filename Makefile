@@ -122,6 +122,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/power.mk
 -include flow/eco2_source.mk
+-include flow/eco2.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

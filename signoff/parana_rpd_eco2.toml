@@ -104,6 +104,18 @@ reason = "held words, loaded only while the handshake is idle and captured when 
 # Frozen base layout
 # ------------------------------------------------------------------------------
 
+# ECO 2 is made in metal alone on the base's routed top, as the frozen flow
+# rebuilds it: every cell stays where it is, and so do the clock trees, the
+# ports, pins, outline, and the power grid and long routes on Metal5 and the
+# top metals. Only the used spares' data pins, the data inputs that the
+# change reaches and their wires on Metal1 to Metal4 change (design
+# specification, section 13).
+[frozen]
+start  = "build/parana_rpd/final/parana_rpd.odb"
+keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only ECO on spare cells: base layers, clock trees, ports, pins and outline as the base has them, Metal5 and above with the vias to them unchanged"
+
 # ------------------------------------------------------------------------------
 # Goals
 # ------------------------------------------------------------------------------
@@ -120,3 +132,20 @@ max    = 133.5
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.173
+
+# ECO 2 takes spares in place: no cell is added, removed, moved or resized.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0

@@ -1,0 +1,482 @@
+# ------------------------------------------------------------------------------
+# eco2_assign.tcl   ECO 2's cells onto the nearest free spares
+# ------------------------------------------------------------------------------
+
+# Reads the base's final database, the added logic on spare masters
+# (eco2_mapped.v) and its points (eco2_points.tsv), places each gate and new
+# register on a free spare of its master near the pins that it joins, and
+# writes the connection list that the edit stage applies.
+source flow/openroad/load.tcl
+
+read_db $::env(START)
+
+set block  [ord::get_db_block]
+set report [open_report eco2_assign]
+set start  [clock seconds]
+
+# Spare kinds by master, and the register kind of each clock
+set spare_kinds {
+    dff      sg13g2_sdfrbpq_2
+    ring_dff sg13g2_sdfrbpq_2
+    nand2    sg13g2_nand2_1
+    nor2     sg13g2_nor2_1
+    inv      sg13g2_inv_2
+    and2     sg13g2_and2_1
+    or2      sg13g2_or2_1
+    mux2     sg13g2_mux2_1
+    xor2     sg13g2_xor2_1
+    aoi21    sg13g2_a21oi_1
+    oai21    sg13g2_o21ai_1
+    buf      sg13g2_buf_2
+}
+set register_kinds {clk dff  ring_clk ring_dff}
+set port_buffer    sg13g2_buf_2
+set relax_rounds   60
+
+# ------------------------------------------------------------------------------
+# Added logic
+# ------------------------------------------------------------------------------
+
+set channel [open $build/eco2_mapped.v]
+set text [read $channel]
+close $channel
+regsub -all {//[^\n]*} $text {} text
+
+# Cells: name -> master, pins -> wire. Assignments join wires.
+set gates   [dict create]
+set aliases [dict create]
+foreach {-> master name body} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);} $text] {
+    set pins [dict create]
+    foreach {-> pin wire} [regexp -all -inline {\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)\s*\)} $body] {
+        dict set pins $pin [string trimleft $wire \\]
+    }
+    dict set gates [string trimleft $name \\] [list $master $pins]
+}
+foreach {-> left right} [regexp -all -inline {\n\s*assign\s+(\S+)\s*=\s*(\S+)\s*;} $text] {
+    dict set aliases [string trimleft $left \\] [string trimleft $right \\]
+}
+proc wire_of {wire} {
+    while {[dict exists $::aliases $wire]} {
+        set wire [dict get $::aliases $wire]
+    }
+    return $wire
+}
+
+# Points
+set inputs  [dict create]
+set outputs {}
+set channel [open $build/eco2_points.tsv]
+foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "input"} {
+        dict set inputs [lindex $fields 1] [lindex $fields 2]
+    } else {
+        lappend outputs $fields
+    }
+}
+close $channel
+
+# New registers by name, with the output that feeds them
+set new_registers [dict create]
+foreach fields $outputs {
+    lassign $fields kind wire target clock reset output
+    if {$kind eq "register"} {
+        if {![dict exists $register_kinds $clock]} {
+            error "$target is clocked by $clock, which has no spare flip-flops"
+        }
+        dict set new_registers $target [list $wire $clock $reset $output]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Base objects
+# ------------------------------------------------------------------------------
+
+# Odb names escape the brackets of bit selects.
+proc odb_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_pin {name} {
+    set block [ord::get_db_block]
+    set term [$block findITerm [odb_name $name]]
+    if {$term eq "NULL"} {
+        set term [$block findITerm $name]
+    }
+    if {$term eq "NULL"} {
+        error "the base has no pin $name"
+    }
+    return $term
+}
+
+proc find_port {name} {
+    set term [[ord::get_db_block] findBTerm $name]
+    if {$term eq "NULL"} {
+        error "the base has no port $name"
+    }
+    return $term
+}
+
+proc center {term} {
+    if {[string match *dbITerm $term]} {
+        lassign [$term getAvgXY] found x y
+        if {$found} {
+            return [list $x $y]
+        }
+        set box [[$term getInst] getBBox]
+    } else {
+        set box [$term getBBox]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc tie_net {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Free spares: data inputs all on tie nets, gate outputs loading nothing
+set free [dict create]
+set spare_count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_([a-z_0-9]+)_(\d+)$} [$inst getName] -> cluster kind index]} {
+        continue
+    }
+    if {![dict exists $spare_kinds $kind]} {
+        continue
+    }
+    incr spare_count
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $spare_kinds $kind]} {
+        error "[$inst getName] is a $master, not a [dict get $spare_kinds $kind]"
+    }
+    set usable 1
+    foreach term [$inst getITerms] {
+        set pin [[$term getMTerm] getName]
+        if {[$term getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {$kind in {dff ring_dff}} {
+            if {$pin eq "D" && ![tie_net [$term getNet]]} {
+                set usable 0
+            }
+        } elseif {[$term isInputSignal] && ![tie_net [$term getNet]]} {
+            set usable 0
+        } elseif {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getITermCount] > 1} {
+            set usable 0
+        }
+    }
+    if {$usable} {
+        dict lappend free $kind $inst
+    }
+}
+report_line $report "spare cells $spare_count, free by kind: [join [lmap kind [dict keys $spare_kinds] {expr {[dict exists $free $kind] ? "$kind [llength [dict get $free $kind]]" : "$kind 0"}}] {, }]"
+
+# ------------------------------------------------------------------------------
+# Nets of the change
+# ------------------------------------------------------------------------------
+
+# Each wire of the added logic, by its driver: an input of the module (a
+# base net, a base pin's net or a new register's output) or a gate.
+# Each ECO cell is a gate of the mapped module, a new register, or a
+# buffer for a port.
+set cells [dict create]
+dict for {name entry} $gates {
+    lassign $entry master pins
+    dict set cells $name [list gate $master $pins]
+}
+dict for {name entry} $new_registers {
+    lassign $entry wire clock reset
+    dict set cells reg:$name [list register sg13g2_sdfrbpq_2 [dict create D [wire_of $wire]] $clock $reset]
+}
+foreach fields $outputs {
+    lassign $fields kind wire target
+    if {$kind eq "port"} {
+        dict set cells port:$target [list port $port_buffer [dict create A [wire_of $wire]]]
+    }
+}
+
+# Fixed places: inputs at their base pins, outputs at their targets
+set fixed [dict create]
+dict for {wire cut} $inputs {
+    if {[string match net:* $cut]} {
+        set net [[ord::get_db_block] findNet [string range $cut 4 end]]
+        if {$net eq "NULL"} {
+            error "the base has no net [string range $cut 4 end]"
+        }
+        set driver [$net getFirstOutput]
+        dict set fixed $wire [center [expr {$driver ne "NULL" ? $driver : [lindex [$net getITerms] 0]}]]
+    } elseif {[string match base:* $cut]} {
+        set point [string range $cut 5 end]
+        dict set fixed $wire [center [expr {[string first / $point] >= 0 ? [find_pin $point] : [find_port $point]}]]
+    } elseif {[string first / $cut] >= 0} {
+        set name [lindex [split $cut /] 0]
+        if {![dict exists $new_registers $name]} {
+            dict set fixed $wire [center [find_pin $cut]]
+        }
+    } else {
+        dict set fixed $wire [center [find_port $cut]]
+    }
+}
+
+# Wires that each cell joins, and the targets of the outputs
+set joins [dict create]
+dict for {name cell} $cells {
+    set wires [dict values [lindex $cell 2]]
+    if {[lindex $cell 0] eq "gate"} {
+        set wires [lmap wire $wires {wire_of $wire}]
+    }
+    dict set joins $name $wires
+}
+foreach fields $outputs {
+    lassign $fields kind wire target
+    set wire [wire_of $wire]
+    switch $kind {
+        pin {
+            dict lappend joins target:$target $wire
+            dict set fixed target:$target [center [find_pin $target]]
+        }
+        port {
+            dict set fixed target:$target [center [find_port $target]]
+            dict lappend joins port:$target target:$target
+        }
+    }
+}
+
+# A new register's output is the input wire that names it.
+dict for {wire cut} $inputs {
+    set name [lindex [split $cut /] 0]
+    if {[dict exists $new_registers $name]} {
+        dict lappend joins reg:$name $wire
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Places and spares
+# ------------------------------------------------------------------------------
+
+# Each cell is drawn to the mean of what it joins, fixed pins and other
+# cells alike, in rounds. Cells then take the nearest free spare of their
+# master, registers first, each placed cell fixed for the rest.
+proc members {wire} {
+    set found {}
+    dict for {name wires} $::joins {
+        if {$wire in $wires} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+
+set places [dict create]
+set sum_x 0
+set sum_y 0
+dict for {wire place} $fixed {
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+}
+set middle [list [expr {$sum_x / max(1, [dict size $fixed])}] [expr {$sum_y / max(1, [dict size $fixed])}]]
+dict for {name cell} $cells {
+    dict set places $name $middle
+}
+
+proc neighbours {name} {
+    set found {}
+    foreach wire [dict get $::joins $name] {
+        if {[dict exists $::fixed $wire]} {
+            lappend found [dict get $::fixed $wire]
+        }
+        foreach other [members $wire] {
+            if {$other ne $name && [dict exists $::places $other]} {
+                lappend found [dict get $::places $other]
+            }
+            if {[dict exists $::fixed $other]} {
+                lappend found [dict get $::fixed $other]
+            }
+        }
+    }
+    return $found
+}
+
+proc relax {movable} {
+    for {set round 0} {$round < $::relax_rounds} {incr round} {
+        foreach name $movable {
+            set around [neighbours $name]
+            if {[llength $around] == 0} {
+                continue
+            }
+            set x 0
+            set y 0
+            foreach place $around {
+                incr x [lindex $place 0]
+                incr y [lindex $place 1]
+            }
+            dict set ::places $name [list [expr {$x / [llength $around]}] [expr {$y / [llength $around]}]]
+        }
+    }
+}
+
+set order {}
+dict for {name cell} $cells {
+    if {[lindex $cell 0] eq "register"} {
+        lappend order $name
+    }
+}
+dict for {name cell} $cells {
+    if {[lindex $cell 0] ne "register"} {
+        lappend order $name
+    }
+}
+
+set assigned [dict create]
+set movable  $order
+relax $movable
+foreach name $order {
+    set cell [dict get $cells $name]
+    set kind ""
+    if {[lindex $cell 0] eq "register"} {
+        set kind [dict get $register_kinds [lindex $cell 3]]
+    } else {
+        dict for {spare_kind master} $spare_kinds {
+            if {$master eq [lindex $cell 1] && $spare_kind ni {dff ring_dff}} {
+                set kind $spare_kind
+            }
+        }
+    }
+    if {$kind eq "" || ![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
+        error "no free spare for $name ([lindex $cell 1])"
+    }
+    lassign [dict get $places $name] x y
+    set best  ""
+    set reach ""
+    foreach inst [dict get $free $kind] {
+        lassign [$inst getLocation] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$reach eq "" || $distance < $reach} {
+            set reach $distance
+            set best  $inst
+        }
+    }
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+    dict set assigned $name $best
+    lassign [$best getLocation] spare_x spare_y
+    dict set places $name [list $spare_x $spare_y]
+    set movable [lsearch -all -inline -not -exact $movable $name]
+    relax $movable
+    report_line $report [format "%-40s %-16s -> %-24s %7.1f um from its place" \
+        $name [lindex $cell 1] [$best getName] [ord::dbu_to_microns $reach]]
+}
+
+# ------------------------------------------------------------------------------
+# Connections
+# ------------------------------------------------------------------------------
+
+# Base nets keep their names; each wire of the added logic gets a new net.
+# A used spare flip-flop's output net takes the new register's output name,
+# by which the checks find registers, unless the base has that name.
+proc spare_output {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+set lines     {}
+set net_names [dict create]
+dict for {wire cut} $inputs {
+    set name [lindex [split $cut /] 0]
+    if {[string match net:* $cut]} {
+        dict set net_names $wire [string range $cut 4 end]
+    } elseif {[string match base:* $cut]} {
+        set point [string range $cut 5 end]
+        set term  [expr {[string first / $point] >= 0 ? [find_pin $point] : [find_port $point]}]
+        dict set net_names $wire [[$term getNet] getName]
+    } elseif {[dict exists $new_registers $name]} {
+        set flop   [dict get $assigned reg:$name]
+        set net    [[$flop findITerm Q] getNet]
+        set output [odb_name [lindex [dict get $new_registers $name] 3]]
+        if {[$block findNet $output] ne "NULL"} {
+            error "the base already has a net $output"
+        }
+        dict set net_names $wire $output
+        if {$net eq "NULL"} {
+            lappend lines [list pin [$flop getName] Q $output]
+        } else {
+            lappend lines [list rename [$net getName] $output]
+        }
+    } elseif {[string first / $cut] >= 0} {
+        set net [[find_pin $cut] getNet]
+        if {$net eq "NULL"} {
+            error "$cut has no net in the base"
+        }
+        dict set net_names $wire [$net getName]
+    } else {
+        dict set net_names $wire [[[find_port $cut] getNet] getName]
+    }
+}
+proc net_name {wire} {
+    set wire [wire_of $wire]
+    if {$wire eq "1'b0" || $wire eq "1'h0"} {
+        error "the added logic needs a constant, which ECO 2 does not provide"
+    }
+    if {![dict exists $::net_names $wire]} {
+        dict set ::net_names $wire "eco2_net_[dict size $::net_names]"
+    }
+    return [dict get $::net_names $wire]
+}
+
+set lines {}
+dict for {name cell} $cells {
+    set inst [dict get $assigned $name]
+    lassign $cell kind master pins
+    dict for {pin wire} $pins {
+        lappend lines [list pin [$inst getName] $pin [net_name $wire]]
+    }
+    if {$kind eq "port"} {
+        set port [string range $name 5 end]
+        set net  "eco2_port_[regsub -all {\W} $port _]"
+        lappend lines [list pin [$inst getName] [[[spare_output $inst] getMTerm] getName] $net]
+        lappend lines [list port $port $net]
+    }
+}
+foreach fields $outputs {
+    lassign $fields kind wire target
+    if {$kind eq "pin"} {
+        set term [find_pin $target]
+        lappend lines [list data [[$term getInst] getName] [[$term getMTerm] getName] [net_name $wire]]
+    }
+}
+
+# Resets
+# A spare flip-flop keeps the base's reset. Where the new register has
+# another, or none, the difference is reported for the equivalence check.
+dict for {name entry} $new_registers {
+    lassign $entry wire clock reset
+    set flop  [dict get $assigned reg:$name]
+    set spare_reset [[$flop findITerm RESET_B] getNet]
+    set spare_reset [expr {$spare_reset eq "NULL" ? "none" : [$spare_reset getName]}]
+    set same [expr {($reset eq "none") == [tie_net [[$flop findITerm RESET_B] getNet]]}]
+    report_line $report "$name: clock $clock, reset $reset; spare [$flop getName] resets from $spare_reset[expr {$same ? "" : " (RESET DIFFERS)"}]"
+}
+
+set channel [open $build/eco2_changes.txt w]
+puts $channel "# ECO 2's connections, written by flow/openroad/eco2_assign.tcl"
+foreach line $lines {
+    puts $channel $line
+}
+close $channel
+report_line $report "connections [llength $lines], spare cells used [dict size $assigned]"
+report_line $report "stage time [expr {[clock seconds] - $start}] s"
+close $report
