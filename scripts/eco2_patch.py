@@ -286,10 +286,12 @@ for net, (name, pin) in final.drivers.items():
 changed_memo = {}
 
 
-def agree(net, other, invert):
-    """Whether a changed net equals a final net (or its complement) on every
-    pattern of their cut points."""
-    cuts = sorted(changed.support(net) | final.support(other))
+def agree(net, other, invert, fixed=None):
+    """Whether a changed net, with the cut points in fixed held at their
+    constants, equals a final net (or its complement) on every pattern of
+    their cut points."""
+    fixed = fixed or {}
+    cuts = sorted((changed.support(net) - set(fixed)) | final.support(other))
     if len(cuts) <= 20:
         width = 1 << len(cuts)
         values = {}
@@ -306,6 +308,8 @@ def agree(net, other, invert):
         for round_index in range(16):
             rounds.append(({cut: generator.getrandbits(4096) for cut in cuts}, 4096))
     for values, width in rounds:
+        mask = (1 << width) - 1
+        values = dict(values, **{cut: mask if value == "1" else 0 for cut, value in fixed.items()})
         first = changed.simulate(net, values, width, {})
         second = final.simulate(other, values, width, {})
         if first is None or second is None:
@@ -508,17 +512,143 @@ def base_value(kind, point):
     return constant_value(base, net)
 
 
-# Changed points: the base's value with the difference that the new bit makes
+# Changed points
+# The bit's effect at a point is its difference there: the new value is
+# the base's XOR (the bit AND the difference). It is made cheaply on a base
+# net m of the point's cone whose loads lead to the point alone: flipping m
+# flips the point wherever m's own difference at the point holds, so m XOR
+# (the bit AND h) at m's loads serves when h AND m's difference equals the
+# point's difference, and h is a base net (or 1). Otherwise the point
+# itself takes the base's value XOR (the bit AND its difference), built
+# from the changed cone.
+final_loads = {}
+for name, (master, pins) in final.instances.items():
+    for pin, net in pins.items():
+        if pin_direction(master, pin) == "input":
+            final_loads.setdefault(net, []).append((name, pin))
+
+
+def reached_points(net):
+    """Data inputs of cut cells, and output ports, that a final net reaches."""
+    found = set()
+    seen = set()
+    front = [final.resolve(net)]
+    while front:
+        net = front.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if final.ports.get(net) == "output":
+            found.add(net)
+        for alias, origin in final.aliases.items():
+            if origin == net and final.ports.get(alias) == "output":
+                found.add(alias)
+        for name, pin in final_loads.get(net, []):
+            master, pins = final.instances[name]
+            if cells[master]["kind"] == "combinational":
+                front.extend(other for other_pin, other in pins.items() if pin_direction(master, other_pin) == "output")
+            else:
+                found.add(f"{name}/{pin}")
+    return found
+
+
+def final_cone(net, seen=None):
+    """Gate-driven nets of a final net's cone, the net included."""
+    seen = set() if seen is None else seen
+    kind, value = final.source(net)
+    net = final.resolve(net)
+    if kind != "gate" or net in seen:
+        return seen
+    seen.add(net)
+    master, pins = final.instances[value]
+    for pin, other in pins.items():
+        if pin_direction(master, pin) == "input":
+            final_cone(other, seen)
+    return seen
+
+
+def exhaustive(cuts):
+    """Patterns that enumerate every value of the cut points, or None when
+    they are too many."""
+    if len(cuts) > 20:
+        return None
+    width = 1 << len(cuts)
+    values = {}
+    for index, cut in enumerate(sorted(cuts)):
+        block = (1 << (1 << index)) - 1
+        value = 0
+        for start in range(1 << index, width, 1 << (index + 1)):
+            value |= block << start
+        values[cut] = value
+    return values, width
+
+
+def rectify(point, base_point_net, bit):
+    """A base net m whose loads lead to the point alone, and a base net h,
+    such that m XOR (bit AND h) at m's loads gives the point its new value.
+    Returns (m, h, h inverted, exact) or None. The patterns enumerate the
+    cut points where they are at most 22, and are 2^20 random ones beyond,
+    since a difference such as one register address is too rare for a few
+    hundred (exact is then false)."""
+    net = changed_point_nets[point]
+    cuts = (changed.support(net) | final.support(base_point_net)) - {bit}
+    enumerated = exhaustive(cuts) if len(cuts) <= 22 else None
+    if enumerated:
+        values, width = enumerated
+    else:
+        width = 1 << 20
+        values = {cut: generator.getrandbits(width) for cut in cuts}
+    mask = (1 << width) - 1
+    difference = changed.simulate(net, dict(values, **{bit: mask}), width, {}) ^ \
+        changed.simulate(net, dict(values, **{bit: 0}), width, {})
+    if difference == 0:
+        return None
+    shared = {}
+    conditions = [("1", mask)]
+    for other in final.drivers:
+        master = final.instances[final.drivers[other][0]][0]
+        if cells[master]["kind"] == "combinational" and final.support(other) <= cuts:
+            signature = final.simulate(other, values, width, shared)
+            if signature is not None:
+                conditions.append((other, signature))
+    for m in sorted(final_cone(base_point_net), key=lambda m: len(final_cone(m))):
+        if reached_points(m) != {point}:
+            continue
+        flips = final.simulate(base_point_net, values, width, {m: 0}) ^ \
+            final.simulate(base_point_net, values, width, {m: mask})
+        if difference & ~flips:
+            continue
+        for h, signature in conditions:
+            if signature & flips == difference:
+                return m, h, False, bool(enumerated)
+            if ~signature & mask & flips == difference:
+                return m, h, True, bool(enumerated)
+    return None
+
+
+changed_point_nets = {point: net for kind, point, net, reads in changed_points}
+
 for kind, point, net, reads in changed_points:
     if len(reads) != 1:
         sys.exit(f"eco2_patch: {point} reads {len(reads)} new registers, {', '.join(reads)}")
     bit = reads[0]
+    output = f"out_{len(outputs)}"
+    outputs.append(output)
+    found = None
+    if kind == "pin":
+        name, pin = point.rsplit("/", 1)
+        if name in final.instances and pin in final.instances[name][1]:
+            found = rectify(point, final.instances[name][1][pin], bit)
+    if found is not None:
+        m, h, inverted, exact = found
+        condition = "1'b1" if h == "1" else ("~" if inverted else "") + input_wire(f"net:{h}")
+        lines.append(f"    assign {output} = {input_wire(f'net:{m}')} ^ ({input_wire(bit)} & {condition});")
+        records.append(("net", output, m, bit, point, "exact" if exact else "simulated"))
+        continue
     one = emit(net, {bit: "1"}, f"one{len(outputs)}")
     zero = emit(net, {bit: "0"}, f"zero{len(outputs)}")
     constant = base_value(kind, point)
     old = f"1'b{constant}" if constant is not None else input_wire(f"base:{point}")
-    output = f"out_{len(outputs)}"
-    outputs.append(output)
     lines.append(f"    assign {output} = {old} ^ ({input_wire(bit)} & ({one} ^ {zero}));")
     records.append((kind, output, point, bit, old))
 

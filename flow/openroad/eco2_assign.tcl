@@ -210,7 +210,7 @@ foreach fields $outputs {
 set fixed [dict create]
 dict for {wire cut} $inputs {
     if {[string match net:* $cut]} {
-        set net [[ord::get_db_block] findNet [string range $cut 4 end]]
+        set net [[ord::get_db_block] findNet [odb_name [string range $cut 4 end]]]
         if {$net eq "NULL"} {
             error "the base has no net [string range $cut 4 end]"
         }
@@ -238,6 +238,24 @@ dict for {name cell} $cells {
     }
     dict set joins $name $wires
 }
+# A base net whose loads take a new value is placed at its loads.
+proc net_loads {name} {
+    set net [[ord::get_db_block] findNet [odb_name $name]]
+    if {$net eq "NULL"} {
+        error "the base has no net $name"
+    }
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads $term
+        }
+    }
+    if {[llength $loads] == 0 || [$net getBTermCount] > 0} {
+        error "the loads of $name cannot take a new value"
+    }
+    return $loads
+}
+
 foreach fields $outputs {
     lassign $fields kind wire target
     set wire [wire_of $wire]
@@ -245,6 +263,18 @@ foreach fields $outputs {
         pin {
             dict lappend joins target:$target $wire
             dict set fixed target:$target [center [find_pin $target]]
+        }
+        net {
+            dict lappend joins target:$target $wire
+            set sum_x 0
+            set sum_y 0
+            set loads [net_loads $target]
+            foreach term $loads {
+                lassign [center $term] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            dict set fixed target:$target [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
         }
         port {
             dict set fixed target:$target [center [find_port $target]]
@@ -398,7 +428,7 @@ set net_names [dict create]
 dict for {wire cut} $inputs {
     set name [lindex [split $cut /] 0]
     if {[string match net:* $cut]} {
-        dict set net_names $wire [string range $cut 4 end]
+        dict set net_names $wire [odb_name [string range $cut 4 end]]
     } elseif {[string match base:* $cut]} {
         set point [string range $cut 5 end]
         set term  [expr {[string first / $point] >= 0 ? [find_pin $point] : [find_port $point]}]
@@ -456,6 +486,11 @@ foreach fields $outputs {
     if {$kind eq "pin"} {
         set term [find_pin $target]
         lappend lines [list data [[$term getInst] getName] [[$term getMTerm] getName] [net_name $wire]]
+    }
+    if {$kind eq "net"} {
+        foreach term [net_loads $target] {
+            lappend lines [list data [[$term getInst] getName] [[$term getMTerm] getName] [net_name $wire]]
+        }
     }
 }
 

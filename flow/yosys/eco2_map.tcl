@@ -31,8 +31,8 @@ hierarchy -check -top eco2_patch
 synth -top eco2_patch -flatten
 opt -full
 
-# Area mapping: every gate takes a spare, and spares are few.
-abc -liberty $cell_lib {*}$dont_use -script "+strash;ifraig;scorr;dc2;dretime;strash;&get,-n;&dch,-f;&nf,{D};&put;dch;map,-a;topo"
+# ABC's default script gave fewer gates here than its area mappings.
+abc -liberty $cell_lib {*}$dont_use
 opt_clean -purge
 check -assert -mapped
 
