@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco2_route.tcl   ECO 2 routes on Metal1 to Metal4 beside frozen wiring
+# eco2_route.tcl   ECO 2 routes on the free metal layers
 # ------------------------------------------------------------------------------
 
 # A scratch session. It reads the edited top as DEF, turns every wire that
@@ -210,10 +210,11 @@ while {true} {
     detach_branch_wires
     utl::teeStringBegin
     global_route -verbose -congestion_report_file $build/reports/eco2_route_congestion.rpt
-    set routing [utl::teeStringEnd]
-    report_routing_table $report $routing
-    if {![regexp {Routed nets: (\d+)} $routing -> global_nets] || $global_nets != [llength $routed_nets]} {
-        error "the global router routed [expr {[info exists global_nets] ? $global_nets : "no"}] of [llength $routed_nets] nets"
+    report_routing_table $report [utl::teeStringEnd]
+    foreach name $routed_nets {
+        if {[llength [[$block findNet $name] getGuides]] == 0} {
+            error "the global router left $name without guides"
+        }
     }
     attach_branch_wires
 

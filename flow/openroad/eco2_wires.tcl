@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco2_wires.tcl   Wire elements for ECO 2: decode, encode, prune
+# eco2_wires.tcl   Decoding, encoding and pruning of wires for ECO 2
 # ------------------------------------------------------------------------------
 
 # A wire is handled as a list of elements, each of which is encoded as a
@@ -292,11 +292,16 @@ proc prune_elements {elements kept_pins lost_pins} {
             }
         }
     }
+    # Stubs
+    # A kept segment that ran on to a removed element is cut back to the
+    # last place where a kept element or pin joins it, so that no stub of
+    # the old wire stays over a lost pin.
     set kept {}
     for {set i 0} {$i < $count} {incr i} {
         if {[dict exists $removed $i]} {
             continue
         }
+        set element [lindex $elements $i]
         if {[lindex $patch $i]} {
             set held 0
             foreach j [dict get $neighbours $i] {
@@ -308,9 +313,62 @@ proc prune_elements {elements kept_pins lost_pins} {
                 continue
             }
         }
-        lappend kept [lindex $elements $i]
+        if {[lindex $element 0] eq "segment"} {
+            set cut 0
+            foreach j [dict get $neighbours $i] {
+                if {[dict exists $removed $j]} {
+                    set cut 1
+                }
+            }
+            if {$cut} {
+                set joins {}
+                foreach j [dict get $neighbours $i] {
+                    if {![dict exists $removed $j] && ![lindex $patch $j]} {
+                        lappend joins [lindex $boxes $j]
+                    }
+                }
+                lappend joins $kept_pins
+                set element [trim_segment $element [join $joins]]
+            }
+        }
+        lappend kept $element
     }
     return $kept
+}
+
+# A segment cut back to the span where the given boxes touch it, its end
+# extensions kept. An end that moves takes the default extension.
+proc trim_segment {element boxes} {
+    lassign $element kind layer type x1 y1 ext1 x2 y2 ext2
+    set horizontal [expr {$y1 == $y2 && $x1 != $x2}]
+    set box  [lindex [element_boxes $element] 0]
+    set low  ""
+    set high ""
+    foreach other $boxes {
+        if {![boxes_touch [list $box] [list $other]]} {
+            continue
+        }
+        lassign $other -> bx1 by1 bx2 by2
+        set from [expr {$horizontal ? max($bx1, min($x1, $x2)) : max($by1, min($y1, $y2))}]
+        set to   [expr {$horizontal ? min($bx2, max($x1, $x2)) : min($by2, max($y1, $y2))}]
+        set middle [expr {($from + $to) / 2}]
+        set low  [expr {$low eq "" ? $middle : min($low, $middle)}]
+        set high [expr {$high eq "" ? $middle : max($high, $middle)}]
+    }
+    if {$low eq ""} {
+        return $element
+    }
+    if {$x1 > $x2 || $y1 > $y2} {
+        lassign [list $x2 $y2 $ext2 $x1 $y1 $ext1] x1 y1 ext1 x2 y2 ext2
+    }
+    if {$horizontal} {
+        set ext1 [expr {$low == $x1 ? $ext1 : ""}]
+        set ext2 [expr {$high == $x2 ? $ext2 : ""}]
+        return [list segment $layer $type $low $y1 $ext1 $high $y2 $ext2]
+    }
+    set ext1 [expr {$low == $y1 ? $ext1 : ""}]
+    set ext2 [expr {$high == $y2 ? $ext2 : ""}]
+    return [list segment $layer $type $x1 $low $ext1 $x2 $high $ext2]
 }
 
 # Length of the segments in um
