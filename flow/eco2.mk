@@ -64,7 +64,22 @@ endef
 
 $(eval $(call eco2_stage,eco2_assign,$(ECO2_BUILD)/eco2_changes.txt,$(ECO2_START) $(ECO2_BUILD)/eco2_mapped.v $(ECO2_BUILD)/eco2_points.tsv,START=$(ECO2_START)))
 $(eval $(call eco2_stage,eco2_edit,$(ECO2_BUILD)/eco2_edit.odb,$(ECO2_START) $(ECO2_BUILD)/eco2_changes.txt,START=$(ECO2_START) CHANGES=$(ECO2_BUILD)/eco2_changes.txt))
-$(eval $(call eco2_stage,eco2_route,$(ECO2_BUILD)/eco2_routes.tcl,$(ECO2_BUILD)/eco2_edit.odb))
+
+# Routes in rounds: a round that releases kept nets or joins spare diodes
+# writes no wires, and the next one routes the change with them.
+ECO2_ROUTE_ROUNDS := 1 2 3 4 5 6
+
+$(ECO2_BUILD)/stamps/eco2_route.sha256: $(ECO2_BUILD)/eco2_edit.odb $(PARTITION_VIEWS) FORCE
+	@$(call content_stamp,$@,$(ECO2_BUILD)/eco2_edit.odb flow/openroad/eco2_route.tcl flow/openroad/eco2_wires.tcl $(call OPENROAD_SHARE,parana_rpd) $(PARTITION_VIEWS),eco2 $(OPENROAD_VERSION))
+
+$(ECO2_BUILD)/eco2_routes.tcl: $(ECO2_BUILD)/stamps/eco2_route.sha256
+	@rm -f $@ $(ECO2_BUILD)/eco2_released.txt $(ECO2_BUILD)/eco2_diodes.txt; \
+	for round in $(ECO2_ROUTE_ROUNDS); do \
+	    echo "parana_rpd_eco2: eco2_route, round $$round"; \
+	    $(call openroad_run,parana_rpd_eco2,eco2_route,eco2_route_$$round,$(ECO2_ENV) ROUTE_ROUND=$$round); \
+	    if [ -f $@ ]; then exit 0; fi; \
+	done; \
+	echo "parana_rpd_eco2: no round routed the change"; exit 1
 $(eval $(call eco2_stage,eco2_splice,$(ECO2_BUILD)/eco2.odb,$(ECO2_BUILD)/eco2_edit.odb $(ECO2_BUILD)/eco2_routes.tcl))
 
 $(ECO2_BUILD)/eco2_edit.def $(ECO2_BUILD)/eco2_nets.tcl: $(ECO2_BUILD)/eco2_edit.odb ;
@@ -113,5 +128,7 @@ $(ECO2_BUILD)/reports/eco2_masks.rpt: $(ECO2_BUILD)/stamps/masks.sha256
 	    > $(ECO2_BUILD)/logs/eco2_masks.log 2>&1 || { cat $(ECO2_BUILD)/logs/eco2_masks.log; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@ && cat $@
 
-.PHONY: eco2
-eco2: $(ECO2_BUILD)/final/parana_rpd.gds $(ECO2_BUILD)/reports/eco2_masks.rpt $(ECO2_BUILD)/reports/eco2.shift.rpt
+# make signoff builds ECO 2's top by this name.
+.PHONY: eco2 route-parana_rpd_eco2
+route-parana_rpd_eco2: $(ECO2_BUILD)/final/parana_rpd.gds $(ECO2_BUILD)/reports/eco2_masks.rpt $(ECO2_BUILD)/reports/eco2.shift.rpt
+eco2: route-parana_rpd_eco2

@@ -7,6 +7,7 @@
 # register on a free spare of its master near the pins that it joins, and
 # writes the connection list that the edit stage applies.
 source flow/openroad/load.tcl
+source flow/openroad/eco2_wires.tcl
 
 read_db $::env(START)
 
@@ -14,9 +15,11 @@ set block  [ord::get_db_block]
 set report [open_report eco2_assign]
 set start  [clock seconds]
 
-# Spare kinds by master, and the register kind of each clock
+# Spare kinds by master, and the register kind of each clock and reset
+# (a hold flip-flop has its reset pin tied off)
 set spare_kinds {
     dff      sg13g2_sdfrbpq_2
+    hold_dff sg13g2_sdfrbpq_2
     ring_dff sg13g2_sdfrbpq_2
     nand2    sg13g2_nand2_1
     nor2     sg13g2_nor2_1
@@ -29,7 +32,10 @@ set spare_kinds {
     oai21    sg13g2_o21ai_1
     buf      sg13g2_buf_2
 }
-set register_kinds {clk dff  ring_clk ring_dff}
+set register_kinds {
+    clk      {reset dff  none hold_dff}
+    ring_clk {reset ring_dff}
+}
 set port_buffer    sg13g2_buf_2
 set relax_rounds   60
 
@@ -45,7 +51,7 @@ regsub -all {//[^\n]*} $text {} text
 # Cells: name -> master, pins -> wire. Assignments join wires.
 set gates   [dict create]
 set aliases [dict create]
-foreach {-> master name body} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);} $text] {
+foreach {-> master name body} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\(([^;]*)\);} $text] {
     set pins [dict create]
     foreach {-> pin wire} [regexp -all -inline {\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)\s*\)} $body] {
         dict set pins $pin [string trimleft $wire \\]
@@ -84,8 +90,9 @@ set new_registers [dict create]
 foreach fields $outputs {
     lassign $fields kind wire target clock reset output
     if {$kind eq "register"} {
-        if {![dict exists $register_kinds $clock]} {
-            error "$target is clocked by $clock, which has no spare flip-flops"
+        set reset_kind [expr {$reset eq "none" ? "none" : "reset"}]
+        if {![dict exists $register_kinds $clock $reset_kind]} {
+            error "$target is clocked by $clock with [expr {$reset eq "none" ? "no reset" : "a reset"}], which no spare flip-flop has"
         }
         dict set new_registers $target [list $wire $clock $reset $output]
     }
@@ -145,9 +152,77 @@ proc tie_net {net} {
     return 0
 }
 
-# Free spares: data inputs all on tie nets, gate outputs loading nothing
+# Covered pins
+# A spare's pin under a Metal1 or Metal2 wire of a net that ECO 2 cannot
+# route again (one that reaches a frozen layer, or a clock net) has no
+# access for a new route: such a spare is not used. Wires are indexed by
+# 20 um tiles.
+set frozen_layers {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+set tile [ord::microns_to_dbu 20]
+set covers [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set elements [wire_elements [$net getWire]]
+    set hard [expr {[$net getSigType] eq "CLOCK"}]
+    foreach term [$net getITerms] {
+        if {[[$term getMTerm] getSigType] eq "CLOCK"} {
+            set hard 1
+        }
+    }
+    if {!$hard} {
+        foreach element $elements {
+            foreach layer [element_layers $element] {
+                if {$layer in $frozen_layers} {
+                    set hard 1
+                }
+            }
+        }
+    }
+    if {!$hard} {
+        continue
+    }
+    foreach element $elements {
+        foreach box [element_boxes $element] {
+            lassign $box layer x1 y1 x2 y2
+            if {$layer ni {Metal1 Metal2}} {
+                continue
+            }
+            for {set tx [expr {$x1 / $tile}]} {$tx <= $x2 / $tile} {incr tx} {
+                for {set ty [expr {$y1 / $tile}]} {$ty <= $y2 / $tile} {incr ty} {
+                    dict lappend covers "$tx $ty" [list [$net getName] $box]
+                }
+            }
+        }
+    }
+}
+
+proc covered {term} {
+    set margin [ord::microns_to_dbu 0.6]
+    set own    [expr {[$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}]
+    foreach box [term_boxes $term] {
+        lassign $box layer x1 y1 x2 y2
+        set key "[expr {$x1 / $::tile}] [expr {$y1 / $::tile}]"
+        if {![dict exists $::covers $key]} {
+            continue
+        }
+        set others [lmap entry [dict get $::covers $key] {expr {[lindex $entry 0] eq $own ? [continue] : [lindex $entry 1]}}]
+        foreach cover_layer {Metal1 Metal2} {
+            set grown [list $cover_layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+            if {[boxes_touch [list $grown] $others]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Free spares: data inputs all on tie nets, gate outputs loading nothing,
+# and no pin covered
 set free [dict create]
 set spare_count 0
+set covered_count 0
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_([a-z_0-9]+)_(\d+)$} [$inst getName] -> cluster kind index]} {
         continue
@@ -166,7 +241,7 @@ foreach inst [$block getInsts] {
         if {[$term getSigType] in {POWER GROUND}} {
             continue
         }
-        if {$kind in {dff ring_dff}} {
+        if {[string match *dff $kind]} {
             if {$pin eq "D" && ![tie_net [$term getNet]]} {
                 set usable 0
             }
@@ -177,10 +252,25 @@ foreach inst [$block getInsts] {
         }
     }
     if {$usable} {
+        foreach term [$inst getITerms] {
+            set pin [[$term getMTerm] getName]
+            if {[$term getSigType] in {POWER GROUND} || ([string match *dff $kind] && $pin ne "D")} {
+                continue
+            }
+            if {[covered $term]} {
+                set usable 0
+            }
+        }
+        if {!$usable} {
+            incr covered_count
+            report_line $report "[$inst getName]: a pin lies under a wire that ECO 2 keeps"
+        }
+    }
+    if {$usable} {
         dict lappend free $kind $inst
     }
 }
-report_line $report "spare cells $spare_count, free by kind: [join [lmap kind [dict keys $spare_kinds] {expr {[dict exists $free $kind] ? "$kind [llength [dict get $free $kind]]" : "$kind 0"}}] {, }]"
+report_line $report "spare cells $spare_count, $covered_count with a covered pin, free by kind: [join [lmap kind [dict keys $spare_kinds] {expr {[dict exists $free $kind] ? "$kind [llength [dict get $free $kind]]" : "$kind 0"}}] {, }]"
 
 # ------------------------------------------------------------------------------
 # Nets of the change
@@ -368,17 +458,18 @@ dict for {name cell} $cells {
     }
 }
 
-set assigned [dict create]
-set movable  $order
+set assigned   [dict create]
+set cell_kinds [dict create]
+set movable    $order
 relax $movable
 foreach name $order {
     set cell [dict get $cells $name]
     set kind ""
     if {[lindex $cell 0] eq "register"} {
-        set kind [dict get $register_kinds [lindex $cell 3]]
+        set kind [dict get $register_kinds [lindex $cell 3] [expr {[lindex $cell 4] eq "none" ? "none" : "reset"}]]
     } else {
         dict for {spare_kind master} $spare_kinds {
-            if {$master eq [lindex $cell 1] && $spare_kind ni {dff ring_dff}} {
+            if {$master eq [lindex $cell 1] && ![string match *dff $spare_kind]} {
                 set kind $spare_kind
             }
         }
@@ -399,12 +490,152 @@ foreach name $order {
     }
     dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
     dict set assigned $name $best
+    dict set cell_kinds $name $kind
     lassign [$best getLocation] spare_x spare_y
     dict set places $name [list $spare_x $spare_y]
     set movable [lsearch -all -inline -not -exact $movable $name]
     relax $movable
-    report_line $report [format "%-40s %-16s -> %-24s %7.1f um from its place" \
-        $name [lindex $cell 1] [$best getName] [ord::dbu_to_microns $reach]]
+}
+
+# Improvement
+# A cell then moves to another free spare of its kind, or swaps spares with
+# a cell of its kind, while that shortens the summed bounding boxes of its
+# wires. An input from a base net counts from that net's pin nearest to its
+# loads, where its branch will start.
+set taps [dict create]
+dict for {wire cut} $inputs {
+    set net "NULL"
+    if {[string match net:* $cut]} {
+        set net [$block findNet [odb_name [string range $cut 4 end]]]
+    } elseif {[string match base:* $cut]} {
+        set point [string range $cut 5 end]
+        set net [[expr {[string first / $point] >= 0 ? [find_pin $point] : [find_port $point]}] getNet]
+    } elseif {[string first / $cut] >= 0} {
+        if {![dict exists $new_registers [lindex [split $cut /] 0]]} {
+            set net [[find_pin $cut] getNet]
+        }
+    } else {
+        set net [[find_port $cut] getNet]
+    }
+    if {$net ne "NULL"} {
+        dict set taps $wire [lmap term [concat [$net getITerms] [$net getBTerms]] {center $term}]
+    }
+}
+set wire_members [dict create]
+dict for {name wires} $joins {
+    foreach wire $wires {
+        dict lappend wire_members $wire $name
+    }
+}
+
+proc wire_cost {wire} {
+    set points {}
+    foreach member [dict get $::wire_members $wire] {
+        if {[dict exists $::assigned $member]} {
+            lappend points [dict get $::places $member]
+        } elseif {[dict exists $::fixed $member]} {
+            lappend points [dict get $::fixed $member]
+        }
+    }
+    if {[llength $points] == 0} {
+        return 0
+    }
+    if {[dict exists $::taps $wire]} {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        set nearest ""
+        set reach   ""
+        foreach tap [dict get $::taps $wire] {
+            set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+            if {$reach eq "" || $distance < $reach} {
+                set reach   $distance
+                set nearest $tap
+            }
+        }
+        lappend points $nearest
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc cells_cost {names} {
+    set wires {}
+    foreach name $names {
+        lappend wires {*}[dict get $::joins $name]
+    }
+    set cost 0
+    foreach wire [lsort -unique $wires] {
+        incr cost [wire_cost $wire]
+    }
+    return $cost
+}
+
+proc place_on {name inst} {
+    dict set ::assigned $name $inst
+    lassign [$inst getLocation] x y
+    dict set ::places $name [list $x $y]
+}
+
+set total_before [cells_cost [dict keys $assigned]]
+for {set pass 0} {$pass < 8} {incr pass} {
+    set moves 0
+    foreach name $order {
+        set kind    [dict get $cell_kinds $name]
+        set current [dict get $assigned $name]
+        set before  [cells_cost [list $name]]
+        set gain    0
+        set choice  ""
+        foreach inst [dict get $free $kind] {
+            place_on $name $inst
+            set delta [expr {[cells_cost [list $name]] - $before}]
+            if {$delta < $gain} {
+                set gain   $delta
+                set choice [list move $inst]
+            }
+        }
+        place_on $name $current
+        foreach other $order {
+            if {$other eq $name || [dict get $cell_kinds $other] ne $kind} {
+                continue
+            }
+            set other_inst [dict get $assigned $other]
+            set pair_before [cells_cost [list $name $other]]
+            place_on $name $other_inst
+            place_on $other $current
+            set delta [expr {[cells_cost [list $name $other]] - $pair_before}]
+            place_on $name $current
+            place_on $other $other_inst
+            if {$delta < $gain} {
+                set gain   $delta
+                set choice [list swap $other]
+            }
+        }
+        if {$choice eq ""} {
+            continue
+        }
+        if {[lindex $choice 0] eq "move"} {
+            set inst [lindex $choice 1]
+            dict set free $kind [concat [lsearch -all -inline -not -exact [dict get $free $kind] $inst] [list $current]]
+            place_on $name $inst
+        } else {
+            set other [lindex $choice 1]
+            set other_inst [dict get $assigned $other]
+            place_on $name $other_inst
+            place_on $other $current
+        }
+        incr moves
+    }
+    if {$moves == 0} {
+        break
+    }
+}
+report_line $report [format "wire estimate %.0f um after the nearest spares, %.0f um after %d passes of moves and swaps" \
+    [ord::dbu_to_microns $total_before] [ord::dbu_to_microns [cells_cost [dict keys $assigned]]] [expr {$pass + 1}]]
+foreach name $order {
+    lassign [dict get $places $name] x y
+    report_line $report [format "%-40s %-16s -> %-24s (%.1f, %.1f)" $name [lindex [dict get $cells $name] 1] \
+        [[dict get $assigned $name] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # ------------------------------------------------------------------------------

@@ -115,11 +115,21 @@ foreach line $lines {
     if {$old eq $net} {
         continue
     }
+
+    # Spare cells carry dont_touch, which odb enforces on their pins too: it
+    # is lifted for the change alone and set again.
+    set held [expr {$kind ne "port" && [$inst isDoNotTouch]}]
+    if {$held} {
+        $inst setDoNotTouch 0
+    }
     if {$old ne "NULL"} {
         $term disconnect
         dict lappend lost [$old getName] [pin_name $term]
     }
     $term connect $net
+    if {$held} {
+        $inst setDoNotTouch 1
+    }
     dict lappend gained $net_name [pin_name $term]
     report_line $report "[pin_name $term]: [expr {$old eq "NULL" ? "open" : [$old getName]}] -> $net_name"
     incr edits
@@ -171,6 +181,21 @@ foreach net_name $touched {
     set elements {}
     if {[$net getWire] ne "NULL"} {
         set elements [wire_elements [$net getWire]]
+    }
+
+    # Tie nets
+    # A tie net that lost spare inputs is routed again whole: its trunk runs
+    # over the spares' other pins, where the new routes need their access.
+    set tied 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {$tied && [dict exists $lost $net_name] && [llength $elements] > 0 && [llength [frozen_elements $elements]] == 0} {
+        odb::dbWire_destroy [$net getWire]
+        set elements {}
+        report_line $report "$net_name: lost [join [dict get $lost $net_name] {, }], a tie net routed again whole"
     }
 
     # Pruning

@@ -35,7 +35,8 @@ set tech  [[ord::get_db] getTech]
 set route_layer_min  Metal2
 set route_layer_max  Metal4
 set free_layers      {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4}
-set release_rounds   3
+set release_rounds   6
+set route_iterations 20
 
 # ------------------------------------------------------------------------------
 # Nets of the change
@@ -45,8 +46,28 @@ set channel [open $build/eco2_nets.tcl]
 set plan [split [string trim [read $channel]] \n]
 close $channel
 
+# Kept nets that earlier rounds released are routed whole.
+set release_file $build/eco2_released.txt
+set released_nets {}
+if {[file exists $release_file]} {
+    set channel [open $release_file]
+    set released_nets [split [string trim [read $channel]] \n]
+    close $channel
+}
+set round [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : 1}]
+
 set routed_nets {}
 set branch_nets [dict create]
+foreach name $released_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "the DEF has no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend plan [list route $name]
+}
 foreach entry $plan {
     set kind [lindex $entry 0]
     set name [lindex $entry 1]
@@ -56,6 +77,25 @@ foreach entry $plan {
     lappend routed_nets $name
     if {$kind eq "branch"} {
         dict set branch_nets $name [lrange $entry 2 end]
+    }
+}
+
+# Spare diodes that earlier rounds joined to nets of the change
+set diode_file $build/eco2_diodes.txt
+set diodes {}
+if {[file exists $diode_file]} {
+    set channel [open $diode_file]
+    set diodes [split [string trim [read $channel]] \n]
+    close $channel
+}
+foreach entry $diodes {
+    lassign $entry diode name
+    set inst [$block findInst $diode]
+    $inst setDoNotTouch 0
+    [$inst findITerm A] connect [$block findNet $name]
+    if {[dict exists $branch_nets $name]} {
+        lassign [dict get $branch_nets $name] anchor new_pins
+        dict set branch_nets $name [list $anchor [concat $new_pins [list $diode/A]]]
     }
 }
 
@@ -108,6 +148,7 @@ report_line $report "kept wires made special: $frozen_nets nets, $frozen_element
 # kept wire is therefore taken off for each global route and put back for
 # the detailed route.
 set branch_elements [dict create]
+set left_out        [dict create]
 dict for {name pins} $branch_nets {
     lassign $pins anchor new_pins
     set net  [$block findNet $name]
@@ -115,15 +156,11 @@ dict for {name pins} $branch_nets {
     dict set branch_elements $name [wire_elements [$net getWire]]
     odb::dbWire_destroy [$net getWire]
     set left 0
-    foreach term [$net getITerms] {
-        if {"[[$term getInst] getName]/[[$term getMTerm] getName]" ni $keep} {
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set pin [expr {[string match *dbITerm $term] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [$term getName]}]
+        if {$pin ni $keep} {
             $term disconnect
-            incr left
-        }
-    }
-    foreach term [$net getBTerms] {
-        if {[$term getName] ni $keep} {
-            $term disconnect
+            dict lappend left_out $name $term
             incr left
         }
     }
@@ -155,10 +192,10 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Kept nets that a violation names
 # A route of the change can find a pin's only access blocked by a kept
-# wire that was drawn for the old access pattern of the cell. Such a kept
-# net is released and routed again whole, if it lies on the free layers and
-# is no clock net, and the change is routed once more. Returns no net when
-# any named net cannot be released.
+# wire that was drawn when the pin was tied or open, such as a tie net's
+# trunk over a spare's inputs. Such a kept net is released and routed again
+# whole if it lies on the free layers and is no clock net, and the change
+# is routed once more.
 proc releasable_nets {drc_report} {
     global routed_nets free_layers
     set block   [ord::get_db_block]
@@ -177,11 +214,12 @@ proc releasable_nets {drc_report} {
     foreach name [lsort -unique $names] {
         set net [$block findNet $name]
         if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-            return {}
+            continue
         }
+        set free 1
         foreach term [$net getITerms] {
             if {[[$term getMTerm] getSigType] eq "CLOCK"} {
-                return {}
+                set free 0
             }
         }
         foreach special [$net getSWires] {
@@ -194,60 +232,139 @@ proc releasable_nets {drc_report} {
                 }
                 foreach layer $layers {
                     if {$layer ni $free_layers} {
-                        return {}
+                        set free 0
                     }
                 }
             }
         }
-        lappend released $net
+        if {$free} {
+            lappend released $net
+        }
     }
     return $released
 }
 
-set released_nets {}
-set round 1
-while {true} {
-    detach_branch_wires
-    utl::teeStringBegin
-    global_route -verbose -congestion_report_file $build/reports/eco2_route_congestion.rpt
-    report_routing_table $report [utl::teeStringEnd]
-    foreach name $routed_nets {
-        if {[llength [[$block findNet $name] getGuides]] == 0} {
-            error "the global router left $name without guides"
-        }
+# One global and detailed route a session. Where violations name kept
+# nets that can be released, they are added to the release list and the
+# session ends without wires; make starts the next round, which reads the
+# DEF afresh, since a second global route in one session left the released
+# nets without guides (DRT-0218).
+detach_branch_wires
+utl::teeStringBegin
+global_route -verbose -congestion_report_file $build/reports/eco2_route_congestion.rpt
+report_routing_table $report [utl::teeStringEnd]
+foreach name $routed_nets {
+    if {[llength [[$block findNet $name] getGuides]] == 0} {
+        error "the global router left $name without guides"
     }
-    attach_branch_wires
+}
+attach_branch_wires
 
-    set route_start [clock seconds]
-    utl::teeStringBegin
-    detailed_route \
-        -output_drc      $build/reports/eco2_route_drc.rpt \
-        -droute_end_iter $route_end_iteration \
-        -verbose         1
-    set messages [utl::teeStringEnd]
-    set violations ""
-    foreach line [split $messages \n] {
-        regexp {Number of violations = (\d+)} $line -> violations
-    }
-    if {$violations eq ""} {
-        error "detailed_route reported no violation count"
-    }
-    report_line $report "route $round: $violations violations, [expr {[clock seconds] - $route_start}] s"
-    if {$violations == 0} {
-        break
-    }
+set route_start [clock seconds]
+utl::teeStringBegin
+detailed_route \
+    -output_drc      $build/reports/eco2_route_drc.rpt \
+    -droute_end_iter $route_iterations \
+    -verbose         1
+set messages [utl::teeStringEnd]
+set violations ""
+foreach line [split $messages \n] {
+    regexp {Number of violations = (\d+)} $line -> violations
+}
+if {$violations eq ""} {
+    error "detailed_route reported no violation count"
+}
+report_line $report "round $round: $violations violations, [expr {[clock seconds] - $route_start}] s"
+if {$violations > 0} {
     set released [releasable_nets $build/reports/eco2_route_drc.rpt]
     if {[llength $released] == 0 || $round >= $release_rounds} {
         error "the ECO routes end with $violations violations ($build/reports/eco2_route_drc.rpt)"
     }
+    set channel [open $release_file a]
     foreach net $released {
-        $net destroySWires
-        $net clearSpecial
-        lappend routed_nets [$net getName]
-        lappend released_nets [$net getName]
+        puts $channel [$net getName]
         report_line $report "released to be routed again whole: [$net getName]"
     }
-    incr round
+    close $channel
+    close $report
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# Each branch net is made whole again for the check: its new wire is kept
+# aside, its pins come back, and its kept wire joins the new one as regular
+# wiring. A net that breaks a ratio gets the nearest free spare diode at its
+# first failing pin, and the change is routed again with it.
+set new_wires [dict create]
+foreach name $routed_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+        error "$name has no wire after routing"
+    }
+    dict set new_wires $name [wire_elements $wire]
+}
+dict for {name elements} $branch_elements {
+    set net [$block findNet $name]
+    $net destroySWires
+    foreach term [expr {[dict exists $left_out $name] ? [dict get $left_out $name] : {}}] {
+        $term connect $net
+    }
+    encode_elements $net [concat $elements [dict get $new_wires $name]]
+}
+utl::teeStringBegin
+check_antennas -report_file $build/reports/eco2_route_antennas.rpt
+set antenna_nets [report_antennas $report [utl::teeStringEnd]]
+if {$antenna_nets > 0} {
+    set channel [open $build/reports/eco2_route_antennas.rpt]
+    set failing [dict create]
+    set net_name ""
+    set pin_name ""
+    foreach line [split [read $channel] \n] {
+        regexp {^\s*Net:\s*(\S+)} $line -> net_name
+        regexp {^\s*Pin:\s*(\S+)} $line -> pin_name
+        if {[string match *VIOLATED* $line] && ![dict exists $failing $net_name]} {
+            dict set failing $net_name $pin_name
+        }
+    }
+    close $channel
+    set used [lmap entry $diodes {lindex $entry 0}]
+    set free_diodes {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_*_diode_* [$inst getName]] && [[$inst findITerm A] getNet] eq "NULL" && [$inst getName] ni $used} {
+            lappend free_diodes $inst
+        }
+    }
+    if {$round >= $release_rounds} {
+        error "$antenna_nets nets of the change break an antenna ratio ($build/reports/eco2_route_antennas.rpt)"
+    }
+    set channel [open $diode_file a]
+    dict for {net_name pin_name} $failing {
+        set term [$block findITerm $pin_name]
+        lassign [$term getAvgXY] found x y
+        set best  ""
+        set reach ""
+        foreach inst $free_diodes {
+            lassign [$inst getLocation] diode_x diode_y
+            set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
+            if {$reach eq "" || $distance < $reach} {
+                set reach $distance
+                set best  $inst
+            }
+        }
+        if {$best eq ""} {
+            error "no free spare diode for $net_name"
+        }
+        set free_diodes [lsearch -all -inline -not -exact $free_diodes $best]
+        puts $channel [list [$best getName] $net_name]
+        report_line $report [format "%s breaks a ratio at %s: spare diode %s, %.1f um away" \
+            $net_name $pin_name [$best getName] [ord::dbu_to_microns $reach]]
+    }
+    close $channel
+    close $report
+    exit
 }
 
 # ------------------------------------------------------------------------------
@@ -258,13 +375,11 @@ while {true} {
 # net is routed whole in the splice, and a branch joins its kept wire.
 set channel [open $build/eco2_routes.tcl w]
 set vias [dict create]
+foreach entry $diodes {
+    puts $channel [list diode {*}$entry]
+}
 foreach name $routed_nets {
-    set net  [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        error "$name has no wire after routing"
-    }
-    set elements [wire_elements $wire]
+    set elements [dict get $new_wires $name]
     set layers   [lsort -unique [join [lmap element $elements {element_layers $element}]]]
     set above    [lmap layer $layers {expr {$layer in $free_layers ? [continue] : $layer}}]
     if {[llength $above] > 0} {

@@ -38,6 +38,16 @@ foreach entry [lsearch -all -inline -index 0 $entries via] {
     report_line $report "generated via $name"
 }
 
+# Spare diodes on nets of the change, joined before their wires
+foreach entry [lsearch -all -inline -index 0 $entries diode] {
+    lassign $entry -> name net_name
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
+    [$inst findITerm A] connect [$block findNet $net_name]
+    $inst setDoNotTouch 1
+    report_line $report "spare diode $name on $net_name"
+}
+
 set whole    0
 set branches 0
 foreach entry [lsearch -all -inline -index 0 $entries net] {
