@@ -66,7 +66,7 @@
  );
  
      localparam [1:0] KIND_COUNT = 2'd1;
-@@ -59,6 +61,29 @@
+@@ -59,6 +61,40 @@
      wire       in_window     = (window_offset < 6'd8);
      wire       in_range      = ~pitch[5] & ~roll[3] & ~height[6] & (in_window | ~tracked);
  
@@ -80,16 +80,27 @@
 +    wire [5:0] peak_height     = peak_index[5:0];
 +    wire [2:0] window_position = peak_pitch[2:0] - pitch_start[2:0];
 +
-+    wire pitch_face  = (peak_pitch == 5'd0) | (peak_pitch == 5'd31);
-+    wire roll_face   = (peak_roll == 3'd0) | (peak_roll == 3'd7);
-+    wire height_face = (peak_height == 6'd0) | (peak_height == 6'd63);
-+    wire window_edge = tracked & ((window_position == 3'd0) | (window_position == 3'd7));
++    // Each face is registered on its own and the flag a cycle later, so that
++    // a metal-only change can spread the logic over spare clusters 250 um
++    // apart. The result takes the flag long after the peak settles.
++    reg pitch_face;
++    reg roll_face;
++    reg height_face;
++    reg window_edge;
 +
 +    always @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
-+            edge_flag <= 1'b0;
++            pitch_face  <= 1'b0;
++            roll_face   <= 1'b0;
++            height_face <= 1'b0;
++            window_edge <= 1'b0;
++            edge_flag   <= 1'b0;
 +        end else begin
-+            edge_flag <= peak_valid & (pitch_face | roll_face | height_face | window_edge);
++            pitch_face  <= (peak_pitch == 5'd0) | (peak_pitch == 5'd31);
++            roll_face   <= (peak_roll == 3'd0) | (peak_roll == 3'd7);
++            height_face <= (peak_height == 6'd0) | (peak_height == 6'd63);
++            window_edge <= tracked & ((window_position == 3'd0) | (window_position == 3'd7));
++            edge_flag   <= peak_valid & (pitch_face | roll_face | height_face | window_edge);
 +        end
 +    end
 +

@@ -73,8 +73,9 @@ synth-parana_rpd_eco2: $(ECO2_SYNTH)/1_synth.v
 # ------------------------------------------------------------------------------
 
 # Flip-flops of the patched netlist that the base's lacks, and the reverse.
-# ECO 2 is mapped onto the top's spare flip-flops, so it must add exactly four
-# and remove none.
+# ECO 2 is mapped onto the top's spare flip-flops, so it must add exactly
+# eight (the four faces, the flag, the result's bit, the held bit and the
+# destination bit) and remove none.
 ECO2_REGISTERS := $(ECO2_SYNTH)/registers.rpt
 
 $(ECO2_SYNTH)/registers.sha256: build/parana_rpd/synth/1_synth.v $(ECO2_SYNTH)/1_synth.v FORCE
@@ -82,7 +83,7 @@ $(ECO2_SYNTH)/registers.sha256: build/parana_rpd/synth/1_synth.v $(ECO2_SYNTH)/1
 
 $(ECO2_REGISTERS): $(ECO2_SYNTH)/registers.sha256
 	$(PYTHON) scripts/compare_registers.py --base build/parana_rpd/synth/1_synth.v \
-	    --changed $(ECO2_SYNTH)/1_synth.v --added 4 --removed 0 > $@.new || \
+	    --changed $(ECO2_SYNTH)/1_synth.v --added 8 --removed 0 > $@.new || \
 	    { cat $@.new; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@ && cat $@
 
