@@ -698,7 +698,6 @@ proc net_name {wire} {
     return [dict get $::net_names $wire]
 }
 
-set lines {}
 dict for {name cell} $cells {
     set inst [dict get $assigned $name]
     lassign $cell kind master pins
