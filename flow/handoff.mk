@@ -6,19 +6,22 @@
 # OPENROAD, OPENROAD_SHARE, OPENROAD_VERSION, MACRO_VIEWS and content_stamp
 # it uses. The views are written from each level's folder as the flow and
 # sign-off left it, so make signoff comes first: make handoff builds no
-# layout. In HANDOFF_SRC and HANDOFF_REPORT a % stands for the level.
+# layout. In HANDOFF_SRC and HANDOFF_REPORT a % stands for the level. The
+# delivered top is ECO 2's, from its own folder and sign-off run.
 
-HANDOFF_DIR     ?= build/handoff
-HANDOFF_SRC     ?= build/%
-HANDOFF_REPORT  ?= build/signoff/%/report.json
-HANDOFF_RUN     ?=
-HANDOFF_WORK     = $(HANDOFF_DIR)/work
-HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES   := func shift
-STA_VERSION      = $(shell $(STA) -version 2>/dev/null)
+HANDOFF_DIR        ?= build/handoff
+HANDOFF_SRC        ?= build/%
+HANDOFF_REPORT     ?= build/signoff/%/report.json
+HANDOFF_TOP_SRC    ?= build/parana_rpd_eco2
+HANDOFF_TOP_REPORT ?= build/signoff/parana_rpd_eco2/report.json
+HANDOFF_RUN        ?=
+HANDOFF_WORK        = $(HANDOFF_DIR)/work
+HANDOFF_CORNERS    := slow typ fast
+HANDOFF_MODES      := func shift
+STA_VERSION         = $(shell $(STA) -version 2>/dev/null)
 
-handoff_source = $(subst %,$(1),$(HANDOFF_SRC))
-handoff_report = $(subst %,$(1),$(HANDOFF_REPORT))
+handoff_source = $(if $(filter parana_rpd,$(1)),$(HANDOFF_TOP_SRC),$(subst %,$(1),$(HANDOFF_SRC)))
+handoff_report = $(if $(filter parana_rpd,$(1)),$(HANDOFF_TOP_REPORT),$(subst %,$(1),$(HANDOFF_REPORT)))
 
 # $(call handoff_session,LEVEL,SCRIPT,LOG,ENVIRONMENT) runs one OpenROAD
 # session with its scratch files and log under the work folder. The top's
