@@ -109,7 +109,7 @@ reason = "held words, loaded only while the handshake is idle and captured when 
 # ports, pins, outline, and the power grid and long routes on Metal5 and the
 # top metals. Only the used spares' data pins, the data inputs that the
 # change reaches and their wires on Metal1 to Metal4 change (design
-# specification, section 13).
+# specification, section 8.3).
 [frozen]
 start  = "build/parana_rpd/final/parana_rpd.odb"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
