@@ -38,6 +38,8 @@ set register_kinds {
 }
 set port_buffer    sg13g2_buf_2
 set relax_rounds   60
+set buffer_reach   300.0
+set buffer_offset  100.0
 
 # ------------------------------------------------------------------------------
 # Added logic
@@ -637,6 +639,108 @@ foreach name $order {
     report_line $report [format "%-40s %-16s -> %-24s (%.1f, %.1f)" $name [lindex [dict get $cells $name] 1] \
         [[dict get $assigned $name] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+# Buffers on long wires
+# A spare gate of drive 1 gives edges over the 1 ns slew limit on a few
+# hundred um of wire, and so does a base net's driver on a long branch. A
+# wire whose estimate exceeds buffer_reach is driven by the free spare
+# buffer nearest to its source, which is the gate that drives it or the
+# base net's pin where its branch starts, if that buffer lies within
+# buffer_offset of it; longest wires first.
+proc wire_source {wire} {
+    foreach member [dict get $::wire_members $wire] {
+        if {![dict exists $::assigned $member] || [lindex [dict get $::cells $member] 0] eq "register"} {
+            continue
+        }
+        dict for {pin other} [lindex [dict get $::cells $member] 2] {
+            if {[wire_of $other] eq $wire && [[[dict get $::assigned $member] findITerm $pin] isOutputSignal]} {
+                return [list cell $member $pin [dict get $::places $member]]
+            }
+        }
+    }
+    if {[dict exists $::taps $wire] && [dict exists $::inputs $wire]} {
+        set points [lmap member [dict get $::wire_members $wire] {expr {[dict exists $::assigned $member] ? [dict get $::places $member] : [continue]}}]
+        if {[llength $points] == 0} {
+            return {}
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        set nearest ""
+        set reach   ""
+        foreach tap [dict get $::taps $wire] {
+            set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+            if {$reach eq "" || $distance < $reach} {
+                set reach   $distance
+                set nearest $tap
+            }
+        }
+        return [list input "" "" $nearest]
+    }
+    return {}
+}
+
+set long_wires {}
+dict for {wire members} $wire_members {
+    set cost [wire_cost $wire]
+    if {[ord::dbu_to_microns $cost] > $buffer_reach} {
+        lappend long_wires [list $wire $cost]
+    }
+}
+set buffers 0
+foreach entry [lsort -integer -decreasing -index 1 $long_wires] {
+    lassign $entry wire cost
+    set source [wire_source $wire]
+    if {$source eq "" || ![dict exists $free buf] || [llength [dict get $free buf]] == 0} {
+        report_line $report [format "wire %s, %.0f um: no source to buffer, or no free spare buffer" $wire [ord::dbu_to_microns $cost]]
+        continue
+    }
+    lassign $source kind driver pin place
+    set best  ""
+    set reach ""
+    foreach inst [dict get $free buf] {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+        if {$reach eq "" || $distance < $reach} {
+            set reach $distance
+            set best  $inst
+        }
+    }
+    if {[ord::dbu_to_microns $reach] > $buffer_offset} {
+        report_line $report [format "wire %s, %.0f um: the nearest free spare buffer is %.1f um from its source" \
+            $wire [ord::dbu_to_microns $cost] [ord::dbu_to_microns $reach]]
+        continue
+    }
+    dict set free buf [lsearch -all -inline -not -exact [dict get $free buf] $best]
+    set feed ${wire}_feed
+    set name buffer:$wire
+    if {$kind eq "cell"} {
+        set driver_cell [dict get $cells $driver]
+        set driver_pins [lindex $driver_cell 2]
+        dict set driver_pins $pin $feed
+        dict set cells $driver [lreplace $driver_cell 2 2 $driver_pins]
+        dict set joins $driver [lmap other [dict get $joins $driver] {expr {$other eq $wire ? $feed : $other}}]
+    } else {
+        dict set inputs $feed [dict get $inputs $wire]
+        dict unset inputs $wire
+        dict set taps $feed [dict get $taps $wire]
+        dict unset taps $wire
+        if {[dict exists $fixed $wire]} {
+            dict set fixed $feed [dict get $fixed $wire]
+            dict unset fixed $wire
+        }
+    }
+    dict set cells $name [list gate sg13g2_buf_2 [dict create A $feed X $wire]]
+    dict set joins $name [list $feed $wire]
+    dict set cell_kinds $name buf
+    lappend order $name
+    place_on $name $best
+    dict set wire_members $feed [concat [expr {$kind eq "cell" ? [list $driver] : {}}] [list $name]]
+    dict lappend wire_members $wire $name
+    incr buffers
+    report_line $report [format "wire %s, %.0f um: spare buffer %s, %.1f um from its source" \
+        $wire [ord::dbu_to_microns $cost] [$best getName] [ord::dbu_to_microns $reach]]
+}
+report_line $report "buffers on long wires: $buffers"
 
 # ------------------------------------------------------------------------------
 # Connections

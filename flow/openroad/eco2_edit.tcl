@@ -143,9 +143,10 @@ report_line $report "pins connected anew: $edits"
 # A net that lost pins keeps its wire less the elements that led only to
 # them, which must lie on the free layers. Where its kept pins were joined
 # through a lost one, a net on the free layers alone is routed again whole.
-# A net that gained pins keeps its wire and gets a branch from its existing
-# pin nearest to the new ones (the anchor). A net without a wire is routed
-# whole.
+# A net that gained pins is routed again whole where its wire lies on the
+# free layers; one that reaches a frozen layer keeps its wire and gets a
+# branch from its existing pin nearest to the new ones (the anchor). A net
+# without a wire is routed whole.
 proc frozen_elements {elements} {
     set frozen {}
     foreach element $elements {
@@ -233,7 +234,7 @@ foreach net_name $touched {
         }
         continue
     }
-    if {[llength $elements] == 0 || [llength $old_pins] == 0} {
+    if {[llength $elements] == 0 || [llength $old_pins] == 0 || [llength [frozen_elements $elements]] == 0} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }

@@ -142,19 +142,42 @@ report_line $report "kept wires made special: $frozen_nets nets, $frozen_element
 
 # Branches
 # A net that keeps its wire is routed here from its anchor pin to its new
-# pins alone, and its other pins leave the scratch net. Its kept wire
-# stays on the net as special wiring, which the router connects to and
-# keeps clear, but the global router skips a net with special wiring. The
-# kept wire is therefore taken off for each global route and put back for
-# the detailed route.
+# pins alone, and its other pins leave the scratch net. The router ignores
+# special wiring on a regular net, so the kept wire goes onto a special net
+# of its own, where it is fixed metal that the branch keeps clear of. The
+# elements at the anchor pin, and those that touch them, are left off it,
+# since the branch must reach that pin through them.
 set branch_elements [dict create]
 set left_out        [dict create]
+set kept_holders    [dict create]
 dict for {name pins} $branch_nets {
     lassign $pins anchor new_pins
-    set net  [$block findNet $name]
-    set keep [concat [list $anchor] $new_pins]
-    dict set branch_elements $name [wire_elements [$net getWire]]
+    set net      [$block findNet $name]
+    set keep     [concat [list $anchor] $new_pins]
+    set elements [wire_elements [$net getWire]]
+    dict set branch_elements $name $elements
     odb::dbWire_destroy [$net getWire]
+
+    set anchor_term  [expr {[string first / $anchor] >= 0 ? [$block findITerm $anchor] : [$block findBTerm $anchor]}]
+    set anchor_boxes [term_boxes $anchor_term]
+    set near {}
+    foreach element $elements {
+        if {[boxes_touch [element_boxes $element] $anchor_boxes]} {
+            lappend near $element
+        }
+    }
+    set near_boxes [join [lmap element $near {element_boxes $element}]]
+    set fixed_part {}
+    foreach element $elements {
+        if {$element ni $near && ![boxes_touch [element_boxes $element] $near_boxes]} {
+            lappend fixed_part $element
+        }
+    }
+    set holder [odb::dbNet_create $block eco2_kept_[dict size $kept_holders]]
+    $holder setSpecial
+    special_wire $holder $fixed_part
+    dict set kept_holders $name $holder
+
     set left 0
     foreach term [concat [$net getITerms] [$net getBTerms]] {
         set pin [expr {[string match *dbITerm $term] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [$term getName]}]
@@ -164,21 +187,7 @@ dict for {name pins} $branch_nets {
             incr left
         }
     }
-    report_line $report "$name: branch from $anchor to [join $new_pins {, }], [llength [dict get $branch_elements $name]] fixed elements, $left pins left out"
-}
-
-proc attach_branch_wires {} {
-    global block branch_elements
-    dict for {name elements} $branch_elements {
-        special_wire [$block findNet $name] $elements
-    }
-}
-
-proc detach_branch_wires {} {
-    global block branch_elements
-    dict for {name elements} $branch_elements {
-        [$block findNet $name] destroySWires
-    }
+    report_line $report "$name: branch from $anchor to [join $new_pins {, }], [llength $fixed_part] of [llength $elements] kept elements fixed, $left pins left out"
 }
 
 # ------------------------------------------------------------------------------
@@ -203,8 +212,10 @@ proc releasable_nets {drc_report} {
     set text    [read $channel]
     close $channel
     set names {}
+    # The sources are split on blanks, not read as a list, which would
+    # take the backslashes out of escaped names.
     foreach {-> sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
-        foreach source $sources {
+        foreach source [regexp -all -inline {\S+} $sources] {
             if {[regexp {^net:(.+)$} $source -> name] && $name ni $routed_nets} {
                 lappend names $name
             }
@@ -249,7 +260,6 @@ proc releasable_nets {drc_report} {
 # session ends without wires; make starts the next round, which reads the
 # DEF afresh, since a second global route in one session left the released
 # nets without guides (DRT-0218).
-detach_branch_wires
 utl::teeStringBegin
 global_route -verbose -congestion_report_file $build/reports/eco2_route_congestion.rpt
 report_routing_table $report [utl::teeStringEnd]
@@ -258,7 +268,6 @@ foreach name $routed_nets {
         error "the global router left $name without guides"
     }
 }
-attach_branch_wires
 
 set route_start [clock seconds]
 utl::teeStringBegin
@@ -308,7 +317,7 @@ foreach name $routed_nets {
 }
 dict for {name elements} $branch_elements {
     set net [$block findNet $name]
-    $net destroySWires
+    [dict get $kept_holders $name] destroySWires
     foreach term [expr {[dict exists $left_out $name] ? [dict get $left_out $name] : {}}] {
         $term connect $net
     }

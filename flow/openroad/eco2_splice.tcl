@@ -56,8 +56,10 @@ foreach entry [lsearch -all -inline -index 0 $entries net] {
     if {$net eq "NULL"} {
         error "no net $name"
     }
+    # A branch is written with the kept wire as one new wire: the
+    # extraction left a branch appended to a kept wire unjoined to it.
     if {$kind eq "branch"} {
-        encode_elements $net $elements 1
+        encode_elements $net [concat [wire_elements [$net getWire]] $elements]
         incr branches
     } else {
         encode_elements $net $elements

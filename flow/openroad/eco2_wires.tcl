@@ -87,19 +87,14 @@ proc wire_elements {wire} {
     return $elements
 }
 
-# Writes the elements as a new wire of the net, or appends them to its wire.
-proc encode_elements {net elements {append 0}} {
+# Writes the elements as the net's new wire.
+proc encode_elements {net elements} {
     set tech    [[ord::get_db] getTech]
     set encoder [odb::dbWireEncoder]
-    set wire    [$net getWire]
-    if {$append && $wire ne "NULL"} {
-        $encoder append $wire
-    } else {
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        $encoder begin [odb::dbWire_create $net]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
+    $encoder begin [odb::dbWire_create $net]
     foreach element $elements {
         switch [lindex $element 0] {
             segment {
