@@ -67,7 +67,7 @@ $(eval $(call eco2_stage,eco2_edit,$(ECO2_BUILD)/eco2_edit.odb,$(ECO2_START) $(E
 
 # Routes in rounds: a round that releases kept nets or joins spare diodes
 # writes no wires, and the next one routes the change with them.
-ECO2_ROUTE_ROUNDS := 1 2 3 4 5 6
+ECO2_ROUTE_ROUNDS := 1 2 3 4 5 6 7 8 9 10
 
 $(ECO2_BUILD)/stamps/eco2_route.sha256: $(ECO2_BUILD)/eco2_edit.odb $(PARTITION_VIEWS) FORCE
 	@$(call content_stamp,$@,$(ECO2_BUILD)/eco2_edit.odb flow/openroad/eco2_route.tcl flow/openroad/eco2_wires.tcl $(call OPENROAD_SHARE,parana_rpd) $(PARTITION_VIEWS),eco2 $(OPENROAD_VERSION))

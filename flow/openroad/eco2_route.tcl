@@ -35,7 +35,7 @@ set tech  [[ord::get_db] getTech]
 set route_layer_min  Metal2
 set route_layer_max  Metal4
 set free_layers      {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4}
-set release_rounds   6
+set release_rounds   10
 set route_iterations 20
 
 # ------------------------------------------------------------------------------
