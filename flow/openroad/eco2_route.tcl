@@ -36,6 +36,7 @@ set route_layer_min  Metal2
 set route_layer_max  Metal4
 set free_layers      {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4}
 set release_rounds   10
+set diode_reach      150.0
 set route_iterations 20
 
 # ------------------------------------------------------------------------------
@@ -305,8 +306,9 @@ if {$violations > 0} {
 
 # Each branch net is made whole again for the check: its new wire is kept
 # aside, its pins come back, and its kept wire joins the new one as regular
-# wiring. A net that breaks a ratio gets the nearest free spare diode at its
-# first failing pin, and the change is routed again with it.
+# wiring. A net that breaks a ratio gets the nearest free spare diode within
+# diode_reach of its first failing pin, and the change is routed again with
+# it.
 set new_wires [dict create]
 foreach name $routed_nets {
     set wire [[$block findNet $name] getWire]
@@ -346,34 +348,42 @@ if {$antenna_nets > 0} {
             lappend free_diodes $inst
         }
     }
-    if {$round >= $release_rounds} {
-        error "$antenna_nets nets of the change break an antenna ratio ($build/reports/eco2_route_antennas.rpt)"
-    }
-    set channel [open $diode_file a]
-    dict for {net_name pin_name} $failing {
-        set term [$block findITerm $pin_name]
-        lassign [$term getAvgXY] found x y
-        set best  ""
-        set reach ""
-        foreach inst $free_diodes {
-            lassign [$inst getLocation] diode_x diode_y
-            set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
-            if {$reach eq "" || $distance < $reach} {
-                set reach $distance
-                set best  $inst
+    # A diode far from the failing pin only lengthens the net, so none is
+    # taken beyond diode_reach. A net left failing is reported and left to
+    # the sign-off antenna check.
+    set joined 0
+    if {$round < $release_rounds} {
+        set channel [open $diode_file a]
+        dict for {net_name pin_name} $failing {
+            set term [$block findITerm $pin_name]
+            lassign [$term getAvgXY] found x y
+            set best  ""
+            set reach ""
+            foreach inst $free_diodes {
+                lassign [$inst getLocation] diode_x diode_y
+                set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
+                if {$distance <= [ord::microns_to_dbu $diode_reach] && ($reach eq "" || $distance < $reach)} {
+                    set reach $distance
+                    set best  $inst
+                }
             }
+            if {$best eq ""} {
+                report_line $report [format "%s breaks a ratio at %s: no free spare diode within %.0f um" $net_name $pin_name $diode_reach]
+                continue
+            }
+            set free_diodes [lsearch -all -inline -not -exact $free_diodes $best]
+            puts $channel [list [$best getName] $net_name]
+            report_line $report [format "%s breaks a ratio at %s: spare diode %s, %.1f um away" \
+                $net_name $pin_name [$best getName] [ord::dbu_to_microns $reach]]
+            incr joined
         }
-        if {$best eq ""} {
-            error "no free spare diode for $net_name"
-        }
-        set free_diodes [lsearch -all -inline -not -exact $free_diodes $best]
-        puts $channel [list [$best getName] $net_name]
-        report_line $report [format "%s breaks a ratio at %s: spare diode %s, %.1f um away" \
-            $net_name $pin_name [$best getName] [ord::dbu_to_microns $reach]]
+        close $channel
     }
-    close $channel
-    close $report
-    exit
+    if {$joined > 0} {
+        close $report
+        exit
+    }
+    report_line $report "antenna: $antenna_nets nets of the change break a ratio with no spare diode left near them (eco2_route_antennas.rpt), left to the sign-off check"
 }
 
 # ------------------------------------------------------------------------------
