@@ -322,7 +322,7 @@ signoff:
 	wait $$side; \
 	echo "== signoff run signoff/parana_rpd.toml, beside ECO 2's build"; \
 	( $(call signoff_config,parana_rpd,$(SIGNOFF_SIDE_THREADS)) ) & side=$$!; \
-	if $(MAKE) --no-print-directory THREADS=$(THREADS) route-parana_rpd_eco2; then \
+	if $(MAKE) --no-print-directory THREADS=$(THREADS) route-parana_rpd_eco2 eco2-design; then \
 	    echo "== signoff run signoff/parana_rpd_eco2.toml"; \
 	    $(call signoff_config,parana_rpd_eco2,$(THREADS)); \
 	else \
