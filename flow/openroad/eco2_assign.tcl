@@ -579,6 +579,82 @@ proc place_on {name inst} {
     dict set ::places $name [list $x $y]
 }
 
+# Fanout
+# A base net that the change taps keeps to the library's fanout limit: where
+# its loads and the new ones would exceed it, the new ones take a net of a
+# buffer that the base drives from it (a repair or hold buffer), one with
+# room and nearest to them.
+set max_fanout 8
+
+proc net_fanout {net} {
+    set count 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne $::antenna_diode} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc buffered_nets {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal] || ![string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+            continue
+        }
+        foreach output [[$term getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found [$output getNet] {*}[buffered_nets [$output getNet]]
+            }
+        }
+    }
+    return $found
+}
+
+dict for {wire cut} $inputs {
+    if {![dict exists $taps $wire] || ![dict exists $wire_members $wire]} {
+        continue
+    }
+    set net "NULL"
+    if {[string match net:* $cut]} {
+        set net [$block findNet [odb_name [string range $cut 4 end]]]
+    } elseif {[string first / $cut] >= 0 && ![string match base:* $cut]} {
+        set net [[find_pin $cut] getNet]
+    }
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [llength [dict get $wire_members $wire]]
+    if {[net_fanout $net] + $loads <= $max_fanout} {
+        continue
+    }
+    set points [lmap member [dict get $wire_members $wire] {expr {[dict exists $assigned $member] ? [dict get $places $member] : [continue]}}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / max(1, [llength $points])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / max(1, [llength $points])}]
+    set best  ""
+    set reach ""
+    foreach other [buffered_nets $net] {
+        if {[net_fanout $other] + $loads > $max_fanout} {
+            continue
+        }
+        foreach term [$other getITerms] {
+            lassign [center $term] term_x term_y
+            set distance [expr {abs($term_x - $x) + abs($term_y - $y)}]
+            if {$reach eq "" || $distance < $reach} {
+                set reach $distance
+                set best  $other
+            }
+        }
+    }
+    if {$best eq ""} {
+        report_line $report "[$net getName]: [net_fanout $net] loads and $loads new ones, over the fanout limit, and no buffered copy has room"
+        continue
+    }
+    dict set inputs $wire net:[$best getName]
+    dict set taps $wire [lmap term [concat [$best getITerms] [$best getBTerms]] {center $term}]
+    report_line $report "[$net getName]: [net_fanout $net] loads and $loads new ones, so they take [$best getName] ([net_fanout $best] loads)"
+}
+
 set total_before [cells_cost [dict keys $assigned]]
 for {set pass 0} {$pass < 8} {incr pass} {
     set moves 0

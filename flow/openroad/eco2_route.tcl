@@ -10,8 +10,8 @@
 # The detailed router rips up and reroutes any regular net near a change,
 # neighbours and clock nets included, and neither a FIXED wire type nor
 # dont_touch stops it. Special wiring it leaves alone, so only the listed
-# nets stay regular here. The session starts from DEF because the router
-# stopped on special wiring made in a session read from the database.
+# nets stay regular here. The session reads the DEF, since special wiring
+# made in a session read from the database is known to crash the router.
 source flow/openroad/load.tcl
 source flow/openroad/eco2_wires.tcl
 

@@ -56,10 +56,14 @@ foreach entry [lsearch -all -inline -index 0 $entries net] {
     if {$net eq "NULL"} {
         error "no net $name"
     }
-    # A branch is written with the kept wire as one new wire: the
-    # extraction left a branch appended to a kept wire unjoined to it.
+    # A branch is written with the kept wire as one new wire, stitched where
+    # the two meet: the extraction left an appended branch unjoined. A via
+    # that the branch repeats at the anchor pin is dropped, since two equal
+    # cuts read as a cut short.
     if {$kind eq "branch"} {
-        encode_elements $net [concat [wire_elements [$net getWire]] $elements]
+        set kept [wire_elements [$net getWire]]
+        set added [lmap element $elements {expr {$element in $kept ? [continue] : $element}}]
+        encode_elements $net [stitch_elements [concat $kept $added]]
         incr branches
     } else {
         encode_elements $net $elements

@@ -377,3 +377,61 @@ proc elements_length {elements} {
     }
     return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+# Stitching
+# The extraction joins a wire's paths only where their points meet, so a
+# segment that another element of the net ends on, away from its own ends,
+# is split there. A branch that lands on the middle of a kept segment then
+# joins the kept wire in the parasitics as it does in the layout.
+proc stitch_elements {elements} {
+    set points [dict create]
+    foreach element $elements {
+        switch [lindex $element 0] {
+            segment {
+                lassign $element -> layer type x1 y1 ext1 x2 y2 ext2
+                dict lappend points $layer [list $x1 $y1] [list $x2 $y2]
+            }
+            via {
+                lassign $element -> name is_tech x y
+                set via [via_object $name $is_tech]
+                dict lappend points [[$via getBottomLayer] getName] [list $x $y]
+                dict lappend points [[$via getTopLayer] getName] [list $x $y]
+            }
+        }
+    }
+    set stitched {}
+    foreach element $elements {
+        if {[lindex $element 0] ne "segment"} {
+            lappend stitched $element
+            continue
+        }
+        lassign $element -> layer type x1 y1 ext1 x2 y2 ext2
+        set cuts {}
+        if {[dict exists $points $layer]} {
+            foreach point [lsort -unique [dict get $points $layer]] {
+                lassign $point x y
+                if {$y1 == $y2 && $y == $y1 && $x > min($x1, $x2) && $x < max($x1, $x2)} {
+                    lappend cuts $x
+                } elseif {$x1 == $x2 && $x == $x1 && $y > min($y1, $y2) && $y < max($y1, $y2)} {
+                    lappend cuts $y
+                }
+            }
+        }
+        if {[llength $cuts] == 0} {
+            lappend stitched $element
+            continue
+        }
+        if {$x1 > $x2 || $y1 > $y2} {
+            lassign [list $x2 $y2 $ext2 $x1 $y1 $ext1] x1 y1 ext1 x2 y2 ext2
+        }
+        set horizontal [expr {$y1 == $y2}]
+        set from [list $x1 $y1 $ext1]
+        foreach cut [lsort -integer $cuts] {
+            set to [expr {$horizontal ? [list $cut $y1 ""] : [list $x1 $cut ""]}]
+            lappend stitched [list segment $layer $type {*}$from {*}$to]
+            set from $to
+        }
+        lappend stitched [list segment $layer $type {*}$from $x2 $y2 $ext2]
+    }
+    return $stitched
+}
