@@ -2,10 +2,7 @@
 # eco2_assign.tcl   ECO 2's cells onto the nearest free spares
 # ------------------------------------------------------------------------------
 
-# Reads the base's final database, the added logic on spare masters
-# (eco2_mapped.v) and its points (eco2_points.tsv), places each gate and new
-# register on a free spare of its master near the pins that it joins, and
-# writes the connection list that the edit stage applies.
+# START is the base's final database.
 source flow/openroad/load.tcl
 source flow/openroad/eco2_wires.tcl
 

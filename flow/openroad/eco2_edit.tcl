@@ -2,9 +2,8 @@
 # eco2_edit.tcl   ECO 2 pin connections on the routed top
 # ------------------------------------------------------------------------------
 
-# START is the base's final database and CHANGES the connection list that
-# the mapping stage wrote. The session writes the edited database and its
-# DEF, and the list of nets for the scratch routing session.
+# START is the base's final database and CHANGES the assignment stage's
+# connection list.
 source flow/openroad/load.tcl
 
 read_db $::env(START)

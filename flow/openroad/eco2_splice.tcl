@@ -2,9 +2,6 @@
 # eco2_splice.tcl   ECO 2 routes into the edited top, final views
 # ------------------------------------------------------------------------------
 
-# Reads the edited database, writes the scratch session's wires into it,
-# checks the result and writes the final database, DEF, netlist and
-# parasitics of ECO 2.
 source flow/openroad/load.tcl
 source flow/openroad/eco2_wires.tcl
 
