@@ -36,7 +36,7 @@ set route_layer_min  Metal2
 set route_layer_max  Metal4
 set free_layers      {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4}
 set release_rounds   10
-set diode_reach      150.0
+set diode_reach      400.0
 set route_iterations 20
 
 # ------------------------------------------------------------------------------
