@@ -179,9 +179,9 @@ def plant_clock_chain(source, target):
     return f"{target}: four sg13g2_buf_2 before the clock pin of {match.group(2).strip()}"
 
 
-# Bank 2's SRAM clock pins move to bank 0's leaf net, which arrives about
-# 0.05 ns earlier, so that bank 2 lags its partition's registers by less
-# than before.
+# Bank 2's SRAM clock pins move to the net one buffer ahead of bank 0's
+# leaf, so that bank 2 lags its partition's registers by less than its
+# figure (0.064 ns against 0.076 ns on run release-1.4's netlists).
 SRAM_CLOCK = re.compile(r"(\\u_bank(\d)\.u_sram\.u_macro\s*\()(.*?)\);", re.S)
 
 
@@ -193,13 +193,25 @@ def plant_sram_clock(source, target):
     leaf = re.search(r"\.A_CLK\(([^()]*)\)", instances["0"].group(3))
     if leaf is None:
         raise PlantError(f"{source}: bank 0's SRAM has no A_CLK net")
-    pins, count = re.subn(r"\.([AB])_CLK\([^()]*\)", lambda pin: f".{pin.group(1)}_CLK({leaf.group(1)})",
+    # The net one buffer ahead of bank 0's own leaf, since the route repair
+    # now delays that leaf past bank 2's figure.
+    leaf_net = leaf.group(1).strip()
+    driver = None
+    for cell in re.finditer(r"sg13g2_buf_\d+\s+\S+\s*\((.*?)\);", text, re.S):
+        output = re.search(r"\.X\(([^()]*)\)", cell.group(1))
+        if output is not None and output.group(1).strip() == leaf_net:
+            driver = re.search(r"\.A\(([^()]*)\)", cell.group(1))
+            break
+    if driver is None:
+        raise PlantError(f"{source}: no buffer drives bank 0's clock net {leaf_net}")
+    earlier = driver.group(1).strip()
+    pins, count = re.subn(r"\.([AB])_CLK\([^()]*\)", lambda pin: f".{pin.group(1)}_CLK({earlier})",
                           instances["2"].group(3))
     if count != 2:
         raise PlantError(f"{source}: bank 2's SRAM has {count} clock pins")
     match = instances["2"]
     write(target, text[:match.start(3)] + pins + text[match.end(3):])
-    return f"{target}: bank 2's SRAM clock pins moved to {leaf.group(1).strip()}"
+    return f"{target}: bank 2's SRAM clock pins moved to {earlier}, ahead of bank 0's leaf"
 
 
 # In the GDS, the top cell's first such buffer is placed as sg13g2_buf_1,
