@@ -283,6 +283,46 @@ specification allows against release 1.1. A SoC tree balanced to release
 tree; they now fall with the rest, which moves the setup and hold arcs of
 those pins later by the same amount.
 
+1.6 Changes from release 1.3
+----------------------------
+
+``make compare-views`` compared the hand-off folder of run release-1.3
+with that of run release-1.4, whose top is the base top of that run (the
+views of ECO 2's top were not written, see below). No pin of either level
+was added, removed or moved, and every pin kept its layer, shapes,
+direction and use. Both levels were rebuilt with spare cells, so every
+arc changed by a little. The differences are given below, with what the
+SoC must do about each.
+
+==============================  ==========================================  ==========================================
+Item                            Release 1.3 to release 1.4                  For the SoC
+==============================  ==========================================  ==========================================
+Top Liberty, all arcs           boundary checks and clock-to-output arcs    time the block with derates of 1.0 on its
+                                now carry the block's 5% derates (data      instance (section 1.3) and never derate
+                                late, clocks early); 406 arcs at slow       the model again
+Top clock-tree paths, ``clk``   rise 2.866 to 3.177 ns at slow (was 2.896   balance to the flat mean of section 2.2
+                                to 3.181)
+Top ``ring_clk`` paths          rise 1.095 to 1.318 ns at slow (was 1.093   as for ``clk``
+                                to 1.290)
+Top pins                        capacitance of 129 pins at slow, ``clk``    re-time with the new Liberty
+                                0.0214 pF, ``ring_clk`` 0.0244 pF
+Top LEF antenna figures         93 pins changed                             recheck the ratios across the edge
+Partition Liberty               160 arcs, 97 pin capacitances and the 4     nothing: the partition is inside the
+                                clock-tree paths at slow changed            block's GDS
+Partition LEF antenna figures   94 pins changed                             nothing, as above
+``plane_data[16]``              0 in every result (both releases'           ECO 2 makes it ``edge`` (interface
+                                delivered top)                              datasheet, section 6.1), with a new
+                                                                            clock-to-output arc, in a later hand-off
+==============================  ==========================================  ==========================================
+
+ECO 2 changes the masks Metal1 to Metal4 and Via1 to Via3 of the top, and
+keeps every base layer and Via4 to TopMetal2 (record Release 1.4). Its
+views were not delivered with release 1.4: the views stage stopped at its
+own check, which times every arc of the Liberty again and found the
+timing-model writer's clock-to-output arc of ``plane_data[16]`` at 3.881
+ns against 3.954 ns timed directly at 0.02 pF, and ECO 2's top fails its
+antenna, routing, parasitics and electrical checks.
+
 2. Clocks
 =========
 

@@ -470,10 +470,18 @@ rules hold, and its views must then be written again for the top.
 ---------
 
 ECO 2 makes bit 16 of the result ``edge`` (interface datasheet, section 6.1)
-on the top. It needs four flip-flops: the edge flag, the result's bit and
-the status handshake's held bit on ``clk``, and the destination bit on
-``ring_clk``. The held bit takes a spare whose reset is tied high, like the
-other held bits, so that ``rst_n`` during a status transfer cannot clear it
-alone. The patches to the RTL, the model and the testbench are in ``eco/``
-and make applies them to a copy; the layout stage is ``flow/eco2.mk``.
+on the top. It takes eight spare flip-flops: the four faces of the edge
+test (pitch, roll, height and the tracked window), the edge flag, the
+result's bit and the status handshake's held bit on ``clk``, and the
+destination bit on ``ring_clk``. The faces are registered because the test
+in one cycle needed 39 gates spread over five to eight clusters, which read
+-0.549 ns of setup at slow with 15 pins over the slew limit on the
+development top; the result takes the flag long after the peak settles.
+The held bit takes a spare whose reset is tied high, like the other held
+bits, so that ``rst_n`` during a status transfer cannot clear it alone.
+The change also reaches one register of the base, the ring node's read
+data bit 16 (``u_ring_node.reg_write_data[24]``), whose input is mended
+on a net of the base with two gates. The patches to the RTL, the model and
+the testbench are in ``eco/`` and make applies them to a copy; the layout
+stage is ``flow/eco2.mk``.
 

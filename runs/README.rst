@@ -42,6 +42,10 @@ release-1.3         rpd_part     sign-off        +0.325     0           +0.079  
 release-1.3         parana_rpd   sign-off        +0.306     0           +0.102    0         0     310,761
 handoff-derates     parana_rpd   hand-off views  --         --          --        --        --    --
 sram-lag            rpd_part     sign-off        +0.327     0           +0.064    0         0     449,588
+release-1.4         rpd_part     sign-off        +0.306     0           +0.071    0         0     451,341
+release-1.4         parana_rpd   sign-off        +0.281     0           +0.110    0         0     312,625
+release-1.4         eco2 top     ECO sign-off    +0.267     0           +0.110    0         0     312,625
+eco2-trial-1        eco2 top     ECO routes      +0.268     0           +0.110    0         0     312,625
 ==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
@@ -103,6 +107,15 @@ and the cell area of the placed cells without fill. The records are:
   partition's route repair (run sram-lag), the partition rebuilt from a
   copy of run release-1.3's build and signed off alone, with the flat lag
   check on release 1.3's top
+- ``release_1_4.rst``: release 1.4, spare cells at both levels and ECO 2
+  on spare cells in metal alone, one ``make signoff`` at commit 18b883e
+  (run release-1.4) over base layouts built at commit a7a23f5 in the same
+  build folder, the hand-off and the release runs of the three
+  configurations, and trial eco2-trial-1 of ECO 2's stage on a copy of the
+  run's base after it; the logs ``signoff_rpd_part.txt``,
+  ``signoff_parana_rpd.txt`` and ``signoff_parana_rpd_eco2.txt``,
+  ``signoff.csv``, ``rpd_part_routed_1_4.png`` and
+  ``parana_rpd_routed_1_4.png`` beside it are this run's
 - ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks
   of the first full pass; its logs, ``signoff.csv`` and pictures are those of
   commit e9e2a5e in the history

@@ -7,119 +7,114 @@ takes disparity samples from the stereo matcher, votes each one into a
 partitions (`rpd_part`, four 512x32 two-port SRAMs each), fits the strongest
 peak at each frame end and sends one 64-bit plane estimate per frame. The top
 level (`parana_rpd`) holds the partitions in a 2x2 array around a spine with
-the 256x32 FIFO SRAM and the top's own logic. Both levels are routed to GDS,
-but the block is **not signed off**: the partition gives SIGNOFF PASS, the
-top SIGNOFF OPEN on its die-area goal alone, and `make signoff` ends OPEN on
-the rows of `signoff/pending`: the top's outline, measured as die area and
-as starting utilization, the setup lost to clock skew between the top's
-registers, and the partition's bank SRAM lag.
+the 256x32 FIFO SRAM and the top's own logic. Both levels are routed to GDS and carry spare
+cells in their base layers, and ECO 2, which makes result bit 16 the edge
+flag, is made on the top's routed database in Metal1 to Metal4 alone. The
+block is **not signed off**: the partition gives SIGNOFF PASS, the base
+top SIGNOFF OPEN on its die-area goal alone, and ECO 2's top, the one
+delivered, SIGNOFF FAIL on four of its own misses (antenna ratios on four
+of its nets, Via1 cut shorts on two, slew and fanout on its long nets) with
+its die-area goal open.
 
-![The top level routed, release 1.3: four partitions around the spine, FIFO SRAM at its west end](runs/parana_rpd_routed_1_3.png)
+![The top level routed, release 1.4: four partitions around the spine, FIFO SRAM at its west end, spare cells in yellow](runs/parana_rpd_routed_1_4.png)
 
-In detail, one `make signoff` from a clean checkout (run release-1.3, commit
-ba5dc06) builds both levels with release 1.3's clock trees and gives SIGNOFF
-PASS for `rpd_part` and SIGNOFF OPEN for `parana_rpd`, whose every check
-passes but the die-area goal: the top's die is 6,422,628 um2 against the
-specification's 6,050,509 um2. Its power goal of 133.5 mW is met with
-132.20 mW and its setup goal of +0.173 ns with +0.306 ns. The project's own
-checks pass but three listed misses: the same outline as a starting
-utilization of 29.1% against 52%, 523 of the top's 34,505 register pairs
-losing more than 0.1 ns of setup to clock skew (worst 0.169 ns), and banks
-0 and 1 of the partition lagging its registers by less than in release 1.1.
-Release 1.3 rebuilt the top's clock trees from their loads: they draw 3.29
-mW against release 1.2's 8.87 mW, the top's own cells 9.81 mW against 15.50
-mW, and the top needs 1,688 hold buffers against 2,370. `make handoff` wrote
-every view, with the top's clock-tree-path figures now equal to the flat
-tree's, but its read-back through the top's Liberty missed at slow by
-0.019 ns, so no manifest was written (integration datasheet, section 1.3).
-By the specification the block is signed off only when one `make signoff`
-gives SIGNOFF PASS at every level and every own check passes.
+In detail, `make signoff` at commit 18b883e (run release-1.4) built both
+levels with spare cells, made ECO 2 and judged the three configurations.
+`rpd_part` gives SIGNOFF PASS with 30.67 mW against its 30.9 mW goal, and
+`parana_rpd` SIGNOFF OPEN, every check passing but the die-area goal
+(6,422,628 against 6,050,509 um2), with the block at 132.60 mW against
+133.5 mW and setup at +0.281 ns against +0.173 ns. ECO 2 adds, removes,
+moves and resizes no cell, keeps the base layers, Metal5, TopMetal1 and
+TopMetal2 with their vias and the clock trees unchanged (`[frozen]`, 12 of
+12), proves equivalent to the patched RTL and passes the patched
+testbench, setup (+0.267 ns) and hold, DRC and LVS, but fails antenna,
+routing, parasitics and electrical checks on its own nets.
+`make signoff` ends FAIL: on ECO 2's configuration, on ECO 2's flat timing (four drivers unannotated on the nets of its cut shorts) and on one test of a check (`test-sram-lag`, fixed since); every other own check passes but the listed misses of the top's outline and skew loss. `make handoff` from ECO 2's top stopped in its views stage, and the base top's hand-off passed its read-back through the Liberty at every corner and wrote its manifest. By the specification the block is signed off only when
+one `make signoff` gives SIGNOFF PASS at every level and every own check
+passes.
 
 ## Targets and results
 
-Figures from run release-1.3 (its record is Release 1.3 in `runs/`): `make
-signoff` at commit ba5dc06, with the RTL of the freeze at commit 0509943
-and the locked testbench. Release 1.2's figure stands in brackets where
-release 1.3 changed it or set a target against it.
+Figures from run release-1.4 (its record is Release 1.4 in `runs/`): `make
+signoff` at commit 18b883e, with the RTL of the freeze at commit 0509943
+and the locked testbench. The top's figures are ECO 2's, the delivered
+top, where they differ from the base's (the base's in brackets), and
+release 1.3's figure stands in braces where release 1.4 changed it or set a
+target against it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels, every own check passing | rpd_part PASS; **parana_rpd OPEN** on the die-area goal alone; own checks pass but the top's starting utilization, skew loss and the bank SRAM lag | release-1.3 |
-| Power on the workload | at most 31.5 mW partition, 133.5 mW block | 30.60 mW partition, 132.20 mW block (137.89); the top's own 9.81 mW (15.50) | release-1.3 |
-| Clock trees' power | the top's at most half of release 1.2's 8.87 mW | partition 4.42 mW in 627 cells; top 3.29 mW in 783 cells (8.87 mW in 964) | release-1.3 |
-| Clock | 120 MHz, 0.25 ns setup uncertainty, 5% OCV, both modes, slow, typical and fast corners | partition setup +0.325 ns, hold +0.079 ns; top setup +0.306 ns (+0.055; goal +0.173), hold +0.102 ns | release-1.3 |
-| Flat timing over both levels | met in every mode and corner | func setup +0.306 ns (slow), hold +0.079 ns (fast); shift setup +21.434 ns, hold +0.079 ns | release-1.3 |
-| Setup lost to skew, top register pairs | 0.1 ns at most at slow | **523 of 34,505 pairs over, worst 0.169 ns (listed miss)** (4,600, 0.325 ns); worst top path +0.306 ns with 0.045 ns lost | release-1.3 |
-| Clock slew, every tree pin of both levels | 0.5 ns at every corner and mode | 0.399 ns (slow), 0.323 ns (typ), 0.268 ns (fast), at a delay buffer of the top's tree | release-1.3 |
-| clk insertion, flat | 5.1 ns or less; mean within 0.1 ns of release 1.1's 3.217 ns at slow | 3.104 to 3.403 ns, mean 3.265 ns at slow (3.159); 1.285 to 1.430 ns at fast | release-1.3 |
-| clk skew, flat | 0.7 ns at every corner, at most release 1.1's 0.625 ns at slow | 0.299 ns at slow (0.433), 0.178 ns typical, 0.145 ns fast | release-1.3 |
-| SRAM clock pins' lead, flat | 0.2 ns, and at most release 1.1's 0.067 ns | 0.014 ns at slow (0.043), 0.013 ns at fast | release-1.3 |
-| Bank SRAM lag behind the partition's mean, slow | at least release 1.1's | banks 2 and 3: 0.085, 0.086 ns (0.076, 0.075); **banks 0 and 1: 0.037, 0.050 ns (0.091), listed miss**, with the SRAM inputs' setup +0.630 ns or more | release-1.3 |
-| Hold buffers | partition at most release 1.2's 1,707, top at most release 1.1's 2,087 | partition 1,707; top 1,688 (2,370) | release-1.3 |
-| Views' clock-tree paths | the flat tree's within 10 ps, min at most max, slow over typical over fast, both levels | 24 pairs equal to the flat tree, 0 misses (release 1.2's views: 17 misses) | release-1.3 |
-| Hand-off read-back | sign-off figures and the netlist's boundary within 2% of the period | netlist: every figure; **boundary through the Liberty 0.186 ns over the netlist's at slow, allowed 0.167 ns**; typical and fast pass | release-1.3 |
-| Static IR drop | 2% partition, 1% top | 0.035%, 0.068% | release-1.3 |
-| Antennas | the sign-off check at both levels; a diode on the top net of every partition input pin and of each clock port | both levels pass; 224 of 224 partition input pins have a diode on their top net; each clock port's net has one | release-1.3 |
-| Four-state reset simulation | no output unknown after reset | RTL and both final netlists: none unknown, `scan_out` included | release-1.3 |
-| Scan shift of the final netlists | every chain | partition 2 chains, top 10 chains, none missed | release-1.3 |
-| Off-list instances | 0 | 0 in both final netlists and both GDS | release-1.3 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no place closer | release-1.3 |
-| Tracked cycles per sample | 4.0 | 4 | release-1.3 |
-| Acquisition cycles per sample | 16.0 | 16 | release-1.3 |
-| Conflict rate on the workload scene | reported | 34.16% of votes replayed | release-1.3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top draw 29 of 30 and 19 of 20; partition draw 28 of 30 and 17 of 20 | release-1.3 |
-| Coverage | 90% of lines and branches | 99.68% and 99.17% (top), 99.68% and 99.21% (partition RTL) | release-1.3 |
-| Partition size | estimate about 16,000 cells; planned about 21,300 logic cells at LANES 4 (design specification, section 1) | 22,988 cells, 21,323 without buffers and ties, at LANES 4 | release-1.3 |
-| Top-level size | estimate and plan about 13,000 cells | 12,174 cells, 11,181 without buffers and ties | release-1.3 |
-| Starting utilization | 53% partition, 52% top | 52.6% partition, **29.1% top (listed miss**: the FIFO's short side under the 1.2:1 ratio, floorplan section 2.5) | release-1.3 |
-| Outline ratio | 1.2:1 | partition 1274.88 x 1062.18 um (1.2002), top 2776.32 x 2313.36 um (1.2001) | release-1.3 |
-| Die area | at most 1,354,153 um2 partition, 6,050,509 um2 top | 1,354,152 um2 partition; **6,422,628 um2 top (listed miss**, 6.1% over: the same outline miss as the starting utilization) | release-1.3 |
-| Plain channel between partitions | 40 um or less | 19.20 um | release-1.3 |
+| Sign-off | SIGNOFF PASS at every level, every own check passing | rpd_part PASS; base top **OPEN** on the die-area goal alone; **ECO 2 FAIL** on antenna, routing, parasitics and electrical, die area open; own checks: pass but the listed utilization and skew loss, ECO 2's flat timing and `test-sram-lag` (fixed since) | release-1.4 |
+| Spare cells | every logic cell within 200 um of a cluster, the mix of the specification, section 8 | partition 18 clusters, 315 cells, 1.21% of its cell area, farthest 173.3 um; top 20 clusters, 421 cells, 2.59%, farthest 169.1 um | release-1.4 |
+| ECO 2 frozen | no cell added, removed, moved or resized; base layers, clock trees, ports, pins, pin order and outline kept; Metal5 and above unchanged | `[frozen]` 12 of 12; 0 cells added, removed, moved or resized; masks that differ Metal1 to Metal4 and Via1 to Via3 | release-1.4 |
+| ECO 2 function | result bit 16 and RESULT_LOW bit 16 `edge`; equivalence with the patched RTL | patched testbench 16 of 16 items on RTL and netlist, fails 7 of 12 runs on the base RTL; equivalence 6 of 6 | release-1.4 |
+| Power on the workload | at most 30.9 mW partition, 9.9 mW the top's own, 133.5 mW block | 30.67 mW partition {30.60}, 9.90 mW the top's own {9.81}, 132.60 mW block {132.20} | release-1.4 |
+| Clock | 120 MHz, 0.25 ns setup uncertainty, 5% OCV, both modes, slow, typical and fast corners | partition setup +0.306 ns, hold +0.071 ns; top setup +0.267 ns (+0.281; goal +0.173), hold +0.110 ns | release-1.4 |
+| Flat timing over both levels | met in every mode and corner | base: func setup +0.281 ns (slow), hold +0.071 ns (fast); ECO 2: setup +0.267 ns, hold +0.071 ns, **4 drivers unannotated (fail)** | release-1.4 |
+| Setup lost to skew, top register pairs | 0.1 ns at most at slow | **148 of 34,552 pairs over, worst 0.186 ns (listed miss)**; ECO 2 138 of 34,596, 0.181 ns {523 pairs, 0.169 ns} | release-1.4 |
+| Clock slew, every tree pin of both levels | 0.5 ns at every corner and mode | 0.421 ns (slow), 0.344 ns (typ), 0.284 ns (fast) | release-1.4 |
+| clk insertion, flat | 5.1 ns or less; mean within 0.1 ns of release 1.1's 3.217 ns at slow | 3.073 to 3.399 ns, mean 3.232 ns at slow {3.265}; 1.282 to 1.442 ns at fast | release-1.4 |
+| clk skew, flat | 0.7 ns at every corner, at most 0.625 ns at slow | 0.326 ns at slow, 0.209 ns typical, 0.160 ns fast | release-1.4 |
+| SRAM clock pins' lead, flat | at most 0.067 ns | every SRAM behind the registers' mean (lead -0.088 ns at slow, -0.011 ns at fast) | release-1.4 |
+| Bank SRAM lag behind the partition's mean, slow | at least 0.091, 0.091, 0.076, 0.075 ns | 0.159, 0.158, 0.083, 0.086 ns {0.037, 0.050, 0.085, 0.086} | release-1.4 |
+| Hold buffers | partition at most 1,741, top at most 1,722 | partition 1,479 {1,707}; top 1,140 {1,688} | release-1.4 |
+| Hand-off read-back | through the Liberty within 2% of the period of the netlist's and at most 0.03 ns more optimistic, every corner | base top: every boundary figure within 1 ps of the netlist's, slow, typical and fast, manifest written {0.186 ns optimistic at slow}; **ECO 2's views not written** (views stage's own check on `plane_data[16]`) | release-1.4 |
+| Static IR drop | 2% partition, 1% top | 0.035%, 0.070% | release-1.4 |
+| Antennas | the sign-off check at both levels; a diode on the top net of every partition input pin | partition and base top pass; **ECO 2: 4 nets over on Metal3 (listed)** | release-1.4 |
+| Four-state reset simulation, scan shift, off-list cells, TopMetal2 spacing | none unknown; every chain; 0; TM2.bR | RTL and both final netlists (base and ECO 2) clear, none unknown; 2 and 10 chains, none missed, on both tops; 0 off-list; no place under 5 um | release-1.4 |
+| Starting utilization | 53% partition, 52% top | 52.6% partition, **29.1% top (listed miss**, floorplan section 2.5) | release-1.4 |
+| Die area | at most 1,354,153 um2 partition, 6,050,509 um2 top | 1,354,152 um2 partition; **6,422,628 um2 top (listed miss)** | release-1.4 |
+| Tracked and acquisition cycles per sample | 4.0 and 16.0 | 4 and 16 | release-1.4 |
+| Partition and top size | about 16,000 and 13,000 cells | 22,988 and 12,174 cells after synthesis (12,339 with ECO 2's patch) | release-1.4 |
 
 Runs are described in [runs/README.rst](runs/README.rst).
 
+## Release 1.4
+
+Release 1.4 is commit 18b883e with its run release-1.4: one `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone, whose base layouts had
+been built by `make route-rpd_part views-rpd_part route-parana_rpd` at
+commit a7a23f5 in the same, first empty, build folder (the commits between
+change no input of a base stage, so `make signoff` rebuilt none), then
+`make handoff` and `signoff run signoff/NAME.toml --release` on the three
+configurations, each with its own `--out`. Its record is Release 1.4 among
+the run records.
+
+- Spare cells: `flow/openroad/spares.tcl` places clusters at the start of
+  each level's scan-stitch stage, at points derived from the placed
+  standard cells, with small clusters in the partition's bank channels;
+  spare flip-flops are tree sinks on their domain's reset and scan chain,
+  other inputs tied low, outputs open (design specification, section 8).
+  The floorplan check holds every logic cell within 200 um of a cluster,
+  and CI sees it fail with a cluster removed.
+- The base of both levels rebuilt: chains walk each clock gate's group
+  through (the hold buffers fell to 1,479 and 1,140), the partition's
+  route repair balances its bank SRAMs on the extraction (`sram-lag`
+  passes), and the top's clock trim repairs found on the way.
+- ECO 2: result bit 16 becomes `edge` by patches in `eco/` applied to a
+  copy, with its own testbench patch and cases in `tests/cases/eco2`, made
+  on the routed top by `make route-parana_rpd_eco2` on spare cells in
+  Metal1 to Metal4 alone and judged by `signoff/parana_rpd_eco2.toml`.
+- Hand-off: the top's Liberty carries the block's derates in its boundary
+  checks and clock-to-output arcs (integration datasheet, section 1.3), so
+  the SoC must not derate the model again.
+
+The release runs end SIGNOFF FAIL for `parana_rpd_eco2` (27 passed; failed
+routing, antenna, parasitics, electrical and goals, the last on its die
+area). `rpd_part` gives SIGNOFF PASS (30 passed) and the base top SIGNOFF FAIL on
+its die-area goal alone (30 passed). The hand-off delivered with release 1.4 is the base
+top's, written with `HANDOFF_TOP_SRC=build/parana_rpd`, because `make
+handoff` from ECO 2's top stopped in its views stage (integration
+datasheet, section 1.6).
+
 ## Release 1.3
 
-Release 1.3 is commit ba5dc06 with its run release-1.3: one `make signoff
-THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone with an empty build
-folder, then `make handoff` from that run, and `signoff run
-signoff/NAME.toml --release` on `rpd_part` and `parana_rpd`. The table
-above gives that run's figures; its record is Release 1.3 among the run
-records, and the record Power recovery, section 11, gives the top's trees
-that were tried. Later commits change documents, records, the clock
-inventory's name rules and the reasons in `signoff/pending` only.
-
-Release 1.3 rebuilds the top's clock trees and fixes the views' clock
-figures, with the RTL, the outlines, the macro placement, the pins and the
-partition's database of release 1.2 (the partition's views come out byte
-for byte as release 1.2's):
-
-- Both top trees are built by the partition's builder,
-  `flow/openroad/fanout_tree.tcl`, with the partition's rules, leaves of at
-  most 150 um, every leaf balanced at slow to at least the latest leaf less
-  0.1 ns with shared delays, and pairs of registers across leaves brought
-  closer where their leaves allow; the route repair balances the leaves
-  again on the extraction (design specification, section 3.1).
-- One `sg13g2_buf_16` beside the `clk` pin drives a chain of buffers along
-  the spine to the split into the partition tap and the top's tree, and
-  `ring_clk`'s tree ends in one `sg13g2_buf_16` beside its pin; each port's
-  net has an antenna diode.
-- The views stage writes the top's clock-tree-path figures from the flat
-  tree, and `make handoff` checks both levels' against the flat check by
-  the same definition (integration datasheet, section 2.3).
-- The top's configuration carries goals of 133.5 mW on `power_mw` and
-  +0.173 ns on `setup_slack_ns`; the own checks `skew-loss` and `sram-lag`
-  join `make signoff`, and `hold-buffers` holds the partition to release
-  1.2's 1,707 and the top to release 1.1's 2,087.
-
-The release runs end SIGNOFF PASS for `rpd_part` and SIGNOFF FAIL for
-`parana_rpd`, on its die-area goal alone, since a release run admits
-nothing open. `make handoff` delivers both levels' views but stops at the
-top's read-back through its Liberty, which reads 0.186 ns more boundary
-slack at slow than the netlist, against the 0.167 ns allowed, because the
-timing-model writer leaves the 5% derates out; the manifest is therefore
-missing. The integration datasheet, section 1.5, lists how the views
-differ from release 1.2's.
+Release 1.3 is commit ba5dc06 with its run release-1.3, whose record is
+Release 1.3 among the run records. It rebuilt the top's clock trees from
+their loads (3.29 mW against 8.87 mW) and wrote the views' clock-tree
+figures from the flat tree. Its partition gave SIGNOFF PASS and its top
+SIGNOFF OPEN on the die-area goal alone; the skew loss, the bank SRAM lag
+and the hand-off's read-back through the Liberty were misses.
 
 ## Release 1.2
 
@@ -162,17 +157,21 @@ Release 1.0 is commit 438b2b6 with its run release, whose record is Release
 The tools are the ones of the machine image: Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit
 in `$PDK_ROOT`, and the sign-off command `signoff`, which is the project's
-sign-off and is required. `make model` also needs Debian's `rumur`.
+sign-off and is required. ECO 2's patches need `patch` from Debian, which
+`.ci/run` installs when it is missing, and `make model` needs Debian's
+`rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: cell-list check, the skew-loss check on its small top, the views' clock-tree-path check on committed excerpts, model unit tests, the flow's Python scripts compiled, the floorplan document's outline bounds, `signoff --only lock,design,bench,coverage,mutants` on the top, the partition flow through placement and scan stitching with the floorplan check, and `signoff --early` on both levels |
-| `make signoff` | builds both levels to GDS and the partition's views, runs `signoff run` on the partition beside the top's build and then on the top, then every own check on the final views and the checks of the checks; `SIGNOFF_ARGS=--record` records the figures |
+| `make ci` | the test command: cell-list check, the skew-loss check on its small top, the views' clock-tree-path check on committed excerpts, model unit tests, the flow's Python scripts compiled, the floorplan document's outline bounds, `signoff --only lock,design,bench,coverage,mutants` on the top, ECO 2's patched copy and `signoff --only lock,design,bench` on ECO 2's configuration, the partition flow through placement and scan stitching with the floorplan check and its spare-reach fault, and `signoff --early` on both levels |
+| `make signoff` | builds both levels to GDS and the partition's views, makes ECO 2 on the top's routed database, runs `signoff run` on the partition beside the top's build, on the top beside ECO 2's build and then on ECO 2, then every own check on the final views, the checks of the checks, and the checks that read a top layout again on ECO 2's; `SIGNOFF_ARGS=--record` records the figures |
+| `make route-parana_rpd_eco2` | ECO 2 on the base's routed top in `build/parana_rpd_eco2`: the patched RTL synthesized, the new registers' cones mapped onto spare cells, data pins reconnected, the change routed on Metal1 to Metal4, and the mask list from a layer-by-layer XOR of the two GDS (`flow/eco2.mk`) |
+| `make eco2-source eco2-design` | ECO 2's patches from `eco/` applied to a copy of `rtl/`, `model/` and `tb/` in `build/eco2/src`, and the design file that names them (`flow/eco2_source.mk`) |
 | `make route-rpd_part views-rpd_part` | the partition from synthesis to GDS, and its LEF, Liberty and SPEF per corner, each written in a session with that corner alone |
 | `make route-parana_rpd` | the top from synthesis to GDS, against the routed partition's views and its abstract with antenna figures |
 | `make -k checks` | the project's own checks on the final views: four-state reset simulation, scan shift, flat timing, flat clock tree of `clk` and `ring_clk` with clock slew at three corners, bank SRAM lag, utilization, TopMetal2 spacing, off-list cells, IR share, hold-buffer counts with spare buffers apart, setup lost to clock skew between the top's registers at slow (`skew-loss`), the clock-tree inventory and power breakdown with the top's own share of the power (`power-breakdown`) |
 | `make -k test-checks` | plants one fault for each own check and passes when each check rejects it |
-| `make handoff` | after `make signoff`: both levels' views for the SoC (GDS, LEF with antenna figures, Liberty and SPEF per corner, netlists with and without supply pins, stand-alone SDCs, cell list), with a manifest and a read-back, into `build/handoff`; the top's clock-tree paths are written from the flat tree, and both levels' are checked against it |
+| `make handoff` | after `make signoff`: the partition's and ECO 2's top's views for the SoC (GDS, LEF with antenna figures, Liberty and SPEF per corner, netlists with and without supply pins, stand-alone SDCs, cell list), with a manifest and a read-back, into `build/handoff`; the top's clock-tree paths are written from the flat tree, and both levels' are checked against it |
 | `make power-breakdown`, `make compare-views OLD= NEW=` | clock-tree inventory of both final databases, with the spare flip-flops among the sinks listed apart, and the trees' and spare cells' shares of the sign-off power tables, the top's own share against its limit; the hand-off views of two releases compared (`flow/power.mk`) |
 | `make synth` | synthesis of both levels into `build/LEVEL/synth` |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -209,50 +208,58 @@ reason from a report, a review or a failing test.
 
 ## Status
 
-Release 1.3 stands as above: not signed off, on the top's outline alone
-among the sign-off command's checks. What is open:
+Release 1.4 stands as above: not signed off. What is open:
 
 - Listed miss (`signoff/pending`): the top's outline, as die area
-  (6,422,628 um2 against 6,050,509 um2) and as starting utilization (29.1%
-  against 52%). The floorplan document, section 2.5, gives the bound of
-  every FIFO placement and the two derived bounds.
-- Listed miss (`signoff/pending`, own check `skew-loss`): 523 of the top's
-  34,505 launch and capture pairs lose more than 0.1 ns of setup to clock
-  skew at slow, worst 0.169 ns; 230 are recovery pairs from the reset
-  synchronizers' second stages (slack +2.9 ns or more) and the worst setup
-  pair loses 0.143 ns. The tree stage balances the leaves on the placement's
-  estimate and the route repair again on the extraction, but the routed
-  clock nets move registers by up to 0.15 ns against the estimate and the
-  later incremental routes by up to 0.05 ns, and a delay buffer's step is
-  0.12 ns. Four routed trees and a repeater variant were tried (record
-  Power recovery, section 11).
-- Listed miss (`signoff/pending`, own check `sram-lag`): banks 0 and 1 of
-  the partition lag its registers' mean by 0.037 and 0.050 ns at slow
-  against release 1.1's 0.091 ns; the partition was not rebuilt, and its
-  SRAM inputs have +0.630 ns of setup or more.
-- Miss of the hand-off: the read-back through the top's Liberty reads
-  0.186 ns more boundary setup slack at slow than the netlist, against the
-  0.167 ns allowed, so `make handoff` writes no manifest. The timing-model
-  writer leaves the 5% derates out, which on the worst boundary path's
-  3.10 ns capture clock is 0.155 ns; release 1.2 read 0.141 ns on another
-  path. The integration datasheet, section 1.3, asks the SoC for the margin.
-- Weakness: the top's tree has 349 balance delay buffers (0.66 mW), the
-  price of a 0.1 ns window on a 2.7 mm spine with a 0.12 ns delay step.
-- Deviation: the plan expected the tap to carry the difference between the
-  top tree's insertion and the partitions'; in this layout the alignment
-  needed none, so the tap is its driver alone and the chain's five delay
-  buffers carry all the delay that both branches share.
-- Weakness: the partition is 33% over the requirements' cell estimate.
-- Deviation: the top's boundary hold repair reads the partition's views
-  with 0.04 ns of extra margin rather than the flat netlist.
-- Weakness: seven mutants change no top-level output.
-- Weakness: `flow/openroad/top_views.tcl` repeats about 15 lines of
-  `flow/openroad/abstract.tcl`; they were kept apart because the
-  partition's views depend on the latter's content.
+  (6,422,628 um2 against 6,050,509 um2, at both top configurations) and as
+  starting utilization (29.1% against 52%). The floorplan document, section
+  2.5, gives the bound of every FIFO placement.
+- Listed miss (`signoff/pending`, own check `skew-loss`): 148 of the base
+  top's 34,552 register pairs (138 of 34,596 on ECO 2's) lose more than
+  0.1 ns of setup to clock skew at slow, worst 0.186 ns, from the FIFO's
+  read-data capture registers into the ingress buffer.
+- Listed miss (`signoff/pending`, ECO 2): antenna ratios on four of ECO 2's
+  nets on Metal3 (up to 603 against 200), four Via1 cut shorts and two nets
+  with partial parasitics where a branch repeated its kept wire's via, which
+  also leaves four drivers unannotated in ECO 2's flat timing, and 13 pins
+  over the 1 ns slew limit and five `peak_index` outputs at fanout 10
+  against 8 on the change's long nets between spare clusters. Since the
+  run, the splice drops the repeated via and the diode search reaches 400
+  um (commit 0e68e4d); trial eco2-trial-1 on a copy of the release's base
+  then read no routing or parasitics miss, two nets over an antenna ratio
+  and the same slew and fanout misses. These fixes have not been through a
+  full `make signoff`.
+- Miss of run release-1.4, fixed since: `test-checks` failed on
+  `test-sram-lag`, whose planted fault no longer lowered bank 2's lag once
+  the route repair delayed bank 0's leaf (commit 52a7886 plants it one
+  buffer ahead; it fails on the run's netlists).
+- Hand-off: `make handoff` from ECO 2's top stopped in its views stage,
+  whose self-check found the timing-model writer's clock-to-output arc of
+  `plane_data[16]` at 3.881 ns against 3.954 ns timed directly, on the
+  change's slow net. The hand-off of the base top, written with
+  `HANDOFF_TOP_SRC=build/parana_rpd`, passed its read-back at every corner
+  and wrote its manifest (46 files, origin release-1.4); it is the one delivered with
+  release 1.4, and ECO 2's views are not delivered.
+- Deviation: ECO 2 takes eight spare flip-flops against the plan's four,
+  since the edge test's faces are registered apart (design specification,
+  section 8.4), and 42 gates against the plan's ten or so.
+- Deviation: the top's `ring_clk` spare flip-flops and its flip-flops with
+  reset tied high stand only in the seven clusters within 600 um of the
+  ring registers, and the top's spares take 2.59% of its cell area against
+  the plan's 2%.
+- Weakness: the top's own share of the power is 9.897 mW against 9.9 mW,
+  with the spares at 0.248 mW.
+- Weakness: output hold through the top's Liberty is optimistic, because
+  the model has one clock-to-output arc for both checks; the integration
+  datasheet, section 1.3, tells the SoC to time output hold on the netlist
+  and SPEF.
+- Weakness: the partition is 33% over the requirements' cell estimate;
+  seven mutants change no top-level output; the top's tree has many
+  balance delay buffers for its 0.1 ns window.
 - Not run: the stricter antenna deck.
 
-Closed in release 1.3: the top's power (block 132.20 mW against the
-133.5 mW goal, its trees 3.29 mW), its setup slack (+0.306 ns against
-+0.173 ns), its hold-buffer count (1,688 against 2,087), the top's own
-power rise of release 1.2, and the views' clock-tree-path figures, which
-now equal the flat tree's at both levels (design review T2).
+Closed in release 1.4: spare cells at both levels within 200 um of every
+logic cell, the bank SRAM lag (every bank at least release 1.1's), the
+hand-off's read-back through the Liberty (within 1 ps of the netlist at
+every corner on the base top), the hold buffers (1,479 and 1,140), and
+ECO 2's function, frozen layers and equivalence.
