@@ -11,10 +11,11 @@ the 256x32 FIFO SRAM and the top's own logic. Both levels are routed to GDS and 
 cells in their base layers, and ECO 2, which makes result bit 16 the edge
 flag, is made on the top's routed database in Metal1 to Metal4 alone. The
 block is **not signed off**: the partition gives SIGNOFF PASS, the base
-top SIGNOFF OPEN on its die-area goal alone, and ECO 2's top, the one
-delivered, SIGNOFF FAIL on four of its own misses (antenna ratios on four
-of its nets, Via1 cut shorts on two, slew and fanout on its long nets) with
-its die-area goal open.
+top SIGNOFF OPEN on its die-area goal alone, and ECO 2's top SIGNOFF FAIL
+on four of its own misses (antenna ratios on four of its nets, Via1 cut
+shorts, partial parasitics on two nets, slew and fanout on its long nets)
+with its die-area goal open. The hand-off of release 1.4 is therefore the
+base top's.
 
 ![The top level routed, release 1.4: four partitions around the spine, FIFO SRAM at its west end, spare cells in yellow](runs/parana_rpd_routed_1_4.png)
 
