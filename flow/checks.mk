@@ -274,15 +274,19 @@ test-clock-views:
 # alongside ECO 2's, on SIGNOFF_SIDE_THREADS; each top run waits for the
 # partition's, because its levels check reads it. The project's checks and
 # their own tests follow, and then the checks that read a top layout again
-# on ECO 2's (ECO2_STEPS, logged as eco2-NAME, with a listed miss looked up
-# under the check's own name). Every step after the build runs even when an
-# earlier one failed, so that one run shows every miss, and each step's
-# output is kept under build/checks/signoff. A check that fails while
-# signoff/pending lists it by name is reported as a listed miss, and the run
-# ends OPEN rather than PASS. A configuration counts as passed only on
-# SIGNOFF PASS: SIGNOFF OPEN (every failure on signoff/pending, exit 0) is a
-# listed miss as well, and any other verdict or exit fails the run.
-# SIGNOFF_ARGS adds options to every run, such as --record.
+# on ECO 2's (ECO2_STEPS, each run as eco2-NAME). Every step after the build
+# runs even when an earlier one failed, so that one run shows every miss, and
+# each step's output is kept under build/checks/signoff. A step's failure is
+# a listed miss only when signoff/pending has a row keyed with the step's own
+# name (eco2-NAME for ECO 2's), and the run then ends OPEN rather than PASS.
+# The utilization step reports the top's starting utilization without
+# failing (REPORT_ONLY=1), so that it fails on the partition's utilization,
+# either outline or a channel; the reported miss is listed under the row
+# top-utilization, and fails the step where that row is missing. A
+# configuration counts as passed only on SIGNOFF PASS: SIGNOFF OPEN (every
+# failure on signoff/pending, exit 0) is a listed miss as well, and any other
+# verdict or exit fails the run. SIGNOFF_ARGS adds options to every run, such
+# as --record.
 SIGNOFF_LOGS         := $(CHECKS_DIR)/signoff
 SIGNOFF_CONFIGS      := rpd_part parana_rpd parana_rpd_eco2
 SIGNOFF_STEPS        ?= $(CHECKS) test-checks
@@ -302,11 +306,21 @@ ECO2_CHECK_FILES     := FINAL_NETLIST_parana_rpd=build/signoff/parana_rpd_eco2/l
 signoff_config = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
     echo $$? > $(SIGNOFF_LOGS)/$(1).status
 
-# $(call signoff_step,LOG_NAME,PENDING_NAME,MAKE_ARGUMENTS) runs one check
+# Make arguments of a step beyond its target, and the row that lists a miss
+# the step reports without failing
+SIGNOFF_STEP_ARGS_utilization := REPORT_ONLY=1
+SIGNOFF_REPORTED_utilization  := top-utilization
+
+# $(call signoff_step,NAME,MAKE_ARGUMENTS,REPORTED_ROW) runs one check into
+# the log NAME and judges it: a failure against the row keyed NAME, a line
+# that ends "reported only" against the row REPORTED_ROW.
 signoff_step = echo "== $(1)"; \
-    if $(MAKE) --no-print-directory THREADS=$(THREADS) $(3) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
-    then outcome=pass; \
-    elif grep -q "^$(2)[[:space:]]" signoff/pending 2>/dev/null; then outcome="MISS, on signoff/pending"; listed="$$listed $(1)"; \
+    if $(MAKE) --no-print-directory THREADS=$(THREADS) $(2) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; then \
+        if ! grep -q 'reported only$$' $(SIGNOFF_LOGS)/$(1).log; then outcome=pass; \
+        elif [ -n "$(3)" ] && grep -q "^$(3)[[:space:]]" signoff/pending 2>/dev/null; then \
+            outcome="MISS reported, on signoff/pending as $(3)"; listed="$$listed $(1)"; \
+        else outcome="FAIL, a reported miss on no row"; failed="$$failed $(1)"; fi; \
+    elif grep -q "^$(1)[[:space:]]" signoff/pending 2>/dev/null; then outcome="MISS, on signoff/pending"; listed="$$listed $(1)"; \
     else outcome=FAIL; failed="$$failed $(1)"; fi; \
     results="$$results$$(printf '  %-22s %s' $(1) "$$outcome")\n"
 
@@ -338,12 +352,8 @@ signoff:
 	    else outcome=FAIL; failed="$$failed $$config"; fi; \
 	    results="$$results$$(printf '  %-22s %-5s %s' $$config "$$outcome" "$${verdict:-no verdict}")\n"; \
 	done; \
-	for step in $(SIGNOFF_STEPS); do \
-	    $(call signoff_step,$$step,$$step,$$step); \
-	done; \
-	for step in $(ECO2_STEPS); do \
-	    $(call signoff_step,eco2-$$step,$$step,$$step $(ECO2_CHECK_FILES)); \
-	done; \
+	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step),$(step) $(SIGNOFF_STEP_ARGS_$(step)),$(SIGNOFF_REPORTED_$(step))); ) \
+	$(foreach step,$(ECO2_STEPS),$(call signoff_step,eco2-$(step),$(step) $(SIGNOFF_STEP_ARGS_$(step)) $(ECO2_CHECK_FILES),$(addprefix eco2-,$(SIGNOFF_REPORTED_$(step)))); ) \
 	echo; echo "make signoff, logs in $(SIGNOFF_LOGS)"; printf "$$results"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($${failed# })"; exit 1; fi; \
 	if [ -n "$$listed" ]; then echo "make signoff: OPEN, every miss is on signoff/pending ($${listed# })"; exit 0; fi; \
