@@ -465,14 +465,16 @@ Every flip-flop is swapped for its scan twin before the power grid is built,
 with SCD looped to its own Q until the chains are stitched. After global
 placement each clock domain gets one chain, traced from the flip-flops'
 clock pins back to the ``clk`` or ``ring_clk`` port. A chain starts at its
-``scan_in`` pin, always takes the nearest flip-flop left and ends at its
-``scan_out`` pin. No flip-flop is left out. The last flip-flop must have a
+``scan_in`` pin, always takes the nearest flip-flop left of the current
+flip-flop's clock group (its clock gate, or the free tree) while that group
+has any left, and ends at its ``scan_out`` pin. No flip-flop is left out. The last flip-flop must have a
 reset driven by logic and a D input whose cone reaches no macro output and
 no flip-flop without a reset, so that ``scan_out`` is known after reset, and
-it is never a synchronizer's first stage nor a flip-flop that drives a port.
-The partition's chain 0 holds 3,052 flip-flops and chain 1 holds 169. The
-top's own chains hold 1,866 and 743, and the partitions' chains are joined
-to the top's scan ports in RTL. The order is
+it is never a synchronizer's stage, a spare nor a flip-flop that drives a
+port. With the spare flip-flops, the partition's chain 0 holds 3,084
+flip-flops and chain 1 holds 172, and the top's own chains hold 1,913 and
+750 (run release-1.4-rejudged); the partitions' chains are joined to the
+top's scan ports in RTL. The order is
 written to ``build/LEVEL/5_scan_stitch.chains``.
 
 4. Results after placement and clock tree

@@ -310,6 +310,13 @@ Top LEF antenna figures         93 pins changed                             rech
 Partition Liberty               160 arcs, 97 pin capacitances and the 4     nothing: the partition is inside the
                                 clock-tree paths at slow changed            block's GDS
 Partition LEF antenna figures   94 pins changed                             nothing, as above
+Clock arrival references        slow ``clk`` 2.941 / 3.250 to 2.882 /       take the new hand-off SDC, whose port
+                                3.186 ns, ``ring_clk`` 1.141 / 1.262 to     delays carry them (section 3.2)
+                                1.154 / 1.275 ns
+Scan chain lengths              top 1,866 to 1,913 (``clk``) and 743 to     shift each chain for its new length
+                                750 (``ring_clk``); partition 3,052 to      (section 6.2)
+                                3,084 and 169 to 172, with the spare
+                                flip-flops
 ``plane_data[16]``              0 in every result (both releases'           ECO 2 makes it ``edge`` (interface
                                 delivered top)                              datasheet, section 6.1), with a new
                                                                             clock-to-output arc, in a later hand-off
@@ -331,12 +338,12 @@ antenna, routing, parasitics and electrical checks.
 
 The block has two clocks, asynchronous to each other. They are given below.
 
-==========  ======  ======================  ===========================================
+==========  ======  ======================  ===============================================
 Port        Edge    Functional period       Notes
-==========  ======  ======================  ===========================================
+==========  ======  ======================  ===============================================
 clk         west    8.333 ns (120 MHz)      setup uncertainty 0.25 ns, hold 0.05 ns
-ring_clk    east    40 ns (25 MHz)          asynchronous to ``clk``
-==========  ======  ======================  ===========================================
+ring_clk    east    40 ns (25 MHz)          asynchronous to ``clk``; runs at 10 to 25 MHz
+==========  ======  ======================  ===============================================
 
 Every path between the two clocks enters a two-flop synchronizer or carries
 data that a synchronized handshake holds stable, so the SoC needs no phase
@@ -444,17 +451,18 @@ The budgets above resolve into the hand-off SDC by the arrivals below, read
 from the SDC that ``make handoff`` wrote. The reference is the top's register
 nearest the mean arrival of its clock, at its early and late arrival.
 
-======  =====================  =====================  =========
+======  =====================  =====================  ====================
 Corner  clk reference ns       ring_clk reference ns  Run
-======  =====================  =====================  =========
-slow    2.941 / 3.250          1.141 / 1.262          release-1.3
-typ     1.839 / 2.033          0.731 / 0.808          release-1.3
-fast    1.229 / 1.359          0.493 / 0.545          release-1.3
-======  =====================  =====================  =========
+======  =====================  =====================  ====================
+slow    2.882 / 3.186          1.154 / 1.275          release-1.4-rejudged
+typ     1.811 / 2.001          0.735 / 0.812          release-1.4-rejudged
+fast    1.214 / 1.342          0.492 / 0.544          release-1.4-rejudged
+======  =====================  =====================  ====================
 
 Times count from the ``clk`` edge at the input of the driver of the
 ``clk`` port. At the slow corner, for example, the input of the driver of
-``disp_data`` may switch up to 3.3 + 3.072 = 6.372 ns after that edge.
+``disp_data`` may switch up to 3.3 + 3.186 = 6.486 ns after that edge, the
+-max input delay of the hand-off SDC.
 
 4. Resets and start-up
 ======================
@@ -560,39 +568,43 @@ The block has ten chains, two of the top level and two in each partition,
 which the partitions' RTL joins to the top's scan ports. They are listed
 below.
 
-==================  ==================  ========  ============  =========
+==================  ==================  ========  ============  ====================
 Ports               Registers           Clock     Length        Run
-==================  ==================  ========  ============  =========
-scan_in/out[0]      top level           clk       1,866         release-1.3
-scan_in/out[1]      top level           ring_clk  743           release-1.3
-scan_in/out[2+2i]   partition i         clk       3,052         release-1.3
-scan_in/out[3+2i]   partition i         ring_clk  169           release-1.3
-==================  ==================  ========  ============  =========
+==================  ==================  ========  ============  ====================
+scan_in/out[0]      top level           clk       1,913         release-1.4-rejudged
+scan_in/out[1]      top level           ring_clk  750           release-1.4-rejudged
+scan_in/out[2+2i]   partition i         clk       3,084         release-1.4-rejudged
+scan_in/out[3+2i]   partition i         ring_clk  172           release-1.4-rejudged
+==================  ==================  ========  ============  ====================
 
-The shift simulation of the final netlists passed every chain, and shift
-mode closes with +21.553 ns of setup slack at the slow corner and +0.102 ns
-of hold slack at the fast corner (run release-1.3). Each chain ends on a
+The lengths count the spare flip-flops, which stand in their clock's chain:
+40 on ``clk`` with a reset, 7 on ``clk`` with their reset tied high and 7
+on ``ring_clk`` at the top, and 32 on ``clk`` and 3 on ``ring_clk`` in each
+partition.
+
+The shift simulation of the final netlists passed every chain, and the
+flat timing of both levels closes shift mode with +21.585 ns of setup
+slack at the slow corner and +0.071 ns of hold slack at the fast corner
+(run release-1.4-rejudged). Each chain ends on a
 flip-flop with a reset whose value is known after reset, so ``scan_out`` is
 known in functional mode.
 
 7. Open misses
 ==============
 
-The block is not signed off. In run release-1.3 ``rpd_part`` gives SIGNOFF
-PASS and ``parana_rpd`` SIGNOFF OPEN, on the die-area goal alone; every
-project check passes but the top's starting utilization, the setup lost
-to skew between the top's registers and the partitions' bank SRAM lag.
-The pending list carries these.
+The block is not signed off. In run release-1.4 ``rpd_part`` gives SIGNOFF
+PASS and the delivered top, the base top, SIGNOFF OPEN on the die-area goal
+alone; every project check passes but the top's starting utilization and
+the setup lost to skew between the top's registers. The pending list
+carries these.
 
 ==========================================  ==================  =================  ===========
 Target                                      Specification       Measured           Run
 ==========================================  ==================  =================  ===========
-Top-level die area                          6,050,509 um2 max   6,422,628 um2      release-1.3
-Top-level starting utilization              52%                 29.1%              release-1.3
-Setup lost to skew, top pairs at slow       0.1 ns at most      0.169 ns, 523 of   release-1.3
-                                                                34,505 pairs over
-Bank 0 and 1 SRAM lag behind the            release 1.1's       0.037, 0.050 ns    release-1.3
-partition's mean, slow                      0.091 ns at least
+Top-level die area                          6,050,509 um2 max   6,422,628 um2      release-1.4
+Top-level starting utilization              52%                 29.1%              release-1.4
+Setup lost to skew, top pairs at slow       0.1 ns at most      0.186 ns, 148 of   release-1.4
+                                                                34,552 pairs over
 ==========================================  ==================  =================  ===========
 
 The outline miss follows from the FIFO macro's 136.97 um short side under
@@ -604,27 +616,24 @@ of the spine; 6,483,123 um2 at 27.2% with them at 65%), and a bound
 independent of placement (6,103,606 um2 and 45.9%). None of these was
 built for the release.
 
-The pairs over 0.1 ns of skew loss are mostly registers that launch into
-many: the reset synchronizers' second stages into reset pins (recovery
-paths with +2.9 ns of slack or more) and a few data registers, worst
-0.143 ns on a setup pair. The top's worst setup path is +0.306 ns at slow,
-with 0.045 ns lost to skew. The bank SRAMs' lag is release 1.2's, since
-the partition was not rebuilt; their input paths have +0.630 ns of setup
-or more. The hand-off's read-back through the Liberty missed at slow in
-run release-1.3, because the timing model left the 5% derates out. The
-views stage now writes them into the top's arcs, and the read-back passes
-at every corner in run handoff-derates (section 1.3).
+The pairs over 0.1 ns of skew loss are registers that launch into many,
+worst the FIFO's read-data capture registers into the ingress buffer. The
+top's worst setup path is +0.281 ns at slow.
+
+ECO 2's top, which makes result bit 16 ``edge``, fails its antenna,
+routing, parasitics and electrical checks, and its views are not delivered
+(section 1.6); the delivered top keeps bit 16 at 0.
 
 The top's boundary hold was repaired on the partition's timing views with
 0.04 ns of extra margin, not in a session that reads the partition flat as
-the plan says; flat hold at the fast corner is +0.079 ns with the 0.05 ns
-hold uncertainty, against +0.102 ns for the top with the partitions'
-timing views (run release-1.3). The partition has 21,323 logic cells against the
-requirements' estimate of 16,000, at LANES 4; its outline follows the
+the plan says; flat hold at the fast corner is +0.071 ns with the 0.05 ns
+hold uncertainty, against +0.110 ns for the top with the partitions'
+timing views (run release-1.4). The partition has 21,323 logic cells after
+synthesis, without buffers and ties (run closure; its RTL is unchanged
+since), against the requirements' estimate of 16,000, at LANES 4; its outline follows the
 measured size. Seven mutants of the two mutant draws change no top-level
 output; the run record Mutant tests gives each reason.
 
-The views of release 1.3 are those that ``make handoff`` wrote from run
-release-1.3, at commit ba5dc06; since the read-back missed, no manifest was
-written. Run handoff-derates rewrote them from the same build at commit
-133a24b and wrote the manifest.
+The views of release 1.4 are those that ``make handoff`` wrote from the
+base top of run release-1.4 (``HANDOFF_TOP_SRC=build/parana_rpd``), with
+their manifest.

@@ -20,10 +20,10 @@ The top level has the ports below. Every output comes straight from a
 register, and every input goes straight into one, except ``plane_ready``,
 which passes the one gate of the result handshake.
 
-================  =====  =====  ========  =============================================
+================  =====  =====  ========  ========================================================
 Port              Dir    Width  Clock     Function
-================  =====  =====  ========  =============================================
-clk               in     1      --        main clock, 120 MHz
+================  =====  =====  ========  ========================================================
+clk               in     1      --        main clock, at most 120 MHz and no slower than ring_clk
 rst_n             in     1      --        main reset, active low, asynchronous assertion
 disp_valid        in     1      clk       disparity beat valid
 disp_ready        out    1      clk       disparity beat accepted when both are high
@@ -32,7 +32,7 @@ disp_last         in     1      clk       last beat of a frame
 plane_valid       out    1      clk       result valid, held until accepted
 plane_ready       in     1      clk       result accepted when both are high
 plane_data        out    64     clk       result (section 6)
-ring_clk          in     1      --        register ring clock, 25 MHz, asynchronous to clk
+ring_clk          in     1      --        register ring clock, 10 to 25 MHz, asynchronous to clk
 ring_rst_n        in     1      --        ring reset, active low, asynchronous assertion
 ring_in_valid     in     1      ring_clk  ring beat valid
 ring_in_sop       in     1      ring_clk  first beat of a packet
@@ -44,7 +44,7 @@ test_mode         in     1      static    0 in functional mode, 1 in test
 scan_en           in     1      clk       scan shift enable, 0 in functional mode
 scan_in           in     10     both      scan chain inputs (section 10)
 scan_out          out    10     both      scan chain outputs (section 10)
-================  =====  =====  ========  =============================================
+================  =====  =====  ========  ========================================================
 
 2. Parameters
 =============
@@ -61,7 +61,8 @@ acquisition when its votes meet no bank conflict. The value is fixed in
 ---------------
 
 A beat is transferred in each ``clk`` cycle in which ``disp_valid`` and
-``disp_ready`` are both high. The data word has the fields below.
+``disp_ready`` are both high. ``disp_valid`` may fall, and ``disp_data``
+change, in a cycle without a transfer. The data word has the fields below.
 
 ==========  ======  =====================================================
 Bits        Name    Meaning
@@ -218,7 +219,8 @@ count. On a valid peak:
 
 and the lost count is set to 0. The mode after a valid peak is tracked when
 ``track_enable`` is 1 and acquisition when it is 0. The result carries the
-new estimate.
+new estimate. A frame is voted in the mode that the tracker holds at its
+start, whatever its own set's ``track_enable``.
 
 5.5 Lost frames and the next window
 -----------------------------------
@@ -226,7 +228,8 @@ new estimate.
 A frame without a valid peak holds the estimate. In tracked mode it adds one
 to the lost count, and when the count reaches ``lost_limit`` (0 acts as 1)
 the tracker returns to acquisition and clears the count. A count already at
-or above a newly lowered limit acts as reaching it. In tracked mode the
+or above a newly lowered limit acts as reaching it at the next frame without
+a valid peak. In tracked mode the
 next frame's window starts at
 
 .. code-block:: text
@@ -337,7 +340,8 @@ Addr   Name              Type  Reset        Fields
 
 Unused bits read as 0. STATUS bit 0 gives the tracker's mode for the next
 frame and bits 7:4 its lost count. FRAME_COUNT and NO_PLANE_COUNT are 32-bit
-counters that wrap, and both count the resync result. STATUS bit 8 is live in
+counters that wrap; both count the resync result, and each snapshot counts
+the result loaded with it. STATUS bit 8 is live in
 the ring domain. It is 1 from a write to COMMIT, or from a ring reset, until
 that set has landed in the ``clk`` domain and the handshake is idle again. The other
 status registers are a snapshot taken in the ``clk`` domain when a result is
@@ -355,13 +359,16 @@ Addr   Name          Type  Reset  Fields
 =====  ============  ====  =====  ===========================================
 0x00   ID            RO    --     0x5250_0100 + part_id
 0x10   VOTE_COUNT    RO    0      votes written to the banks
-0x11   REPLAY_COUNT  RO    0      votes that passed through a replay queue
+0x11   REPLAY_COUNT  RO    0      votes that waited in a replay queue
+                                  because, in their cycle, the bank's queue
+                                  held a vote or a lower lane took the bank
 0x12   RANGE_COUNT   RO    0      candidates with a height outside 0 to 63
 =====  ============  ====  =====  ===========================================
 
-The counters are 32 bits wide and wrap. A vote to a saturated counter is
-still a vote written. The conflict rate of a frame is REPLAY_COUNT over
-VOTE_COUNT.
+The frame discarded after a reset gives no snapshot, and ``rst_n`` leaves
+these registers as they are. The counters are 32 bits wide and wrap. A vote
+to a saturated counter is still a vote written. The conflict rate of a frame
+is REPLAY_COUNT over VOTE_COUNT.
 
 8. Configuration and status transfer
 ====================================
@@ -381,16 +388,17 @@ changes only while the handshake is idle.
 -----------------
 
 After each release of ``rst_n`` the ``clk`` domain requests a copy. The ring
-domain answers with the launch register's current content, which is the last
+domain answers with the launch register, and a set pending behind it follows;
+both land before the bank clear ends, so the first frame uses the last
 committed set, or the defaults after a ring reset.
 
 8.3 Application
 ---------------
 
 A set that has landed in the ``clk`` domain takes effect at the next frame
-start. A frame starts when the sequence of the frame before has finished,
-with every bank clear, or after a reset when the first copy has landed,
-whether or not its first beat has arrived. A set that lands after that point
+start. A frame starts when the result of the frame before is loaded into the
+result register, or after a reset when every bank is clear and a copy has
+landed, whether or not its first beat has arrived. A set that lands after that point
 applies from the frame after. A frame is always processed with one complete
 set.
 
@@ -400,6 +408,10 @@ set.
 Status is copied from the ``clk`` domain to the ring domain by a second
 four-phase handshake each time a result is loaded into the result register. If a new result is sent while
 a copy is in progress, the newest snapshot follows when the handshake is idle.
+
+Once a copy has landed after ``rst_n``, either clock may stop and restart;
+transfers between the clocks wait for it, and STATUS bit 8 stays 1 until a
+commit has landed.
 
 9. Resets
 =========
@@ -429,8 +441,8 @@ pending sets return to their defaults, the status registers to 0, and
 processing frames with its active set. At least 4 ``ring_clk`` cycles after
 the release, the defaults are transferred as if committed, so a ring reset
 alone returns the whole configuration to the defaults from the next frame
-start. Each node ignores beats until the first start of packet after its
-release. Edges are counted from the first ``ring_clk`` edge that samples
+start. Each node forwards beats unchanged, and acts on none, until the first
+start of packet after its release. Edges are counted from the first ``ring_clk`` edge that samples
 ``ring_rst_n`` high, which is the 1st. The first start of packet may enter
 ``ring_in`` on the 5th edge. A packet that starts on the 3rd edge or earlier
 has no effect on any register, and what leaves ``ring_out`` for it is not
