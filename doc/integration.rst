@@ -592,10 +592,11 @@ known in functional mode.
 7. Open misses
 ==============
 
-The block is not signed off. In run release-1.4 ``rpd_part`` gives SIGNOFF
-PASS and the delivered top, the base top, SIGNOFF OPEN on the die-area goal
-alone; every project check passes but the top's starting utilization and
-the setup lost to skew between the top's registers. The pending list
+The block is not signed off. In runs release-1.4 and release-1.4-rejudged
+``rpd_part`` gives SIGNOFF PASS and the delivered top, the base top,
+SIGNOFF OPEN on the die-area goal alone; on that top every project check
+passes but the top's starting utilization and the setup lost to skew
+between the top's registers (run release-1.4-rejudged). The pending list
 carries these.
 
 ==========================================  ==================  =================  ===========

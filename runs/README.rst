@@ -12,41 +12,44 @@ uncertainty in mode ``func``, from OpenROAD with estimated parasitics unless
 stated. Top-level timing rests on the placed partition's abstract and is an
 estimate. The runs are listed below.
 
-==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
-Run                 Level        Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC   Cell area um2
-==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
-trial-synthesis     rpd_part     synthesis       --         --          --        --        --    438,137
-trial-synthesis     parana_rpd   synthesis       --         --          --        --        --    220,411
-first-placement     rpd_part     detail place    -1.765     -1,405      --        465       --    468,549
-first-placement     parana_rpd   detail place    -1.351     -4.8        --        0         --    277,563
-placement-closure   rpd_part     repair          0          0           -0.223    0         --    471,236
-placement-closure   parana_rpd   repair          0          0           --        0         --    277,563
-placement-closure   rpd_part     clock tree      -0.001     -0.001      +0.030    0         --    536,119
-bench-rtl           parana_rpd   RTL bench       --         --          --        --        --    --
-mutants-ci          parana_rpd   RTL mutants     --         --          --        --        --    --
-full-pass           rpd_part     sign-off        +0.104     0           +0.073    0         0     569,005
-full-pass           parana_rpd   sign-off        +0.011     0           +0.068    0         0     352,220
-closure-trial       parana_rpd   route repair    +0.127     0           +0.096    0         --    338,175
-closure-west        parana_rpd   route repair    +0.140     0           +0.118    0         --    347,900
-closure             rpd_part     sign-off        +0.077     0           +0.079    0         0     480,268
-closure             parana_rpd   sign-off        +0.173     0           +0.095    0         0     338,340
-release             rpd_part     sign-off        +0.077     0           +0.079    0         0     480,268
-release             parana_rpd   sign-off        +0.173     0           +0.095    0         0     338,340
-release-1.1         rpd_part     sign-off        +0.077     0           +0.079    0         0     480,268
-release-1.1         parana_rpd   sign-off        +0.173     0           +0.095    0         0     338,340
-release-1.1         eco1 top     ECO sign-off    +0.173     0           +0.095    0         0     338,574
-release-1.2         rpd_part     sign-off        +0.325     0           +0.079    0         0     449,343
-release-1.2         parana_rpd   sign-off        +0.055     0           +0.093    0         0     340,307
-clock-views         both         hand-off views  --         --          --        --        --    --
-release-1.3         rpd_part     sign-off        +0.325     0           +0.079    0         0     449,343
-release-1.3         parana_rpd   sign-off        +0.306     0           +0.102    0         0     310,761
-handoff-derates     parana_rpd   hand-off views  --         --          --        --        --    --
-sram-lag            rpd_part     sign-off        +0.327     0           +0.064    0         0     449,588
-release-1.4         rpd_part     sign-off        +0.306     0           +0.071    0         0     451,341
-release-1.4         parana_rpd   sign-off        +0.281     0           +0.110    0         0     312,625
-release-1.4         eco2 top     ECO sign-off    +0.267     0           +0.110    0         0     312,625
-eco2-trial-1        eco2 top     ECO routes      +0.268     0           +0.110    0         0     312,625
-==================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
+====================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
+Run                   Level        Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC   Cell area um2
+====================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
+trial-synthesis       rpd_part     synthesis       --         --          --        --        --    438,137
+trial-synthesis       parana_rpd   synthesis       --         --          --        --        --    220,411
+first-placement       rpd_part     detail place    -1.765     -1,405      --        465       --    468,549
+first-placement       parana_rpd   detail place    -1.351     -4.8        --        0         --    277,563
+placement-closure     rpd_part     repair          0          0           -0.223    0         --    471,236
+placement-closure     parana_rpd   repair          0          0           --        0         --    277,563
+placement-closure     rpd_part     clock tree      -0.001     -0.001      +0.030    0         --    536,119
+bench-rtl             parana_rpd   RTL bench       --         --          --        --        --    --
+mutants-ci            parana_rpd   RTL mutants     --         --          --        --        --    --
+full-pass             rpd_part     sign-off        +0.104     0           +0.073    0         0     569,005
+full-pass             parana_rpd   sign-off        +0.011     0           +0.068    0         0     352,220
+closure-trial         parana_rpd   route repair    +0.127     0           +0.096    0         --    338,175
+closure-west          parana_rpd   route repair    +0.140     0           +0.118    0         --    347,900
+closure               rpd_part     sign-off        +0.077     0           +0.079    0         0     480,268
+closure               parana_rpd   sign-off        +0.173     0           +0.095    0         0     338,340
+release               rpd_part     sign-off        +0.077     0           +0.079    0         0     480,268
+release               parana_rpd   sign-off        +0.173     0           +0.095    0         0     338,340
+release-1.1           rpd_part     sign-off        +0.077     0           +0.079    0         0     480,268
+release-1.1           parana_rpd   sign-off        +0.173     0           +0.095    0         0     338,340
+release-1.1           eco1 top     ECO sign-off    +0.173     0           +0.095    0         0     338,574
+release-1.2           rpd_part     sign-off        +0.325     0           +0.079    0         0     449,343
+release-1.2           parana_rpd   sign-off        +0.055     0           +0.093    0         0     340,307
+clock-views           both         hand-off views  --         --          --        --        --    --
+release-1.3           rpd_part     sign-off        +0.325     0           +0.079    0         0     449,343
+release-1.3           parana_rpd   sign-off        +0.306     0           +0.102    0         0     310,761
+handoff-derates       parana_rpd   hand-off views  --         --          --        --        --    --
+sram-lag              rpd_part     sign-off        +0.327     0           +0.064    0         0     449,588
+release-1.4           rpd_part     sign-off        +0.306     0           +0.071    0         0     451,341
+release-1.4           parana_rpd   sign-off        +0.281     0           +0.110    0         0     312,625
+release-1.4           eco2 top     ECO sign-off    +0.267     0           +0.110    0         0     312,625
+eco2-trial-1          eco2 top     ECO routes      +0.268     0           +0.110    0         0     312,625
+release-1.4-rejudged  rpd_part     sign-off        +0.306     0           +0.071    0         0     451,341
+release-1.4-rejudged  parana_rpd   sign-off        +0.281     0           +0.110    0         0     312,625
+release-1.4-rejudged  eco2 top     ECO sign-off    +0.267     0           +0.110    0         0     312,625
+====================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
 clocks, before the clock tree and hold repair. The route-repair rows are the
@@ -116,6 +119,13 @@ and the cell area of the placed cells without fill. The records are:
   ``signoff_parana_rpd.txt`` and ``signoff_parana_rpd_eco2.txt``,
   ``signoff.csv``, ``rpd_part_routed_1_4.png`` and
   ``parana_rpd_routed_1_4.png`` beside it are this run's
+- ``release_1_4_rejudged.rst``: release 1.4's layouts built again from the
+  release commit on a new machine, equal to run release-1.4's in every
+  recorded figure, and judged by ``make signoff`` with the corrected steps
+  of commit 15a6a40 (run release-1.4-rejudged); a planted failure of the
+  base top's flat timing ending OPEN before the change and FAIL after it;
+  the base top's hand-off written again; the delivered release's scan
+  chain lengths and clock references
 - ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks
   of the first full pass; its logs, ``signoff.csv`` and pictures are those of
   commit e9e2a5e in the history
