@@ -13,12 +13,13 @@ Liberty views or through its netlist and parasitics. The ports, registers and
 behaviour seen at them are specified in the interface datasheet.
 
 Figures that depend on the layout carry the name of the run that measured
-them, release-1.3 or an earlier one, whose record is among the run records.
-Run handoff-derates rewrote release 1.3's views with the derates in the
-top's Liberty (section 1.3).
-Release 1.3 rebuilt the top's clock trees and writes the top's clock-tree
-paths from the flat tree (design specification, section 3.1); section 1.5
-lists how its views differ from release 1.2's.
+them, whose record is among the run records. The views of release 1.4 are
+those that ``make handoff`` wrote from the base top of run release-1.4.
+Run release-1.4-rejudged built those layouts again from the release
+commit, with release 1.4's recorded sign-off figures, and wrote the views
+again, which read back release 1.4's boundary figures; the figures read
+from the views and from the checks come from that run. Section 1.6 lists how the views
+differ from release 1.3's.
 
 1. Views
 ========
@@ -64,7 +65,7 @@ cell's slew but without its delay (section 1.3). The parasitics come from the ki
 rules, with the capacitance scaled by 1.12 for the slow corner and by 0.88
 for the fast one, as in sign-off. The LEF states ``SYMMETRY X Y``. The
 off-list count is 0 in every delivered netlist and GDS file of both levels
-(run release-1.3).
+(``off_list_count.txt`` of run release-1.4-rejudged).
 
 1.2 Constraints
 ---------------
@@ -95,35 +96,33 @@ that clock's period of the netlist's (0.167 ns for ``clk``, 0.800 ns for
 is written only when every recorded digest of the sign-off report still
 matches the delivered layout, views and committed constraints.
 
-The figures below come from run handoff-derates, a ``make handoff`` at
-commit 133a24b on a copy of run release-1.3's build, which rewrote the
-top's views and wrote the manifest. The netlist reads back as the sign-off
-run.
+The figures below are the read-back of the delivered views
+(``readback.log``). The netlist reads back as the sign-off run.
 
-======  ======  ===================  ===================  ==================  ==================  ===============
+======  ======  ===================  ===================  ==================  ==================  ====================
 Mode    Corner  Read-back setup ns   Sign-off setup ns    Read-back hold ns   Sign-off hold ns    Run
-======  ======  ===================  ===================  ==================  ==================  ===============
-func    slow    +0.306               +0.306               +0.311              +0.311              handoff-derates
-func    typ     +2.848               +2.848               +0.183              +0.183              handoff-derates
-func    fast    +3.210               +3.211               +0.102              +0.102              handoff-derates
-shift   slow    +21.553              +21.553              +0.311              +0.311              handoff-derates
-shift   typ     +22.393              +22.393              +0.183              +0.183              handoff-derates
-shift   fast    +22.853              +22.854              +0.102              +0.102              handoff-derates
-======  ======  ===================  ===================  ==================  ==================  ===============
+======  ======  ===================  ===================  ==================  ==================  ====================
+func    slow    +0.281               +0.281               +0.263              +0.263              release-1.4-rejudged
+func    typ     +2.768               +2.768               +0.219              +0.219              release-1.4-rejudged
+func    fast    +3.159               +3.159               +0.110              +0.110              release-1.4-rejudged
+shift   slow    +21.610              +21.610              +0.264              +0.264              release-1.4-rejudged
+shift   typ     +22.449              +22.449              +0.219              +0.219              release-1.4-rejudged
+shift   fast    +22.898              +22.898              +0.110              +0.110              release-1.4-rejudged
+======  ======  ===================  ===================  ==================  ==================  ====================
 
 The boundary paths of each clock, from the inputs and to the outputs in
 functional mode, read as below on the netlist and through the Liberty.
 
-======  ========  =================  =================  ================  ================  ===============
+======  ========  =================  =================  ================  ================  ====================
 Corner  Clock     Setup, netlist ns  Setup, Liberty ns  Hold, netlist ns  Hold, Liberty ns  Run
-======  ========  =================  =================  ================  ================  ===============
-slow    clk       +2.196             +2.196             +0.456            +0.456            handoff-derates
-slow    ring_clk  +20.032            +20.032            +0.446            +0.445            handoff-derates
-typ     clk       +2.848             +2.848             +0.270            +0.270            handoff-derates
-typ     ring_clk  +20.704            +20.704            +0.261            +0.260            handoff-derates
-fast    clk       +3.210             +3.210             +0.163            +0.163            handoff-derates
-fast    ring_clk  +21.086            +21.086            +0.156            +0.156            handoff-derates
-======  ========  =================  =================  ================  ================  ===============
+======  ========  =================  =================  ================  ================  ====================
+slow    clk       +2.068             +2.068             +0.507            +0.507            release-1.4-rejudged
+slow    ring_clk  +20.097            +20.097            +0.477            +0.477            release-1.4-rejudged
+typ     clk       +2.768             +2.768             +0.307            +0.307            release-1.4-rejudged
+typ     ring_clk  +20.739            +20.740            +0.273            +0.272            release-1.4-rejudged
+fast    clk       +3.159             +3.159             +0.182            +0.182            release-1.4-rejudged
+fast    ring_clk  +21.105            +21.105            +0.155            +0.155            release-1.4-rejudged
+======  ========  =================  =================  ================  ================  ====================
 
 The top's Liberty carries the block's 5% derates. The timing-model writer
 leaves them out, so the views stage times every check and clock-to-output
@@ -151,38 +150,25 @@ read-back does:
    set_timing_derate -late  1.0 -cell_delay $block
 
 A derate on the model cannot stand in for the block's own. An input's
-setup arc is the data delay less the capture clock's insertion, -1.601 ns
+setup arc is the data delay less the capture clock's insertion, -1.418 ns
 for a rising ``plane_ready`` at slow, and a late derate makes that negative
-figure more negative, which is optimistic. With the derates in, the arcs of
-run handoff-derates exceed release 1.3's by the figures below, taken at the
-design's own load of 0.020 pF for the clock-to-output arcs.
-
-======  ==================  ==================  ==================  ==================  =======  ==========
-Corner  Setup, clk ns       Hold, clk ns        Clock to output,    ``ring_clk`` arcs   rst_n    ring_rst_n
-                                                clk ns              ns                  ns       ns
-======  ==================  ==================  ==================  ==================  =======  ==========
-slow    +0.101 to +0.391    +0.122 to +0.284    +0.214 to +0.279    +0.047 to +0.193    +3.276   +1.084
-typ     +0.063 to +0.243    +0.076 to +0.176    +0.132 to +0.171    +0.032 to +0.119    +2.059   +0.685
-fast    +0.043 to +0.159    +0.049 to +0.115    +0.086 to +0.110    +0.023 to +0.071    +1.381   +0.449
-======  ==================  ==================  ==================  ==================  =======  ==========
+figure more negative, which is optimistic. The derates move the 406 arcs
+of each corner by +0.044 to +2.873 ns at slow, +0.030 to +1.823 ns typical
+and +0.022 to +1.238 ns fast over the timing-model writer's figures, the
+clock-to-output arcs taken at the design's load of 0.020 pF (views stage
+of run release-1.4-rejudged).
 
 The model has one clock-to-output arc for each output and clock edge, and
 it holds the late figure, which the SoC's hold check at the outputs also
-reads. Timed through the Liberty, the outputs' worst hold is +0.837 ns at
-slow, +0.523 ns typical and +0.342 ns fast, against +0.475, +0.295 and
-+0.189 ns on the netlist (run handoff-derates). The read-back does not see
-this, because each clock's worst boundary hold lies at an input. The SoC
-should time hold at the outputs on the netlist and SPEF, or keep that
-difference as margin.
+reads. Timed through the Liberty, the outputs' worst hold, at a ``clk``
+output at every corner, is +0.919 ns at slow, +0.567 ns typical and
++0.367 ns fast, against +0.555, +0.338 and +0.213 ns on the netlist (run
+release-1.4-rejudged). The read-back does not see this, because each
+clock's worst boundary hold lies at an input. The SoC should time hold at
+the outputs on the netlist and SPEF, or keep that difference as margin.
 
-Release 1.3's views, whose arcs carry no derates, fail the same read-back
-at slow (run handoff-derates, the wrapper session alone on release 1.3's
-Liberty): through their Liberty, ``clk`` reads setup +2.382 ns and hold
-+0.622 ns against the netlist's +2.196 and +0.456 ns, and ``ring_clk``
-+20.206 and +0.544 ns against +20.032 and +0.446 ns. Run release-1.3
-stopped at its own read-back (0.186 ns of setup over the netlist's at slow
-against 0.167 ns allowed) and wrote no manifest, so its views are not to
-be used.
+The views of release 1.3 carry no derates, fail this read-back at slow and
+have no manifest; they are not to be used.
 
 1.4 Antenna figures
 -------------------
@@ -300,23 +286,26 @@ Item                            Release 1.3 to release 1.4                  For 
 Top Liberty, all arcs           boundary checks and clock-to-output arcs    time the block with derates of 1.0 on its
                                 now carry the block's 5% derates (data      instance (section 1.3) and never derate
                                 late, clocks early); 406 arcs at slow       the model again
-Top clock-tree paths, ``clk``   rise 2.866 to 3.177 ns at slow (was 2.896   balance to the flat mean of section 2.2
-                                to 3.181)
-Top ``ring_clk`` paths          rise 1.095 to 1.318 ns at slow (was 1.093   as for ``clk``
-                                to 1.290)
+Top clock-tree paths, ``clk``   rise at slow 0.030 ns (minimum) and 0.004   balance to the flat mean of section 2.2
+                                ns (maximum) earlier than release 1.3's
+                                2.896 and 3.181 ns (section 2.3); the flat
+                                mean of section 2.2 0.033 ns earlier than
+                                release 1.3's
+Top ``ring_clk`` paths          rise at slow 0.002 and 0.028 ns later than  as for ``clk``
+                                release 1.3's 1.093 and 1.290 ns
 Top pins                        capacitance of 129 pins at slow, ``clk``    re-time with the new Liberty
                                 0.0214 pF, ``ring_clk`` 0.0244 pF
 Top LEF antenna figures         93 pins changed                             recheck the ratios across the edge
 Partition Liberty               160 arcs, 97 pin capacitances and the 4     nothing: the partition is inside the
                                 clock-tree paths at slow changed            block's GDS
 Partition LEF antenna figures   94 pins changed                             nothing, as above
-Clock arrival references        slow ``clk`` 2.941 / 3.250 to 2.882 /       take the new hand-off SDC, whose port
-                                3.186 ns, ``ring_clk`` 1.141 / 1.262 to     delays carry them (section 3.2)
-                                1.154 / 1.275 ns
-Scan chain lengths              top 1,866 to 1,913 (``clk``) and 743 to     shift each chain for its new length
-                                750 (``ring_clk``); partition 3,052 to      (section 6.2)
-                                3,084 and 169 to 172, with the spare
-                                flip-flops
+Clock arrival references        release 1.3's slow ``clk`` 2.941 / 3.250    take the new hand-off SDC, whose port
+                                ns and ``ring_clk`` 1.141 / 1.262 ns        delays carry them (section 3.2)
+                                changed (section 3.2)
+Scan chain lengths              release 1.3's top 1,866 (``clk``) and 743   shift each chain for its new length
+                                (``ring_clk``), partition 3,052 and 169,    (section 6.2)
+                                longer by the spare flip-flops (section
+                                6.2)
 ``plane_data[16]``              0 in every result (both releases'           ECO 2 makes it ``edge`` (interface
                                 delivered top)                              datasheet, section 6.1), with a new
                                                                             clock-to-output arc, in a later hand-off
@@ -364,25 +353,30 @@ The skew and SRAM lead at the slow corner are also kept at most release
 1.1's (0.625 and 0.067 ns) and the mean within 0.1 ns of its 3.217 ns,
 because the SoC balances its own tree to this insertion.
 
-======  ==============  ==============  =======  =======  ============  =========
+======  ==============  ==============  =======  =======  ============  ====================
 Corner  Insertion min   Insertion max   Mean     Skew     SRAM lead     Run
         ns              ns              ns       ns       ns
-======  ==============  ==============  =======  =======  ============  =========
-slow    3.104           3.403           3.265    0.299    0.014         release-1.3
-typ     1.949           2.127           2.047    0.178    0.026         release-1.3
-fast    1.285           1.430           1.362    0.145    0.013         release-1.3
-======  ==============  ==============  =======  =======  ============  =========
+======  ==============  ==============  =======  =======  ============  ====================
+slow    3.073           3.399           3.232    0.326    -0.088        release-1.4-rejudged
+typ     1.934           2.143           2.032    0.209    -0.035        release-1.4-rejudged
+fast    1.281           1.441           1.356    0.160    -0.012        release-1.4-rejudged
+======  ==============  ==============  =======  =======  ============  ====================
+
+The SRAM lead is the flip-flops' mean arrival less the earliest SRAM clock
+pin's; at a negative lead every SRAM clock pin sees the edge after that
+mean.
 
 One ``sg13g2_buf_16`` beside the pin drives a chain of buffers along the
 spine to the die center, where the top's tree and the buffer that drives
 the four partition clock pins split, so that the partitions' registers
 fall amid the top's. Every pin of both levels' trees stays under the
-0.5 ns clock slew limit: the worst is 0.399 ns at slow, at a delay buffer
-of the top's tree. The flat check reads ``ring_clk``'s tree in the same
-way, with no limit of its own: its 1,419 flip-flops see it at 1.215 to
-1.422 ns at slow (mean 1.304 ns), 0.773 to 0.921 ns typical (run
-release-1.3). Section 3.2 gives the arrival of its reference register at
-the top.
+0.5 ns clock slew limit: the worst is 0.421 ns at slow, 0.339 ns typical
+and 0.279 ns fast, at a delay buffer of the top's tree. The flat check
+reads ``ring_clk``'s tree in the same way, with no limit of its own: its
+1,438 flip-flops see it at 1.219 to 1.453 ns at slow (mean 1.327 ns),
+0.776 to 0.938 ns typical and 0.517 to 0.636 ns fast (run
+release-1.4-rejudged). Section 3.2 gives the arrival of its reference
+register at the top.
 
 2.3 Clock-tree paths of the views
 ---------------------------------
@@ -400,18 +394,18 @@ typical above the fast.
 
 The SoC balances its tree to the flat mean of section 2.2, from which the
 port budgets count, and takes these figures as the spread around it, with
-its own driver's delay and derates added. The figures of release 1.3 at
-the slow corner are given below; the hand-off check found every figure of
-both levels equal to the flat tree's.
+its own driver's delay and derates added. The top's figures at the slow
+corner are given below, from its delivered Liberty; the hand-off check
+found every figure of both levels equal to the flat tree's.
 
-==========  ====  ==================  ==================  =========
+==========  ====  ==================  ==================  ====================
 Pin         Edge  Minimum ns          Maximum ns          Run
-==========  ====  ==================  ==================  =========
-clk         rise  2.896               3.181               release-1.3
-clk         fall  2.702               3.031               release-1.3
-ring_clk    rise  1.093               1.290               release-1.3
-ring_clk    fall  1.006               1.229               release-1.3
-==========  ====  ==================  ==================  =========
+==========  ====  ==================  ==================  ====================
+clk         rise  2.866               3.177               release-1.4-rejudged
+clk         fall  2.689               3.058               release-1.4-rejudged
+ring_clk    rise  1.095               1.318               release-1.4-rejudged
+ring_clk    fall  1.016               1.253               release-1.4-rejudged
+==========  ====  ==================  ==================  ====================
 
 The top's views of release 1.2 and earlier carry figures that stop at a
 partition's pin, and are not to be used.
@@ -489,8 +483,9 @@ ring_rst_n     2 ``ring_clk``   every ring-domain register of both levels;  the 
 =============  ===============  ==========================================  ======================================
 
 Either reset alone ends a transfer between the clocks cleanly. While
-``rst_n`` is low, ``disp_ready`` and ``plane_valid`` are low, and every ring
-node ignores beats until the first start of packet after its release.
+``rst_n`` is low, ``disp_ready`` and ``plane_valid`` are low. After a ring
+reset every ring node forwards beats unchanged, and acts on none, until the
+first start of packet.
 
 4.2 Start-up
 ------------
@@ -539,12 +534,12 @@ drop to the TopMetal2 pins comes on top of the block's. The figures below
 are static, with the workload's power and ideal supplies at each level's
 pins, in percent of 1.2 V.
 
-==========  ==========  ==========  ==========  ================  =========
-Level       Share       VDD         VSS         Power, workload   Run
-==========  ==========  ==========  ==========  ================  =========
-rpd_part    2.0%        0.034%      0.035%      30.6 mW each      release-1.3
-parana_rpd  1.0%        0.068%      0.062%      132.2 mW in all   release-1.3
-==========  ==========  ==========  ==========  ================  =========
+==========  ==========  ==========  ==========  =================  ====================
+Level       Share       VDD         VSS         Power, workload    Run
+==========  ==========  ==========  ==========  =================  ====================
+rpd_part    2.0%        0.034%      0.035%      30.675 mW each     release-1.4-rejudged
+parana_rpd  1.0%        0.070%      0.056%      132.596 mW in all  release-1.4-rejudged
+==========  ==========  ==========  ==========  =================  ====================
 
 6. Test
 =======

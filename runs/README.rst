@@ -125,7 +125,9 @@ and the cell area of the placed cells without fill. The records are:
   of commit 15a6a40 (run release-1.4-rejudged); a planted failure of the
   base top's flat timing ending OPEN before the change and FAIL after it;
   the base top's hand-off written again; the delivered release's scan
-  chain lengths and clock references
+  chain lengths, clock references, read-back, clock-tree, IR and
+  output-hold figures, and which figures of the Release 1.4 record are
+  ECO 2's top's
 - ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks
   of the first full pass; its logs, ``signoff.csv`` and pictures are those of
   commit e9e2a5e in the history

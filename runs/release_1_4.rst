@@ -197,6 +197,12 @@ Pairs over 0.1 ns of skew loss, worst          523, 0.169 ns               148, 
 Static IR drop, partition / top                0.035% / 0.068%             0.035% / 0.070%
 =============================================  ==========================  ==========================
 
+In the column of run release-1.4, the fast insertion, the fast SRAM lead
+and the typical and fast worst clock slews equal ECO 2's top's figures as
+run release-1.4-rejudged reads them, not the base top's, which that run
+reads as 1.281 to 1.441 ns with mean 1.356 ns, -0.012 ns, and 0.339 and
+0.279 ns (record Release 1.4 judged again, section 4).
+
 The spares draw 0.171 mW in each partition and 0.248 mW at the top,
 nearly all in their flip-flops' clock pins (``make power-breakdown``), and
 the top's own share comes to 9.897 mW against the 9.9 mW allowed.

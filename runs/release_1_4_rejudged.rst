@@ -184,6 +184,82 @@ clock, at early and late arrival:
 The ``-max`` input delay of ``disp_data`` at slow is 3.3 + 3.186 = 6.486
 ns in ``parana_rpd.func.slow.sdc``.
 
+The hand-off's read-back (``readback.log``):
+
+.. code-block:: text
+
+   handoff_timing func slow: setup +0.281 ns (sign-off +0.281), hold +0.263 ns (sign-off +0.263), allowed difference 0.167 ns: PASS
+   handoff_timing func typ: setup +2.768 ns (sign-off +2.768), hold +0.219 ns (sign-off +0.219), allowed difference 0.167 ns: PASS
+   handoff_timing func fast: setup +3.159 ns (sign-off +3.159), hold +0.110 ns (sign-off +0.110), allowed difference 0.167 ns: PASS
+   handoff_timing shift slow: setup +21.610 ns (sign-off +21.610), hold +0.264 ns (sign-off +0.264), allowed difference 0.167 ns: PASS
+   handoff_timing shift typ: setup +22.449 ns (sign-off +22.449), hold +0.219 ns (sign-off +0.219), allowed difference 0.167 ns: PASS
+   handoff_timing shift fast: setup +22.898 ns (sign-off +22.898), hold +0.110 ns (sign-off +0.110), allowed difference 0.167 ns: PASS
+   handoff_wrapper slow clk: boundary through the Liberty setup +2.068 ns (netlist +2.068), hold +0.507 ns (netlist +0.507), ...: PASS
+   handoff_wrapper slow ring_clk: boundary through the Liberty setup +20.097 ns (netlist +20.097), hold +0.477 ns (netlist +0.477), ...: PASS
+   handoff_wrapper typ clk: boundary through the Liberty setup +2.768 ns (netlist +2.768), hold +0.307 ns (netlist +0.307), ...: PASS
+   handoff_wrapper typ ring_clk: boundary through the Liberty setup +20.740 ns (netlist +20.739), hold +0.272 ns (netlist +0.273), ...: PASS
+   handoff_wrapper fast clk: boundary through the Liberty setup +3.159 ns (netlist +3.159), hold +0.182 ns (netlist +0.182), ...: PASS
+   handoff_wrapper fast ring_clk: boundary through the Liberty setup +21.105 ns (netlist +21.105), hold +0.155 ns (netlist +0.155), ...: PASS
+
+The views stage's derated arcs (its logs) and the top's clock-tree paths
+in the delivered Liberty at slow (``clock_views.log``, the same figures as
+the Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path``):
+
+.. code-block:: text
+
+   top_views slow: 406 arcs derated, +0.044 to +2.873 ns at the design's load
+   top_views typ: 406 arcs derated, +0.030 to +1.823 ns at the design's load
+   top_views fast: 406 arcs derated, +0.022 to +1.238 ns at the design's load
+   parana_rpd clk rise slow: views 2.866 to 3.177 ns, flat 2.866 to 3.177 ns
+   parana_rpd clk fall slow: views 2.689 to 3.058 ns, flat 2.689 to 3.058 ns
+   parana_rpd ring_clk rise slow: views 1.095 to 1.318 ns, flat 1.095 to 1.318 ns
+   parana_rpd ring_clk fall slow: views 1.016 to 1.253 ns, flat 1.016 to 1.253 ns
+
+The delivered slow Liberty's setup arc of a rising ``plane_ready`` is
+-1.418 ns. The flat clock-tree check of the base top (``make signoff``'s
+``clock-tree`` step), in functional mode, each corner's ``ring_clk`` line
+before its ``clk`` line:
+
+.. code-block:: text
+
+   ring_clk: 1438 flip-flops, insertion 1.219 to 1.453 ns, spread 0.233 ns, mean 1.327 ns, clock-path slew 0.273 ns at clktree_ring_clk_2_03225/A over 1965 pins
+   clock_tree func slow: 14249 flip-flops and 34 SRAM pins, insertion 3.073 to 3.399 ns, skew 0.326 ns, flip-flop mean 3.232 ns, SRAM lead -0.088 ns, clock-path slew 0.421 ns at clktree_clk_rebalance_16_14842/A over 21699 pins (limit 0.500): PASS
+   ring_clk: 1438 flip-flops, insertion 0.776 to 0.938 ns, spread 0.161 ns, mean 0.851 ns, clock-path slew 0.223 ns at clktree_ring_clk_2_03225/A over 1965 pins
+   clock_tree func typ: 14249 flip-flops and 34 SRAM pins, insertion 1.934 to 2.143 ns, skew 0.209 ns, flip-flop mean 2.032 ns, SRAM lead -0.035 ns, clock-path slew 0.339 ns at clktree_clk_rebalance_16_14842/A over 21699 pins (limit 0.500): PASS
+   ring_clk: 1438 flip-flops, insertion 0.517 to 0.636 ns, spread 0.119 ns, mean 0.573 ns, clock-path slew 0.187 ns at clktree_ring_clk_2_03225/A over 1965 pins
+   clock_tree func fast: 14249 flip-flops and 34 SRAM pins, insertion 1.281 to 1.441 ns, skew 0.160 ns, flip-flop mean 1.356 ns, SRAM lead -0.012 ns, clock-path slew 0.279 ns at clktree_clk_rebalance_16_14842/A over 21699 pins (limit 0.500): PASS
+
+The same check on ECO 2's top reads, at typical and fast, a worst clock
+slew of 0.344 and 0.284 ns, and at fast an insertion of 1.282 to 1.442 ns,
+mean 1.358 ns, SRAM lead -0.011 ns. Record Release 1.4 gives these as the
+base's figures in its table of the base against release 1.3, beside the
+base's own figures at slow; the base's are those above.
+
+The IR step (``ir-share``) reads the static drop of each rail from the
+sign-off reports: partition VDD 0.034% and VSS 0.035%, top VDD 0.070% and
+VSS 0.056%, with 30.675 mW a partition and 132.596 mW in all.
+
+The hold at the outputs, which the read-back does not compare, was timed
+after the run on the hand-off folder at each corner, in two sessions that
+read the views as the read-back does: OpenROAD with the wrapper, the LEF
+and the Liberty (the reading part of ``scripts/handoff_wrapper.tcl``, with
+a derate of 1.0 on the block), and OpenSTA with the netlist, the SPEF and
+the hand-off SDC (that of ``scripts/handoff_timing.tcl``). Each then took
+the worst slack of each clock over ``find_timing_paths -to [all_outputs]
+-path_delay min``, and over the paths from the inputs, which equal the
+read-back's. The worst hold at the outputs, in ns:
+
+======  ========  ================  ================
+Corner  Clock     Through Liberty   On netlist
+======  ========  ================  ================
+slow    clk       +0.919            +0.555
+slow    ring_clk  +1.044            +0.833
+typ     clk       +0.567            +0.338
+typ     ring_clk  +0.614            +0.483
+fast    clk       +0.367            +0.213
+fast    ring_clk  +0.374            +0.288
+======  ========  ================  ================
+
 5. Not run
 ==========
 

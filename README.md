@@ -64,10 +64,10 @@ release 1.4 changed it or set a target against it.
 | Clock | 120 MHz, 0.25 ns setup uncertainty, 5% OCV, both modes, slow, typical and fast corners | partition setup +0.306 ns, hold +0.071 ns; top setup +0.267 ns (+0.281; goal +0.173), hold +0.110 ns | release-1.4 |
 | Flat timing over both levels | met in every mode and corner | base: func setup +0.281 ns (slow), hold +0.071 ns (fast); ECO 2: setup +0.267 ns, hold +0.071 ns, **4 drivers unannotated (fail)** | release-1.4 |
 | Setup lost to skew, top register pairs | 0.1 ns at most at slow | **148 of 34,552 pairs over, worst 0.186 ns (listed miss)**; ECO 2 138 of 34,596, 0.181 ns {523 pairs, 0.169 ns} | release-1.4 |
-| Clock slew, every tree pin of both levels | 0.5 ns at every corner and mode | 0.421 ns (slow), 0.344 ns (typ), 0.284 ns (fast) | release-1.4 |
-| clk insertion, flat | 5.1 ns or less; mean within 0.1 ns of release 1.1's 3.217 ns at slow | 3.073 to 3.399 ns, mean 3.232 ns at slow {3.265}; 1.282 to 1.442 ns at fast | release-1.4 |
+| Clock slew, every tree pin of both levels | 0.5 ns at every corner and mode | base top 0.421 ns (slow), 0.339 ns (typ), 0.279 ns (fast); ECO 2 0.427, 0.344, 0.284 ns | release-1.4-rejudged |
+| clk insertion, flat | 5.1 ns or less; mean within 0.1 ns of release 1.1's 3.217 ns at slow | base top 3.073 to 3.399 ns, mean 3.232 ns at slow {3.265}; 1.281 to 1.441 ns at fast | release-1.4-rejudged |
 | clk skew, flat | 0.7 ns at every corner, at most 0.625 ns at slow | 0.326 ns at slow, 0.209 ns typical, 0.160 ns fast | release-1.4 |
-| SRAM clock pins' lead, flat | at most 0.067 ns | every SRAM behind the registers' mean (lead -0.088 ns at slow, -0.011 ns at fast) | release-1.4 |
+| SRAM clock pins' lead, flat | at most 0.067 ns | every SRAM behind the registers' mean (base top: lead -0.088 ns at slow, -0.012 ns at fast) | release-1.4-rejudged |
 | Bank SRAM lag behind the partition's mean, slow | at least 0.091, 0.091, 0.076, 0.075 ns | 0.159, 0.158, 0.083, 0.086 ns {0.037, 0.050, 0.085, 0.086} | release-1.4 |
 | Hold buffers | partition at most 1,741, top at most 1,722 | partition 1,479 {1,707}; top 1,140 {1,688} | release-1.4 |
 | Hand-off read-back | through the Liberty within 2% of the period of the netlist's and at most 0.03 ns more optimistic, every corner | base top: every boundary figure within 1 ps of the netlist's, slow, typical and fast, manifest written {0.186 ns optimistic at slow}; **ECO 2's views not written** (views stage's own check on `plane_data[16]`) | release-1.4 |
