@@ -41,8 +41,8 @@ FLAT_SESSION  = TOP_NETLIST=$(FINAL_NETLIST_parana_rpd) PART_NETLIST=$(FINAL_NET
                 TOP_PARASITICS=$(PARASITICS_parana_rpd) PART_PARASITICS=$(PARASITICS_rpd_part)
 
 # power-breakdown, with the top's own share of the power, is in power.mk.
-CHECKS := xcheck-rtl xcheck-netlist scan-shift flat-timing clock-tree utilization tm2-spacing cell-list-final ir-share \
-          hold-buffers skew-loss sram-lag power-breakdown
+CHECKS := xcheck-rtl xcheck-netlist scan-shift flat-timing clock-tree utilization tm2-spacing antenna-gds cell-list-final \
+          ir-share hold-buffers skew-loss sram-lag power-breakdown
 
 .PHONY: checks $(CHECKS)
 checks: $(CHECKS)
@@ -124,6 +124,20 @@ tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS_rpd_part) || status=1; \
 	exit $$status
 
+# Antenna ratios on each level's GDS, macros included, with drivers and
+# diodes counted from the metal that joins them; both levels side by side.
+ANTENNA_TIMEOUT ?= 5400
+
+antenna-gds:
+	mkdir -p $(CHECKS_DIR)/antenna_gds
+	status=0; \
+	$(PYTHON_EXE) scripts/antenna_gds.py --top rpd_part --timeout $(ANTENNA_TIMEOUT) --out $(CHECKS_DIR)/antenna_gds/rpd_part \
+	    $(FINAL_GDS_rpd_part) > $(CHECKS_DIR)/antenna_gds/rpd_part.txt 2>&1 & part=$$!; \
+	$(PYTHON_EXE) scripts/antenna_gds.py --top parana_rpd --timeout $(ANTENNA_TIMEOUT) --out $(CHECKS_DIR)/antenna_gds/parana_rpd \
+	    $(FINAL_GDS_parana_rpd) > $(CHECKS_DIR)/antenna_gds/parana_rpd.txt 2>&1 || status=1; \
+	wait $$part || status=1; \
+	cat $(CHECKS_DIR)/antenna_gds/rpd_part.txt $(CHECKS_DIR)/antenna_gds/parana_rpd.txt; exit $$status
+
 cell-list-final:
 	$(PYTHON_EXE) scripts/cell_list.py check $(addprefix --macro ,$(MACRO_VIEWS)) \
 	    --netlist $(FINAL_NETLIST_rpd_part) --netlist $(FINAL_NETLIST_parana_rpd) \
@@ -162,7 +176,7 @@ must_fail = mkdir -p $(dir $(1)); status=0; $(3) > $(1) 2>&1 || status=$$?; cat 
 
 TESTS := test-cell-list test-xcheck test-scan-shift test-flat-timing test-clock-tree test-utilization \
          test-floorplan test-tm2-spacing test-cell-list-final test-ir-share test-hold-buffers test-skew-loss \
-         test-sram-lag test-clock-views test-spare-reach test-clock-inventory test-power-breakdown
+         test-sram-lag test-clock-views test-spare-reach test-clock-inventory test-power-breakdown test-antenna-gds
 
 .PHONY: test-checks $(TESTS)
 test-checks: $(TESTS)
@@ -207,6 +221,15 @@ test-spare-reach:
 test-tm2-spacing:
 	$(PYTHON_EXE) scripts/plant_faults.py tm2 134/0 $(FAULTS_DIR)/tm2.gds
 	@$(call must_fail,$(FAULTS_DIR)/tm2.log,1 places under,$(PYTHON_EXE) scripts/tm2_spacing.py --require-shapes $(FAULTS_DIR)/tm2.gds)
+
+# A small case with no build: a gate whose diode joins it on Metal1 must
+# pass, and the same gate with its diode joined only through Metal3, which
+# the kit's own deck passes, must fail.
+test-antenna-gds:
+	$(PYTHON_EXE) scripts/plant_faults.py antenna metal1 $(FAULTS_DIR)/antenna_joined.gds
+	$(PYTHON_EXE) scripts/antenna_gds.py --top antenna_case --out $(FAULTS_DIR)/antenna_joined $(FAULTS_DIR)/antenna_joined.gds
+	$(PYTHON_EXE) scripts/plant_faults.py antenna metal3 $(FAULTS_DIR)/antenna_above.gds
+	@$(call must_fail,$(FAULTS_DIR)/antenna_above.log,MISS ratio 386.2 against 200 (Ant.b_Metal2),$(PYTHON_EXE) scripts/antenna_gds.py --top antenna_case --out $(FAULTS_DIR)/antenna_above $(FAULTS_DIR)/antenna_above.gds)
 
 # One buffer of the partition becomes a drive-1 buffer, in a copy of its
 # final netlist and of its GDS, so that each count must find it.

@@ -152,11 +152,11 @@ build/$(1)/reports/$(2).shift.rpt: build/$(1)/stamps/$(2)_modes.sha256
 endef
 
 define route_stages
-$(call openroad_stage,$(1),10_global_route,global_route,build/$(1)/9_shift_hold.odb)
+$(call openroad_stage,$(1),10_global_route,global_route,build/$(1)/9_shift_hold.odb flow/openroad/block_diodes.tcl)
 $(call openroad_stage,$(1),11_detail_route,detail_route,build/$(1)/10_global_route.odb)
-$(call openroad_stage,$(1),12_route_repair,route_repair,build/$(1)/11_detail_route.odb flow/openroad/fanout_tree.tcl flow/openroad/skew_loss.tcl)
+$(call openroad_stage,$(1),12_route_repair,route_repair,build/$(1)/11_detail_route.odb flow/openroad/fanout_tree.tcl flow/openroad/skew_loss.tcl flow/openroad/block_diodes.tcl)
 $(call openroad_stage,$(1),13_fill,fill,build/$(1)/12_route_repair.odb)
-$(call openroad_stage,$(1),14_eco,eco,build/$(1)/13_fill.odb)
+$(call openroad_stage,$(1),14_eco,eco,build/$(1)/13_fill.odb flow/openroad/block_diodes.tcl)
 $(call mode_reports,$(1),10_global_route)
 $(call mode_reports,$(1),14_eco)
 

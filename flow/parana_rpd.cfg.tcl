@@ -109,75 +109,14 @@ set place_density   0.55
 set max_wire_length      500
 
 # Antenna diodes
-# As in the partition. Every partition input pin also has a diode on its
-# top net, clock pins included, placed by query at global route and again
-# after each later repair that buffers, for the pins that lost theirs.
+# As in the partition. Every input pin of a partition or of the FIFO,
+# clock pins included, and every gate that one of their outputs drives has
+# a diode beside it, placed by query at global route and again after each
+# later repair that buffers (block_diodes.tcl).
 set antenna_diode        sg13g2_antennanp
 set antenna_iterations   5
 set antenna_margin       30
 set antenna_routes       3
-
-# Partition input pins, and those of them without a diode on their net
-proc partition_input_pins {} {
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ni $::partitions} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [[$iterm getMTerm] getIoType] eq "INPUT"} {
-                lappend pins $iterm
-            }
-        }
-    }
-    return $pins
-}
-
-proc pins_without_diode {pins} {
-    set bare {}
-    foreach iterm $pins {
-        set protected 0
-        foreach other [[$iterm getNet] getITerms] {
-            if {[[[$other getInst] getMaster] getName] eq $::antenna_diode} {
-                set protected 1
-                break
-            }
-        }
-        if {!$protected} {
-            lappend bare $iterm
-        }
-    }
-    return $bare
-}
-
-# Each pin without a diode on its net gets one at the pin, where the next
-# legalization finds it a site, so a net with several such pins gets one
-# beside each. Returns the new diodes.
-proc place_partition_diodes {report label} {
-    set block   [ord::get_db_block]
-    set master  [[ord::get_db] findMaster $::antenna_diode]
-    set pins    [partition_input_pins]
-    set targets [pins_without_diode $pins]
-    set diodes  {}
-    set index   0
-    foreach iterm $targets {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
-        }
-        while {[$block findInst partition_diode_$index] ne "NULL"} {
-            incr index
-        }
-        set diode [odb::dbInst_create $block $master partition_diode_$index]
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect [$iterm getNet]
-        lappend diodes $diode
-    }
-    report_line $report "partition input pins [llength $pins], diodes placed $label [llength $diodes]"
-    return $diodes
-}
 
 # Detailed route
 set route_end_iteration  64

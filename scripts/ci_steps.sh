@@ -31,7 +31,7 @@ step() {
 }
 
 # Tools from the machine image
-step tools bash -c 'for tool in yosys openroad sta verilator iverilog signoff python3; do command -v $tool || exit 1; done'
+step tools bash -c 'for tool in yosys openroad sta verilator iverilog klayout signoff python3; do command -v $tool || exit 1; done'
 
 # Cell list, skew-loss check and model
 step cell-list make test-cell-list
@@ -39,10 +39,13 @@ step skew-loss-check make test-skew-loss
 step model-unit python3 -m unittest model/test_model.py
 
 # Python flow scripts compile
-step python-scripts python3 -c "import ast, sys; [ast.parse(open(name).read(), name) for name in sys.argv[1:]]" flow/openroad/antenna_lef.py flow/openroad/wire_shapes.py scripts/handoff_manifest.py scripts/check_clock_views.py scripts/compare_views.py
+step python-scripts python3 -c "import ast, sys; [ast.parse(open(name).read(), name) for name in sys.argv[1:]]" flow/openroad/antenna_lef.py flow/openroad/wire_shapes.py scripts/handoff_manifest.py scripts/check_clock_views.py scripts/compare_views.py scripts/antenna_gds.py
 
 # The views' clock-tree check on its committed excerpts
 step clock-views make test-clock-views
+
+# The stricter antenna check on its small generated case
+step antenna-gds-check make test-antenna-gds
 
 # The floorplan document's derived outline bounds
 step outline-bounds python3 scripts/outline_bounds.py --check

@@ -12,7 +12,7 @@ import sys
 
 USAGE = ("scripts/plant_faults.py {reset,scan-swap,scan-enable,spef-drop,clock-slew,tm2,buffer-netlist,buffer-gds,ir,"
          "fifo-register,tree-name,spare-leaf,spare-sink,power-row,spare-row,power-own,view-pin,view-line,hold-buffer,clock-chain,"
-         "sram-clock,view-figure,spare-cluster} INPUT OUTPUT")
+         "sram-clock,view-figure,spare-cluster,antenna} INPUT OUTPUT")
 
 
 class PlantError(Exception):
@@ -121,6 +121,36 @@ def plant_tm2(layer, target):
     os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
     layout.write(target)
     return f"{target}: TopMetal2 ({layer}) lines 4 um apart over 60 um and over 40 um"
+
+
+# A small antenna case: one gate on a 250 um Metal2 strip (ratio 386
+# against 200), with an n diffusion beside it as its diode. With join
+# metal1 the diode's Metal1 joins the gate's, and the stricter antenna deck
+# must pass it. With join metal3 (the fault) the diode joins only through a
+# Metal3 bridge, which the kit's own deck passes and the stricter deck must
+# not, since at Metal2 the gate is still alone on the strip.
+def plant_antenna(join, target):
+    import klayout.db as db
+    if join not in ("metal1", "metal3"):
+        raise PlantError(f"antenna: join {join} is neither metal1 nor metal3")
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("antenna_case")
+    layers = {"Activ": (1, 0), "GatPoly": (5, 0), "Cont": (6, 0), "Metal1": (8, 0), "Via1": (19, 0),
+              "Metal2": (10, 0), "Via2": (29, 0), "Metal3": (30, 0)}
+    shapes = [("Activ", 0, 0, 2, 1), ("GatPoly", 0.9, -0.5, 1.03, 2.0), ("GatPoly", 0.8, 1.5, 1.2, 2.0),
+              ("Cont", 0.92, 1.67, 1.08, 1.83), ("Metal1", 0.8, 1.5, 1.2, 2.0), ("Via1", 0.9, 1.65, 1.09, 1.84),
+              ("Metal2", 0.8, 1.5, 250.8, 1.7), ("Activ", 3, 3, 4, 4), ("Cont", 3.42, 3.42, 3.58, 3.58)]
+    if join == "metal1":
+        shapes.append(("Metal1", 0.8, 1.5, 4, 4))
+    else:
+        shapes += [("Metal1", 3, 3, 4, 4), ("Via1", 3.4, 3.4, 3.59, 3.59), ("Metal2", 3, 3, 4, 4),
+                   ("Via2", 3.4, 3.4, 3.59, 3.59), ("Via2", 3.4, 1.505, 3.59, 1.695), ("Metal3", 3, 1.5, 4, 4)]
+    for name, *box in shapes:
+        top.shapes(layout.layer(*layers[name])).insert(db.DBox(*box))
+    os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
+    layout.write(target)
+    return f"{target}: gate on a 250 um Metal2 strip, its diode joined on {join}"
 
 
 # The first sg13g2_buf_N instance with N above 1 becomes a drive-1 buffer,
@@ -513,8 +543,9 @@ def main():
                                           "buffer-netlist", "buffer-gds", "ir", "fifo-register", "tree-name",
                                           "spare-leaf", "spare-sink", "power-row", "spare-row", "power-own",
                                           "view-pin", "view-line", "hold-buffer",
-                                          "clock-chain", "sram-clock", "view-figure", "spare-cluster"])
-    parser.add_argument("input", help="source file or folder; for tm2 the layer as NUMBER/DATATYPE")
+                                          "clock-chain", "sram-clock", "view-figure", "spare-cluster",
+                                          "antenna"])
+    parser.add_argument("input", help="source file or folder; for tm2 the layer as NUMBER/DATATYPE, for antenna the diode's join (metal1 or metal3)")
     parser.add_argument("output")
     arguments = parser.parse_args()
     if not os.path.abspath(arguments.output).startswith(os.path.abspath("build") + os.sep):
@@ -528,7 +559,7 @@ def main():
                 "power-own": plant_power_own,
                 "view-pin": plant_view_pin, "view-line": plant_view_line, "hold-buffer": plant_hold_buffer,
                 "clock-chain": plant_clock_chain, "sram-clock": plant_sram_clock, "view-figure": plant_view_figure,
-                "spare-cluster": plant_spare_cluster}
+                "spare-cluster": plant_spare_cluster, "antenna": plant_antenna}
     try:
         print(planters[arguments.fault](arguments.input, arguments.output))
     except PlantError as error:

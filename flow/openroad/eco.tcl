@@ -36,8 +36,14 @@ proc nets_over_limits {} {
 }
 
 set over    [nets_over_limits]
-set changed [expr {[dict size $over] > 0}]
 report_line $report "nets over a slew or load limit: [dict size $over]"
+
+# Hardened-block pins without a diode beside them (block_diodes.tcl), such
+# as those whose diode the route repair's legalization moved away
+source flow/openroad/block_diodes.tcl
+set bare_pins [bare_block_pins [block_diode_targets]]
+report_line $report "hardened-block pins without a diode or tie cell within $block_diode_reach um: [llength $bare_pins]"
+set changed [expr {[dict size $over] > 0 || [llength $bare_pins] > 0}]
 foreach corner $corners {
     report_slack $report "before the change" max $corner
 }
@@ -96,11 +102,8 @@ if {$changed} {
     }
     set buffers [llength $new_cells]
 
-    # A buffer at a partition input's driver can leave the pin without its
-    # diode.
-    if {[llength $partitions] > 0} {
-        lappend new_cells {*}[place_partition_diodes $report "after the buffers"]
-    }
+    # A buffer at a block pin's driver can leave the pin without its diode.
+    lappend new_cells {*}[place_block_diodes $report "after the buffers"]
 
     # Legal placement
     # Only the new cells move: the other cells are locked meanwhile.
@@ -152,9 +155,14 @@ if {$changed} {
 }
 
 # Antenna check
-# At the top the stage stops unless check_antennas, with the partition's
-# gate areas read from its annotated abstract, lists no net and every
-# partition input pin has a diode on its net.
+# At both levels the stage stops unless every hardened-block pin has a
+# diode or its tie cell within the reach. At the top it also stops unless
+# check_antennas, with the partition's gate areas read from its annotated
+# abstract, lists no net.
+set bare_pins [report_block_diodes $report "final"]
+if {[llength $bare_pins] > 0} {
+    error "[llength $bare_pins] hardened-block pins have no diode or tie cell within $block_diode_reach um"
+}
 if {[llength $partitions] > 0} {
     set figured 0
     foreach partition $partitions {
@@ -165,20 +173,12 @@ if {[llength $partitions] > 0} {
     utl::teeStringBegin
     check_antennas -report_file $build/reports/14_eco_antennas.rpt
     set antenna_nets [report_antennas $report [utl::teeStringEnd]]
-    set pins [partition_input_pins]
-    set bare [pins_without_diode $pins]
-    report_line $report "final antenna check: partition pins with a gate area $figured, nets listed by check_antennas $antenna_nets, partition input pins [llength $pins], without a diode on their net [llength $bare]"
-    foreach iterm $bare {
-        report_line $report "  without a diode: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
-    }
+    report_line $report "final antenna check: partition pins with a gate area $figured, nets listed by check_antennas $antenna_nets"
     if {$figured == 0} {
         error "the partition's abstract carries no antenna gate area"
     }
     if {$antenna_nets > 0} {
         error "check_antennas lists $antenna_nets nets"
-    }
-    if {[llength $bare] > 0} {
-        error "[llength $bare] partition input pins have no diode on their net"
     }
 }
 

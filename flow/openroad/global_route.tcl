@@ -37,22 +37,20 @@ repair_design -max_wire_length $max_wire_length
 detailed_placement -max_displacement {2000 400}
 check_placement
 
-# Partition edges
-# Every partition input pin gets a diode on its net, clock pins included,
-# before timing repair so that the repair sees its load. check_antennas
-# counts only this level's wiring against a partition pin's gate area, not
-# the partition's own wiring behind the pin. On OpenROAD 26Q2 neither
-# check_antennas nor repair_antennas leaves clock nets out (with the gate
-# areas cut a thousandfold both took up the ring_clk nets), but the check
-# credits the tap driver's diffusion to the four clk pins, so it never
-# lists the tap net, hence the query. Gates that a partition output drives
-# are left to repair_antennas, which sees the output's diffusion.
-if {[llength $partitions] > 0} {
-    place_partition_diodes $report "before repair"
-    detailed_placement -max_displacement {2000 400}
-    check_placement
-    global_connect
-}
+# Hardened-block pins
+# Every input pin of an SRAM or a partition, clock pins included, and every
+# gate input that such a block's output drives gets a diode beside it
+# (block_diodes.tcl), before timing repair so that the repair sees its load
+# and fanout. check_antennas counts only this level's wiring against a
+# block pin's gate area, not the block's own wiring behind the pin, and on
+# OpenROAD 26Q2 it credits the top's tap driver's diffusion to the four
+# partition clk pins, hence the query.
+source flow/openroad/block_diodes.tcl
+place_block_diodes $report "before repair"
+detailed_placement -max_displacement {2000 400}
+check_placement
+global_connect
+report_block_diodes $report "before repair"
 
 # Layers
 # The adjustments take capacity off the crowded lower layers, which shortens
@@ -111,13 +109,12 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent
 repair_timing -hold -hold_margin $hold_margin
 
-# A repair buffer at a partition input leaves the diode on its own input
-# net, so the pin gets another.
-if {[llength $partitions] > 0} {
-    place_partition_diodes $report "after repair"
-}
+# A repair buffer at a block's pin leaves the diode on its own input net,
+# so the pin gets another.
+place_block_diodes $report "after repair"
 detailed_placement -max_displacement {2000 400}
 check_placement
+report_block_diodes $report "after repair"
 utl::teeStringBegin
 global_route -end_incremental -verbose -congestion_report_file $build/reports/10_global_route_congestion.rpt
 report_routing_table $report [utl::teeStringEnd]

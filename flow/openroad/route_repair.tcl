@@ -64,6 +64,15 @@ if {[llength [info procs trim_clock_tree]] > 0} {
     set trimmed_pins [trim_clock_tree $report]
 }
 
+# Hardened-block pins
+# A pin that the trim moved onto a new net gets its diode before the
+# repair, which then sees its load and fanout (block_diodes.tcl).
+source flow/openroad/block_diodes.tcl
+if {[llength [place_block_diodes $report "before repair"]] > 0} {
+    detailed_placement -max_displacement {2000 400}
+    check_placement
+}
+
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_tns_percent
 if {[remove_rebuffer_chains $report] > 0} {
@@ -71,13 +80,12 @@ if {[remove_rebuffer_chains $report] > 0} {
 }
 repair_timing -hold -hold_margin $hold_margin
 
-# A repair buffer at a partition input leaves the diode on its own input
-# net, so the pin gets another.
-if {[llength $partitions] > 0} {
-    place_partition_diodes $report "after repair"
-}
+# A repair buffer at a block's pin leaves the diode on its own input net,
+# so the pin gets another.
+place_block_diodes $report "after repair"
 detailed_placement -max_displacement {2000 400}
 check_placement
+report_block_diodes $report "after repair"
 
 # Wires of changed cells
 # A net whose pins were added, moved or changed keeps wires that end beside
