@@ -15,7 +15,11 @@
 # cell beside it (the floorplan gives every tied pin a tie cell of its own)
 # has that cell's diffusion on a short single-load net in place of a diode.
 # A pin counts as protected when a diode on its net, or such a tie cell,
-# lies within block_diode_reach um of it.
+# lies within block_diode_reach um of it. A pin whose net already has a
+# diode of this file's (block_diode_N) beyond the reach, where the
+# legalizer could place it only, gets no second one, since that would land
+# as far, and is reported with its distance; the stricter antenna check on
+# the GDS (scripts/antenna_gds.py) judges those nets.
 
 set block_diode_reach 40.0
 
@@ -87,6 +91,17 @@ proc block_pin_protection {iterm} {
     return $best
 }
 
+# A diode of this file's on the pin's net, or NULL
+proc block_pin_own_diode {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        set inst [$other getInst]
+        if {[[$inst getMaster] getName] eq $::antenna_diode && [string match block_diode_* [$inst getName]]} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
 # Targets without a diode or tie cell within the reach
 proc bare_block_pins {targets} {
     set bare {}
@@ -99,7 +114,18 @@ proc bare_block_pins {targets} {
     return $bare
 }
 
-# Each bare target gets a diode at its pin, or for a block's pin just
+# Bare targets whose net has no diode of this file's yet
+proc block_pins_needing_diodes {targets} {
+    set needing {}
+    foreach target [bare_block_pins $targets] {
+        if {[block_pin_own_diode [lindex $target 0]] eq "NULL"} {
+            lappend needing $target
+        }
+    }
+    return $needing
+}
+
+# Each such target gets a diode at its pin, or for a block's pin just
 # outside the block's edge nearest the pin, where the next legalization
 # finds it a site. Returns the new diodes.
 proc place_block_diodes {report label} {
@@ -108,7 +134,7 @@ proc place_block_diodes {report label} {
     set row     [$master getHeight]
     set width   [$master getWidth]
     set targets [block_diode_targets]
-    set bare    [bare_block_pins $targets]
+    set bare    [block_pins_needing_diodes $targets]
     set diodes  {}
     set index   0
     foreach target $bare {
@@ -144,25 +170,37 @@ proc place_block_diodes {report label} {
     return $diodes
 }
 
-# Summary after legalization: pins protected by a diode and by a tie cell,
-# the farthest protection, and the pins beyond the reach. Returns the bare
-# targets.
+# Summary after legalization: pins protected by a diode and by a tie cell
+# within the reach, the farthest of those, and the pins whose net has a
+# diode of this file's only beyond the reach, with the distance to the
+# nearest diode. Returns the targets that have neither.
 proc report_block_diodes {report label} {
     set targets [block_diode_targets]
     set counts  [dict create diode 0 tie 0]
     set far     0.0
+    set beyond  {}
     set bare    {}
     foreach target $targets {
-        set protection [block_pin_protection [lindex $target 0]]
-        if {$protection eq "" || [lindex $protection 0] > $::block_diode_reach} {
-            lappend bare $target
+        set iterm      [lindex $target 0]
+        set protection [block_pin_protection $iterm]
+        if {$protection ne "" && [lindex $protection 0] <= $::block_diode_reach} {
+            lassign $protection distance kind
+            dict incr counts $kind
+            set far [expr {max($far, $distance)}]
             continue
         }
-        lassign $protection distance kind
-        dict incr counts $kind
-        set far [expr {max($far, $distance)}]
+        if {[block_pin_own_diode $iterm] ne "NULL"} {
+            lappend beyond [list $target [lindex $protection 0]]
+        } else {
+            lappend bare $target
+        }
     }
-    report_line $report "hardened-block pins $label: [llength $targets], a diode within $::block_diode_reach um [dict get $counts diode], a tie cell within it [dict get $counts tie], farthest [format %.1f $far] um, neither [llength $bare]"
+    report_line $report "hardened-block pins $label: [llength $targets], a diode within $::block_diode_reach um [dict get $counts diode], a tie cell within it [dict get $counts tie], farthest [format %.1f $far] um; a diode only farther [llength $beyond], neither [llength $bare]"
+    foreach entry [lsort -real -decreasing -index 1 $beyond] {
+        lassign $entry target distance
+        lassign $target iterm kind
+        report_line $report "  nearest diode at [format %.1f $distance] um ($kind): [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+    }
     foreach target $bare {
         lassign $target iterm kind
         set protection [block_pin_protection $iterm]

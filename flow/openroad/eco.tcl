@@ -38,11 +38,11 @@ proc nets_over_limits {} {
 set over    [nets_over_limits]
 report_line $report "nets over a slew or load limit: [dict size $over]"
 
-# Hardened-block pins without a diode beside them (block_diodes.tcl), such
-# as those whose diode the route repair's legalization moved away
+# Hardened-block pins that need a diode (block_diodes.tcl), such as those
+# that a repair moved onto a new net
 source flow/openroad/block_diodes.tcl
-set bare_pins [bare_block_pins [block_diode_targets]]
-report_line $report "hardened-block pins without a diode or tie cell within $block_diode_reach um: [llength $bare_pins]"
+set bare_pins [block_pins_needing_diodes [block_diode_targets]]
+report_line $report "hardened-block pins without a diode or tie cell within $block_diode_reach um and without a diode of their own farther: [llength $bare_pins]"
 set changed [expr {[dict size $over] > 0 || [llength $bare_pins] > 0}]
 foreach corner $corners {
     report_slack $report "before the change" max $corner
@@ -156,12 +156,13 @@ if {$changed} {
 
 # Antenna check
 # At both levels the stage stops unless every hardened-block pin has a
-# diode or its tie cell within the reach. At the top it also stops unless
+# diode or its tie cell within the reach, or a diode placed for it farther
+# where the legalizer found no nearer site. At the top it also stops unless
 # check_antennas, with the partition's gate areas read from its annotated
 # abstract, lists no net.
 set bare_pins [report_block_diodes $report "final"]
 if {[llength $bare_pins] > 0} {
-    error "[llength $bare_pins] hardened-block pins have no diode or tie cell within $block_diode_reach um"
+    error "[llength $bare_pins] hardened-block pins have no diode"
 }
 if {[llength $partitions] > 0} {
     set figured 0
