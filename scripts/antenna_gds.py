@@ -144,7 +144,8 @@ def read_items(report):
     return len(list(categories.iter("category"))), found
 
 
-# Innermost cell of the layout that holds a point, as a path of cell names
+# Cells down to the GatPoly shape that holds a point, as a path of cell
+# names from the top
 def cell_finder(layout_path, top_name):
     import klayout.db as db
     layout = db.Layout()
@@ -152,21 +153,16 @@ def cell_finder(layout_path, top_name):
     top = layout.cell(top_name)
     if top is None:
         raise CheckError(f"{layout_path}: no cell {top_name}")
+    gate_poly = layout.find_layer(5, 0)
 
-    def find(x, y, layout=layout):
-        path = [top_name]
-        cell = layout.cell(top_name)
-        point = db.DPoint(x, y)
-        while True:
-            for instance in cell.each_inst():
-                box = instance.dbbox()
-                if box.contains(point):
-                    point = instance.dcplx_trans.inverted() * point
-                    cell = instance.cell
-                    path.append(cell.name)
-                    break
-            else:
-                return "/".join(path)
+    def find(x, y, layout=layout, top=top):
+        if gate_poly is None:
+            return top_name
+        box = db.DBox(x - 0.001, y - 0.001, x + 0.001, y + 0.001)
+        shapes = top.begin_shapes_rec_touching(gate_poly, box)
+        if shapes.at_end():
+            return top_name
+        return "/".join([top_name] + [element.inst().cell.name for element in shapes.path()])
 
     return find
 
