@@ -43,7 +43,38 @@ report_line $report "nets over a slew or load limit: [dict size $over]"
 source flow/openroad/block_diodes.tcl
 set bare_pins [block_pins_needing_diodes [block_diode_targets]]
 report_line $report "hardened-block pins without a diode or tie cell within $block_diode_reach um and without a diode of their own farther: [llength $bare_pins]"
-set changed [expr {[dict size $over] > 0 || [llength $bare_pins] > 0}]
+
+# Setup goal
+# A level whose sign-off configuration sets a goal on the worst setup slack
+# (the top's setup_slack_ns) has its paths at slow that come within
+# eco_setup_margin ns of the goal sized up here, on the fill stage's
+# extraction. The route repair estimates the nets that it changes from
+# global routes, and on the top's worst path these read 0.19 ns faster than
+# their routes once extracted (the top of commit 1628e26: +0.325 ns
+# estimated, +0.138 ns extracted, against the goal of +0.173 ns). Cells are only resized, without pin
+# swaps, buffers or clones, so every net keeps its extracted parasitics.
+set eco_setup_margin 0.1
+proc setup_slack_goal {path} {
+    if {![file exists $path]} {
+        error "no sign-off configuration $path"
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    foreach table [lrange [split [string map {"\[\[goal\]\]" \x01} $text] \x01] 1 end] {
+        set table [lindex [split [string map {"\n\[" \x02} $table] \x02] 0]
+        if {[regexp {figure\s*=\s*"setup_slack_ns"} $table] && [regexp {\nmin\s*=\s*([-0-9.]+)} $table -> goal]} {
+            return $goal
+        }
+    }
+    return ""
+}
+set setup_goal  [setup_slack_goal signoff/$level.toml]
+set setup_worst [expr {1e9 * [sta::worst_slack_scene slow max]}]
+set setup_short [expr {$setup_goal ne "" && $setup_worst < $setup_goal + $eco_setup_margin}]
+report_line $report "setup goal [expr {$setup_goal eq "" ? "none" : "$setup_goal ns"}], worst setup at slow [format %.3f $setup_worst] ns, sizing [expr {$setup_short ? "needed" : "not needed"}]"
+
+set changed [expr {[dict size $over] > 0 || [llength $bare_pins] > 0 || $setup_short}]
 foreach corner $corners {
     report_slack $report "before the change" max $corner
 }
@@ -61,12 +92,36 @@ if {$changed} {
     # their source, each insertion is legalized at once, and that stopped
     # the session (SIGFPE in the detailed placer).
     remove_fillers
+
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer [expr {$adjustment / 2.0}]
     }
     global_route
-    estimate_parasitics -placement
     global_route -start_incremental
+
+    # Sizing toward the setup goal, on the extraction, once the global
+    # router follows the changes (it crashed in addDirtyNet before)
+    set resized {}
+    if {$setup_short} {
+        set masters [dict create]
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+        repair_timing -setup -setup_margin [expr {$setup_goal + $eco_setup_margin}] \
+            -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+        foreach inst [$block getInsts] {
+            if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+                lappend resized $inst
+            }
+        }
+        report_line $report "setup sizing: [llength $resized] cells resized"
+        foreach inst $resized {
+            report_line $report "  [$inst getName]: [dict get $masters [$inst getName]] to [[$inst getMaster] getName]"
+        }
+        report_slack $report "after sizing, on the extraction" max slow
+    }
+
+    estimate_parasitics -placement
     set new_cells {}
     set index 0
     dict for {name net} $over {
@@ -101,6 +156,7 @@ if {$changed} {
         incr index
     }
     set buffers [llength $new_cells]
+    lappend new_cells {*}$resized
 
     # A buffer at a block pin's driver can leave the pin without its diode.
     lappend new_cells {*}[place_block_diodes $report "after the buffers"]
@@ -137,7 +193,7 @@ if {$changed} {
             incr rerouted
         }
     }
-    report_line $report "buffers added $buffers, nets routed again $rerouted"
+    report_line $report "buffers added $buffers, cells resized [llength $resized], nets routed again $rerouted"
     utl::teeStringBegin
     global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build/reports/14_eco_congestion.rpt
     report_routing_table $report [utl::teeStringEnd]
