@@ -208,11 +208,15 @@ wiring and the block's wiring reach together on each net across the
 block's edge: the kit's antenna deck on the chip's GDS with the block in
 place does that, while a check on the abstract counts the SoC's wiring
 alone. Inside the block, the top reads the partition's annotated abstract
-from its floorplan on, and its flow puts a diode on the top net of every
-partition input pin, clock pins included, and again after each repair
-that buffers. Its last stage stops unless every such pin has one and
-``check_antennas`` lists no net. The sign-off command's antenna check
-passes on the GDS of each level.
+from its floorplan on. At both levels the flow puts a diode within 40 um of
+every input pin of an SRAM or a partition, clock pins included, and of
+every gate input that such a block's output drives (a tied pin's own tie
+cell within 40 um stands in), and again after each repair that buffers;
+each level's last stage stops unless every such pin has one, and the top's
+also unless ``check_antennas`` lists no net. The own check ``antenna-gds``
+runs the kit's antenna deck on each level's whole GDS with drivers and
+diodes counted only from the metal that joins them (design specification,
+section 5).
 
 1.5 Changes from release 1.2
 ----------------------------

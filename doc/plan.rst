@@ -301,7 +301,11 @@ from the logic.
 -----------------------------
 
 The top's worst setup slack at the slow corner must be at least release
-1.1's +0.173 ns, a goal of the sign-off run. No path between two of the
+1.1's +0.173 ns, a goal of the sign-off run. The route repair estimates
+the nets that it changes from global routes, which can read faster than
+their routes do once extracted, so the top's ECO stage sizes cells up on
+the fill stage's extraction until the worst path at slow is 0.1 ns past
+the goal, with no new buffer or net. No path between two of the
 top's own registers (flip-flops and the FIFO's clock pins) in one clock may
 lose more than 0.1 ns of setup to skew, which is the late arrival at the
 launch register's clock pin less that at the capture register's, at the
@@ -346,14 +350,26 @@ IR-drop budget of 3% per rail is shared as 2.0% inside a partition and 1.0%
 at the top.
 
 Antenna ratios are repaired with ``sg13g2_antennanp`` diodes at each level.
-OpenROAD's abstract of a partition carries no antenna figures, so a check
-at the top cannot see the gates behind a partition pin: the partition's
-abstract is annotated with the gate and diffusion area on each pin's net
-and the net's own wiring by layer, and every partition input pin has a
-diode beside it on its top net, clock pins included. The top reads the
-annotated abstract from its floorplan on and places these diodes in its
-own flow (integration datasheet, section 1.4); release 1.1 had added them
-by ECO 1 on release 1.0's routed top.
+The routed database holds only a level's own wiring, so the router's
+antenna check cannot see a hardened block's wiring behind its pins: an
+SRAM's own wire behind an input pin takes up to 41% of the ratio limit,
+and a partition's wiring joins each net across its edge. On the GDS a
+driver or a diode protects a gate only from the metal layer that joins it
+to the gate, so a block's output driver may protect none of the gates
+outside it on the lower layers. At both levels every input pin of an SRAM
+or a partition, clock pins included, and every gate input that such a
+block's output drives therefore has a diode within 40 um of it on its net;
+a tied pin's own tie cell within 40 um stands in for the diode. The flow
+places them at global route and again after each repair that buffers
+(``flow/openroad/block_diodes.tcl``), and its last stage stops when a pin
+has neither. The partition's abstract is annotated with the gate and
+diffusion area on each pin's net and the net's own wiring by layer, and
+the top reads the annotated abstract from its floorplan on (integration
+datasheet, section 1.4). The own check ``antenna-gds`` runs the kit's
+antenna deck on each level's whole GDS, macros included, with drivers and
+diodes counted only from the metal that joins them; a ratio up to 220
+against the limit of 200 may stand (the sign-off command's closing notes
+for the kit).
 
 6. Cell list, scan and test
 ===========================

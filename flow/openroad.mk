@@ -122,7 +122,10 @@ $(foreach level,$(LEVELS),$(eval $(call clock_stages,$(level))))
 # repair on the extracted routes with a second detailed route, then filler
 # cells with the final database, DEF and netlist. An ECO stage then buffers
 # the nets that the extracted layout still has over a slew or load limit,
-# and writes the final views again where it changed them. The GDS is
+# gives a diode to each hardened-block pin that a repair left without one,
+# sizes cells up toward the level's setup goal where its sign-off
+# configuration sets one (the top's), and writes the final views again where
+# it changed them. The GDS is
 # streamed from the DEF with the kit's cell layouts. Both modes are read
 # alone on the global routes and on the final layout.
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
