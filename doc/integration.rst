@@ -13,13 +13,16 @@ Liberty views or through its netlist and parasitics. The ports, registers and
 behaviour seen at them are specified in the interface datasheet.
 
 Figures that depend on the layout carry the name of the run that measured
-them, whose record is among the run records. The views of release 1.4 are
-those that ``make handoff`` wrote from the base top of run release-1.4.
-Run release-1.4-rejudged built those layouts again from the release
-commit, with release 1.4's recorded sign-off figures, and wrote the views
-again, which read back release 1.4's boundary figures; the figures read
-from the views and from the checks come from that run. Section 1.6 lists how the views
-differ from release 1.3's.
+them, whose record is among the run records. Release 1.5 comes from run
+release-1.5, which routed both levels again from global route on with an
+antenna diode beside every pin of a hardened block (section 1.4). The
+views of release 1.5 are those that ``make handoff`` wrote from the base
+top of that run. They failed the read-back at the slow corner on the hold
+of ``clk`` at the block's boundary (section 1.3), and release 1.5 has no
+manifest. The figures read from the views and from the checks come from
+run release-1.5. The SoC should time hold at the block's outputs on the
+netlist and SPEF, as section 1.3 advises, and not through the Liberty.
+Section 1.7 lists how the views differ from release 1.4's.
 
 1. Views
 ========
@@ -65,7 +68,8 @@ cell's slew but without its delay (section 1.3). The parasitics come from the ki
 rules, with the capacitance scaled by 1.12 for the slow corner and by 0.88
 for the fast one, as in sign-off. The LEF states ``SYMMETRY X Y``. The
 off-list count is 0 in every delivered netlist and GDS file of both levels
-(``off_list_count.txt`` of run release-1.4-rejudged).
+(``off_list_count.txt`` of run release-1.5, written by ``make -k handoff``
+after the read-back had stopped).
 
 1.2 Constraints
 ---------------
@@ -96,33 +100,37 @@ that clock's period of the netlist's (0.167 ns for ``clk``, 0.800 ns for
 is written only when every recorded digest of the sign-off report still
 matches the delivered layout, views and committed constraints.
 
-The figures below are the read-back of the delivered views
-(``readback.log``). The netlist reads back as the sign-off run.
+The figures below are the read-back of release 1.5's views
+(``readback.log.new``, the name under which ``make handoff`` leaves the
+read-back when a line fails). The netlist reads back as the sign-off run
+within 1 ps.
 
 ======  ======  ===================  ===================  ==================  ==================  ====================
 Mode    Corner  Read-back setup ns   Sign-off setup ns    Read-back hold ns   Sign-off hold ns    Run
 ======  ======  ===================  ===================  ==================  ==================  ====================
-func    slow    +0.281               +0.281               +0.263              +0.263              release-1.4-rejudged
-func    typ     +2.768               +2.768               +0.219              +0.219              release-1.4-rejudged
-func    fast    +3.159               +3.159               +0.110              +0.110              release-1.4-rejudged
-shift   slow    +21.610              +21.610              +0.264              +0.264              release-1.4-rejudged
-shift   typ     +22.449              +22.449              +0.219              +0.219              release-1.4-rejudged
-shift   fast    +22.898              +22.898              +0.110              +0.110              release-1.4-rejudged
+func    slow    +0.375               +0.375               +0.315              +0.315              release-1.5
+func    typ     +2.760               +2.760               +0.188              +0.188              release-1.5
+func    fast    +3.155               +3.155               +0.103              +0.103              release-1.5
+shift   slow    +21.589              +21.589              +0.315              +0.315              release-1.5
+shift   typ     +22.416              +22.416              +0.188              +0.188              release-1.5
+shift   fast    +22.879              +22.880              +0.103              +0.103              release-1.5
 ======  ======  ===================  ===================  ==================  ==================  ====================
 
 The boundary paths of each clock, from the inputs and to the outputs in
 functional mode, read as below on the netlist and through the Liberty.
+The hold of ``clk`` at slow reads 0.046 ns more optimistic through the
+Liberty than on the netlist, against the 0.030 ns allowed, and fails.
 
-======  ========  =================  =================  ================  ================  ====================
-Corner  Clock     Setup, netlist ns  Setup, Liberty ns  Hold, netlist ns  Hold, Liberty ns  Run
-======  ========  =================  =================  ================  ================  ====================
-slow    clk       +2.068             +2.068             +0.507            +0.507            release-1.4-rejudged
-slow    ring_clk  +20.097            +20.097            +0.477            +0.477            release-1.4-rejudged
-typ     clk       +2.768             +2.768             +0.307            +0.307            release-1.4-rejudged
-typ     ring_clk  +20.739            +20.740            +0.273            +0.272            release-1.4-rejudged
-fast    clk       +3.159             +3.159             +0.182            +0.182            release-1.4-rejudged
-fast    ring_clk  +21.105            +21.105            +0.155            +0.155            release-1.4-rejudged
-======  ========  =================  =================  ================  ================  ====================
+======  ========  =================  =================  ================  ================  =========  ====================
+Corner  Clock     Setup, netlist ns  Setup, Liberty ns  Hold, netlist ns  Hold, Liberty ns  Read-back  Run
+======  ========  =================  =================  ================  ================  =========  ====================
+slow    clk       +2.059             +2.059             +0.549            +0.595            **FAIL**   release-1.5
+slow    ring_clk  +20.085            +20.086            +0.476            +0.476            pass       release-1.5
+typ     clk       +2.760             +2.760             +0.336            +0.356            pass       release-1.5
+typ     ring_clk  +20.735            +20.736            +0.273            +0.272            pass       release-1.5
+fast    clk       +3.155             +3.155             +0.203            +0.213            pass       release-1.5
+fast    ring_clk  +21.102            +21.102            +0.158            +0.158            pass       release-1.5
+======  ========  =================  =================  ================  ================  =========  ====================
 
 The top's Liberty carries the block's 5% derates. The timing-model writer
 leaves them out, so the views stage times every check and clock-to-output
@@ -150,22 +158,46 @@ read-back does:
    set_timing_derate -late  1.0 -cell_delay $block
 
 A derate on the model cannot stand in for the block's own. An input's
-setup arc is the data delay less the capture clock's insertion, -1.418 ns
+setup arc is the data delay less the capture clock's insertion, -1.356 ns
 for a rising ``plane_ready`` at slow, and a late derate makes that negative
 figure more negative, which is optimistic. The derates move the 406 arcs
-of each corner by +0.044 to +2.873 ns at slow, +0.030 to +1.823 ns typical
-and +0.022 to +1.238 ns fast over the timing-model writer's figures, the
+of each corner by +0.044 to +3.022 ns at slow, +0.030 to +1.893 ns typical
+and +0.022 to +1.265 ns fast over the timing-model writer's figures, the
 clock-to-output arcs taken at the design's load of 0.020 pF (views stage
-of run release-1.4-rejudged).
+of run release-1.5).
 
 The model has one clock-to-output arc for each output and clock edge, and
 it holds the late figure, which the SoC's hold check at the outputs also
-reads. Timed through the Liberty, the outputs' worst hold, at a ``clk``
-output at every corner, is +0.919 ns at slow, +0.567 ns typical and
-+0.367 ns fast, against +0.555, +0.338 and +0.213 ns on the netlist (run
-release-1.4-rejudged). The read-back does not see this, because each
-clock's worst boundary hold lies at an input. The SoC should time hold at
-the outputs on the netlist and SPEF, or keep that difference as margin.
+reads. Hold at the outputs therefore reads optimistic through the
+Liberty. In release 1.4 the netlist's worst boundary hold of each clock
+lay at an input, where the Liberty agrees with it. In release 1.5 the worst
+input path of ``clk`` at slow (``disp_data`` into
+``u_ingress.input_data[13]``) moved to +0.595 ns from release 1.4's
++0.507 ns, and the netlist's worst ``clk`` hold now lies at an output
+(``plane_data[50]``, +0.549 ns), while the Liberty's stays at that input.
+The read-back now sees the optimism and fails at slow, by 0.046 ns against
+the 0.030 ns allowed. At typical and fast the netlist's worst ``clk`` hold
+also lies at an output, 0.020 and 0.010 ns below the Liberty's figure.
+
+The worst hold at the outputs alone is given below. It was timed on
+release 1.5's views at each corner in two sessions that read them as the
+read-back does, one with the wrapper, LEF and Liberty and a derate of 1.0
+on the block, and one with the netlist, SPEF and hand-off SDC.
+
+======  ========  ================  ================  ====================
+Corner  Clock     Through Liberty   On netlist        Run
+                  ns                ns
+======  ========  ================  ================  ====================
+slow    clk       +0.907            +0.549            release-1.5
+slow    ring_clk  +1.087            +0.872            release-1.5
+typ     clk       +0.560            +0.336            release-1.5
+typ     ring_clk  +0.642            +0.509            release-1.5
+fast    clk       +0.352            +0.203            release-1.5
+fast    ring_clk  +0.395            +0.307            release-1.5
+======  ========  ================  ================  ====================
+
+The SoC should time hold at the outputs on the netlist and SPEF, or keep
+the difference, up to 0.358 ns at slow, as margin.
 
 The views of release 1.3 carry no derates, fail this read-back at slow and
 have no manifest; they are not to be used.
@@ -216,7 +248,9 @@ each level's last stage stops unless every such pin has one, and the top's
 also unless ``check_antennas`` lists no net. The own check ``antenna-gds``
 runs the kit's antenna deck on each level's whole GDS with drivers and
 diodes counted only from the metal that joins them (design specification,
-section 5).
+section 5). In run release-1.5 ``antenna-gds`` finds no item on either
+level, and 16 pins of the top, all at the FIFO, have a diode of their own
+41.9 to 104.8 um away because the rows along the FIFO's pin edge are full.
 
 1.5 Changes from release 1.2
 ----------------------------
@@ -323,6 +357,45 @@ timing-model writer's clock-to-output arc of ``plane_data[16]`` at 3.881
 ns against 3.954 ns timed directly at 0.02 pF, and ECO 2's top fails its
 antenna, routing, parasitics and electrical checks.
 
+1.7 Changes from release 1.4
+----------------------------
+
+``make compare-views`` was not run for release 1.5, because release 1.4's
+hand-off folder is not on the machine that built release 1.5, so the
+differences below follow from what run release-1.5 rebuilt. Release 1.5
+changed no stage before global route, and both levels were routed again
+from global route on, with 359 block diodes in the partition and 481 at
+the top (section 1.4). The top's ECO stage also sized two cells up on its
+worst setup path. The table gives what the SoC must do about each
+difference.
+
+==============================  ==========================================  ==========================================
+Item                            Release 1.4 to release 1.5                  For the SoC
+==============================  ==========================================  ==========================================
+Liberty of both levels          every arc timed again on the new routes;    re-time the block with the new Liberty,
+                                the top's derated arcs now +0.044 to        and time hold at the outputs on the
+                                +3.022 ns at slow over the writer's         netlist and SPEF (section 1.3)
+                                figures (was +0.044 to +2.873 ns)
+Partition LEF antenna figures   the pins whose nets now carry a block       nothing: the partition is inside the
+                                diode gain its diffusion, and the partial   block's GDS
+                                areas follow the new routes
+Top LEF antenna figures         written again from the new routes           recheck the ratios across the edge
+Top pin capacitances            re-extracted, ``clk`` 0.0210 pF and         re-time with the new Liberty
+                                ``ring_clk`` 0.0242 pF at slow (was
+                                0.0214 and 0.0244 pF)
+Top clock-tree paths            ``clk`` rise at slow 2.800 to 3.137 ns      balance to the flat mean of section 2.2
+                                (was 2.866 to 3.177 ns), ``ring_clk``
+                                rise 1.078 to 1.321 ns (was 1.095 to
+                                1.318 ns), section 2.3
+Clock arrival references        slow ``clk`` 2.834 / 3.132 ns (was 2.882 /  take the new hand-off SDC, whose port
+                                3.186 ns), ``ring_clk`` 1.145 / 1.266 ns    delays carry them (section 3.2)
+                                (was 1.154 / 1.275 ns), section 3.2
+Pins                            none added, removed or moved, since the     nothing
+                                floorplan stages were not changed
+==============================  ==========================================  ==========================================
+
+The scan chains keep release 1.4's lengths (section 6.2).
+
 2. Clocks
 =========
 
@@ -361,9 +434,9 @@ because the SoC balances its own tree to this insertion.
 Corner  Insertion min   Insertion max   Mean     Skew     SRAM lead     Run
         ns              ns              ns       ns       ns
 ======  ==============  ==============  =======  =======  ============  ====================
-slow    3.073           3.399           3.232    0.326    -0.088        release-1.4-rejudged
-typ     1.934           2.143           2.032    0.209    -0.035        release-1.4-rejudged
-fast    1.281           1.441           1.356    0.160    -0.012        release-1.4-rejudged
+slow    3.002           3.356           3.193    0.354    -0.063        release-1.5
+typ     1.883           2.106           2.002    0.223    -0.014        release-1.5
+fast    1.242           1.412           1.332    0.170    0.011         release-1.5
 ======  ==============  ==============  =======  =======  ============  ====================
 
 The SRAM lead is the flip-flops' mean arrival less the earliest SRAM clock
@@ -374,13 +447,12 @@ One ``sg13g2_buf_16`` beside the pin drives a chain of buffers along the
 spine to the die center, where the top's tree and the buffer that drives
 the four partition clock pins split, so that the partitions' registers
 fall amid the top's. Every pin of both levels' trees stays under the
-0.5 ns clock slew limit: the worst is 0.421 ns at slow, 0.339 ns typical
-and 0.279 ns fast, at a delay buffer of the top's tree. The flat check
+0.5 ns clock slew limit: the worst is 0.364 ns at slow, 0.286 ns typical
+and 0.232 ns fast, at a delay buffer of the top's tree. The flat check
 reads ``ring_clk``'s tree in the same way, with no limit of its own: its
-1,438 flip-flops see it at 1.219 to 1.453 ns at slow (mean 1.327 ns),
-0.776 to 0.938 ns typical and 0.517 to 0.636 ns fast (run
-release-1.4-rejudged). Section 3.2 gives the arrival of its reference
-register at the top.
+1,438 flip-flops see it at 1.201 to 1.456 ns at slow (mean 1.323 ns),
+0.765 to 0.939 ns typical and 0.511 to 0.635 ns fast (run release-1.5).
+Section 3.2 gives the arrival of its reference register at the top.
 
 2.3 Clock-tree paths of the views
 ---------------------------------
@@ -399,17 +471,22 @@ typical above the fast.
 The SoC balances its tree to the flat mean of section 2.2, from which the
 port budgets count, and takes these figures as the spread around it, with
 its own driver's delay and derates added. The top's figures at the slow
-corner are given below, from its delivered Liberty; the hand-off check
-found every figure of both levels equal to the flat tree's.
+corner are given below, from release 1.5's Liberty.
 
 ==========  ====  ==================  ==================  ====================
 Pin         Edge  Minimum ns          Maximum ns          Run
 ==========  ====  ==================  ==================  ====================
-clk         rise  2.866               3.177               release-1.4-rejudged
-clk         fall  2.689               3.058               release-1.4-rejudged
-ring_clk    rise  1.095               1.318               release-1.4-rejudged
-ring_clk    fall  1.016               1.253               release-1.4-rejudged
+clk         rise  2.800               3.137               release-1.5
+clk         fall  2.646               2.959               release-1.5
+ring_clk    rise  1.078               1.321               release-1.5
+ring_clk    fall  1.003               1.255               release-1.5
 ==========  ====  ==================  ==================  ====================
+
+The hand-off's comparison of every figure of both levels with the flat
+tree was not made in release 1.5, because the hand-off stopped at the
+read-back before it. The top's figures at each corner equal those of
+the flat clock-tree check of run release-1.5 to the picosecond, and the
+partition's were not compared.
 
 The top's views of release 1.2 and earlier carry figures that stop at a
 partition's pin, and are not to be used.
@@ -452,14 +529,14 @@ nearest the mean arrival of its clock, at its early and late arrival.
 ======  =====================  =====================  ====================
 Corner  clk reference ns       ring_clk reference ns  Run
 ======  =====================  =====================  ====================
-slow    2.882 / 3.186          1.154 / 1.275          release-1.4-rejudged
-typ     1.811 / 2.001          0.735 / 0.812          release-1.4-rejudged
-fast    1.214 / 1.342          0.492 / 0.544          release-1.4-rejudged
+slow    2.834 / 3.132          1.145 / 1.266          release-1.5
+typ     1.767 / 1.953          0.730 / 0.807          release-1.5
+fast    1.176 / 1.300          0.490 / 0.541          release-1.5
 ======  =====================  =====================  ====================
 
 Times count from the ``clk`` edge at the input of the driver of the
 ``clk`` port. At the slow corner, for example, the input of the driver of
-``disp_data`` may switch up to 3.3 + 3.186 = 6.486 ns after that edge, the
+``disp_data`` may switch up to 3.3 + 3.132 = 6.432 ns after that edge, the
 -max input delay of the hand-off SDC.
 
 4. Resets and start-up
@@ -541,8 +618,8 @@ pins, in percent of 1.2 V.
 ==========  ==========  ==========  ==========  =================  ====================
 Level       Share       VDD         VSS         Power, workload    Run
 ==========  ==========  ==========  ==========  =================  ====================
-rpd_part    2.0%        0.034%      0.035%      30.675 mW each     release-1.4-rejudged
-parana_rpd  1.0%        0.070%      0.056%      132.596 mW in all  release-1.4-rejudged
+rpd_part    2.0%        0.035%      0.034%      30.670 mW each     release-1.5
+parana_rpd  1.0%        0.072%      0.056%      132.652 mW in all  release-1.5
 ==========  ==========  ==========  ==========  =================  ====================
 
 6. Test
@@ -570,10 +647,10 @@ below.
 ==================  ==================  ========  ============  ====================
 Ports               Registers           Clock     Length        Run
 ==================  ==================  ========  ============  ====================
-scan_in/out[0]      top level           clk       1,913         release-1.4-rejudged
-scan_in/out[1]      top level           ring_clk  750           release-1.4-rejudged
-scan_in/out[2+2i]   partition i         clk       3,084         release-1.4-rejudged
-scan_in/out[3+2i]   partition i         ring_clk  172           release-1.4-rejudged
+scan_in/out[0]      top level           clk       1,913         release-1.5
+scan_in/out[1]      top level           ring_clk  750           release-1.5
+scan_in/out[2+2i]   partition i         clk       3,084         release-1.5
+scan_in/out[3+2i]   partition i         ring_clk  172           release-1.5
 ==================  ==================  ========  ============  ====================
 
 The lengths count the spare flip-flops, which stand in their clock's chain:
@@ -582,29 +659,32 @@ on ``ring_clk`` at the top, and 32 on ``clk`` and 3 on ``ring_clk`` in each
 partition.
 
 The shift simulation of the final netlists passed every chain, and the
-flat timing of both levels closes shift mode with +21.585 ns of setup
-slack at the slow corner and +0.071 ns of hold slack at the fast corner
-(run release-1.4-rejudged). Each chain ends on a
-flip-flop with a reset whose value is known after reset, so ``scan_out`` is
-known in functional mode.
+flat timing of both levels closes shift mode with +21.569 ns of setup
+slack at the slow corner and +0.080 ns of hold slack at the fast corner
+(run release-1.5). Each chain ends on a flip-flop with a reset whose value
+is known after reset, so ``scan_out`` is known in functional mode.
 
 7. Open misses
 ==============
 
-The block is not signed off. In runs release-1.4 and release-1.4-rejudged
-``rpd_part`` gives SIGNOFF PASS and the delivered top, the base top,
-SIGNOFF OPEN on the die-area goal alone; on that top every project check
-passes but the top's starting utilization and the setup lost to skew
-between the top's registers (run release-1.4-rejudged). The pending list
-carries these.
+The block is not signed off. In run release-1.5 ``rpd_part`` gives
+SIGNOFF PASS and the base top SIGNOFF OPEN on the die-area goal alone.
+The project's checks report the top's starting utilization and the setup
+lost to skew between the top's registers as misses, and the top's views
+failed the hand-off's read-back (section 1.3). The pending list carries
+the first three. The first three limits below are the specification's,
+and the last is the read-back's.
 
 ==========================================  ==================  =================  ===========
-Target                                      Specification       Measured           Run
+Target                                      Limit               Measured           Run
 ==========================================  ==================  =================  ===========
-Top-level die area                          6,050,509 um2 max   6,422,628 um2      release-1.4
-Top-level starting utilization              52%                 29.1%              release-1.4
-Setup lost to skew, top pairs at slow       0.1 ns at most      0.186 ns, 148 of   release-1.4
+Top-level die area                          6,050,509 um2 max   6,422,628 um2      release-1.5
+Top-level starting utilization              52%                 29.1%              release-1.5
+Setup lost to skew, top pairs at slow       0.1 ns at most      0.197 ns, 197 of   release-1.5
                                                                 34,552 pairs over
+Read-back, ``clk`` hold at slow             Liberty at most     Liberty 0.046 ns   release-1.5
+                                            0.030 ns more       more optimistic
+                                            optimistic
 ==========================================  ==================  =================  ===========
 
 The outline miss follows from the FIFO macro's 136.97 um short side under
@@ -618,22 +698,31 @@ built for the release.
 
 The pairs over 0.1 ns of skew loss are registers that launch into many,
 worst the FIFO's read-data capture registers into the ingress buffer. The
-top's worst setup path is +0.281 ns at slow.
+top's worst setup path is +0.375 ns at slow. The top's ECO stage raised it
+from +0.138 ns on the fill stage's extraction by sizing two cells up
+(``_17815_`` from ``sg13g2_inv_2`` to ``sg13g2_inv_4`` and ``fanout2289``
+from ``sg13g2_buf_2`` to ``sg13g2_buf_4``).
 
-ECO 2's top, which makes result bit 16 ``edge``, fails its antenna,
-routing, parasitics and electrical checks, and its views are not delivered
-(section 1.6); the delivered top keeps bit 16 at 0.
+The views of release 1.5 are those that ``make handoff`` wrote from the
+base top of run release-1.5 (``HANDOFF_TOP_SRC=build/parana_rpd``). They
+failed the read-back on the hold of ``clk`` at slow, because the model's
+one late clock-to-output arc for each output overstates hold at the
+outputs (section 1.3), and they have no manifest. The SoC should time hold
+at the outputs on the netlist and SPEF.
+
+ECO 2's top, which makes result bit 16 ``edge``, now passes its antenna,
+routing and parasitics checks and the flat timing. Its electrical check
+fails with 15 pins over the 1 ns slew limit at slow, worst 1.766 ns, and
+4 ``peak_index`` register outputs at a fanout of 10 against 8 (run
+release-1.5). Its views were not written in release 1.5, and the base
+top's views keep bit 16 at 0.
 
 The top's boundary hold was repaired on the partition's timing views with
 0.04 ns of extra margin, not in a session that reads the partition flat as
-the plan says; flat hold at the fast corner is +0.071 ns with the 0.05 ns
-hold uncertainty, against +0.110 ns for the top with the partitions'
-timing views (run release-1.4). The partition has 21,323 logic cells after
+the plan says. Flat hold at the fast corner is +0.080 ns with the 0.05 ns
+hold uncertainty, against +0.103 ns for the top with the partitions'
+timing views (run release-1.5). The partition has 21,323 logic cells after
 synthesis, without buffers and ties (run closure; its RTL is unchanged
-since), against the requirements' estimate of 16,000, at LANES 4; its outline follows the
-measured size. Seven mutants of the two mutant draws change no top-level
-output; the run record Mutant tests gives each reason.
-
-The views of release 1.4 are those that ``make handoff`` wrote from the
-base top of run release-1.4 (``HANDOFF_TOP_SRC=build/parana_rpd``), with
-their manifest.
+since), against the requirements' estimate of 16,000, at LANES 4; its
+outline follows the measured size. Seven mutants of the two mutant draws
+change no top-level output; the run record Mutant tests gives each reason.

@@ -49,6 +49,9 @@ eco2-trial-1          eco2 top     ECO routes      +0.268     0           +0.110
 release-1.4-rejudged  rpd_part     sign-off        +0.306     0           +0.071    0         0     451,341
 release-1.4-rejudged  parana_rpd   sign-off        +0.281     0           +0.110    0         0     312,625
 release-1.4-rejudged  eco2 top     ECO sign-off    +0.267     0           +0.110    0         0     312,625
+release-1.5           rpd_part     sign-off        +0.259     0           +0.080    0         0     453,299
+release-1.5           parana_rpd   sign-off        +0.375     0           +0.103    0         0     313,517
+release-1.5           eco2 top     ECO sign-off    +0.327     0           +0.101    0         0     313,517
 ====================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
@@ -115,10 +118,10 @@ and the cell area of the placed cells without fill. The records are:
   (run release-1.4) over base layouts built at commit a7a23f5 in the same
   build folder, the hand-off and the release runs of the three
   configurations, and trial eco2-trial-1 of ECO 2's stage on a copy of the
-  run's base after it; the logs ``signoff_rpd_part.txt``,
-  ``signoff_parana_rpd.txt`` and ``signoff_parana_rpd_eco2.txt``,
-  ``signoff.csv``, ``rpd_part_routed_1_4.png`` and
-  ``parana_rpd_routed_1_4.png`` beside it are this run's
+  run's base after it; ``rpd_part_routed_1_4.png`` and
+  ``parana_rpd_routed_1_4.png`` beside it are this run's, and its logs
+  ``signoff_*.txt`` and ``signoff.csv`` are those of commit 959fd2e in the
+  history
 - ``release_1_4_rejudged.rst``: release 1.4's layouts built again from the
   release commit on a new machine, equal to run release-1.4's in every
   recorded figure, and judged by ``make signoff`` with the corrected steps
@@ -128,6 +131,17 @@ and the cell area of the placed cells without fill. The records are:
   chain lengths, clock references, read-back, clock-tree, IR and
   output-hold figures, and which figures of the Release 1.4 record are
   ECO 2's top's
+- ``release_1_5.rst``: release 1.5, a diode beside every pin of a hardened
+  block at both levels and the project's stricter antenna check on each
+  whole GDS, which finds release 1.4's partition over the limit at a bank
+  SRAM; both levels rebuilt from global route on, the top's setup sized up
+  to its goal in the ECO stage, ECO 2 made again, one ``make signoff`` at
+  commit ea627c3 (run release-1.5) over layouts built by earlier starts in
+  the same build folder, the hand-off and the release runs; the logs
+  ``signoff_rpd_part.txt``, ``signoff_parana_rpd.txt`` and
+  ``signoff_parana_rpd_eco2.txt``, ``signoff.csv``,
+  ``rpd_part_routed_1_5.png`` and ``parana_rpd_routed_1_5.png`` beside it
+  are this run's
 - ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks
   of the first full pass; its logs, ``signoff.csv`` and pictures are those of
   commit e9e2a5e in the history

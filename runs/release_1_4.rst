@@ -33,8 +33,9 @@ THREADS=4 HANDOFF_RUN=release-1.4`` then wrote the views from ECO 2's top,
 and ``signoff run signoff/NAME.toml --release`` ran on the three
 configurations in the same clone, each with its own ``--out``. The logs of
 the three sign-off runs are ``signoff_rpd_part.txt``,
-``signoff_parana_rpd.txt`` and ``signoff_parana_rpd_eco2.txt`` beside this
-record, and the recorded figures ``signoff.csv``.
+``signoff_parana_rpd.txt`` and ``signoff_parana_rpd_eco2.txt``, and the
+recorded figures ``signoff.csv``, as they stand at commit 959fd2e in the
+history; release 1.5 replaced the files beside this record.
 
 1. Verdicts
 ===========

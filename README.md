@@ -12,74 +12,97 @@ cells in their base layers, and ECO 2, which makes result bit 16 the edge
 flag, is made on the top's routed database in Metal1 to Metal4 alone. The
 block is **not signed off**: the partition gives SIGNOFF PASS, the base
 top SIGNOFF OPEN on its die-area goal alone, and ECO 2's top SIGNOFF OPEN
-on four misses of its own (antenna ratios on four of its nets, Via1 cut
-shorts, partial parasitics on two nets, slew and fanout on its long nets),
-each on the pending list, with its die-area goal. The hand-off of release
-1.4 is therefore the base top's.
+on the slew and fanout of its long nets and its die-area goal, each on
+the pending list. The top's own power (9.97 mW against 9.9 mW), its
+starting utilization, the skew loss at both tops and the bank SRAMs' clock
+lag are misses of the own checks, and the hand-off's read-back fails at slow on `clk` hold.
 
-![The top level routed, release 1.4: four partitions around the spine, FIFO SRAM at its west end, spare cells in yellow](runs/parana_rpd_routed_1_4.png)
+![The top level routed, release 1.5: four partitions around the spine, FIFO SRAM at its west end, spare cells in yellow](runs/parana_rpd_routed_1_5.png)
 
-In detail, `make signoff` at commit 18b883e (run release-1.4) built both
-levels with spare cells, made ECO 2 and judged the three configurations.
-`rpd_part` gives SIGNOFF PASS with 30.67 mW against its 30.9 mW goal, and
-`parana_rpd` SIGNOFF OPEN, every check passing but the die-area goal
-(6,422,628 against 6,050,509 um2), with the block at 132.60 mW against
-133.5 mW and setup at +0.281 ns against +0.173 ns. ECO 2 adds, removes,
-moves and resizes no cell, keeps the base layers, Metal5, TopMetal1 and
-TopMetal2 with their vias and the clock trees unchanged (`[frozen]`, 12 of
-12), proves equivalent to the patched RTL and passes the patched
-testbench, setup (+0.267 ns) and hold, DRC and LVS, but fails antenna,
-routing, parasitics and electrical checks on its own nets.
-Run release-1.4 ended FAIL, on ECO 2's configuration and flat timing, whose
-misses stood on no pending row at its commit, and on `test-sram-lag`.
-Judged again with the current pending list and steps in which each row
-excuses only the step it names (run release-1.4-rejudged: the same
-layouts, built again from the release commit, every recorded figure
-equal), `make signoff` ends OPEN, every miss on the pending list: both tops'
-configurations, the top's starting utilization, the skew loss at both
-tops and ECO 2's flat timing; every other step passes, `test-checks`
-included. `make handoff` from ECO 2's top stopped in its views stage, and the base top's hand-off passed its read-back through the Liberty at every corner and wrote its manifest. By the specification the block is signed off only when
-one `make signoff` gives SIGNOFF PASS at every level and every own check
-passes.
+In detail, `make signoff` at commit ea627c3 (run release-1.5) judged both
+levels, rebuilt from global route on with a diode beside every pin of a
+hardened block, and ECO 2 on the new top. `rpd_part` gives SIGNOFF PASS
+with 30.67 mW against its 30.9 mW goal, and `parana_rpd` SIGNOFF OPEN,
+every check passing but the die-area goal (6,422,628 against 6,050,509
+um2), with the block at 132.65 mW against 133.5 mW and setup at +0.375 ns
+against +0.173 ns. The project's stricter antenna check on each level's
+whole GDS (`antenna-gds`) finds no gate over a ratio limit; on release
+1.4's partition, rebuilt here, it finds the bank 2 SRAM's column decoder
+at 235 against 200 on Metal3. ECO 2 keeps every cell and the layers above
+Metal4 (`[frozen]`, 12 of 12), proves equivalent to the patched RTL,
+passes the patched testbench, setup (+0.327 ns), hold, antenna, routing,
+parasitics, DRC and LVS, and fails the electrical check on its long nets.
+Run release-1.5 ends FAIL on `sram-lag`, whose miss stood on no pending row at its commit and is listed now (record Release 1.5, section 4). `make handoff` wrote the base top's views, whose
+read-back through the Liberty fails at slow on `clk` hold (+0.595 ns
+against +0.549 ns on the netlist, 0.046 ns more optimistic against 0.030
+ns allowed), so no manifest was written. By the specification the block
+is signed off only when one `make signoff` gives SIGNOFF PASS at every
+level and every own check passes.
 
 ## Targets and results
 
-Figures from run release-1.4 (its record is Release 1.4 in `runs/`): `make
-signoff` at commit 18b883e, with the RTL of the freeze at commit 0509943
-and the locked testbench. Run release-1.4-rejudged (record Release 1.4
-judged again) built the same layouts again from that commit on a new
-machine, with every recorded figure equal, and judged them with the steps
-of commit 15a6a40; the Sign-off row gives its verdicts. The top's figures
-are ECO 2's where they differ from the base top's, the delivered top (the
-base's in brackets), and release 1.3's figure stands in braces where
-release 1.4 changed it or set a target against it.
+Figures from run release-1.5 (its record is Release 1.5 in `runs/`): `make
+signoff` at commit ea627c3, with the RTL of the freeze at commit 0509943
+and the locked testbench. The top's figures are the base top's, the
+delivered top, with ECO 2's beside them where they differ, and release
+1.4's figure stands in braces where release 1.5 changed it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, every own check passing | rpd_part PASS; base top **OPEN** on the die-area goal alone; **ECO 2 OPEN** on antenna, routing, parasitics and electrical (listed) and die area; own checks pass but the listed top utilization (reported), skew loss at both tops and ECO 2's flat timing; `make signoff` **OPEN** {release-1.4: FAIL, ECO 2's misses on no row and `test-sram-lag`} | release-1.4-rejudged |
-| Spare cells | every logic cell within 200 um of a cluster, the mix of the specification, section 8 | partition 18 clusters, 315 cells, 1.21% of its cell area, farthest 173.3 um; top 20 clusters, 421 cells, 2.59%, farthest 169.1 um | release-1.4 |
-| ECO 2 frozen | no cell added, removed, moved or resized; base layers, clock trees, ports, pins, pin order and outline kept; Metal5 and above unchanged | `[frozen]` 12 of 12; 0 cells added, removed, moved or resized; masks that differ Metal1 to Metal4 and Via1 to Via3 | release-1.4 |
-| ECO 2 function | result bit 16 and RESULT_LOW bit 16 `edge`; equivalence with the patched RTL | patched testbench 16 of 16 items on RTL and netlist, fails 7 of 12 runs on the base RTL; equivalence 6 of 6 | release-1.4 |
-| Power on the workload | at most 30.9 mW partition, 9.9 mW the top's own, 133.5 mW block | 30.67 mW partition {30.60}, 9.90 mW the top's own {9.81}, 132.60 mW block {132.20} | release-1.4 |
-| Clock | 120 MHz, 0.25 ns setup uncertainty, 5% OCV, both modes, slow, typical and fast corners | partition setup +0.306 ns, hold +0.071 ns; top setup +0.267 ns (+0.281; goal +0.173), hold +0.110 ns | release-1.4 |
-| Flat timing over both levels | met in every mode and corner | base: func setup +0.281 ns (slow), hold +0.071 ns (fast); ECO 2: setup +0.267 ns, hold +0.071 ns, **4 drivers unannotated (fail)** | release-1.4 |
-| Setup lost to skew, top register pairs | 0.1 ns at most at slow | **148 of 34,552 pairs over, worst 0.186 ns (listed miss)**; ECO 2 138 of 34,596, 0.181 ns {523 pairs, 0.169 ns} | release-1.4 |
-| Clock slew, every tree pin of both levels | 0.5 ns at every corner and mode | base top 0.421 ns (slow), 0.339 ns (typ), 0.279 ns (fast); ECO 2 0.427, 0.344, 0.284 ns | release-1.4-rejudged |
-| clk insertion, flat | 5.1 ns or less; mean within 0.1 ns of release 1.1's 3.217 ns at slow | base top 3.073 to 3.399 ns, mean 3.232 ns at slow {3.265}; 1.281 to 1.441 ns at fast | release-1.4-rejudged |
-| clk skew, flat | 0.7 ns at every corner, at most 0.625 ns at slow | 0.326 ns at slow, 0.209 ns typical, 0.160 ns fast | release-1.4 |
-| SRAM clock pins' lead, flat | at most 0.067 ns | every SRAM behind the registers' mean (base top: lead -0.088 ns at slow, -0.012 ns at fast) | release-1.4-rejudged |
-| Bank SRAM lag behind the partition's mean, slow | at least 0.091, 0.091, 0.076, 0.075 ns | 0.159, 0.158, 0.083, 0.086 ns {0.037, 0.050, 0.085, 0.086} | release-1.4 |
-| Hold buffers | partition at most 1,741, top at most 1,722 | partition 1,479 {1,707}; top 1,140 {1,688} | release-1.4 |
-| Hand-off read-back | through the Liberty within 2% of the period of the netlist's and at most 0.03 ns more optimistic, every corner | base top: every boundary figure within 1 ps of the netlist's, slow, typical and fast, manifest written {0.186 ns optimistic at slow}; **ECO 2's views not written** (views stage's own check on `plane_data[16]`) | release-1.4 |
-| Static IR drop | 2% partition, 1% top | 0.035%, 0.070% | release-1.4 |
-| Antennas | the sign-off check at both levels; a diode on the top net of every partition input pin | partition and base top pass; **ECO 2: 4 nets over on Metal3 (listed)** | release-1.4 |
-| Four-state reset simulation, scan shift, off-list cells, TopMetal2 spacing | none unknown; every chain; 0; TM2.bR | RTL and both final netlists (base and ECO 2) clear, none unknown; 2 and 10 chains, none missed, on both tops; 0 off-list; no place under 5 um | release-1.4 |
-| Starting utilization | 53% partition, 52% top | 52.6% partition, **29.1% top (listed miss**, floorplan section 2.5) | release-1.4 |
-| Die area | at most 1,354,153 um2 partition, 6,050,509 um2 top | 1,354,152 um2 partition; **6,422,628 um2 top (listed miss)** | release-1.4 |
-| Tracked and acquisition cycles per sample | 4.0 and 16.0 | 4 and 16 | release-1.4 |
-| Partition and top size | about 16,000 and 13,000 cells | 22,988 and 12,174 cells after synthesis (12,339 with ECO 2's patch) | release-1.4 |
+| Sign-off | SIGNOFF PASS at every level, every own check passing | rpd_part PASS; base top **OPEN** on the die-area goal alone; **ECO 2 OPEN** on electrical (listed) and die area {also antenna, routing and parasitics}; own checks pass but the listed top utilization (reported), skew loss and the top's own power at both tops, and the bank SRAM lag; `make signoff` **FAIL** on `sram-lag`, a miss on no row at its commit (listed since) | release-1.5 |
+| Spare cells | every logic cell within 200 um of a cluster, the mix of the specification, section 8 | partition 18 clusters, 315 cells, 1.21% of its cell area, farthest 173.3 um; top 20 clusters, 421 cells, 2.59%, farthest 169.1 um | release-1.5 |
+| ECO 2 frozen | no cell added, removed, moved or resized; base layers, clock trees, ports, pins, pin order and outline kept; Metal5 and above unchanged | `[frozen]` 12 of 12; 0 cells added, removed, moved or resized; masks that differ Metal1 to Metal4 and Via1 to Via3 | release-1.5 |
+| ECO 2 function | result bit 16 and RESULT_LOW bit 16 `edge`; equivalence with the patched RTL | patched testbench 16 of 16 items on RTL and netlist; equivalence 6 of 6 (the patched testbench fails 7 of 12 runs on the base RTL, run release-1.4) | release-1.5 |
+| Power on the workload | at most 30.9 mW partition, 9.9 mW the top's own, 133.5 mW block | 30.67 mW partition, **9.97 mW the top's own (listed miss)** {9.90}, 132.65 mW block {132.60} | release-1.5 |
+| Clock | 120 MHz, 0.25 ns setup uncertainty, 5% OCV, both modes, slow, typical and fast corners | partition setup +0.259 ns {+0.306}, hold +0.080 ns {+0.071}; top setup +0.375 ns {+0.281} (ECO 2 +0.327; goal +0.173), hold +0.103 ns {+0.110} (ECO 2 +0.101) | release-1.5 |
+| Flat timing over both levels | met in every mode and corner | base: func setup +0.259 ns (slow), hold +0.080 ns (fast) {+0.281, +0.071}; ECO 2: func setup +0.259 ns (slow), 0 drivers unannotated {4 unannotated} | release-1.5 |
+| Setup lost to skew, top register pairs | 0.1 ns at most at slow | **197 of 34,552 pairs over, worst 0.197 ns (listed miss)** {148, 0.186 ns}; ECO 2 229 of 34,596, 0.197 ns | release-1.5 |
+| Clock slew, every tree pin of both levels | 0.5 ns at every corner and mode | base top 0.364 ns (slow) {0.421}, 0.286 ns (typ), 0.232 ns (fast), both modes | release-1.5 |
+| clk insertion, flat | 5.1 ns or less; mean within 0.1 ns of release 1.1's 3.217 ns at slow | 3.002 to 3.356 ns, mean 3.193 ns at slow {3.232}; 1.242 to 1.412 ns, mean 1.332 ns, at fast | release-1.5 |
+| clk skew, flat | 0.7 ns at every corner, at most 0.625 ns at slow | 0.354 ns at slow {0.326}, 0.223 ns typical, 0.170 ns fast | release-1.5 |
+| SRAM clock pins' lead, flat | at most 0.067 ns | lead -0.063 ns at slow {-0.088}, -0.014 ns typical, +0.011 ns at fast {-0.012} | release-1.5 |
+| Bank SRAM lag behind the partition's mean, slow | at least 0.091, 0.091, 0.076, 0.075 ns | **banks 0 and 1: 0.068 and 0.082 ns (listed miss)**, banks 2 and 3: 0.083 and 0.084 ns {0.159, 0.158, 0.083, 0.086} | release-1.5 |
+| Hold buffers | partition at most 1,741, top at most 1,722 | partition 1,474 {1,479}; top 1,080 {1,140} | release-1.5 |
+| Hand-off read-back | through the Liberty within 2% of the period of the netlist's and at most 0.03 ns more optimistic, every corner | **base top at slow: `clk` hold +0.595 ns through the Liberty against +0.549 ns on the netlist, 0.046 ns more optimistic (fail), no manifest**; every other figure within 1 ps of the netlist's {every figure within 1 ps, manifest written}; ECO 2's views not tried | release-1.5 |
+| Static IR drop | 2% partition, 1% top | 0.035% (VDD) and 0.034% (VSS) partition, 0.072% and 0.056% top {0.035%, 0.070%} | release-1.5 |
+| Antennas | the sign-off check at both levels; a diode beside every pin of a hardened block and every gate that one drives; the kit's deck on each whole GDS with drivers and diodes counted from the joining metal, up to 220 against 200 | sign-off check passes at all three configurations {ECO 2: 4 nets over}; `antenna-gds` no gate over a limit at either level {release 1.4's partition, rebuilt here: 2 gates at 235.0 on Metal3 in the bank 2 SRAM}; 16 of the top's 741 pins have their diode 41.9 to 104.8 um away, at the FIFO | release-1.5 |
+| Four-state reset simulation, scan shift, off-list cells, TopMetal2 spacing | none unknown; every chain; 0; TM2.bR | RTL and both final netlists (base and ECO 2) clear, none unknown; 2 and 10 chains, none missed, on both tops; 0 off-list in every final netlist and GDS; no place under 5 um | release-1.5 |
+| Starting utilization | 53% partition, 52% top | 52.6% partition, **29.1% top (listed miss**, floorplan section 2.5) | release-1.5 |
+| Die area | at most 1,354,153 um2 partition, 6,050,509 um2 top | 1,354,152 um2 partition; **6,422,628 um2 top (listed miss)** | release-1.5 |
+| Tracked and acquisition cycles per sample | 4.0 and 16.0 | 4 and 16 | release-1.5 |
+| Partition and top size | about 16,000 and 13,000 cells | 22,988 and 12,174 cells after synthesis (12,339 with ECO 2's patch) | release-1.5 |
 
 Runs are described in [runs/README.rst](runs/README.rst).
+
+## Release 1.5
+
+Release 1.5 is commit ea627c3 with its run release-1.5: one `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone, over layouts built by
+earlier starts in the same, first empty, build folder, then `make -k
+handoff` and `signoff run signoff/NAME.toml --release` on the three
+configurations, each with its own `--out`. Its record is Release 1.5
+among the run records.
+
+- Diodes at hardened blocks: `flow/openroad/block_diodes.tcl` gives every
+  input pin of an SRAM or a partition, clock pins included, and every gate
+  that such a block's output drives an `sg13g2_antennanp` within 40 um of
+  it, at global route and after each repair that buffers, at both levels
+  (design specification, section 5); a tied pin's own tie cell within 40
+  um stands in. The partition has 359 such diodes and the top 481.
+- Stricter antenna check: the own check `antenna-gds` runs the kit's
+  antenna deck on each level's whole GDS with drivers and diodes counted
+  only from the metal that joins them. It finds release 1.4's partition
+  over the limit in a bank SRAM and both rebuilt levels clear; CI sees it
+  pass and fail on a small generated case.
+- Both levels rebuilt from global route on, and ECO 2 made again on the
+  new top. The top's ECO stage sizes cells up on the extraction toward its
+  setup goal (design specification, section 3.6): two cells took it from
+  +0.138 ns to +0.375 ns.
+
+The release runs end SIGNOFF PASS for `rpd_part` (30 passed), the base top SIGNOFF FAIL on its die-area goal alone (30 passed), and `parana_rpd_eco2` SIGNOFF FAIL on electrical and its die-area goal (30 passed), since a release run admits nothing open.
+The views of the base top were written but fail the read-back at slow on
+`clk` hold, so release 1.5 has no manifest (integration datasheet,
+section 1.3).
 
 ## Release 1.4
 
@@ -175,13 +198,13 @@ sign-off and is required. ECO 2's patches need `patch` from Debian, which
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: cell-list check, the skew-loss check on its small top, the views' clock-tree-path check on committed excerpts, model unit tests, the flow's Python scripts compiled, the floorplan document's outline bounds, `signoff --only lock,design,bench,coverage,mutants` on the top, ECO 2's patched copy and `signoff --only lock,design,bench` on ECO 2's configuration, the partition flow through placement and scan stitching with the floorplan check and its spare-reach fault, and `signoff --early` on both levels |
+| `make ci` | the test command: cell-list check, the skew-loss check on its small top, the views' clock-tree-path check on committed excerpts, the stricter antenna check on its small generated case, model unit tests, the flow's Python scripts compiled, the floorplan document's outline bounds, `signoff --only lock,design,bench,coverage,mutants` on the top, ECO 2's patched copy and `signoff --only lock,design,bench` on ECO 2's configuration, the partition flow through placement and scan stitching with the floorplan check and its spare-reach fault, and `signoff --early` on both levels |
 | `make signoff` | builds both levels to GDS and the partition's views, makes ECO 2 on the top's routed database, runs `signoff run` on the partition beside the top's build, on the top beside ECO 2's build and then on ECO 2, then every own check on the final views, the checks of the checks, and the checks that read a top layout again on ECO 2's; `SIGNOFF_ARGS=--record` records the figures |
 | `make route-parana_rpd_eco2` | ECO 2 on the base's routed top in `build/parana_rpd_eco2`: the patched RTL synthesized, the new registers' cones mapped onto spare cells, data pins reconnected, the change routed on Metal1 to Metal4, and the mask list from a layer-by-layer XOR of the two GDS (`flow/eco2.mk`) |
 | `make eco2-source eco2-design` | ECO 2's patches from `eco/` applied to a copy of `rtl/`, `model/` and `tb/` in `build/eco2/src`, and the design file that names them (`flow/eco2_source.mk`) |
 | `make route-rpd_part views-rpd_part` | the partition from synthesis to GDS, and its LEF, Liberty and SPEF per corner, each written in a session with that corner alone |
 | `make route-parana_rpd` | the top from synthesis to GDS, against the routed partition's views and its abstract with antenna figures |
-| `make -k checks` | the project's own checks on the final views: four-state reset simulation, scan shift, flat timing, flat clock tree of `clk` and `ring_clk` with clock slew at three corners, bank SRAM lag, utilization, TopMetal2 spacing, off-list cells, IR share, hold-buffer counts with spare buffers apart, setup lost to clock skew between the top's registers at slow (`skew-loss`), the clock-tree inventory and power breakdown with the top's own share of the power (`power-breakdown`) |
+| `make -k checks` | the project's own checks on the final views: four-state reset simulation, scan shift, flat timing, flat clock tree of `clk` and `ring_clk` with clock slew at three corners, bank SRAM lag, utilization, TopMetal2 spacing, antenna ratios on each whole GDS with drivers and diodes counted from the joining metal (`antenna-gds`), off-list cells, IR share, hold-buffer counts with spare buffers apart, setup lost to clock skew between the top's registers at slow (`skew-loss`), the clock-tree inventory and power breakdown with the top's own share of the power (`power-breakdown`) |
 | `make -k test-checks` | plants one fault for each own check and passes when each check rejects it |
 | `make handoff` | after `make signoff`: the partition's and ECO 2's top's views for the SoC (GDS, LEF with antenna figures, Liberty and SPEF per corner, netlists with and without supply pins, stand-alone SDCs, cell list), with a manifest and a read-back, into `build/handoff`; the top's clock-tree paths are written from the flat tree, and both levels' are checked against it |
 | `make power-breakdown`, `make compare-views OLD= NEW=` | clock-tree inventory of both final databases, with the spare flip-flops among the sinks listed apart, and the trees' and spare cells' shares of the sign-off power tables, the top's own share against its limit; the hand-off views of two releases compared (`flow/power.mk`) |
@@ -226,7 +249,7 @@ reason from a report, a review or a failing test.
 
 ## Status
 
-Release 1.4 stands as above: not signed off. What is open:
+Release 1.5 stands as above: not signed off. What is open:
 
 - Listed miss (`signoff/pending`, rows `parana_rpd:goals:die_area_um2`,
   `parana_rpd_eco2:goals:die_area_um2` and `top-utilization`): the top's
@@ -235,33 +258,36 @@ Release 1.4 stands as above: not signed off. What is open:
   the utilization step reports without failing. The floorplan document, section
   2.5, gives the bound of every FIFO placement.
 - Listed miss (`signoff/pending`, rows `skew-loss` and `eco2-skew-loss`):
-  148 of the base top's 34,552 register pairs (138 of 34,596 on ECO 2's) lose more than
-  0.1 ns of setup to clock skew at slow, worst 0.186 ns, from the FIFO's
-  read-data capture registers into the ingress buffer.
-- Listed miss (`signoff/pending`, rows `parana_rpd_eco2:antenna`,
-  `parana_rpd_eco2:routing`, `parana_rpd_eco2:parasitics`,
-  `parana_rpd_eco2:electrical` and `eco2-flat-timing`): antenna ratios on
-  four of ECO 2's nets on Metal3 (up to 603 against 200), four Via1 cut shorts and two nets
-  with partial parasitics where a branch repeated its kept wire's via, which
-  also leaves four drivers unannotated in ECO 2's flat timing, and 13 pins
-  over the 1 ns slew limit and five `peak_index` outputs at fanout 10
-  against 8 on the change's long nets between spare clusters. Since the
-  run, the splice drops the repeated via and the diode search reaches 400
-  um (commit 0e68e4d); trial eco2-trial-1 on a copy of the release's base
-  then read no routing or parasitics miss, two nets over an antenna ratio
-  and the same slew and fanout misses. These fixes have not been through a
-  full `make signoff`.
-- Miss of run release-1.4, fixed since: `test-checks` failed on
-  `test-sram-lag`, whose planted fault no longer lowered bank 2's lag once
-  the route repair delayed bank 0's leaf; commit 52a7886 plants it one
-  buffer ahead, and `test-checks` passes in run release-1.4-rejudged.
-- Hand-off: `make handoff` from ECO 2's top stopped in its views stage,
-  whose self-check found the timing-model writer's clock-to-output arc of
-  `plane_data[16]` at 3.881 ns against 3.954 ns timed directly, on the
-  change's slow net. The hand-off of the base top, written with
-  `HANDOFF_TOP_SRC=build/parana_rpd`, passed its read-back at every corner
-  and wrote its manifest (46 files, origin release-1.4); it is the one delivered with
-  release 1.4, and ECO 2's views are not delivered.
+  197 of the base top's 34,552 register pairs (229 of 34,596 on ECO 2's)
+  lose more than 0.1 ns of setup to clock skew at slow, worst 0.197 ns,
+  from the FIFO's read-data capture registers into the ingress buffer.
+- Listed miss (`signoff/pending`, rows `power-breakdown` and
+  `eco2-power-breakdown`): the top's own share of the power is 9.97 mW
+  (ECO 2's 9.98 mW) against 9.9 mW; release 1.4's was 9.897 mW, and the
+  rebuilt top carries 481 diodes at its hardened-block pins against 224.
+- Listed miss (`signoff/pending`, row `sram-lag`), on no row in run
+  release-1.5: banks 0 and 1 of every partition lag the partition's
+  flip-flop mean by 0.068 and 0.082 ns at slow against release 1.1's 0.091
+  ns. The route repair delays an SRAM's clock leaf only where the leaf
+  drives that SRAM alone, and the new diodes beside the SRAMs' clock pins
+  are loads of the leaf, so it left banks 0 and 1 as routed. Leaving the
+  diodes out of that test is the fix; it has not been written or run.
+- Listed miss (`signoff/pending`, row `parana_rpd_eco2:electrical`): 15
+  pins of ECO 2's long nets over the 1 ns slew limit at slow (worst 1.766
+  ns, 5 pins at typical) and four `peak_index` outputs at fanout 10
+  against 8. The 400 um diode search of commit 0e68e4d cleared ECO 2's
+  antenna, routing and parasitics misses and its flat timing, and its far
+  spare diodes lengthen four of the change's nets.
+- Miss: the hand-off's read-back fails at slow on `clk` hold, +0.595 ns
+  through the Liberty against +0.549 ns on the netlist, because the worst
+  hold on the netlist now lies at an output (`plane_data[50]`), where the
+  model's one late clock-to-output arc overstates hold; release 1.4's lay
+  at an input. The views were written without a manifest, and the
+  integration datasheet, section 1.3, tells the SoC to time output hold on
+  the netlist and SPEF. ECO 2's views were not tried.
+- Weakness: 16 of the top's 741 hardened-block pins, all at the FIFO, have
+  their diode 41.9 to 104.8 um away, since the FIFO's pin rows are full;
+  `antenna-gds` finds no gate over a limit there.
 - Deviation: ECO 2 takes eight spare flip-flops against the plan's four,
   since the edge test's faces are registered apart (design specification,
   section 8.4), and 42 gates against the plan's ten or so.
@@ -269,16 +295,13 @@ Release 1.4 stands as above: not signed off. What is open:
   reset tied high stand only in the seven clusters within 600 um of the
   ring registers, and the top's spares take 2.59% of its cell area against
   the plan's 2%.
-- Weakness: the top's own share of the power is 9.897 mW against 9.9 mW,
-  with the spares at 0.248 mW.
-- Weakness: output hold through the top's Liberty is optimistic, because
-  the model has one clock-to-output arc for both checks; the integration
-  datasheet, section 1.3, tells the SoC to time output hold on the netlist
-  and SPEF.
 - Weakness: the partition is 33% over the requirements' cell estimate;
   seven mutants change no top-level output; the top's tree has many
   balance delay buffers for its 0.1 ns window.
-- Not run: the stricter antenna deck.
+
+Closed in release 1.5: the antenna faults at the partition's bank SRAMs
+that the stricter deck finds on release 1.4's GDS, and ECO 2's antenna,
+routing and parasitics misses and flat timing.
 
 Closed in release 1.4: spare cells at both levels within 200 um of every
 logic cell, the bank SRAM lag (every bank at least release 1.1's), the
