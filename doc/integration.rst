@@ -669,11 +669,12 @@ is known after reset, so ``scan_out`` is known in functional mode.
 
 The block is not signed off. In run release-1.5 ``rpd_part`` gives
 SIGNOFF PASS and the base top SIGNOFF OPEN on the die-area goal alone.
-The project's checks report the top's starting utilization and the setup
-lost to skew between the top's registers as misses, and the top's views
-failed the hand-off's read-back (section 1.3). The pending list carries
-the first three. The first three limits below are the specification's,
-and the last is the read-back's.
+The project's checks report the top's starting utilization, the setup
+lost to skew between the top's registers, the top's own power and the
+clock lag of two bank SRAMs in each partition as misses, and the top's
+views failed the hand-off's read-back (section 1.3). The pending list
+carries the first six. The first six limits below are the
+specification's, and the last is the read-back's.
 
 ==========================================  ==================  =================  ===========
 Target                                      Limit               Measured           Run
@@ -682,6 +683,9 @@ Top-level die area                          6,050,509 um2 max   6,422,628 um2   
 Top-level starting utilization              52%                 29.1%              release-1.5
 Setup lost to skew, top pairs at slow       0.1 ns at most      0.197 ns, 197 of   release-1.5
                                                                 34,552 pairs over
+Top's own power on the workload             9.9 mW max          9.97 mW            release-1.5
+Bank 0 and 1 SRAM clock lag behind the      0.091 ns at least   0.068 and 0.082    release-1.5
+partition's mean, slow                                          ns
 Read-back, ``clk`` hold at slow             Liberty at most     Liberty 0.046 ns   release-1.5
                                             0.030 ns more       more optimistic
                                             optimistic
@@ -702,6 +706,13 @@ top's worst setup path is +0.375 ns at slow. The top's ECO stage raised it
 from +0.138 ns on the fill stage's extraction by sizing two cells up
 (``_17815_`` from ``sg13g2_inv_2`` to ``sg13g2_inv_4`` and ``fanout2289``
 from ``sg13g2_buf_2`` to ``sg13g2_buf_4``).
+
+The top's own cells draw 9.97 mW against 9.9 mW (9.897 mW in release
+1.4), with 481 diodes at its hardened-block pins against release 1.4's
+224. In every partition, the route repair left the SRAMs of banks 0 and 1
+as routed, because it delays an SRAM's clock leaf only where the leaf
+drives that SRAM alone, and the diodes beside the SRAMs' clock pins are
+now loads of the leaf.
 
 The views of release 1.5 are those that ``make handoff`` wrote from the
 base top of run release-1.5 (``HANDOFF_TOP_SRC=build/parana_rpd``). They
