@@ -14,9 +14,11 @@ layouts in that folder were built by three earlier starts of ``make
 signoff`` in the same clone, each stopped once it had shown a fault, and
 then found up to date by their content stamps:
 
-- at commit f764c67 (21:57): the partition to its views; the top's global
-  route placed diodes for nine FIFO pins 42 to 64 um from them and would
-  have placed more in each later round, so the run was stopped;
+- at commit f764c67 (21:57): the partition to its views and the top to
+  its clock tree; a trial of the top's diode placement on that database
+  put the diodes of nine FIFO pins 42 to 64 um away, and the flow would
+  have placed another for each in every later round, so the run was
+  stopped;
 - at commit f9769b4 (22:39): both levels to GDS and their sign-off runs;
   the top gave SIGNOFF FAIL on its setup goal, +0.138 ns against +0.173
   ns, and the run was stopped in its checks;
@@ -30,7 +32,7 @@ so the run recorded here rebuilt no layout. The commits e08eb10 and
 8735c0d, which add the pending rows ``power-breakdown`` and
 ``eco2-power-breakdown``, were pulled into the clone while the run was in
 its sign-off runs, before any check step; no other file changed. The run
-started at 01:06. ``make -k handoff`` then wrote the base
+started at 01:06 and ended FAIL at 02:43, after 5,858 s. ``make -k handoff`` then wrote the base
 top's views, and ``signoff run signoff/NAME.toml --release`` ran on the
 three configurations with their own ``--out``. The logs of the sign-off
 runs are ``signoff_rpd_part.txt``, ``signoff_parana_rpd.txt`` and
@@ -40,8 +42,8 @@ figures ``signoff.csv``.
 1. The fault
 ============
 
-The partition's GDS of release 1.4 broke the kit's antenna rule at the
-bank SRAMs' address inputs while the sign-off antenna check passed. The
+The partition's GDS of release 1.4 broke the kit's antenna rule at an
+input of the bank 2 SRAM while the sign-off antenna check passed. The
 router's check reads the routed database, which holds the partition's own
 wiring and, for an SRAM, only the gate area in its LEF: the SRAM's own
 wire behind each pin, up to 41% of the ratio limit, is not there. On the
@@ -114,7 +116,42 @@ new buffers or nets:
 3. Verdicts
 ===========
 
-``make signoff`` failed its step ``sram-lag`` (section 4), on no pending row at its commit.
+``make signoff`` ended as below (the last lines of its log), FAIL on
+``sram-lag``, whose miss (section 4) stood on no pending row at the run's
+commit; the row ``sram-lag`` lists it since.
+
+.. code-block:: text
+
+   make signoff, logs in build/checks/signoff
+     rpd_part               pass  SIGNOFF PASS
+     parana_rpd             OPEN, on signoff/pending SIGNOFF OPEN
+     parana_rpd_eco2        OPEN, on signoff/pending SIGNOFF OPEN
+     xcheck-rtl             pass
+     xcheck-netlist         pass
+     scan-shift             pass
+     flat-timing            pass
+     clock-tree             pass
+     utilization            MISS reported, on signoff/pending as top-utilization
+     tm2-spacing            pass
+     antenna-gds            pass
+     cell-list-final        pass
+     ir-share               pass
+     hold-buffers           pass
+     skew-loss              MISS, on signoff/pending
+     sram-lag               FAIL
+     power-breakdown        MISS, on signoff/pending
+     test-checks            pass
+     eco2-xcheck-netlist    pass
+     eco2-scan-shift        pass
+     eco2-flat-timing       pass
+     eco2-clock-tree        pass
+     eco2-cell-list-final   pass
+     eco2-tm2-spacing       pass
+     eco2-ir-share          pass
+     eco2-hold-buffers      pass
+     eco2-skew-loss         MISS, on signoff/pending
+     eco2-power-breakdown   MISS, on signoff/pending
+   make signoff: FAIL (sram-lag)
 
 The partition's run ends ``SIGNOFF PASS rpd_part: 29 passed`` and the
 base top's ``SIGNOFF OPEN parana_rpd (not signed off): 29 passed; open:
