@@ -197,11 +197,14 @@ proc tree_registers {net} {
     return $registers
 }
 
-# Loads of a net other than its driver
+# Clock loads of a net: its input pins other than those of antenna diodes,
+# which a clock tree neither drives as sinks nor balances. Every test of a
+# leaf's loads reads them here.
 proc tree_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"
+                && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
             lappend sinks $iterm
         }
     }
@@ -530,6 +533,13 @@ proc repair_skew_pairs {report {passes 3} {estimate 1}} {
         set launch [dict create]
         foreach row $rows {
             lassign $row clocks from to - - loss
+
+            # An SRAM lags by design, so its captures are delayed only past
+            # the window. A full step for less moves the loss onto every
+            # register that they launch into.
+            if {$loss <= $::cts_window && [get_property [get_cells -of_objects [get_pins $from]] ref_name] in $::srams} {
+                continue
+            }
             foreach pin [list $from $to] {
                 if {![dict exists $leaf_of $pin]} {
                     set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
