@@ -547,6 +547,7 @@ proc trim_clock_tree {report} {
         rebalance_leaves $report $clock
     }
     repair_skew_pairs $report 1 0
+    recover_leaf_power $report
 
     # Partition tap
     set insertion [partition_insertion [lindex $::partitions 0]]

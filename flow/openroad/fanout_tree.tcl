@@ -533,13 +533,6 @@ proc repair_skew_pairs {report {passes 3} {estimate 1}} {
         set launch [dict create]
         foreach row $rows {
             lassign $row clocks from to - - loss
-
-            # An SRAM lags by design, so its captures are delayed only past
-            # the window. A full step for less moves the loss onto every
-            # register that they launch into.
-            if {$loss <= $::cts_window && [get_property [get_cells -of_objects [get_pins $from]] ref_name] in $::srams} {
-                continue
-            }
             foreach pin [list $from $to] {
                 if {![dict exists $leaf_of $pin]} {
                     set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
@@ -625,6 +618,78 @@ proc repair_skew_pairs {report {passes 3} {estimate 1}} {
             break
         }
     }
+}
+
+# Leaf power
+# A leaf buffer larger than its load needs, as pair repair sizes late leaves
+# up on the estimate, takes the next smaller size where every register under
+# it still launches into each other leaf's registers with no more than
+# cts_pair_target of skew loss, timed after the change. The captures' bound
+# is read once, since a smaller leaf only arrives later. Runs on the
+# session's parasitics. Needs skew_loss.tcl.
+proc recover_leaf_power {report} {
+    set block   [ord::get_db_block]
+    set sizes   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+    set leaf_of [dict create]
+    set bound   [dict create]
+    foreach row [skew_loss_rows clock_pins unclocked traced by_clock] {
+        lassign $row clocks from to - capture
+        foreach pin [list $from $to] {
+            if {![dict exists $leaf_of $pin]} {
+                set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+                dict set leaf_of $pin [get_full_name [get_cells -of_objects $driver]]
+            }
+        }
+        set leaf [dict get $leaf_of $from]
+        if {$leaf eq [dict get $leaf_of $to]} {
+            continue
+        }
+        if {![dict exists $bound $leaf $from] || $capture < [dict get $bound $leaf $from]} {
+            dict set bound $leaf $from $capture
+        }
+    }
+
+    set steps 0
+    set sized {}
+    set kept  0
+    foreach inst [$block getInsts] {
+        set leaf [$inst getName]
+        if {![string match clktree_*leaf* $leaf] || [tree_drives_macro $inst]} {
+            continue
+        }
+        set sinks [tree_sinks [[$inst findITerm X] getNet]]
+        if {[catch {tree_buffer [lmap iterm $sinks {tree_load $iterm}] {*}[lrange [tree_load [$inst findITerm A]] 1 2]} least]} {
+            continue
+        }
+        while {[dict exists $smaller [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            set next   [dict get $smaller $master]
+            if {[lsearch $sizes $next] < [lsearch $sizes $least]} {
+                break
+            }
+            replace_cell [get_cells $leaf] $next
+            set late 0
+            if {[dict exists $bound $leaf]} {
+                dict for {pin capture} [dict get $bound $leaf] {
+                    if {[get_property [get_pins $pin] arrival_max_rise] - $capture > $::cts_pair_target} {
+                        set late 1
+                        break
+                    }
+                }
+            }
+            if {$late} {
+                replace_cell [get_cells $leaf] $master
+                incr kept
+                break
+            }
+            incr steps
+            lappend sized $leaf
+        }
+    }
+    report_line $report [format "leaf power: %d leaves sized down by %d steps, %d kept by their pairs' skew loss" \
+        [llength [lsort -unique $sized]] $steps $kept]
+    return [lsort -unique $sized]
 }
 
 # Balance on the extraction
