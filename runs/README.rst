@@ -52,6 +52,7 @@ release-1.4-rejudged  eco2 top     ECO sign-off    +0.267     0           +0.110
 release-1.5           rpd_part     sign-off        +0.259     0           +0.080    0         0     453,299
 release-1.5           parana_rpd   sign-off        +0.375     0           +0.103    0         0     313,517
 release-1.5           eco2 top     ECO sign-off    +0.327     0           +0.101    0         0     313,517
+eco2-slew             eco2 top     ECO checks      +0.337     0           +0.103    0         --    313,517
 ====================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
@@ -142,6 +143,11 @@ and the cell area of the placed cells without fill. The records are:
   ``signoff_parana_rpd_eco2.txt``, ``signoff.csv``,
   ``rpd_part_routed_1_5.png`` and ``parana_rpd_routed_1_5.png`` beside it
   are this run's
+- ``eco2_slew.rst``: ECO 2's spares assigned by their drivers' reach, with
+  spare buffers and inverter pairs on long wires and spare buffers at the
+  ``peak_index`` fanout, built on a copy of run release-1.5's build (run
+  eco2-slew) and judged by the electrical, antenna, routing, parasitics,
+  frozen, equivalence, slack and crossing checks alone
 - ``full_pass.rst``: both levels to GDS, both sign-off runs and the own checks
   of the first full pass; its logs, ``signoff.csv`` and pictures are those of
   commit e9e2a5e in the history
