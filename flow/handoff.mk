@@ -69,16 +69,17 @@ $(HANDOFF_WORK)/rpd_part/views/rpd_part_%.lib: $(HANDOFF_DIR)/rpd_part_%.lib
 # also writes the LEF, to which flow/openroad/antenna_lef.py then adds the
 # antenna figures, with the partition's own for the partitions' pins. The
 # timing model goes to the work folder with its check and clock-to-output
-# arcs derated as sign-off times them, and its clock-tree paths are
-# replaced below. The partition's views stay without derates, because the
-# top's flow and sign-off derate them.
+# arcs derated as sign-off times them and an early clock-to-output arc
+# beside each late one, and its clock-tree paths are replaced below. The
+# partition's views stay without derates, because the top's flow and
+# sign-off derate them.
 HANDOFF_TOP_DB = $(call handoff_source,parana_rpd)/final/parana_rpd.odb
 HANDOFF_TOP_LEF_INPUTS = flow/openroad/antenna_lef.py flow/openroad/wire_shapes.py $(HANDOFF_DIR)/rpd_part.lef
 HANDOFF_MODELS = $(HANDOFF_WORK)/timing_models
 
 define handoff_top_view
 $(HANDOFF_WORK)/stamps/parana_rpd_views_$(1).sha256: $(HANDOFF_DIR)/rpd_part_$(1).lib $(CELLS_DIR)/dont_use.txt $(if $(filter slow,$(1)),$(HANDOFF_DIR)/rpd_part.lef) FORCE
-	@$$(call content_stamp,$$@,$(HANDOFF_TOP_DB) flow/openroad/top_views.tcl $(call OPENROAD_SHARE,parana_rpd) $(HANDOFF_DIR)/rpd_part_$(1).lib $(if $(filter slow,$(1)),$(HANDOFF_TOP_LEF_INPUTS)),$(1) $$(OPENROAD_VERSION))
+	@$$(call content_stamp,$$@,$(HANDOFF_TOP_DB) flow/openroad/top_views.tcl flow/openroad/early_arcs.tcl $(call OPENROAD_SHARE,parana_rpd) $(HANDOFF_DIR)/rpd_part_$(1).lib $(if $(filter slow,$(1)),$(HANDOFF_TOP_LEF_INPUTS)),$(1) $$(OPENROAD_VERSION))
 
 $(HANDOFF_MODELS)/parana_rpd_$(1).lib $(HANDOFF_DIR)/parana_rpd_$(1).spef $(if $(filter slow,$(1)),$(HANDOFF_DIR)/parana_rpd.lef) &: \
         $(HANDOFF_WORK)/stamps/parana_rpd_views_$(1).sha256 | $(HANDOFF_WORK)/rpd_part/views/rpd_part_$(1).lib

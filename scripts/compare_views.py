@@ -347,7 +347,16 @@ def table_range(path, group):
 
 # Pins of the cell with their attributes and timing arcs. An arc is named by
 # its pin, related pin, timing type and condition, and holds the range of
-# each of its tables.
+# each of its tables. The top's clock-to-output arcs come in pairs whose
+# conditions are both always true, so such a pair is named apart by its
+# delays: the later keeps the plain name and the earlier is named early.
+ALWAYS_TRUE = ("", "1", "!0")
+
+
+def latest_delay(tables):
+    return max((value[1] for name, value in tables.items() if name.startswith("cell_")), default=None)
+
+
 def liberty_pins(path):
     root = read_liberty(path)
     cells = [group for group in root.children if group.kind == "cell"]
@@ -360,16 +369,25 @@ def liberty_pins(path):
         for group in container.children:
             if group.kind != "pin":
                 continue
-            arcs = {}
+            found = {}
             for timing in group.children:
                 if timing.kind != "timing":
                     continue
+                when = timing.attributes.get("when", "")
                 key = (timing.attributes.get("related_pin", ""), timing.attributes.get("timing_type", "combinational"),
-                       timing.attributes.get("when", ""))
-                tables = {table.kind: table_range(path, table) for table in timing.children}
-                if key in arcs:
+                       "" if when in ALWAYS_TRUE else when)
+                found.setdefault(key, []).append({table.kind: table_range(path, table) for table in timing.children})
+            arcs = {}
+            for key, groups in found.items():
+                if len(groups) == 2 and key[2] == "" and None not in map(latest_delay, groups):
+                    early, late = sorted(groups, key=latest_delay)
+                    if latest_delay(early) < latest_delay(late):
+                        arcs[key] = late
+                        arcs[key[:2] + ("early",)] = early
+                        continue
+                if len(groups) > 1:
                     raise ViewError(f"{path}: pin {group.argument} has two arcs {' '.join(part for part in key if part)}")
-                arcs[key] = tables
+                arcs[key] = groups[0]
             pins[group.argument] = (group.attributes, arcs)
     library = dict(root.attributes)
     for name, argument in root.complex:

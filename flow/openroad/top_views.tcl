@@ -162,16 +162,17 @@ proc check_figures {ports {driven 0}} {
 
 # Clock to output
 # The latest arrival at each output from the launching clock edge, at the
-# design's own load. ARCS lists {port clock edge}. With DRIVEN set, the
-# clock port's driving cell's delay is taken off.
-proc output_figures {arcs {driven 0}} {
+# design's own load, or with SIDE min the earliest. ARCS lists {port clock
+# edge}. With DRIVEN set, the clock port's driving cell's delay is taken
+# off.
+proc output_figures {arcs {driven 0} {side max}} {
     set figures {}
     foreach arc $arcs {
         lassign $arc name clock launch
-        set drive  [expr {$driven ? [drive_delay [list [dict get $::source_of_clock $clock] $launch max]] : 0.0}]
+        set drive  [expr {$driven ? [drive_delay [list [dict get $::source_of_clock $clock] $launch $side]] : 0.0}]
         foreach edge {rise fall} {
             foreach path [find_timing_paths -${launch}_from [get_clocks $clock] -${edge}_to [get_ports $name] \
-                              -unconstrained -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+                              -unconstrained -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
                 dict set figures [list $name $clock $launch $edge] [expr {[time_ns [$path data_arrival_time]] - $drive}]
             }
         }
@@ -242,6 +243,7 @@ apply_held set_driving_cell
 set driven_loads    [load_arrivals [all_inputs]]
 set driven_checks   [check_figures [all_inputs -no_clocks] 1]
 set driven_outputs  [output_figures $output_arcs 1]
+set driven_early    [output_figures $output_arcs 1 min]
 
 # Figures written
 # A check is one scalar a side and input edge, replaced by the driven one.
@@ -325,9 +327,10 @@ if {[tcl::mathfunc::max {*}$ratios] - [tcl::mathfunc::min {*}$ratios] > 0.0005} 
 # The note follows the library's opening line.
 set note "  /* Check and clock-to-output arcs with the SDC's derates as sign-off times them: data late and\
 capture clock early for setup and recovery, data early and capture clock late for hold and removal,\
-launch clock and data late to the outputs; the reset inputs' recovery without clock latency, as their\
-set_max_delay -ignore_clock_latency; each input at the slew of the SDC's driving cell, without that\
-cell's delay; time it without further derates; written by flow/openroad/top_views.tcl */"
+launch clock and data late to the outputs (when \"1\") and early in a second group (when \"!0\"), both\
+conditions always true; the reset inputs' recovery without clock latency, as their set_max_delay\
+-ignore_clock_latency; each input at the slew of the SDC's driving cell, without that cell's delay; time\
+it without further derates; written by flow/openroad/top_views.tcl */"
 if {![string match "library (*) \{" [lindex $lines 0]]} {
     error "$liberty_file does not open with a library group"
 }
@@ -337,6 +340,19 @@ puts -nonewline $channel [join $lines \n]
 close $channel
 puts [format "top_views %s: %d arcs derated, %+.3f to %+.3f ns at the design's load" \
     $corner [llength $shifts] [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+
+# Early arcs
+# A hold check at an output reads the clock-to-output arc as well, so each
+# output edge gets a second group timed as sign-off times hold: launch
+# clock and data early, without the clock port's driving cell.
+source flow/openroad/early_arcs.tcl
+set early_figures {}
+dict for {key late} $driven_outputs {
+    dict set early_figures $key [list $late [dict get $driven_early $key]]
+}
+lassign [early_output_arcs $liberty_file $early_figures] groups lowest highest port
+puts [format "top_views %s: %d early clock-to-output groups, %.3f to %.3f ns below the late ones at the design's load, most at %s" \
+    $corner $groups $lowest $highest $port]
 
 # Parasitics
 file copy -force $build/parasitics/views_$corner.$corner.spef $views_dir/${level}_$corner.spef
