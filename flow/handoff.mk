@@ -201,9 +201,10 @@ $(HANDOFF_DIR)/off_list_count.txt: $(HANDOFF_WORK)/stamps/off_list.sha256
 # corner, whose worst setup and hold must come within 2% of the period of
 # the sign-off report's. Its LEF and Liberty are then read by OpenROAD in a
 # wrapper design at each corner, without derates on the model, whose
-# boundary paths of each clock must come within 2% of that clock's period
-# of the netlist's and never more than 0.03 ns more optimistic. Every
-# session runs before the target fails.
+# boundary paths of each clock, the worst overall and the worst at each
+# output, must come within 2% of that clock's period of the netlist's and
+# never more than 0.03 ns more optimistic. Every session runs before the
+# target fails.
 HANDOFF_TOP_VIEWS = $(HANDOFF_DIR)/parana_rpd.lef $(HANDOFF_DIR)/parana_rpd.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/parana_rpd_$(corner).lib $(HANDOFF_DIR)/parana_rpd_$(corner).spef \
         $(HANDOFF_DIR)/rpd_part_$(corner).lib $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/parana_rpd.$(mode).$(corner).sdc))

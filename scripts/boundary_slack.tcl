@@ -4,9 +4,10 @@
 
 # Sourced by the read-back, which times the top's boundary on its netlist
 # and through its Liberty. The result maps {clock max|min} to the worst
-# slack over the paths from the inputs and to the outputs. A path that ends
-# at no clock, such as a reset's bound to an antenna diode, is left out,
-# because the Liberty has no such pin.
+# slack over the paths from the inputs and to the outputs, and {clock
+# max|min port} to the worst slack at each output. A path that ends at no
+# clock, such as a reset's bound to an antenna diode, is left out, because
+# the Liberty has no such pin.
 proc boundary_slack {} {
     set worst {}
     foreach side {max min} {
@@ -18,10 +19,15 @@ proc boundary_slack {} {
                 if {$clock in {"" NULL}} {
                     continue
                 }
-                set key   [list [get_name $clock] $side]
+                set keys [list [list [get_name $clock] $side]]
+                if {[lindex $query 0] eq "-to"} {
+                    lappend keys [list [get_name $clock] $side [get_full_name [get_property $path endpoint]]]
+                }
                 set slack [get_property $path slack]
-                if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
-                    dict set worst $key $slack
+                foreach key $keys {
+                    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+                        dict set worst $key $slack
+                    }
                 }
             }
         }

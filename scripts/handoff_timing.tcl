@@ -82,13 +82,14 @@ set passed [expr {abs($setup - $signoff_setup) <= $tolerance && abs($hold - $sig
 
 # Boundary
 # With BOUNDARY set, the worst slack of the paths from the inputs and to
-# the outputs is written there for each clock and side, one
-# "clock max|min slack" a line, for the Liberty's read-back to compare.
+# the outputs is written there for each clock and side, and that at each
+# output, one list "clock max|min ?port? slack" a line, for the Liberty's
+# read-back to compare.
 if {[info exists ::env(BOUNDARY)]} {
     source scripts/boundary_slack.tcl
     set channel [open $::env(BOUNDARY) w]
     dict for {key slack} [boundary_slack] {
-        puts $channel "$key $slack"
+        puts $channel [list {*}$key $slack]
     }
     close $channel
 }

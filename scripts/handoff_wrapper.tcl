@@ -145,10 +145,10 @@ foreach {label list} [list LEF $lef_pins Liberty $liberty_signals] {
 # The functional SDC of this corner names only ports and clocks, so it
 # applies to the wrapper unchanged. The model carries the block's derates,
 # so the SDC's are taken off its instance, as the SoC must take its own off
-# the block. For each clock, the worst boundary setup and hold must come
-# within 2% of that clock's period of the netlist's own, which the
-# netlist's read-back wrote to BOUNDARY, and never be more than 0.03 ns
-# more optimistic.
+# the block. For each clock, the worst boundary setup and hold, and the
+# worst setup and hold at each output, must come within 2% of that
+# clock's period of the netlist's own, which the netlist's read-back wrote
+# to BOUNDARY, and never be more than 0.03 ns more optimistic.
 read_sdc [require_file $views/parana_rpd.func.$corner.sdc]
 set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
 set_timing_derate -late  1.0 -cell_delay [get_cells u_block]
@@ -158,8 +158,7 @@ set liberty [boundary_slack]
 set netlist {}
 set channel [open [require_file $::env(BOUNDARY)]]
 foreach line [split [string trim [read $channel]] \n] {
-    lassign $line clock side slack
-    dict set netlist [list $clock $side] $slack
+    dict set netlist [lrange $line 0 end-1] [lindex $line end]
 }
 close $channel
 
@@ -189,6 +188,60 @@ foreach clock [lsort -unique [lmap key [concat [dict keys $netlist] [dict keys $
     }
     puts [format "handoff_wrapper %s %s: boundary through the Liberty %sallowed difference %.3f ns, at most %.3f ns more optimistic: %s" \
         $corner $clock $figures $tolerance $optimism $verdict]
+
+    # Each output
+    # Ports over the bounds are listed below the summary line, which gives
+    # the range of Liberty less netlist and the port that exceeds most.
+    set ports {}
+    foreach key [concat [dict keys $netlist] [dict keys $liberty]] {
+        if {[llength $key] == 3 && [lindex $key 0] eq $clock} {
+            lappend ports [lindex $key 2]
+        }
+    }
+    set ports [lsort -unique $ports]
+    if {[llength $ports] == 0} {
+        continue
+    }
+    set ranges {}
+    set over   {}
+    set worst  {-1e9 none}
+    foreach port $ports {
+        foreach side {max min} label {setup hold} {
+            set key [list $clock $side $port]
+            if {![dict exists $netlist $key] || ![dict exists $liberty $key]} {
+                lappend over [format "%s %s on the %s alone" $port $label [expr {[dict exists $netlist $key] ? "netlist" : "Liberty"}]]
+                continue
+            }
+            set through    [dict get $liberty $key]
+            set own        [dict get $netlist $key]
+            set difference [expr {$through - $own}]
+            dict lappend ranges $label $difference
+            set excess [expr {max(abs($difference) - $tolerance, $difference - $optimism)}]
+            set text   [format "%s %s %+.3f ns (netlist %+.3f)" $port $label $through $own]
+            if {$excess > 0} {
+                lappend over $text
+            }
+            if {$excess > [lindex $worst 0]} {
+                set worst [list $excess $text]
+            }
+        }
+    }
+    set figures ""
+    foreach label {setup hold} {
+        if {[dict exists $ranges $label]} {
+            set values [dict get $ranges $label]
+            append figures [format "%s %+.3f to %+.3f ns, " $label [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        }
+    }
+    if {[llength $over] > 0} {
+        set passed 0
+    }
+    puts [format "handoff_wrapper %s %s outputs: %d ports, Liberty less netlist %sworst %s, allowed difference %.3f ns, at most %.3f ns more optimistic: %d over: %s" \
+        $corner $clock [llength $ports] $figures [lindex $worst 1] $tolerance $optimism [llength $over] \
+        [expr {[llength $over] > 0 ? "FAIL" : "PASS"}]]
+    foreach text $over {
+        puts "  over: $text"
+    }
 }
 if {[dict size $liberty] == 0} {
     puts "handoff_wrapper $corner: FAIL, no boundary path timed through the Liberty"
