@@ -94,11 +94,12 @@ generated wrapper design that instantiates ``parana_rpd``. Its LEF pins, its
 Liberty pins and the netlist's ports must be the same set, and its supply
 pins must lie on TopMetal2. Its boundary paths are timed through the
 Liberty with the functional SDC and a derate of 1.0 on the block's
-instance. For each clock, their worst setup and hold must come within 2% of
-that clock's period of the netlist's (0.167 ns for ``clk``, 0.800 ns for
-``ring_clk``) and never be more than 0.03 ns more optimistic. The manifest
-is written only when every recorded digest of the sign-off report still
-matches the delivered layout, views and committed constraints.
+instance. For each clock, their worst setup and hold, and the worst setup
+and hold at each output, must come within 2% of that clock's period of the
+netlist's (0.167 ns for ``clk``, 0.800 ns for ``ring_clk``) and never be
+more than 0.03 ns more optimistic. The manifest is written only when every
+recorded digest of the sign-off report still matches the delivered layout,
+views and committed constraints.
 
 The figures below are the read-back of release 1.5's views
 (``readback.log.new``, the name under which ``make handoff`` leaves the
@@ -137,15 +138,24 @@ leaves them out, so the views stage times every check and clock-to-output
 arc again as sign-off does and writes that figure: data late and the
 capture clock early for setup and recovery, data early and the capture
 clock late for hold and removal, and launch clock and data late to the
-outputs. Each input is timed at the slew that the SDC's driving cell
-(``sg13g2_buf_4``) gives it, without that cell's own delay, which the SoC
-counts itself. The recovery arcs of ``rst_n`` and ``ring_rst_n`` hold the
-reset's delay and the recovery time without clock latency, because the SDC
-bounds the resets with ``set_max_delay -ignore_clock_latency``. Before it
-writes a figure, the stage times the same arc without derates or driving
-cell and stops unless that equals the writer's own figure within 1 ps.
-The clock-tree paths of section 2.3 carry no derates, and neither do the
-partition's views, which the top's flow derates itself.
+outputs. Each output and launching edge has a second clock-to-output timing
+group with launch clock and data early, its tables the late ones scaled to
+the early arrival at the design's load, which a timer reads for hold. The
+two groups carry the always-true conditions ``when : "1"`` (late) and
+``when : "!0"`` (early), because OpenSTA merges groups that agree in pins,
+type and condition and turns an unconditional group off beside a true
+conditional one, and the SoC's timer must keep both enabled. Each input is
+timed at the slew that the SDC's driving cell (``sg13g2_buf_4``) gives it,
+without that cell's own delay, which the SoC counts itself. The recovery
+arcs of ``rst_n`` and ``ring_rst_n`` hold the reset's delay and the
+recovery time without clock latency, because the SDC bounds the resets with
+``set_max_delay -ignore_clock_latency``. Before it writes a figure, the
+stage times the same arc without derates or driving cell and stops unless
+that equals the writer's own figure within 1 ps, and every early table must
+lie at or below its late one and give the timed early arrival at the
+design's load within 1 ps. The clock-tree paths of section 2.3 carry no
+derates, and neither do the partition's views, which the top's flow derates
+itself.
 
 The SoC must therefore not derate the block's model again. Where the SoC
 sets global derates, it sets 1.0 on the block's instance, as the
@@ -166,12 +176,12 @@ and +0.022 to +1.265 ns fast over the timing-model writer's figures, the
 clock-to-output arcs taken at the design's load of 0.020 pF (views stage
 of run release-1.5).
 
-The model has one clock-to-output arc for each output and clock edge, and
-it holds the late figure, which the SoC's hold check at the outputs also
-reads. Hold at the outputs therefore reads optimistic through the
-Liberty. In release 1.4 the netlist's worst boundary hold of each clock
-lay at an input, where the Liberty agrees with it. In release 1.5 the worst
-input path of ``clk`` at slow (``disp_data`` into
+Release 1.5's model has one clock-to-output arc for each output and clock
+edge, and it holds the late figure, which the SoC's hold check at the
+outputs also reads. Hold at the outputs therefore reads optimistic through
+that Liberty. In release 1.4 the netlist's worst boundary hold of each
+clock lay at an input, where the Liberty agrees with it. In release 1.5
+the worst input path of ``clk`` at slow (``disp_data`` into
 ``u_ingress.input_data[13]``) moved to +0.595 ns from release 1.4's
 +0.507 ns, and the netlist's worst ``clk`` hold now lies at an output
 (``plane_data[50]``, +0.549 ns), while the Liberty's stays at that input.
@@ -196,8 +206,9 @@ fast    clk       +0.352            +0.203            release-1.5
 fast    ring_clk  +0.395            +0.307            release-1.5
 ======  ========  ================  ================  ====================
 
-The SoC should time hold at the outputs on the netlist and SPEF, or keep
-the difference, up to 0.358 ns at slow, as margin.
+With release 1.5's views the SoC should time hold at the outputs on the
+netlist and SPEF, or keep the difference, up to 0.358 ns at slow, as
+margin.
 
 The views of release 1.3 carry no derates, fail this read-back at slow and
 have no manifest; they are not to be used.
