@@ -46,6 +46,8 @@ LEVEL.lef                     abstract: signal pins with their antenna figures (
 LEVEL_CORNER.lib              timing model, written from the final database and its extraction
                               in an OpenROAD session with that corner alone loaded; the top's
                               arcs carry the derates (section 1.3)
+parana_rpd_CORNER_early.lib   the top's minimum-delay model, the same as parana_rpd_CORNER.lib
+                              but for the early clock-to-output tables (section 1.3)
 LEVEL_CORNER.spef             extraction of the final database, scaled for the corner
 LEVEL.v, LEVEL.pg.v           final netlist without and with supply pins
 LEVEL.MODE.CORNER.sdc         constraints of each mode, with port budgets resolved to numbers
@@ -89,17 +91,17 @@ sources no other file. Section 3.2 gives the arrivals.
 ``make handoff`` fails unless the views read back. The top's netlist, SPEF
 and SDC are timed by OpenSTA in each mode and corner, and their worst setup
 and hold slack must come within 2% of the 8.333 ns period of the sign-off
-run's figures. The top's LEF and Liberty are then read by OpenROAD in a
-generated wrapper design that instantiates ``parana_rpd``. Its LEF pins, its
-Liberty pins and the netlist's ports must be the same set, and its supply
-pins must lie on TopMetal2. Its boundary paths are timed through the
-Liberty with the functional SDC and a derate of 1.0 on the block's
-instance. For each clock, their worst setup and hold, and the worst setup
-and hold at each output, must come within 2% of that clock's period of the
-netlist's (0.167 ns for ``clk``, 0.800 ns for ``ring_clk``) and never be
-more than 0.03 ns more optimistic. The manifest is written only when every
-recorded digest of the sign-off report still matches the delivered layout,
-views and committed constraints.
+run's figures. The top's LEF and its late and early Liberty models are
+then read by OpenROAD in a generated wrapper design that instantiates
+``parana_rpd``. Its LEF pins, the pins of both models and the netlist's
+ports must be the same set, and its supply pins must lie on TopMetal2. Its
+boundary paths are timed through the Liberty with the functional SDC and a
+derate of 1.0 on the block's instance. For each clock, their worst setup
+and hold, and the worst setup and hold at each output, must come within 2%
+of that clock's period of the netlist's (0.167 ns for ``clk``, 0.800 ns for
+``ring_clk``) and never be more than 0.03 ns more optimistic. The manifest
+is written only when every recorded digest of the sign-off report still
+matches the delivered layout, views and committed constraints.
 
 The figures below are the read-back of release 1.5's views
 (``readback.log.new``, the name under which ``make handoff`` leaves the
@@ -138,24 +140,15 @@ leaves them out, so the views stage times every check and clock-to-output
 arc again as sign-off does and writes that figure: data late and the
 capture clock early for setup and recovery, data early and the capture
 clock late for hold and removal, and launch clock and data late to the
-outputs. Each output and launching edge has a second clock-to-output timing
-group with launch clock and data early, its tables the late ones scaled to
-the early arrival at the design's load, which a timer reads for hold. The
-two groups carry the always-true conditions ``when : "1"`` (late) and
-``when : "!0"`` (early), because OpenSTA merges groups that agree in pins,
-type and condition and turns an unconditional group off beside a true
-conditional one, and the SoC's timer must keep both enabled. Each input is
-timed at the slew that the SDC's driving cell (``sg13g2_buf_4``) gives it,
-without that cell's own delay, which the SoC counts itself. The recovery
-arcs of ``rst_n`` and ``ring_rst_n`` hold the reset's delay and the
-recovery time without clock latency, because the SDC bounds the resets with
-``set_max_delay -ignore_clock_latency``. Before it writes a figure, the
-stage times the same arc without derates or driving cell and stops unless
-that equals the writer's own figure within 1 ps, and every early table must
-lie at or below its late one and give the timed early arrival at the
-design's load within 1 ps. The clock-tree paths of section 2.3 carry no
-derates, and neither do the partition's views, which the top's flow derates
-itself.
+outputs. Each input is timed at the slew that the SDC's driving cell
+(``sg13g2_buf_4``) gives it, without that cell's own delay, which the SoC
+counts itself. The recovery arcs of ``rst_n`` and ``ring_rst_n`` hold the
+reset's delay and the recovery time without clock latency, because the SDC
+bounds the resets with ``set_max_delay -ignore_clock_latency``. Before it
+writes a figure, the stage times the same arc without derates or driving
+cell and stops unless that equals the writer's own figure within 1 ps.
+The clock-tree paths of section 2.3 carry no derates, and neither do the
+partition's views, which the top's flow derates itself.
 
 The SoC must therefore not derate the block's model again. Where the SoC
 sets global derates, it sets 1.0 on the block's instance, as the
@@ -175,6 +168,21 @@ of each corner by +0.044 to +3.022 ns at slow, +0.030 to +1.893 ns typical
 and +0.022 to +1.265 ns fast over the timing-model writer's figures, the
 clock-to-output arcs taken at the design's load of 0.020 pF (views stage
 of run release-1.5).
+
+A hold check at an output reads the clock-to-output arc, so the top has a
+second model for hold. ``parana_rpd_CORNER_early.lib`` is the late model
+under the library name ``parana_rpd_CORNER_early``, except that every
+clock-to-output table holds launch clock and data early, the late table
+scaled to the early arrival at the design's load. The views stage stops
+unless every early table lies at or below its late one and gives the timed
+early arrival at the design's load within 1 ps. The SoC reads the late
+model as its maximum library and the early one as its minimum library, as
+the read-back does:
+
+.. code-block:: tcl
+
+   read_liberty -max parana_rpd_slow.lib
+   read_liberty -min parana_rpd_slow_early.lib
 
 Release 1.5's model has one clock-to-output arc for each output and clock
 edge, and it holds the late figure, which the SoC's hold check at the
@@ -477,7 +485,8 @@ The top's figures are read flat over both levels' netlists and
 parasitics, the partition's over the partition alone. The hand-off
 compares every figure with the flat clock-tree check's within 10 ps, and
 requires the minimum at most the maximum and the slow corner above the
-typical above the fast.
+typical above the fast. The top's early model carries the same figures as
+its late model.
 
 The SoC balances its tree to the flat mean of section 2.2, from which the
 port budgets count, and takes these figures as the spread around it, with

@@ -69,10 +69,10 @@ $(HANDOFF_WORK)/rpd_part/views/rpd_part_%.lib: $(HANDOFF_DIR)/rpd_part_%.lib
 # also writes the LEF, to which flow/openroad/antenna_lef.py then adds the
 # antenna figures, with the partition's own for the partitions' pins. The
 # timing model goes to the work folder with its check and clock-to-output
-# arcs derated as sign-off times them and an early clock-to-output arc
-# beside each late one, and its clock-tree paths are replaced below. The
-# partition's views stay without derates, because the top's flow and
-# sign-off derate them.
+# arcs derated as sign-off times them, beside an early model that differs
+# only in holding the early clock-to-output figures, and the clock-tree
+# paths of both are replaced below. The partition's views stay without
+# derates, because the top's flow and sign-off derate them.
 HANDOFF_TOP_DB = $(call handoff_source,parana_rpd)/final/parana_rpd.odb
 HANDOFF_TOP_LEF_INPUTS = flow/openroad/antenna_lef.py flow/openroad/wire_shapes.py $(HANDOFF_DIR)/rpd_part.lef
 HANDOFF_MODELS = $(HANDOFF_WORK)/timing_models
@@ -81,7 +81,8 @@ define handoff_top_view
 $(HANDOFF_WORK)/stamps/parana_rpd_views_$(1).sha256: $(HANDOFF_DIR)/rpd_part_$(1).lib $(CELLS_DIR)/dont_use.txt $(if $(filter slow,$(1)),$(HANDOFF_DIR)/rpd_part.lef) FORCE
 	@$$(call content_stamp,$$@,$(HANDOFF_TOP_DB) flow/openroad/top_views.tcl flow/openroad/early_arcs.tcl $(call OPENROAD_SHARE,parana_rpd) $(HANDOFF_DIR)/rpd_part_$(1).lib $(if $(filter slow,$(1)),$(HANDOFF_TOP_LEF_INPUTS)),$(1) $$(OPENROAD_VERSION))
 
-$(HANDOFF_MODELS)/parana_rpd_$(1).lib $(HANDOFF_DIR)/parana_rpd_$(1).spef $(if $(filter slow,$(1)),$(HANDOFF_DIR)/parana_rpd.lef) &: \
+$(HANDOFF_MODELS)/parana_rpd_$(1).lib $(HANDOFF_MODELS)/parana_rpd_$(1)_early.lib $(HANDOFF_DIR)/parana_rpd_$(1).spef \
+        $(if $(filter slow,$(1)),$(HANDOFF_DIR)/parana_rpd.lef) &: \
         $(HANDOFF_WORK)/stamps/parana_rpd_views_$(1).sha256 | $(HANDOFF_WORK)/rpd_part/views/rpd_part_$(1).lib
 	@echo "hand-off: parana_rpd views, $(1) corner"
 	@$$(call handoff_session,parana_rpd,flow/openroad/top_views.tcl,parana_rpd_views_$(1),CORNERS=$(1) SOURCE=$(HANDOFF_TOP_DB) VIEWS=$(HANDOFF_DIR) LIBERTY=$(HANDOFF_MODELS)/parana_rpd_$(1).lib)
@@ -116,16 +117,18 @@ HANDOFF_CELL_LIBERTY = $(OPENROAD_HOME)/lib/sg13g2_stdcell_$(TREE_CELLS_$(1)).li
 HANDOFF_FIGURE_SCRIPTS = scripts/flat_session.tcl scripts/tree_figures.tcl constraints/parana_rpd.func.sdc constraints/rpd_part.func.sdc
 
 define handoff_clock_view
-HANDOFF_CLOCK_VIEW_INPUTS_$(1) = $(HANDOFF_MODELS)/parana_rpd_$(1).lib $(HANDOFF_DIR)/parana_rpd.v $(HANDOFF_DIR)/rpd_part.v \
+HANDOFF_CLOCK_VIEW_INPUTS_$(1) = $(HANDOFF_MODELS)/parana_rpd_$(1).lib $(HANDOFF_MODELS)/parana_rpd_$(1)_early.lib \
+    $(HANDOFF_DIR)/parana_rpd.v $(HANDOFF_DIR)/rpd_part.v \
     $(HANDOFF_DIR)/parana_rpd_$(1).spef $(HANDOFF_DIR)/rpd_part_$(1).spef
 
 $(HANDOFF_WORK)/stamps/parana_rpd_clock_views_$(1).sha256: $$(HANDOFF_CLOCK_VIEW_INPUTS_$(1)) FORCE
 	@$$(call content_stamp,$$@,$$(HANDOFF_CLOCK_VIEW_INPUTS_$(1)) flow/openroad/clock_views.tcl $(HANDOFF_FIGURE_SCRIPTS) $(call HANDOFF_CELL_LIBERTY,$(1)),$(1) $$(STA_VERSION))
 
-$(HANDOFF_DIR)/parana_rpd_$(1).lib: $(HANDOFF_WORK)/stamps/parana_rpd_clock_views_$(1).sha256
+$(HANDOFF_DIR)/parana_rpd_$(1).lib $(HANDOFF_DIR)/parana_rpd_$(1)_early.lib &: $(HANDOFF_WORK)/stamps/parana_rpd_clock_views_$(1).sha256
 	@echo "hand-off: parana_rpd clock-tree paths, $(1) corner"
 	@mkdir -p $(HANDOFF_WORK)/logs; \
-	if ! env LEVEL=parana_rpd CORNER=$(1) LIBERTY=$(HANDOFF_MODELS)/parana_rpd_$(1).lib OUT=$$@ \
+	if ! env LEVEL=parana_rpd CORNER=$(1) LIBERTY=$(HANDOFF_MODELS)/parana_rpd_$(1).lib OUT=$(HANDOFF_DIR)/parana_rpd_$(1).lib \
+	        EARLY_LIBERTY=$(HANDOFF_MODELS)/parana_rpd_$(1)_early.lib EARLY_OUT=$(HANDOFF_DIR)/parana_rpd_$(1)_early.lib \
 	        FIGURES=$(HANDOFF_WORK)/clock_views/parana_rpd_$(1).tsv \
 	        TOP_NETLIST=$(HANDOFF_DIR)/parana_rpd.v PART_NETLIST=$(HANDOFF_DIR)/rpd_part.v \
 	        TOP_SPEF=$(HANDOFF_DIR)/parana_rpd_$(1).spef PART_SPEF=$(HANDOFF_DIR)/rpd_part_$(1).spef \
@@ -199,15 +202,17 @@ $(HANDOFF_DIR)/off_list_count.txt: $(HANDOFF_WORK)/stamps/off_list.sha256
 
 # The top's netlist, SPEF and SDC are read by OpenSTA in each mode and
 # corner, whose worst setup and hold must come within 2% of the period of
-# the sign-off report's. Its LEF and Liberty are then read by OpenROAD in a
-# wrapper design at each corner, without derates on the model, whose
+# the sign-off report's. Its LEF and its late and early Liberty, as
+# maximum and minimum library, are then read by OpenROAD in a wrapper
+# design at each corner, without derates on the model, whose
 # boundary paths of each clock, the worst overall and the worst at each
 # output, must come within 2% of that clock's period of the netlist's and
 # never more than 0.03 ns more optimistic. Every session runs before the
 # target fails.
 HANDOFF_TOP_VIEWS = $(HANDOFF_DIR)/parana_rpd.lef $(HANDOFF_DIR)/parana_rpd.v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/parana_rpd_$(corner).lib $(HANDOFF_DIR)/parana_rpd_$(corner).spef \
-        $(HANDOFF_DIR)/rpd_part_$(corner).lib $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/parana_rpd.$(mode).$(corner).sdc))
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/parana_rpd_$(corner).lib $(HANDOFF_DIR)/parana_rpd_$(corner)_early.lib \
+        $(HANDOFF_DIR)/parana_rpd_$(corner).spef $(HANDOFF_DIR)/rpd_part_$(corner).lib \
+        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/parana_rpd.$(mode).$(corner).sdc))
 
 $(HANDOFF_WORK)/stamps/readback.sha256: $(HANDOFF_TOP_VIEWS) FORCE
 	@$(call content_stamp,$@,$(HANDOFF_TOP_VIEWS) $(call handoff_report,parana_rpd) scripts/handoff_wrapper.tcl scripts/handoff_timing.tcl scripts/boundary_slack.tcl,$(OPENROAD_VERSION) $(STA_VERSION))
@@ -239,7 +244,8 @@ $(HANDOFF_DIR)/readback.log: $(HANDOFF_WORK)/stamps/readback.sha256
 # The flat clock-tree check writes the same figures from the sign-off runs'
 # exports, flat for the top and over the partition alone, and
 # scripts/check_clock_views.py compares every Liberty view of both levels
-# with them. A failure removes the manifest, as the read-back's does.
+# with them, and requires the top's early models to carry the late ones'
+# figures. A failure removes the manifest, as the read-back's does.
 HANDOFF_TREE_FIGURES = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/tree_figures/$(level)_$(corner).tsv))
 
 # $(call handoff_tree_figures,LEVEL,CORNER)
@@ -263,7 +269,9 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_tree_figures,$(level),$(corner)))))
 
-HANDOFF_CLOCK_LIBS = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).lib))
+HANDOFF_EARLY_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/parana_rpd_$(corner)_early.lib)
+HANDOFF_CLOCK_LIBS = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).lib)) \
+    $(HANDOFF_EARLY_LIBS)
 
 $(HANDOFF_WORK)/stamps/clock_views_check.sha256: $(HANDOFF_CLOCK_LIBS) $(HANDOFF_TREE_FIGURES) FORCE
 	@$(call content_stamp,$@,$(HANDOFF_CLOCK_LIBS) $(HANDOFF_TREE_FIGURES) scripts/check_clock_views.py scripts/compare_views.py)
@@ -299,7 +307,7 @@ clock-views-cases: $(HANDOFF_CLOCK_LIBS) $(HANDOFF_TREE_FIGURES)
 # ------------------------------------------------------------------------------
 
 HANDOFF_FILES = $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/readback.log $(HANDOFF_DIR)/off_list_count.txt \
-    $(HANDOFF_DIR)/clock_views.log \
+    $(HANDOFF_DIR)/clock_views.log $(HANDOFF_EARLY_LIBS) \
     $(HANDOFF_DIR)/cell_list.py $(HANDOFF_DIR)/approved_cells.txt $(HANDOFF_DIR)/cell_list_report.txt \
     $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).lef \
         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).lib $(HANDOFF_DIR)/$(level)_$(corner).spef \

@@ -79,6 +79,28 @@ def views_figures(folder):
     return figures
 
 
+# The top's early model at each corner must carry the late model's
+# clock-tree paths exactly, so its misses are counted with the others.
+def early_check(folder):
+    lines = []
+    misses = []
+    for corner in CORNERS:
+        late = liberty_figures(os.path.join(folder, f"parana_rpd_{corner}.lib"), "parana_rpd", corner)
+        path = os.path.join(folder, f"parana_rpd_{corner}_early.lib")
+        if not os.path.isfile(path):
+            raise ViewError(f"missing file {path}")
+        early = liberty_figures(path, "parana_rpd", corner)
+        found = []
+        for key in sorted(late):
+            for side, index in (("min", 0), ("max", 1)):
+                if early[key][index] != late[key][index]:
+                    found.append(f"{key[1]} {key[2]} {side} {early[key][index]:.5f} against {late[key][index]:.5f} ns")
+        lines.append(f"  parana_rpd early model {corner}: "
+                     + ("MISS " + ", ".join(found) if found else "clock-tree paths equal to the late model's"))
+        misses += [f"parana_rpd early model {corner} {text}" for text in found]
+    return lines, misses
+
+
 # A table with a header line naming at least level, clock, edge, corner,
 # min_ns and max_ns, separated by tabs. Lines that start with # are
 # comments. A key given twice fails.
@@ -190,6 +212,10 @@ def main():
             parser.error("check takes --figures and either --views or --views-table")
         views = views_figures(arguments.views) if arguments.views else table_figures([arguments.views_table])
         lines, misses = check(views, table_figures(arguments.figures), arguments.tolerance)
+        if arguments.views:
+            early_lines, early_misses = early_check(arguments.views)
+            lines += early_lines
+            misses += early_misses
     except (ViewError, OSError) as error:
         print(f"check_clock_views: FAIL, {error}")
         return 1
@@ -200,7 +226,9 @@ def main():
     count = len(LEVELS) * len(CLOCKS) * len(EDGES) * len(CORNERS)
     print(f"check_clock_views: {count} minimum and maximum pairs of both levels against the flat tree within "
           f"{arguments.tolerance * 1000:.0f} ps, "
-          f"min at most max, slow over typical over fast: {len(misses)} misses: {verdict}")
+          f"min at most max, slow over typical over fast"
+          + (", the top's early models equal to its late ones" if arguments.views else "")
+          + f": {len(misses)} misses: {verdict}")
     return 0 if not misses else 1
 
 

@@ -347,16 +347,7 @@ def table_range(path, group):
 
 # Pins of the cell with their attributes and timing arcs. An arc is named by
 # its pin, related pin, timing type and condition, and holds the range of
-# each of its tables. The top's clock-to-output arcs come in pairs whose
-# conditions are both always true, so such a pair is named apart by its
-# delays: the later keeps the plain name and the earlier is named early.
-ALWAYS_TRUE = ("", "1", "!0")
-
-
-def latest_delay(tables):
-    return max((value[1] for name, value in tables.items() if name.startswith("cell_")), default=None)
-
-
+# each of its tables.
 def liberty_pins(path):
     root = read_liberty(path)
     cells = [group for group in root.children if group.kind == "cell"]
@@ -369,25 +360,16 @@ def liberty_pins(path):
         for group in container.children:
             if group.kind != "pin":
                 continue
-            found = {}
+            arcs = {}
             for timing in group.children:
                 if timing.kind != "timing":
                     continue
-                when = timing.attributes.get("when", "")
                 key = (timing.attributes.get("related_pin", ""), timing.attributes.get("timing_type", "combinational"),
-                       "" if when in ALWAYS_TRUE else when)
-                found.setdefault(key, []).append({table.kind: table_range(path, table) for table in timing.children})
-            arcs = {}
-            for key, groups in found.items():
-                if len(groups) == 2 and key[2] == "" and None not in map(latest_delay, groups):
-                    early, late = sorted(groups, key=latest_delay)
-                    if latest_delay(early) < latest_delay(late):
-                        arcs[key] = late
-                        arcs[key[:2] + ("early",)] = early
-                        continue
-                if len(groups) > 1:
+                       timing.attributes.get("when", ""))
+                tables = {table.kind: table_range(path, table) for table in timing.children}
+                if key in arcs:
                     raise ViewError(f"{path}: pin {group.argument} has two arcs {' '.join(part for part in key if part)}")
-                arcs[key] = groups[0]
+                arcs[key] = tables
             pins[group.argument] = (group.attributes, arcs)
     library = dict(root.attributes)
     for name, argument in root.complex:
@@ -522,11 +504,23 @@ def main():
                 raise ViewError(f"missing folder {folder}")
         print(f"compare_views: {arguments.old} -> {arguments.new}")
         for level in levels:
-            files = [(f"{level}.lef", compare_lef)] + [(f"{level}_{corner}.lib", compare_liberty) for corner in corners]
-            for name, compare in files:
+            files = [(f"{level}.lef", f"{level}.lef", compare_lef)]
+            files += [(f"{level}_{corner}.lib", f"{level}_{corner}.lib", compare_liberty) for corner in corners]
+
+            # Early models
+            # A folder from before the early models gave the SoC the late one
+            # for both, so the new early model is compared with that.
+            if level == "parana_rpd":
+                for corner in corners:
+                    name = f"{level}_{corner}_early.lib"
+                    old_name = name if os.path.isfile(os.path.join(arguments.old, name)) else f"{level}_{corner}.lib"
+                    files.append((name, old_name, compare_liberty))
+
+            for name, old_name, compare in files:
                 extra = (arguments.tolerance,) if compare is compare_liberty else ()
-                lines, summary = compare(name, os.path.join(arguments.old, name), os.path.join(arguments.new, name),
-                                         *extra)
+                label = name if old_name == name else f"{old_name} -> {name}"
+                lines, summary = compare(label, os.path.join(arguments.old, old_name),
+                                         os.path.join(arguments.new, name), *extra)
                 for line in lines:
                     print(f"  {line}")
                 summaries.append(summary)

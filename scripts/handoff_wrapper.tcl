@@ -61,7 +61,9 @@ puts $channel "endmodule"
 close $channel
 
 # Views and link
-# The SDC's driving cell needs the kit's cell views.
+# The SDC's driving cell needs the kit's cell views. The top's late model
+# is the maximum library and its early model the minimum one, as the SoC
+# reads them.
 set cell_suffix {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m40C}
 if {![dict exists $cell_suffix $corner]} {
     fail "unknown corner $corner"
@@ -71,14 +73,15 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef [require_file $views/parana_rpd.lef]
 read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_suffix $corner].lib
-read_liberty [require_file $views/parana_rpd_$corner.lib]
+read_liberty -max [require_file $views/parana_rpd_$corner.lib]
+read_liberty -min [require_file $views/parana_rpd_${corner}_early.lib]
 read_verilog $wrapper
 if {[catch {link_design parana_rpd_wrapper} message]} {
     fail "link: $message"
 }
 
 # Pins
-# The LEF's pins, the Liberty's and the netlist's ports must be the same
+# The LEF's pins, both models' and the netlist's ports must be the same
 # set, with the supplies on TopMetal2 in the LEF.
 set master [[ord::get_db] findMaster parana_rpd]
 if {[$master getType] ne "BLOCK"} {
@@ -105,25 +108,32 @@ if {[lsort $supplies] ne {VDD VSS}} {
     fail "the LEF's supply pins are '$supplies', not VDD and VSS"
 }
 
-set cell [get_lib_cells parana_rpd_$corner/parana_rpd]
-set liberty_pins {}
-set iterator [$cell liberty_port_iterator]
-while {[$iterator has_next]} {
-    set port [$iterator next]
-    if {[$port is_bus]} {
-        set members [$port member_iterator]
-        while {[$members has_next]} {
-            lappend liberty_pins [get_name [$members next]]
-        }
-        $members finish
-    } else {
-        lappend liberty_pins [get_name $port]
+proc liberty_signals {library} {
+    set cell [get_lib_cells -quiet $library/parana_rpd]
+    if {$cell eq ""} {
+        fail "no cell parana_rpd in library $library"
     }
+    set pins {}
+    set iterator [$cell liberty_port_iterator]
+    while {[$iterator has_next]} {
+        set port [$iterator next]
+        if {[$port is_bus]} {
+            set members [$port member_iterator]
+            while {[$members has_next]} {
+                lappend pins [get_name [$members next]]
+            }
+            $members finish
+        } else {
+            lappend pins [get_name $port]
+        }
+    }
+    $iterator finish
+    return [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $pins VDD] VSS]
 }
-$iterator finish
-set liberty_signals [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $liberty_pins VDD] VSS]
+set liberty_signals [liberty_signals parana_rpd_$corner]
+set early_signals   [liberty_signals parana_rpd_${corner}_early]
 
-foreach {label list} [list LEF $lef_pins Liberty $liberty_signals] {
+foreach {label list} [list LEF $lef_pins Liberty $liberty_signals "early Liberty" $early_signals] {
     set missing {}
     set extra   {}
     foreach bit $bits {

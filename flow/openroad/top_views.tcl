@@ -4,8 +4,8 @@
 
 # One corner a session, from the final database, as the partition's views
 # are written. SOURCE names the database and VIEWS the folder, and LIBERTY
-# the timing model's file if it goes elsewhere. The slow corner's session
-# also writes the LEF.
+# the timing model's file if it goes elsewhere. The early model goes
+# beside it. The slow corner's session also writes the LEF.
 source flow/openroad/load.tcl
 
 set views_dir $::env(VIEWS)
@@ -327,30 +327,36 @@ if {[tcl::mathfunc::max {*}$ratios] - [tcl::mathfunc::min {*}$ratios] > 0.0005} 
 # The note follows the library's opening line.
 set note "  /* Check and clock-to-output arcs with the SDC's derates as sign-off times them: data late and\
 capture clock early for setup and recovery, data early and capture clock late for hold and removal,\
-launch clock and data late to the outputs (when \"1\") and early in a second group (when \"!0\"), both\
-conditions always true; the reset inputs' recovery without clock latency, as their set_max_delay\
--ignore_clock_latency; each input at the slew of the SDC's driving cell, without that cell's delay; time\
-it without further derates; written by flow/openroad/top_views.tcl */"
+launch clock and data late to the outputs; the reset inputs' recovery without clock latency, as their\
+set_max_delay -ignore_clock_latency; each input at the slew of the SDC's driving cell, without that\
+cell's delay; time it without further derates; written by flow/openroad/top_views.tcl */"
 if {![string match "library (*) \{" [lindex $lines 0]]} {
     error "$liberty_file does not open with a library group"
 }
-set lines [linsert $lines 1 $note]
 set channel [open $liberty_file w]
-puts -nonewline $channel [join $lines \n]
+puts -nonewline $channel [join [linsert $lines 1 $note] \n]
 close $channel
 puts [format "top_views %s: %d arcs derated, %+.3f to %+.3f ns at the design's load" \
     $corner [llength $shifts] [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
 
-# Early arcs
-# A hold check at an output reads the clock-to-output arc as well, so each
-# output edge gets a second group timed as sign-off times hold: launch
-# clock and data early, without the clock port's driving cell.
+# Early model
+# A hold check at an output reads the clock-to-output arc, so the SoC
+# reads a second model as its minimum library, the same but for those
+# arcs, timed as sign-off times hold: launch clock and data early, without
+# the clock port's driving cell.
 source flow/openroad/early_arcs.tcl
 set early_figures {}
 dict for {key late} $driven_outputs {
     dict set early_figures $key [list $late [dict get $driven_early $key]]
 }
-lassign [early_output_arcs $liberty_file $early_figures] groups lowest highest port
+lassign [early_model $lines ${level}_${corner}_early $early_figures] early_lines groups lowest highest port
+set note "  /* Minimum-delay model, identical to ${level}_$corner.lib but for the clock-to-output arcs,\
+which hold launch clock and data early as sign-off times hold; read it as the minimum library beside\
+that one, without further derates; written by flow/openroad/top_views.tcl */"
+set early_file [file rootname $liberty_file]_early.lib
+set channel [open $early_file w]
+puts -nonewline $channel [join [linsert $early_lines 1 $note] \n]
+close $channel
 puts [format "top_views %s: %d early clock-to-output groups, %.3f to %.3f ns below the late ones at the design's load, most at %s" \
     $corner $groups $lowest $highest $port]
 
