@@ -145,8 +145,9 @@ outputs. Each input is timed at the slew that the SDC's driving cell
 counts itself. The recovery arcs of ``rst_n`` and ``ring_rst_n`` hold the
 reset's delay and the recovery time without clock latency, because the SDC
 bounds the resets with ``set_max_delay -ignore_clock_latency``. Before it
-writes a figure, the stage times the same arc without derates or driving
-cell and stops unless that equals the writer's own figure within 1 ps.
+writes a check's figure, the stage times the same arc without derates or
+driving cell and stops unless that equals the writer's own figure within
+1 ps.
 The clock-tree paths of section 2.3 carry no derates, and neither do the
 partition's views, which the top's flow derates itself.
 
@@ -169,15 +170,21 @@ and +0.022 to +1.265 ns fast over the timing-model writer's figures, the
 clock-to-output arcs taken at the design's load of 0.020 pF (views stage
 of run release-1.5).
 
+Each clock-to-output table is timed with the port's load set to each
+point of its index. A timer reads such a table at the external load plus
+the output pin's own capacitance, which is the block's wire on the port's
+net (0.0351 pF for ``plane_data[16]`` of ECO 2's top at slow), so each
+index point is that sum and the design's load of 0.020 pF is one of the
+loads timed. The views stage stops unless every delay table rises with the
+load, every early table lies at or below its late one, and both give the
+arrival timed at the design's load within 1 ps.
+
 A hold check at an output reads the clock-to-output arc, so the top has a
 second model for hold. ``parana_rpd_CORNER_early.lib`` is the late model
 under the library name ``parana_rpd_CORNER_early``, except that every
-clock-to-output table holds launch clock and data early, the late table
-scaled to the early arrival at the design's load. The views stage stops
-unless every early table lies at or below its late one and gives the timed
-early arrival at the design's load within 1 ps. The SoC reads the late
-model as its maximum library and the early one as its minimum library, as
-the read-back does:
+clock-to-output table holds launch clock and data early. The SoC reads the
+late model as its maximum library and the early one as its minimum
+library, as the read-back does:
 
 .. code-block:: tcl
 

@@ -68,10 +68,10 @@ $(HANDOFF_WORK)/rpd_part/views/rpd_part_%.lib: $(HANDOFF_DIR)/rpd_part_%.lib
 # One corner a session, as the partition's views. The slow corner's session
 # also writes the LEF, to which flow/openroad/antenna_lef.py then adds the
 # antenna figures, with the partition's own for the partitions' pins. The
-# timing model goes to the work folder with its check and clock-to-output
-# arcs derated as sign-off times them, beside an early model that differs
-# only in holding the early clock-to-output figures, and the clock-tree
-# paths of both are replaced below. The partition's views stay without
+# timing model goes to the work folder with its check arcs derated and its
+# clock-to-output arcs timed at every load as sign-off times them, beside
+# an early model that differs only in holding the early clock-to-output
+# figures, and the clock-tree paths of both are replaced below. The partition's views stay without
 # derates, because the top's flow and sign-off derate them.
 HANDOFF_TOP_DB = $(call handoff_source,parana_rpd)/final/parana_rpd.odb
 HANDOFF_TOP_LEF_INPUTS = flow/openroad/antenna_lef.py flow/openroad/wire_shapes.py $(HANDOFF_DIR)/rpd_part.lef
@@ -79,7 +79,7 @@ HANDOFF_MODELS = $(HANDOFF_WORK)/timing_models
 
 define handoff_top_view
 $(HANDOFF_WORK)/stamps/parana_rpd_views_$(1).sha256: $(HANDOFF_DIR)/rpd_part_$(1).lib $(CELLS_DIR)/dont_use.txt $(if $(filter slow,$(1)),$(HANDOFF_DIR)/rpd_part.lef) FORCE
-	@$$(call content_stamp,$$@,$(HANDOFF_TOP_DB) flow/openroad/top_views.tcl flow/openroad/early_arcs.tcl $(call OPENROAD_SHARE,parana_rpd) $(HANDOFF_DIR)/rpd_part_$(1).lib $(if $(filter slow,$(1)),$(HANDOFF_TOP_LEF_INPUTS)),$(1) $$(OPENROAD_VERSION))
+	@$$(call content_stamp,$$@,$(HANDOFF_TOP_DB) flow/openroad/top_views.tcl flow/openroad/output_tables.tcl $(call OPENROAD_SHARE,parana_rpd) $(HANDOFF_DIR)/rpd_part_$(1).lib $(if $(filter slow,$(1)),$(HANDOFF_TOP_LEF_INPUTS)),$(1) $$(OPENROAD_VERSION))
 
 $(HANDOFF_MODELS)/parana_rpd_$(1).lib $(HANDOFF_MODELS)/parana_rpd_$(1)_early.lib $(HANDOFF_DIR)/parana_rpd_$(1).spef \
         $(if $(filter slow,$(1)),$(HANDOFF_DIR)/parana_rpd.lef) &: \

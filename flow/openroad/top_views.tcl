@@ -53,6 +53,11 @@ if {[info exists ::env(LIBERTY)]} {
 file mkdir [file dirname $liberty_file]
 write_timing_model -library_name ${level}_$corner -cell_name $level $liberty_file
 
+# The writer leaves a reduced parasitic model on a long output net that no
+# longer sees the port's load, so the parasitics are read again before
+# any arc is timed.
+read_parasitics views_$corner
+
 # Derated arcs
 # write_timing_model takes the SDC's derates out while it times, so each
 # check and clock-to-output arc is timed again here as sign-off times it
@@ -236,7 +241,6 @@ set written_checks  [check_figures [all_inputs -no_clocks]]
 set written_outputs [output_figures $output_arcs]
 
 apply_held set_timing_derate
-set derated_outputs [output_figures $output_arcs]
 set undriven_loads  [load_arrivals [all_inputs]]
 
 apply_held set_driving_cell
@@ -247,18 +251,12 @@ set driven_early    [output_figures $output_arcs 1 min]
 
 # Figures written
 # A check is one scalar a side and input edge, replaced by the driven one.
-# A clock-to-output table is the writer's over the load, which at the
-# design's load equals the arrival timed as the writer times it. Every
-# delay on such a path is derated by the same late factor, so the table
-# is scaled by the derated arrival over the written one, and then moved
-# by the driving cell's effect on the clock's arrival, which the load
-# does not change. Output slews carry no derate.
+# The clock-to-output tables are timed below.
 set tolerance 0.001
 set shifts {}
-set ratios {}
 foreach table $tables {
     lassign $table number pin related type kind index values
-    if {$type in {min_clock_tree_path max_clock_tree_path}} {
+    if {$type in {min_clock_tree_path max_clock_tree_path rising_edge falling_edge}} {
         continue
     }
     if {[regexp {^(setup|recovery|hold|removal)_(rising|falling)$} $type -> check capture]} {
@@ -279,35 +277,6 @@ foreach table $tables {
         lappend shifts [expr {$value - $values}]
         set new [list [format %.5f $value]]
         dict unset written_checks $key
-    } elseif {[regexp {^(rising|falling)_edge$} $type -> launch]} {
-        if {$kind in {rise_transition fall_transition}} {
-            continue
-        }
-        set key [list $pin [dict get $clock_of_pin $related] [string map {rising rise falling fall} $launch] \
-                     [string map {cell_ ""} $kind]]
-        if {![dict exists $written_outputs $key] || ![dict exists $driven_outputs $key]} {
-            error "no path timed for the $type $kind arc of pin $pin"
-        }
-        set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $pin] max]]
-        if {$load < [lindex $index 0] || $load > [lindex $index end]} {
-            error "pin $pin: the design's load of $load pF lies outside its $kind table"
-        }
-        foreach low [lrange $index 0 end-1] high [lrange $index 1 end] below [lrange $values 0 end-1] above [lrange $values 1 end] {
-            if {$load <= $high} {
-                set written [expr {$below + ($above - $below) * ($load - $low) / ($high - $low)}]
-                break
-            }
-        }
-        set arrival [dict get $written_outputs $key]
-        if {abs($written - $arrival) > $tolerance} {
-            error "the $type $kind arc of pin $pin: the writer gives [format %.5f $written] ns at $load pF, timed here [format %.5f $arrival] ns"
-        }
-        set derated [dict get $derated_outputs $key]
-        set ratio   [expr {$derated / $arrival}]
-        set shift   [expr {[dict get $driven_outputs $key] - $derated}]
-        lappend ratios $ratio
-        lappend shifts [expr {[dict get $driven_outputs $key] - $arrival}]
-        set new [lmap value $values {format %.5f [expr {$value * $ratio + $shift}]}]
     } else {
         error "$liberty_file: no derated figure for the $type arc of pin $pin"
     }
@@ -317,48 +286,59 @@ foreach table $tables {
 if {[dict size $written_checks] > 0} {
     error "[dict size $written_checks] timed checks have no arc in the model, first [lindex [dict keys $written_checks] 0]"
 }
-if {[llength $ratios] == 0} {
-    error "$liberty_file has no clock-to-output arc"
+puts [format "top_views %s: %d check arcs derated, %+.3f to %+.3f ns over the writer's" \
+    $corner [llength $shifts] [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+
+# Clock-to-output tables
+# Each output's tables are timed again at the writer's loads and at the
+# design's own load: launch clock and data late for the late model, early
+# for the early model, without the clock port's driving cell. A hold check
+# at an output reads these arcs, so the SoC reads the early model as its
+# minimum library.
+source flow/openroad/output_tables.tcl
+set loads {}
+foreach table $tables {
+    if {[lindex $table 3] in {rising_edge falling_edge}} {
+        set loads [lindex $table 5]
+        break
+    }
 }
-if {[tcl::mathfunc::max {*}$ratios] - [tcl::mathfunc::min {*}$ratios] > 0.0005} {
-    error "clock-to-output paths are derated by different factors, so their tables need timing at every load"
+foreach port [all_outputs] {
+    lappend loads [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
 }
+set loads [lsort -real -unique $loads]
+set design_figures {}
+dict for {key late} $driven_outputs {
+    dict set design_figures $key [list $late [dict get $driven_early $key]]
+}
+lassign [output_tables $lines ${level}_${corner}_early $loads \
+             [list apply {{arcs side} {output_figures $arcs 1 $side}}] [list read_parasitics views_$corner] \
+             $design_figures $written_outputs] \
+    lines early_lines groups points lowest highest least most port
+puts [format "top_views %s: %d clock-to-output groups timed at %d loads, early %.3f to %.3f ns below late at the design's load;\
+    writer's tables %+.3f to %+.3f ns from the arrival timed as the writer times, most at %s" \
+    $corner $groups $points $lowest $highest $least $most $port]
 
 # The note follows the library's opening line.
 set note "  /* Check and clock-to-output arcs with the SDC's derates as sign-off times them: data late and\
 capture clock early for setup and recovery, data early and capture clock late for hold and removal,\
-launch clock and data late to the outputs; the reset inputs' recovery without clock latency, as their\
-set_max_delay -ignore_clock_latency; each input at the slew of the SDC's driving cell, without that\
-cell's delay; time it without further derates; written by flow/openroad/top_views.tcl */"
+launch clock and data late to the outputs, timed at every load of the index, which adds the pin's\
+capacitance; the reset inputs' recovery without clock latency, as their set_max_delay\
+-ignore_clock_latency; each input at the slew of the SDC's driving cell, without that cell's delay;\
+time it without further derates; written by flow/openroad/top_views.tcl */"
 if {![string match "library (*) \{" [lindex $lines 0]]} {
     error "$liberty_file does not open with a library group"
 }
 set channel [open $liberty_file w]
 puts -nonewline $channel [join [linsert $lines 1 $note] \n]
 close $channel
-puts [format "top_views %s: %d arcs derated, %+.3f to %+.3f ns at the design's load" \
-    $corner [llength $shifts] [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
 
-# Early model
-# A hold check at an output reads the clock-to-output arc, so the SoC
-# reads a second model as its minimum library, the same but for those
-# arcs, timed as sign-off times hold: launch clock and data early, without
-# the clock port's driving cell.
-source flow/openroad/early_arcs.tcl
-set early_figures {}
-dict for {key late} $driven_outputs {
-    dict set early_figures $key [list $late [dict get $driven_early $key]]
-}
-lassign [early_model $lines ${level}_${corner}_early $early_figures] early_lines groups lowest highest port
 set note "  /* Minimum-delay model, identical to ${level}_$corner.lib but for the clock-to-output arcs,\
 which hold launch clock and data early as sign-off times hold; read it as the minimum library beside\
 that one, without further derates; written by flow/openroad/top_views.tcl */"
-set early_file [file rootname $liberty_file]_early.lib
-set channel [open $early_file w]
+set channel [open [file rootname $liberty_file]_early.lib w]
 puts -nonewline $channel [join [linsert $early_lines 1 $note] \n]
 close $channel
-puts [format "top_views %s: %d early clock-to-output groups, %.3f to %.3f ns below the late ones at the design's load, most at %s" \
-    $corner $groups $lowest $highest $port]
 
 # Parasitics
 file copy -force $build/parasitics/views_$corner.$corner.spef $views_dir/${level}_$corner.spef
