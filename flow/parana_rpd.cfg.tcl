@@ -547,7 +547,6 @@ proc trim_clock_tree {report} {
         rebalance_leaves $report $clock
     }
     repair_skew_pairs $report 1 0
-    recover_leaf_power $report
 
     # Partition tap
     set insertion [partition_insertion [lindex $::partitions 0]]
