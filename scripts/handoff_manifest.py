@@ -33,15 +33,27 @@ def check_report(level, source, report_path, delivered):
             report = json.load(handle)
     except (OSError, ValueError) as error:
         raise SystemExit(f"handoff_manifest: cannot read the sign-off report {report_path}: {error}")
-    if report.get("name") != level:
-        raise SystemExit(f"handoff_manifest: {report_path} is the report of {report.get('name')}, not {level}")
+    # An ECO's configuration judges the level's cell under a name of its own,
+    # which is also the name of its build folder.
+    name = report.get("name")
+    if report.get("top", name) != level:
+        raise SystemExit(f"handoff_manifest: {report_path} is the report of {report.get('top', name)}, not {level}")
+    if os.path.basename(os.path.normpath(source)) != name:
+        raise SystemExit(f"handoff_manifest: {report_path} judged {name}, not the layout in {source}")
     compared = {os.path.basename(path): path for path in delivered if path.endswith((".gds", ".lef", ".lib"))}
-    compared[f"{level}.odb"] = os.path.join(source, "final", f"{level}.odb")
+    database = os.path.normpath(os.path.join(source, "final", f"{level}.odb"))
+    suffix = os.path.join(name, "final", f"{level}.odb")
     matched = []
     for recorded, value in sorted(report.get("inputs", {}).items()):
         name = os.path.basename(recorded)
         if recorded.startswith("constraints/"):
             path = recorded
+        elif recorded.endswith(".odb"):
+            # An ECO's report also records its base's database, which the
+            # hand-off does not deliver.
+            if not os.path.normpath(recorded).endswith(os.sep + suffix):
+                continue
+            path = database
         elif recorded.startswith("build/") and name in compared:
             path = compared[name]
         else:
@@ -51,6 +63,8 @@ def check_report(level, source, report_path, delivered):
         if digest(path) != value:
             raise SystemExit(f"handoff_manifest: {path} differs from the {recorded} that {report_path} judged")
         matched.append(name)
+    if f"{level}.odb" not in matched:
+        raise SystemExit(f"handoff_manifest: {report_path} records no {suffix} to compare")
     if f"{level}.gds" not in matched:
         raise SystemExit(f"handoff_manifest: {report_path} records no {level}.gds to compare")
     verdict = report.get("verdict", "no verdict")

@@ -290,11 +290,12 @@ puts [format "top_views %s: %d check arcs derated, %+.3f to %+.3f ns over the wr
     $corner [llength $shifts] [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
 
 # Clock-to-output tables
-# Each output's tables are timed again at the writer's loads and at the
-# design's own load: launch clock and data late for the late model, early
-# for the early model, without the clock port's driving cell. A hold check
-# at an output reads these arcs, so the SoC reads the early model as its
-# minimum library.
+# Each output's tables are timed again at the writer's loads, the inner
+# one nearest the design's own load replaced by it, so that the tables keep
+# their template's size and range: launch clock and data late for the late model,
+# early for the early model, without the clock port's driving cell. A hold
+# check at an output reads these arcs, so the SoC reads the early model as
+# its minimum library.
 source flow/openroad/output_tables.tcl
 set loads {}
 foreach table $tables {
@@ -303,10 +304,15 @@ foreach table $tables {
         break
     }
 }
-foreach port [all_outputs] {
-    lappend loads [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+set design_loads [lsort -real -unique [lmap port [all_outputs] {sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]}]]
+if {[llength $design_loads] != 1} {
+    error "the outputs carry [llength $design_loads] different loads, not one"
 }
-set loads [lsort -real -unique $loads]
+set nearest [lindex [lsort -real -index 1 [lmap load [lrange $loads 1 end-1] {list $load [expr {abs($load - $design_loads)}]}]] 0 0]
+if {$design_loads <= [lindex $loads 0] || $design_loads >= [lindex $loads end]} {
+    error "the design's load of $design_loads pF lies outside the writer's loads"
+}
+set loads [lsort -real [lreplace $loads [lsearch -exact $loads $nearest] [lsearch -exact $loads $nearest] $design_loads]]
 set design_figures {}
 dict for {key late} $driven_outputs {
     dict set design_figures $key [list $late [dict get $driven_early $key]]
