@@ -35,6 +35,8 @@ set register_kinds {
 }
 set port_buffer    sg13g2_buf_2
 set relax_rounds   60
+set buffer_reach   300.0
+set buffer_offset  100.0
 
 # ------------------------------------------------------------------------------
 # Added logic
@@ -496,23 +498,10 @@ foreach name $order {
 
 # Improvement
 # A cell then moves to another free spare of its kind, or swaps spares with
-# a cell of its kind, while that lowers the cost of its wires: their summed
-# bounding boxes, plus drive_weight times the length by which a wire
-# exceeds its driver's reach (drive_reach) and antenna_weight times the
-# length by which a wire that a cell of the change drives exceeds
-# antenna_reach. An input from a base net counts from that net's pin
-# nearest to its loads, where its branch will start, and its driver's
-# reach is what the base net's own wire leaves of it.
-# On release 1.5's base, u_readback.height_face read a cumulative antenna
-# ratio of 428 against the kit's 200 on 1,023 um into one nor2 input, with
-# no free spare diode near it; slew weighs more, since a spare diode can
-# still mend an antenna.
-set drive_weight   10
-set antenna_weight 3
-set antenna_reach  400.0
-
-set taps       [dict create]
-set input_nets [dict create]
+# a cell of its kind, while that shortens the summed bounding boxes of its
+# wires. An input from a base net counts from that net's pin nearest to its
+# loads, where its branch will start.
+set taps [dict create]
 dict for {wire cut} $inputs {
     set net "NULL"
     if {[string match net:* $cut]} {
@@ -529,7 +518,6 @@ dict for {wire cut} $inputs {
     }
     if {$net ne "NULL"} {
         dict set taps $wire [lmap term [concat [$net getITerms] [$net getBTerms]] {center $term}]
-        dict set input_nets $wire $net
     }
 }
 set wire_members [dict create]
@@ -539,33 +527,7 @@ dict for {name wires} $joins {
     }
 }
 
-proc bounding {points} {
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-# Base net's pin nearest to the mean of the points
-proc tap_point {wire points} {
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    set nearest ""
-    set reach   ""
-    foreach tap [dict get $::taps $wire] {
-        set gap [distance $tap [list $x $y]]
-        if {$reach eq "" || $gap < $reach} {
-            set reach   $gap
-            set nearest $tap
-        }
-    }
-    return $nearest
-}
-
-proc wire_points {wire} {
+proc wire_cost {wire} {
     set points {}
     foreach member [dict get $::wire_members $wire] {
         if {[dict exists $::assigned $member]} {
@@ -574,81 +536,26 @@ proc wire_points {wire} {
             lappend points [dict get $::fixed $member]
         }
     }
-    return $points
-}
-
-proc wire_cost {wire} {
-    set points [wire_points $wire]
     if {[llength $points] == 0} {
         return 0
     }
     if {[dict exists $::taps $wire]} {
-        lappend points [tap_point $wire $points]
-    }
-    return [bounding $points]
-}
-
-# The cell that drives a wire, empty for a base net or a port
-proc wire_driver {wire} {
-    foreach member [lsort -unique [dict get $::wire_members $wire]] {
-        if {![dict exists $::cells $member]} {
-            continue
-        }
-        lassign [dict get $::cells $member] kind master pins
-        if {$kind eq "register"} {
-            if {[wire_of [dict get $pins D]] ne $wire} {
-                return $member
-            }
-            continue
-        }
-        dict for {pin other} $pins {
-            if {[wire_of $other] eq $wire && [[[dict get $::assigned $member] findITerm $pin] isOutputSignal]} {
-                return $member
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        set nearest ""
+        set reach   ""
+        foreach tap [dict get $::taps $wire] {
+            set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+            if {$reach eq "" || $distance < $reach} {
+                set reach   $distance
+                set nearest $tap
             }
         }
+        lappend points $nearest
     }
-    return ""
-}
-
-# Reach left to a wire's driver and its antenna length in dbu, each empty
-# where it does not apply (a port or a hardened block drives the wire, or
-# the base does)
-proc wire_limit {wire} {
-    set driver [wire_driver $wire]
-    if {$driver ne ""} {
-        return [list [ord::microns_to_dbu [drive_reach [lindex [dict get $::cells $driver] 1]]] [ord::microns_to_dbu $::antenna_reach]]
-    }
-    if {![dict exists $::input_nets $wire]} {
-        return {"" ""}
-    }
-    set net  [dict get $::input_nets $wire]
-    set term [$net getFirstOutput]
-    if {$term eq "NULL" || [[[$term getInst] getMaster] isBlock]} {
-        return {"" ""}
-    }
-    set used 0.0
-    if {[$net getWire] ne "NULL"} {
-        set used [elements_length [wire_elements [$net getWire]]]
-    }
-    return [list [ord::microns_to_dbu [expr {max(0.0, [drive_reach [[[$term getInst] getMaster] getName]] - $used)}]] ""]
-}
-
-# Lengths over the reach and over the antenna length, and their weighed sum
-proc over {length limits} {
-    return [lmap limit $limits {expr {$limit eq "" ? 0 : max(0, $length - $limit)}}]
-}
-
-proc penalty {length limits} {
-    lassign [over $length $limits] drive antenna
-    return [expr {$::drive_weight * $drive + $::antenna_weight * $antenna}]
-}
-
-set limits [dict create]
-proc wire_limits {wire} {
-    if {![dict exists $::limits $wire]} {
-        dict set ::limits $wire [wire_limit $wire]
-    }
-    return [dict get $::limits $wire]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 proc cells_cost {names} {
@@ -658,20 +565,9 @@ proc cells_cost {names} {
     }
     set cost 0
     foreach wire [lsort -unique $wires] {
-        set length [wire_cost $wire]
-        incr cost [expr {$length + [penalty $length [wire_limits $wire]]}]
+        incr cost [wire_cost $wire]
     }
     return $cost
-}
-
-# Summed estimate, and lengths over the reach and the antenna length, in um
-proc wire_totals {} {
-    set totals {0 0 0}
-    foreach wire [dict keys $::wire_members] {
-        set length [wire_cost $wire]
-        set totals [lmap total $totals part [concat $length [over $length [wire_limits $wire]]] {expr {$total + $part}}]
-    }
-    return [lmap total $totals {ord::dbu_to_microns $total}]
 }
 
 proc place_on {name inst} {
@@ -680,155 +576,12 @@ proc place_on {name inst} {
     dict set ::places $name [list $x $y]
 }
 
-# A load's pins on one wire go to another.
-proc move_load {name from to} {
-    if {[dict exists $::cells $name]} {
-        set cell [dict get $::cells $name]
-        set pins [lindex $cell 2]
-        dict for {pin wire} $pins {
-            if {[wire_of $wire] eq $from} {
-                dict set pins $pin $to
-            }
-        }
-        dict set ::cells $name [lreplace $cell 2 2 $pins]
-    }
-    dict set ::joins $name [lmap wire [dict get $::joins $name] {expr {$wire eq $from ? $to : $wire}}]
-    dict set ::wire_members $from [lsearch -all -inline -not -exact [dict get $::wire_members $from] $name]
-    dict lappend ::wire_members $to $name
-}
-
-# A free spare for a new cell
-proc add_cell {name kind master pins inst} {
-    dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $inst]
-    dict set ::cells $name [list gate $master $pins]
-    dict set ::joins $name [dict values $pins]
-    dict set ::cell_kinds $name $kind
-    lappend ::order $name
-    place_on $name $inst
-    foreach wire [dict values $pins] {
-        dict lappend ::wire_members $wire $name
-    }
-}
-
-# Repeaters: each free spare buffer, and each pair of free spare inverters
-# in one cluster, which buffer as well
-proc repeaters {} {
-    set found {}
-    if {[dict exists $::free buf]} {
-        foreach inst [dict get $::free buf] {
-            lappend found [list $inst]
-        }
-    }
-    if {[dict exists $::free inv]} {
-        set clusters [dict create]
-        foreach inst [dict get $::free inv] {
-            regexp {^spare_(\d+)_} [$inst getName] -> cluster
-            dict lappend clusters $cluster $inst
-        }
-        dict for {cluster insts} $clusters {
-            if {[llength $insts] >= 2} {
-                lappend found [lrange $insts 0 1]
-            }
-        }
-    }
-    return $found
-}
-
-proc add_repeater {insts from to} {
-    if {[llength $insts] == 1} {
-        add_cell buffer:$to buf sg13g2_buf_2 [dict create A $from X $to] [lindex $insts 0]
-        return
-    }
-    set middle ${to}_inverted
-    add_cell inverter:$middle inv sg13g2_inv_2 [dict create A $from Y $middle] [lindex $insts 0]
-    add_cell inverter:$to inv sg13g2_inv_2 [dict create A $middle Y $to] [lindex $insts 1]
-}
-
-proc nearest_free {kind point} {
-    set best  ""
-    set reach ""
-    if {![dict exists $::free $kind]} {
-        return ""
-    }
-    foreach inst [dict get $::free $kind] {
-        set gap [distance [$inst getLocation] $point]
-        if {$reach eq "" || $gap < $reach} {
-            set reach $gap
-            set best  $inst
-        }
-    }
-    return $best
-}
-
-proc improve {} {
-    for {set pass 0} {$pass < 8} {incr pass} {
-        set moves 0
-        foreach name $::order {
-            set kind    [dict get $::cell_kinds $name]
-            set current [dict get $::assigned $name]
-            set before  [cells_cost [list $name]]
-            set gain    0
-            set choice  ""
-            foreach inst [dict get $::free $kind] {
-                place_on $name $inst
-                set delta [expr {[cells_cost [list $name]] - $before}]
-                if {$delta < $gain} {
-                    set gain   $delta
-                    set choice [list move $inst]
-                }
-            }
-            place_on $name $current
-            foreach other $::order {
-                if {$other eq $name || [dict get $::cell_kinds $other] ne $kind} {
-                    continue
-                }
-                set other_inst [dict get $::assigned $other]
-                set pair_before [cells_cost [list $name $other]]
-                place_on $name $other_inst
-                place_on $other $current
-                set delta [expr {[cells_cost [list $name $other]] - $pair_before}]
-                place_on $name $current
-                place_on $other $other_inst
-                if {$delta < $gain} {
-                    set gain   $delta
-                    set choice [list swap $other]
-                }
-            }
-            if {$choice eq ""} {
-                continue
-            }
-            if {[lindex $choice 0] eq "move"} {
-                set inst [lindex $choice 1]
-                dict set ::free $kind [concat [lsearch -all -inline -not -exact [dict get $::free $kind] $inst] [list $current]]
-                place_on $name $inst
-            } else {
-                set other [lindex $choice 1]
-                set other_inst [dict get $::assigned $other]
-                place_on $name $other_inst
-                place_on $other $current
-            }
-            incr moves
-        }
-        if {$moves == 0} {
-            break
-        }
-    }
-    return [expr {$pass + 1}]
-}
-
 # Fanout
 # A base net that the change taps keeps to the library's fanout limit: where
 # its loads and the new ones would exceed it, the new ones take a net of a
 # buffer that the base drives from it (a repair or hold buffer), one with
-# room and nearest to them. Where no copy has room, a free spare buffer
-# nearest to the new loads drives them, and as many of the net's own data
-# loads as bring it back to the limit move onto that buffer: the nearest to
-# it among those with fanout_slack of setup slack at slow, which covers the
-# buffer's delay.
-set max_fanout   8
-set fanout_slack 0.5
-set held_pins    {CLK RESET_B SCE SCD}
-set moved_loads  {}
+# room and nearest to them.
+set max_fanout 8
 
 proc net_fanout {net} {
     set count 0
@@ -853,20 +606,6 @@ proc buffered_nets {net} {
         }
     }
     return $found
-}
-
-# Setup slack at slow through a base pin, on the base's extraction
-proc setup_slack {term} {
-    if {![info exists ::timed]} {
-        read_constraints func
-        load_parasitics eco2_base
-        set ::timed 1
-    }
-    set pin [get_pins -quiet [list "[[$term getInst] getName]/[[$term getMTerm] getName]"]]
-    if {$pin eq ""} {
-        return ""
-    }
-    return [get_property $pin slack_max]
 }
 
 dict for {wire cut} $inputs {
@@ -896,171 +635,185 @@ dict for {wire cut} $inputs {
             continue
         }
         foreach term [$other getITerms] {
-            set gap [distance [center $term] [list $x $y]]
-            if {$reach eq "" || $gap < $reach} {
-                set reach $gap
+            lassign [center $term] term_x term_y
+            set distance [expr {abs($term_x - $x) + abs($term_y - $y)}]
+            if {$reach eq "" || $distance < $reach} {
+                set reach $distance
                 set best  $other
             }
         }
     }
-    if {$best ne ""} {
-        dict set inputs $wire net:[$best getName]
-        dict set input_nets $wire $best
-        dict set taps $wire [lmap term [concat [$best getITerms] [$best getBTerms]] {center $term}]
-        report_line $report "[$net getName]: [net_fanout $net] loads and $loads new ones, so they take [$best getName] ([net_fanout $best] loads)"
+    if {$best eq ""} {
+        report_line $report "[$net getName]: [net_fanout $net] loads and $loads new ones, over the fanout limit, and no buffered copy has room"
         continue
     }
-    set inst [nearest_free buf [list $x $y]]
-    if {$inst eq ""} {
-        report_line $report "[$net getName]: [net_fanout $net] loads and $loads new ones, over the fanout limit, and no buffered copy has room or spare buffer is free"
-        continue
-    }
-    set split ${wire}_fanout
-    foreach member [lsort -unique [dict get $wire_members $wire]] {
-        move_load $member $wire $split
-    }
-    add_repeater [list $inst] $wire $split
-    set count [expr {[net_fanout $net] + 1 - $max_fanout}]
-    set candidates {}
-    foreach term [$net getITerms] {
-        set master [[$term getInst] getMaster]
-        if {![$term isInputSignal] || [$master isBlock] || [$master getName] eq $antenna_diode || [$term getSigType] ne "SIGNAL"
-                || [[$term getMTerm] getName] in $held_pins || [string match spare_* [[$term getInst] getName]]} {
-            continue
-        }
-        set slack [setup_slack $term]
-        if {[string is double -strict $slack] && $slack >= $fanout_slack} {
-            lappend candidates [list $term [distance [center $term] [$inst getLocation]] $slack]
-        }
-    }
-    set taken {}
-    foreach entry [lrange [lsort -integer -index 1 $candidates] 0 [expr {$count - 1}]] {
-        lassign $entry term gap slack
-        set point "base:[[$term getInst] getName]/[[$term getMTerm] getName]"
-        dict set joins $point [list $split]
-        dict set fixed $point [center $term]
-        dict lappend wire_members $split $point
-        lappend moved_loads [list $term $split]
-        lappend taken [format "%s (%.3f ns)" [string range $point 5 end] $slack]
-    }
-    report_line $report [format "%s: %d loads and %d new ones, over the fanout limit: spare buffer %s drives the new ones and %s" \
-        [$net getName] [net_fanout $net] $loads [$inst getName] [expr {[llength $taken] > 0 ? [join $taken {, }] : "no load of the net"}]]
-    if {[llength $taken] < $count} {
-        report_line $report "[$net getName]: [llength $taken] of its loads have $fanout_slack ns of slack, and it keeps [expr {[net_fanout $net] + 1 - [llength $taken]}]"
-    }
+    dict set inputs $wire net:[$best getName]
+    dict set taps $wire [lmap term [concat [$best getITerms] [$best getBTerms]] {center $term}]
+    report_line $report "[$net getName]: [net_fanout $net] loads and $loads new ones, so they take [$best getName] ([net_fanout $best] loads)"
 }
 
-set totals_format "wire estimate %.0f um, %.0f um over the drivers' reach and %.0f um over the antenna length"
-report_line $report "[format $totals_format {*}[wire_totals]], after the nearest spares"
-set passes [improve]
-report_line $report "[format $totals_format {*}[wire_totals]], after $passes passes of moves and swaps"
-
-# Long wires
-# A wire still over its driver's reach or its antenna length is split by a
-# repeater: its input joins the wire, and the loads nearer to it than to
-# the driver move onto its output. Of the repeaters, the one that leaves
-# the least weighed excess on the two wires is taken, where that is less
-# than the wire's own; worst wires first, until no split helps. The cells
-# then move and swap again.
-set repeater_limits [list [ord::microns_to_dbu [expr {min([drive_reach sg13g2_buf_2], [drive_reach sg13g2_inv_2])}]] \
-    [ord::microns_to_dbu $antenna_reach]]
-set splits 0
-while {[llength [repeaters]] > 0} {
-    set worst {}
-    foreach wire [dict keys $wire_members] {
-        set length [wire_cost $wire]
-        set excess [penalty $length [wire_limits $wire]]
-        if {$excess > 0} {
-            lappend worst [list $wire $excess $length]
+set total_before [cells_cost [dict keys $assigned]]
+for {set pass 0} {$pass < 8} {incr pass} {
+    set moves 0
+    foreach name $order {
+        set kind    [dict get $cell_kinds $name]
+        set current [dict get $assigned $name]
+        set before  [cells_cost [list $name]]
+        set gain    0
+        set choice  ""
+        foreach inst [dict get $free $kind] {
+            place_on $name $inst
+            set delta [expr {[cells_cost [list $name]] - $before}]
+            if {$delta < $gain} {
+                set gain   $delta
+                set choice [list move $inst]
+            }
         }
-    }
-    set split_done 0
-    foreach entry [lsort -integer -decreasing -index 1 $worst] {
-        lassign $entry wire excess length
-        set driver [wire_driver $wire]
-        set loads  {}
-        set kept   {}
-        foreach member [lsort -unique [dict get $wire_members $wire]] {
-            if {$member eq $driver} {
+        place_on $name $current
+        foreach other $order {
+            if {$other eq $name || [dict get $cell_kinds $other] ne $kind} {
                 continue
             }
-            if {[dict exists $assigned $member]} {
-                lappend loads [list $member [dict get $places $member]]
-            } elseif {[string match base:* $member]} {
-                lappend loads [list $member [dict get $fixed $member]]
-            } elseif {[dict exists $fixed $member]} {
-                lappend kept [dict get $fixed $member]
+            set other_inst [dict get $assigned $other]
+            set pair_before [cells_cost [list $name $other]]
+            place_on $name $other_inst
+            place_on $other $current
+            set delta [expr {[cells_cost [list $name $other]] - $pair_before}]
+            place_on $name $current
+            place_on $other $other_inst
+            if {$delta < $gain} {
+                set gain   $delta
+                set choice [list swap $other]
             }
         }
-        if {$driver ne ""} {
-            set source [dict get $places $driver]
-        } elseif {[dict exists $taps $wire]} {
-            set source [tap_point $wire [wire_points $wire]]
+        if {$choice eq ""} {
+            continue
+        }
+        if {[lindex $choice 0] eq "move"} {
+            set inst [lindex $choice 1]
+            dict set free $kind [concat [lsearch -all -inline -not -exact [dict get $free $kind] $inst] [list $current]]
+            place_on $name $inst
         } else {
-            continue
+            set other [lindex $choice 1]
+            set other_inst [dict get $assigned $other]
+            place_on $name $other_inst
+            place_on $other $current
         }
-        set best ""
-        foreach insts [repeaters] {
-            set point [[lindex $insts 0] getLocation]
-            set near  [concat [list $source $point] $kept]
-            set far   [list $point]
-            set moved {}
-            foreach load $loads {
-                lassign $load member place
-                if {[distance $place $point] < [distance $place $source]} {
-                    lappend far $place
-                    lappend moved $member
-                } else {
-                    lappend near $place
-                }
-            }
-            if {[llength $moved] == 0} {
-                continue
-            }
-            set near_length [bounding $near]
-            set far_length  [bounding $far]
-            set left [expr {[penalty $near_length [wire_limits $wire]] + [penalty $far_length $repeater_limits]}]
-            set cost [expr {$left + $near_length + $far_length}]
-            if {$left < $excess && ($best eq "" || $cost < [lindex $best 2])} {
-                set best [list $insts $moved $cost]
-            }
-        }
-        if {$best eq ""} {
-            continue
-        }
-        lassign $best insts moved
-        set split ${wire}_split_$splits
-        foreach member $moved {
-            move_load $member $wire $split
-        }
-        add_repeater $insts $wire $split
-        lassign [over $length [wire_limits $wire]] drive antenna
-        report_line $report [format "wire %s, %.0f um, %.0f um over its driver's reach and %.0f um over the antenna length: spare %s takes %s" \
-            $wire [ord::dbu_to_microns $length] [ord::dbu_to_microns $drive] [ord::dbu_to_microns $antenna] \
-            [join [lmap inst $insts {$inst getName}] " and "] [join $moved {, }]]
-        incr splits
-        set split_done 1
-        break
+        incr moves
     }
-    if {!$split_done} {
+    if {$moves == 0} {
         break
     }
 }
-set passes [improve]
-report_line $report "[format $totals_format {*}[wire_totals]], after $splits repeaters on long wires and $passes passes of moves and swaps"
-foreach wire [dict keys $wire_members] {
-    set length [wire_cost $wire]
-    lassign [over $length [wire_limits $wire]] drive antenna
-    if {$drive > 0 || $antenna > 0} {
-        report_line $report [format "wire %s, %.0f um, is %.0f um over its driver's reach and %.0f um over the antenna length" \
-            $wire [ord::dbu_to_microns $length] [ord::dbu_to_microns $drive] [ord::dbu_to_microns $antenna]]
-    }
-}
+report_line $report [format "wire estimate %.0f um after the nearest spares, %.0f um after %d passes of moves and swaps" \
+    [ord::dbu_to_microns $total_before] [ord::dbu_to_microns [cells_cost [dict keys $assigned]]] [expr {$pass + 1}]]
 foreach name $order {
     lassign [dict get $places $name] x y
     report_line $report [format "%-40s %-16s -> %-24s (%.1f, %.1f)" $name [lindex [dict get $cells $name] 1] \
         [[dict get $assigned $name] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+# Buffers on long wires
+# A spare gate of drive 1 gives edges over the 1 ns slew limit on a few
+# hundred um of wire, and so does a base net's driver on a long branch. A
+# wire whose estimate exceeds buffer_reach is driven by the free spare
+# buffer nearest to its source, which is the gate that drives it or the
+# base net's pin where its branch starts, if that buffer lies within
+# buffer_offset of it; longest wires first.
+proc wire_source {wire} {
+    foreach member [dict get $::wire_members $wire] {
+        if {![dict exists $::assigned $member] || [lindex [dict get $::cells $member] 0] eq "register"} {
+            continue
+        }
+        dict for {pin other} [lindex [dict get $::cells $member] 2] {
+            if {[wire_of $other] eq $wire && [[[dict get $::assigned $member] findITerm $pin] isOutputSignal]} {
+                return [list cell $member $pin [dict get $::places $member]]
+            }
+        }
+    }
+    if {[dict exists $::taps $wire] && [dict exists $::inputs $wire]} {
+        set points [lmap member [dict get $::wire_members $wire] {expr {[dict exists $::assigned $member] ? [dict get $::places $member] : [continue]}}]
+        if {[llength $points] == 0} {
+            return {}
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        set nearest ""
+        set reach   ""
+        foreach tap [dict get $::taps $wire] {
+            set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+            if {$reach eq "" || $distance < $reach} {
+                set reach   $distance
+                set nearest $tap
+            }
+        }
+        return [list input "" "" $nearest]
+    }
+    return {}
+}
+
+set long_wires {}
+dict for {wire members} $wire_members {
+    set cost [wire_cost $wire]
+    if {[ord::dbu_to_microns $cost] > $buffer_reach} {
+        lappend long_wires [list $wire $cost]
+    }
+}
+set buffers 0
+foreach entry [lsort -integer -decreasing -index 1 $long_wires] {
+    lassign $entry wire cost
+    set source [wire_source $wire]
+    if {$source eq "" || ![dict exists $free buf] || [llength [dict get $free buf]] == 0} {
+        report_line $report [format "wire %s, %.0f um: no source to buffer, or no free spare buffer" $wire [ord::dbu_to_microns $cost]]
+        continue
+    }
+    lassign $source kind driver pin place
+    set best  ""
+    set reach ""
+    foreach inst [dict get $free buf] {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+        if {$reach eq "" || $distance < $reach} {
+            set reach $distance
+            set best  $inst
+        }
+    }
+    if {[ord::dbu_to_microns $reach] > $buffer_offset} {
+        report_line $report [format "wire %s, %.0f um: the nearest free spare buffer is %.1f um from its source" \
+            $wire [ord::dbu_to_microns $cost] [ord::dbu_to_microns $reach]]
+        continue
+    }
+    dict set free buf [lsearch -all -inline -not -exact [dict get $free buf] $best]
+    set feed ${wire}_feed
+    set name buffer:$wire
+    if {$kind eq "cell"} {
+        set driver_cell [dict get $cells $driver]
+        set driver_pins [lindex $driver_cell 2]
+        dict set driver_pins $pin $feed
+        dict set cells $driver [lreplace $driver_cell 2 2 $driver_pins]
+        dict set joins $driver [lmap other [dict get $joins $driver] {expr {$other eq $wire ? $feed : $other}}]
+    } else {
+        dict set inputs $feed [dict get $inputs $wire]
+        dict unset inputs $wire
+        dict set taps $feed [dict get $taps $wire]
+        dict unset taps $wire
+        if {[dict exists $fixed $wire]} {
+            dict set fixed $feed [dict get $fixed $wire]
+            dict unset fixed $wire
+        }
+    }
+    dict set cells $name [list gate sg13g2_buf_2 [dict create A $feed X $wire]]
+    dict set joins $name [list $feed $wire]
+    dict set cell_kinds $name buf
+    lappend order $name
+    place_on $name $best
+    dict set wire_members $feed [concat [expr {$kind eq "cell" ? [list $driver] : {}}] [list $name]]
+    dict lappend wire_members $wire $name
+    incr buffers
+    report_line $report [format "wire %s, %.0f um: spare buffer %s, %.1f um from its source" \
+        $wire [ord::dbu_to_microns $cost] [$best getName] [ord::dbu_to_microns $reach]]
+}
+report_line $report "buffers on long wires: $buffers"
 
 # ------------------------------------------------------------------------------
 # Connections
@@ -1146,12 +899,6 @@ foreach fields $outputs {
             lappend lines [list data [[$term getInst] getName] [[$term getMTerm] getName] [net_name $wire]]
         }
     }
-}
-
-# Base loads that moved onto a fanout buffer
-foreach entry $moved_loads {
-    lassign $entry term wire
-    lappend lines [list data [[$term getInst] getName] [[$term getMTerm] getName] [net_name $wire]]
 }
 
 # Resets

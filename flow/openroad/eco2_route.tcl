@@ -37,7 +37,6 @@ set route_layer_max  Metal4
 set free_layers      {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4}
 set release_rounds   10
 set diode_reach      400.0
-set diode_slew       0.9
 set route_iterations 20
 
 # ------------------------------------------------------------------------------
@@ -350,49 +349,32 @@ if {$antenna_nets > 0} {
         }
     }
     # A diode far from the failing pin only lengthens the net, so none is
-    # taken beyond diode_reach, nor where its wire would take the net past
-    # its driver's reach (drive_reach); the nearest that fits is taken. The
-    # routed length is known here, so the reach is taken at diode_slew, with
-    # less margin than the assignment's estimate keeps. A net left failing
-    # is reported and left to the sign-off antenna check.
+    # taken beyond diode_reach. A net left failing is reported and left to
+    # the sign-off antenna check.
     set joined 0
     if {$round < $release_rounds} {
         set channel [open $diode_file a]
         dict for {net_name pin_name} $failing {
-            set net    [$block findNet $net_name]
-            set term   [$block findITerm $pin_name]
-            set length [elements_length [wire_elements [$net getWire]]]
-            set limit  ""
-            set driver [$net getFirstOutput]
-            if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
-                set limit [drive_reach [[[$driver getInst] getMaster] getName] $diode_slew]
-            }
+            set term [$block findITerm $pin_name]
             lassign [$term getAvgXY] found x y
             set best  ""
             set reach ""
             foreach inst $free_diodes {
                 lassign [$inst getLocation] diode_x diode_y
                 set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
-                if {$distance > [ord::microns_to_dbu $diode_reach]} {
-                    continue
-                }
-                if {$limit ne "" && $length + [ord::dbu_to_microns $distance] > $limit} {
-                    continue
-                }
-                if {$reach eq "" || $distance < $reach} {
+                if {$distance <= [ord::microns_to_dbu $diode_reach] && ($reach eq "" || $distance < $reach)} {
                     set reach $distance
                     set best  $inst
                 }
             }
             if {$best eq ""} {
-                report_line $report [format "%s breaks a ratio at %s: no free spare diode within %.0f um that keeps its %.0f um within its driver's reach" \
-                    $net_name $pin_name $diode_reach $length]
+                report_line $report [format "%s breaks a ratio at %s: no free spare diode within %.0f um" $net_name $pin_name $diode_reach]
                 continue
             }
             set free_diodes [lsearch -all -inline -not -exact $free_diodes $best]
             puts $channel [list [$best getName] $net_name]
-            report_line $report [format "%s breaks a ratio at %s: spare diode %s, %.1f um away, on %.0f um of wire" \
-                $net_name $pin_name [$best getName] [ord::dbu_to_microns $reach] $length]
+            report_line $report [format "%s breaks a ratio at %s: spare diode %s, %.1f um away" \
+                $net_name $pin_name [$best getName] [ord::dbu_to_microns $reach]]
             incr joined
         }
         close $channel

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco2_wires.tcl   Decoding, encoding, pruning and reach of wires for ECO 2
+# eco2_wires.tcl   Decoding, encoding and pruning of wires for ECO 2
 # ------------------------------------------------------------------------------
 
 # A wire is handled as a list of elements, each of which is encoded as a
@@ -434,94 +434,4 @@ proc stitch_elements {elements} {
         lappend stitched [list segment $layer $type {*}$from $x2 $y2 $ext2]
     }
     return $stitched
-}
-
-# Reach
-# The wire (um) over which a master's weakest output gives reach_slew at
-# the far end at the slow corner: the edge at the driver, from its
-# Liberty's transition tables at an input edge of reach_input_slew, with
-# the wire's own RC added (0.9 RC for a distributed line). The target lies
-# 0.2 ns under the 1 ns limit, since routes run about a tenth longer than
-# the estimate. reach_wire_cap is the extraction's figure on ECO 2's Metal2
-# and Metal3 routes, coupling included, and reach_wire_res the platform's
-# signal wire resistance. A caller that knows the routed length may ask for
-# another target.
-set reach_liberty    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set reach_slew       0.8
-set reach_input_slew 0.3
-set reach_wire_cap   0.21e-3
-set reach_wire_res   2.07e-3
-set reach_cache      [dict create]
-
-# Linear interpolation in a sorted index, extended past its ends
-proc interpolate {index values at} {
-    set i 0
-    while {$i < [llength $index] - 2 && [lindex $index [expr {$i + 1}]] < $at} {
-        incr i
-    }
-    set low  [lindex $index $i]
-    set high [lindex $index [expr {$i + 1}]]
-    set a    [lindex $values $i]
-    set b    [lindex $values [expr {$i + 1}]]
-    return [expr {$a + ($at - $low) / ($high - $low) * ($b - $a)}]
-}
-
-proc drive_reach {master {target ""}} {
-    global reach_cache reach_liberty reach_slew reach_input_slew reach_wire_cap reach_wire_res
-    if {$target eq ""} {
-        set target $reach_slew
-    }
-    if {[dict exists $reach_cache "$master $target"]} {
-        return [dict get $reach_cache "$master $target"]
-    }
-    if {![info exists ::reach_text]} {
-        set channel [open $reach_liberty]
-        set ::reach_text [read $channel]
-        close $channel
-    }
-    set first [string first "cell ($master) \{" $::reach_text]
-    if {$first < 0} {
-        set first [string first "cell (\"$master\") \{" $::reach_text]
-    }
-    if {$first < 0} {
-        error "$reach_liberty has no cell $master"
-    }
-    set last [string first "\n  cell (" $::reach_text [expr {$first + 1}]]
-    set text [string range $::reach_text $first [expr {$last < 0 ? "end" : $last}]]
-
-    # Each transition table at the input edge, as edge against load
-    set curves {}
-    set pattern {_transition\s*\([^)]*\)\s*\{\s*index_1\s*\("([^"]*)"\);\s*index_2\s*\("([^"]*)"\);\s*values\s*\(([^;]*)\);}
-    foreach {-> slews loads values} [regexp -all -inline $pattern $text] {
-        set slews [split [string map {" " ""} $slews] ,]
-        set loads [split [string map {" " ""} $loads] ,]
-        set rows  [lmap row [regexp -all -inline {"[^"]*"} $values] {split [string map {" " "" \" ""} $row] ,}]
-        set edges [lmap column [lsearch -all [lindex $rows 0] *] {
-            interpolate $slews [lmap row $rows {lindex $row $column}] $reach_input_slew
-        }]
-        lappend curves [list $loads $edges]
-    }
-    if {[llength $curves] == 0} {
-        error "$reach_liberty gives $master no transition table"
-    }
-
-    # Longest wire within the target, by bisection
-    set short 0.0
-    set long  5000.0
-    while {$long - $short > 1.0} {
-        set length [expr {($short + $long) / 2}]
-        set load   [expr {$length * $reach_wire_cap}]
-        set edge   0.0
-        foreach curve $curves {
-            set edge [expr {max($edge, [interpolate {*}$curve $load])}]
-        }
-        set wire [expr {0.9 * $length * $reach_wire_res * $load}]
-        if {hypot($edge, $wire) <= $target} {
-            set short $length
-        } else {
-            set long $length
-        }
-    }
-    dict set reach_cache "$master $target" $short
-    return $short
 }
