@@ -13,16 +13,16 @@ Liberty views or through its netlist and parasitics. The ports, registers and
 behaviour seen at them are specified in the interface datasheet.
 
 Figures that depend on the layout carry the name of the run that measured
-them, whose record is among the run records. Release 1.5 comes from run
-release-1.5, which routed both levels again from global route on with an
-antenna diode beside every pin of a hardened block (section 1.4). The
-views of release 1.5 are those that ``make handoff`` wrote from the base
-top of that run. They failed the read-back at the slow corner on the hold
-of ``clk`` at the block's boundary (section 1.3), and release 1.5 has no
-manifest. The figures read from the views and from the checks come from
-run release-1.5. The SoC should time hold at the block's outputs on the
-netlist and SPEF, as section 1.3 advises, and not through the Liberty.
-Section 1.7 lists how the views differ from release 1.4's.
+them, whose record is among the run records. Release 1.6 comes from run
+release-1.6, which built both levels from an empty build folder. ECO 2,
+which makes result bit 16 ``edge``, is not part of release 1.6, because
+its routes on this top ended with two spacing violations (section 7). The
+views of release 1.6 are those that ``make handoff`` wrote from the base
+top of run release-1.6, in which bit 16 is 0, against that top's sign-off
+report. They pass the read-back at every corner (section 1.3), and the
+hand-off wrote its manifest. Figures read from the views and from the
+checks come from run release-1.6. Section 1.8 lists how the views differ
+from release 1.5's.
 
 1. Views
 ========
@@ -56,6 +56,7 @@ cell_list_report.txt          every removed cell with the rule that removed it
 cell_list.py                  the script that derives the list and counts off-list cells
 off_list_count.txt            off-list count of every delivered netlist and GDS file
 readback.log                  the read-back of the top's views (section 1.3)
+clock_views.log               the check of the views' clock-tree paths (section 2.3)
 manifest.txt                  SHA-256 of each file, the commit, and the run it comes from
 ============================  =================================================================
 
@@ -65,13 +66,12 @@ database in the same way, one corner a session, because a timing model
 written with several corners loaded takes the slow corner's clock-to-output
 delays at every corner. Every ``set_driving_cell`` of the SDC is left out
 while a model is written, since the timer would count the clock port's
-driving cell into every arc; the top's arcs are then timed again with the
-cell's slew but without its delay (section 1.3). The parasitics come from the kit's extraction
-rules, with the capacitance scaled by 1.12 for the slow corner and by 0.88
-for the fast one, as in sign-off. The LEF states ``SYMMETRY X Y``. The
-off-list count is 0 in every delivered netlist and GDS file of both levels
-(``off_list_count.txt`` of run release-1.5, written by ``make -k handoff``
-after the read-back had stopped).
+driving cell into every arc. The top's arcs are then timed again with the
+cell's slew but without its delay (section 1.3). The parasitics come from
+the kit's extraction rules, with the capacitance scaled by 1.12 for the
+slow corner and by 0.88 for the fast one, as in sign-off. The LEF states
+``SYMMETRY X Y``. The off-list count is 0 in every delivered netlist and
+GDS file of both levels (``off_list_count.txt`` of run release-1.6).
 
 1.2 Constraints
 ---------------
@@ -103,37 +103,40 @@ of that clock's period of the netlist's (0.167 ns for ``clk``, 0.800 ns for
 is written only when every recorded digest of the sign-off report still
 matches the delivered layout, views and committed constraints.
 
-The figures below are the read-back of release 1.5's views
-(``readback.log.new``, the name under which ``make handoff`` leaves the
-read-back when a line fails). The netlist reads back as the sign-off run
-within 1 ps.
+The read-back of release 1.6's views passes every line (``readback.log``
+of run release-1.6). The netlist's worst slack in each mode and corner is
+given below against the base top's sign-off report.
 
 ======  ======  ===================  ===================  ==================  ==================  ====================
 Mode    Corner  Read-back setup ns   Sign-off setup ns    Read-back hold ns   Sign-off hold ns    Run
 ======  ======  ===================  ===================  ==================  ==================  ====================
-func    slow    +0.375               +0.375               +0.315              +0.315              release-1.5
-func    typ     +2.760               +2.760               +0.188              +0.188              release-1.5
-func    fast    +3.155               +3.155               +0.103              +0.103              release-1.5
-shift   slow    +21.589              +21.589              +0.315              +0.315              release-1.5
-shift   typ     +22.416              +22.416              +0.188              +0.188              release-1.5
-shift   fast    +22.879              +22.880              +0.103              +0.103              release-1.5
+func    slow    +0.368               +0.368               +0.323              +0.323              release-1.6
+func    typ     +2.765               +2.765               +0.192              +0.192              release-1.6
+func    fast    +3.153               +3.153               +0.104              +0.104              release-1.6
+shift   slow    +21.586              +21.586              +0.323              +0.323              release-1.6
+shift   typ     +22.422              +22.422              +0.192              +0.192              release-1.6
+shift   fast    +22.882              +22.883              +0.104              +0.104              release-1.6
 ======  ======  ===================  ===================  ==================  ==================  ====================
 
 The boundary paths of each clock, from the inputs and to the outputs in
-functional mode, read as below on the netlist and through the Liberty.
-The hold of ``clk`` at slow reads 0.046 ns more optimistic through the
-Liberty than on the netlist, against the 0.030 ns allowed, and fails.
+functional mode, read as below on the netlist and through the late and
+early Liberty models.
 
 ======  ========  =================  =================  ================  ================  =========  ====================
 Corner  Clock     Setup, netlist ns  Setup, Liberty ns  Hold, netlist ns  Hold, Liberty ns  Read-back  Run
 ======  ========  =================  =================  ================  ================  =========  ====================
-slow    clk       +2.059             +2.059             +0.549            +0.595            **FAIL**   release-1.5
-slow    ring_clk  +20.085            +20.086            +0.476            +0.476            pass       release-1.5
-typ     clk       +2.760             +2.760             +0.336            +0.356            pass       release-1.5
-typ     ring_clk  +20.735            +20.736            +0.273            +0.272            pass       release-1.5
-fast    clk       +3.155             +3.155             +0.203            +0.213            pass       release-1.5
-fast    ring_clk  +21.102            +21.102            +0.158            +0.158            pass       release-1.5
+slow    clk       +2.081             +2.081             +0.343            +0.343            pass       release-1.6
+slow    ring_clk  +20.053            +20.053            +0.480            +0.480            pass       release-1.6
+typ     clk       +2.765             +2.765             +0.201            +0.201            pass       release-1.6
+typ     ring_clk  +20.720            +20.720            +0.274            +0.273            pass       release-1.6
+fast    clk       +3.153             +3.153             +0.118            +0.118            pass       release-1.6
+fast    ring_clk  +21.096            +21.096            +0.158            +0.158            pass       release-1.6
 ======  ========  =================  =================  ================  ================  =========  ====================
+
+At each of the 69 outputs timed by ``clk`` and the 15 timed by
+``ring_clk``, setup and hold through the Liberty differ from the
+netlist's by at most 0.001 ns at every corner, so no output lies outside
+the read-back's bounds.
 
 The top's Liberty carries the block's 5% derates. The timing-model writer
 leaves them out, so the views stage times every check and clock-to-output
@@ -162,22 +165,23 @@ read-back does:
    set_timing_derate -late  1.0 -cell_delay $block
 
 A derate on the model cannot stand in for the block's own. An input's
-setup arc is the data delay less the capture clock's insertion, -1.356 ns
+setup arc is the data delay less the capture clock's insertion, -1.401 ns
 for a rising ``plane_ready`` at slow, and a late derate makes that negative
-figure more negative, which is optimistic. The derates move the 406 arcs
-of each corner by +0.044 to +3.022 ns at slow, +0.030 to +1.893 ns typical
-and +0.022 to +1.265 ns fast over the timing-model writer's figures, the
-clock-to-output arcs taken at the design's load of 0.020 pF (views stage
-of run release-1.5).
+figure more negative, which is optimistic. The derates move the 238 check
+arcs of each corner by +0.044 to +2.962 ns at slow, +0.030 to +1.868 ns
+typical and +0.022 to +1.259 ns fast over the timing-model writer's
+figures (views stage of run release-1.6).
 
-Each clock-to-output table is timed with the port's load set to each
-point of its index. A timer reads such a table at the external load plus
-the output pin's own capacitance, which is the block's wire on the port's
-net (0.0351 pF for ``plane_data[16]`` of ECO 2's top at slow), so each
-index point is that sum and the design's load of 0.020 pF is one of the
-loads timed. The views stage stops unless every delay table rises with the
-load, every early table lies at or below its late one, and both give the
-arrival timed at the design's load within 1 ps.
+Each clock-to-output table is timed with the port's load set to each of
+the seven loads of the writer's template, the inner one nearest the
+design's load of 0.020 pF being replaced by that load. A timer reads such
+a table at the external load plus the output pin's own capacitance, which
+is the block's wire on the port's net (0.0009 to 0.0202 pF at slow), so
+each index point is that sum. The slow index of ``plane_data[50]``, whose
+pin carries 0.0018 pF, is 0.0028, 0.0218, 0.0798, 0.1314, 0.2178, 0.3618
+and 0.6018 pF. The views stage stops unless every delay table rises with
+the load, every early table lies at or below its late one, and both give
+the arrival timed at the design's load within 1 ps.
 
 A hold check at an output reads the clock-to-output arc, so the top has a
 second model for hold. ``parana_rpd_CORNER_early.lib`` is the late model
@@ -191,42 +195,14 @@ library, as the read-back does:
    read_liberty -max parana_rpd_slow.lib
    read_liberty -min parana_rpd_slow_early.lib
 
-Release 1.5's model has one clock-to-output arc for each output and clock
-edge, and it holds the late figure, which the SoC's hold check at the
-outputs also reads. Hold at the outputs therefore reads optimistic through
-that Liberty. In release 1.4 the netlist's worst boundary hold of each
-clock lay at an input, where the Liberty agrees with it. In release 1.5
-the worst input path of ``clk`` at slow (``disp_data`` into
-``u_ingress.input_data[13]``) moved to +0.595 ns from release 1.4's
-+0.507 ns, and the netlist's worst ``clk`` hold now lies at an output
-(``plane_data[50]``, +0.549 ns), while the Liberty's stays at that input.
-The read-back now sees the optimism and fails at slow, by 0.046 ns against
-the 0.030 ns allowed. At typical and fast the netlist's worst ``clk`` hold
-also lies at an output, 0.020 and 0.010 ns below the Liberty's figure.
-
-The worst hold at the outputs alone is given below. It was timed on
-release 1.5's views at each corner in two sessions that read them as the
-read-back does, one with the wrapper, LEF and Liberty and a derate of 1.0
-on the block, and one with the netlist, SPEF and hand-off SDC.
-
-======  ========  ================  ================  ====================
-Corner  Clock     Through Liberty   On netlist        Run
-                  ns                ns
-======  ========  ================  ================  ====================
-slow    clk       +0.907            +0.549            release-1.5
-slow    ring_clk  +1.087            +0.872            release-1.5
-typ     clk       +0.560            +0.336            release-1.5
-typ     ring_clk  +0.642            +0.509            release-1.5
-fast    clk       +0.352            +0.203            release-1.5
-fast    ring_clk  +0.395            +0.307            release-1.5
-======  ========  ================  ================  ====================
-
-With release 1.5's views the SoC should time hold at the outputs on the
-netlist and SPEF, or keep the difference, up to 0.358 ns at slow, as
-margin.
+At the design's load the early clock-to-output figures lie 0.209 to
+0.503 ns below the late ones at slow, 0.130 to 0.312 ns typical and 0.085
+to 0.205 ns fast (views stage of run release-1.6).
 
 The views of release 1.3 carry no derates, fail this read-back at slow and
-have no manifest; they are not to be used.
+have no manifest. Those of release 1.5 have no early model, so that hold at
+the outputs reads up to 0.358 ns optimistic through them at slow (run
+release-1.5), and have no manifest. Neither is to be used.
 
 1.4 Antenna figures
 -------------------
@@ -274,9 +250,10 @@ each level's last stage stops unless every such pin has one, and the top's
 also unless ``check_antennas`` lists no net. The own check ``antenna-gds``
 runs the kit's antenna deck on each level's whole GDS with drivers and
 diodes counted only from the metal that joins them (design specification,
-section 5). In run release-1.5 ``antenna-gds`` finds no item on either
-level, and 16 pins of the top, all at the FIFO, have a diode of their own
-41.9 to 104.8 um away because the rows along the FIFO's pin edge are full.
+section 5). In run release-1.6 ``antenna-gds`` finds no item on either
+level. At the top, 19 of the 741 such pins have a diode of their own only
+44.4 to 113.0 um away, all of them inputs of the FIFO and of its read-data
+capture registers (final stage of the top in run release-1.6).
 
 1.5 Changes from release 1.2
 ----------------------------
@@ -422,6 +399,60 @@ Pins                            none added, removed or moved, since the     noth
 
 The scan chains keep release 1.4's lengths (section 6.2).
 
+1.8 Changes from release 1.5
+----------------------------
+
+``make compare-views`` was not run for release 1.6. The differences below
+follow from what run release-1.6 rebuilt and from the views of runs
+release-1.5 and release-1.6, read file by file. Both levels were built
+again from an empty folder. The clock-tree procedures no longer count
+antenna diodes among a leaf's loads, so the partition's route repair again
+delays the clock leaves of the bank 0 and 1 SRAMs, and the top's timing
+model became a late and an early model. No pin of either level was added,
+removed or moved, every pin kept its layer, shapes, direction and use, and
+the outlines are the same. The table gives what the SoC must do about each
+difference.
+
+==============================  ==========================================  ==========================================
+Item                            Release 1.5 to release 1.6                  For the SoC
+==============================  ==========================================  ==========================================
+Top timing model                one model a corner, whose clock-to-output   read the late model as the maximum
+                                arcs held the late figure for hold as       library and the early one as the minimum
+                                well, to a late model                       library (section 1.3)
+                                ``parana_rpd_CORNER.lib`` and an early
+                                model ``parana_rpd_CORNER_early.lib``
+Top clock-to-output tables      the writer's tables scaled by the derates   nothing beyond the new Liberty
+                                to tables timed at the template's seven
+                                loads, the design's 0.020 pF in place of
+                                the nearest inner one (section 1.3)
+Liberty of both levels          every arc timed again on the new routes;    re-time the block with the new Liberty
+                                the top's 238 check arcs +0.044 to +2.962
+                                ns at slow over the writer's figures
+Top pin capacitances            122 of the 147 signal pins at slow,         re-time with the new Liberty
+                                ``clk`` 0.0212 pF and ``ring_clk`` 0.0244
+                                pF (was 0.0210 and 0.0242 pF)
+Top LEF antenna figures         86 pins changed                             recheck the ratios across the edge
+Top clock-tree paths            ``clk`` rise at slow 2.839 to 3.196 ns      balance to the flat mean of section 2.2
+                                (was 2.800 to 3.137 ns), ``ring_clk``
+                                rise 1.068 to 1.290 ns (was 1.078 to
+                                1.321 ns), section 2.3
+Clock arrival references        slow ``clk`` 2.848 / 3.148 ns (was 2.834 /  take the new hand-off SDC, whose port
+                                3.132 ns), ``ring_clk`` 1.125 / 1.243 ns    delays carry them (section 3.2)
+                                (was 1.145 / 1.266 ns), section 3.2
+Partition views                 59 pin capacitances at slow, the            nothing: the partition is inside the
+                                clock-tree paths (``clk`` rise at slow      block's GDS
+                                1.191 to 1.528 ns, was 1.168 to 1.501
+                                ns) and 12 pins' antenna figures; the
+                                bank 0 and 1 SRAMs lag the partition's
+                                flip-flop mean by 0.172 and 0.180 ns at
+                                slow (was 0.068 and 0.082 ns)
+Manifest                        none to ``manifest.txt``, which names run   check the delivered files against its
+                                release-1.6                                 digests
+==============================  ==========================================  ==========================================
+
+The scan chains keep release 1.5's lengths (section 6.2), and
+``plane_data[16]`` is 0 in every result, as in release 1.5.
+
 2. Clocks
 =========
 
@@ -460,9 +491,9 @@ because the SoC balances its own tree to this insertion.
 Corner  Insertion min   Insertion max   Mean     Skew     SRAM lead     Run
         ns              ns              ns       ns       ns
 ======  ==============  ==============  =======  =======  ============  ====================
-slow    3.002           3.356           3.193    0.354    -0.063        release-1.5
-typ     1.883           2.106           2.002    0.223    -0.014        release-1.5
-fast    1.242           1.412           1.332    0.170    0.011         release-1.5
+slow    3.044           3.419           3.225    0.375    -0.091        release-1.6
+typ     1.907           2.153           2.023    0.246    -0.055        release-1.6
+fast    1.263           1.446           1.347    0.183    -0.022        release-1.6
 ======  ==============  ==============  =======  =======  ============  ====================
 
 The SRAM lead is the flip-flops' mean arrival less the earliest SRAM clock
@@ -473,11 +504,11 @@ One ``sg13g2_buf_16`` beside the pin drives a chain of buffers along the
 spine to the die center, where the top's tree and the buffer that drives
 the four partition clock pins split, so that the partitions' registers
 fall amid the top's. Every pin of both levels' trees stays under the
-0.5 ns clock slew limit: the worst is 0.364 ns at slow, 0.286 ns typical
-and 0.232 ns fast, at a delay buffer of the top's tree. The flat check
-reads ``ring_clk``'s tree in the same way, with no limit of its own: its
-1,438 flip-flops see it at 1.201 to 1.456 ns at slow (mean 1.323 ns),
-0.765 to 0.939 ns typical and 0.511 to 0.635 ns fast (run release-1.5).
+0.5 ns clock slew limit: the worst is 0.346 ns at slow, 0.266 ns typical
+and 0.213 ns fast, at the input of one buffer of the top's tree. The flat
+check reads ``ring_clk``'s tree in the same way, with no limit of its own:
+its 1,438 flip-flops see it at 1.191 to 1.424 ns at slow (mean 1.295 ns),
+0.757 to 0.915 ns typical and 0.505 to 0.615 ns fast (run release-1.6).
 Section 3.2 gives the arrival of its reference register at the top.
 
 2.3 Clock-tree paths of the views
@@ -491,29 +522,28 @@ pin, without derates, with the pin switching in no time and no driver.
 The top's figures are read flat over both levels' netlists and
 parasitics, the partition's over the partition alone. The hand-off
 compares every figure with the flat clock-tree check's within 10 ps, and
-requires the minimum at most the maximum and the slow corner above the
-typical above the fast. The top's early model carries the same figures as
-its late model.
+requires the minimum at most the maximum, the slow corner above the
+typical above the fast, and the top's early models to carry the same
+figures as its late models.
 
 The SoC balances its tree to the flat mean of section 2.2, from which the
 port budgets count, and takes these figures as the spread around it, with
 its own driver's delay and derates added. The top's figures at the slow
-corner are given below, from release 1.5's Liberty.
+corner are given below, from release 1.6's Liberty.
 
 ==========  ====  ==================  ==================  ====================
 Pin         Edge  Minimum ns          Maximum ns          Run
 ==========  ====  ==================  ==================  ====================
-clk         rise  2.800               3.137               release-1.5
-clk         fall  2.646               2.959               release-1.5
-ring_clk    rise  1.078               1.321               release-1.5
-ring_clk    fall  1.003               1.255               release-1.5
+clk         rise  2.839               3.196               release-1.6
+clk         fall  2.623               3.075               release-1.6
+ring_clk    rise  1.068               1.290               release-1.6
+ring_clk    fall  0.996               1.224               release-1.6
 ==========  ====  ==================  ==================  ====================
 
-The hand-off's comparison of every figure of both levels with the flat
-tree was not made in release 1.5, because the hand-off stopped at the
-read-back before it. The top's figures at each corner equal those of
-the flat clock-tree check of run release-1.5 to the picosecond, and the
-partition's were not compared.
+In run release-1.6 the hand-off's check (``clock_views.log``) compared
+the 24 minimum and maximum pairs of both levels, and the top's early
+models with its late ones, and found no miss. Every figure of the views
+equals the flat tree's to the picosecond.
 
 The top's views of release 1.2 and earlier carry figures that stop at a
 partition's pin, and are not to be used.
@@ -556,14 +586,14 @@ nearest the mean arrival of its clock, at its early and late arrival.
 ======  =====================  =====================  ====================
 Corner  clk reference ns       ring_clk reference ns  Run
 ======  =====================  =====================  ====================
-slow    2.834 / 3.132          1.145 / 1.266          release-1.5
-typ     1.767 / 1.953          0.730 / 0.807          release-1.5
-fast    1.176 / 1.300          0.490 / 0.541          release-1.5
+slow    2.848 / 3.148          1.125 / 1.243          release-1.6
+typ     1.779 / 1.966          0.716 / 0.791          release-1.6
+fast    1.186 / 1.311          0.479 / 0.529          release-1.6
 ======  =====================  =====================  ====================
 
 Times count from the ``clk`` edge at the input of the driver of the
 ``clk`` port. At the slow corner, for example, the input of the driver of
-``disp_data`` may switch up to 3.3 + 3.132 = 6.432 ns after that edge, the
+``disp_data`` may switch up to 3.3 + 3.148 = 6.448 ns after that edge, the
 -max input delay of the hand-off SDC.
 
 4. Resets and start-up
@@ -645,8 +675,8 @@ pins, in percent of 1.2 V.
 ==========  ==========  ==========  ==========  =================  ====================
 Level       Share       VDD         VSS         Power, workload    Run
 ==========  ==========  ==========  ==========  =================  ====================
-rpd_part    2.0%        0.035%      0.034%      30.670 mW each     release-1.5
-parana_rpd  1.0%        0.072%      0.056%      132.652 mW in all  release-1.5
+rpd_part    2.0%        0.035%      0.034%      30.688 mW each     release-1.6
+parana_rpd  1.0%        0.067%      0.054%      132.715 mW in all  release-1.6
 ==========  ==========  ==========  ==========  =================  ====================
 
 6. Test
@@ -674,10 +704,10 @@ below.
 ==================  ==================  ========  ============  ====================
 Ports               Registers           Clock     Length        Run
 ==================  ==================  ========  ============  ====================
-scan_in/out[0]      top level           clk       1,913         release-1.5
-scan_in/out[1]      top level           ring_clk  750           release-1.5
-scan_in/out[2+2i]   partition i         clk       3,084         release-1.5
-scan_in/out[3+2i]   partition i         ring_clk  172           release-1.5
+scan_in/out[0]      top level           clk       1,913         release-1.6
+scan_in/out[1]      top level           ring_clk  750           release-1.6
+scan_in/out[2+2i]   partition i         clk       3,084         release-1.6
+scan_in/out[3+2i]   partition i         ring_clk  172           release-1.6
 ==================  ==================  ========  ============  ====================
 
 The lengths count the spare flip-flops, which stand in their clock's chain:
@@ -685,38 +715,49 @@ The lengths count the spare flip-flops, which stand in their clock's chain:
 on ``ring_clk`` at the top, and 32 on ``clk`` and 3 on ``ring_clk`` in each
 partition.
 
-The shift simulation of the final netlists passed every chain, and the
-flat timing of both levels closes shift mode with +21.569 ns of setup
-slack at the slow corner and +0.080 ns of hold slack at the fast corner
-(run release-1.5). Each chain ends on a flip-flop with a reset whose value
-is known after reset, so ``scan_out`` is known in functional mode.
+The shift simulation of the final netlists of both levels passed every
+chain, and the flat timing of both levels closes shift mode with
++21.528 ns of setup slack at the slow corner and +0.069 ns of hold slack
+at the fast corner (run release-1.6). Each chain ends on a
+flip-flop with a reset whose value is known after reset, so ``scan_out``
+is known in functional mode.
 
 7. Open misses
 ==============
 
-The block is not signed off. In run release-1.5 ``rpd_part`` gives
+The block is not signed off. In run release-1.6 ``rpd_part`` gives
 SIGNOFF PASS and the base top SIGNOFF OPEN on the die-area goal alone.
-The project's checks report the top's starting utilization, the setup
-lost to skew between the top's registers, the top's own power and the
-clock lag of two bank SRAMs in each partition as misses, and the top's
-views failed the hand-off's read-back (section 1.3). The pending list
-carries the first six. The first six limits below are the
-specification's, and the last is the read-back's.
+ECO 2's routes ended their third round with two Metal2 spacing
+violations, one between two of its own nets (``eco2_net_43`` and
+``eco2_net_45``) and one between the base net ``_08853_`` and the clock
+net ``clktree_gate12_1_0_net2941``. ECO 2's top therefore has no layout
+or sign-off run in run release-1.6, its own checks found no layout to
+read, and ``make signoff`` ended FAIL. The project's checks report the top's starting utilization, the
+setup lost to skew between the top's registers and the top's own power as
+misses. The table below has five rows. The limits of the first four are
+the specification's, and the pending list carries those four misses. The
+limit of the last is that of ECO 2's routing stage, and no pending row
+lists it.
 
 ==========================================  ==================  =================  ===========
 Target                                      Limit               Measured           Run
 ==========================================  ==================  =================  ===========
-Top-level die area                          6,050,509 um2 max   6,422,628 um2      release-1.5
-Top-level starting utilization              52%                 29.1%              release-1.5
-Setup lost to skew, top pairs at slow       0.1 ns at most      0.197 ns, 197 of   release-1.5
-                                                                34,552 pairs over
-Top's own power on the workload             9.9 mW max          9.97 mW            release-1.5
-Bank 0 and 1 SRAM clock lag behind the      0.091 ns at least   0.068 and 0.082    release-1.5
-partition's mean, slow                                          ns
-Read-back, ``clk`` hold at slow             Liberty at most     Liberty 0.046 ns   release-1.5
-                                            0.030 ns more       more optimistic
-                                            optimistic
+Top-level die area                          6,050,509 um2 max   6,422,628 um2      release-1.6
+Top-level starting utilization              52%                 29.1%              release-1.6
+Setup lost to skew, top pairs at slow       0.1 ns at most      0.207 ns, 1,055    release-1.6
+                                                                of 34,552 pairs
+                                                                over
+Top's own power on the workload             9.9 mW max          9.964 mW           release-1.6
+ECO 2's routes                              no violation        2 Metal2 spacing   release-1.6
+                                                                violations
 ==========================================  ==================  =================  ===========
+
+The pending list also keeps ECO 2's rows. Those of its skew loss, own
+power and electrical check give the figures of run release-1.5, since
+ECO 2 has no layout in run release-1.6, and that of its die area gives
+the base top's die. In run release-1.5 ECO 2's electrical check failed
+with 15 pins over the 1 ns slew limit at slow, worst 1.766 ns, and 4
+``peak_index`` register outputs at a fanout of 10 against 8.
 
 The outline miss follows from the FIFO macro's 136.97 um short side under
 the 1.2:1 ratio, and makes the block 6.1% larger than the specification's
@@ -727,39 +768,18 @@ of the spine; 6,483,123 um2 at 27.2% with them at 65%), and a bound
 independent of placement (6,103,606 um2 and 45.9%). None of these was
 built for the release.
 
-The pairs over 0.1 ns of skew loss are registers that launch into many,
-worst the FIFO's read-data capture registers into the ingress buffer. The
-top's worst setup path is +0.375 ns at slow. The top's ECO stage raised it
-from +0.138 ns on the fill stage's extraction by sizing two cells up
-(``_17815_`` from ``sg13g2_inv_2`` to ``sg13g2_inv_4`` and ``fanout2289``
-from ``sg13g2_buf_2`` to ``sg13g2_buf_4``).
-
-The top's own cells draw 9.97 mW against 9.9 mW (9.897 mW in release
-1.4), with 481 diodes at its hardened-block pins against release 1.4's
-224. In every partition, the route repair left the SRAMs of banks 0 and 1
-as routed, because it delays an SRAM's clock leaf only where the leaf
-drives that SRAM alone, and the diodes beside the SRAMs' clock pins are
-now loads of the leaf.
-
-The views of release 1.5 are those that ``make handoff`` wrote from the
-base top of run release-1.5 (``HANDOFF_TOP_SRC=build/parana_rpd``). They
-failed the read-back on the hold of ``clk`` at slow, because the model's
-one late clock-to-output arc for each output overstates hold at the
-outputs (section 1.3), and they have no manifest. The SoC should time hold
-at the outputs on the netlist and SPEF.
-
-ECO 2's top, which makes result bit 16 ``edge``, now passes its antenna,
-routing and parasitics checks and the flat timing. Its electrical check
-fails with 15 pins over the 1 ns slew limit at slow, worst 1.766 ns, and
-4 ``peak_index`` register outputs at a fanout of 10 against 8 (run
-release-1.5). Its views were not written in release 1.5, and the base
-top's views keep bit 16 at 0.
+The worst pair of the skew loss launches at the FIFO SRAM's clock pin
+``A_CLK`` and captures in ``u_ingress.read_capture[17]``, the FIFO's
+read-data capture register. The top's worst setup path is +0.368 ns at
+slow, against the sign-off goal of +0.173 ns. The top's own cells draw
+9.964 mW against 9.9 mW, 0.248 mW of it in the spare cells (run
+release-1.6).
 
 The top's boundary hold was repaired on the partition's timing views with
 0.04 ns of extra margin, not in a session that reads the partition flat as
-the plan says. Flat hold at the fast corner is +0.080 ns with the 0.05 ns
-hold uncertainty, against +0.103 ns for the top with the partitions'
-timing views (run release-1.5). The partition has 21,323 logic cells after
+the plan says. Flat hold at the fast corner is +0.069 ns with the 0.05 ns
+hold uncertainty, against +0.104 ns for the top with the partitions'
+timing views (run release-1.6). The partition has 21,323 logic cells after
 synthesis, without buffers and ties (run closure; its RTL is unchanged
 since), against the requirements' estimate of 16,000, at LANES 4; its
 outline follows the measured size. Seven mutants of the two mutant draws

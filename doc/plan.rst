@@ -186,6 +186,7 @@ at the slow corner. The lag is read as the SRAM lag check reads it: the
 earlier of the SRAM's two clock pins less the mean of every flip-flop on
 ``clk``, late and rising. An SRAM that lags less than release 1.1's figure
 for its bank gets ``sg13g2_buf_2`` delay buffers before its own leaf,
+whose loads are the SRAM's clock pins and the antenna diodes beside them,
 one for each 0.12 ns that it is short, and a second pass on the new
 buffers' estimate adds one where a buffer gave less. The figures are
 0.091, 0.091, 0.076 and 0.075 ns for banks 0 to 3, each with 5 ps added
@@ -198,17 +199,17 @@ The top builds both its trees with the same builder and rules (release
 alike from the slow to the fast corner. Its loads differ from the
 partition's:
 
-==========================  =====  ==========================================
-Load at the top             Count  Tree
-==========================  =====  ==========================================
-Free flip-flops on ``clk``    988  sized leaves, at most 150 um across
-Clock gates                    14  join a stage of the free tree
-Gated flip-flops              878  in each gate's own tree
-FIFO clock pins                 2  one sized leaf
-Partition ``clk`` pins          4  the partition tap, off the tree
-Flip-flops on ``ring_clk``    743  sized leaves
-Partition ``ring_clk`` pins     4  join the stage nearest their insertion
-==========================  =====  ==========================================
+=============================  =====  ==========================================
+Load at the top                Count  Tree
+=============================  =====  ==========================================
+Free flip-flops on ``clk``       988  sized leaves, at most 150 um across
+Clock gates                       14  join a stage of the free tree
+Gated flip-flops                 878  in each gate's own tree
+FIFO clock pins                    2  one sized leaf
+Partition ``clk`` pins             4  the partition tap, off the tree
+Flip-flops on ``ring_clk``       743  sized leaves
+Partition ``ring_clk`` pins        4  join the stage nearest their insertion
+=============================  =====  ==========================================
 
 A stage of the top's tree takes about 0.40 ns at the slow corner, against
 0.28 ns in the partition, because its upper nets run along the 2.7 mm

@@ -53,6 +53,8 @@ release-1.5           rpd_part     sign-off        +0.259     0           +0.080
 release-1.5           parana_rpd   sign-off        +0.375     0           +0.103    0         0     313,517
 release-1.5           eco2 top     ECO sign-off    +0.327     0           +0.101    0         0     313,517
 eco2-slew             eco2 top     ECO checks      +0.337     0           +0.103    0         --    313,517
+release-1.6           rpd_part     sign-off        +0.288     0           +0.069    0         0     453,475
+release-1.6           parana_rpd   sign-off        +0.368     0           +0.104    0         0     313,488
 ====================  ===========  ==============  =========  ==========  ========  ========  ====  ==============
 
 The hold figure of the repair stage is at the fast corner with ideal
@@ -138,11 +140,17 @@ and the cell area of the placed cells without fill. The records are:
   SRAM; both levels rebuilt from global route on, the top's setup sized up
   to its goal in the ECO stage, ECO 2 made again, one ``make signoff`` at
   commit ea627c3 (run release-1.5) over layouts built by earlier starts in
-  the same build folder, the hand-off and the release runs; the logs
-  ``signoff_rpd_part.txt``, ``signoff_parana_rpd.txt`` and
-  ``signoff_parana_rpd_eco2.txt``, ``signoff.csv``,
-  ``rpd_part_routed_1_5.png`` and ``parana_rpd_routed_1_5.png`` beside it
-  are this run's
+  the same build folder, the hand-off and the release runs;
+  ``signoff_parana_rpd_eco2.txt``, ``rpd_part_routed_1_5.png`` and
+  ``parana_rpd_routed_1_5.png`` beside it are this run's
+- ``release_1_6.rst``: release 1.6, the clock leaves' loads without
+  antenna diodes, the top's early timing model and ECO 2's route stop; one
+  ``make signoff`` at commit 525f86e (run release-1.6) over layouts built
+  by earlier starts in the same build folder, and the base top's hand-off;
+  the logs ``signoff_rpd_part.txt`` and ``signoff_parana_rpd.txt``,
+  ``signoff.csv`` (its ECO 2 rows release 1.5's),
+  ``rpd_part_routed_1_6.png`` and ``parana_rpd_routed_1_6.png`` beside it
+  are this run's; ``signoff_parana_rpd_eco2.txt`` is release 1.5's
 - ``eco2_slew.rst``: ECO 2's spares assigned by their drivers' reach, with
   spare buffers and inverter pairs on long wires and spare buffers at the
   ``peak_index`` fanout, built on a copy of run release-1.5's build (run

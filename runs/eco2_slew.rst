@@ -131,7 +131,9 @@ The sign-off runs end as below.
    PASS  equiv        6 of 6 items passed, 33 s
    PASS  slack        39 of 39 items passed, 55 s
 
-The pending row ``parana_rpd_eco2:electrical`` is removed. DRC, LVS, the
-gate-level simulation, power and the own checks were not run on this
-layout, and the base top that the next release rebuilds will give the
-stage another set of spares to assign.
+Commit bee31a5 removed the pending row ``parana_rpd_eco2:electrical``.
+DRC, LVS, the gate-level simulation, power and the own checks were not run
+on this layout. On the top rebuilt for release 1.6 the same assignment
+left two Metal2 spacing violations that no route round could clear, so
+release 1.6 routes ECO 2 with release 1.5's assignment and the row is back
+(record Release 1.6, section 1). This run's stage runs at commit bee31a5.

@@ -11,68 +11,87 @@ the 256x32 FIFO SRAM and the top's own logic. Both levels are routed to GDS and 
 cells in their base layers, and ECO 2, which makes result bit 16 the edge
 flag, is made on the top's routed database in Metal1 to Metal4 alone. The
 block is **not signed off**: the partition gives SIGNOFF PASS, the base
-top SIGNOFF OPEN on its die-area goal alone, and ECO 2's top SIGNOFF OPEN
-on the slew and fanout of its long nets and its die-area goal, each on
-the pending list. The top's own power (9.97 mW against 9.9 mW), its
-starting utilization, the skew loss at both tops and the bank SRAMs' clock
-lag are misses of the own checks, and the hand-off's read-back fails at slow on `clk` hold.
+top SIGNOFF OPEN on its die-area goal alone, and ECO 2's top has no layout, since its routes end with two spacing violations on the rebuilt top,
+each but ECO 2's routes on the pending list. The top's own power (9.964 mW against 9.9 mW),
+its starting utilization and the skew loss at both tops are misses of
+the own checks.
 
-![The top level routed, release 1.5: four partitions around the spine, FIFO SRAM at its west end, spare cells in yellow](runs/parana_rpd_routed_1_5.png)
+![The top level routed, release 1.6: four partitions around the spine, FIFO SRAM at its west end, spare cells in yellow](runs/parana_rpd_routed_1_6.png)
 
-In detail, `make signoff` at commit ea627c3 (run release-1.5) judged both
-levels, rebuilt from global route on with a diode beside every pin of a
-hardened block, and ECO 2 on the new top. `rpd_part` gives SIGNOFF PASS
-with 30.67 mW against its 30.9 mW goal, and `parana_rpd` SIGNOFF OPEN,
-every check passing but the die-area goal (6,422,628 against 6,050,509
-um2), with the block at 132.65 mW against 133.5 mW and setup at +0.375 ns
-against +0.173 ns. The project's stricter antenna check on each level's
-whole GDS (`antenna-gds`) finds no gate over a ratio limit; on release
-1.4's partition, rebuilt here, it finds the bank 2 SRAM's column decoder
-at 235 against 200 on Metal3. ECO 2 keeps every cell and the layers above
-Metal4 (`[frozen]`, 12 of 12), proves equivalent to the patched RTL,
-passes the patched testbench, setup (+0.327 ns), hold, antenna, routing,
-parasitics, DRC and LVS, and fails the electrical check on its long nets.
-Run release-1.5 ends FAIL on `sram-lag`, whose miss stood on no pending row at its commit and is listed now (record Release 1.5, section 4). `make handoff` wrote the base top's views, whose
-read-back through the Liberty fails at slow on `clk` hold (+0.595 ns
-against +0.549 ns on the netlist, 0.046 ns more optimistic against 0.030
-ns allowed), so no manifest was written. By the specification the block
-is signed off only when one `make signoff` gives SIGNOFF PASS at every
-level and every own check passes.
+In detail, `make signoff` at commit 525f86e (run release-1.6) judged both
+levels, rebuilt from the partition's synthesis on, and ECO 2 on the new
+top. `rpd_part` gives SIGNOFF PASS with 30.69 mW against its 30.9 mW goal,
+and `parana_rpd` SIGNOFF OPEN, every check passing but the die-area goal
+(6,422,628 against 6,050,509 um2), with the block at 132.71 mW against
+133.5 mW and setup at +0.368 ns against +0.173 ns. Every bank SRAM lags
+its partition's flip-flop mean by at least release 1.1's figure again.
+ECO 2's routes end with two Metal2 spacing violations on this top, with release 1.5's spare assignment and with the assignment by drive reach alike, so ECO 2 has no layout and `make signoff` ends FAIL on it (record Release 1.6, section 1). The skew loss (1,055 pairs over 0.1 ns, worst 0.207 ns) and the top's own power stay listed misses. `make handoff` wrote the base top's views with a late and an early timing model for each corner, whose read-back passes at every corner, and its manifest. By the
+specification the block is signed off only when one `make signoff` gives
+SIGNOFF PASS at every level and every own check passes.
 
 ## Targets and results
 
-Figures from run release-1.5 (its record is Release 1.5 in `runs/`): `make
-signoff` at commit ea627c3, with the RTL of the freeze at commit 0509943
+Figures from run release-1.6 (its record is Release 1.6 in `runs/`): `make
+signoff` at commit 525f86e, with the RTL of the freeze at commit 0509943
 and the locked testbench. The top's figures are the base top's, the
-delivered top, with ECO 2's beside them where they differ, and release
-1.4's figure stands in braces where release 1.5 changed it.
+delivered top, since ECO 2 has no layout in this run; ECO 2's figures are
+release 1.5's where given. Release 1.5's figure stands in braces where
+release 1.6 changed it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, every own check passing | rpd_part PASS; base top **OPEN** on the die-area goal alone; **ECO 2 OPEN** on electrical (listed) and die area {also antenna, routing and parasitics}; own checks pass but the listed top utilization (reported), skew loss and the top's own power at both tops, and the bank SRAM lag; `make signoff` **FAIL** on `sram-lag`, a miss on no row at its commit (listed since) | release-1.5 |
-| Spare cells | every logic cell within 200 um of a cluster, the mix of the specification, section 8 | partition 18 clusters, 315 cells, 1.21% of its cell area, farthest 173.3 um; top 20 clusters, 421 cells, 2.59%, farthest 169.1 um | release-1.5 |
-| ECO 2 frozen | no cell added, removed, moved or resized; base layers, clock trees, ports, pins, pin order and outline kept; Metal5 and above unchanged | `[frozen]` 12 of 12; 0 cells added, removed, moved or resized; masks that differ Metal1 to Metal4 and Via1 to Via3 | release-1.5 |
-| ECO 2 function | result bit 16 and RESULT_LOW bit 16 `edge`; equivalence with the patched RTL | patched testbench 16 of 16 items on RTL and netlist; equivalence 6 of 6 (the patched testbench fails 7 of 12 runs on the base RTL, run release-1.4) | release-1.5 |
-| Power on the workload | at most 30.9 mW partition, 9.9 mW the top's own, 133.5 mW block | 30.67 mW partition, **9.97 mW the top's own (listed miss)** {9.90}, 132.65 mW block {132.60} | release-1.5 |
-| Clock | 120 MHz, 0.25 ns setup uncertainty, 5% OCV, both modes, slow, typical and fast corners | partition setup +0.259 ns {+0.306}, hold +0.080 ns {+0.071}; top setup +0.375 ns {+0.281} (ECO 2 +0.327; goal +0.173), hold +0.103 ns {+0.110} (ECO 2 +0.101) | release-1.5 |
-| Flat timing over both levels | met in every mode and corner | base: func setup +0.259 ns (slow), hold +0.080 ns (fast) {+0.281, +0.071}; ECO 2: func setup +0.259 ns (slow), 0 drivers unannotated {4 unannotated} | release-1.5 |
-| Setup lost to skew, top register pairs | 0.1 ns at most at slow | **197 of 34,552 pairs over, worst 0.197 ns (listed miss)** {148, 0.186 ns}; ECO 2 229 of 34,596, 0.197 ns | release-1.5 |
-| Clock slew, every tree pin of both levels | 0.5 ns at every corner and mode | base top 0.364 ns (slow) {0.421}, 0.286 ns (typ), 0.232 ns (fast), both modes | release-1.5 |
-| clk insertion, flat | 5.1 ns or less; mean within 0.1 ns of release 1.1's 3.217 ns at slow | 3.002 to 3.356 ns, mean 3.193 ns at slow {3.232}; 1.242 to 1.412 ns, mean 1.332 ns, at fast | release-1.5 |
-| clk skew, flat | 0.7 ns at every corner, at most 0.625 ns at slow | 0.354 ns at slow {0.326}, 0.223 ns typical, 0.170 ns fast | release-1.5 |
-| SRAM clock pins' lead, flat | at most 0.067 ns | lead -0.063 ns at slow {-0.088}, -0.014 ns typical, +0.011 ns at fast {-0.012} | release-1.5 |
-| Bank SRAM lag behind the partition's mean, slow | at least 0.091, 0.091, 0.076, 0.075 ns | **banks 0 and 1: 0.068 and 0.082 ns (listed miss)**, banks 2 and 3: 0.083 and 0.084 ns {0.159, 0.158, 0.083, 0.086} | release-1.5 |
-| Hold buffers | partition at most 1,741, top at most 1,722 | partition 1,474 {1,479}; top 1,080 {1,140} | release-1.5 |
-| Hand-off read-back | through the Liberty within 2% of the period of the netlist's and at most 0.03 ns more optimistic, every corner | **base top at slow: `clk` hold +0.595 ns through the Liberty against +0.549 ns on the netlist, 0.046 ns more optimistic (fail), no manifest**; every other figure within 1 ps of the netlist's {every figure within 1 ps, manifest written}; ECO 2's views not tried | release-1.5 |
-| Static IR drop | 2% partition, 1% top | 0.035% (VDD) and 0.034% (VSS) partition, 0.072% and 0.056% top {0.035%, 0.070%} | release-1.5 |
-| Antennas | the sign-off check at both levels; a diode beside every pin of a hardened block and every gate that one drives; the kit's deck on each whole GDS with drivers and diodes counted from the joining metal, up to 220 against 200 | sign-off check passes at all three configurations {ECO 2: 4 nets over}; `antenna-gds` no gate over a limit at either level {release 1.4's partition, rebuilt here: 2 gates at 235.0 on Metal3 in the bank 2 SRAM}; 16 of the top's 741 pins have their diode 41.9 to 104.8 um away, at the FIFO | release-1.5 |
-| Four-state reset simulation, scan shift, off-list cells, TopMetal2 spacing | none unknown; every chain; 0; TM2.bR | RTL and both final netlists (base and ECO 2) clear, none unknown; 2 and 10 chains, none missed, on both tops; 0 off-list in every final netlist and GDS; no place under 5 um | release-1.5 |
-| Starting utilization | 53% partition, 52% top | 52.6% partition, **29.1% top (listed miss**, floorplan section 2.5) | release-1.5 |
-| Die area | at most 1,354,153 um2 partition, 6,050,509 um2 top | 1,354,152 um2 partition; **6,422,628 um2 top (listed miss)** | release-1.5 |
-| Tracked and acquisition cycles per sample | 4.0 and 16.0 | 4 and 16 | release-1.5 |
-| Partition and top size | about 16,000 and 13,000 cells | 22,988 and 12,174 cells after synthesis (12,339 with ECO 2's patch) | release-1.5 |
+| Sign-off | SIGNOFF PASS at every level, every own check passing | rpd_part PASS; base top **OPEN** on the die-area goal alone; **ECO 2 not routed** (two Metal2 spacing violations), so no sign-off run and no ECO 2 check; own checks of the base pass but the listed top utilization (reported), skew loss and the top's own power; `make signoff` **FAIL** on ECO 2 | release-1.6 |
+| Spare cells | every logic cell within 200 um of a cluster, the mix of the specification, section 8 | partition 18 clusters, 315 cells, farthest 173.3 um; top 20 clusters, 421 cells, farthest 169.1 um | release-1.6 |
+| ECO 2 | result bit 16 and RESULT_LOW bit 16 `edge`, in Metal1 to Metal4, `[frozen]` | **no layout**: its routes end with two Metal2 spacing violations on the rebuilt top; release 1.5's ECO 2 was frozen 12 of 12, equivalent 6 of 6, patched testbench 16 of 16, and failed its electrical check (15 pins over the slew limit, worst 1.766 ns) | release-1.6, release-1.5 |
+| Power on the workload | at most 30.9 mW partition, 9.9 mW the top's own, 133.5 mW block | 30.69 mW partition {30.67}, **9.964 mW the top's own (listed miss)** {9.972}, 132.715 mW block {132.652} | release-1.6 |
+| Clock | 120 MHz, 0.25 ns setup uncertainty, 5% OCV, both modes, slow, typical and fast corners | partition setup +0.288 ns {+0.259}, hold +0.069 ns {+0.080}; top setup +0.368 ns {+0.375} (goal +0.173), hold +0.104 ns {+0.103} | release-1.6 |
+| Flat timing over both levels | met in every mode and corner | func setup +0.288 ns (slow), hold +0.069 ns (fast); shift setup +21.528 ns (slow), hold +0.069 ns (fast) | release-1.6 |
+| Setup lost to skew, top register pairs | 0.1 ns at most at slow | **1,055 of 34,552 pairs over, worst 0.207 ns (listed miss)** {197, 0.197 ns} | release-1.6 |
+| Clock slew, every tree pin of both levels | 0.5 ns at every corner and mode | 0.346 ns (slow) {0.364}, 0.266 ns (typ), 0.213 ns (fast), both modes | release-1.6 |
+| clk insertion, flat | 5.1 ns or less; mean within 0.1 ns of release 1.1's 3.217 ns at slow | 3.044 to 3.419 ns, mean 3.225 ns at slow {3.193}; 1.263 to 1.446 ns, mean 1.347 ns, at fast | release-1.6 |
+| clk skew, flat | 0.7 ns at every corner, at most 0.625 ns at slow | 0.375 ns at slow {0.354}, 0.246 ns typical, 0.183 ns fast | release-1.6 |
+| SRAM clock pins' lead, flat | at most 0.067 ns | -0.091 ns at slow {-0.063}, -0.055 ns typical, -0.022 ns fast | release-1.6 |
+| Bank SRAM lag behind the partition's mean, slow | at least 0.091, 0.091, 0.076, 0.075 ns | 0.172, 0.180, 0.082, 0.083 ns {0.068, 0.082, 0.083, 0.084} | release-1.6 |
+| Hold buffers | partition at most 1,741, top at most 1,722 | partition 1,492 {1,474}; top 1,100 {1,080} | release-1.6 |
+| Hand-off read-back | through the Liberty within 2% of the period of the netlist's and at most 0.03 ns more optimistic, every corner, worst boundary path and each output | base top: every line passes, each output's setup and hold through the late and early models within 0.001 ns of the netlist's; manifest written {read-back failed at slow on `clk` hold, no manifest} | release-1.6 |
+| Static IR drop | 2% partition, 1% top | 0.035% (VDD) and 0.034% (VSS) partition, 0.067% and 0.054% top {0.072%, 0.056%} | release-1.6 |
+| Antennas | the sign-off check at both levels; a diode beside every pin of a hardened block and every gate that one drives; the kit's deck on each whole GDS with drivers and diodes counted from the joining metal, up to 220 against 200 | sign-off check passes at both levels; `antenna-gds` no gate over a limit at either level; 19 of the top's 741 pins have their diode only 44.4 to 113.0 um away, at the FIFO {16, 41.9 to 104.8 um} | release-1.6 |
+| Four-state reset simulation, scan shift, off-list cells, TopMetal2 spacing | none unknown; every chain; 0; TM2.bR | RTL and both final netlists clear; 2 and 10 chains, none missed; 0 off-list in every final netlist and GDS; no place under 5 um | release-1.6 |
+| Starting utilization | 53% partition, 52% top | 52.6% partition, **29.1% top (listed miss**, floorplan section 2.5) | release-1.6 |
+| Die area | at most 1,354,153 um2 partition, 6,050,509 um2 top | 1,354,152 um2 partition; **6,422,628 um2 top (listed miss)** | release-1.6 |
+| Tracked and acquisition cycles per sample | 4.0 and 16.0 | 4 and 16 | release-1.6 |
+| Partition and top size | about 16,000 and 13,000 cells | 22,988 and 12,174 cells after synthesis | release-1.6 |
 
 Runs are described in [runs/README.rst](runs/README.rst).
+
+## Release 1.6
+
+Release 1.6 is commit 525f86e with its run release-1.6: one `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone, over layouts built by
+two earlier starts in the same, first empty, build folder, then `make
+handoff` of the base top at the same commit. Its record is
+Release 1.6 among the run records.
+
+- Clock loads: the tree's procedures count a net's loads without its
+  antenna diodes, so the partition's route repair again delays the clock
+  leaves of banks 0 and 1, beside whose SRAM clock pins release 1.5 put
+  diodes (design specification, section 3.1).
+- Early timing model: each corner's hand-off has a late model of the top,
+  `parana_rpd_CORNER.lib`, and an early one, `parana_rpd_CORNER_early.lib`,
+  which holds the clock-to-output arrivals with launch clock and data
+  early, for the SoC's hold check at the outputs. Both are timed at every
+  load of their tables. The read-back reads them as maximum and minimum
+  library and compares setup and hold at each output as well (integration
+  datasheet, section 1.3).
+- The hand-off's manifest matches ECO 2's sign-off report to ECO 2's
+  layout, so the default `make handoff`, from ECO 2's top, can write one.
+- ECO 2 routes with release 1.5's spare assignment. An assignment by each
+  spare's drive reach cleared ECO 2's slew and fanout misses on release
+  1.5's top (run eco2-slew, at commit bee31a5). On this release's top both
+  assignments end their third route round with the same two Metal2
+  spacing violations, one at a clock net, so ECO 2 has no layout.
+
+The partition gives SIGNOFF PASS (29 passed), the base top SIGNOFF OPEN on its die-area goal alone (29 passed), and ECO 2's configuration no verdict, since its layout was not written. The release runs (`--release`) were not run for this release.
 
 ## Release 1.5
 
@@ -206,7 +225,7 @@ sign-off and is required. ECO 2's patches need `patch` from Debian, which
 | `make route-parana_rpd` | the top from synthesis to GDS, against the routed partition's views and its abstract with antenna figures |
 | `make -k checks` | the project's own checks on the final views: four-state reset simulation, scan shift, flat timing, flat clock tree of `clk` and `ring_clk` with clock slew at three corners, bank SRAM lag, utilization, TopMetal2 spacing, antenna ratios on each whole GDS with drivers and diodes counted from the joining metal (`antenna-gds`), off-list cells, IR share, hold-buffer counts with spare buffers apart, setup lost to clock skew between the top's registers at slow (`skew-loss`), the clock-tree inventory and power breakdown with the top's own share of the power (`power-breakdown`) |
 | `make -k test-checks` | plants one fault for each own check and passes when each check rejects it |
-| `make handoff` | after `make signoff`: the partition's and ECO 2's top's views for the SoC (GDS, LEF with antenna figures, Liberty and SPEF per corner, netlists with and without supply pins, stand-alone SDCs, cell list), with a manifest and a read-back, into `build/handoff`; the top's clock-tree paths are written from the flat tree, and both levels' are checked against it |
+| `make handoff` | after `make signoff`: the partition's and ECO 2's top's views for the SoC (GDS, LEF with antenna figures, Liberty and SPEF per corner, the top's Liberty as a late and an early model, netlists with and without supply pins, stand-alone SDCs, cell list), with a manifest and a read-back, into `build/handoff`; the top's clock-tree paths are written from the flat tree, and both levels' are checked against it |
 | `make power-breakdown`, `make compare-views OLD= NEW=` | clock-tree inventory of both final databases, with the spare flip-flops among the sinks listed apart, and the trees' and spare cells' shares of the sign-off power tables, the top's own share against its limit; the hand-off views of two releases compared (`flow/power.mk`) |
 | `make synth` | synthesis of both levels into `build/LEVEL/synth` |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -249,44 +268,33 @@ reason from a report, a review or a failing test.
 
 ## Status
 
-Release 1.5 stands as above: not signed off. What is open:
+Release 1.6 stands as above: not signed off. What is open:
 
-- Listed miss (`signoff/pending`, rows `parana_rpd:goals:die_area_um2`,
+- Miss, on no pending row: ECO 2 has no layout. Its routes end their third
+  round with two Metal2 spacing violations on the rebuilt top, one between
+  two of the change's nets beside `spare_02_aoi21_0` and one between the
+  tapped base net `_08853_` and a clock net, which ECO 2 may not route
+  again. Release 1.5's assignment and the drive-reach assignment of run
+  eco2-slew stop at the same two places. `make signoff` ends FAIL on it,
+  and ECO 2's sign-off run, own checks and views did not run. ECO 2's
+  pending rows keep release 1.5's figures.
+- Listed miss (rows `parana_rpd:goals:die_area_um2`,
   `parana_rpd_eco2:goals:die_area_um2` and `top-utilization`): the top's
-  outline, as die area (6,422,628 um2 against 6,050,509 um2, at both top
-  configurations) and as starting utilization (29.1% against 52%), which
-  the utilization step reports without failing. The floorplan document, section
-  2.5, gives the bound of every FIFO placement.
-- Listed miss (`signoff/pending`, rows `skew-loss` and `eco2-skew-loss`):
-  197 of the base top's 34,552 register pairs (229 of 34,596 on ECO 2's)
-  lose more than 0.1 ns of setup to clock skew at slow, worst 0.197 ns,
-  from the FIFO's read-data capture registers into the ingress buffer.
-- Listed miss (`signoff/pending`, rows `power-breakdown` and
-  `eco2-power-breakdown`): the top's own share of the power is 9.97 mW
-  (ECO 2's 9.98 mW) against 9.9 mW; release 1.4's was 9.897 mW, and the
-  rebuilt top carries 481 diodes at its hardened-block pins against 224.
-- Listed miss (`signoff/pending`, row `sram-lag`), on no row in run
-  release-1.5: banks 0 and 1 of every partition lag the partition's
-  flip-flop mean by 0.068 and 0.082 ns at slow against release 1.1's 0.091
-  ns. The route repair delays an SRAM's clock leaf only where the leaf
-  drives that SRAM alone, and the new diodes beside the SRAMs' clock pins
-  are loads of the leaf, so it left banks 0 and 1 as routed. Leaving the
-  diodes out of that test is the fix; it has not been written or run.
-- Listed miss (`signoff/pending`, row `parana_rpd_eco2:electrical`): 15
-  pins of ECO 2's long nets over the 1 ns slew limit at slow (worst 1.766
-  ns, 5 pins at typical) and four `peak_index` outputs at fanout 10
-  against 8. The 400 um diode search of commit 0e68e4d cleared ECO 2's
-  antenna, routing and parasitics misses and its flat timing, and its far
-  spare diodes lengthen four of the change's nets.
-- Miss: the hand-off's read-back fails at slow on `clk` hold, +0.595 ns
-  through the Liberty against +0.549 ns on the netlist, because the worst
-  hold on the netlist now lies at an output (`plane_data[50]`), where the
-  model's one late clock-to-output arc overstates hold; release 1.4's lay
-  at an input. The views were written without a manifest, and the
-  integration datasheet, section 1.3, tells the SoC to time output hold on
-  the netlist and SPEF. ECO 2's views were not tried.
-- Weakness: 16 of the top's 741 hardened-block pins, all at the FIFO, have
-  their diode 41.9 to 104.8 um away, since the FIFO's pin rows are full;
+  outline, 6,422,628 um2 against 6,050,509 um2 and a starting utilization
+  of 29.1% against 52% (floorplan document, section 2.5).
+- Listed miss (rows `skew-loss` and `eco2-skew-loss`): 1,055 of the base
+  top's 34,552 register pairs lose more than 0.1 ns of setup to clock skew
+  at slow, worst 0.207 ns, against release 1.5's 197 and release 1.4's
+  148. The route repair's clock edits are timed on estimates and routed
+  afterwards, and three attempts of this release did not meet it (record
+  Release 1.6, section 2).
+- Listed miss (rows `power-breakdown` and `eco2-power-breakdown`): the
+  top's own share of the power is 9.964 mW against 9.9 mW.
+- Listed miss (row `parana_rpd_eco2:electrical`): ECO 2's slew and fanout
+  (release 1.5's figures). The drive-reach assignment, which met them on
+  release 1.5's top, runs at commit bee31a5.
+- Weakness: 19 of the top's 741 hardened-block pins, all at the FIFO, have
+  their diode 44.4 to 113.0 um away, since the FIFO's pin rows are full;
   `antenna-gds` finds no gate over a limit there.
 - Deviation: ECO 2 takes eight spare flip-flops against the plan's four,
   since the edge test's faces are registered apart (design specification,
@@ -298,6 +306,10 @@ Release 1.5 stands as above: not signed off. What is open:
 - Weakness: the partition is 33% over the requirements' cell estimate;
   seven mutants change no top-level output; the top's tree has many
   balance delay buffers for its 0.1 ns window.
+
+Closed in release 1.6: the bank SRAM lag (every bank at least release
+1.1's figure), and the hand-off's read-back, with an early timing model
+for hold at the outputs and a comparison at each output, and its manifest.
 
 Closed in release 1.5: the antenna faults at the partition's bank SRAMs
 that the stricter deck finds on release 1.4's GDS, and ECO 2's antenna,
